@@ -1,0 +1,182 @@
+=========================
+Burzil-LZC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it and
+had only the specification and the plan. They worked concrete cases through it
+and reported only faults they could show. Findings R1 to R12 come from that
+review. Cases C1 to C4 come from a second reading of the plan, in which nothing
+was run. The plan was changed as stated, and no requirement was eased.
+
+Bench runs are the ``+test=`` runs of the top-level testbench, and figures are
+the ``FIGURE`` lines it prints. Flow runs are recorded in ``runs/``. A row is
+marked covered only when that run exists and passes. At present every row is
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 19 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Lanes 0 and 1 shared one input staging macro. With lane 1 expanding
+       while lane 0's next page arrives in back-to-back bursts, the macro is
+       asked for 1.25 accesses a cycle, the gearbox starves 8 to 12 cycles a
+       burst, and the page takes up to 608 cycles.
+     - serious
+     - Lanes 0 and 2 share macro 0 and lanes 1 and 3 macro 1. Gearbox accesses
+       win, R beats wait in a two-beat skid, and each gearbox holds two words.
+     - ``+test=workload`` with all lanes expanding against back-to-back
+       bursts, ``expand_page_cycles``
+     - planned
+   * - R2
+     - A compress descriptor shorter than a page was legal. Its stream ends
+       early and fails to expand, and a 4000-byte input that grows to 4023
+       bytes escapes the raw fallback.
+     - serious
+     - A compress descriptor must have a length of exactly 4096, otherwise it
+       completes DESC_ERROR and moves no data.
+     - ``+test=lengths`` (compress lengths 1000, 4095, 4097)
+     - planned
+   * - R3
+     - A legal stream of 3-byte matches (1366 ``sml_d``) needs 1366 source
+       reads, at least 683 cycles with two reads a cycle.
+     - serious
+     - Our encoder's matches are at least 4 bytes and are never split into a
+       short previous-distance opcode, so its pages keep 8 bytes a cycle. The
+       3-byte case is measured and reported.
+     - ``+test=short_matches``, ``expand_3byte_cycles``
+     - planned
+   * - R4
+     - The extender waited four cycles for a match's end before taking the next
+       candidate. A page of 16 random 32-bit codes gives about 1000 4-byte
+       matches and about 4050 cycles.
+     - serious
+     - Issued candidates are verified speculatively, one a cycle in position
+       order, and results inside an accepted match are discarded. The model has
+       the same rule.
+     - ``+test=workload`` (16-code page), ``compress_page_cycles``
+     - planned
+   * - R5
+     - The logic budget of 780 ps was overstated, and a boundary decoder that
+       chains four length decodes needs about 880 ps in a loop that cannot be
+       pipelined.
+     - serious
+     - Budget restated at about 720 ps. Lengths and their successors two and
+       four opcodes on are computed a stage ahead, so the pointer loop is one
+       16-way selection for any ``DECODE_OPS``.
+     - placed timing at SS with the boundary decoder's worst path, in
+       ``runs/``
+     - planned
+   * - R6
+     - The IR split of 0.8% and 2.2% rested on 3 mW per 128x64 macro, but the
+       kit's Liberty gives about 6 mW, so the drops would be about 1.3% and
+       3.1%.
+     - serious
+     - Split moved to 0.6% and 2.4%. Grids are sized for the larger figure,
+       idle macro port clocks are gated, and drop is checked early.
+     - drop analysis on the first placed database of each level, then IR at
+       sign-off
+     - planned
+   * - R7
+     - A reset of the cfg domain alone returns the request toggle to 0 while the
+       core still compares it, so the last access (a push) is replayed. A
+       completion popped by a read is lost when the read response is lost.
+     - serious
+     - The other side copies the toggle during the reset and one cycle after.
+       Completions are popped by a write to ``CMPL_POP``.
+     - ``+test=reset_cfg``, ``+test=reset_core``
+     - planned
+   * - R8
+     - The first wording of the late change suppressed every run window, so a
+       zero page grew to 4136 bytes and was stored RAW. Gating only the word
+       enable left the valid flag set over stale entries, and the base window
+       register had no load.
+     - serious
+     - A run flag lets the first window of a run in. The entry's mask bits are
+       gated, the valid flag follows the gated enable, the flag follows only
+       writes that landed, and the base design uses the window register for
+       the check bits.
+     - ECO bench case on zero and mixed pages against the model's ECO rule,
+       ECO sign-off at both levels
+     - planned, ECO not built
+   * - R9
+     - A literal opcode gives its count before its bytes, so a 271-byte run
+       needs a 271-byte store, about 790 um2 and 24% of the lane's cell area.
+     - minor
+     - Runs are emitted in chunks of at most 64 literals, in the RTL and the
+       model alike.
+     - ``+test=workload`` and ``+test=raw`` (literal-heavy pages, bit-exact to
+       the model)
+     - planned
+   * - R10
+     - RAW compress and raw expand need a 256-bit path from the input pair in
+       the west to the write engine in the east, which the floorplan lacked.
+     - minor
+     - One registered 256-bit crossing across the middle of the spine.
+     - ``+test=raw``, and the crossing in the placed top
+     - planned
+   * - R11
+     - A clock gate with its enable low blocks a reset that acts through the
+       data path, so a queue pointer behind it stays unknown.
+     - minor
+     - Every gate's functional enable includes its domain's reset.
+     - four-state Icarus simulation with no control output unknown after
+       reset
+     - planned
+   * - R12
+     - Lane 3 to the input gearboxes and lane 0 to the output gearboxes are
+       about 290 um, not 200 um.
+     - minor
+     - Distance restated, and the spine register stage sits midway on the
+       longest path.
+     - placed top timing on the lane paths, in ``runs/``
+     - planned
+   * - C1
+     - A page of 8-byte values drawn from eight, each value followed by a
+       different one than last time, gives matches of exactly 8 bytes. The hash
+       stream sends four candidates per match, verifying takes three cycles or
+       more and the extension read adds a fifth slot in four cycles, so the page
+       takes about 2500 cycles and the candidate queue overflows.
+     - serious
+     - Continuation rule: a chosen candidate with the previous pair's distance
+       is not issued. A full candidate queue makes the hash stream wait, so the
+       output never depends on timing.
+     - ``+test=workload`` (8-value page), ``compress_page_cycles``
+     - planned
+   * - C2
+     - With B[0] = 1 and the rest zero, the two ports' inserts to one entry were
+       merged before suppression. Gating the merged mask also blocked the
+       unsuppressed insert while the enable marked the word valid over old
+       contents, and no run flag was cleared at page start.
+     - serious
+     - Each port's mask is gated before the merge, so an unsuppressed insert to
+       the same entry still writes, and both run flags are cleared at page
+       start.
+     - ECO bench case with this page
+     - planned, ECO not built
+   * - C3
+     - A reset of one domain alone after an odd number of accesses leaves the
+       other side's toggle and stored copy at 1, so an access is replayed or
+       answered early.
+     - serious
+     - While a domain is in reset and for one cycle after, the other side loads
+       its stored copy from the toggle.
+     - ``+test=reset_core`` and ``+test=reset_cfg`` after odd and even access
+       counts
+     - planned
+   * - C4
+     - Queued descriptors that use the same memory have no defined order, so an
+       expand to X followed by a compress of X on another lane reads the old X.
+     - minor
+     - No hardware change. The interface states that memory order is free, that
+       a completion follows the final write response, and that software waits
+       for it before pushing a dependent descriptor.
+     - bench cases with dependent descriptors wait for the completion (case
+       flag bit 2)
+     - planned
