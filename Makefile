@@ -1,0 +1,38 @@
+# Burzil-LZC build: flow stages of both levels, project checks and CI
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+NUM_CORES ?= 8
+BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
+STAGES := synth floorplan place_gp place_repair place views
+
+.PHONY: all lane top check-floorplan check-floorplan-fault ci
+all: top-place
+
+# lane-STAGE and top-STAGE rebuild what is out of date; do-lane-STAGE and do-top-STAGE
+# rerun one stage from the database that the stage before saved.
+lane-%:
+	$(BLOCK_MAKE) DESIGN=lzc_lane $*
+do-lane-%:
+	$(BLOCK_MAKE) DESIGN=lzc_lane do-$*
+top-%:
+	$(BLOCK_MAKE) DESIGN=lzc_top $*
+do-top-%:
+	$(BLOCK_MAKE) DESIGN=lzc_top do-$*
+
+# The top's floorplan needs the lane's abstract and timing views.
+top-floorplan top-place_gp top-place_repair top-place: lane-views
+
+lane: lane-views
+top: top-place
+
+# floorplan targets of the placed levels
+check-floorplan:
+	scripts/check_floorplan.sh lzc_lane build/flow/lzc_lane/3_1_place_gp.odb
+
+# The check must fail on a copy of the lane whose hash bank is turned the wrong way.
+check-floorplan-fault:
+	scripts/check_floorplan_fault.sh
+
+ci:
+	scripts/ci_checks.sh

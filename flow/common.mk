@@ -1,0 +1,59 @@
+# Settings shared by both levels, by stage
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+BUILD_DIR := build/flow
+BLOCK_DIR = $(BUILD_DIR)/$(DESIGN)
+BLOCK_FLOW_DIR = flow/$(DESIGN)
+FLOW_DIR := flow
+NUM_CORES ?= 8
+
+# cell libraries
+# LVT comes first, so flops, ties and clock buffers are LVT. SLVT is held to 32% of cells.
+VT_TAGS := L R SL
+CELL_GROUPS := AO_%_211120 INVBUF_%_220122 OA_%_211120 SIMPLE_%_211120
+lib_files = $(foreach vt,$(VT_TAGS),$(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt)VT_$(1)_nldm,$(group)).lib.gz) $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(call lib_files,SS)
+FAST_LIBS := $(call lib_files,FF)
+TYPICAL_LIBS := $(call lib_files,TT)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PLACE_SITE := asap7sc7p5t
+TAP_CELL_NAME := TAPCELL_ASAP7_75t_L
+TIEHI_CELL := TIEHIx1_ASAP7_75t_L
+TIELO_CELL := TIELOx1_ASAP7_75t_L
+
+# DFFHQx4 has no scan twin. The platform's own list is repeated because it is
+# overwritten on the command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# synthesis
+SYNTH_LIB_DIR := $(BUILD_DIR)/lib
+# ABC left alone maps about 40% of cells to SLVT, so it gets LVT and RVT only and the
+# resizer spends SLVT where placed timing needs it.
+SYNTH_VT_TAGS := L R
+SYNTH_LIBS := $(patsubst %.gz,%,$(addprefix $(SYNTH_LIB_DIR)/,$(notdir $(filter $(foreach vt,$(SYNTH_VT_TAGS),%_$(vt)VT_SS_nldm_211120.lib.gz %_$(vt)VT_SS_nldm_220122.lib.gz %_$(vt)VT_SS_nldm_220123.lib),$(SLOW_LIBS)))))
+SYNTH_DFF_LIB := $(SYNTH_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ABC_SCRIPT := $(FLOW_HOME)/scripts/abc_speed.script
+ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+ABC_LOAD_IN_FF := 3.898
+TIEHI_CELL_AND_PORT := $(TIEHI_CELL) H
+TIELO_CELL_AND_PORT := $(TIELO_CELL) L
+MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
+CLOCK_PERIOD := 909
+RTL_FILES := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SYNTH_PARAMS :=
+SYNTH_DROP_PARAMS :=
+
+# timing in the flow
+SDC_FILE = constraints/$(DESIGN).sdc
+FLOW_MODE := func
+CORNERS := slow
+
+# placement
+CELL_PAD := 1
+SETUP_MARGIN := 0
+MAX_UTILIZATION := 80
+SLOW_MACRO_LIBS ?=
+FAST_MACRO_LIBS ?=
+TYPICAL_MACRO_LIBS ?=

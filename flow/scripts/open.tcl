@@ -1,0 +1,124 @@
+# Session setup shared by every OpenROAD stage
+
+proc open_block {input} {
+  # The kit's Liberty has timing groups on output pins, which OpenSTA ignores.
+  suppress_message STA 1212
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    set name [string toupper $corner]
+    foreach lib [concat $::env(${name}_LIBS) $::env(MACRO_LIBS) $::env(${name}_MACRO_LIBS)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+
+  if {[file extension $input] eq ".v"} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+      read_lef $lef
+    }
+    read_verilog $input
+    link_design $::env(DESIGN)
+  } else {
+    read_db $input
+  }
+
+  # A name in the SDC that matches nothing stops the stage.
+  set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    error "SDC warning STA-$id: $message"
+  }
+  set failed [catch {read_sdc $::env(SDC_FILE)} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    error $message
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops the grid checks.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[file extension $input] ne ".v"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
+# Stops the stage on an unclocked register, an unconstrained endpoint or a loop.
+proc check_constraints {} {
+  set problems [sta::check_timing_cmd 0 0 1 1 1 1 1]
+  foreach problem $problems {
+    puts [lindex $problem 0]
+    foreach object [lrange $problem 1 end] {
+      puts "  $object"
+    }
+  }
+  if {[llength $problems]} {
+    error "timing constraints are incomplete"
+  }
+}
+
+# Stops the stage on a misplaced macro: every block instance is fixed inside the core, on
+# the manufacturing grid, and overlaps no other.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} {
+        break
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  foreach fault $faults {
+    puts "macro: $fault"
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] macro placement faults"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# Stops the stage on a supply pin without a net or a supply net that the grid does not reach.
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  set loose 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        incr loose
+      }
+    }
+  }
+  if {$loose} {
+    error "$loose supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}

@@ -1,0 +1,40 @@
+#!/bin/bash
+# The CI sequence behind 'make ci'
+set -uo pipefail
+NUM_CORES=${NUM_CORES:-8}
+logs=build/ci
+mkdir -p $logs
+rm -f $logs/results
+
+# Steps may run in the background, so each verdict goes to the results file.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > $logs/$name.log 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)" | tee -a $logs/results
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)" | tee -a $logs/results
+    tail -n 15 $logs/$name.log | sed 's/^/    /'
+  fi
+}
+
+# The benches and the top's synthesis run beside the lane flow.
+step lane_bench signoff run signoff/lzc_lane.toml --only lock,design,bench --out build/signoff-ci-lane &
+bench_lane=$!
+step top_synth make --no-print-directory top-synth NUM_CORES=2 &
+top_synth=$!
+step lane_place make --no-print-directory lane-place_gp NUM_CORES=$NUM_CORES
+wait $bench_lane
+step top_bench signoff run signoff/lzc_top.toml --only lock,design,bench --out build/signoff-ci-top &
+bench_top=$!
+step lane_early signoff run signoff/lzc_lane.toml --early build/flow/lzc_lane/3_1_place_gp.odb --out build/signoff-ci-lane-early
+wait $top_synth
+step top_early signoff run signoff/lzc_top.toml --early build/flow/lzc_top/1_synth.v --out build/signoff-ci-top-early
+step lane_floorplan make --no-print-directory check-floorplan
+wait $bench_top
+
+passed=$(grep -c '^PASS' $logs/results)
+failed=$(grep -c '^FAIL' $logs/results)
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]

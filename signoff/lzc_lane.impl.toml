@@ -1,0 +1,42 @@
+# Implementation keys of lzc_lane
+
+# The flow reaches detailed placement so far, so the placed database stands as the layout.
+[files]
+synth = "build/flow/lzc_lane/1_synth.v"
+odb = "build/flow/lzc_lane/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzc_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzc_lane.sdc"]
+
+# The kit's model of the register file has other ports than its LEF, so the project's own stands in.
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop by its scan twin and stitches the chains after global placement, where the RTL ties scan_out low"
+
+# Port budgets derived from the top (flow/lzc_lane/budgets.txt)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.015, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4

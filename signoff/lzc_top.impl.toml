@@ -1,0 +1,83 @@
+# Implementation keys of lzc_top
+
+# clk_cfg is divided by two from clk_core outside the block, with rising edges aligned.
+related_clocks = [["clk_core", "clk_cfg"]]
+
+# The flow reaches detailed placement so far, so the placed database stands as the layout.
+[files]
+synth = "build/flow/lzc_top/1_synth.v"
+odb = "build/flow/lzc_top/3_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lzc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lzc_top.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Views of the placed lane; the GDS follows once the lane is routed.
+[[macro]]
+name = "lzc_lane"
+lef = "build/flow/lzc_lane/views/lzc_lane.lef"
+lib = { slow = "build/flow/lzc_lane/views/lzc_lane_slow.lib", typical = "build/flow/lzc_lane/views/lzc_lane_typical.lib", fast = "build/flow/lzc_lane/views/lzc_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flop of the top by its scan twin and stitches the top's chains after global placement, where the RTL ties their scan_out bits low"
+
+# Port budgets that the specification leaves to the project. Each reset has its link's
+# budget, the clk_cfg scan chain half of its cycle, and the other scan ports half of clk_core's.
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_cfg_n"
+modes = ["func"]
+input_ns = [0.0, 0.91]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in[23]"
+modes = ["func"]
+input_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out[23]"
+modes = ["func"]
+output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
