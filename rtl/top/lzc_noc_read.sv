@@ -1,0 +1,223 @@
+// NoC read engine. Each lane with a page to fetch gets bursts of up to 16
+// beats that never cross a 4 KB boundary, issued one AR at a time, lowest
+// lane first. R beats of all lanes share a two-entry buffer and are written
+// in order of arrival into the lane's input slot, chosen by ID.
+
+module lzc_noc_read (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0]       start,
+  input  logic [34:0]      start_address,
+  input  logic [7:0]       start_beats,
+  output logic [3:0]       done,
+  output logic [3:0]       error,
+
+  output logic             noc_arvalid,
+  input  logic             noc_arready,
+  output logic [3:0]       noc_arid,
+  output logic [39:0]      noc_araddr,
+  output logic [7:0]       noc_arlen,
+
+  input  logic             noc_rvalid,
+  output logic             noc_rready,
+  input  logic [1:0]       noc_rid,
+  input  logic [255:0]     noc_rdata,
+  input  logic             noc_rresp_error,
+
+  output logic             rwrite_request,
+  output logic [1:0]       rwrite_lane,
+  output logic [6:0]       rwrite_address,
+  output logic [255:0]     rwrite_data,
+  input  logic             rwrite_grant
+);
+
+  logic [3:0][34:0] ar_address;
+  logic [3:0][7:0]  ar_left;
+  logic [3:0][7:0]  r_left;
+  logic [3:0][6:0]  r_pointer;
+
+  logic [3:0][7:0]  burst;
+  logic [3:0]       burst_valid;
+  logic [3:0][27:0] next_page;
+  logic [3:0][7:0]  beat_sum;
+  logic [3:0]       page_wrap;
+  logic             ar_free;
+  logic             ar_pending;
+  logic [1:0]       ar_lane;
+
+  // Burst sizes and the next 4 KB page, one cycle behind the lane state
+  // A lane is held off for the cycle after its AR is issued, so the registered
+  // values are never stale. One AR per 16 beats leaves room for the gap.
+  logic [3:0][7:0] to_boundary;
+  logic [3:0][7:0] size;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      to_boundary[i] = 8'd128 - {1'b0, 7'(ar_address[i])};
+      size[i]        = ar_left[i];
+      if (size[i] > 8'd16) begin
+        size[i] = 8'd16;
+      end
+      if (size[i] > to_boundary[i]) begin
+        size[i] = to_boundary[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst       <= '0;
+      burst_valid <= 4'b0000;
+      next_page   <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        burst[i]       <= size[i];
+        next_page[i]   <= 28'(ar_address[i] >> 7) + 28'd1;
+        burst_valid[i] <= (ar_left[i] != 8'd0) & ~start[i] &
+                          ~(ar_free & ar_pending & (ar_lane == i[1:0]));
+      end
+    end
+  end
+
+  always_comb begin
+    ar_pending = 1'b0;
+    ar_lane    = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (burst_valid[i]) begin
+        ar_pending = 1'b1;
+        ar_lane    = i[1:0];
+      end
+    end
+  end
+
+  assign ar_free = ~noc_arvalid | noc_arready;
+
+  // A burst never crosses 4 KB, so the page number moves only when the beat
+  // offset wraps to zero.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      beat_sum[i]  = {1'b0, 7'(ar_address[i])} + burst[i];
+      page_wrap[i] = (beat_sum[i] >= 8'd128);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      noc_arvalid <= 1'b0;
+      noc_arid    <= 4'd0;
+      noc_araddr  <= 40'd0;
+      noc_arlen   <= 8'd0;
+      ar_address  <= '0;
+      ar_left     <= '0;
+    end else begin
+      if (ar_free) begin
+        noc_arvalid <= ar_pending;
+        if (ar_pending) begin
+          noc_arid   <= {2'b00, ar_lane};
+          noc_araddr <= {ar_address[ar_lane], 5'd0};
+          noc_arlen  <= burst[ar_lane] - 8'd1;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (start[i]) begin
+          ar_address[i] <= start_address;
+          ar_left[i]    <= start_beats;
+        end else if (ar_free && ar_pending && ar_lane == i[1:0]) begin
+          ar_address[i] <= page_wrap[i] ? {next_page[i], 7'd0}
+                                       : {28'(ar_address[i] >> 7), 7'(beat_sum[i])};
+          ar_left[i]    <= ar_left[i] - burst[i];
+        end
+      end
+    end
+  end
+
+  // R beat buffer
+  wire  [255:0] entry_data [2];
+  wire  [1:0]   entry_lane [2];
+  wire          entry_error [2];
+  logic         write_pointer;
+  logic         read_pointer;
+  logic [1:0]   count;
+  logic         accept;
+  logic         pop;
+  logic [1:0]   count_next;
+
+  assign accept     = noc_rvalid & noc_rready;
+  assign pop        = rwrite_grant;
+  assign count_next = count + {1'b0, accept} - {1'b0, pop};
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic         entry_clock;
+    logic [255:0] data;
+    logic [1:0]   lane;
+    logic         beat_error;
+
+    lzc_icg u_gate (
+      .clk         (clk),
+      .enable      ((accept & (write_pointer == e[0])) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      data       <= noc_rdata;
+      lane       <= noc_rid;
+      beat_error <= noc_rresp_error;
+    end
+
+    assign entry_data[e]  = data;
+    assign entry_lane[e]  = lane;
+    assign entry_error[e] = beat_error;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+      count         <= 2'd0;
+      noc_rready    <= 1'b0;
+    end else begin
+      if (accept) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+      end
+      count <= count_next;
+      // Ready drops one beat early because it leaves a flop.
+      noc_rready <= (count_next <= 2'd1);
+    end
+  end
+
+  // Slot writes
+  assign rwrite_request = (count != 2'd0);
+  assign rwrite_lane    = entry_lane[read_pointer];
+  assign rwrite_address = r_pointer[rwrite_lane];
+  assign rwrite_data    = entry_data[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_left    <= '0;
+      r_pointer <= '0;
+      error     <= 4'b0000;
+      done      <= 4'b0000;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        done[i] <= 1'b0;
+        if (start[i]) begin
+          r_left[i]    <= start_beats;
+          r_pointer[i] <= 7'd0;
+          error[i]     <= 1'b0;
+        end else if (pop && rwrite_lane == i[1:0]) begin
+          r_left[i]    <= r_left[i] - 8'd1;
+          r_pointer[i] <= r_pointer[i] + 7'd1;
+          error[i]     <= error[i] | entry_error[read_pointer];
+          done[i]      <= (r_left[i] == 8'd1);
+        end
+      end
+    end
+  end
+
+endmodule
