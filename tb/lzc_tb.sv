@@ -1,0 +1,1219 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of lzc_top
+module lzc_tb;
+
+  localparam int MAX_DESCRIPTORS = 256;
+  localparam int WORDS = 8192;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CTRL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] SRC_LO_ADDRESS = 12'h010;
+  localparam logic [11:0] SRC_HI_ADDRESS = 12'h014;
+  localparam logic [11:0] DST_LO_ADDRESS = 12'h018;
+  localparam logic [11:0] DST_HI_ADDRESS = 12'h01C;
+  localparam logic [11:0] DESC_CTRL_ADDRESS = 12'h020;
+  localparam logic [11:0] PUSH_ADDRESS = 12'h024;
+  localparam logic [11:0] HEAD_ADDRESS = 12'h030;
+  localparam logic [11:0] POP_ADDRESS = 12'h034;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_4301;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam int STATUS_OK = 0;
+  localparam int STATUS_RAW = 1;
+  localparam int STATUS_DECODE_ERROR = 2;
+  localparam int STATUS_BUS_ERROR = 3;
+  localparam int STATUS_DESC_ERROR = 4;
+
+  // Stimulus changes this long after the rising edge. Verilator runs the bench's own processes ahead of the
+  // design's clocked blocks, so a change right at the edge would be seen by the design in that same edge.
+  localparam real DRIVE_SKEW_NS = 0.1;
+
+  localparam int ACCESS_CYCLE_LIMIT = 4000;
+  localparam longint PROGRESS_CYCLE_LIMIT = 40000;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  // Run options
+  string test = "";
+  string case_folder = "tests/cases";
+  string case_path = "";
+  int seed = 1;
+  real period_ns = 0.909;
+  real high_ns = 0.455;
+  real low_ns = 0.454;
+
+  // Clocks and resets
+  logic clk_core = 0;
+  logic clk_cfg = 0;
+  logic rst_core_n = 0;
+  logic rst_cfg_n = 0;
+
+  // Design ports
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [23:0]  scan_in = 0;
+  logic [23:0]  scan_out;
+  logic         noc_awvalid, noc_awready;
+  logic [3:0]   noc_awid;
+  logic [39:0]  noc_awaddr;
+  logic [7:0]   noc_awlen;
+  logic         noc_wvalid, noc_wready;
+  logic [255:0] noc_wdata;
+  logic [31:0]  noc_wstrb;
+  logic         noc_wlast;
+  logic         noc_bvalid, noc_bready;
+  logic [3:0]   noc_bid;
+  logic [1:0]   noc_bresp;
+  logic         noc_arvalid, noc_arready;
+  logic [3:0]   noc_arid;
+  logic [39:0]  noc_araddr;
+  logic [7:0]   noc_arlen;
+  logic         noc_rvalid, noc_rready;
+  logic [3:0]   noc_rid;
+  logic [255:0] noc_rdata;
+  logic [1:0]   noc_rresp;
+  logic         noc_rlast;
+  logic         cfg_awvalid = 0;
+  logic         cfg_awready;
+  logic [11:0]  cfg_awaddr = 0;
+  logic         cfg_wvalid = 0;
+  logic         cfg_wready;
+  logic [31:0]  cfg_wdata = 0;
+  logic [3:0]   cfg_wstrb = 0;
+  logic         cfg_bvalid;
+  logic         cfg_bready = 0;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_arvalid = 0;
+  logic         cfg_arready;
+  logic [11:0]  cfg_araddr = 0;
+  logic         cfg_rvalid;
+  logic         cfg_rready = 0;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+  logic         irq;
+  logic [3:0]   sts_lane_busy;
+  logic [3:0]   sts_desc_level;
+  logic [3:0]   sts_cmpl_level;
+
+  lzc_top dut (
+    .clk_core(clk_core), .clk_cfg(clk_cfg), .rst_core_n(rst_core_n), .rst_cfg_n(rst_cfg_n),
+    .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .noc_awvalid(noc_awvalid), .noc_awready(noc_awready), .noc_awid(noc_awid), .noc_awaddr(noc_awaddr),
+    .noc_awlen(noc_awlen),
+    .noc_wvalid(noc_wvalid), .noc_wready(noc_wready), .noc_wdata(noc_wdata), .noc_wstrb(noc_wstrb),
+    .noc_wlast(noc_wlast),
+    .noc_bvalid(noc_bvalid), .noc_bready(noc_bready), .noc_bid(noc_bid), .noc_bresp(noc_bresp),
+    .noc_arvalid(noc_arvalid), .noc_arready(noc_arready), .noc_arid(noc_arid), .noc_araddr(noc_araddr),
+    .noc_arlen(noc_arlen),
+    .noc_rvalid(noc_rvalid), .noc_rready(noc_rready), .noc_rid(noc_rid), .noc_rdata(noc_rdata),
+    .noc_rresp(noc_rresp), .noc_rlast(noc_rlast),
+    .cfg_awvalid(cfg_awvalid), .cfg_awready(cfg_awready), .cfg_awaddr(cfg_awaddr),
+    .cfg_wvalid(cfg_wvalid), .cfg_wready(cfg_wready), .cfg_wdata(cfg_wdata), .cfg_wstrb(cfg_wstrb),
+    .cfg_bvalid(cfg_bvalid), .cfg_bready(cfg_bready), .cfg_bresp(cfg_bresp),
+    .cfg_arvalid(cfg_arvalid), .cfg_arready(cfg_arready), .cfg_araddr(cfg_araddr),
+    .cfg_rvalid(cfg_rvalid), .cfg_rready(cfg_rready), .cfg_rdata(cfg_rdata), .cfg_rresp(cfg_rresp),
+    .irq(irq), .sts_lane_busy(sts_lane_busy), .sts_desc_level(sts_desc_level), .sts_cmpl_level(sts_cmpl_level));
+
+  lzc_tb_noc_memory memory (
+    .clk(clk_core), .rst_n(rst_core_n),
+    .awvalid(noc_awvalid), .awready(noc_awready), .awid(noc_awid), .awaddr(noc_awaddr), .awlen(noc_awlen),
+    .wvalid(noc_wvalid), .wready(noc_wready), .wdata(noc_wdata), .wstrb(noc_wstrb), .wlast(noc_wlast),
+    .bvalid(noc_bvalid), .bready(noc_bready), .bid(noc_bid), .bresp(noc_bresp),
+    .arvalid(noc_arvalid), .arready(noc_arready), .arid(noc_arid), .araddr(noc_araddr), .arlen(noc_arlen),
+    .rvalid(noc_rvalid), .rready(noc_rready), .rid(noc_rid), .rdata(noc_rdata), .rresp(noc_rresp),
+    .rlast(noc_rlast));
+
+  // Case data
+  int descriptor_count = 0;
+  logic [127:0] descriptor_lines [0:MAX_DESCRIPTORS-1];
+  logic [127:0] completion_lines [0:MAX_DESCRIPTORS-1];
+  logic [7:0] d_tag [0:MAX_DESCRIPTORS-1];
+  logic [7:0] d_op [0:MAX_DESCRIPTORS-1];
+  logic [15:0] d_length [0:MAX_DESCRIPTORS-1];
+  logic [39:0] d_source [0:MAX_DESCRIPTORS-1];
+  logic [39:0] d_destination [0:MAX_DESCRIPTORS-1];
+  logic [15:0] d_flags [0:MAX_DESCRIPTORS-1];
+  bit d_valid [0:MAX_DESCRIPTORS-1];
+  bit d_needs_lane [0:MAX_DESCRIPTORS-1];
+  bit d_raw_expand [0:MAX_DESCRIPTORS-1];
+  bit d_push_tried [0:MAX_DESCRIPTORS-1];
+  bit d_pushed [0:MAX_DESCRIPTORS-1];
+  bit d_completed [0:MAX_DESCRIPTORS-1];
+  bit d_fetched [0:MAX_DESCRIPTORS-1];
+  bit d_ambiguous [0:MAX_DESCRIPTORS-1];
+  int d_busy_periods [0:MAX_DESCRIPTORS-1];
+  int d_cycles [0:MAX_DESCRIPTORS-1];
+  int tag_descriptor [0:255];
+
+  int expected_count = 0;
+  bit expected_present [0:255];
+  int expected_status [0:255];
+  int expected_length [0:255];
+  bit tag_seen [0:255];
+  int completions_seen = 0;
+
+  logic [255:0] expected_words [0:WORDS-1];
+  logic [3:0] mask_words [0:WORDS-1];
+  int three_byte_tag = -1;
+
+  // Bench state
+  longint core_cycle = 0;
+  longint last_completion_cycle = 0;
+  bit core_reset_done = 0;
+  bit pushes_halted = 0;
+  bit pop_enabled = 1;
+  int push_refusals = 0;
+  int accesses_since_cfg_reset = 0;
+  int accesses_since_core_reset = 0;
+  logic [31:0] cfg_random_state = 32'h2545_F491;
+
+  function automatic void fail(input string text);
+    $display("BENCH FAIL %s: %s (time %0.3f ns, core cycle %0d)", test, text, $realtime, core_cycle);
+    $finish;
+  endfunction
+
+  function automatic int unsigned cfg_random();
+    logic [31:0] x;
+    x = cfg_random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    cfg_random_state = x;
+    return x;
+  endfunction
+
+  // Clocks: clk_cfg is clk_core divided by two, rising with every other clk_core edge
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns);
+      clk_core = 1;
+      clk_cfg = !clk_cfg;
+      #(high_ns);
+      clk_core = 0;
+    end
+  end
+
+  always @(posedge clk_core) core_cycle <= core_cycle + 1;
+
+  // Status history, one entry for each clk_core cycle
+  logic [11:0] status_history [0:1023];
+  initial for (int i = 0; i < 1024; i++) status_history[i] = 0;
+  always @(posedge clk_core) status_history[core_cycle % 1024] <= {sts_cmpl_level, sts_desc_level, sts_lane_busy};
+
+  // Whether some cycle of [first, last) had the masked status equal to (0), at least (1) or below (2) value
+  function automatic bit status_seen(input longint first, input longint last, input logic [11:0] mask,
+                                     input logic [11:0] value, input int relation);
+    if (last - first > 1000) first = last - 1000;
+    for (longint c = first; c < last; c++) begin
+      logic [11:0] entry;
+      entry = status_history[c % 1024] & mask;
+      if (relation == 0 && entry == value) return 1;
+      if (relation == 1 && entry >= value) return 1;
+      if (relation == 2 && entry < value) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Core side monitors: reset values, levels, irq and lane busy periods
+  bit core_checking = 0;
+  bit core_reset_before = 0;
+  bit irq_known = 0;
+  bit irq_enable = 0;
+  int irq_known_cycles = 0;
+  bit [4:0] irq_expected_history = 0;
+  bit [4:0] irq_history = 0;
+
+  bit busy_before [0:3];
+  int busy_count [0:3];
+  int lane_page [0:3];
+  bit lane_page_fresh [0:3];
+  int busy_page [0:3];
+  int busy_periods = 0;
+  bit lane_used [0:3];
+  int lanes_busy_together = 0;
+  int longest_compress = 0;
+  int longest_expand = 0;
+  int three_byte_cycles = -1;
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      busy_before[i] = 0;
+      busy_count[i] = 0;
+      lane_page[i] = -1;
+      lane_page_fresh[i] = 0;
+      busy_page[i] = -1;
+      lane_used[i] = 0;
+    end
+  end
+
+  function automatic string page_kind(input int j);
+    if (j < 0) return "unknown";
+    if (d_op[j][0] == 0) return "compress";
+    return d_raw_expand[j] ? "raw expand" : "expand";
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (core_checking && core_reset_before &&
+        (irq || sts_lane_busy != 0 || sts_desc_level != 0 || sts_cmpl_level != 0))
+      fail($sformatf("during core reset irq %0b sts_lane_busy %b sts_desc_level %0d sts_cmpl_level %0d",
+                     irq, sts_lane_busy, sts_desc_level, sts_cmpl_level));
+
+    if (!rst_core_n) begin
+      core_checking = 1;
+      irq_known = 0;
+      irq_known_cycles = 0;
+      for (int i = 0; i < 4; i++) begin
+        busy_before[i] = 0;
+        lane_page_fresh[i] = 0;
+      end
+    end else if (core_checking) begin
+      int together;
+
+      if (sts_desc_level > 8 || sts_cmpl_level > 8)
+        fail($sformatf("queue level out of range: sts_desc_level %0d sts_cmpl_level %0d", sts_desc_level, sts_cmpl_level));
+
+      // irq follows IRQ_EN and a non-empty completion queue; the two flops may differ by up to two cycles
+      irq_expected_history = {irq_expected_history[3:0], irq_enable && sts_cmpl_level != 0};
+      irq_history = {irq_history[3:0], irq};
+      if (irq_known) irq_known_cycles++;
+      else irq_known_cycles = 0;
+      if (irq_known_cycles > 5 && irq_history[2] != irq_expected_history[0] && irq_history[2] != irq_expected_history[1] &&
+          irq_history[2] != irq_expected_history[2] && irq_history[2] != irq_expected_history[3] &&
+          irq_history[2] != irq_expected_history[4])
+        fail($sformatf("irq %0b with IRQ_EN %0b and sts_cmpl_level %0d over five cycles", irq_history[2], irq_enable,
+                       sts_cmpl_level));
+
+      // Page fetches: the first burst of a page starts at its source address
+      if (noc_arvalid && noc_arready && noc_arid < 4) begin
+        int found;
+        found = -1;
+        for (int j = 0; j < descriptor_count; j++) begin
+          if (d_push_tried[j] && d_valid[j] && !d_fetched[j] && d_source[j] == noc_araddr) begin
+            if (found < 0) found = j;
+            else d_ambiguous[found] = 1;
+          end
+        end
+        if (found >= 0) begin
+          d_fetched[found] = 1;
+          lane_page[noc_arid] = found;
+          lane_page_fresh[noc_arid] = 1;
+        end
+      end
+
+      // Lane busy periods
+      together = 0;
+      for (int i = 0; i < 4; i++) begin
+        if (sts_lane_busy[i]) together++;
+        if (sts_lane_busy[i] && !busy_before[i]) begin
+          if (!lane_page_fresh[i]) fail($sformatf("lane %0d turned busy with no page fetched for it", i));
+          busy_page[i] = lane_page[i];
+          lane_page_fresh[i] = 0;
+          if (d_raw_expand[busy_page[i]] && !d_ambiguous[busy_page[i]])
+            fail($sformatf("lane %0d started on the raw expand page with tag %0d", i, d_tag[busy_page[i]]));
+          d_busy_periods[busy_page[i]]++;
+          busy_count[i] = 1;
+          busy_periods++;
+          lane_used[i] = 1;
+        end else if (sts_lane_busy[i]) begin
+          busy_count[i]++;
+        end else if (busy_before[i]) begin
+          int j;
+          j = busy_page[i];
+          d_cycles[j] = busy_count[i];
+          $display("page tag %0d (%s) on lane %0d took %0d cycles", d_tag[j], page_kind(j), i, busy_count[i]);
+          if (!d_ambiguous[j]) begin
+            if (d_op[j][0] == 0 && busy_count[i] > longest_compress) longest_compress = busy_count[i];
+            if (d_op[j][0] == 1 && busy_count[i] > longest_expand) longest_expand = busy_count[i];
+            if (d_tag[j] == three_byte_tag) three_byte_cycles = busy_count[i];
+          end
+        end
+        busy_before[i] = sts_lane_busy[i];
+      end
+      if (together > lanes_busy_together) lanes_busy_together = together;
+    end
+
+    core_reset_before = !rst_core_n;
+  end
+
+  // AXI4-Lite monitor on clk_cfg
+  bit cfg_checking = 0;
+  bit cfg_reset_before = 0;
+  bit core_reset_seen_by_cfg = 0;
+  int cfg_aw_taken = 0;
+  int cfg_w_taken = 0;
+  int cfg_b_given = 0;
+  int cfg_ar_taken = 0;
+  int cfg_r_given = 0;
+  logic last_bvalid = 0, last_bready = 0, last_rvalid = 0, last_rready = 0;
+  logic [1:0] last_bresp = 0, last_rresp = 0;
+  logic [31:0] last_rdata = 0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_checking && (cfg_reset_before || core_reset_seen_by_cfg)) begin
+      if (cfg_awready || cfg_wready || cfg_arready)
+        fail($sformatf("cfg ready high in reset: awready %0b wready %0b arready %0b (rst_cfg_n %0b rst_core_n %0b)",
+                       cfg_awready, cfg_wready, cfg_arready, !cfg_reset_before, !core_reset_seen_by_cfg));
+      if (cfg_bvalid || cfg_rvalid)
+        fail($sformatf("cfg response in reset: bvalid %0b rvalid %0b (rst_cfg_n %0b rst_core_n %0b)",
+                       cfg_bvalid, cfg_rvalid, !cfg_reset_before, !core_reset_seen_by_cfg));
+    end
+
+    if (!rst_cfg_n) begin
+      cfg_checking = 1;
+      cfg_aw_taken = 0;
+      cfg_w_taken = 0;
+      cfg_b_given = 0;
+      cfg_ar_taken = 0;
+      cfg_r_given = 0;
+    end else if (cfg_checking) begin
+      if (last_bvalid && !last_bready && (!cfg_bvalid || cfg_bresp != last_bresp))
+        fail("cfg B changed before it was taken");
+      if (last_rvalid && !last_rready && (!cfg_rvalid || cfg_rresp != last_rresp || cfg_rdata != last_rdata))
+        fail("cfg R changed before it was taken");
+      if (cfg_bvalid && cfg_b_given >= cfg_aw_taken)
+        fail("cfg B with no write address taken");
+      if (cfg_bvalid && cfg_b_given >= cfg_w_taken)
+        fail("cfg B with no write data taken");
+      if (cfg_rvalid && cfg_r_given >= cfg_ar_taken)
+        fail("cfg R with no read taken");
+      if (cfg_bvalid && cfg_bready) cfg_b_given++;
+      if (cfg_rvalid && cfg_rready) cfg_r_given++;
+      if (cfg_awvalid && cfg_awready) cfg_aw_taken++;
+      if (cfg_wvalid && cfg_wready) cfg_w_taken++;
+      if (cfg_arvalid && cfg_arready) cfg_ar_taken++;
+    end
+
+    cfg_reset_before = !rst_cfg_n;
+    core_reset_seen_by_cfg = !rst_core_n;
+    last_bvalid = cfg_bvalid;
+    last_bready = cfg_bready;
+    last_bresp = cfg_bresp;
+    last_rvalid = cfg_rvalid;
+    last_rready = cfg_rready;
+    last_rresp = cfg_rresp;
+    last_rdata = cfg_rdata;
+  end
+
+  // AXI4-Lite manager. Each task starts and ends in the drive slot, DRIVE_SKEW_NS after a rising edge of
+  // clk_cfg: it samples the design at the edge and changes its own outputs only in the slot after it.
+  longint access_start = 0;
+  longint access_end = 0;
+
+  task automatic cfg_cycle();
+    @(posedge clk_cfg);
+    #(DRIVE_SKEW_NS);
+  endtask
+
+  task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                           output logic [1:0] response);
+    int order;
+    int ready_delay;
+    int waited;
+    bit address_done;
+    bit data_done;
+    bit address_taken;
+    bit data_taken;
+    bit answered;
+
+    // Address and data together, address first or data first
+    order = cfg_random() % 3;
+    address_done = 0;
+    data_done = 0;
+    waited = 0;
+    access_start = core_cycle;
+    if (address == CTRL_ADDRESS) irq_known = 0;
+    if (order != 2) begin
+      cfg_awvalid = 1;
+      cfg_awaddr = address;
+    end
+    if (order != 1) begin
+      cfg_wvalid = 1;
+      cfg_wdata = data;
+      cfg_wstrb = strobes;
+    end
+    while (!(address_done && data_done)) begin
+      @(posedge clk_cfg);
+      address_taken = cfg_awvalid && cfg_awready;
+      data_taken = cfg_wvalid && cfg_wready;
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > ACCESS_CYCLE_LIMIT) fail($sformatf("cfg write of 0x%03h not taken", address));
+      if (address_taken) begin
+        address_done = 1;
+        cfg_awvalid = 0;
+        cfg_awaddr = cfg_random();
+      end
+      if (data_taken) begin
+        data_done = 1;
+        cfg_wvalid = 0;
+        cfg_wdata = cfg_random();
+        cfg_wstrb = cfg_random();
+      end
+      if (order == 1 && address_done && !data_done && !cfg_wvalid) begin
+        cfg_wvalid = 1;
+        cfg_wdata = data;
+        cfg_wstrb = strobes;
+      end
+      if (order == 2 && data_done && !address_done && !cfg_awvalid) begin
+        cfg_awvalid = 1;
+        cfg_awaddr = address;
+      end
+    end
+
+    // Response, with bready held back for a cycle or two at times
+    ready_delay = cfg_random() % 3;
+    cfg_bready = ready_delay == 0;
+    answered = 0;
+    while (!answered) begin
+      @(posedge clk_cfg);
+      if (cfg_bvalid && cfg_bready) begin
+        answered = 1;
+        response = cfg_bresp;
+      end
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > ACCESS_CYCLE_LIMIT) fail($sformatf("cfg write of 0x%03h not answered", address));
+      if (answered) cfg_bready = 0;
+      if (ready_delay > 0) begin
+        ready_delay--;
+        if (ready_delay == 0) cfg_bready = 1;
+      end
+    end
+    access_end = core_cycle;
+    accesses_since_cfg_reset++;
+    accesses_since_core_reset++;
+    if (address == CTRL_ADDRESS) begin
+      if (response == OKAY && strobes == 4'hF) irq_enable = data[0];
+      irq_known = 1;
+    end
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    int ready_delay;
+    int waited;
+    bit taken;
+    bit answered;
+
+    waited = 0;
+    taken = 0;
+    access_start = core_cycle;
+    cfg_arvalid = 1;
+    cfg_araddr = address;
+    while (!taken) begin
+      @(posedge clk_cfg);
+      taken = cfg_arvalid && cfg_arready;
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > ACCESS_CYCLE_LIMIT) fail($sformatf("cfg read of 0x%03h not taken", address));
+    end
+    cfg_arvalid = 0;
+    cfg_araddr = cfg_random();
+
+    ready_delay = cfg_random() % 3;
+    cfg_rready = ready_delay == 0;
+    answered = 0;
+    while (!answered) begin
+      @(posedge clk_cfg);
+      if (cfg_rvalid && cfg_rready) begin
+        answered = 1;
+        data = cfg_rdata;
+        response = cfg_rresp;
+      end
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > ACCESS_CYCLE_LIMIT) fail($sformatf("cfg read of 0x%03h not answered", address));
+      if (answered) cfg_rready = 0;
+      if (ready_delay > 0) begin
+        ready_delay--;
+        if (ready_delay == 0) cfg_rready = 1;
+      end
+    end
+    access_end = core_cycle;
+    accesses_since_cfg_reset++;
+    accesses_since_core_reset++;
+  endtask
+
+  // Checked accesses
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                              input logic [1:0] expected);
+    logic [1:0] response;
+    cfg_write(address, data, strobes, response);
+    if (response != expected)
+      fail($sformatf("write of 0x%08h with strobes %b to 0x%03h answered %0d, expected %0d", data, strobes, address,
+                     response, expected));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected_data,
+                             input logic [1:0] expected);
+    logic [31:0] data;
+    logic [1:0] response;
+    cfg_read(address, data, response);
+    if (response != expected || data != expected_data)
+      fail($sformatf("read of 0x%03h gave 0x%08h response %0d, expected 0x%08h response %0d", address, data, response,
+                     expected_data, expected));
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    logic [1:0] response;
+    cfg_read(STATUS_ADDRESS, value, response);
+    if (response != OKAY) fail($sformatf("STATUS read answered %0d", response));
+    if ((value & 32'hFFF0_F0F0) != 0) fail($sformatf("STATUS 0x%08h has unused bits set", value));
+    if (!status_seen(access_start, access_end, 12'hFFF, {value[19:16], value[11:8], value[3:0]}, 0))
+      fail($sformatf("STATUS 0x%08h matches no cycle of the sts_ outputs during the read", value));
+  endtask
+
+  // One more read when the access count since the reset of a domain has the wrong parity
+  task automatic set_parity(input int count, input int wanted);
+    if (count % 2 != wanted) expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+  endtask
+
+  // Descriptors
+  task automatic stage_descriptor(input int j);
+    expect_write(SRC_LO_ADDRESS, d_source[j][31:0], 4'hF, OKAY);
+    expect_write(SRC_HI_ADDRESS, {24'h0, d_source[j][39:32]}, 4'hF, OKAY);
+    expect_write(DST_LO_ADDRESS, d_destination[j][31:0], 4'hF, OKAY);
+    expect_write(DST_HI_ADDRESS, {24'h0, d_destination[j][39:32]}, 4'hF, OKAY);
+    expect_write(DESC_CTRL_ADDRESS, {d_tag[j], d_op[j], 3'b000, d_length[j][12:0]}, 4'hF, OKAY);
+  endtask
+
+  // Push descriptor j; a refused push is retried later with DESC_PUSH alone. wanted_parity >= 0 makes the
+  // push the access that leaves the count since a cfg reset (or core reset) with that parity.
+  bit push_retry = 0;
+
+  task automatic push_descriptor(input int j, input int wanted_parity, input bit core_count);
+    logic [1:0] response;
+    if (!push_retry) stage_descriptor(j);
+    if (wanted_parity >= 0)
+      set_parity((core_count ? accesses_since_core_reset : accesses_since_cfg_reset) + 1, wanted_parity);
+    d_push_tried[j] = 1;
+    cfg_write(PUSH_ADDRESS, 32'h0, 4'hF, response);
+    if (response == OKAY) begin
+      d_pushed[j] = 1;
+      push_retry = 0;
+    end else if (response == SLVERR) begin
+      if (!status_seen(access_start, access_end, 12'h0F0, 12'h080, 0))
+        fail($sformatf("push of tag %0d refused while sts_desc_level was below 8", d_tag[j]));
+      push_refusals++;
+      push_retry = 1;
+    end else begin
+      fail($sformatf("push of tag %0d answered %0d", d_tag[j], response));
+    end
+  endtask
+
+  // A descriptor with flag bit 2 waits for every earlier one
+  function automatic bit may_push(input int j);
+    if (!d_flags[j][2]) return 1;
+    for (int i = 0; i < j; i++)
+      if (!d_completed[i] && !(core_reset_done && d_flags[i][3])) return 0;
+    return 1;
+  endfunction
+
+  // Completions
+  task automatic check_completion(input logic [31:0] head);
+    int tag;
+    int status;
+    int length;
+    int j;
+    tag = head[31:24];
+    status = head[18:16];
+    length = head[12:0];
+    j = tag_descriptor[tag];
+    if (head[23:19] != 0 || head[14:13] != 0) fail($sformatf("CMPL_HEAD 0x%08h has unused bits set", head));
+    if (!expected_present[tag]) begin
+      if (j >= 0 && d_flags[j][3] && !core_reset_done && test == "reset_core") begin
+        $display("completion of tag %0d before the core reset: status %0d length %0d", tag, status, length);
+        return;
+      end
+      if (j >= 0 && d_flags[j][3] && test == "reset_core")
+        fail($sformatf("completion of tag %0d, pushed before the core reset, came after it", tag));
+      fail($sformatf("unexpected completion: tag %0d status %0d length %0d", tag, status, length));
+    end
+    if (tag_seen[tag]) fail($sformatf("second completion of tag %0d: status %0d length %0d", tag, status, length));
+    if (status != expected_status[tag] || length != expected_length[tag])
+      fail($sformatf("completion of tag %0d: status %0d length %0d, expected status %0d length %0d", tag, status, length,
+                     expected_status[tag], expected_length[tag]));
+    if (j >= 0 && !d_pushed[j]) fail($sformatf("completion of tag %0d, which was never pushed", tag));
+    if (j >= 0 && !d_ambiguous[j]) begin
+      if (d_needs_lane[j] && status != STATUS_BUS_ERROR && d_busy_periods[j] != 1)
+        fail($sformatf("tag %0d completed with %0d lane busy periods, expected one", tag, d_busy_periods[j]));
+      if (!d_needs_lane[j] && d_busy_periods[j] != 0)
+        fail($sformatf("tag %0d needs no lane but a lane was busy with it", tag));
+    end
+    if (j >= 0) check_written(j, status, length);
+    tag_seen[tag] = 1;
+    completions_seen++;
+    if (j >= 0) d_completed[j] = 1;
+    last_completion_cycle = core_cycle;
+  endtask
+
+  // Beats written to the page's destination: none after a decode error or a read error, else the whole result
+  task automatic check_written(input int j, input int status, input int length);
+    int beats;
+    int wanted;
+    beats = memory.descriptor_write_beats[j];
+    wanted = -1;
+    if (status == STATUS_DECODE_ERROR || status == STATUS_DESC_ERROR) wanted = 0;
+    if (status == STATUS_BUS_ERROR && memory.read_error_given[j]) wanted = 0;
+    if (status == STATUS_OK || status == STATUS_RAW) wanted = (length + 31) / 32;
+    if (wanted >= 0 && beats != wanted)
+      fail($sformatf("tag %0d completed with status %0d length %0d after %0d beats were written to its destination, expected %0d",
+                     d_tag[j], status, length, beats, wanted));
+  endtask
+
+  // Reads CMPL_HEAD and, when it holds a record and pops are on, checks and pops it; returns whether it did
+  bit pop_parity_wanted = 0;
+  int pop_parity = 0;
+
+  task automatic collect(output bit popped);
+    logic [31:0] head;
+    logic [1:0] response;
+    popped = 0;
+    cfg_read(HEAD_ADDRESS, head, response);
+    if (response != OKAY) fail($sformatf("CMPL_HEAD read answered %0d", response));
+    if (!head[15]) begin
+      if (head != 0) fail($sformatf("CMPL_HEAD 0x%08h without its valid bit is not all zero", head));
+      if (!status_seen(access_start, access_end, 12'hF00, 12'h000, 0))
+        fail("CMPL_HEAD read empty while sts_cmpl_level never fell to 0 during the read");
+      return;
+    end
+    if (!status_seen(access_start, access_end, 12'hF00, 12'h100, 1))
+      fail("CMPL_HEAD read valid while sts_cmpl_level stayed 0 during the read");
+    if (!pop_enabled) return;
+    check_completion(head);
+    if (pop_parity_wanted) set_parity(accesses_since_cfg_reset + 1, pop_parity);
+    cfg_write(POP_ADDRESS, 32'h0, 4'hF, response);
+    if (response != OKAY) fail($sformatf("pop of tag %0d answered %0d", head[31:24], response));
+    popped = 1;
+  endtask
+
+  function automatic bit all_expected_seen();
+    return completions_seen == expected_count;
+  endfunction
+
+  function automatic string missing_tags();
+    string text;
+    text = "";
+    for (int t = 0; t < 256; t++) if (expected_present[t] && !tag_seen[t]) text = {text, $sformatf(" %0d", t)};
+    return text;
+  endfunction
+
+  task automatic check_progress();
+    if (core_cycle - last_completion_cycle > PROGRESS_CYCLE_LIMIT)
+      fail($sformatf("no completion for %0d cycles; tags still missing:%s", PROGRESS_CYCLE_LIMIT, missing_tags()));
+  endtask
+
+  // Resets. Each starts and ends in the drive slot, so the caller's next access is offered in the first cycle
+  // with the reset released.
+  task automatic reset_cfg_domain(input int hold);
+    rst_cfg_n = 0;
+    repeat (hold) cfg_cycle();
+    rst_cfg_n = 1;
+    accesses_since_cfg_reset = 0;
+  endtask
+
+  task automatic reset_core_domain(input int hold, input bit off_cfg_edge);
+    if (off_cfg_edge) begin
+      @(posedge clk_core);
+      #(DRIVE_SKEW_NS);
+    end
+    rst_core_n = 0;
+    core_reset_done = 1;
+    push_retry = 0;
+    memory.drop_flagged_pages();
+    repeat (hold) cfg_cycle();
+    rst_core_n = 1;
+    accesses_since_core_reset = 0;
+  endtask
+
+  // After a core reset the queues are empty and the lanes idle
+  task automatic check_core_reset_state();
+    logic [31:0] value;
+    logic [1:0] response;
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+    read_status(value);
+    if (value != 0) fail($sformatf("STATUS 0x%08h after a core reset", value));
+    cfg_read(CTRL_ADDRESS, value, response);
+    if (response != OKAY || value[31:1] != 0) fail($sformatf("CTRL read 0x%08h response %0d", value, response));
+    irq_enable = value[0];
+    irq_known = 1;
+  endtask
+
+  // Case files
+  task automatic need_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail($sformatf("case file %s is missing", path));
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    int fd;
+    string line;
+    string key;
+    int value;
+
+    for (int i = 0; i < MAX_DESCRIPTORS; i++) begin
+      descriptor_lines[i] = '1;
+      completion_lines[i] = '1;
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      expected_words[i] = 0;
+      mask_words[i] = 4'hF;
+    end
+    foreach (tag_descriptor[t]) begin
+      tag_descriptor[t] = -1;
+      expected_present[t] = 0;
+      tag_seen[t] = 0;
+    end
+
+    need_file({case_path, ".mem"});
+    need_file({case_path, ".desc"});
+    need_file({case_path, ".cmp"});
+    need_file({case_path, ".exp"});
+    need_file({case_path, ".msk"});
+    memory.load({case_path, ".mem"});
+    $readmemh({case_path, ".desc"}, descriptor_lines);
+    $readmemh({case_path, ".cmp"}, completion_lines);
+    $readmemh({case_path, ".exp"}, expected_words);
+    $readmemh({case_path, ".msk"}, mask_words);
+
+    // Optional notes: the tag of the 3-byte-match page
+    fd = $fopen({case_path, ".info"}, "r");
+    if (fd != 0) begin
+      while ($fgets(line, fd) > 0) begin
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_3byte_tag") three_byte_tag = value;
+      end
+      $fclose(fd);
+    end
+
+    descriptor_count = 0;
+    while (descriptor_count < MAX_DESCRIPTORS && descriptor_lines[descriptor_count] !== '1) begin
+      int j;
+      logic [127:0] line_value;
+      int length;
+      j = descriptor_count;
+      line_value = descriptor_lines[j];
+      d_tag[j] = line_value[127:120];
+      d_op[j] = line_value[119:112];
+      d_length[j] = line_value[111:96];
+      d_source[j] = line_value[95:56];
+      d_destination[j] = line_value[55:16];
+      d_flags[j] = line_value[15:0];
+      length = d_length[j][12:0];
+      d_valid[j] = d_source[j][4:0] == 0 && d_destination[j][4:0] == 0 &&
+                   (d_op[j][0] == 0 ? length == 4096 : length >= 1 && length <= 4096);
+      d_raw_expand[j] = d_valid[j] && d_op[j][0] == 1 && length == 4096;
+      d_needs_lane[j] = d_valid[j] && !d_raw_expand[j];
+      d_push_tried[j] = 0;
+      d_pushed[j] = 0;
+      d_completed[j] = 0;
+      d_fetched[j] = 0;
+      d_ambiguous[j] = 0;
+      d_busy_periods[j] = 0;
+      d_cycles[j] = 0;
+      if (tag_descriptor[d_tag[j]] >= 0) fail($sformatf("tag %0d appears twice in the descriptors", d_tag[j]));
+      tag_descriptor[d_tag[j]] = j;
+      memory.add_descriptor(d_source[j], d_destination[j], ((length + 31) / 32) * 32, d_flags[j], d_valid[j]);
+      descriptor_count++;
+    end
+    if (descriptor_count == 0) fail("the case has no descriptors");
+
+    expected_count = 0;
+    while (expected_count < MAX_DESCRIPTORS && completion_lines[expected_count] !== '1) begin
+      logic [127:0] line_value;
+      int tag;
+      line_value = completion_lines[expected_count];
+      tag = line_value[127:120];
+      if (expected_present[tag]) fail($sformatf("tag %0d appears twice in the completions", tag));
+      expected_present[tag] = 1;
+      expected_status[tag] = line_value[119:112];
+      expected_length[tag] = line_value[111:96];
+      expected_count++;
+    end
+    $display("case %s: %0d descriptors, %0d completions", test, descriptor_count, expected_count);
+  endtask
+
+  // Final memory against the expected image, where the mask is 1; words past the mask file are zero
+  task automatic compare_memory();
+    int wrong;
+    wrong = 0;
+    for (int i = 0; i < WORDS; i++) begin
+      if (mask_words[i] == 0) continue;
+      if (memory.words[i] !== expected_words[i]) begin
+        if (wrong < 4)
+          $display("memory word at 0x%05h: got %064h, expected %064h", i * 32, memory.words[i], expected_words[i]);
+        wrong++;
+      end
+    end
+    if (wrong != 0) fail($sformatf("%0d memory words differ from the expected image", wrong));
+  endtask
+
+  // Start, run and finish
+  task automatic start(input bit interrupts);
+    rst_core_n = 0;
+    rst_cfg_n = 0;
+    repeat (12) cfg_cycle();
+    rst_core_n = 1;
+    rst_cfg_n = 1;
+    accesses_since_cfg_reset = 0;
+    accesses_since_core_reset = 0;
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+    expect_write(CTRL_ADDRESS, {31'h0, interrupts}, 4'hF, OKAY);
+    last_completion_cycle = core_cycle;
+  endtask
+
+  // One round of the main loop: a push step when one is due, then a collect step
+  int next_push = 0;
+  int polls = 0;
+
+  task automatic round(output bit pushed, output bit popped);
+    pushed = 0;
+    if (!pushes_halted && next_push < descriptor_count && may_push(next_push)) begin
+      push_descriptor(next_push, -1, 0);
+      if (d_pushed[next_push]) begin
+        pushed = 1;
+        next_push++;
+      end
+    end
+    collect(popped);
+    polls++;
+    if (polls % 16 == 0) begin
+      logic [31:0] value;
+      read_status(value);
+    end
+    check_progress();
+  endtask
+
+  task automatic run_until_done();
+    bit pushed;
+    bit popped;
+    while (next_push < descriptor_count || !all_expected_seen()) round(pushed, popped);
+  endtask
+
+  task automatic finish_run();
+    logic [31:0] value;
+    longint quiet_from;
+
+    // Nothing moves once every page has completed
+    quiet_from = memory.last_activity;
+    repeat (64) cfg_cycle();
+    if (memory.last_activity != quiet_from || memory.busy() || noc_arvalid || noc_awvalid || noc_wvalid)
+      fail("NoC traffic after the last completion");
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+    read_status(value);
+    if (value != 0) fail($sformatf("STATUS 0x%08h at the end, expected 0", value));
+    if (irq) fail("irq high with an empty completion queue");
+
+    // Lane busy periods against the completions
+    for (int j = 0; j < descriptor_count; j++)
+      if (d_completed[j] && d_needs_lane[j] && !d_ambiguous[j] && expected_status[d_tag[j]] != STATUS_BUS_ERROR &&
+          d_busy_periods[j] != 1)
+        fail($sformatf("tag %0d had %0d lane busy periods", d_tag[j], d_busy_periods[j]));
+
+    compare_memory();
+    $display("%0d completions checked, %0d lane busy periods, %0d refused pushes, up to %0d lanes busy together",
+             completions_seen, busy_periods, push_refusals, lanes_busy_together);
+  endtask
+
+  // Runs
+  task automatic run_workload();
+    start(1);
+    run_until_done();
+    finish_run();
+    for (int i = 0; i < 4; i++) if (!lane_used[i]) fail($sformatf("lane %0d was never used", i));
+    if (lanes_busy_together < 4) fail("the four lanes were never busy together");
+    if (longest_compress == 0 || longest_expand == 0) fail("no compress or no expand page was measured");
+    $display("FIGURE compress_page_cycles %0d", longest_compress);
+    $display("FIGURE expand_page_cycles %0d", longest_expand);
+  endtask
+
+  task automatic run_short_matches();
+    start(1);
+    run_until_done();
+    finish_run();
+    if (three_byte_tag < 0 || three_byte_cycles < 0) fail("the 3-byte-match page was not measured");
+    $display("FIGURE expand_3byte_cycles %0d", three_byte_cycles);
+  endtask
+
+  task automatic run_plain();
+    start(1);
+    run_until_done();
+    finish_run();
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] value;
+
+    // Empty completion queue
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+    expect_write(POP_ADDRESS, 32'h0, 4'hF, SLVERR);
+
+    // Read-only, write-only and unmapped addresses
+    expect_write(ID_ADDRESS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+    expect_write(STATUS_ADDRESS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(HEAD_ADDRESS, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_read(PUSH_ADDRESS, 32'h0, SLVERR);
+    expect_read(POP_ADDRESS, 32'h0, SLVERR);
+    expect_read(12'h00C, 32'h0, SLVERR);
+    expect_read(12'h028, 32'h0, SLVERR);
+    expect_read(12'h038, 32'h0, SLVERR);
+    expect_read(12'hFFC, 32'h0, SLVERR);
+    expect_write(12'h00C, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    expect_write(12'h800, 32'hFFFF_FFFF, 4'hF, SLVERR);
+
+    // Register widths and partial strobes
+    expect_write(CTRL_ADDRESS, 32'hFFFF_FFFE, 4'hF, OKAY);
+    expect_read(CTRL_ADDRESS, 32'h0, OKAY);
+    expect_write(CTRL_ADDRESS, 32'h0000_0001, 4'h1, SLVERR);
+    expect_read(CTRL_ADDRESS, 32'h0, OKAY);
+    expect_write(SRC_LO_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_write(SRC_HI_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_write(DST_LO_ADDRESS, 32'hA5A5_5A5A, 4'hF, OKAY);
+    expect_write(DST_HI_ADDRESS, 32'h1234_5678, 4'hF, OKAY);
+    expect_write(DESC_CTRL_ADDRESS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    expect_write(DST_LO_ADDRESS, 32'h0000_0000, 4'h3, SLVERR);
+    expect_read(SRC_LO_ADDRESS, 32'hFFFF_FFFF, OKAY);
+    expect_read(SRC_HI_ADDRESS, 32'h0000_00FF, OKAY);
+    expect_read(DST_LO_ADDRESS, 32'hA5A5_5A5A, OKAY);
+    expect_read(DST_HI_ADDRESS, 32'h0000_0078, OKAY);
+    expect_read(DESC_CTRL_ADDRESS, 32'hFF01_1FFF, OKAY);
+    read_status(value);
+    if (value != 0) fail($sformatf("STATUS 0x%08h before any push", value));
+
+    // A push or pop with partial strobes has no effect
+    stage_descriptor(0);
+    expect_write(PUSH_ADDRESS, 32'h0, 4'hE, SLVERR);
+    expect_write(POP_ADDRESS, 32'h0, 4'h7, SLVERR);
+    read_status(value);
+    if (value != 0) fail($sformatf("STATUS 0x%08h after a push with partial strobes", value));
+  endtask
+
+  task automatic run_queue_full();
+    bit pushed;
+    bit popped;
+    longint waited_from;
+
+    start(0);
+    register_checks();
+
+    // Fill the descriptor queue without popping, with interrupts off
+    pop_enabled = 0;
+    while (next_push < descriptor_count && push_refusals == 0) round(pushed, popped);
+    if (push_refusals == 0) fail("the descriptor queue never refused a push");
+    pushes_halted = 1;
+    waited_from = core_cycle;
+    while (sts_cmpl_level == 0) begin
+      cfg_cycle();
+      if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("no completion while the queue was full");
+    end
+    repeat (40) cfg_cycle();
+    if (irq) fail("irq high with IRQ_EN clear");
+
+    // Interrupts on, then pops and the refused push again
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+    waited_from = core_cycle;
+    while (!irq) begin
+      cfg_cycle();
+      if (core_cycle - waited_from > 16) fail("irq did not rise after IRQ_EN was set");
+    end
+    pop_enabled = 1;
+    pushes_halted = 0;
+    last_completion_cycle = core_cycle;
+    while (completions_seen < 3) round(pushed, popped);
+    expect_write(CTRL_ADDRESS, 32'h0, 4'hF, OKAY);
+    while (completions_seen < 8) round(pushed, popped);
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+    run_until_done();
+    finish_run();
+    expect_write(POP_ADDRESS, 32'h0, 4'hF, SLVERR);
+  endtask
+
+  // Bit 3 marks the descriptors pushed before the reset
+  function automatic int last_flagged();
+    int last;
+    last = -1;
+    for (int j = 0; j < descriptor_count; j++) if (d_flags[j][3]) last = j;
+    return last;
+  endfunction
+
+  task automatic push_flagged(input bit core_count);
+    bit pushed;
+    bit popped;
+    int last;
+    last = last_flagged();
+    if (last < 0) fail("the case has no descriptor with flag bit 3");
+    while (next_push < last) round(pushed, popped);
+
+    // Pages in flight: wait for the first write burst before the last push
+    if (core_count) begin
+      longint waited_from;
+      waited_from = core_cycle;
+      while (memory.write_beats_seen == 0) begin
+        collect(popped);
+        check_progress();
+        if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("no write traffic before the core reset");
+      end
+    end
+    do push_descriptor(last, 1, core_count); while (!d_pushed[last]);
+    next_push = last + 1;
+  endtask
+
+  task automatic run_reset_cfg();
+    bit pushed;
+    bit popped;
+    logic [31:0] status;
+    longint waited_from;
+
+    start(1);
+
+    // First reset after an odd count, the last access a push
+    push_flagged(0);
+    if (accesses_since_cfg_reset % 2 != 1) fail("bench: odd access count expected before the first cfg reset");
+    reset_cfg_domain(7);
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+
+    // Second reset after an even count, the last access a pop that leaves a record behind, so a replayed pop
+    // would lose that record
+    waited_from = core_cycle;
+    while (sts_cmpl_level < 2) begin
+      cfg_cycle();
+      if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("two completions never stood in the queue together");
+    end
+    pop_parity_wanted = 1;
+    pop_parity = 0;
+    popped = 0;
+    while (!popped) begin
+      collect(popped);
+      check_progress();
+    end
+    pop_parity_wanted = 0;
+    if (accesses_since_cfg_reset % 2 != 0) fail("bench: even access count expected before the second cfg reset");
+    reset_cfg_domain(5);
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    // Third reset after an odd count, right after the last push
+    while (next_push < descriptor_count - 1) round(pushed, popped);
+    do push_descriptor(descriptor_count - 1, 1, 0); while (!d_pushed[descriptor_count - 1]);
+    next_push = descriptor_count;
+    if (accesses_since_cfg_reset % 2 != 1) fail("bench: odd access count expected before the third cfg reset");
+    reset_cfg_domain(6);
+    read_status(status);
+
+    run_until_done();
+    finish_run();
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+    bit answered;
+
+    start(1);
+
+    // First reset in mid-traffic after an odd count, the last access a push; an access in the first cycle after it
+    push_flagged(1);
+    if (accesses_since_core_reset % 2 != 1) fail("bench: odd access count expected before the first core reset");
+    reset_core_domain(7, 1);
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+    check_core_reset_state();
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    // Second reset after an even count, while a read is taken and not yet answered: it is answered SLVERR with data 0
+    set_parity(accesses_since_core_reset, 0);
+    access_start = core_cycle;
+    cfg_arvalid = 1;
+    cfg_araddr = ID_ADDRESS;
+    taken = 0;
+    while (!taken) begin
+      @(posedge clk_cfg);
+      taken = cfg_arvalid && cfg_arready;
+      #(DRIVE_SKEW_NS);
+    end
+    cfg_arvalid = 0;
+    reset_core_domain(6, 0);
+    cfg_rready = 1;
+    answered = 0;
+    while (!answered) begin
+      @(posedge clk_cfg);
+      if (cfg_rvalid) begin
+        answered = 1;
+        data = cfg_rdata;
+        response = cfg_rresp;
+      end
+      #(DRIVE_SKEW_NS);
+    end
+    cfg_rready = 0;
+    if (response != SLVERR || data != 0)
+      fail($sformatf("read cut by a core reset answered 0x%08h response %0d, expected 0 and SLVERR", data, response));
+    check_core_reset_state();
+
+    // Third reset after an odd count, with a write held valid through the reset
+    set_parity(accesses_since_core_reset, 1);
+    rst_core_n = 0;
+    memory.drop_flagged_pages();
+    fork
+      begin
+        repeat (8) cfg_cycle();
+        rst_core_n = 1;
+      end
+    join_none
+    repeat (2) cfg_cycle();
+    accesses_since_core_reset = 0;
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+    if (rst_core_n !== 1) fail("bench: the write finished before the core reset ended");
+    expect_read(CTRL_ADDRESS, 32'h1, OKAY);
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+
+    run_until_done();
+    finish_run();
+  endtask
+
+  // Main sequence
+  initial begin
+    if (!$value$plusargs("test=%s", test)) test = "";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    cfg_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (cfg_random_state == 0) cfg_random_state = 1;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    case_path = {case_folder, "/", test};
+    if (test == "") fail("no +test given");
+
+    case (test)
+      "backpressure": memory.configure(30, 1, seed);
+      "bus_errors": memory.configure(10, 1, seed);
+      "reset_core", "reset_cfg": memory.configure(5, 1, seed);
+      default: memory.configure(0, 0, seed);
+    endcase
+    load_case();
+
+    fork
+      begin
+        repeat (WATCHDOG_CYCLES) @(posedge clk_core);
+        fail($sformatf("watchdog after %0d cycles; tags still missing:%s", WATCHDOG_CYCLES, missing_tags()));
+      end
+    join_none
+
+    cfg_cycle();
+    case (test)
+      "workload": run_workload();
+      "short_matches": run_short_matches();
+      "queue_full": run_queue_full();
+      "reset_cfg": run_reset_cfg();
+      "reset_core": run_reset_core();
+      "lengths", "decode_errors", "bus_errors", "raw", "backpressure": run_plain();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
