@@ -1,0 +1,686 @@
+// Boundary decoder of the expand engine. Input words collect in a six-word buffer.
+// A first table stage finds, at every buffer byte taken as an opcode, the length of
+// that opcode and of the two opcodes from it, and a second stage doubles that to the
+// group of up to DECODE_OPS opcodes that fits in the 16 bytes from the byte. The
+// opcode pointer loop then only picks its own group among 24 positions. Literal runs
+// pass in chunks of up to 16 bytes a cycle, and a decode stage turns groups into pieces.
+
+module lzc_boundary_decoder #(
+  parameter int DECODE_OPS = 4
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      start,
+  input  logic [12:0]               length,
+  input  logic                      src_valid,
+  output logic                      src_ready,
+  input  logic [63:0]               src_data,
+  input  logic                      stop_decode,
+  input  logic [4:0]                queue_count,
+  output logic [DECODE_OPS-1:0]     piece_valid,
+  output logic [DECODE_OPS*101-1:0] piece,
+  output logic                      input_done
+);
+
+  localparam int K           = DECODE_OPS;
+  localparam int QUEUE_DEPTH = 12;
+  localparam int TABLE       = 40;
+  localparam int GROUPS      = 24;
+
+  localparam logic [1:0] TERM_NONE  = 2'd0;
+  localparam logic [1:0] TERM_RUN   = 2'd1;
+  localparam logic [1:0] TERM_END   = 2'd2;
+  localparam logic [1:0] TERM_ERROR = 2'd3;
+
+  localparam logic [1:0] KIND_DATA  = 2'd0;
+  localparam logic [1:0] KIND_END   = 2'd1;
+  localparam logic [1:0] KIND_ERROR = 2'd2;
+
+  // Input buffer
+  logic [7:0]  buffer [48];
+  logic [2:0]  words;
+  logic [4:0]  pointer;
+  logic [1:0]  shift;
+  logic [1:0]  view_shift;
+  logic [1:0]  table_shift;
+  logic [12:0] input_left;
+  logic [9:0]  words_taken;
+  logic [9:0]  words_total;
+  logic        stopped;
+  logic        take;
+
+  // The pointer register feeds only the group select. Copies of its word bits
+  // drive the wide buffer and table shifts, to keep that fanout off the loop.
+  assign shift      = pointer[4:3];
+  assign take       = src_valid && src_ready;
+  assign input_done = words_taken == words_total;
+
+  // Buffer after this cycle's shift, without the word arriving now
+  logic [7:0] view [48];
+  logic [5:0] view_present;
+  logic [5:0] view_end;
+  logic [12:0] left_after;
+
+  always_comb begin
+    for (int q = 0; q < 48; q++) begin
+      view[q] = buffer[q];
+      if (view_shift == 2'd1) begin
+        view[q] = (q + 8 < 48) ? buffer[(q + 8) % 48] : 8'd0;
+      end else if (view_shift == 2'd2) begin
+        view[q] = (q + 16 < 48) ? buffer[(q + 16) % 48] : 8'd0;
+      end
+    end
+    view_present = 6'({3'd0, words} - {4'd0, view_shift}) << 3;
+    left_after   = (input_left > 13'(8 * 32'(view_shift))) ? input_left - 13'(8 * 32'(view_shift)) : 13'd0;
+    view_end     = (left_after > 13'd63) ? 6'd63 : left_after[5:0];
+  end
+
+  // Opcode at every position
+  logic       first_ready [46];
+  logic [1:0] first_term  [46];
+  logic [2:0] first_size  [46];
+  logic [8:0] first_run   [46];
+
+  for (genvar q = 0; q < 46; q++) begin : g_first
+    logic [7:0] code;
+    logic [7:0] next_byte;
+    logic [2:0] size;
+    logic [1:0] term;
+    logic       known;
+    logic [6:0] reach;
+
+    always_comb begin
+      code      = view[q];
+      next_byte = view[q+1];
+      term      = TERM_NONE;
+      known     = 1'b1;
+      first_run[q] = 9'd0;
+      if (code == 8'hF0) begin
+        size = 3'd2;
+      end else if (code > 8'hF0) begin
+        size = 3'd1;
+      end else if (code == 8'hE0) begin
+        size = 3'd2;
+        term = TERM_RUN;
+        first_run[q] = 9'(next_byte) + 9'd16;
+      end else if (code > 8'hE0) begin
+        size = 3'd1;
+        term = TERM_RUN;
+        first_run[q] = 9'(code[3:0]);
+      end else if ((code[7:4] == 4'hD) || (code[7:4] == 4'h7)) begin
+        size = 3'd1;
+        known = 1'b0;
+      end else if (code[7:5] == 3'b101) begin
+        size = 3'd3 + 3'(code[4:3]);
+      end else if (code[2:0] == 3'd7) begin
+        size = 3'd3 + 3'(code[7:6]);
+      end else if (code[2:0] == 3'd6) begin
+        size = 3'd1 + 3'(code[7:6]);
+        if (code == 8'h06) begin
+          term = TERM_END;
+        end else if (code < 8'h40 && code != 8'h0E && code != 8'h16) begin
+          known = 1'b0;
+        end
+      end else begin
+        size = 3'd2 + 3'(code[7:6]);
+      end
+
+      reach = 7'(q) + 7'(size);
+      if (6'(q) >= view_end) begin
+        first_ready[q] = 1'b1;
+        first_term[q]  = TERM_ERROR;
+        first_size[q]  = 3'd1;
+      end else if (6'(q) >= view_present) begin
+        first_ready[q] = 1'b0;
+        first_term[q]  = TERM_NONE;
+        first_size[q]  = 3'd1;
+      end else if (!known || (term != TERM_END && reach > 7'(view_end))) begin
+        first_ready[q] = 1'b1;
+        first_term[q]  = TERM_ERROR;
+        first_size[q]  = 3'd1;
+      end else if (term != TERM_END && reach > 7'(view_present)) begin
+        first_ready[q] = 1'b0;
+        first_term[q]  = TERM_NONE;
+        first_size[q]  = 3'd1;
+      end else begin
+        first_ready[q] = 1'b1;
+        first_term[q]  = term;
+        first_size[q]  = (term == TERM_END) ? 3'd1 : size;
+      end
+    end
+  end
+
+  // Table stage: each opcode and the one after it
+  // An entry that waits for bytes is worked out again every cycle, and a ready
+  // entry never changes, so entries simply move down with the buffer shift.
+  logic       one_ready [TABLE];
+  logic [1:0] one_term  [TABLE];
+  logic [2:0] one_size  [TABLE];
+  logic [8:0] one_run   [TABLE];
+  logic       two_ready [TABLE];
+  logic [1:0] two_term  [TABLE];
+  logic [3:0] two_size  [TABLE];
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < TABLE; q++) begin
+      logic       second_ready;
+      logic [1:0] second_term;
+      logic [2:0] second_size;
+      second_ready = 1'b0;
+      second_term  = TERM_NONE;
+      second_size  = 3'd1;
+      for (int step = 1; step <= 6; step++) begin
+        if (first_size[q] == 3'(step) && q + step < 46) begin
+          second_ready = first_ready[(q + step) % 46];
+          second_term  = first_term[(q + step) % 46];
+          second_size  = first_size[(q + step) % 46];
+        end
+      end
+      one_ready[q] <= first_ready[q] && !start;
+      one_term[q]  <= first_term[q];
+      one_size[q]  <= first_size[q];
+      one_run[q]   <= first_run[q];
+      two_ready[q] <= first_ready[q] && (first_term[q] == TERM_NONE) && second_ready && !start;
+      two_term[q]  <= second_term;
+      two_size[q]  <= 4'(first_size[q]) + 4'(second_size);
+    end
+  end
+
+  // Table entries after this cycle's shift
+  logic       shifted_ready  [TABLE];
+  logic [1:0] shifted_term   [TABLE];
+  logic [2:0] shifted_size   [TABLE];
+  logic       shifted_ready2 [TABLE];
+  logic [1:0] shifted_term2  [TABLE];
+  logic [3:0] shifted_size2  [TABLE];
+
+  always_comb begin
+    for (int q = 0; q < TABLE; q++) begin
+      shifted_ready[q]  = 1'b0;
+      shifted_term[q]   = TERM_NONE;
+      shifted_size[q]   = 3'd1;
+      shifted_ready2[q] = 1'b0;
+      shifted_term2[q]  = TERM_NONE;
+      shifted_size2[q]  = 4'd2;
+      for (int step = 0; step < 3; step++) begin
+        if (table_shift == 2'(step) && q + 8 * step < TABLE) begin
+          shifted_ready[q]  = one_ready[(q + 8 * step) % TABLE];
+          shifted_term[q]   = one_term[(q + 8 * step) % TABLE];
+          shifted_size[q]   = one_size[(q + 8 * step) % TABLE];
+          shifted_ready2[q] = two_ready[(q + 8 * step) % TABLE];
+          shifted_term2[q]  = two_term[(q + 8 * step) % TABLE];
+          shifted_size2[q]  = two_size[(q + 8 * step) % TABLE];
+        end
+      end
+    end
+  end
+
+  // Group stage
+  logic [2:0] group_count  [GROUPS];
+  logic [5:0] group_next   [GROUPS];
+  logic [1:0] group_term   [GROUPS];
+  logic [4:0] group_offset [GROUPS][K];
+
+  for (genvar p = 0; p < GROUPS; p++) begin : g_group
+    logic       third_ready;
+    logic [1:0] third_term;
+    logic [2:0] third_size;
+    logic       third_ready2;
+    logic [1:0] third_term2;
+    logic [3:0] third_size2;
+    logic       third_inside;
+    logic       fifth_ready;
+    logic [1:0] fifth_term;
+    logic [2:0] fifth_size;
+    logic       fifth_ready2;
+    logic [1:0] fifth_term2;
+    logic [3:0] fifth_size2;
+    logic       fifth_inside;
+    logic [4:0] offset [7];
+    logic       ready  [7];
+    logic [1:0] term   [7];
+    logic [2:0] count;
+
+    // Third opcode sits 2 to 12 bytes on
+    always_comb begin
+      third_inside = 1'b0;
+      third_ready  = 1'b0;
+      third_term   = TERM_NONE;
+      third_size   = 3'd1;
+      third_ready2 = 1'b0;
+      third_term2  = TERM_NONE;
+      third_size2  = 4'd2;
+      for (int step = 2; step <= 12; step++) begin
+        if (shifted_size2[p] == 4'(step) && p + step < TABLE) begin
+          third_inside = 1'b1;
+          third_ready  = shifted_ready[(p + step) % TABLE];
+          third_term   = shifted_term[(p + step) % TABLE];
+          third_size   = shifted_size[(p + step) % TABLE];
+          third_ready2 = shifted_ready2[(p + step) % TABLE];
+          third_term2  = shifted_term2[(p + step) % TABLE];
+          third_size2  = shifted_size2[(p + step) % TABLE];
+        end
+      end
+
+      offset[1] = 5'(shifted_size[p]);
+      ready[1]  = shifted_ready[p];
+      term[1]   = shifted_term[p];
+
+      offset[2] = 5'(shifted_size2[p]);
+      ready[2]  = shifted_ready2[p];
+      term[2]   = shifted_term2[p];
+
+      if (third_inside) begin
+        offset[3] = 5'(shifted_size2[p]) + 5'(third_size);
+        ready[3]  = ready[2] && (term[2] == TERM_NONE) && third_ready;
+        term[3]   = third_term;
+        offset[4] = 5'(shifted_size2[p]) + 5'(third_size2);
+        ready[4]  = ready[2] && (term[2] == TERM_NONE) && third_ready2;
+        term[4]   = third_term2;
+      end else begin
+        offset[3] = 5'd31;
+        ready[3]  = 1'b0;
+        term[3]   = TERM_NONE;
+        offset[4] = 5'd31;
+        ready[4]  = 1'b0;
+        term[4]   = TERM_NONE;
+      end
+
+      // Fifth opcode sits 4 to 16 bytes on
+      fifth_inside = 1'b0;
+      fifth_ready  = 1'b0;
+      fifth_term   = TERM_NONE;
+      fifth_size   = 3'd1;
+      fifth_ready2 = 1'b0;
+      fifth_term2  = TERM_NONE;
+      fifth_size2  = 4'd2;
+      if (K > 4) begin
+        for (int step = 4; step <= 16; step++) begin
+          if (offset[4] == 5'(step) && p + step < TABLE) begin
+            fifth_inside = 1'b1;
+            fifth_ready  = shifted_ready[(p + step) % TABLE];
+            fifth_term   = shifted_term[(p + step) % TABLE];
+            fifth_size   = shifted_size[(p + step) % TABLE];
+            fifth_ready2 = shifted_ready2[(p + step) % TABLE];
+            fifth_term2  = shifted_term2[(p + step) % TABLE];
+            fifth_size2  = shifted_size2[(p + step) % TABLE];
+          end
+        end
+      end
+      if (fifth_inside) begin
+        offset[5] = offset[4] + 5'(fifth_size);
+        ready[5]  = ready[4] && (term[4] == TERM_NONE) && fifth_ready;
+        term[5]   = fifth_term;
+        offset[6] = offset[4] + 5'(fifth_size2);
+        ready[6]  = ready[4] && (term[4] == TERM_NONE) && fifth_ready2;
+        term[6]   = fifth_term2;
+      end else begin
+        offset[5] = 5'd31;
+        ready[5]  = 1'b0;
+        term[5]   = TERM_NONE;
+        offset[6] = 5'd31;
+        ready[6]  = 1'b0;
+        term[6]   = TERM_NONE;
+      end
+
+      // Largest group that is ready and fits in 16 bytes
+      count = 3'd0;
+      for (int c = 1; c <= K; c++) begin
+        if (ready[c] && offset[c] <= 5'd16) begin
+          count = 3'(c);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      group_count[p] <= start ? 3'd0 : count;
+      group_next[p]  <= 6'(p) + ((count == 3'd0) ? 6'd0 : 6'(offset[count]));
+      group_term[p]  <= term[(count == 3'd0) ? 3'd1 : count];
+      group_offset[p][0] <= 5'd0;
+      for (int i = 1; i < K; i++) begin
+        group_offset[p][i] <= offset[i];
+      end
+    end
+  end
+
+  // Opcode pointer loop
+  logic       run_mode;
+  logic [8:0] run_left;
+  logic [2:0] chosen_count;
+  logic [5:0] chosen_next;
+  logic [1:0] chosen_term;
+  logic [8:0] chosen_run;
+  logic [4:0] chosen_last;
+  logic       room;
+  logic       issue_group;
+  logic       issue_run;
+  logic       run_cut;
+  logic [5:0] present;
+  logic [5:0] run_space;
+  logic [4:0] chunk;
+  logic [5:0] pointer_after;
+  logic [2:0] decode_count;
+  logic       decode_run;
+
+  always_comb begin
+    chosen_count = group_count[pointer];
+    chosen_next  = group_next[pointer];
+    chosen_term  = group_term[pointer];
+    chosen_last  = 5'd0;
+    for (int i = 1; i < K; i++) begin
+      if (chosen_count == 3'(i + 1)) begin
+        chosen_last = group_offset[pointer][i];
+      end
+    end
+    chosen_run   = one_run[6'(pointer) + 6'(chosen_last)];
+    room         = (6'(queue_count) + 6'(decode_run ? 3'd2 : decode_count) +
+                    6'(run_mode ? 3'd2 : chosen_count)) <= 6'(QUEUE_DEPTH);
+
+    present   = 6'(words) << 3;
+    run_space = present - 6'(pointer);
+    run_cut   = 14'(pointer) + 14'(run_left) > 14'(input_left);
+    if (9'(run_space) < run_left && run_space < 6'd16) begin
+      chunk = 5'(run_space);
+    end else if (run_left < 9'd16) begin
+      chunk = 5'(run_left);
+    end else begin
+      chunk = 5'd16;
+    end
+
+    issue_group = !stopped && !run_mode && (chosen_count != 3'd0) && room;
+    issue_run   = !stopped && run_mode && room && (run_cut || (chunk != 5'd0));
+
+    if (issue_group) begin
+      pointer_after = chosen_next;
+    end else if (issue_run && !run_cut) begin
+      pointer_after = 6'(pointer) + 6'(chunk);
+    end else begin
+      pointer_after = 6'(pointer);
+    end
+  end
+
+  // Decode stage registers
+  logic       decode_valid;
+  logic       decode_cut;
+  logic [2:0] decode_start;
+  logic [1:0] decode_term;
+  logic [4:0] decode_chunk;
+  logic [4:0] decode_offset [K];
+  logic       decode_dead;
+  logic       decode_failed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      words        <= 3'd0;
+      pointer      <= 5'd0;
+      view_shift   <= 2'd0;
+      table_shift  <= 2'd0;
+      input_left   <= length;
+      words_taken  <= 10'd0;
+      words_total  <= 10'((14'(length) + 14'd7) >> 3);
+      stopped      <= !rst_n;
+      run_mode     <= 1'b0;
+      run_left     <= 9'd0;
+      src_ready    <= rst_n;
+      decode_valid <= 1'b0;
+      decode_count <= 3'd0;
+      decode_run   <= 1'b0;
+      decode_dead  <= 1'b0;
+    end else begin
+      logic [2:0] words_next;
+      logic [9:0] taken_next;
+      logic       stopped_next;
+      logic [4:0] pointer_next;
+
+      stopped_next = stopped || stop_decode || decode_dead ||
+                     (issue_group && (chosen_term == TERM_END || chosen_term == TERM_ERROR)) ||
+                     (issue_run && run_cut);
+      words_next   = words - 3'(view_shift) + 3'(take && !stopped);
+      pointer_next = 5'(pointer_after - (6'(shift) << 3));
+      taken_next   = words_taken + 10'(take);
+
+      for (int w = 0; w < 6; w++) begin
+        for (int b = 0; b < 8; b++) begin
+          if (take && !stopped && (3'(w) == words - 3'(view_shift))) begin
+            buffer[8*w + b] <= src_data[8*b +: 8];
+          end else begin
+            buffer[8*w + b] <= view[8*w + b];
+          end
+        end
+      end
+
+      words       <= words_next;
+      words_taken <= taken_next;
+      input_left  <= left_after;
+      pointer     <= pointer_next;
+      view_shift  <= pointer_next[4:3];
+      table_shift <= pointer_next[4:3];
+      stopped     <= stopped_next;
+      src_ready   <= (taken_next != words_total) && (stopped_next || words_next <= 3'd5);
+
+      if (issue_group && chosen_term == TERM_RUN) begin
+        run_mode <= 1'b1;
+        run_left <= chosen_run;
+      end else if (issue_run) begin
+        run_left <= run_left - 9'(chunk);
+        if (run_left == 9'(chunk)) begin
+          run_mode <= 1'b0;
+        end
+      end
+
+      decode_valid <= issue_group || issue_run;
+      decode_count <= issue_group ? chosen_count : 3'd0;
+      decode_run   <= issue_run;
+      decode_dead  <= decode_dead || decode_failed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_cut   <= run_cut;
+    decode_start <= pointer[2:0];
+    decode_term  <= chosen_term;
+    decode_chunk <= chunk;
+    for (int i = 0; i < K; i++) begin
+      decode_offset[i] <= group_offset[pointer][i];
+    end
+  end
+
+  // Decode stage
+  // The group's 16 bytes now start at byte decode_start of the shifted buffer.
+  logic [7:0]  window [16];
+  logic        previous_known;
+  logic [12:0] previous_distance;
+  logic        chain_known    [K+1];
+  logic [12:0] chain_distance [K+1];
+  logic        slot_valid     [K];
+  logic        slot_failed    [K];
+  logic [1:0]  slot_kind      [K];
+  logic [3:0]  slot_literals  [K];
+  logic [8:0]  slot_match     [K];
+  logic [12:0] slot_distance  [K];
+  logic [63:0] slot_data      [K];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      window[i] = buffer[i];
+      for (int step = 1; step < 8; step++) begin
+        if (decode_start == 3'(step)) begin
+          window[i] = buffer[step + i];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    chain_known[0]    = previous_known;
+    chain_distance[0] = previous_distance;
+    decode_failed     = 1'b0;
+    for (int i = 0; i < K; i++) begin
+      logic [7:0]  code;
+      logic [7:0]  operand1;
+      logic [7:0]  operand2;
+      logic [7:0]  op_bytes [6];
+      logic [2:0]  size;
+      logic [1:0]  literals;
+      logic [15:0] far;
+      logic        explicit;
+      logic        uses_previous;
+      logic        last;
+
+      // Opcode i starts between byte i and byte 6i of the window
+      for (int j = 0; j < 6; j++) begin
+        op_bytes[j] = window[(i + j) % 16];
+        for (int at = 1; at < 16; at++) begin
+          if (at > i && at <= 6 * i && decode_offset[i] == 5'(at)) begin
+            op_bytes[j] = window[(at + j) % 16];
+          end
+        end
+      end
+      code     = op_bytes[0];
+      operand1 = op_bytes[1];
+      operand2 = op_bytes[2];
+      last     = 3'(i + 1) == decode_count;
+
+      size          = 3'd1;
+      literals      = 2'd0;
+      far           = 16'd0;
+      explicit      = 1'b0;
+      uses_previous = 1'b0;
+      slot_match[i] = 9'd0;
+      slot_kind[i]  = KIND_DATA;
+      slot_valid[i] = 3'(i) < decode_count;
+
+      if (code == 8'hF0) begin
+        slot_match[i] = 9'(operand1) + 9'd16;
+        uses_previous = 1'b1;
+      end else if (code > 8'hF0) begin
+        slot_match[i] = 9'(code[3:0]);
+        uses_previous = 1'b1;
+      end else if (code[7:5] == 3'b101) begin
+        size          = 3'd3;
+        literals      = code[4:3];
+        slot_match[i] = 9'({code[2:0], operand1[1:0]}) + 9'd3;
+        far           = {2'b00, operand2, operand1[7:2]};
+        explicit      = 1'b1;
+      end else if (code[2:0] == 3'd7) begin
+        size          = 3'd3;
+        literals      = code[7:6];
+        slot_match[i] = 9'(code[5:3]) + 9'd3;
+        far           = {operand2, operand1};
+        explicit      = 1'b1;
+      end else if (code[2:0] == 3'd6) begin
+        size          = 3'd1;
+        literals      = code[7:6];
+        slot_match[i] = 9'(code[5:3]) + 9'd3;
+        uses_previous = 1'b1;
+        if (code < 8'h40) begin
+          slot_valid[i] = 1'b0;
+        end
+      end else begin
+        size          = 3'd2;
+        literals      = code[7:6];
+        slot_match[i] = 9'(code[5:3]) + 9'd3;
+        far           = {5'd0, code[2:0], operand1};
+        explicit      = 1'b1;
+      end
+
+      slot_literals[i] = 4'(literals);
+      slot_data[i]     = 64'd0;
+      for (int j = 0; j < 3; j++) begin
+        slot_data[i][8*j +: 8] = op_bytes[(32'(size) + j) % 6];
+      end
+
+      if (explicit) begin
+        slot_distance[i] = (far > 16'd8191) ? 13'h1FFF : far[12:0];
+      end else begin
+        slot_distance[i] = chain_distance[i];
+      end
+      slot_failed[i] = (explicit && far == 16'd0) || (uses_previous && !chain_known[i]);
+
+      if (last && decode_term == TERM_RUN) begin
+        slot_valid[i] = 1'b0;
+      end
+      if (last && decode_term == TERM_END) begin
+        slot_kind[i]  = KIND_END;
+        slot_failed[i] = 1'b0;
+        slot_valid[i] = 1'b1;
+      end
+      if (last && decode_term == TERM_ERROR) begin
+        slot_kind[i]   = KIND_ERROR;
+        slot_failed[i] = 1'b0;
+        slot_valid[i]  = 1'b1;
+      end
+      if (!slot_valid[i] || decode_run) begin
+        slot_failed[i] = 1'b0;
+      end
+      if (slot_failed[i]) begin
+        slot_kind[i] = KIND_ERROR;
+      end
+
+      chain_known[i+1]    = chain_known[i] || (slot_valid[i] && explicit);
+      chain_distance[i+1] = (slot_valid[i] && explicit) ? slot_distance[i] : chain_distance[i];
+    end
+
+    // Literal run chunks
+    if (decode_run) begin
+      for (int i = 0; i < K; i++) begin
+        slot_valid[i]    = 1'b0;
+        slot_failed[i]   = 1'b0;
+        slot_kind[i]     = KIND_DATA;
+        slot_literals[i] = 4'd0;
+        slot_match[i]    = 9'd0;
+        slot_distance[i] = 13'd0;
+        slot_data[i]     = 64'd0;
+      end
+      if (decode_cut) begin
+        slot_valid[0] = 1'b1;
+        slot_kind[0]  = KIND_ERROR;
+      end else begin
+        slot_valid[0]    = 1'b1;
+        slot_literals[0] = (decode_chunk > 5'd8) ? 4'd8 : 4'(decode_chunk);
+        slot_valid[1]    = decode_chunk > 5'd8;
+        slot_literals[1] = 4'(decode_chunk - 5'd8);
+        for (int j = 0; j < 8; j++) begin
+          slot_data[0][8*j +: 8] = window[j];
+          slot_data[1][8*j +: 8] = window[8 + j];
+        end
+      end
+    end
+
+    // Nothing after the first failing opcode
+    begin
+      logic seen;
+      seen = 1'b0;
+      for (int i = 0; i < K; i++) begin
+        if (seen || !decode_valid || decode_dead) begin
+          slot_valid[i] = 1'b0;
+        end
+        if (slot_valid[i] && slot_kind[i] == KIND_ERROR) begin
+          seen = 1'b1;
+        end
+        if (slot_valid[i] && slot_failed[i]) begin
+          decode_failed = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      previous_known    <= 1'b0;
+      previous_distance <= 13'd0;
+    end else if (decode_valid && !decode_run && !decode_dead) begin
+      previous_known    <= chain_known[K];
+      previous_distance <= chain_distance[K];
+    end
+  end
+
+  for (genvar i = 0; i < K; i++) begin : g_piece
+    logic [8:0] total;
+    assign total          = (slot_kind[i] == KIND_DATA) ? 9'(slot_literals[i]) + slot_match[i] : 9'd0;
+    assign piece_valid[i] = slot_valid[i];
+    assign piece[i*101 +: 101] = {slot_kind[i], total, slot_literals[i], slot_match[i],
+                                  slot_distance[i], slot_data[i]};
+  end
+
+endmodule

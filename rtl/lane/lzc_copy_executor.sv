@@ -1,0 +1,704 @@
+// Copy executor of the expand engine. Each cycle it lays out one output window of
+// up to 8 bytes from the first three pieces of the piece queue, reads far match
+// sources from both page copies at (window start - distance), and takes every
+// source byte that is still in the last five windows from its own window
+// registers. The merged window is written to both copies and packed into aligned
+// words for the dst stream.
+
+module lzc_copy_executor (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic [1:0]   queue_level,
+  input  logic [302:0] queue_head,
+  output logic [1:0]   queue_pop,
+  output logic         stop_decode,
+  output logic         pb_write_enable,
+  output logic [11:0]  pb_write_address,
+  output logic [63:0]  pb_write_data,
+  output logic [7:0]   pb_write_bytes,
+  output logic         pb_read0_enable,
+  output logic [11:0]  pb_read0_address,
+  input  logic [63:0]  pb_read0_data,
+  output logic         pb_read1_enable,
+  output logic [11:0]  pb_read1_address,
+  input  logic [63:0]  pb_read1_data,
+  output logic         dst_valid,
+  input  logic         dst_ready,
+  output logic [63:0]  dst_data,
+  output logic         dst_last,
+  output logic         output_done,
+  output logic         decode_error
+);
+
+  localparam int PIECE_BITS = 101;
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_END  = 2'd1;
+  localparam logic [3:0] DST_DEPTH = 4'd8;
+
+  localparam logic [2:0] FROM_LITERAL = 3'd0;
+  localparam logic [2:0] FROM_READ0   = 3'd1;
+  localparam logic [2:0] FROM_READ1   = 3'd2;
+  localparam logic [2:0] FROM_LAST    = 3'd3;
+  localparam logic [2:0] FROM_OLDER   = 3'd4;
+
+  // Head pieces
+  logic [1:0]  head_kind     [3];
+  logic [8:0]  head_length   [3];
+  logic [3:0]  head_literals [3];
+  logic [8:0]  head_match    [3];
+  logic [12:0] head_distance [3];
+  logic [63:0] head_data     [3];
+  logic        head_ok       [3];
+
+  for (genvar j = 0; j < 3; j++) begin : g_head
+    logic [PIECE_BITS-1:0] piece;
+    assign piece              = queue_head[j*PIECE_BITS +: PIECE_BITS];
+    assign head_kind[j]       = piece[100:99];
+    assign head_length[j]     = piece[98:90];
+    assign head_literals[j]   = piece[89:86];
+    assign head_match[j]      = piece[85:77];
+    assign head_distance[j]   = piece[76:64];
+    assign head_data[j]       = piece[63:0];
+    assign head_ok[j]         = (queue_level > 2'(j)) && (head_kind[j] == KIND_DATA);
+  end
+
+  // Page state
+  logic        running;
+  logic        finished;
+  logic        failed;
+  logic        check_failed;
+  logic [12:0] position;
+  logic        head_fresh;
+  logic [8:0]  head_rest;
+  logic [3:0]  head_literals_left;
+  logic [3:0]  history [5];
+  logic [5:0]  recent;
+  logic [3:0]  reserved;
+  logic        credit_ok;
+
+  assign stop_decode  = failed;
+  assign decode_error = failed;
+  assign credit_ok    = reserved < DST_DEPTH;
+
+  // Window layout
+  // The head piece is either fresh (its whole length is left) or was cut by the
+  // previous window, in which case head_rest and head_literals_left hold the rest.
+  logic [8:0]  rest0;
+  logic [3:0]  literals_left0;
+  logic        whole0;
+  logic [3:0]  count0;
+  logic        include1;
+  logic [2:0]  start1;
+  logic [4:0]  end1;
+  logic        whole1;
+  logic        fits2;
+  logic        include2;
+  logic [3:0]  start2;
+  logic [4:0]  end2;
+  logic        whole2;
+  logic [8:0]  cut_rest1;
+  logic [8:0]  cut_rest2;
+  logic [4:0]  cut_literals1;
+  logic [4:0]  cut_literals2;
+  logic        far0;
+  logic        far1;
+  logic        far2;
+  logic        need0;
+  logic        need1;
+  logic        need2;
+  logic        split01;
+  logic        share2;
+  logic        reads_ok2;
+  logic [12:0] first_distance;
+  logic        slot1;
+  logic        slot2;
+  logic        go;
+  logic [3:0]  window_count;
+  logic [1:0]  pop_count;
+  logic        fresh_next;
+  logic [8:0]  rest_next;
+  logic [3:0]  literals_next;
+
+  function automatic logic beyond(input logic [12:0] distance, input logic [5:0] limit);
+    return (distance[12:6] != 7'd0) || (distance[5:0] > limit);
+  endfunction
+
+  always_comb begin
+    rest0          = head_fresh ? head_length[0] : head_rest;
+    literals_left0 = head_fresh ? head_literals[0] : head_literals_left;
+    whole0         = rest0 <= 9'd8;
+    count0         = whole0 ? rest0[3:0] : 4'd8;
+
+    include1 = head_ok[1] && (rest0 < 9'd8);
+    start1   = rest0[2:0];
+    end1     = 5'(start1) + ((head_length[1] > 9'd8) ? 5'd9 : 5'(head_length[1]));
+    whole1   = end1 <= 5'd8;
+
+    start2   = end1[3:0];
+    fits2    = include1 && whole1 && (end1 < 5'd8) && head_ok[2];
+    end2     = 5'(start2) + ((head_length[2] > 9'd8) ? 5'd9 : 5'(head_length[2]));
+    whole2   = end2 <= 5'd8;
+
+    // Rest of a piece that the window end cuts
+    cut_rest1     = head_length[1] - 9'd8 + 9'(start1);
+    cut_rest2     = head_length[2] + 9'(end1) - 9'd8;
+    cut_literals1 = 5'(head_literals[1]) + 5'(start1);
+    cut_literals2 = 5'(head_literals[2]) + end1;
+
+    // A source within the last five windows is forwarded, so it needs no read
+    far0  = beyond(head_distance[0], recent);
+    far1  = beyond(head_distance[1], recent);
+    far2  = beyond(head_distance[2], recent);
+    need0 = (rest0 > 9'(literals_left0)) && far0;
+    need1 = include1 && (head_match[1] != 9'd0) && far1;
+    need2 = (head_match[2] != 9'd0) && far2;
+
+    split01        = need0 && need1 && (head_distance[1] != head_distance[0]);
+    first_distance = need0 ? head_distance[0] : head_distance[1];
+    share2         = (need0 && (head_distance[2] == head_distance[0])) ||
+                     (need1 && (head_distance[2] == head_distance[1]));
+    reads_ok2      = !need2 || !split01 || share2;
+    include2       = fits2 && reads_ok2;
+    slot1          = split01;
+    slot2          = (need0 || need1) && (head_distance[2] != first_distance);
+
+    go = running && !finished && !failed && !check_failed && head_ok[0] && credit_ok;
+
+    if (include2) begin
+      window_count = whole2 ? end2[3:0] : 4'd8;
+    end else if (include1) begin
+      window_count = whole1 ? end1[3:0] : 4'd8;
+    end else begin
+      window_count = count0;
+    end
+
+    fresh_next    = 1'b1;
+    rest_next     = rest0 - 9'd8;
+    literals_next = 4'd0;
+    if (!whole0) begin
+      pop_count  = 2'd0;
+      fresh_next = 1'b0;
+    end else if (!include1) begin
+      pop_count = 2'd1;
+    end else if (!whole1) begin
+      pop_count     = 2'd1;
+      fresh_next    = 1'b0;
+      rest_next     = cut_rest1;
+      literals_next = (cut_literals1 > 5'd8) ? 4'(cut_literals1 - 5'd8) : 4'd0;
+    end else if (!include2) begin
+      pop_count = 2'd2;
+    end else if (!whole2) begin
+      pop_count     = 2'd2;
+      fresh_next    = 1'b0;
+      rest_next     = cut_rest2;
+      literals_next = (cut_literals2 > 5'd8) ? 4'(cut_literals2 - 5'd8) : 4'd0;
+    end else begin
+      pop_count = 2'd3;
+    end
+  end
+
+  // End and error pieces at the head
+  logic head_event;
+  logic head_end;
+
+  assign head_event = running && !finished && !failed && !check_failed &&
+                      (queue_level != 2'd0) && (head_kind[0] != KIND_DATA);
+  assign head_end   = head_kind[0] == KIND_END;
+  assign queue_pop  = go ? pop_count : (head_event ? 2'd1 : 2'd0);
+
+  // Layout stage registers
+  logic        lay_valid;
+  logic [12:0] lay_position;
+  logic [3:0]  lay_count;
+  logic [5:0]  lay_sum [5];
+  logic        lay_include [3];
+  logic [3:0]  lay_start [3];
+  logic [4:0]  lay_match_start [3];
+  logic        lay_has_match [3];
+  logic [12:0] lay_distance [3];
+  logic        lay_slot [3];
+  logic [3:0]  lay_skip [3];
+  logic [63:0] lay_data [3];
+  logic [11:0] source_address [3];
+
+  // Read addresses of all three pieces are formed early and picked late
+  for (genvar j = 0; j < 3; j++) begin : g_address
+    assign source_address[j] = position[11:0] - head_distance[j][11:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      running    <= start;
+      finished   <= 1'b0;
+      failed     <= 1'b0;
+      position   <= 13'd0;
+      head_fresh <= 1'b1;
+      recent     <= 6'd0;
+      for (int i = 0; i < 5; i++) begin
+        history[i] <= 4'd0;
+      end
+      lay_valid       <= 1'b0;
+      pb_read0_enable <= 1'b0;
+      pb_read1_enable <= 1'b0;
+    end else begin
+      if (check_failed) begin
+        failed <= 1'b1;
+      end
+      if (head_event) begin
+        if (head_end && (position == 13'd4096)) begin
+          finished <= 1'b1;
+        end else begin
+          failed <= 1'b1;
+        end
+      end
+      if (go) begin
+        position   <= position + 13'(window_count);
+        head_fresh <= fresh_next;
+      end
+      history[0] <= go ? window_count : 4'd0;
+      for (int i = 1; i < 5; i++) begin
+        history[i] <= history[i-1];
+      end
+      recent <= recent + 6'(go ? window_count : 4'd0) - 6'(history[4]);
+
+      lay_valid       <= go;
+      pb_read0_enable <= go && (need0 || need1 || (include2 && need2));
+      pb_read1_enable <= go && (split01 || (include2 && need2 && slot2));
+    end
+  end
+
+  // Layout fields need no reset
+  always_ff @(posedge clk) begin
+    if (go) begin
+      head_rest          <= rest_next;
+      head_literals_left <= literals_next;
+    end
+    pb_read0_address   <= need0 ? source_address[0] : (need1 ? source_address[1] : source_address[2]);
+    pb_read1_address   <= split01 ? source_address[1] : source_address[2];
+    lay_position       <= position;
+    lay_count          <= window_count;
+    lay_sum[0]         <= 6'(history[0]);
+    lay_sum[1]         <= 6'(history[0]) + 6'(history[1]);
+    lay_sum[2]         <= 6'(history[0]) + 6'(history[1]) + 6'(history[2]);
+    lay_sum[3]         <= 6'(history[0]) + 6'(history[1]) + 6'(history[2]) + 6'(history[3]);
+    lay_sum[4]         <= recent;
+    lay_include[0]     <= 1'b1;
+    lay_include[1]     <= include1;
+    lay_include[2]     <= include2;
+    lay_start[0]       <= 4'd0;
+    lay_start[1]       <= {1'b0, start1};
+    lay_start[2]       <= start2;
+    lay_match_start[0] <= 5'(literals_left0);
+    lay_match_start[1] <= 5'(start1) + 5'(head_literals[1]);
+    lay_match_start[2] <= 5'(start2) + 5'(head_literals[2]);
+    lay_has_match[0]   <= rest0 > 9'(literals_left0);
+    lay_has_match[1]   <= include1 && (head_match[1] != 9'd0);
+    lay_has_match[2]   <= include2 && (head_match[2] != 9'd0);
+    lay_distance[0]    <= head_distance[0];
+    lay_distance[1]    <= head_distance[1];
+    lay_distance[2]    <= head_distance[2];
+    lay_slot[0]        <= 1'b0;
+    lay_slot[1]        <= slot1;
+    lay_slot[2]        <= slot2;
+    lay_skip[0]        <= 4'(head_literals[0] - literals_left0);
+    lay_skip[1]        <= 4'd0;
+    lay_skip[2]        <= 4'd0;
+    lay_data[0]        <= head_data[0];
+    lay_data[1]        <= head_data[1];
+    lay_data[2]        <= head_data[2];
+  end
+
+  // Byte sources, first half
+  // Each byte finds its piece and literal, and a match byte finds how far back
+  // its source is. A match byte whose source lies inside this window points at
+  // that byte instead. The match fields are worked out for all three pieces and
+  // picked afterwards, to keep the piece choice off the long path.
+
+  logic [7:0]  literal_byte [8];
+  logic        is_match     [8];
+  logic [2:0]  pointer      [8];
+  logic        chained      [8];
+  logic        near         [8];
+  logic [5:0]  reach        [8];
+  logic [2:0]  read_index   [8];
+  logic        read_slot    [8];
+
+  for (genvar k = 0; k < 8; k++) begin : g_source
+    logic [1:0]  piece;
+    logic [2:0]  literal_index;
+    logic [63:0] data;
+    logic        each_match   [3];
+    logic        each_chained [3];
+    logic        each_near    [3];
+    logic [5:0]  each_reach   [3];
+    logic [2:0]  each_read    [3];
+    logic [2:0]  each_pointer [3];
+
+    always_comb begin
+      if (lay_include[2] && (4'(k) >= lay_start[2])) begin
+        piece = 2'd2;
+      end else if (lay_include[1] && (4'(k) >= lay_start[1])) begin
+        piece = 2'd1;
+      end else begin
+        piece = 2'd0;
+      end
+      data            = lay_data[piece];
+      literal_index   = 3'(4'(k) - lay_start[piece] + lay_skip[piece]);
+      literal_byte[k] = data[8*literal_index +: 8];
+      read_slot[k]    = lay_slot[piece];
+
+      for (int j = 0; j < 3; j++) begin
+        logic [12:0] distance;
+        logic [4:0]  match_start;
+        logic [2:0]  offset;
+        logic signed [5:0] inner;
+        logic [12:0] back;
+
+        distance        = lay_distance[j];
+        match_start     = lay_match_start[j];
+        each_match[j]   = 5'(k) >= match_start;
+
+        // Source inside the window for distances under 8
+        offset          = modulo(3'(k - 32'(match_start)), distance[2:0]);
+        inner           = $signed({1'b0, match_start}) - $signed({3'b0, distance[2:0]}) + $signed({3'b0, offset});
+        each_chained[j] = (distance < 13'd8) && (inner >= 6'sd0);
+        each_pointer[j] = (each_match[j] && each_chained[j]) ? inner[2:0] : 3'(k);
+
+        if (distance < 13'd8) begin
+          back         = 13'(-inner);
+          each_read[j] = 3'(inner + $signed({3'b0, distance[2:0]}));
+        end else begin
+          back         = distance - 13'(k);
+          each_read[j] = 3'(k);
+        end
+        each_reach[j] = back[5:0];
+        each_near[j]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
+      end
+
+      is_match[k]   = each_match[piece];
+      chained[k]    = each_chained[piece];
+      pointer[k]    = each_pointer[piece];
+      near[k]       = each_near[piece];
+      reach[k]      = each_reach[piece];
+      read_index[k] = each_read[piece];
+    end
+  end
+
+  function automatic logic [2:0] modulo(input logic [2:0] value, input logic [2:0] divisor);
+    logic [2:0] result;
+    result = value;
+    case (divisor)
+      3'd1: result = 3'd0;
+      3'd2: result = {2'b0, value[0]};
+      3'd3: result = (value >= 3'd6) ? value - 3'd6 : ((value >= 3'd3) ? value - 3'd3 : value);
+      3'd4: result = {1'b0, value[1:0]};
+      3'd5: result = (value >= 3'd5) ? value - 3'd5 : value;
+      3'd6: result = (value >= 3'd6) ? value - 3'd6 : value;
+      3'd7: result = (value == 3'd7) ? 3'd0 : value;
+      default: result = value;
+    endcase
+    return result;
+  endfunction
+
+  // Range checks, over two stages
+  // A window past the page end or a match reaching before the page start fails
+  // the page. The result comes two cycles after the window, and the one or two
+  // windows laid out meanwhile only write bytes of a page that has failed.
+  logic [13:0] check_end;
+  logic [13:0] check_start [3];
+  logic [12:0] check_distance [3];
+  logic        check_match [3];
+  logic        check_valid;
+  logic        check_bad;
+
+  always_ff @(posedge clk) begin
+    check_end <= 14'(lay_position) + 14'(lay_count);
+    for (int j = 0; j < 3; j++) begin
+      check_start[j]    <= 14'(lay_position) + 14'(lay_match_start[j]);
+      check_distance[j] <= lay_distance[j];
+      check_match[j]    <= lay_include[j] && lay_has_match[j];
+    end
+  end
+
+  always_comb begin
+    check_bad = check_end > 14'd4096;
+    for (int j = 0; j < 3; j++) begin
+      if (check_match[j] && ((14'(check_distance[j]) > check_start[j]) || (check_distance[j] == 13'd0))) begin
+        check_bad = 1'b1;
+      end
+    end
+  end
+
+  // Source stage
+  logic        source_valid;
+  logic [11:0] source_position;
+  logic [3:0]  source_count;
+  logic [5:0]  source_sum [5];
+  logic        source_match   [8];
+  logic [2:0]  source_pointer [8];
+  logic        source_chained [8];
+  logic        source_near    [8];
+  logic [5:0]  source_reach   [8];
+  logic [2:0]  source_read    [8];
+  logic        source_slot    [8];
+  logic [63:0] source_literal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      source_valid <= 1'b0;
+      check_valid  <= 1'b0;
+      check_failed <= 1'b0;
+    end else begin
+      source_valid <= lay_valid;
+      check_valid  <= lay_valid;
+      check_failed <= check_valid && check_bad;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    source_position <= lay_position[11:0];
+    source_count    <= lay_count;
+    for (int i = 0; i < 5; i++) begin
+      source_sum[i] <= lay_sum[i];
+    end
+    for (int k = 0; k < 8; k++) begin
+      source_match[k]          <= is_match[k];
+      source_pointer[k]        <= pointer[k];
+      source_chained[k]        <= chained[k];
+      source_near[k]           <= near[k];
+      source_reach[k]          <= reach[k];
+      source_read[k]           <= read_index[k];
+      source_slot[k]           <= read_slot[k];
+      source_literal[8*k +: 8] <= literal_byte[k];
+    end
+  end
+
+  // Byte sources, second half
+  // Every byte gets a base source: a literal, a read, the last window or an
+  // older window. Pointers are then followed, at most three hops (piece 2 to
+  // piece 1 to piece 0 to a literal), to the byte that holds the source.
+
+  logic [2:0]  base_class [8];
+  logic [2:0]  base_index [8];
+  logic [4:0]  base_older [8];
+  logic [2:0]  pointer2   [8];
+  logic [2:0]  root       [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      logic [5:0] reach_small;
+      reach_small   = source_reach[k];
+      base_class[k] = FROM_LITERAL;
+      base_index[k] = 3'(k);
+      base_older[k] = 5'd0;
+      if (source_match[k] && !source_chained[k]) begin
+        if (!source_near[k]) begin
+          base_class[k] = source_slot[k] ? FROM_READ1 : FROM_READ0;
+          base_index[k] = source_read[k];
+        end else if (reach_small <= source_sum[0]) begin
+          base_class[k] = FROM_LAST;
+          base_index[k] = 3'(source_sum[0] - reach_small);
+        end else begin
+          base_class[k] = FROM_OLDER;
+          if (reach_small <= source_sum[1]) begin
+            base_older[k] = {2'd0, 3'(source_sum[1] - reach_small)};
+          end else if (reach_small <= source_sum[2]) begin
+            base_older[k] = {2'd1, 3'(source_sum[2] - reach_small)};
+          end else if (reach_small <= source_sum[3]) begin
+            base_older[k] = {2'd2, 3'(source_sum[3] - reach_small)};
+          end else begin
+            base_older[k] = {2'd3, 3'(source_sum[4] - reach_small)};
+          end
+        end
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      pointer2[k] = source_pointer[source_pointer[k]];
+    end
+    for (int k = 0; k < 8; k++) begin
+      root[k] = pointer2[pointer2[k]];
+    end
+  end
+
+  // Hold stage
+  logic        hold_valid;
+  logic [11:0] hold_position;
+  logic [3:0]  hold_count;
+  logic [2:0]  hold_class [8];
+  logic [2:0]  hold_index [8];
+  logic [4:0]  hold_older [8];
+  logic [63:0] hold_literal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      hold_valid <= 1'b0;
+    end else begin
+      hold_valid <= source_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hold_position <= source_position;
+    hold_count    <= source_count;
+    hold_literal  <= source_literal;
+    for (int k = 0; k < 8; k++) begin
+      hold_class[k] <= base_class[root[k]];
+      hold_index[k] <= (base_class[root[k]] == FROM_LITERAL || base_class[root[k]] == FROM_OLDER) ?
+                       root[k] : base_index[root[k]];
+      hold_older[k] <= base_older[k];
+    end
+  end
+
+  // Older window stage
+  // Bytes of windows two to five back are picked a cycle ahead of the merge,
+  // so only the last window is in the one-cycle loop.
+  logic [63:0] window [4];
+  logic        older_valid;
+  logic [11:0] older_position;
+  logic [3:0]  older_count;
+  logic [2:0]  older_class [8];
+  logic [2:0]  older_index [8];
+  logic [63:0] older_literal;
+  logic [63:0] older_bytes;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      older_valid <= 1'b0;
+    end else begin
+      older_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_position <= hold_position;
+    older_count    <= hold_count;
+    older_literal  <= hold_literal;
+    for (int k = 0; k < 8; k++) begin
+      older_class[k]        <= hold_class[k];
+      older_index[k]        <= hold_index[k];
+      older_bytes[8*k +: 8] <= window[hold_older[k][4:3]][8*hold_older[k][2:0] +: 8];
+    end
+  end
+
+  // Merge
+  logic [63:0] merged;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      case (older_class[k])
+        FROM_READ0: merged[8*k +: 8] = pb_read0_data[8*older_index[k] +: 8];
+        FROM_READ1: merged[8*k +: 8] = pb_read1_data[8*older_index[k] +: 8];
+        FROM_LAST:  merged[8*k +: 8] = window[0][8*older_index[k] +: 8];
+        FROM_OLDER: merged[8*k +: 8] = older_bytes[8*older_index[k] +: 8];
+        default:    merged[8*k +: 8] = older_literal[8*older_index[k] +: 8];
+      endcase
+    end
+  end
+
+  // Window registers double as the write port
+  logic        write_valid;
+  logic [3:0]  fill_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= older_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window[0] <= merged;
+    for (int i = 1; i < 4; i++) begin
+      window[i] <= window[i-1];
+    end
+    pb_write_address <= older_position;
+    fill_end         <= 4'(older_position[2:0]) + older_count;
+    for (int k = 0; k < 8; k++) begin
+      pb_write_bytes[k] <= older_valid && (4'(k) < older_count);
+    end
+  end
+
+  assign pb_write_enable = write_valid;
+  assign pb_write_data   = window[0];
+
+  // Output words
+  logic [2:0]  fill;
+  logic [63:0] assembly;
+  logic [63:0] rotated;
+  logic [63:0] word_next;
+  logic [63:0] assembly_next;
+  logic        word_complete;
+
+  always_comb begin
+    fill = pb_write_address[2:0];
+    for (int j = 0; j < 8; j++) begin
+      logic [2:0] from;
+      from              = 3'(j) - fill;
+      rotated[8*j +: 8] = window[0][8*from +: 8];
+    end
+    word_complete = write_valid && fill_end[3];
+    for (int j = 0; j < 8; j++) begin
+      word_next[8*j +: 8]     = (3'(j) >= fill) ? rotated[8*j +: 8] : assembly[8*j +: 8];
+      assembly_next[8*j +: 8] = (3'(j) >= fill && 4'(j) < fill_end) ? rotated[8*j +: 8] : assembly[8*j +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      assembly <= word_complete ? rotated : assembly_next;
+    end
+  end
+
+  // Dst queue
+  // After an error the queue is dropped and zero words are sent up to the 512th.
+  logic [63:0] dst_queue [8];
+  logic [2:0]  dst_read;
+  logic [2:0]  dst_write;
+  logic [3:0]  dst_count;
+  logic [9:0]  sent;
+  logic        all_sent;
+  logic        dst_take;
+  logic        dst_push;
+
+  assign dst_push    = word_complete && !failed;
+  assign dst_take    = dst_valid && dst_ready;
+  assign dst_valid   = running && !all_sent && (failed || (dst_count != 4'd0));
+  assign dst_data    = failed ? 64'd0 : dst_queue[dst_read];
+  assign dst_last    = sent == 10'd511;
+  assign output_done = all_sent && (finished || failed);
+
+  always_ff @(posedge clk) begin
+    if (dst_push) begin
+      dst_queue[dst_write] <= word_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      dst_read  <= 3'd0;
+      dst_write <= 3'd0;
+      dst_count <= 4'd0;
+      sent      <= 10'd0;
+      all_sent  <= 1'b0;
+      reserved  <= 4'd0;
+    end else begin
+      if (dst_push) begin
+        dst_write <= dst_write + 3'd1;
+      end
+      if (dst_take && !failed) begin
+        dst_read <= dst_read + 3'd1;
+      end
+      dst_count <= dst_count + 4'(dst_push) - 4'(dst_take && !failed);
+      reserved  <= reserved + 4'(go) - 4'(write_valid && !word_complete) - 4'(dst_take && !failed);
+      if (dst_take) begin
+        sent <= sent + 10'd1;
+      end
+      if (dst_take && dst_last) begin
+        all_sent <= 1'b1;
+      end
+    end
+  end
+
+endmodule
