@@ -27,3 +27,13 @@ parameter alone cannot bring the lane to its planned size. The flops alone (10,7
 10,900, about 3,900 um2 once they become scan flops) exceed the whole cell budget. At
 ``DECODE_OPS = 3`` the flops split as follows: boundary decoder 2,313, copy executor
 1,674, expand queue 1,624, packer 1,458, match extender 1,206, hash unit 784.
+
+Choice
+------
+
+The count grows with ``DECODE_OPS`` in every run above, and in the expand engine's own
+synthesis of the committed RTL (commit 851f47e, ``yosys synth -top lzc_expand_engine``
+with ``read_slang -G``: 46,866 cells at 2, 59,443 at 4 and 75,701 at 6). The value nearest
+26,000 cells is therefore 2, and the RTL default is set to 2. The workload's expand pages
+keep the target at that value (worst 540 cycles in the expand engine's unit bench, against
+580), and the 3-byte-match stream takes 696 cycles there.

@@ -6,7 +6,7 @@
 // pass in chunks of up to 16 bytes a cycle, and a decode stage turns groups into pieces.
 
 module lzc_boundary_decoder #(
-  parameter int DECODE_OPS = 4
+  parameter int DECODE_OPS = 2
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

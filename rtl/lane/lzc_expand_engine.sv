@@ -1,7 +1,7 @@
 // Expand engine: boundary decoder, piece queue and copy executor
 
 module lzc_expand_engine #(
-  parameter int DECODE_OPS = 4
+  parameter int DECODE_OPS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // to the lane control, which runs one engine at a time on the page buffer.
 
 module lzc_lane #(
-  parameter int DECODE_OPS = 4
+  parameter int DECODE_OPS = 2
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
