@@ -43,10 +43,13 @@ module lzc_compress_engine (
     end
   end
 
-  // Input word queue, four words
-  logic [63:0] word_queue [4];
+  // Input word queue. Ready comes from a flop, so at most three words are
+  // ever held, and the page-buffer write takes its data from the queue slot.
+  logic [63:0] word_queue [3];
   logic [1:0]  word_write;
   logic [1:0]  word_read;
+  logic [1:0]  word_after;
+  logic [1:0]  word_last;
   logic [2:0]  word_count;
   logic [9:0]  words_accepted;
   logic        word_accept;
@@ -55,6 +58,7 @@ module lzc_compress_engine (
   logic [9:0]  words_accepted_next;
 
   assign word_accept         = src_valid & src_ready;
+  assign word_after          = (word_read == 2'd2) ? 2'd0 : word_read + 2'd1;
   assign word_count_next     = word_count + {2'd0, word_accept} - {2'd0, word_pop};
   assign words_accepted_next = words_accepted + {9'd0, word_accept};
 
@@ -67,10 +71,10 @@ module lzc_compress_engine (
       src_ready      <= 1'b0;
     end else begin
       if (word_accept) begin
-        word_write <= word_write + 2'd1;
+        word_write <= (word_write == 2'd2) ? 2'd0 : word_write + 2'd1;
       end
       if (word_pop) begin
-        word_read <= word_read + 2'd1;
+        word_read <= word_after;
       end
       word_count     <= word_count_next;
       words_accepted <= words_accepted_next;
@@ -109,17 +113,17 @@ module lzc_compress_engine (
   always_ff @(posedge clk) begin
     if (word_accept) begin
       pb_write_address <= {words_accepted[8:0], 3'd0};
-      pb_write_data    <= src_data;
+      word_last        <= word_write;
     end
   end
 
+  assign pb_write_data  = word_queue[word_last];
   assign pb_write_bytes = 8'hFF;
 
   // Units
   logic        queue_full;
   logic        store_block;
   logic        stream_take;
-  logic [6:0]  pair_slot;
   logic [15:0] pair_bytes;
   logic        candidate_valid;
   logic [11:0] candidate_position;
@@ -135,12 +139,11 @@ module lzc_compress_engine (
     .word_valid         (word_count != 3'd0),
     .next_valid         (word_count >= 3'd2),
     .word_data          (word_queue[word_read]),
-    .next_data          (word_queue[word_read + 2'd1]),
+    .next_data          (word_queue[word_after]),
     .word_pop           (word_pop),
     .queue_full         (queue_full),
     .store_block        (store_block),
     .stream_take        (stream_take),
-    .pair_slot          (pair_slot),
     .pair_bytes         (pair_bytes),
     .candidate_valid    (candidate_valid),
     .candidate_position (candidate_position),
@@ -191,7 +194,6 @@ module lzc_compress_engine (
     .rst_n            (rst_n),
     .start            (start),
     .stream_take      (stream_take),
-    .pair_slot        (pair_slot),
     .pair_bytes       (pair_bytes),
     .stream_position  (stream_position),
     .event_valid      (event_valid),

@@ -17,7 +17,6 @@ module lzc_hash_unit (
   input  logic        queue_full,
   input  logic        store_block,
   output logic        stream_take,
-  output logic [6:0]  pair_slot,
   output logic [15:0] pair_bytes,
   output logic        candidate_valid,
   output logic [11:0] candidate_position,
@@ -61,10 +60,10 @@ module lzc_hash_unit (
   logic        window_valid;
   logic [11:0] window_position;
   logic [31:0] window0;
+  logic [7:0]  window_last;
   logic [31:0] window1;
   logic        window_live0;
   logic        window_live1;
-  logic [15:0] window_bytes;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -78,36 +77,43 @@ module lzc_hash_unit (
     if (advance) begin
       window_position <= front_position;
       window0         <= front_bytes[16*front_phase +: 32];
-      window1         <= front_bytes[16*front_phase + 8 +: 32];
+      window_last     <= front_bytes[16*front_phase + 32 +: 8];
       window_live0    <= front_position <= LAST_WINDOW;
       window_live1    <= front_position < LAST_WINDOW;
-      window_bytes    <= word_data[16*front_phase +: 16];
     end
   end
 
-  // Product stage, first four carry-save levels
-  logic [3:0][31:0] partial0;
-  logic [3:0][31:0] partial1;
+  assign window1 = {window_last, window0[31:8]};
+
+  // Product stage: the whole carry-save tree, so the index stage holds only
+  // the final add
+  logic [31:0] sum0;
+  logic [31:0] carry0;
+  logic [31:0] sum1;
+  logic [31:0] carry1;
 
   lzc_hash_multiplier u_multiplier0 (
-    .window  (window0),
-    .partial (partial0)
+    .window (window0),
+    .sum    (sum0),
+    .carry  (carry0)
   );
 
   lzc_hash_multiplier u_multiplier1 (
-    .window  (window1),
-    .partial (partial1)
+    .window (window1),
+    .sum    (sum1),
+    .carry  (carry1)
   );
 
   logic        product_valid;
   logic [11:0] product_position;
   logic        product_live0;
   logic        product_live1;
-  logic [15:0] product_bytes;
   logic [31:0] product_window0;
-  logic [31:0] product_window1;
-  logic [3:0][31:0] product0;
-  logic [3:0][31:0] product1;
+  logic [7:0]  product_last;
+  logic [31:0] product_sum0;
+  logic [31:0] product_carry0;
+  logic [31:0] product_sum1;
+  logic [31:0] product_carry1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -122,67 +128,26 @@ module lzc_hash_unit (
       product_position <= window_position;
       product_live0    <= window_live0;
       product_live1    <= window_live1;
-      product_bytes    <= window_bytes;
       product_window0  <= window0;
-      product_window1  <= window1;
-      product0         <= partial0;
-      product1         <= partial1;
+      product_last     <= window_last;
+      product_sum0     <= sum0;
+      product_carry0   <= carry0;
+      product_sum1     <= sum1;
+      product_carry1   <= carry1;
     end
   end
 
-  // Index stage: last two carry-save levels and the add. h[31:22] is the
-  // table index.
-  logic [31:0] reduced0 [3];
-  logic [31:0] reduced1 [3];
-  logic [31:0] sum0;
-  logic [31:0] carry0;
-  logic [31:0] sum1;
-  logic [31:0] carry1;
-  logic [9:0]  hash0;
-  logic [9:0]  hash1;
+  // Index stage: h[31:22] is the table index
+  logic [9:0] hash0;
+  logic [9:0] hash1;
 
-  lzc_carry_save u_reduce0 (
-    .a     (product0[0]),
-    .b     (product0[1]),
-    .c     (product0[2]),
-    .sum   (reduced0[0]),
-    .carry (reduced0[1])
-  );
-  assign reduced0[2] = product0[3];
-
-  lzc_carry_save u_final0 (
-    .a     (reduced0[0]),
-    .b     (reduced0[1]),
-    .c     (reduced0[2]),
-    .sum   (sum0),
-    .carry (carry0)
-  );
-
-  lzc_carry_save u_reduce1 (
-    .a     (product1[0]),
-    .b     (product1[1]),
-    .c     (product1[2]),
-    .sum   (reduced1[0]),
-    .carry (reduced1[1])
-  );
-  assign reduced1[2] = product1[3];
-
-  lzc_carry_save u_final1 (
-    .a     (reduced1[0]),
-    .b     (reduced1[1]),
-    .c     (reduced1[2]),
-    .sum   (sum1),
-    .carry (carry1)
-  );
-
-  assign hash0 = 10'((sum0 + carry0) >> 22);
-  assign hash1 = 10'((sum1 + carry1) >> 22);
+  assign hash0 = 10'((product_sum0 + product_carry0) >> 22);
+  assign hash1 = 10'((product_sum1 + product_carry1) >> 22);
 
   logic        index_valid;
   logic [11:0] index_position;
   logic        index_live0;
   logic        index_live1;
-  logic [15:0] index_bytes;
   logic [9:0]  index0;
   logic [9:0]  index1;
   logic [31:0] index_window0;
@@ -201,11 +166,10 @@ module lzc_hash_unit (
       index_position <= product_position;
       index_live0    <= product_live0;
       index_live1    <= product_live1;
-      index_bytes    <= product_bytes;
       index0         <= hash0;
       index1         <= hash1;
       index_window0  <= product_window0;
-      index_window1  <= product_window1;
+      index_window1  <= {product_last, product_window0[31:8]};
     end
   end
 
@@ -333,7 +297,7 @@ module lzc_hash_unit (
   always_ff @(posedge clk) begin
     if (advance) begin
       lookup_position <= index_position;
-      lookup_bytes    <= index_bytes;
+      lookup_bytes    <= index_window0[15:0];
       lookup_look0    <= look0;
       lookup_look1    <= look1;
       lookup_bank0    <= bank0;
@@ -473,7 +437,6 @@ module lzc_hash_unit (
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      pair_slot          <= choice_position[6:0];
       pair_bytes         <= choice_bytes;
       candidate_position <= chosen_position;
       candidate_distance <= chosen_distance;

@@ -1,5 +1,5 @@
 // Packer of the compress engine. The pair bytes of the hash stream are kept in
-// a 128-byte store indexed by position, which holds the 64-byte literal buffer
+// a 96-byte store indexed by position, which holds the 64-byte literal buffer
 // and the positions not yet decided. A sequencer turns literal chunks, matches
 // and the end of stream into items of up to 8 bytes, which are packed into
 // 64-bit words for dst; words past the 512th are dropped and the page is RAW.
@@ -9,7 +9,6 @@ module lzc_packer (
   input  logic        rst_n,
   input  logic        start,
   input  logic        stream_take,
-  input  logic [6:0]  pair_slot,
   input  logic [15:0] pair_bytes,
   input  logic [12:0] stream_position,
   input  logic        event_valid,
@@ -37,23 +36,74 @@ module lzc_packer (
 
   logic advance;
 
-  // Literal store, 16 words of 8 bytes, byte p at p mod 128
-  logic [63:0] store_word [16];
+  // Literal store, 12 words of 8 bytes, byte p at p mod 96. Besides the
+  // 64-byte literal buffer it holds the positions the extender has not
+  // decided yet. At 80 bytes the literal-heavy pages lost about 75 cycles.
+  logic [63:0] store_word [12];
+  logic [3:0]  write_word;
+  logic [1:0]  write_pair;
 
   always_ff @(posedge clk) begin
-    if (stream_take) begin
-      store_word[pair_slot[6:3]][8*pair_slot[2:0] +: 16] <= pair_bytes;
+    if (!rst_n || start) begin
+      write_word <= '0;
+      write_pair <= '0;
+    end else if (stream_take) begin
+      write_pair <= write_pair + 2'd1;
+      if (&write_pair) begin
+        write_word <= (write_word == 4'd11) ? 4'd0 : write_word + 4'd1;
+      end
     end
   end
 
-  logic [6:0]   read_pointer;
+  // Every slot gets its own enable. Yosys's reading of a part-select write
+  // at a computed offset into an array word lost the other bytes of the word.
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 12; word++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        if (stream_take && write_word == 4'(word) && write_pair == 2'(pair)) begin
+          store_word[word][16*pair +: 16] <= pair_bytes;
+        end
+      end
+    end
+  end
+
+  // Read word from the position: p mod 96 is 32 * ((p >> 5) mod 3) + p[4:0].
+  // The sequencer keeps (p >> 5) mod 3 of its two positions in registers.
+  function automatic logic [1:0] modulo3(input logic [7:0] value);
+    logic [3:0] digits;
+    digits = 4'(value[1:0]) + 4'(value[3:2]) + 4'(value[5:4]) + 4'(value[7:6]);
+    case (digits)
+      4'd0, 4'd3, 4'd6, 4'd9, 4'd12: modulo3 = 2'd0;
+      4'd1, 4'd4, 4'd7, 4'd10:       modulo3 = 2'd1;
+      default:                       modulo3 = 2'd2;
+    endcase
+  endfunction
+
+  logic [4:0]   read_pointer;
+  logic [1:0]   read_third;
+  logic [7:0]   read_wrapped;
   logic [3:0]   read_word;
-  logic [127:0] read_pair;
+  logic [3:0]   read_next;
+  logic [63:0]  read_lanes;
+  logic [127:0] read_twice;
   logic [63:0]  read_bytes;
 
-  assign read_word  = read_pointer[6:3];
-  assign read_pair  = {store_word[read_word + 4'd1], store_word[read_word]};
-  assign read_bytes = 64'(read_pair >> (8 * read_pointer[2:0]));
+  assign read_word = {read_third, read_pointer[4:3]};
+  assign read_next = (read_word == 4'd11) ? 4'd0 : read_word + 4'd1;
+
+  assign read_wrapped = (8'd1 << read_pointer[2:0]) - 8'd1;
+
+  // Each byte lane reads its own word, the next one for lanes below the
+  // offset, so one word mux serves the unaligned read
+  for (genvar lane = 0; lane < 8; lane++) begin : g_read_lane
+    logic [3:0] lane_word;
+
+    assign lane_word               = read_wrapped[lane] ? read_next : read_word;
+    assign read_lanes[8*lane +: 8] = store_word[lane_word][8*lane +: 8];
+  end
+
+  assign read_twice = {read_lanes, read_lanes};
+  assign read_bytes = 64'(read_twice >> (8 * read_pointer[2:0]));
 
   // Event buffer, two entries, so the extender's commit never waits on the
   // sequencer's decisions within a cycle
@@ -118,6 +168,9 @@ module lzc_packer (
   logic [2:0]  state_after_literals;
   logic [12:0] literal_start;
   logic [12:0] literal_start_read;
+  logic [1:0]  literal_start_third;
+  logic [12:0] event_start;
+  logic [1:0]  event_third;
   logic [6:0]  literals_left;
   logic [1:0]  match_literals;
   logic [23:0] held_literals;
@@ -239,9 +292,16 @@ module lzc_packer (
     endcase
   end
 
+  function automatic logic [1:0] third_after(input logic [1:0] third);
+    third_after = (third == 2'd2) ? 2'd0 : third + 2'd1;
+  endfunction
+
+  assign event_start = next_end ? next_finish : {1'b0, next_position};
+  assign event_third = modulo3(event_start[12:5]);
+
   // Outside a literal run the read pointer follows literal_start, so the
   // store read needs no state select.
-  assign read_pointer = literal_start_read[6:0];
+  assign read_pointer = literal_start_read[4:0];
 
   // Up to three literals that go after the match opcode are kept here, so the
   // store may move on while the match is still being extended.
@@ -253,34 +313,40 @@ module lzc_packer (
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      state              <= STATE_IDLE;
-      literal_start      <= '0;
-      literal_start_read <= '0;
-      previous_valid     <= 1'b0;
+      state               <= STATE_IDLE;
+      literal_start       <= '0;
+      literal_start_read  <= '0;
+      literal_start_third <= '0;
+      read_third          <= '0;
+      previous_valid      <= 1'b0;
     end else if (flow) begin
       case (state)
         STATE_IDLE: begin
           if (chunk_due) begin
             literals_left        <= 7'd64;
             literal_start        <= literal_start + 13'd64;
+            literal_start_third  <= third_after(third_after(literal_start_third));
             state_after_literals <= STATE_IDLE;
             state                <= STATE_LITERALS;
           end else if (next_valid & next_settled) begin
-            match_distance <= next_distance;
-            match_length   <= next_length;
-            literal_start  <= next_end ? next_finish : {1'b0, next_position};
+            match_distance      <= next_distance;
+            match_length        <= next_length;
+            literal_start       <= event_start;
+            literal_start_third <= event_third;
             if (event_literals >= 13'd4) begin
               literals_left        <= event_literals[6:0];
               match_literals       <= 2'd0;
               state_after_literals <= next_end ? STATE_MATCH : STATE_WAIT_END;
               state                <= STATE_LITERALS;
             end else begin
-              literal_start_read <= next_end ? next_finish : {1'b0, next_position};
+              literal_start_read <= event_start;
+              read_third         <= event_third;
               match_literals     <= event_literals[1:0];
               state              <= next_end ? STATE_MATCH : STATE_WAIT_END;
             end
           end else if (~next_valid & final_settled) begin
-            literal_start <= 13'd4096;
+            literal_start       <= 13'd4096;
+            literal_start_third <= 2'd2;
             if (final_literals != 13'd0) begin
               literals_left        <= final_literals[6:0];
               state_after_literals <= STATE_EOS;
@@ -292,18 +358,22 @@ module lzc_packer (
         end
         STATE_LITERALS: begin
           literal_start_read <= literal_start_read + 13'd8;
+          read_third         <= (&literal_start_read[4:3]) ? third_after(read_third) : read_third;
           literals_left      <= literals_left - 7'd8;
           if (literals_left <= 7'd8) begin
             literal_start_read <= literal_start;
+            read_third         <= literal_start_third;
             state              <= state_after_literals;
           end
         end
         STATE_WAIT_END: begin
           if (next_valid) begin
-            match_length       <= next_length;
-            literal_start      <= next_finish;
-            literal_start_read <= next_finish;
-            state              <= STATE_MATCH;
+            match_length        <= next_length;
+            literal_start       <= next_finish;
+            literal_start_third <= modulo3(next_finish[12:5]);
+            literal_start_read  <= next_finish;
+            read_third          <= modulo3(next_finish[12:5]);
+            state               <= STATE_MATCH;
           end
         end
         STATE_MATCH: begin
@@ -339,23 +409,35 @@ module lzc_packer (
     if (!rst_n || start) begin
       store_block <= 1'b0;
     end else begin
-      store_block <= ({1'b0, stream_position} + 14'd3) >= ({1'b0, keep_from} + 14'd128);
+      store_block <= ({1'b0, stream_position} + 14'd3) >= ({1'b0, keep_from} + 14'd96);
     end
   end
 
-  // Opcode stage: the cost selector picks the first opcode of a match
+  // Opcode stage: the cost selector works on the sequencer registers, which
+  // hold the match for the whole STATE_MATCH cycle, so only its result is
+  // registered and the compose stage starts from flops.
+  logic [23:0] first_opcode;
+  logic [1:0]  first_length;
+  logic [12:0] first_continuation;
+
+  lzc_cost_selector u_cost_selector (
+    .literal_count     (match_literals),
+    .distance          (match_distance),
+    .length            (match_length),
+    .previous_valid    (previous_valid),
+    .previous_distance (previous_distance),
+    .opcode            (first_opcode),
+    .opcode_length     (first_length),
+    .continuation      (first_continuation)
+  );
+
   logic        select_valid;
-  logic        select_match;
-  logic [15:0] select_head;
+  logic [23:0] select_head;
   logic [1:0]  select_head_length;
   logic [3:0]  select_literals;
   logic [63:0] select_literal_data;
   logic        select_final;
-  logic [1:0]  select_match_literals;
-  logic [11:0] select_distance;
-  logic [12:0] select_length;
-  logic        select_previous_valid;
-  logic [11:0] select_previous_distance;
+  logic [12:0] select_continuation;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -367,34 +449,14 @@ module lzc_packer (
 
   always_ff @(posedge clk) begin
     if (flow) begin
-      select_match             <= request_match;
-      select_head              <= request_head;
-      select_head_length       <= request_head_length;
-      select_literals          <= request_literals;
-      select_literal_data      <= store_read ? read_bytes : {40'd0, held_literals};
-      select_final             <= request_final;
-      select_match_literals    <= match_literals;
-      select_distance          <= match_distance;
-      select_length            <= match_length;
-      select_previous_valid    <= previous_valid;
-      select_previous_distance <= previous_distance;
+      select_head         <= request_match ? first_opcode : {8'd0, request_head};
+      select_head_length  <= request_match ? first_length : request_head_length;
+      select_literals     <= request_literals;
+      select_literal_data <= store_read ? read_bytes : {40'd0, held_literals};
+      select_final        <= request_final;
+      select_continuation <= request_match ? first_continuation : 13'd0;
     end
   end
-
-  logic [23:0] first_opcode;
-  logic [1:0]  first_length;
-  logic [12:0] first_continuation;
-
-  lzc_cost_selector u_cost_selector (
-    .literal_count     (select_match_literals),
-    .distance          (select_distance),
-    .length            (select_length),
-    .previous_valid    (select_previous_valid),
-    .previous_distance (select_previous_distance),
-    .opcode            (first_opcode),
-    .opcode_length     (first_length),
-    .continuation      (first_continuation)
-  );
 
   // Compose stage
   logic        item_valid;
@@ -454,12 +516,12 @@ module lzc_packer (
       if (item_valid & item_more) begin
         item_continuation <= piece_left;
       end else begin
-        item_head         <= select_match ? first_opcode : {8'd0, select_head};
-        item_head_length  <= select_match ? first_length : select_head_length;
+        item_head         <= select_head;
+        item_head_length  <= select_head_length;
         item_literals     <= select_literals;
         item_literal_data <= select_literal_data;
         item_final        <= select_final;
-        item_continuation <= select_match ? first_continuation : 13'd0;
+        item_continuation <= select_continuation;
       end
     end
   end
