@@ -10,8 +10,10 @@ was run. The plan was changed as stated, and no requirement was eased.
 
 Bench runs are the ``+test=`` runs of the top-level testbench, and figures are
 the ``FIGURE`` lines it prints. Flow runs are recorded in ``runs/``. A row is
-marked covered only when that run exists and passes. At present every row is
-planned.
+marked covered only when its run exists and passes. The bench rows were run
+with ``tests/run_bench.sh`` on commit 1e78402 with the expand engine of commit
+851f47e, where all eleven runs pass. No flow run has reached placement with
+timing yet, so those rows are still planned.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +33,9 @@ planned.
      - serious
      - Lanes 0 and 2 share macro 0 and lanes 1 and 3 macro 1. Gearbox accesses
        win, R beats wait in a two-beat skid, and each gearbox holds two words.
-     - ``+test=workload`` with all lanes expanding against back-to-back
-       bursts, ``expand_page_cycles``
-     - planned
+     - ``+test=workload`` (the first four pages expand on all four lanes,
+       the NoC model never stalls), ``expand_page_cycles`` 544
+     - covered
    * - R2
      - A compress descriptor shorter than a page was legal. Its stream ends
        early and fails to expand, and a 4000-byte input that grows to 4023
@@ -42,7 +44,7 @@ planned.
      - A compress descriptor must have a length of exactly 4096, otherwise it
        completes DESC_ERROR and moves no data.
      - ``+test=lengths`` (compress lengths 1000, 4095, 4097)
-     - planned
+     - covered
    * - R3
      - A legal stream of 3-byte matches (1366 ``sml_d``) needs 1366 source
        reads, at least 683 cycles with two reads a cycle.
@@ -50,8 +52,8 @@ planned.
      - Our encoder's matches are at least 4 bytes and are never split into a
        short previous-distance opcode, so its pages keep 8 bytes a cycle. The
        3-byte case is measured and reported.
-     - ``+test=short_matches``, ``expand_3byte_cycles``
-     - planned
+     - ``+test=short_matches``, ``expand_3byte_cycles`` 700
+     - covered
    * - R4
      - The extender waited four cycles for a match's end before taking the next
        candidate. A page of 16 random 32-bit codes gives about 1000 4-byte
@@ -60,8 +62,8 @@ planned.
      - Issued candidates are verified speculatively, one a cycle in position
        order, and results inside an accepted match are discarded. The model has
        the same rule.
-     - ``+test=workload`` (16-code page), ``compress_page_cycles``
-     - planned
+     - ``+test=workload`` (16-code page), ``compress_page_cycles`` 2164
+     - covered
    * - R5
      - The logic budget of 780 ps was overstated, and a boundary decoder that
        chains four length decodes needs about 880 ps in a loop that cannot be
@@ -91,7 +93,7 @@ planned.
      - The other side copies the toggle during the reset and one cycle after.
        Completions are popped by a write to ``CMPL_POP``.
      - ``+test=reset_cfg``, ``+test=reset_core``
-     - planned
+     - covered
    * - R8
      - The first wording of the late change suppressed every run window, so a
        zero page grew to 4136 bytes and was stored RAW. Gating only the word
@@ -113,14 +115,14 @@ planned.
        model alike.
      - ``+test=workload`` and ``+test=raw`` (literal-heavy pages, bit-exact to
        the model)
-     - planned
+     - covered
    * - R10
      - RAW compress and raw expand need a 256-bit path from the input pair in
        the west to the write engine in the east, which the floorplan lacked.
      - minor
      - One registered 256-bit crossing across the middle of the spine.
      - ``+test=raw``, and the crossing in the placed top
-     - planned
+     - bench covered, placement planned
    * - R11
      - A clock gate with its enable low blocks a reset that acts through the
        data path, so a queue pointer behind it stays unknown.
@@ -145,10 +147,11 @@ planned.
        takes about 2500 cycles and the candidate queue overflows.
      - serious
      - Continuation rule: a chosen candidate with the previous pair's distance
-       is not issued. A full candidate queue makes the hash stream wait, so the
-       output never depends on timing.
-     - ``+test=workload`` (8-value page), ``compress_page_cycles``
-     - planned
+       is not issued. A full candidate queue (12 entries) makes the hash stream
+       wait, so the output never depends on timing.
+     - compress unit testbench, 8-value page in 2,088 cycles, and
+       ``+test=workload`` (8-value pages), ``compress_page_cycles`` 2164
+     - covered
    * - C2
      - With B[0] = 1 and the rest zero, the two ports' inserts to one entry were
        merged before suppression. Gating the merged mask also blocked the
@@ -158,7 +161,8 @@ planned.
      - Each port's mask is gated before the merge, so an unsuppressed insert to
        the same entry still writes, and both run flags are cleared at page
        start.
-     - ECO bench case with this page
+     - ECO bench case with this page, once the ECO is built. The rules stand
+       under Late change in the Burzil-LZC plan
      - planned, ECO not built
    * - C3
      - A reset of one domain alone after an odd number of accesses leaves the
@@ -167,9 +171,9 @@ planned.
      - serious
      - While a domain is in reset and for one cycle after, the other side loads
        its stored copy from the toggle.
-     - ``+test=reset_core`` and ``+test=reset_cfg`` after odd and even access
-       counts
-     - planned
+     - ``+test=reset_core`` and ``+test=reset_cfg``, each resetting after odd
+       and even access counts
+     - covered
    * - C4
      - Queued descriptors that use the same memory have no defined order, so an
        expand to X followed by a compress of X on another lane reads the old X.
@@ -177,6 +181,6 @@ planned.
      - No hardware change. The interface states that memory order is free, that
        a completion follows the final write response, and that software waits
        for it before pushing a dependent descriptor.
-     - bench cases with dependent descriptors wait for the completion (case
-       flag bit 2)
-     - planned
+     - stated in the interface document (ordering and shared resources). No
+       bench case has dependent descriptors
+     - stated, no test

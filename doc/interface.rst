@@ -51,7 +51,8 @@ Outcome of a descriptor
 -----------------------
 
 For a valid descriptor the read engine fetches ceil(length / 32) beats from the
-source into the lane's input slot. What follows depends on the case:
+source into the lane's input slot. The lane is started only once the whole page
+is in the slot. What follows depends on the case:
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +83,7 @@ source into the lane's input slot. What follows depends on the case:
      - OK
      - 4096
    * - Error response on any R beat of the page
-     - nothing
+     - nothing, and the lane is not started
      - BUS_ERROR
      - 0
    * - Error response on any B of the page
@@ -95,8 +96,8 @@ source into the lane's input slot. What follows depends on the case:
      - 0
 
 The compressed length n counts every stream byte including the 8-byte
-end-of-stream opcode. A lane that was started before a read error still runs
-to its response, and its output is not written.
+end-of-stream opcode. An error response is one with bit 1 set (SLVERR or
+DECERR).
 
 Status codes
 ------------
@@ -106,7 +107,7 @@ Code  Name            Meaning
 ====  ==============  ==========================================================
 0     OK              done
 1     RAW             compressed stream would be 4096 bytes or more, raw page stored
-2     DECODE_ERROR    expand stream invalid, nothing written       
+2     DECODE_ERROR    expand stream invalid, nothing written
 3     BUS_ERROR       an AXI error response on R or B
 4     DESC_ERROR      descriptor invalid, no data moved
 ====  ==============  ==========================================================
@@ -209,7 +210,8 @@ resets and test pins are on the west edge.
      - 24
      - both
      - scan chains. [15:0] lanes (lane i on [4i+3:4i]), [22:16] top core logic
-       on ``clk_core``, [23] cfg bridge on ``clk_cfg``
+       on ``clk_core``, [23] cfg bridge on ``clk_cfg``. Stitched by the flow,
+       ``scan_out`` is 0 in the RTL
    * - ``noc_awvalid``, ``noc_awready``
      - out, in
      - 1
@@ -326,8 +328,9 @@ resets and test pins are on the west edge.
      - out
      - 4
      - clk_core
-     - bit i set in the cycle after lane i takes its first input word, cleared
-       in the cycle after its response is taken
+     - bit i set in the cycle after the first input word handshake at lane i's
+       ports, cleared in the cycle after the response handshake there. A raw
+       expand page never sets it
    * - ``sts_desc_level``
      - out
      - 4
@@ -354,7 +357,9 @@ ID. Read beats of one ID arrive in order. When any beat of a page carries an
 error response the remaining beats are still taken, and the page completes with
 BUS_ERROR. Bytes of the last read beat beyond the length are ignored.
 
-W beats follow the order of their AW. A compressed stream of n bytes is written
+The write engine stores one page at a time. Its W beats follow the order of
+their AW, but a W beat may go out before its AW has been accepted. A compressed
+stream of n bytes is written
 in ceil(n / 32) beats, and the strobes of the last beat cover the first
 n mod 32 bytes when n is not a multiple of 32. An expanded or raw page is
 written in 128 full beats.
@@ -586,13 +591,15 @@ Each clock domain can be reset on its own, in the middle of traffic.
      - The queues are emptied, the lanes reset, the registers return to their
        reset values and the NoC handshakes go idle. Pages in flight are lost
        and give no completion.
-     - The bridge accepts no transfer while ``rst_core_n`` is low. An access it
-       had accepted and not answered is answered SLVERR, read data 0, once the
+     - The cfg ready outputs fall at the first ``clk_cfg`` edge that sees
+       ``rst_core_n`` low and stay low until the core is out of reset. An access
+       caught by the core reset (accepted and not yet answered, including one
+       taken at that first edge) is answered SLVERR, read data 0, once the
        core reset ends. While ``rst_core_n`` is low and for one cycle after, the
        bridge copies the core's acknowledge toggle instead of comparing with it.
 
-No port accepts a transfer while the logic behind it is in reset, and no valid
-output is high. An access presented in the first cycle after either reset ends
+No other port accepts a transfer while the logic behind it is in reset, and no
+valid output is high. An access presented in the first cycle after either reset ends
 is performed and answered normally.
 
 
@@ -628,9 +635,8 @@ Where two requests meet on one address or resource the outcome is as follows.
      - SLVERR. The descriptor is dropped, and the queue and the staging
        registers are unchanged.
    * - A register read and write presented together
-     - The bridge performs one access at a time. When a read and a write are
-       presented together, they are performed one after the other in either
-       order.
+     - Both are accepted. The bridge performs one access at a time, and the
+       read is performed and answered first, then the write.
    * - Register access meeting a queue change in the same cycle
      - Every access sees the queues as they stood at the start of the core
        cycle in which it is performed. A push that meets a dispatch from a full

@@ -6,7 +6,9 @@ Burzil-LZC compresses and expands 4 KB memory pages in the LZVN format for the
 swap accelerator of a phone application processor. It is built in ASAP7 for
 1.1 GHz as one top level, ``lzc_top``, which holds four copies of a hardened
 lane partition, ``lzc_lane``, and the shared logic that moves pages between the
-NoC and the lanes. About 120,000 cells and 44 SRAM macros are placed in all.
+NoC and the lanes. The specification estimates about 120,000 cells and 44
+SRAM macros in all. The lane netlist came out far larger than its share of that
+estimate, as `Area`_ shows.
 
 This is the specification of the block as we build it. Ports, registers and
 formats are specified in Burzil-LZC interface.
@@ -22,7 +24,8 @@ Software writes a descriptor (operation, source and destination address, input
 length, tag) into staging registers over the AXI4-Lite port and pushes it into
 an 8-entry descriptor queue. The dispatcher gives the oldest descriptor to the
 lowest-numbered idle lane, and the NoC read engine fetches the input page over
-the AXI4 manager into that lane's slot of the input staging buffers. The lane
+the AXI4 manager into that lane's slot of the input staging buffers. Once the
+whole page is in the slot, the lane is started. It
 reads its slot 64 bits a cycle, compresses or expands the page, and writes the
 result 64 bits a cycle into its slot of the output staging buffers. The write
 engine then stores the slot to the destination. Once the final write response
@@ -91,22 +94,25 @@ Lane units
      - Two hashes a cycle (positions p and p+1) into a 1024-entry table in two
        128x64 banks (``u_ht0``, ``u_ht1``), four 16-bit entries a word.
    * - ``lzc_match_extender``
-     - Verifies issued candidates, one a cycle in position order, and extends
-       them 8 bytes a cycle. The cursor is read from copy 0 and the candidate
-       from copy 1.
-   * - ``lzc_cost_selector``
-     - Takes the extender's results in position order, applies the parse and
-       chooses the opcodes.
+     - Holds the 12-entry candidate queue. Verifies issued candidates, oldest
+       first, one 8-byte read a cycle, and extends them. The cursor is read
+       from copy 0 and the candidate from copy 1. Commits the results in
+       position order by the parse rule.
    * - ``lzc_packer``
-     - Holds up to 64 pending literal bytes and packs opcodes and literals into
-       64-bit words.
+     - Keeps the pair bytes of the hash stream in a 96-byte literal store and
+       packs literal chunks, matches and the end of stream into 64-bit words.
+   * - ``lzc_cost_selector``
+     - Chooses the first opcode of each accepted match and the length left
+       for continuation. It sits inside the packer.
    * - ``lzc_boundary_decoder``
-     - Finds up to ``DECODE_OPS`` opcode boundaries a cycle in a 16-byte
-       window of the input stream.
+     - Finds up to ``DECODE_OPS`` opcodes a cycle in the input stream and turns
+       them into pieces (literal runs and copies).
+   * - ``lzc_expand_queue``
+     - Holds the pieces between the boundary decoder and the copy executor.
    * - ``lzc_copy_executor``
-     - Writes 8 output bytes a cycle into both copies, reads match sources from
-       copy 0 and copy 1 (up to two reads a cycle) and replicates copies with a
-       distance under 8 bytes from its staging register.
+     - Writes up to 8 output bytes a cycle into both copies, reads match
+       sources from copy 0 and copy 1 and takes recent bytes from its own
+       window registers.
 
 Compress engine
 ---------------
@@ -115,25 +121,40 @@ The lane takes the page at one 64-bit word every four cycles, which is the pace
 of the hash stream (two positions a cycle). Each word is written, aligned, into
 both page copies, and its bytes go to the hash unit. The hash unit looks up and
 inserts each pair of positions as in `Encoder rules`_ and passes the issued
-candidates through a bounded candidate queue to the match extender. When that
-queue is full the hash stream waits, so the output never depends on timing.
+candidates to the match extender's candidate queue of 12 entries.
 
 The match extender reads only bytes that have already been written. It verifies
-candidates speculatively, without waiting for the previous result, and the cost
-selector drops results that the parse discards. Literal bytes travel with the
-hash stream to the packer, so the packer needs no page-buffer port.
+queued candidates speculatively, without waiting for the previous result, and
+commits them at the head of the queue in position order, where the parse
+discards those that fall inside an accepted match or match fewer than 4 bytes.
+Accepted matches go to the packer, whose cost selector picks the opcodes.
+
+Literal bytes travel with the hash stream to the packer, so the packer needs no
+page-buffer port. Its literal store holds 96 bytes, indexed by position modulo
+96. Besides the 64 pending literals of the encoder rules it must hold the
+positions that the extender has not decided yet. A store of 80 bytes cost the
+literal-heavy pages about 75 cycles.
+
+The hash stream waits when the candidate queue is full, and also when the
+literal store has no room for the next pair. Both stalls only delay the stream,
+so the output never depends on timing.
 
 Expand engine
 -------------
 
-The boundary decoder computes, one stage ahead, the opcode length at every byte
-of its 16-byte window together with the positions two and four opcodes further
-on. The opcode pointer loop is then a single 16-way selection for any
-``DECODE_OPS`` from 2 to 6. The copy executor writes 8 bytes a cycle and reads
-match sources from both copies. Bytes that are still in its write pipeline are
-forwarded from the pipeline registers, so a page-buffer word is never read
-before its write has landed. The output stream to the top is taken from the
-write data, which leaves both read ports free for match sources.
+The boundary decoder collects input words in a small buffer. One stage ahead
+of the opcode pointer it works out, at every buffer byte taken as an opcode,
+the length of that opcode and of the group of opcodes that follows it. The
+pointer loop then only selects its own group, for any ``DECODE_OPS`` from 2 to
+6. Each opcode becomes one or more pieces (a literal run or a copy), which wait
+in the expand queue.
+
+The copy executor takes pieces from the head of the queue and lays out one
+output window of up to 8 bytes a cycle. Far match sources are read from both
+copies. Source bytes that are still in its recent windows are taken from its
+own registers, so a page-buffer word is never read before its write has
+landed. The output stream to the top is taken from the write data, which leaves
+both read ports free for match sources.
 
 Two loops are fixed by the architecture and cannot be pipelined away. The
 overlap forward loop (byte rotate, literal merge and write enable back into the
@@ -231,7 +252,7 @@ then the end-of-stream opcode.
 Literals
 --------
 
-The packer holds at most 64 pending literals. Whenever 64 are pending they are
+At most 64 literals are ever pending. Whenever 64 are pending they are
 emitted at once as ``lrg_l`` with L = 64 (bytes E0 30, then the 64 literal
 bytes), which can happen any number of times in one run of literals. At a match
 there are therefore r pending literals, with r from 0 to 63:
@@ -370,7 +391,8 @@ about 150 cycles of the specification's 2200-cycle target for latency and
 drain. The pace holds only while the candidate queue does not fill, which is
 why the continuation rule exists. Without it, a page of 8-byte values drawn
 from a set of eight gives matches of exactly 8 bytes with about four candidates
-each, more than the extender can verify and extend in four cycles.
+each, more than the extender can verify and extend in four cycles. With the
+rule, the compress unit testbench runs that page in 2,088 cycles.
 
 Expansion writes 8 bytes a cycle, so a page needs at least 512 cycles, which
 leaves 67 cycles of the 580-cycle target. Every opcode that this encoder writes
@@ -380,16 +402,18 @@ stream from another encoder made of 3-byte matches (1366 ``sml_d`` opcodes)
 needs 1366 source reads, at least 683 cycles with two reads a cycle. That case
 is measured and reported, not held to 580 cycles.
 
-The bench measures each page from the lane's first input word to its response
-(``sts_lane_busy``) and prints the longest page of its runs:
+The testbench measures each page from the lane's first input word to its
+response (``sts_lane_busy``) and prints the longest page of its runs. The
+figures below come from ``tests/run_bench.sh`` on commit 1e78402 with the
+expand engine of commit 851f47e, in which all eleven runs pass.
 
-=====================================  ===========  ====================
-Figure                                 Target       Measured
-=====================================  ===========  ====================
-``FIGURE compress_page_cycles``        below 2200   to be measured
-``FIGURE expand_page_cycles``          below 580    to be measured
-``FIGURE expand_3byte_cycles``         none (683+)  to be measured
-=====================================  ===========  ====================
+=====================================  ===========  ==========  ======================
+Figure                                 Target       Measured    Run
+=====================================  ===========  ==========  ======================
+``FIGURE compress_page_cycles``        below 2200   2164        ``+test=workload``
+``FIGURE expand_page_cycles``          below 580    544         ``+test=workload``
+``FIGURE expand_3byte_cycles``         none (683+)  700         ``+test=short_matches``
+=====================================  ===========  ==========  ======================
 
 
 Targets
@@ -504,8 +528,8 @@ and capture share less of the clock tree. With 5% each way, every 100 ps of
 unshared tree costs 10 ps, and 30 ps covers about 300 ps of unshared tree.
 
 The tightest loop of the lane is the boundary decoder's opcode pointer (one
-16-way selection a cycle behind its lookahead stage). Its worst placed path at
-SS is recorded in ``runs/``.
+selection a cycle behind its lookahead stage). No placed timing of the lane
+exists yet, so its worst path at SS is still to be measured.
 
 Top ports
 ---------
@@ -558,13 +582,15 @@ and applied in ``constraints/lzc_lane.sdc``.
 Area
 ====
 
-The cell area is planned at an average of 0.125 um2 per cell.
+The specification estimates a lane at about 26,000 cells and the top at
+16,000 cells of its own. We first sized both outlines for those estimates, at
+an average of 0.125 um2 a cell.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Item
+   * - Item (estimate)
      - ``lzc_lane``
      - ``lzc_top``
    * - Cells
@@ -593,8 +619,37 @@ The cell area is planned at an average of 0.125 um2 per cell.
      - 53.9%
 
 Both levels start at the specification's figures (50% and 54%). The lanes
-count at the top with their whole outline. The lane row is 4 x 78 + 3 x 10 =
-342 um wide and fits the top's core of 351.8 um.
+count at the top with their whole outline. For the estimate, the lane row is
+4 x 78 + 3 x 10 = 342 um wide and fits the top's core of 351.8 um.
+
+The lane netlist came out several times larger than the estimate (see
+`Sizing parameter`_), so the 78 x 156 um and 354 x 328 um outlines no longer
+apply.
+
+Floorplan rule
+--------------
+
+Each outline is derived from its own netlist at the start of the floorplan,
+and the specification's ratios are kept:
+
+=========  ==============================  ====================================
+Level      Aspect (width to height)        Utilisation at the floorplan
+=========  ==============================  ====================================
+Lane       1:2                             50% (cells, tap cells and macros
+                                           over the core)
+Top        1:1 to 1.2:1                    54% (cells, macros and lanes over
+                                           the core)
+=========  ==============================  ====================================
+
+The cell area is read from the synthesis statistics, without the buffers that
+the floorplan removes and with every flop counted as its scan version. The core
+is rounded up to whole sites and rows, and the die margin (0.54 um on the lane,
+1.08 um on the top) is added. The top's core must also hold the row of four
+lanes, 10 um apart and 10 um from either end. When the row is wider than the
+utilisation needs, the core takes the row's width and is never less than
+width / 1.2 high. Macro places and pin ranges are computed from the derived
+outline, so no coordinate assumes a size. The outlines derived for each
+netlist are recorded in ``runs/``.
 
 
 Floorplan
@@ -606,26 +661,27 @@ Lane
 Copy 0 of the page buffer is a column of four macros along the west edge,
 mirrored so that its pins face east. Copy 1 is a column along the east edge with
 its pins facing west. Each column runs ``e0``, ``o0``, ``e1``, ``o1`` from the
-north, so that the two macros of one unaligned read are neighbours. The two hash banks stand back
-to back near the south end of the centre, pins facing out. The datapath fills the centre (about 61 um between the columns), with the
-stream interfaces and the boundary decoder near the north edge. The channels at
+north, so that the two macros of one unaligned read are neighbours. The two
+hash banks stand back to back on the centre line at the south edge, pins facing
+out. The datapath fills the centre between the columns, with the stream
+interfaces and the boundary decoder near the north edge. The channels at
 the macro pins carry the 64-bit buses between the copies, the rotate network
 and the hash banks. Cells are therefore held to 40% density in a 5 um strip
 along every macro pin edge, so the buses keep their escape tracks. Beside the
 write-enable and write-mask pins of each hash bank (the top 12 um of the bank)
 a region 10 um wide is held to 25% for the late change.
 
-All 195 lane ports sit on the north edge on M5, spread evenly from 1 um to
-77 um in the order of the ``lzc_lane`` port list, identical in all four
-placements. That is a pitch of about 0.39 um.
+All 195 lane ports sit on the north edge on M5, spread evenly from 1.3% to
+98.7% of the edge in the order of the ``lzc_lane`` port list, identical in all
+four placements.
 
 Top
 ---
 
 The four lanes stand in a row along the south edge in the same orientation
 (R0), 10 um apart, with their north edges facing the spine. The spine is the
-band of about 170 um between the lane row and the north edge, and the staging
-macros stand in it from 200 um to 284 um. The two input
+band between the lane row and the north edge, and each staging pair stands
+midway between the two, centred on its quarter of the core width. The two input
 staging macros form a mirrored pair in the west half, pins facing each other
 across the read engine and the four input gearboxes. The two output macros form
 a pair in the east half around the write engine and the four output gearboxes.
@@ -639,20 +695,22 @@ edge. All north-edge pins follow the mesh stop's bit order, byte lanes ascending
 west to east. One pin-order file (``flow/pin_order.txt``) drives both the top
 and the lane pin placement. Clocks, resets and test pins are on the west edge.
 
-==========================  ======  =============  ======  ==========
-Pin group (top)             Pins    Span (um)      Layers  Pitch (um)
-==========================  ======  =============  ======  ==========
-NoC AR and R                319     28 to 145      M5, M7  0.37
-NoC AW, W and B             353     209 to 318     M5, M7  0.31
-AXI4-Lite, irq, sts         119     320 to 352     M5, M7  0.27
-Clocks, resets, test        54      200 to 300     M4, M6  1.85
-==========================  ======  =============  ======  ==========
+==========================  ======  =====================  ======
+Pin group (top)             Pins    Span (share of edge)   Layers
+==========================  ======  =====================  ======
+NoC AR and R                319     0.079 to 0.410 north   M5, M7
+NoC AW, W and B             353     0.590 to 0.898 north   M5, M7
+AXI4-Lite, irq, sts         119     0.904 to 0.994 north   M5, M7
+Clocks, resets, test        54      0.610 to 0.915 west    M4, M6
+==========================  ======  =====================  ======
 
-The pins of each group alternate between the two layers, so each layer sees
-twice the pitch in the table.
+The pins of each group alternate between the two layers. On the 354 um edge
+that was planned for the estimate, the NoC write group has a pitch of about
+0.31 um, and a wider derived outline only widens the pitch.
 
-The outer lanes are farthest from the gearboxes, about 290 um Manhattan from
-lane 3 to the input pair and from lane 0 to the output pair. The dispatch and
+The outer lanes are farthest from the gearboxes. In the outline planned for the
+estimate that is about 290 um Manhattan from lane 3 to the input pair and from
+lane 0 to the output pair. The dispatch and
 collection paths to every lane therefore get one register stage in the spine,
 placed midway on the longest path, with the same latency for all four lanes.
 The raw-page path from the input pair to the write engine is one registered
@@ -723,15 +781,30 @@ Sizing parameter
 ================
 
 ``DECODE_OPS``, the number of opcodes the boundary decoder resolves a cycle, may
-be 2 to 6 and defaults to 4. It is set after the first synthesis of the lane,
-to the value that brings a lane nearest 26,000 cells. The cell counts per value
-are to be measured.
+be 2 to 6. It is set to the value that brings a lane nearest 26,000 cells, and
+that value is 2, the RTL default. The lane grows with the parameter in every
+synthesis we ran:
+
+==========  ==========  ==========  ========
+DECODE_OPS  Cells       Area (um2)  Flops
+==========  ==========  ==========  ========
+2           93,061      10,906      10,703
+3           109,632     12,509      10,803
+4           125,905     14,162      10,928
+5           153,919     16,904      11,028
+==========  ==========  ==========  ========
+
+The runs, and the one at 6 that ran out of memory, are recorded in
+``runs/decode_ops.rst``. They precede the later reduction of the compress
+engine. Even at 2 the lane is about 3.6 times the estimate, so
+the parameter alone cannot bring it to its planned size.
 
 The parameter sets the expand rate of literal-heavy streams, which decode at
 ``DECODE_OPS`` opcodes a cycle. This encoder's own opcodes produce at least 4
 bytes each (the last literal opcode and end of stream aside), so two a cycle
-already keep 8 bytes a cycle on its pages. Streams
-of shorter opcodes from other encoders gain from a larger value.
+already keep 8 bytes a cycle on its pages, and the workload's expand pages stay
+below 580 cycles. Streams of shorter opcodes from other encoders gain from a
+larger value.
 
 
 Late change
