@@ -157,6 +157,8 @@ module lzc_tb;
   logic [255:0] expected_words [0:WORDS-1];
   logic [3:0] mask_words [0:WORDS-1];
   int three_byte_tag = -1;
+  int compress_cycle_limit = -1;
+  int expand_cycle_limit = -1;
 
   // Bench state
   longint core_cycle = 0;
@@ -787,6 +789,9 @@ module lzc_tb;
     if (fd != 0) begin
       while ($fgets(line, fd) > 0) begin
         if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_3byte_tag") three_byte_tag = value;
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "cmpl_wrap_first") cmpl_wrap_tag = value;
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "compress_cycle_limit") compress_cycle_limit = value;
+        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_cycle_limit") expand_cycle_limit = value;
       end
       $fclose(fd);
     end
@@ -929,6 +934,10 @@ module lzc_tb;
     for (int i = 0; i < 4; i++) if (!lane_used[i]) fail($sformatf("lane %0d was never used", i));
     if (lanes_busy_together < 4) fail("the four lanes were never busy together");
     if (longest_compress == 0 || longest_expand == 0) fail("no compress or no expand page was measured");
+    if (compress_cycle_limit > 0 && longest_compress >= compress_cycle_limit)
+      fail($sformatf("a compress page took %0d cycles, the limit is under %0d", longest_compress, compress_cycle_limit));
+    if (expand_cycle_limit > 0 && longest_expand >= expand_cycle_limit)
+      fail($sformatf("an expand page took %0d cycles, the limit is under %0d", longest_expand, expand_cycle_limit));
     $display("FIGURE compress_page_cycles %0d", longest_compress);
     $display("FIGURE expand_page_cycles %0d", longest_expand);
   endtask
@@ -995,6 +1004,85 @@ module lzc_tb;
     if (value != 0) fail($sformatf("STATUS 0x%08h after a push with partial strobes", value));
   endtask
 
+  // Invalid descriptors from the tag cmpl_wrap_tag on complete in push order without a lane, so STATUS and
+  // CMPL_HEAD have exact expected values after every access.
+  int cmpl_wrap_tag = -1;
+  int next_wrap = 0;
+
+  task automatic expect_levels(input int held);
+    logic [31:0] value;
+    logic [3:0] completion_level;
+    logic [3:0] descriptor_level;
+    repeat (6) cfg_cycle();
+    completion_level = held > 8 ? 4'd8 : 4'(held);
+    descriptor_level = held > 8 ? 4'(held - 8) : 4'd0;
+    read_status(value);
+    if (value != {12'h0, completion_level, 4'h0, descriptor_level, 8'h0})
+      fail($sformatf("STATUS 0x%08h with %0d invalid descriptors held, expected completion level %0d and descriptor level %0d",
+                     value, held, completion_level, descriptor_level));
+  endtask
+
+  task automatic push_invalid(input int j, input bit staged, input logic [1:0] expected);
+    if (d_needs_lane[j] || d_raw_expand[j]) fail($sformatf("bench: tag %0d is not an invalid descriptor", d_tag[j]));
+    if (!staged) stage_descriptor(j);
+    d_push_tried[j] = 1;
+    expect_write(PUSH_ADDRESS, 32'h0, 4'hF, expected);
+    if (expected == OKAY) d_pushed[j] = 1;
+  endtask
+
+  task automatic pop_invalid(input int j);
+    logic [31:0] head;
+    head = {d_tag[j], 5'h0, 3'(STATUS_DESC_ERROR), 1'b1, 15'h0};
+    expect_read(HEAD_ADDRESS, head, OKAY);
+    check_completion(head);
+    expect_write(POP_ADDRESS, 32'h0, 4'hF, OKAY);
+  endtask
+
+  // Steps the completion read pointer to the given value with single records, then holds the given number of
+  // records and drains them. Past 16 records one push more is refused and pushed again after the first pop.
+  task automatic fill_completions(input int pointer, input int records);
+    int oldest;
+    int held;
+    bit refused;
+
+    if (next_wrap + 8 + records >= descriptor_count) fail("the case has too few invalid descriptors");
+    while (completions_seen % 8 != pointer) begin
+      push_invalid(next_wrap, 0, OKAY);
+      expect_levels(1);
+      pop_invalid(next_wrap);
+      expect_levels(0);
+      next_wrap++;
+    end
+
+    oldest = next_wrap;
+    held = 0;
+    for (int k = 0; k < records; k++) begin
+      push_invalid(next_wrap, 0, OKAY);
+      next_wrap++;
+      held++;
+      expect_levels(held);
+    end
+    refused = held == 16;
+    if (refused) begin
+      push_invalid(next_wrap, 0, SLVERR);
+      expect_levels(held);
+      expect_read(DESC_CTRL_ADDRESS, {d_tag[next_wrap], d_op[next_wrap], 3'b000, d_length[next_wrap][12:0]}, OKAY);
+    end
+
+    while (held > 0) begin
+      pop_invalid(oldest);
+      oldest++;
+      held--;
+      if (refused) begin
+        push_invalid(next_wrap, 1, OKAY);
+        next_wrap++;
+        held++;
+        refused = 0;
+      end
+      expect_levels(held);
+    end
+  endtask
+
   task automatic run_queue_full();
     bit pushed;
     bit popped;
@@ -1030,6 +1118,15 @@ module lzc_tb;
     expect_write(CTRL_ADDRESS, 32'h0, 4'hF, OKAY);
     while (completions_seen < 8) round(pushed, popped);
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    // Completion queue filled from read pointers 7 and 3, with the lanes idle
+    if (cmpl_wrap_tag < 0 || tag_descriptor[cmpl_wrap_tag] < 0) fail("the case names no first invalid descriptor");
+    next_wrap = tag_descriptor[cmpl_wrap_tag];
+    while (next_push < next_wrap || completions_seen < next_wrap) round(pushed, popped);
+    fill_completions(7, 16);
+    fill_completions(3, 8);
+    next_push = next_wrap;
+
     run_until_done();
     finish_run();
     expect_write(POP_ADDRESS, 32'h0, 4'hF, SLVERR);
