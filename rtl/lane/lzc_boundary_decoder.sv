@@ -17,15 +17,18 @@ module lzc_boundary_decoder #(
   input  logic [63:0]               src_data,
   input  logic                      stop_decode,
   input  logic [4:0]                queue_count,
+  output logic [DECODE_OPS-1:0]     piece_slot,
   output logic [DECODE_OPS-1:0]     piece_valid,
   output logic [DECODE_OPS*101-1:0] piece,
   output logic                      input_done
 );
 
   localparam int K           = DECODE_OPS;
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 8;
   localparam int TABLE       = 40;
   localparam int GROUPS      = 24;
+  localparam int WORDS       = 6;
+  localparam int BYTES       = 8 * WORDS;
 
   localparam logic [1:0] TERM_NONE  = 2'd0;
   localparam logic [1:0] TERM_RUN   = 2'd1;
@@ -37,7 +40,7 @@ module lzc_boundary_decoder #(
   localparam logic [1:0] KIND_ERROR = 2'd2;
 
   // Input buffer
-  logic [7:0]  buffer [48];
+  logic [7:0]  buffer [BYTES];
   logic [2:0]  words;
   logic [4:0]  pointer;
   logic [1:0]  shift;
@@ -56,45 +59,45 @@ module lzc_boundary_decoder #(
   assign input_done = words_taken == words_total;
 
   // Buffer after this cycle's shift, without the word arriving now
-  logic [7:0] view [48];
-  logic [5:0] view_present;
-  logic [5:0] view_end;
+  logic [7:0]  view [BYTES];
   logic [12:0] left_after;
 
   always_comb begin
-    for (int q = 0; q < 48; q++) begin
+    for (int q = 0; q < BYTES; q++) begin
       view[q] = buffer[q];
       if (view_shift == 2'd1) begin
-        view[q] = (q + 8 < 48) ? buffer[(q + 8) % 48] : 8'd0;
+        view[q] = (q + 8 < BYTES) ? buffer[(q + 8) % BYTES] : 8'd0;
       end else if (view_shift == 2'd2) begin
-        view[q] = (q + 16 < 48) ? buffer[(q + 16) % 48] : 8'd0;
+        view[q] = (q + 16 < BYTES) ? buffer[(q + 16) % BYTES] : 8'd0;
       end
     end
-    view_present = 6'({3'd0, words} - {4'd0, view_shift}) << 3;
-    left_after   = (input_left > 13'(8 * 32'(view_shift))) ? input_left - 13'(8 * 32'(view_shift)) : 13'd0;
-    view_end     = (left_after > 13'd63) ? 6'd63 : left_after[5:0];
+    left_after = (input_left > 13'(8 * 32'(view_shift))) ? input_left - 13'(8 * 32'(view_shift)) : 13'd0;
   end
 
   // Opcode at every position
-  logic       first_ready [46];
-  logic [1:0] first_term  [46];
-  logic [2:0] first_size  [46];
-  logic [8:0] first_run   [46];
+  // Opcodes are decoded from the buffer before its shift, and the results are
+  // shifted on their way into the table, so the wide shift is off this path.
+  logic [5:0] buffer_present;
+  logic [5:0] buffer_end;
+  logic       first_ready [BYTES];
+  logic [1:0] first_term  [BYTES];
+  logic [2:0] first_size  [BYTES];
+  logic [2:0] first_span  [BYTES];
 
-  for (genvar q = 0; q < 46; q++) begin : g_first
+  assign buffer_present = 6'(words) << 3;
+
+  for (genvar q = 0; q < BYTES; q++) begin : g_first
     logic [7:0] code;
-    logic [7:0] next_byte;
     logic [2:0] size;
     logic [1:0] term;
     logic       known;
-    logic [6:0] reach;
+    logic       past_end;
+    logic       past_present;
 
     always_comb begin
-      code      = view[q];
-      next_byte = view[q+1];
+      code      = buffer[q];
       term      = TERM_NONE;
       known     = 1'b1;
-      first_run[q] = 9'd0;
       if (code == 8'hF0) begin
         size = 3'd2;
       end else if (code > 8'hF0) begin
@@ -102,11 +105,9 @@ module lzc_boundary_decoder #(
       end else if (code == 8'hE0) begin
         size = 3'd2;
         term = TERM_RUN;
-        first_run[q] = 9'(next_byte) + 9'd16;
       end else if (code > 8'hE0) begin
         size = 3'd1;
         term = TERM_RUN;
-        first_run[q] = 9'(code[3:0]);
       end else if ((code[7:4] == 4'hD) || (code[7:4] == 4'h7)) begin
         size = 3'd1;
         known = 1'b0;
@@ -124,21 +125,32 @@ module lzc_boundary_decoder #(
       end else begin
         size = 3'd2 + 3'(code[7:6]);
       end
+      first_span[q] = size;
 
-      reach = 7'(q) + 7'(size);
-      if (6'(q) >= view_end) begin
+      // Opcode end against the input end and the bytes present, one compare
+      // per size, so the compares run beside the decode
+      past_end     = 1'b0;
+      past_present = 1'b0;
+      for (int step = 1; step <= 6; step++) begin
+        if (size == 3'(step)) begin
+          past_end     = 7'(q + step) > 7'(buffer_end);
+          past_present = 7'(q + step) > 7'(buffer_present);
+        end
+      end
+
+      if (6'(q) >= buffer_end) begin
         first_ready[q] = 1'b1;
         first_term[q]  = TERM_ERROR;
         first_size[q]  = 3'd1;
-      end else if (6'(q) >= view_present) begin
+      end else if (6'(q) >= buffer_present) begin
         first_ready[q] = 1'b0;
         first_term[q]  = TERM_NONE;
         first_size[q]  = 3'd1;
-      end else if (!known || (term != TERM_END && reach > 7'(view_end))) begin
+      end else if (!known || (term != TERM_END && past_end)) begin
         first_ready[q] = 1'b1;
         first_term[q]  = TERM_ERROR;
         first_size[q]  = 3'd1;
-      end else if (term != TERM_END && reach > 7'(view_present)) begin
+      end else if (term != TERM_END && past_present) begin
         first_ready[q] = 1'b0;
         first_term[q]  = TERM_NONE;
         first_size[q]  = 3'd1;
@@ -156,13 +168,18 @@ module lzc_boundary_decoder #(
   logic       one_ready [TABLE];
   logic [1:0] one_term  [TABLE];
   logic [2:0] one_size  [TABLE];
-  logic [8:0] one_run   [TABLE];
   logic       two_ready [TABLE];
   logic [1:0] two_term  [TABLE];
   logic [3:0] two_size  [TABLE];
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < TABLE; q++) begin
+  logic       pair_ready [BYTES];
+  logic [1:0] pair_term  [BYTES];
+  logic [3:0] pair_size  [BYTES];
+
+  // Pairs step by the decoded size before the ready checks. It only matters
+  // where the first opcode is ready, and there the two sizes agree.
+  always_comb begin
+    for (int q = 0; q < BYTES; q++) begin
       logic       second_ready;
       logic [1:0] second_term;
       logic [2:0] second_size;
@@ -170,19 +187,36 @@ module lzc_boundary_decoder #(
       second_term  = TERM_NONE;
       second_size  = 3'd1;
       for (int step = 1; step <= 6; step++) begin
-        if (first_size[q] == 3'(step) && q + step < 46) begin
-          second_ready = first_ready[(q + step) % 46];
-          second_term  = first_term[(q + step) % 46];
-          second_size  = first_size[(q + step) % 46];
+        if (first_span[q] == 3'(step) && q + step < BYTES) begin
+          second_ready = first_ready[(q + step) % BYTES];
+          second_term  = first_term[(q + step) % BYTES];
+          second_size  = first_span[(q + step) % BYTES];
         end
       end
-      one_ready[q] <= first_ready[q] && !start;
-      one_term[q]  <= first_term[q];
-      one_size[q]  <= first_size[q];
-      one_run[q]   <= first_run[q];
-      two_ready[q] <= first_ready[q] && (first_term[q] == TERM_NONE) && second_ready && !start;
-      two_term[q]  <= second_term;
-      two_size[q]  <= 4'(first_size[q]) + 4'(second_size);
+      pair_ready[q] = first_ready[q] && (first_term[q] == TERM_NONE) && second_ready;
+      pair_term[q]  = second_term;
+      pair_size[q]  = 4'(first_span[q]) + 4'(second_size);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < TABLE; q++) begin
+      one_ready[q] <= 1'b0;
+      one_term[q]  <= TERM_NONE;
+      one_size[q]  <= 3'd1;
+      two_ready[q] <= 1'b0;
+      two_term[q]  <= TERM_NONE;
+      two_size[q]  <= 4'd2;
+      for (int step = 0; step < 3; step++) begin
+        if (view_shift == 2'(step) && q + 8 * step < BYTES) begin
+          one_ready[q] <= first_ready[(q + 8 * step) % BYTES] && !start;
+          one_term[q]  <= first_term[(q + 8 * step) % BYTES];
+          one_size[q]  <= first_size[(q + 8 * step) % BYTES];
+          two_ready[q] <= pair_ready[(q + 8 * step) % BYTES] && !start;
+          two_term[q]  <= pair_term[(q + 8 * step) % BYTES];
+          two_size[q]  <= pair_size[(q + 8 * step) % BYTES];
+        end
+      end
     end
   end
 
@@ -344,23 +378,28 @@ module lzc_boundary_decoder #(
   end
 
   // Opcode pointer loop
-  logic       run_mode;
-  logic [8:0] run_left;
-  logic [2:0] chosen_count;
-  logic [5:0] chosen_next;
-  logic [1:0] chosen_term;
-  logic [8:0] chosen_run;
-  logic [4:0] chosen_last;
-  logic       room;
-  logic       issue_group;
-  logic       issue_run;
-  logic       run_cut;
-  logic [5:0] present;
-  logic [5:0] run_space;
-  logic [4:0] chunk;
-  logic [5:0] pointer_after;
-  logic [2:0] decode_count;
-  logic       decode_run;
+  logic        run_mode;
+  logic        run_load;
+  logic [23:0] run_at;
+  logic [8:0]  run_left;
+  logic [8:0]  run_length;
+  logic [7:0]  run_code;
+  logic [7:0]  run_next;
+  logic [4:0]  run_limit;
+  logic [2:0]  chosen_count;
+  logic [5:0]  chosen_next;
+  logic [1:0]  chosen_term;
+  logic [4:0]  chosen_last;
+  logic        room;
+  logic        issue_group;
+  logic        issue_run;
+  logic        run_cut;
+  logic [5:0]  present;
+  logic [5:0]  run_space;
+  logic [4:0]  chunk;
+  logic [5:0]  pointer_after;
+  logic [2:0]  decode_count;
+  logic        decode_run;
 
   always_comb begin
     chosen_count = group_count[pointer];
@@ -372,20 +411,28 @@ module lzc_boundary_decoder #(
         chosen_last = group_offset[pointer][i];
       end
     end
-    chosen_run   = one_run[6'(pointer) + 6'(chosen_last)];
+    // In the cycle after a run opcode issues, only its kind and short length
+    // steer the first chunk. The cut check waits a cycle, which is safe
+    // because a cut page fails anyway.
+    run_code = 8'd0;
+    run_next = 8'd0;
+    for (int q = 0; q < 24; q++) begin
+      run_code = run_code | (run_at[q] ? buffer[q] : 8'd0);
+      run_next = run_next | (run_at[q] ? buffer[q + 1] : 8'd0);
+    end
+    run_length = run_left;
+    run_limit  = (run_left > 9'd16) ? 5'd16 : 5'(run_left);
+    if (run_load) begin
+      run_length = (run_code == 8'hE0) ? 9'(run_next) + 9'd16 : 9'(run_code[3:0]);
+      run_limit  = (run_code == 8'hE0) ? 5'd16 : 5'(run_code[3:0]);
+    end
     room         = (6'(queue_count) + 6'(decode_run ? 3'd2 : decode_count) +
                     6'(run_mode ? 3'd2 : chosen_count)) <= 6'(QUEUE_DEPTH);
 
     present   = 6'(words) << 3;
     run_space = present - 6'(pointer);
-    run_cut   = 14'(pointer) + 14'(run_left) > 14'(input_left);
-    if (9'(run_space) < run_left && run_space < 6'd16) begin
-      chunk = 5'(run_space);
-    end else if (run_left < 9'd16) begin
-      chunk = 5'(run_left);
-    end else begin
-      chunk = 5'd16;
-    end
+    run_cut   = !run_load && (14'(pointer) + 14'(run_left) > 14'(input_left));
+    chunk     = (run_space < 6'(run_limit)) ? 5'(run_space) : run_limit;
 
     issue_group = !stopped && !run_mode && (chosen_count != 3'd0) && room;
     issue_run   = !stopped && run_mode && room && (run_cut || (chunk != 5'd0));
@@ -400,9 +447,10 @@ module lzc_boundary_decoder #(
   end
 
   // Decode stage registers
+  // The group's 16 bytes are taken from the shifted buffer as the group issues.
+  logic [7:0] window [16];
   logic       decode_valid;
   logic       decode_cut;
-  logic [2:0] decode_start;
   logic [1:0] decode_term;
   logic [4:0] decode_chunk;
   logic [4:0] decode_offset [K];
@@ -416,10 +464,12 @@ module lzc_boundary_decoder #(
       view_shift   <= 2'd0;
       table_shift  <= 2'd0;
       input_left   <= length;
+      buffer_end   <= (length > 13'd63) ? 6'd63 : length[5:0];
       words_taken  <= 10'd0;
       words_total  <= 10'((14'(length) + 14'd7) >> 3);
       stopped      <= !rst_n;
       run_mode     <= 1'b0;
+      run_load     <= 1'b0;
       run_left     <= 9'd0;
       src_ready    <= rst_n;
       decode_valid <= 1'b0;
@@ -439,7 +489,7 @@ module lzc_boundary_decoder #(
       pointer_next = 5'(pointer_after - (6'(shift) << 3));
       taken_next   = words_taken + 10'(take);
 
-      for (int w = 0; w < 6; w++) begin
+      for (int w = 0; w < WORDS; w++) begin
         for (int b = 0; b < 8; b++) begin
           if (take && !stopped && (3'(w) == words - 3'(view_shift))) begin
             buffer[8*w + b] <= src_data[8*b +: 8];
@@ -452,22 +502,25 @@ module lzc_boundary_decoder #(
       words       <= words_next;
       words_taken <= taken_next;
       input_left  <= left_after;
+      buffer_end  <= (left_after > 13'd63) ? 6'd63 : left_after[5:0];
       pointer     <= pointer_next;
       view_shift  <= pointer_next[4:3];
       table_shift <= pointer_next[4:3];
       stopped     <= stopped_next;
-      src_ready   <= (taken_next != words_total) && (stopped_next || words_next <= 3'd5);
+      src_ready   <= (taken_next != words_total) && (stopped_next || words_next < 3'(WORDS));
 
       if (issue_group && chosen_term == TERM_RUN) begin
         run_mode <= 1'b1;
-        run_left <= chosen_run;
       end else if (issue_run) begin
-        run_left <= run_left - 9'(chunk);
-        if (run_left == 9'(chunk)) begin
+        run_left <= run_length - 9'(chunk);
+        if (run_length == 9'(chunk)) begin
           run_mode <= 1'b0;
         end
+      end else if (run_load) begin
+        run_left <= run_length;
       end
 
+      run_load     <= issue_group && chosen_term == TERM_RUN;
       decode_valid <= issue_group || issue_run;
       decode_count <= issue_group ? chosen_count : 3'd0;
       decode_run   <= issue_run;
@@ -475,9 +528,19 @@ module lzc_boundary_decoder #(
     end
   end
 
+  // The run opcode is read from the buffer in the cycle after it issues, to
+  // keep the lookup off the pointer loop. Its place is kept one-hot and is
+  // already in the shifted buffer.
   always_ff @(posedge clk) begin
+    run_at       <= 24'd1 << (5'(pointer[2:0]) + chosen_last);
     decode_cut   <= run_cut;
-    decode_start <= pointer[2:0];
+    for (int i = 0; i < 16; i++) begin
+      for (int step = 0; step < 8; step++) begin
+        if (pointer[2:0] == 3'(step)) begin
+          window[i] <= view[step + i];
+        end
+      end
+    end
     decode_term  <= chosen_term;
     decode_chunk <= chunk;
     for (int i = 0; i < K; i++) begin
@@ -486,8 +549,6 @@ module lzc_boundary_decoder #(
   end
 
   // Decode stage
-  // The group's 16 bytes now start at byte decode_start of the shifted buffer.
-  logic [7:0]  window [16];
   logic        previous_known;
   logic [12:0] previous_distance;
   logic        chain_known    [K+1];
@@ -499,17 +560,6 @@ module lzc_boundary_decoder #(
   logic [8:0]  slot_match     [K];
   logic [12:0] slot_distance  [K];
   logic [63:0] slot_data      [K];
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      window[i] = buffer[i];
-      for (int step = 1; step < 8; step++) begin
-        if (decode_start == 3'(step)) begin
-          window[i] = buffer[step + i];
-        end
-      end
-    end
-  end
 
   always_comb begin
     chain_known[0]    = previous_known;
@@ -573,8 +623,10 @@ module lzc_boundary_decoder #(
         literals      = code[7:6];
         slot_match[i] = 9'(code[5:3]) + 9'd3;
         uses_previous = 1'b1;
+        // A nop goes out as an empty piece, so valid pieces stay packed
         if (code < 8'h40) begin
-          slot_valid[i] = 1'b0;
+          slot_match[i] = 9'd0;
+          uses_previous = 1'b0;
         end
       end else begin
         size          = 3'd2;
@@ -677,7 +729,8 @@ module lzc_boundary_decoder #(
 
   for (genvar i = 0; i < K; i++) begin : g_piece
     logic [8:0] total;
-    assign total          = (slot_kind[i] == KIND_DATA) ? 9'(slot_literals[i]) + slot_match[i] : 9'd0;
+    assign piece_slot[i] = decode_run ? (i < 2) : (3'(i) < decode_count);
+    assign total          = 9'(slot_literals[i]) + slot_match[i];
     assign piece_valid[i] = slot_valid[i];
     assign piece[i*101 +: 101] = {slot_kind[i], total, slot_literals[i], slot_match[i],
                                   slot_distance[i], slot_data[i]};

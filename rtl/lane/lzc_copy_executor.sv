@@ -69,11 +69,11 @@ module lzc_copy_executor (
   logic        failed;
   logic        check_failed;
   logic [12:0] position;
+  logic [12:0] position_base;
   logic        head_fresh;
   logic [8:0]  head_rest;
   logic [3:0]  head_literals_left;
   logic [3:0]  history [5];
-  logic [5:0]  recent;
   logic [3:0]  reserved;
   logic        credit_ok;
 
@@ -101,28 +101,18 @@ module lzc_copy_executor (
   logic [8:0]  cut_rest2;
   logic [4:0]  cut_literals1;
   logic [4:0]  cut_literals2;
-  logic        far0;
-  logic        far1;
-  logic        far2;
   logic        need0;
   logic        need1;
   logic        need2;
   logic        split01;
   logic        share2;
   logic        reads_ok2;
-  logic [12:0] first_distance;
-  logic        slot1;
-  logic        slot2;
   logic        go;
   logic [3:0]  window_count;
   logic [1:0]  pop_count;
   logic        fresh_next;
   logic [8:0]  rest_next;
   logic [3:0]  literals_next;
-
-  function automatic logic beyond(input logic [12:0] distance, input logic [5:0] limit);
-    return (distance[12:6] != 7'd0) || (distance[5:0] > limit);
-  endfunction
 
   always_comb begin
     rest0          = head_fresh ? head_length[0] : head_rest;
@@ -146,22 +136,17 @@ module lzc_copy_executor (
     cut_literals1 = 5'(head_literals[1]) + 5'(start1);
     cut_literals2 = 5'(head_literals[2]) + end1;
 
-    // A source within the last five windows is forwarded, so it needs no read
-    far0  = beyond(head_distance[0], recent);
-    far1  = beyond(head_distance[1], recent);
-    far2  = beyond(head_distance[2], recent);
-    need0 = (rest0 > 9'(literals_left0)) && far0;
-    need1 = include1 && (head_match[1] != 9'd0) && far1;
-    need2 = (head_match[2] != 9'd0) && far2;
+    // Every match counts as a read here, to keep the forwarding range out of
+    // this loop. The layout stage drops the reads that forwarding covers.
+    need0 = rest0 > 9'(literals_left0);
+    need1 = include1 && (head_match[1] != 9'd0);
+    need2 = head_match[2] != 9'd0;
 
-    split01        = need0 && need1 && (head_distance[1] != head_distance[0]);
-    first_distance = need0 ? head_distance[0] : head_distance[1];
-    share2         = (need0 && (head_distance[2] == head_distance[0])) ||
-                     (need1 && (head_distance[2] == head_distance[1]));
-    reads_ok2      = !need2 || !split01 || share2;
-    include2       = fits2 && reads_ok2;
-    slot1          = split01;
-    slot2          = (need0 || need1) && (head_distance[2] != first_distance);
+    split01   = need0 && need1 && (head_distance[1] != head_distance[0]);
+    share2    = (need0 && (head_distance[2] == head_distance[0])) ||
+                (need1 && (head_distance[2] == head_distance[1]));
+    reads_ok2 = !need2 || !split01 || share2;
+    include2  = fits2 && reads_ok2;
 
     go = running && !finished && !failed && !check_failed && head_ok[0] && credit_ok;
 
@@ -217,14 +202,33 @@ module lzc_copy_executor (
   logic [4:0]  lay_match_start [3];
   logic        lay_has_match [3];
   logic [12:0] lay_distance [3];
-  logic        lay_slot [3];
   logic [3:0]  lay_skip [3];
   logic [63:0] lay_data [3];
   logic [11:0] source_address [3];
+  logic        lay_need [3];
 
-  // Read addresses of all three pieces are formed early and picked late
-  for (genvar j = 0; j < 3; j++) begin : g_address
-    assign source_address[j] = position[11:0] - head_distance[j][11:0];
+  // The last window count is added a cycle late, to keep the position adder
+  // out of the layout loop
+  assign position = position_base + 13'(history[0]);
+  logic        lay_split;
+  logic        lay_slot [3];
+
+  // Read requests
+  // A source within the last five windows is forwarded, so it needs no read.
+  function automatic logic beyond(input logic [12:0] distance, input logic [5:0] limit);
+    return (distance[12:6] != 7'd0) || (distance[5:0] > limit);
+  endfunction
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      source_address[j] = lay_position[11:0] - lay_distance[j][11:0];
+      lay_need[j]       = lay_include[j] && lay_has_match[j] && beyond(lay_distance[j], lay_sum[4]);
+    end
+    lay_split   = lay_need[0] && lay_need[1] && (lay_distance[1] != lay_distance[0]);
+    lay_slot[0] = 1'b0;
+    lay_slot[1] = lay_split;
+    lay_slot[2] = lay_need[0] ? (lay_distance[2] != lay_distance[0]) :
+                  (lay_need[1] && (lay_distance[2] != lay_distance[1]));
   end
 
   always_ff @(posedge clk) begin
@@ -232,9 +236,8 @@ module lzc_copy_executor (
       running    <= start;
       finished   <= 1'b0;
       failed     <= 1'b0;
-      position   <= 13'd0;
+      position_base <= 13'd0;
       head_fresh <= 1'b1;
-      recent     <= 6'd0;
       for (int i = 0; i < 5; i++) begin
         history[i] <= 4'd0;
       end
@@ -253,18 +256,17 @@ module lzc_copy_executor (
         end
       end
       if (go) begin
-        position   <= position + 13'(window_count);
         head_fresh <= fresh_next;
       end
       history[0] <= go ? window_count : 4'd0;
       for (int i = 1; i < 5; i++) begin
         history[i] <= history[i-1];
       end
-      recent <= recent + 6'(go ? window_count : 4'd0) - 6'(history[4]);
+      position_base <= position;
 
       lay_valid       <= go;
-      pb_read0_enable <= go && (need0 || need1 || (include2 && need2));
-      pb_read1_enable <= go && (split01 || (include2 && need2 && slot2));
+      pb_read0_enable <= lay_valid && (lay_need[0] || lay_need[1] || lay_need[2]);
+      pb_read1_enable <= lay_valid && (lay_split || (lay_need[2] && lay_slot[2]));
     end
   end
 
@@ -274,15 +276,15 @@ module lzc_copy_executor (
       head_rest          <= rest_next;
       head_literals_left <= literals_next;
     end
-    pb_read0_address   <= need0 ? source_address[0] : (need1 ? source_address[1] : source_address[2]);
-    pb_read1_address   <= split01 ? source_address[1] : source_address[2];
+    pb_read0_address   <= lay_need[0] ? source_address[0] : (lay_need[1] ? source_address[1] : source_address[2]);
+    pb_read1_address   <= lay_split ? source_address[1] : source_address[2];
     lay_position       <= position;
     lay_count          <= window_count;
     lay_sum[0]         <= 6'(history[0]);
     lay_sum[1]         <= 6'(history[0]) + 6'(history[1]);
     lay_sum[2]         <= 6'(history[0]) + 6'(history[1]) + 6'(history[2]);
     lay_sum[3]         <= 6'(history[0]) + 6'(history[1]) + 6'(history[2]) + 6'(history[3]);
-    lay_sum[4]         <= recent;
+    lay_sum[4]         <= 6'(history[0]) + 6'(history[1]) + 6'(history[2]) + 6'(history[3]) + 6'(history[4]);
     lay_include[0]     <= 1'b1;
     lay_include[1]     <= include1;
     lay_include[2]     <= include2;
@@ -298,9 +300,6 @@ module lzc_copy_executor (
     lay_distance[0]    <= head_distance[0];
     lay_distance[1]    <= head_distance[1];
     lay_distance[2]    <= head_distance[2];
-    lay_slot[0]        <= 1'b0;
-    lay_slot[1]        <= slot1;
-    lay_slot[2]        <= slot2;
     lay_skip[0]        <= 4'(head_literals[0] - literals_left0);
     lay_skip[1]        <= 4'd0;
     lay_skip[2]        <= 4'd0;
@@ -550,6 +549,36 @@ module lzc_copy_executor (
     end
   end
 
+  // Delay stage
+  // Reads are requested from the layout stage, a cycle after the window is laid
+  // out, so the bytes take one more cycle here to meet the read data.
+  logic        delay_valid;
+  logic [11:0] delay_position;
+  logic [3:0]  delay_count;
+  logic [2:0]  delay_class [8];
+  logic [2:0]  delay_index [8];
+  logic [4:0]  delay_older [8];
+  logic [63:0] delay_literal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      delay_valid <= 1'b0;
+    end else begin
+      delay_valid <= hold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    delay_position <= hold_position;
+    delay_count    <= hold_count;
+    delay_literal  <= hold_literal;
+    for (int k = 0; k < 8; k++) begin
+      delay_class[k] <= hold_class[k];
+      delay_index[k] <= hold_index[k];
+      delay_older[k] <= hold_older[k];
+    end
+  end
+
   // Older window stage
   // Bytes of windows two to five back are picked a cycle ahead of the merge,
   // so only the last window is in the one-cycle loop.
@@ -566,18 +595,18 @@ module lzc_copy_executor (
     if (!rst_n || start) begin
       older_valid <= 1'b0;
     end else begin
-      older_valid <= hold_valid;
+      older_valid <= delay_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    older_position <= hold_position;
-    older_count    <= hold_count;
-    older_literal  <= hold_literal;
+    older_position <= delay_position;
+    older_count    <= delay_count;
+    older_literal  <= delay_literal;
     for (int k = 0; k < 8; k++) begin
-      older_class[k]        <= hold_class[k];
-      older_index[k]        <= hold_index[k];
-      older_bytes[8*k +: 8] <= window[hold_older[k][4:3]][8*hold_older[k][2:0] +: 8];
+      older_class[k]        <= delay_class[k];
+      older_index[k]        <= delay_index[k];
+      older_bytes[8*k +: 8] <= window[delay_older[k][4:3]][8*delay_older[k][2:0] +: 8];
     end
   end
 

@@ -34,12 +34,13 @@ module lzc_expand_engine #(
   output logic [12:0] done_length
 );
 
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 8;
 
   logic                         stop_decode;
   logic                         input_done;
   logic                         output_done;
   logic                         decode_error;
+  logic [DECODE_OPS-1:0]        piece_slot;
   logic [DECODE_OPS-1:0]        piece_valid;
   logic [DECODE_OPS*101-1:0]    piece;
   logic [1:0]                   queue_level;
@@ -60,6 +61,7 @@ module lzc_expand_engine #(
     .src_data    (src_data),
     .stop_decode (stop_decode),
     .queue_count (queue_count),
+    .piece_slot  (piece_slot),
     .piece_valid (piece_valid),
     .piece       (piece),
     .input_done  (input_done)
@@ -72,11 +74,12 @@ module lzc_expand_engine #(
     .clk         (clk),
     .rst_n       (rst_n),
     .start       (start),
+    .write_slot  (piece_slot),
     .write_valid (piece_valid),
     .write_piece (piece),
     .pop         (queue_pop),
     .level       (queue_level),
-    .count       (queue_count),
+    .held        (queue_count),
     .head        (queue_head)
   );
 

@@ -2,16 +2,17 @@
 
 module lzc_expand_queue #(
   parameter int WRITES = 4,
-  parameter int DEPTH  = 12
+  parameter int DEPTH  = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    start,
+  input  logic [WRITES-1:0]       write_slot,
   input  logic [WRITES-1:0]       write_valid,
   input  logic [WRITES*101-1:0]   write_piece,
   input  logic [1:0]              pop,
   output logic [1:0]              level,
-  output logic [4:0]              count,
+  output logic [4:0]              held,
   output logic [302:0]            head
 );
 
@@ -19,16 +20,16 @@ module lzc_expand_queue #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [PIECE_BITS-1:0]   entry [DEPTH];
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_pointer [3];
   logic [POINTER_BITS-1:0] write_pointer;
-  logic [3:0]              rank [WRITES];
   logic [3:0]              written;
+  logic [1:0]              popped;
+  logic [4:0]              count;
 
-  // Valid pieces are packed in slot order
+  // Valid pieces come packed from slot 0
   always_comb begin
     written = 4'd0;
     for (int i = 0; i < WRITES; i++) begin
-      rank[i] = written;
       written = written + 4'(write_valid[i]);
     end
   end
@@ -40,32 +41,53 @@ module lzc_expand_queue #(
     return (total >= (POINTER_BITS+1)'(DEPTH)) ? POINTER_BITS'(total - (POINTER_BITS+1)'(DEPTH)) : total[POINTER_BITS-1:0];
   endfunction
 
+  // Every slot the decoder reserved is written, valid or not, so the write
+  // enables come from flops. Only the valid pieces move the write pointer.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       for (int i = 0; i < WRITES; i++) begin
-        if (write_valid[i] && (advance(write_pointer, POINTER_BITS'(rank[i])) == POINTER_BITS'(e))) begin
+        if (write_slot[i] && (advance(write_pointer, POINTER_BITS'(i)) == POINTER_BITS'(e))) begin
           entry[e] <= write_piece[i*PIECE_BITS +: PIECE_BITS];
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || start) begin
-      read_pointer  <= '0;
-      write_pointer <= '0;
-      count         <= 5'd0;
-    end else begin
-      read_pointer  <= advance(read_pointer, POINTER_BITS'(pop));
-      write_pointer <= advance(write_pointer, POINTER_BITS'(written));
-      count         <= count + 5'(written) - 5'(pop);
+  // Read steps are formed ahead from flops and picked by the pop count, which
+  // arrives late from the executor layout
+  logic [POINTER_BITS-1:0] read_step [6];
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      read_step[k] = advance(read_pointer[0], POINTER_BITS'(k));
     end
   end
 
-  assign level = (count > 5'd3) ? 2'd3 : count[1:0];
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      for (int j = 0; j < 3; j++) begin
+        read_pointer[j] <= POINTER_BITS'(j);
+      end
+      write_pointer <= '0;
+      count         <= 5'd0;
+      popped        <= 2'd0;
+    end else begin
+      for (int j = 0; j < 3; j++) begin
+        read_pointer[j] <= read_step[j + 32'(pop)];
+      end
+      write_pointer <= advance(write_pointer, POINTER_BITS'(written));
+      count         <= held + 5'(written);
+      popped        <= pop;
+    end
+  end
 
+  // The count takes each pop a cycle late, to keep it off the layout loop
+  assign held  = count - 5'(popped);
+  assign level = (held > 5'd3) ? 2'd3 : held[1:0];
+
+  // Each head slot keeps its own pointer, so the head reads need no adder
   for (genvar j = 0; j < 3; j++) begin : g_head
-    assign head[j*PIECE_BITS +: PIECE_BITS] = entry[advance(read_pointer, POINTER_BITS'(j))];
+    assign head[j*PIECE_BITS +: PIECE_BITS] = entry[read_pointer[j]];
   end
 
 endmodule
