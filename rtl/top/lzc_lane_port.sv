@@ -3,6 +3,7 @@
 module lzc_lane_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // spine side
@@ -77,13 +78,20 @@ module lzc_lane_port (
     .out_data  (dst_out_data)
   );
 
+  // A lane reports OK, RAW or DECODE_ERROR only, so its status bit 2 is tied
+  // low inside the hardened lane and has no timing arc. Taking the bit would
+  // leave a register here with no timed path.
+  logic [2:0] lane_status;
+
+  assign lane_status = {1'b0, lane_rsp_status[1:0]};
+
   lzc_skid_buffer #(.WIDTH(24), .DEPTH(1)) u_rsp (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .in_valid  (lane_rsp_valid),
     .in_ready  (lane_rsp_ready),
-    .in_data   ({lane_rsp_tag, lane_rsp_length, lane_rsp_status}),
+    .in_data   ({lane_rsp_tag, lane_rsp_length, lane_status}),
     .out_valid (rsp_out_valid),
     .out_ready (rsp_out_ready),
     .out_data  (rsp_out_data)
@@ -91,7 +99,7 @@ module lzc_lane_port (
 
   // Busy from the first src word handed over to the response taken
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       busy <= 1'b0;
     end else if (lane_rsp_valid && lane_rsp_ready) begin
       busy <= 1'b0;

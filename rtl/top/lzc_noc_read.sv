@@ -6,6 +6,7 @@
 module lzc_noc_read (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic [3:0]       start,
@@ -104,7 +105,7 @@ module lzc_noc_read (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       noc_arvalid <= 1'b0;
       noc_arid    <= 4'd0;
       noc_araddr  <= 40'd0;
@@ -173,7 +174,7 @@ module lzc_noc_read (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       count         <= 2'd0;

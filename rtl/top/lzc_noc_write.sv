@@ -8,6 +8,7 @@
 module lzc_noc_write (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
 
   input  logic             job_start,
@@ -94,7 +95,7 @@ module lzc_noc_write (
   // after an issue, so the next AW waits a cycle. W does not notice the gap
   // on 16-beat bursts.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       aw_address     <= 35'd0;
       aw_left        <= 8'd0;
       aw_burst       <= 8'd0;
@@ -259,7 +260,7 @@ module lzc_noc_write (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       store_head         <= 2'd0;
       store_tail_pointer <= 2'd0;
       store_count        <= 3'd0;
@@ -300,7 +301,7 @@ module lzc_noc_write (
   logic [7:0] w_left;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       active      <= 1'b0;
       w_left      <= 8'd0;
       bursts_open <= 8'd0;

@@ -6,6 +6,7 @@
 module lzc_regfile (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // cfg bridge
@@ -147,7 +148,7 @@ module lzc_regfile (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       ack       <= 1'b0;
       ack_error <= 1'b0;
       ack_rdata <= 32'd0;
@@ -164,7 +165,7 @@ module lzc_regfile (
   assign register_write = access & access_write & strobe_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       irq_enable        <= 1'b0;
       stage_source      <= 40'd0;
       stage_destination <= 40'd0;
@@ -225,7 +226,7 @@ module lzc_regfile (
   assign desc_error       = desc_head[92];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       desc_write_pointer <= 3'd0;
       desc_read_pointer  <= 3'd0;
       desc_level         <= 4'd0;
@@ -264,7 +265,7 @@ module lzc_regfile (
   assign cmpl_head = cmpl_entry[cmpl_read_pointer];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       cmpl_write_pointer <= 3'd0;
       cmpl_read_pointer  <= 3'd0;
       cmpl_level         <= 4'd0;

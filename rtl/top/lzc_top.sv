@@ -70,6 +70,17 @@ module lzc_top (
   assign unused_inputs = ^{noc_bid, noc_rid[3:2], noc_rlast, noc_rresp[0], noc_bresp[0],
                            cfg_awaddr[1:0], cfg_araddr[1:0], scan_in[23:16]};
 
+  // core reset
+  // rst_core_n arrives late in the cycle (it is the NoC link's reset), so the
+  // top's own logic takes it a cycle later from one flop. The NoC handshake
+  // flops and the cfg bridge also see the port itself, so no port handshakes
+  // in the first cycle of a reset or while the logic behind it is still in it.
+  logic core_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_n <= rst_core_n;
+  end
+
   // cfg bridge and register file
   logic        bridge_up;
   logic        req;
@@ -130,7 +141,8 @@ module lzc_top (
 
   lzc_regfile u_regfile (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (core_reset_n),
+    .port_rst_n       (rst_core_n),
     .scan_en          (scan_en),
     .bridge_up        (bridge_up),
     .req              (req),
@@ -188,7 +200,7 @@ module lzc_top (
 
   lzc_dispatcher u_dispatcher (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (core_reset_n),
     .desc_valid       (desc_valid),
     .desc_error       (desc_error),
     .desc_source      (desc_source),
@@ -244,7 +256,8 @@ module lzc_top (
 
   lzc_noc_read u_noc_read (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (core_reset_n),
+    .port_rst_n     (rst_core_n),
     .scan_en        (scan_en),
     .start          (read_start),
     .start_address  (read_address),
@@ -270,7 +283,8 @@ module lzc_top (
 
   lzc_noc_write u_noc_write (
     .clk           (clk_core),
-    .rst_n         (rst_core_n),
+    .rst_n         (core_reset_n),
+    .port_rst_n     (rst_core_n),
     .scan_en       (scan_en),
     .job_start     (job_start),
     .job_lane      (job_lane),
@@ -321,7 +335,7 @@ module lzc_top (
 
   lzc_staging_ctrl u_staging_ctrl (
     .clk              (clk_core),
-    .rst_n            (rst_core_n),
+    .rst_n            (core_reset_n),
     .scan_en          (scan_en),
     .gin_request      (gin_request),
     .gin_address      (gin_address),
@@ -436,7 +450,7 @@ module lzc_top (
   for (genvar i = 0; i < 4; i++) begin : g_path
     lzc_gearbox_in u_gearbox_in (
       .clk          (clk_core),
-      .rst_n        (rst_core_n),
+      .rst_n        (core_reset_n),
       .scan_en      (scan_en),
       .start        (gin_start[i]),
       .start_words  (gin_words),
@@ -452,7 +466,7 @@ module lzc_top (
 
     lzc_gearbox_out u_gearbox_out (
       .clk           (clk_core),
-      .rst_n         (rst_core_n),
+      .rst_n         (core_reset_n),
       .scan_en       (scan_en),
       .start         (gout_start[i]),
       .done          (gout_done[i]),
@@ -468,7 +482,7 @@ module lzc_top (
 
     lzc_spine_stage u_spine_stage (
       .clk           (clk_core),
-      .rst_n         (rst_core_n),
+      .rst_n         (core_reset_n),
       .scan_en       (scan_en),
       .cmd_in_valid  (cmd_valid[i]),
       .cmd_in_ready  (cmd_ready[i]),
@@ -498,7 +512,8 @@ module lzc_top (
 
     lzc_lane_port u_lane_port (
       .clk             (clk_core),
-      .rst_n           (rst_core_n),
+      .rst_n           (core_reset_n),
+    .port_rst_n       (rst_core_n),
       .scan_en         (scan_en),
       .cmd_in_valid    (port_cmd_valid[i]),
       .cmd_in_ready    (port_cmd_ready[i]),
