@@ -32,7 +32,7 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 $(BLOCK_DIR)/1_synth.v: $(RTL_FILES) flow/$(DESIGN)/config.mk flow/scripts/synth.tcl | $(SYNTH_LIBS)
 	$(MAKE) -f flow/block.mk do-synth
-$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(SDC_FILE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt
+$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(SDC_FILE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py $(MACRO_LEFS)
 	$(MAKE) -f flow/block.mk do-floorplan
 $(BLOCK_DIR)/3_1_place_gp.odb: $(BLOCK_DIR)/2_floorplan.odb
 	$(MAKE) -f flow/block.mk do-place_gp
@@ -49,6 +49,8 @@ do-synth: | $(SYNTH_LIBS)
 	grep -A3 'Chip area' $(BLOCK_DIR)/synth_stat.txt | tail -4
 do-floorplan:
 	mkdir -p $(LOGS)
+	python3 scripts/outline.py > $(BLOCK_DIR)/outline.tcl
+	cat $(BLOCK_DIR)/outline.tcl
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 do-place_gp:
 	$(OPENROAD) flow/scripts/place_gp.tcl 2>&1 | tee $(LOGS)/3_1_place_gp.log
@@ -60,7 +62,7 @@ do-place_dp:
 # Each timing view is written in a session with one corner loaded, so every view has
 # its own corner's clock-to-output.
 do-views:
-	mkdir -p $(BLOCK_DIR)/views
+	mkdir -p $(BLOCK_DIR)/views $(LOGS)
 	for corner in slow typical fast; do \
 	  CORNERS=$$corner SDC_NO_DRIVERS=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/4_views_$$corner.log || exit 1; \
 	done

@@ -49,6 +49,7 @@ SYNTH_DROP_PARAMS :=
 SDC_FILE = constraints/$(DESIGN).sdc
 FLOW_MODE := func
 CORNERS := slow
+UNTIMED_ENDPOINTS :=
 
 # placement
 CELL_PAD := 1

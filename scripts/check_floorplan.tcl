@@ -22,12 +22,12 @@ proc um {value} {
   return [expr {$value / $::units}]
 }
 
-# targets
+# targets: the core's height over its width, and the utilisation in percent
 if {$design eq "lzc_lane"} {
-  set outline {78 156}
+  set aspect {1.99 2.01}
   set utilisation {45 55}
 } else {
-  set outline {354 328}
+  set aspect {0.833 1.0}
   set utilisation {49 59}
 }
 set limits [read [open signoff/$design.limits.toml]]
@@ -35,22 +35,35 @@ regexp {top_layer = "(M\d)"} $limits -> top_layer
 regexp {top_supply_layer = "(M\d)"} $limits -> top_supply_layer
 
 # outline and aspect ratio
+# The outline must be the one derived from the netlist, and the core must keep its shape.
+source $::env(OUTLINE)
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set width [um [$die dx]]
 set height [um [$die dy]]
-verdict outline [expr {abs($width - [lindex $outline 0]) < 0.01 && abs($height - [lindex $outline 1]) < 0.01}] \
-  [format "%.2f x %.2f um, target %s x %s" $width $height {*}$outline]
+set shape [expr {double([$core dy]) / [$core dx]}]
+set derived [expr {abs($width - [lindex $die_area 2]) < 0.001 && abs($height - [lindex $die_area 3]) < 0.001}]
+verdict outline [expr {$derived && $shape >= [lindex $aspect 0] && $shape <= [lindex $aspect 1]}] \
+  [format "%.3f x %.3f um (derived %.3f x %.3f), core height over width %.3f, target %s to %s" \
+    $width $height [lindex $die_area 2] [lindex $die_area 3] $shape {*}$aspect]
 
 # utilisation: cells, taps and macros over the core
-set core [$block getCoreArea]
+# The target holds for the floorplan's netlist. Global placement keeps the buffers of its
+# timing-driven passes (named place*), so they are counted apart.
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
+set placer_added 0.0
 set macros {}
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match place* [$inst getName]]} {
+    set placer_added [expr {$placer_added + $area}]
+  } else {
+    set used [expr {$used + $area}]
+  }
   if {[$master isBlock]} {
     lappend macros $inst
   } elseif {[$master getType] ne "CORE_WELLTAP" && ![string match TAPCELL* [$master getName]]} {
@@ -61,8 +74,10 @@ foreach inst [$block getInsts] {
   }
 }
 set percent [expr {100.0 * $used / $core_area}]
+set placed_percent [expr {100.0 * ($used + $placer_added) / $core_area}]
 verdict utilisation [expr {$percent >= [lindex $utilisation 0] && $percent <= [lindex $utilisation 1]}] \
-  [format "%.1f%% of the core, target %s to %s%%" $percent {*}$utilisation]
+  [format "%.1f%% of the core without the placer's buffers (%.1f%% with them), target %s to %s%%" \
+    $percent $placed_percent {*}$utilisation]
 set share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
 verdict slvt_share [expr {$share <= 32.0}] [format "%.1f%% of %d cells are SLVT, limit 32%%" $share $cells]
 
@@ -278,7 +293,7 @@ foreach {clock bits} $::env(SCAN_CHAINS) {
     while {$net ne "NULL" && !$ended} {
       set next "NULL"
       foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$iterm getInst] getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
           set inst [$iterm getInst]
           dict incr flops [$inst getName]
           incr length

@@ -17,8 +17,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db $scratch/turned.odb
 TCL
 openroad -no_init -exit $scratch/turn_bank.tcl > $scratch/turn_bank.log 2>&1
-if scripts/check_floorplan.sh lzc_lane $scratch/turned.odb; then
+if scripts/check_floorplan.sh lzc_lane $scratch/turned.odb | tee $scratch/check.log; then
   echo "the floorplan check passed a lane whose hash bank faces the wrong way"
+  exit 1
+fi
+if ! grep -q '^FAIL hash_banks' $scratch/check.log; then
+  echo "the floorplan check failed, but not on the hash banks"
   exit 1
 fi
 echo "the floorplan check failed on the turned hash bank, as it must"

@@ -7,10 +7,13 @@ MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_BLACKBOXES := lzc_icg
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 
-# floorplan: 78 x 156 um (1:2), with the core two rows and ten sites inside the edge
+# floorplan
+# The outline follows the netlist: scripts/outline.py sizes the core for the utilisation
+# at an aspect of 1:2 (width to height), with the core two rows inside the die edge.
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-DIE_AREA := 0 0 78 156
-CORE_AREA := 0.54 0.54 77.46 155.46
+CORE_UTILISATION := 50
+CORE_ASPECT := 2.0
+CORE_MARGIN := 0.54
 MACRO_HALO := 2
 SCAN_CHAINS := clk_core {0 1 2 3}
 

@@ -23,7 +23,8 @@ foreach name {e0 o0 e1 o1} {
 }
 
 # hash banks back to back at the south end of the centre, pins facing out
-set centre [expr {($core_left + $core_right) / 2}]
+set site_width 0.054
+set centre [snap [expr {($core_left + $core_right) / 2}] $core_left $site_width]
 place_macro -macro_name [[find_macro *u_ht0*] getName] -location [list [expr {$centre - $macro_width}] $core_bottom] -orientation R0
 place_macro -macro_name [[find_macro *u_ht1*] getName] -location [list $centre $core_bottom] -orientation MY
 

@@ -13,10 +13,16 @@ SLOW_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_slow.lib
 FAST_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_fast.lib
 TYPICAL_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_typical.lib
 
-# floorplan: 354 x 328 um (1.08:1)
+# floorplan
+# scripts/outline.py sizes the core for the utilisation at 1.1:1 (width to height). When
+# the row of lanes needs more width, the core is made wider and lower, down to 1.2:1.
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS)/lzc_lane.lef
-DIE_AREA := 0 0 354 328
-CORE_AREA := 1.08 1.08 352.92 326.97
+CORE_UTILISATION := 54
+CORE_ASPECT := 0.909
+MAX_WIDE_ASPECT := 1.2
+CORE_MARGIN := 1.08
+LANE_GAP := 10
+LANE_ROW_MARGIN := 10
 MACRO_HALO := 2
 SCAN_CHAINS := clk_core {16 17 18 19 20 21 22} clk_cfg {23}
 

@@ -28,3 +28,8 @@ proc core_box {} {
   return [list [expr {[$core xMin] / double($units)}] [expr {[$core yMin] / double($units)}] \
     [expr {[$core xMax] / double($units)}] [expr {[$core yMax] / double($units)}]]
 }
+
+# A length in um rounded down to a whole number of steps from an origin.
+proc snap {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}

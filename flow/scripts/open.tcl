@@ -45,15 +45,27 @@ proc open_block {input} {
 }
 
 # Stops the stage on an unclocked register, an unconstrained endpoint or a loop.
+# Endpoints that match UNTIMED_ENDPOINTS are listed and let pass.
 proc check_constraints {} {
-  set problems [sta::check_timing_cmd 0 0 1 1 1 1 1]
-  foreach problem $problems {
+  set faults 0
+  foreach problem [sta::check_timing_cmd 0 0 1 1 1 1 1] {
     puts [lindex $problem 0]
     foreach object [lrange $problem 1 end] {
-      puts "  $object"
+      set allowed 0
+      foreach pattern $::env(UNTIMED_ENDPOINTS) {
+        if {[string match $pattern $object]} {
+          set allowed 1
+        }
+      }
+      if {$allowed} {
+        puts "  $object (allowed)"
+      } else {
+        puts "  $object"
+        incr faults
+      }
     }
   }
-  if {[llength $problems]} {
+  if {$faults} {
     error "timing constraints are incomplete"
   }
 }

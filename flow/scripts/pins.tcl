@@ -1,7 +1,7 @@
 # Pin placement from the pin-order file
 
-# Each line of the file: block, edge, layers, start and end in um, then ports in order.
-# Bus bits run from bit 0, west to east or south to north.
+# Each line of the file: block, edge, layers, start and end as fractions of the edge,
+# then ports in order. Bus bits run from bit 0, west to east or south to north.
 proc place_ordered_pins {order_file} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -30,6 +30,13 @@ proc place_ordered_pins {order_file} {
         lappend pins [lindex $bit 1]
       }
     }
+    if {$edge in {north south}} {
+      set edge_length [expr {[$die dx] / double($units)}]
+    } else {
+      set edge_length [expr {[$die dy] / double($units)}]
+    }
+    set start [expr {$start * $edge_length}]
+    set end [expr {$end * $edge_length}]
     set step [expr {($end - $start) / double([llength $pins])}]
     set position [expr {$start + $step / 2}]
     set index 0

@@ -7,12 +7,18 @@ estimate_parasitics -placement
 
 # slew, capacitance and fanout
 repair_design
-repair_tie_fanout -separation 2 $::env(TIELO_CELL)/L
-repair_tie_fanout -separation 2 $::env(TIEHI_CELL)/H
+foreach {cell port} [list $::env(TIELO_CELL) L $::env(TIEHI_CELL) H] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
 
 # setup
+# Buffer removal is skipped, because its slew estimate spent over ten minutes on the lane's
+# first endpoint. Repair works on the worst 5% of failing endpoints, since repair of all of
+# the lane's 5,000 or so had not finished its first pass after 25 minutes.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 5 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
 
 report_worst_slack -max
 report_tns

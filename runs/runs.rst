@@ -1,0 +1,25 @@
+Run table
+=========
+
+Every run below was made with ``NUM_CORES`` = 4, beside one other run, on the slow corner
+with 5% derates and 27 ps of setup uncertainty. Slack is at the given stage with
+placement parasitics. Overflow is the global placer's final weighted routing congestion.
+Nothing has been routed, so no DRC figure exists yet, and the placement checks of the
+flow (``check_placement``, ``check_macros``) and the floorplan check stand in for it.
+Area is the standard-cell area after the scan swap, taps excluded. At global placement it
+is the floorplan's figure, and after detailed placement that of the placed netlist.
+
+=========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
+level       netlist       stage        WNS (ps)   TNS (ns)    hold (ps)  overflow   checks       area (um2) record
+=========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
+lzc_lane    16:25 RTL     global place -370.3     -1,247.3    not read   1.061      not run      13,947     lane_place_first.rst
+lzc_lane    17:41 RTL     global place -366.8     -476.4      not read   1.105      halo failed  11,089     lane_place_first.rst
+lzc_lane    17:58 RTL     global place -24,246    -67,586     not read   0.958      not run      10,905     lane_place_first.rst
+lzc_lane    17:58 RTL     repair       -1,506     -3,386      not read   n/a        stopped      not read   lane_place_first.rst
+lzc_lane    19:04 RTL     global place -132.9     -3.71       not read   1.058      13 of 13     9,195      lane_place.rst
+lzc_lane    19:04 RTL     repair       +0.9       0           not read   n/a        not run      not read   lane_place.rst
+lzc_lane    19:04 RTL     detail place +1.4       0           +7.4       n/a        see record   9,645      lane_place.rst
+lzc_top     19:04 RTL     global place -531.6     -323.8      not read   1.007      13 of 13     6,310      top_place.rst
+lzc_top     19:04 RTL     repair       -167.3     -112.9      not read   n/a        not run      not read   top_place.rst
+lzc_top     19:04 RTL     detail place -167.3     -112.3      +3.3       n/a        see record   6,647      top_place.rst
+=========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
