@@ -19,20 +19,20 @@ step() {
   fi
 }
 
-# The benches and the top's synthesis run beside the lane flow.
-step lane_bench signoff run signoff/lzc_lane.toml --only lock,design,bench --out build/signoff-ci-lane &
+# The benches with their mutants and the top's synthesis run beside the lane flow.
+step lane_bench signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out build/signoff-ci-lane &
 bench_lane=$!
+step top_bench signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out build/signoff-ci-top &
+bench_top=$!
 step top_synth make --no-print-directory top-synth NUM_CORES=2 &
 top_synth=$!
 step lane_place make --no-print-directory lane-place_gp NUM_CORES=$NUM_CORES
-wait $bench_lane
-step top_bench signoff run signoff/lzc_top.toml --only lock,design,bench --out build/signoff-ci-top &
-bench_top=$!
 step lane_early signoff run signoff/lzc_lane.toml --early build/flow/lzc_lane/3_1_place_gp.odb --out build/signoff-ci-lane-early
 wait $top_synth
 step top_early signoff run signoff/lzc_top.toml --early build/flow/lzc_top/1_synth.v --out build/signoff-ci-top-early
 step lane_floorplan make --no-print-directory check-floorplan
 step lane_floorplan_fault make --no-print-directory check-floorplan-fault
+wait $bench_lane
 wait $bench_top
 
 passed=$(grep -c '^PASS' $logs/results)
