@@ -72,9 +72,10 @@ timing yet, so those rows are still planned.
      - Budget restated at about 720 ps. Lengths and their successors two and
        four opcodes on are computed a stage ahead, so the pointer loop is one
        16-way selection for any ``DECODE_OPS``.
-     - placed timing at SS with the boundary decoder's worst path, in
-       ``runs/``
-     - planned
+     - placed timing at SS, ``runs/place_final.rst``: the boundary decoder's
+       pointer loop is the lane's worst path, -2.0 ps at 18 levels, within
+       the target
+     - covered
    * - R6
      - The IR split of 0.8% and 2.2% rested on 3 mW per 128x64 macro, but the
        kit's Liberty gives about 6 mW, so the drops would be about 1.3% and
@@ -137,8 +138,10 @@ timing yet, so those rows are still planned.
      - minor
      - Distance restated, and the spine register stage sits midway on the
        longest path.
-     - placed top timing on the lane paths, in ``runs/``
-     - planned
+     - placed top timing on the lane paths, ``runs/top_place.rst`` (worst
+       register path -24.8 ps); the top still misses on its reset and scan
+       ports (``runs/place_final.rst``)
+     - partly covered
    * - C1
      - A page of 8-byte values drawn from eight, each value followed by a
        different one than last time, gives matches of exactly 8 bytes. The hash

@@ -7,7 +7,8 @@ time::
     signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out build/s-top
     signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out build/s-lane
 
-The lane is tested inside the top by the same bench (``dut.u_lane0`` to ``u_lane3``), so its
+CI repeated both on commit ae2cd96 from a clean clone, with the same figures. The lane is
+tested inside the top by the same bench (``dut.u_lane0`` to ``u_lane3``), so its
 draw comes from the lane's RTL alone. Lock, design and bench passed at both levels.
 
 ====================== ================================ ================================

@@ -22,4 +22,10 @@ lzc_lane    19:04 RTL     detail place +1.4       0           +7.4       n/a    
 lzc_top     19:04 RTL     global place -531.6     -323.8      not read   1.007      13 of 13     6,310      top_place.rst
 lzc_top     19:04 RTL     repair       -167.3     -112.9      not read   n/a        not run      not read   top_place.rst
 lzc_top     19:04 RTL     detail place -167.3     -112.3      +3.3       n/a        see record   6,647      top_place.rst
+lzc_lane    ae2cd96       global place -46.6      -0.60       not read   0.098      13 of 13     not read   place_final.rst
+lzc_lane    ae2cd96       repair       +1.0       0           not read   n/a        not run      not read   place_final.rst
+lzc_lane    ae2cd96       detail place -2.0       -0.003      +7.5       n/a        see record   9,657      place_final.rst
+lzc_top     ae2cd96       global place -538.9     -250.5      not read   0.100      not run      not read   place_final.rst
+lzc_top     ae2cd96       repair       -178.7     -76.8       not read   n/a        not run      not read   place_final.rst
+lzc_top     ae2cd96       detail place -179.0     -76.3       +3.1       n/a        see record   6,652      place_final.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
