@@ -95,10 +95,12 @@ if {$mode eq "func"} {
   set_input_delay {*}$cfg -max 910 [get_ports rst_cfg_n]
   set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]
 
-  # scan ports, idle in functional operation
-  set_input_delay {*}$core -max 450 $core_scan_inputs
+  # scan ports
+  # The chip's test controller holds them from registers beside the west edge, so they get
+  # 100 ps. The lanes' chains are reached over wires of up to 450 um across the top.
+  set_input_delay {*}$core -max 100 $core_scan_inputs
   set_input_delay {*}$core -min 0 $core_scan_inputs
-  set_output_delay {*}$core -max 450 $core_scan_outputs
+  set_output_delay {*}$core -max 100 $core_scan_outputs
   set_output_delay {*}$core -min 0 $core_scan_outputs
   set_input_delay {*}$cfg -max 900 [get_ports {scan_in[23]}]
   set_input_delay {*}$cfg -min 0 [get_ports {scan_in[23]}]

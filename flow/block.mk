@@ -11,8 +11,8 @@ SHELL := /bin/bash
 LOGS := $(BLOCK_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-.PHONY: libs synth floorplan place_gp place_repair place_dp place views
-.PHONY: print-check-settings do-synth do-floorplan do-place_gp do-place_repair do-place_dp do-views
+STAGES := synth floorplan place_gp place_repair place_dp place cts grt route final gds views
+.PHONY: libs $(STAGES) print-check-settings $(addprefix do-,$(STAGES))
 
 libs: $(SYNTH_LIBS)
 synth: $(BLOCK_DIR)/1_synth.v
@@ -20,7 +20,30 @@ floorplan: $(BLOCK_DIR)/2_floorplan.odb
 place_gp: $(BLOCK_DIR)/3_1_place_gp.odb
 place_repair: $(BLOCK_DIR)/3_2_place_repair.odb
 place_dp place: $(BLOCK_DIR)/3_place.odb
+cts: $(BLOCK_DIR)/4_cts.odb
+grt: $(BLOCK_DIR)/5_1_grt.odb
+route: $(BLOCK_DIR)/5_2_route.odb
+final: $(BLOCK_DIR)/6_final.odb
+gds: $(BLOCK_DIR)/6_final.gds
 views: $(BLOCK_DIR)/views/$(DESIGN).lef
+
+# Stage inputs from the checkout are followed by content, through stamps that change only
+# when a file's content or a setting does, so a fresh checkout reruns nothing that is built.
+SETTINGS := $(foreach name,$(sort $(STAGE_SETTINGS)),$(name)=$($(name)))
+stamp = $(or $(shell scripts/stamp.sh $(BLOCK_DIR)/stamps/$(1) $(2) -- $(SETTINGS)),$(error cannot stamp the inputs of $(1)))
+unexport stamp
+OPEN_TCL := flow/scripts/open.tcl
+SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/lzc_icg_cell.v)
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py)
+PLACE_GP_STAMP := $(call stamp,place_gp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_gp.tcl flow/scripts/scan.tcl)
+PLACE_REPAIR_STAMP := $(call stamp,place_repair,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_repair.tcl)
+PLACE_DP_STAMP := $(call stamp,place_dp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_dp.tcl flow/scripts/report_paths.tcl)
+CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl)
+GRT_STAMP := $(call stamp,grt,$(SDC_FILE) $(OPEN_TCL) flow/scripts/grt.tcl)
+ROUTE_STAMP := $(call stamp,route,$(OPEN_TCL) flow/scripts/route.tcl)
+FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl)
+GDS_STAMP := $(call stamp,gds,flow/block.mk)
+VIEWS_STAMP := $(call stamp,views,$(SDC_FILE) $(OPEN_TCL) flow/scripts/views.tcl)
 
 # Yosys and ABC read plain Liberty.
 $(SYNTH_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib.gz
@@ -30,17 +53,27 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BLOCK_DIR)/1_synth.v: $(RTL_FILES) flow/$(DESIGN)/config.mk flow/scripts/synth.tcl | $(SYNTH_LIBS)
+$(BLOCK_DIR)/1_synth.v: $(SYNTH_STAMP) | $(SYNTH_LIBS)
 	$(MAKE) -f flow/block.mk do-synth
-$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(SDC_FILE) flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py $(MACRO_LEFS)
+$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(FLOORPLAN_STAMP) $(MACRO_LEFS)
 	$(MAKE) -f flow/block.mk do-floorplan
-$(BLOCK_DIR)/3_1_place_gp.odb: $(BLOCK_DIR)/2_floorplan.odb
+$(BLOCK_DIR)/3_1_place_gp.odb: $(BLOCK_DIR)/2_floorplan.odb $(PLACE_GP_STAMP)
 	$(MAKE) -f flow/block.mk do-place_gp
-$(BLOCK_DIR)/3_2_place_repair.odb: $(BLOCK_DIR)/3_1_place_gp.odb
+$(BLOCK_DIR)/3_2_place_repair.odb: $(BLOCK_DIR)/3_1_place_gp.odb $(PLACE_REPAIR_STAMP)
 	$(MAKE) -f flow/block.mk do-place_repair
-$(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/3_2_place_repair.odb
+$(BLOCK_DIR)/3_place.odb: $(BLOCK_DIR)/3_2_place_repair.odb $(PLACE_DP_STAMP)
 	$(MAKE) -f flow/block.mk do-place_dp
-$(BLOCK_DIR)/views/$(DESIGN).lef: $(BLOCK_DIR)/3_place.odb
+$(BLOCK_DIR)/4_cts.odb: $(BLOCK_DIR)/3_place.odb $(CTS_STAMP)
+	$(MAKE) -f flow/block.mk do-cts
+$(BLOCK_DIR)/5_1_grt.odb: $(BLOCK_DIR)/4_cts.odb $(GRT_STAMP)
+	$(MAKE) -f flow/block.mk do-grt
+$(BLOCK_DIR)/5_2_route.odb: $(BLOCK_DIR)/5_1_grt.odb $(ROUTE_STAMP)
+	$(MAKE) -f flow/block.mk do-route
+$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_2_route.odb $(FINAL_STAMP)
+	$(MAKE) -f flow/block.mk do-final
+$(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb $(GDS_STAMP)
+	$(MAKE) -f flow/block.mk do-gds
+$(BLOCK_DIR)/views/$(DESIGN).lef: $(BLOCK_DIR)/6_final.odb $(VIEWS_STAMP)
 	$(MAKE) -f flow/block.mk do-views
 
 do-synth: | $(SYNTH_LIBS)
@@ -59,12 +92,35 @@ do-place_repair:
 do-place_dp:
 	$(OPENROAD) flow/scripts/place_dp.tcl 2>&1 | tee $(LOGS)/3_3_place_dp.log
 
+# From the tree on, hold is repaired at the fast corner beside setup at the slow one.
+do-cts:
+	CORNERS="slow fast" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
+do-grt:
+	CORNERS="slow fast" $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
+do-route:
+	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+do-final:
+	CORNERS="slow fast" $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+
+# The GDS merges the kit's cell layouts into the routed DEF. The register files and
+# staging RAMs have no layout in the kit, so their cells stay empty.
+do-gds:
+	mkdir -p $(BLOCK_DIR)/gds
+	cp $(TECH_LEF) $(BLOCK_DIR)/gds/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(BLOCK_DIR)/gds/klayout.lyt --lef-files $(abspath $(BLOCK_DIR)/gds/tech.lef) $(CELL_LEFS) $(abspath $(MACRO_LEFS)) \
+	  --reference-dir $(BLOCK_DIR)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BLOCK_DIR)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BLOCK_DIR)/6_final.gds -rd tech_file=$(BLOCK_DIR)/gds/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
 # Each timing view is written in a session with one corner loaded, so every view has
 # its own corner's clock-to-output.
 do-views:
 	mkdir -p $(BLOCK_DIR)/views $(LOGS)
 	for corner in slow typical fast; do \
-	  CORNERS=$$corner SDC_NO_DRIVERS=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/4_views_$$corner.log || exit 1; \
+	  CORNERS=$$corner SDC_NO_DRIVERS=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
 	done
 
 # settings that the floorplan check reads

@@ -37,7 +37,8 @@ stage = "layout"
 reason = "the flow replaces every flop of the top by its scan twin and stitches the top's chains after global placement, where the RTL ties their scan_out bits low"
 
 # Port budgets that the specification leaves to the project. Each reset has its link's
-# budget, the clk_cfg scan chain half of its cycle, and the other scan ports half of clk_core's.
+# budget and the clk_cfg scan chain half of its cycle. The other scan ports are held by the
+# chip's test controller from registers beside the west edge, so they get 100 ps.
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
@@ -63,6 +64,14 @@ load_ff = 4
 name = "scan_out[23]"
 modes = ["func"]
 output_ns = [0.0, 0.9]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

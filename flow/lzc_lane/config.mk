@@ -3,6 +3,7 @@
 DESIGN := lzc_lane
 
 # synthesis
+RTL_TOP_FILES :=
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SYNTH_BLACKBOXES := lzc_icg
 SYNTH_MACRO_LIBS := $(MACRO_LIBS)

@@ -4,6 +4,7 @@ DESIGN := lzc_top
 LANE_VIEWS := $(BUILD_DIR)/lzc_lane/views
 
 # synthesis: the lanes are hard macros
+RTL_TOP_FILES := $(sort $(wildcard rtl/top/*.sv))
 # The register file's view is read too, so that the lane's RTL, read for its ports, parses.
 MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
 SYNTH_BLACKBOXES := lzc_icg lzc_lane
@@ -17,6 +18,7 @@ TYPICAL_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_typical.lib
 # scripts/outline.py sizes the core for the utilisation at 1.1:1 (width to height). When
 # the row of lanes needs more width, the core is made wider and lower, down to 1.2:1.
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS)/lzc_lane.lef
+MACRO_GDS := $(BUILD_DIR)/lzc_lane/6_final.gds
 CORE_UTILISATION := 54
 CORE_ASPECT := 0.909
 MAX_WIDE_ASPECT := 1.2

@@ -1,6 +1,8 @@
 # Session setup shared by every OpenROAD stage
 
-proc open_block {input} {
+# clock_tree_built is 1 from the clock tree stage on, so the SDC propagates the clocks
+# and takes its port budgets from the tree's mean arrival.
+proc open_block {input {clock_tree_built 0}} {
   # The kit's Liberty has timing groups on output pins, which OpenSTA ignores.
   suppress_message STA 1212
   define_corners {*}$::env(CORNERS)
@@ -22,7 +24,24 @@ proc open_block {input} {
     read_db $input
   }
 
-  # A name in the SDC that matches nothing stops the stage.
+  set ::clock_tree_built $clock_tree_built
+  read_constraints
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  # The kit gives M8 and M9 no resistance, which stops the grid checks.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # The platform's clock wire estimate (51 ohm/um) is that of the lower layers, while the
+  # tree is routed on M4 and above.
+  set_wire_rc -clock -layer M5
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {[file extension $input] ne ".v"} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+      -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
+
+# A name in the SDC that matches nothing stops the stage.
+proc read_constraints {} {
   set ::env(SIGNOFF_MODE) $::env(FLOW_MODE)
   rename ::sta::sta_warn ::sta::sta_warn_plain
   proc ::sta::sta_warn {id message} {
@@ -33,14 +52,6 @@ proc open_block {input} {
   rename ::sta::sta_warn_plain ::sta::sta_warn
   if {$failed} {
     error $message
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  # The kit gives M8 and M9 no resistance, which stops the grid checks.
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  set_dont_use $::env(DONT_USE_CELLS)
-  if {[file extension $input] ne ".v"} {
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   }
 }
 
@@ -133,4 +144,21 @@ proc check_supplies {} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+}
+
+# The end caps that tapcell puts at the rows cut by macros fail the in-rows check (1,260 on
+# the lane, named PHY_EDGE_ROW_*), so those are counted and let pass. Any other failure stops.
+proc check_rows {report} {
+  if {![catch {check_placement -verbose -report_file_name $report}]} {
+    return
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set end_caps [regexp -all {"name": "PHY_EDGE_ROW_[^"]*"} $text]
+  set others [expr {[regexp -all {"name": "[^"]*"} $text] - $end_caps}]
+  if {$others} {
+    error "check_placement: $others cells fail besides the end caps"
+  }
+  puts "check_placement: $end_caps end caps at cut rows are not in the placer's rows"
 }

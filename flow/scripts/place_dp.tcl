@@ -7,21 +7,9 @@ set_thread_count $::env(NUM_CORES)
 detailed_placement
 optimize_mirroring
 
-# The end caps that tapcell puts at the rows cut by macros fail the in-rows check (1,260 on
-# the lane, named PHY_EDGE_ROW_*), so those are counted and let pass. Any other failure stops.
 set reports $::env(BLOCK_DIR)/reports
 file mkdir $reports
-if {[catch {check_placement -verbose -report_file_name $reports/check_placement.json}]} {
-  set file [open $reports/check_placement.json]
-  set text [read $file]
-  close $file
-  set end_caps [regexp -all {"name": "PHY_EDGE_ROW_[^"]*"} $text]
-  set others [expr {[regexp -all {"name": "[^"]*"} $text] - $end_caps}]
-  if {$others} {
-    error "check_placement: $others cells fail besides the end caps"
-  }
-  puts "check_placement: $end_caps end caps at cut rows are not in the placer's rows"
-}
+check_rows $reports/check_placement.json
 check_macros
 
 # Cells that repair added join the supplies here.

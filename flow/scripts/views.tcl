@@ -1,8 +1,8 @@
-# Abstract and timing view of a placed partition for the level above
+# Abstract and timing view of a routed partition for the level above, one corner a session
 
 source $::env(FLOW_DIR)/scripts/open.tcl
-open_block $::env(BLOCK_DIR)/3_place.odb
-estimate_parasitics -placement
+open_block $::env(BLOCK_DIR)/6_final.odb 1
+read_spef $::env(BLOCK_DIR)/6_final.spef
 
 set corner $::env(CORNERS)
 set views $::env(BLOCK_DIR)/views

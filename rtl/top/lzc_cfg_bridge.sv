@@ -69,10 +69,11 @@ module lzc_cfg_bridge (
   logic        acked;
   logic        accept_next;
 
-  // The core reset input stops acceptance and answers at the first clk_cfg
-  // edge that sees it. core_up follows a cycle later and covers the cycle
-  // after the reset as well.
-  assign core_ok     = rst_core_n & core_up & core_up_q;
+  // The core reset input itself only drops the ready flops, at the first
+  // clk_cfg edge that samples it low. core_up, registered in the core domain,
+  // follows a clk_core cycle later, aborts what the bridge holds and covers
+  // the cycle after the reset as well.
+  assign core_ok     = core_up & core_up_q;
   assign aw_take     = cfg_awvalid & cfg_awready;
   assign w_take      = cfg_wvalid & cfg_wready;
   assign ar_take     = cfg_arvalid & cfg_arready;
@@ -91,7 +92,7 @@ module lzc_cfg_bridge (
     issue            = 1'b0;
     finish           = 1'b0;
 
-    if ((aw_captured_next || w_captured_next || ar_captured_next) && !(core_up && rst_core_n)) begin
+    if ((aw_captured_next || w_captured_next || ar_captured_next) && !core_up) begin
       aborted_next = 1'b1;
     end
 
@@ -108,7 +109,7 @@ module lzc_cfg_bridge (
         end
       end
       WAIT: begin
-        if (!acked || !rst_core_n) begin
+        if (!acked) begin
           aborted_next = 1'b1;
         end
         if (core_ok) begin

@@ -104,9 +104,19 @@ module lzc_noc_read (
     end
   end
 
+  // The port's valid flop also takes the reset input itself, so it is low from
+  // the first edge that samples rst_core_n low. The other registers follow the
+  // registered reset a cycle later, while no transfer can take place.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
       noc_arvalid <= 1'b0;
+    end else if (ar_free) begin
+      noc_arvalid <= ar_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       noc_arid    <= 4'd0;
       noc_araddr  <= 40'd0;
       noc_arlen   <= 8'd0;
@@ -114,7 +124,6 @@ module lzc_noc_read (
       ar_left     <= '0;
     end else begin
       if (ar_free) begin
-        noc_arvalid <= ar_pending;
         if (ar_pending) begin
           noc_arid   <= {2'b00, ar_lane};
           noc_araddr <= {ar_address[ar_lane], 5'd0};
@@ -175,10 +184,18 @@ module lzc_noc_read (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
+      noc_rready <= 1'b0;
+    end else begin
+      // Ready drops one beat early because it leaves a flop.
+      noc_rready <= (count_next <= 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       count         <= 2'd0;
-      noc_rready    <= 1'b0;
     end else begin
       if (accept) begin
         write_pointer <= ~write_pointer;
@@ -187,8 +204,6 @@ module lzc_noc_read (
         read_pointer <= ~read_pointer;
       end
       count <= count_next;
-      // Ready drops one beat early because it leaves a flop.
-      noc_rready <= (count_next <= 2'd1);
     end
   end
 

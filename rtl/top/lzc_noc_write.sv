@@ -94,14 +94,27 @@ module lzc_noc_write (
   // The registered burst size and next 4 KB page are stale for one cycle
   // after an issue, so the next AW waits a cycle. W does not notice the gap
   // on 16-beat bursts.
+  // Each valid and ready flop of the port also takes the reset input itself, so
+  // it is low from the first edge that samples rst_core_n low. The other
+  // registers follow the registered reset a cycle later, while no transfer can
+  // take place.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
+      noc_awvalid <= 1'b0;
+    end else if (aw_issue) begin
+      noc_awvalid <= 1'b1;
+    end else if (noc_awready) begin
+      noc_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       aw_address     <= 35'd0;
       aw_left        <= 8'd0;
       aw_burst       <= 8'd0;
       aw_next_page   <= 28'd0;
       aw_burst_valid <= 1'b0;
-      noc_awvalid    <= 1'b0;
       noc_awid       <= 4'd0;
       noc_awaddr     <= 40'd0;
       noc_awlen      <= 8'd0;
@@ -119,12 +132,9 @@ module lzc_noc_write (
       end
 
       if (aw_issue) begin
-        noc_awvalid <= 1'b1;
         noc_awid    <= {2'b00, lane};
         noc_awaddr  <= {aw_address, 5'd0};
         noc_awlen   <= aw_burst - 8'd1;
-      end else if (noc_awready) begin
-        noc_awvalid <= 1'b0;
       end
     end
   end
@@ -261,10 +271,17 @@ module lzc_noc_write (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
+      noc_wvalid <= 1'b0;
+    end else if (out_free) begin
+      noc_wvalid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       store_head         <= 2'd0;
       store_tail_pointer <= 2'd0;
       store_count        <= 3'd0;
-      noc_wvalid         <= 1'b0;
       noc_wlast          <= 1'b0;
       noc_wstrb          <= 32'd0;
     end else begin
@@ -277,7 +294,6 @@ module lzc_noc_write (
       store_count <= store_count + {2'd0, store_write} - {2'd0, store_read};
 
       if (out_free) begin
-        noc_wvalid <= next_valid;
         noc_wlast  <= next_last;
         noc_wstrb  <= next_tail ? tail_strobe : 32'hFFFF_FFFF;
       end
@@ -302,14 +318,20 @@ module lzc_noc_write (
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
+      noc_bready <= 1'b0;
+    end else begin
+      noc_bready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       active      <= 1'b0;
       w_left      <= 8'd0;
       bursts_open <= 8'd0;
-      noc_bready  <= 1'b0;
       job_done    <= 1'b0;
       job_error   <= 1'b0;
     end else begin
-      noc_bready <= 1'b1;
       job_done   <= 1'b0;
       bursts_open <= bursts_open + {7'd0, aw_issue} - {7'd0, noc_bvalid & noc_bready};
 

@@ -2,6 +2,10 @@
 // clk_core. A register access from the cfg bridge is performed in the edge at
 // which the changed req toggle is seen, and ack toggles in that same edge.
 // Queue entries sit in gated register banks addressed by read and write pointers.
+// The reset input itself (port_rst_n) reaches only core_up, the acknowledge
+// flops and the status outputs, so that the bridge and the status pins see the
+// core go down at the first edge that samples rst_core_n low; every other
+// register follows the registered reset (rst_n) a cycle later.
 
 module lzc_regfile (
   input  logic         clk,
@@ -69,7 +73,7 @@ module lzc_regfile (
 
   always_ff @(posedge clk) begin
     reset_delay <= rst_n;
-    core_up     <= rst_n & reset_delay;
+    core_up     <= rst_n & reset_delay & port_rst_n;
     bridge_up_q <= bridge_up;
     req_seen    <= req;
   end
@@ -165,7 +169,7 @@ module lzc_regfile (
   assign register_write = access & access_write & strobe_ok;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n) begin
       irq_enable        <= 1'b0;
       stage_source      <= 40'd0;
       stage_destination <= 40'd0;
@@ -226,10 +230,9 @@ module lzc_regfile (
   assign desc_error       = desc_head[92];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n) begin
       desc_write_pointer <= 3'd0;
       desc_read_pointer  <= 3'd0;
-      desc_level         <= 4'd0;
     end else begin
       if (push) begin
         desc_write_pointer <= desc_write_pointer + 3'd1;
@@ -237,6 +240,15 @@ module lzc_regfile (
       if (desc_pop) begin
         desc_read_pointer <= desc_read_pointer + 3'd1;
       end
+    end
+  end
+
+  // The level is a status output, so it is 0 from the first edge that samples
+  // rst_core_n low.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      desc_level <= 4'd0;
+    end else begin
       desc_level <= desc_level + {3'd0, push} - {3'd0, desc_pop};
     end
   end
@@ -265,11 +277,9 @@ module lzc_regfile (
   assign cmpl_head = cmpl_entry[cmpl_read_pointer];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n) begin
       cmpl_write_pointer <= 3'd0;
       cmpl_read_pointer  <= 3'd0;
-      cmpl_level         <= 4'd0;
-      irq                <= 1'b0;
     end else begin
       if (cmpl_push) begin
         cmpl_write_pointer <= cmpl_write_pointer + 3'd1;
@@ -277,6 +287,16 @@ module lzc_regfile (
       if (pop) begin
         cmpl_read_pointer <= cmpl_read_pointer + 3'd1;
       end
+    end
+  end
+
+  // The level and the interrupt are outputs, so they are 0 from the first edge
+  // that samples rst_core_n low.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      cmpl_level <= 4'd0;
+      irq        <= 1'b0;
+    end else begin
       cmpl_level <= cmpl_level + {3'd0, cmpl_push} - {3'd0, pop};
       irq        <= irq_enable & ~cmpl_empty;
     end

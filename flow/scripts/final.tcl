@@ -1,0 +1,35 @@
+# Fill, hand-off netlist and DEF, extraction and final timing
+
+source $::env(FLOW_DIR)/scripts/open.tcl
+open_block $::env(BLOCK_DIR)/5_2_route.odb 1
+set_thread_count $::env(NUM_CORES)
+set reports $::env(BLOCK_DIR)/reports
+
+filler_placement $::env(FILL_CELLS)
+check_rows $reports/final_check_placement.json
+global_connect
+check_supplies
+write_db $::env(BLOCK_DIR)/6_final.odb
+write_def $::env(BLOCK_DIR)/6_final.def
+write_verilog $::env(BLOCK_DIR)/6_final.v
+write_verilog -include_pwr_gnd $::env(BLOCK_DIR)/6_final_pg.v
+
+# extraction at every loaded corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BLOCK_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BLOCK_DIR)/6_final.spef
+}
+
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_hold.rpt
+report_worst_slack -max > $reports/final_summary.rpt
+report_tns >> $reports/final_summary.rpt
+report_worst_slack -min >> $reports/final_summary.rpt
+report_tns -min >> $reports/final_summary.rpt
+report_clock_skew >> $reports/final_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.rpt
+report_design_area >> $reports/final_summary.rpt
+report_cell_usage -verbose -file $reports/final_cells.rpt
+puts [exec cat $reports/final_summary.rpt]

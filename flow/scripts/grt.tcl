@@ -1,0 +1,45 @@
+# Global routing and repair with global-route parasitics
+
+source $::env(FLOW_DIR)/scripts/open.tcl
+open_block $::env(BLOCK_DIR)/4_cts.odb 1
+set_thread_count $::env(NUM_CORES)
+set reports $::env(BLOCK_DIR)/reports
+
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "after global route"
+report_worst_slack -max
+report_worst_slack -min
+
+# electrical repair
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
+
+# setup and hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 20 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+  -max_buffer_percent $::env(MAX_HOLD_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
+check_rows $reports/grt_check_placement.json
+
+# antennas before detailed routing
+repair_antennas -iterations 3 -ratio_margin 20
+check_rows $reports/grt_check_placement.json
+
+global_connect
+estimate_parasitics -global_routing
+puts "after repair"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+write_db $::env(BLOCK_DIR)/5_1_grt.odb

@@ -1,0 +1,24 @@
+#!/bin/bash
+# Content stamp of a flow stage's inputs: stamp.sh STAMP FILE... [-- WORD...]
+# The stamp file is rewritten only when the hash of the files' content and of the words
+# changes, so make reruns a stage on changed content and not on a fresh checkout's dates.
+set -euo pipefail
+stamp=$1
+shift
+files=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  files+=("$1")
+  shift
+done
+[ $# -gt 0 ] && shift
+digest=$( { for file in "${files[@]}"; do
+              [ -f "$file" ] || { echo "stamp.sh: missing input $file" >&2; exit 1; }
+              printf '%s ' "$file"
+              sha256sum < "$file"
+            done
+            printf '%s\n' "$@"; } | sha256sum | cut -d' ' -f1)
+mkdir -p "$(dirname "$stamp")"
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$digest" ]; then
+  echo "$digest" > "$stamp"
+fi
+echo "$stamp"
