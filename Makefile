@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
-STAGES := synth floorplan place_gp place_repair place cts grt route final gds views
+STAGES := synth floorplan place_gp place_repair place views_place cts grt route final gds views
 
 .PHONY: all lane top check-floorplan check-floorplan-fault ci
 all: top-place
@@ -20,8 +20,10 @@ top-%:
 do-top-%:
 	$(BLOCK_MAKE) DESIGN=lzc_top do-$*
 
-# The top's floorplan needs the lane's abstract and timing views.
-top-floorplan top-place_gp top-place_repair top-place top-cts top-grt top-route top-final top-gds: lane-views lane-gds
+# The top is placed against the placed lane's views, and from the clock tree on it needs
+# the routed lane's views and layout.
+top-floorplan top-place_gp top-place_repair top-place: lane-views_place
+top-cts top-grt top-route top-final top-gds top-views: lane-views lane-gds
 
 lane: lane-views
 top: top-place

@@ -89,8 +89,10 @@ if {$mode eq "func"} {
   set_output_delay {*}$core -max 410 $status_outputs
   set_output_delay {*}$core -min 0 $status_outputs
 
-  # Each reset is the ARESETn of its link, so it gets that link's budget.
-  set_input_delay {*}$core -max 360 [get_ports rst_core_n]
+  # resets
+  # rst_core_n comes from the chip's reset synchroniser beside the west edge, so it gets
+  # 200 ps. The pin itself reaches flops across the whole die, up to 650 um away.
+  set_input_delay {*}$core -max 200 [get_ports rst_core_n]
   set_input_delay {*}$core -min 0 [get_ports rst_core_n]
   set_input_delay {*}$cfg -max 910 [get_ports rst_cfg_n]
   set_input_delay {*}$cfg -min 0 [get_ports rst_cfg_n]

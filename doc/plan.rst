@@ -548,14 +548,16 @@ remain for wire and buffering. Every output of the top leaves a flop, so a NoC
 output has about 430 ps after the derated clock-to-output.
 
 The reset and test pins on the west edge get budgets that we set ourselves.
-Each reset has its link's budget (``rst_core_n`` 360 ps, ``rst_cfg_n`` 910 ps).
-``rst_core_n`` enters the top in two ways. A register beside the pin gives the
+Both resets come from the chip's reset synchronisers beside the west edge.
+``rst_core_n`` gets 200 ps and ``rst_cfg_n`` 910 ps. ``rst_core_n`` enters the
+top in two ways. A register beside the pin gives the
 core reset that all of the core logic uses. The pin itself reaches only the
 flops that must drop at the first edge that samples the reset low: the NoC
 valid and ready flops, ``core_up`` and the acknowledge flops of the register
 file, the status outputs, the lane busy flags and the cfg ready flops. Each of
-those sees the reset at its last gate, so the pin crosses the die with about
-450 ps to spare for the wire. The scan pins are held static by the chip's test
+those sees the reset at its last gate. The farthest, the cfg ready flops, sit
+about 650 um from the pin, and with a 360 ps budget that wire alone missed by
+56 ps after placement, which is why the budget is 200 ps. The scan pins are held static by the chip's test
 controller from registers beside the west edge, so in func mode they get
 100 ps (the ``clk_cfg`` chain 900 ps). That leaves the wire from the west edge
 to the lanes' chain pins, up to 450 um, most of a cycle.

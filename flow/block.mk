@@ -11,7 +11,7 @@ SHELL := /bin/bash
 LOGS := $(BLOCK_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-STAGES := synth floorplan place_gp place_repair place_dp place cts grt route final gds views
+STAGES := synth floorplan place_gp place_repair place_dp place views_place cts grt route final gds views
 .PHONY: libs $(STAGES) print-check-settings $(addprefix do-,$(STAGES))
 
 libs: $(SYNTH_LIBS)
@@ -25,6 +25,7 @@ grt: $(BLOCK_DIR)/5_1_grt.odb
 route: $(BLOCK_DIR)/5_2_route.odb
 final: $(BLOCK_DIR)/6_final.odb
 gds: $(BLOCK_DIR)/6_final.gds
+views_place: $(BLOCK_DIR)/views_place/$(DESIGN).lef
 views: $(BLOCK_DIR)/views/$(DESIGN).lef
 
 # Stage inputs from the checkout are followed by content, through stamps that change only
@@ -34,11 +35,11 @@ stamp = $(or $(shell scripts/stamp.sh $(BLOCK_DIR)/stamps/$(1) $(2) -- $(SETTING
 unexport stamp
 OPEN_TCL := flow/scripts/open.tcl
 SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/lzc_icg_cell.v)
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py)
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py $(MACRO_LEFS) $(PLACE_MACRO_LIBS))
 PLACE_GP_STAMP := $(call stamp,place_gp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_gp.tcl flow/scripts/scan.tcl)
 PLACE_REPAIR_STAMP := $(call stamp,place_repair,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_repair.tcl)
 PLACE_DP_STAMP := $(call stamp,place_dp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_dp.tcl flow/scripts/report_paths.tcl)
-CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl)
+CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl $(FINAL_MACRO_LIBS))
 GRT_STAMP := $(call stamp,grt,$(SDC_FILE) $(OPEN_TCL) flow/scripts/grt.tcl)
 ROUTE_STAMP := $(call stamp,route,$(OPEN_TCL) flow/scripts/route.tcl)
 FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl)
@@ -55,7 +56,7 @@ $(SYNTH_LIB_DIR)/%.lib: $(LIB_DIR)/%.lib
 
 $(BLOCK_DIR)/1_synth.v: $(SYNTH_STAMP) | $(SYNTH_LIBS)
 	$(MAKE) -f flow/block.mk do-synth
-$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(FLOORPLAN_STAMP) $(MACRO_LEFS)
+$(BLOCK_DIR)/2_floorplan.odb: $(BLOCK_DIR)/1_synth.v $(FLOORPLAN_STAMP)
 	$(MAKE) -f flow/block.mk do-floorplan
 $(BLOCK_DIR)/3_1_place_gp.odb: $(BLOCK_DIR)/2_floorplan.odb $(PLACE_GP_STAMP)
 	$(MAKE) -f flow/block.mk do-place_gp
@@ -73,6 +74,8 @@ $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_2_route.odb $(FINAL_STAMP)
 	$(MAKE) -f flow/block.mk do-final
 $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb $(GDS_STAMP)
 	$(MAKE) -f flow/block.mk do-gds
+$(BLOCK_DIR)/views_place/$(DESIGN).lef: $(BLOCK_DIR)/3_place.odb $(VIEWS_STAMP)
+	$(MAKE) -f flow/block.mk do-views_place
 $(BLOCK_DIR)/views/$(DESIGN).lef: $(BLOCK_DIR)/6_final.odb $(VIEWS_STAMP)
 	$(MAKE) -f flow/block.mk do-views
 
@@ -92,7 +95,9 @@ do-place_repair:
 do-place_dp:
 	$(OPENROAD) flow/scripts/place_dp.tcl 2>&1 | tee $(LOGS)/3_3_place_dp.log
 
-# From the tree on, hold is repaired at the fast corner beside setup at the slow one.
+# From the tree on, hold is repaired at the fast corner beside setup at the slow one, and
+# a partition's routed views stand in for its placed ones.
+do-cts do-grt do-route do-final: VIEW_SET := final
 do-cts:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 do-grt:
@@ -117,10 +122,11 @@ do-gds:
 
 # Each timing view is written in a session with one corner loaded, so every view has
 # its own corner's clock-to-output.
-do-views:
-	mkdir -p $(BLOCK_DIR)/views $(LOGS)
+do-views_place do-views: do-%:
+	mkdir -p $(LOGS)
 	for corner in slow typical fast; do \
-	  CORNERS=$$corner SDC_NO_DRIVERS=1 $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/7_views_$$corner.log || exit 1; \
+	  VIEW_SET=$(if $(filter do-views,$@),final,place) CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/$*_$$corner.log || exit 1; \
 	done
 
 # settings that the floorplan check reads

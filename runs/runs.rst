@@ -28,4 +28,10 @@ lzc_lane    ae2cd96       detail place -2.0       -0.003      +7.5       n/a    
 lzc_top     ae2cd96       global place -538.9     -250.5      not read   0.100      not run      not read   place_final.rst
 lzc_top     ae2cd96       repair       -178.7     -76.8       not read   n/a        not run      not read   place_final.rst
 lzc_top     ae2cd96       detail place -179.0     -76.3       +3.1       n/a        see record   6,652      place_final.rst
+lzc_top     52daa7e (1)   global place -356.7     -39.3       not read   not read   not run      not read   top_reset.rst
+lzc_top     52daa7e (1)   repair       -58.2      -1.65       not read   n/a        not run      not read   top_reset.rst
+lzc_top     52daa7e (1)   detail place -65.6      -1.66       +4.8       n/a        see record   not read   top_reset.rst
+lzc_top     52daa7e (2)   global place -165.8     -8.10       not read   not read   not run      not read   top_reset.rst
+lzc_top     52daa7e (2)   repair       +0.5       0           not read   n/a        not run      not read   top_reset.rst
+lzc_top     52daa7e (2)   detail place +2.2       0           +4.3       n/a        see record   6,660      top_reset.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

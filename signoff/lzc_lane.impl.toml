@@ -1,9 +1,9 @@
 # Implementation keys of lzc_lane
 
-# The flow reaches detailed placement so far, so the placed database stands as the layout.
 [files]
 synth = "build/flow/lzc_lane/1_synth.v"
-odb = "build/flow/lzc_lane/3_place.odb"
+odb = "build/flow/lzc_lane/6_final.odb"
+gds = "build/flow/lzc_lane/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,10 @@
 # clk_cfg is divided by two from clk_core outside the block, with rising edges aligned.
 related_clocks = [["clk_core", "clk_cfg"]]
 
-# The flow reaches detailed placement so far, so the placed database stands as the layout.
 [files]
 synth = "build/flow/lzc_top/1_synth.v"
-odb = "build/flow/lzc_top/3_place.odb"
+odb = "build/flow/lzc_top/6_final.odb"
+gds = "build/flow/lzc_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -24,10 +24,11 @@ model = ["rtl/models/fakeram7_256x256.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
-# Views of the placed lane; the GDS follows once the lane is routed.
+# the routed lane
 [[macro]]
 name = "lzc_lane"
 lef = "build/flow/lzc_lane/views/lzc_lane.lef"
+gds = "build/flow/lzc_lane/6_final.gds"
 lib = { slow = "build/flow/lzc_lane/views/lzc_lane_slow.lib", typical = "build/flow/lzc_lane/views/lzc_lane_typical.lib", fast = "build/flow/lzc_lane/views/lzc_lane_fast.lib" }
 
 [[inserted]]
@@ -36,13 +37,14 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop of the top by its scan twin and stitches the top's chains after global placement, where the RTL ties their scan_out bits low"
 
-# Port budgets that the specification leaves to the project. Each reset has its link's
-# budget and the clk_cfg scan chain half of its cycle. The other scan ports are held by the
+# Port budgets that the specification leaves to the project. rst_core_n comes from the
+# chip's reset synchroniser beside the west edge and gets 200 ps, rst_cfg_n half of its
+# cycle, and the clk_cfg scan chain half of its cycle. The other scan ports are held by the
 # chip's test controller from registers beside the west edge, so they get 100 ps.
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.0, 0.2]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 

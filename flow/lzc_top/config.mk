@@ -1,7 +1,12 @@
 # lzc_top
 
 DESIGN := lzc_top
-LANE_VIEWS := $(BUILD_DIR)/lzc_lane/views
+# The top is placed against the placed lane's views, and from the clock tree on it reads
+# the routed lane's views, whose clock latency the tree balances.
+VIEW_SET ?= place
+LANE_VIEWS_place := $(BUILD_DIR)/lzc_lane/views_place
+LANE_VIEWS_final := $(BUILD_DIR)/lzc_lane/views
+LANE_VIEWS = $(LANE_VIEWS_$(VIEW_SET))
 
 # synthesis: the lanes are hard macros
 RTL_TOP_FILES := $(sort $(wildcard rtl/top/*.sv))
@@ -10,14 +15,16 @@ MACRO_LIBS := $(LIB_DIR)/fakeram7_256x256.lib
 SYNTH_BLACKBOXES := lzc_icg lzc_lane
 SYNTH_DROP_PARAMS := lzc_lane DECODE_OPS
 SYNTH_MACRO_LIBS := $(MACRO_LIBS) $(LIB_DIR)/fakeregfile_128x64.lib
-SLOW_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_slow.lib
-FAST_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_fast.lib
-TYPICAL_MACRO_LIBS := $(LANE_VIEWS)/lzc_lane_typical.lib
+SLOW_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_slow.lib
+FAST_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_fast.lib
+TYPICAL_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_typical.lib
+PLACE_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_place)/lzc_lane_$(corner).lib)
+FINAL_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_final)/lzc_lane_$(corner).lib)
 
 # floorplan
 # scripts/outline.py sizes the core for the utilisation at 1.1:1 (width to height). When
 # the row of lanes needs more width, the core is made wider and lower, down to 1.2:1.
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS)/lzc_lane.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS_place)/lzc_lane.lef
 MACRO_GDS := $(BUILD_DIR)/lzc_lane/6_final.gds
 CORE_UTILISATION := 54
 CORE_ASPECT := 0.909

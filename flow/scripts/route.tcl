@@ -8,8 +8,8 @@ set reports $::env(BLOCK_DIR)/reports
 if {![grt::have_routes]} {
   error "the database holds no global routes"
 }
-set route_args [list -output_drc $reports/route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+set route_args [list -output_drc $reports/route_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes and reroutes until no net breaks the antenna rule, three rounds at most.
