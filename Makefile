@@ -6,8 +6,8 @@ NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
 STAGES := synth floorplan place_gp place_repair place views_place cts grt route final gds views
 
-.PHONY: all lane top check-floorplan check-floorplan-fault ci
-all: top-place
+.PHONY: all lane top signoff check-floorplan check-floorplan-fault ci
+all: top
 
 # lane-STAGE and top-STAGE rebuild what is out of date; do-lane-STAGE and do-top-STAGE
 # rerun one stage from the database that the stage before saved.
@@ -20,13 +20,18 @@ top-%:
 do-top-%:
 	$(BLOCK_MAKE) DESIGN=lzc_top do-$*
 
-# The top is placed against the placed lane's views, and from the clock tree on it needs
-# the routed lane's views and layout.
+# The top is placed against the placed lane's views, takes the lane's views after its
+# tree from its own tree on, and needs the routed lane's layout for its GDS.
 top-floorplan top-place_gp top-place_repair top-place: lane-views_place
-top-cts top-grt top-route top-final top-gds top-views: lane-views lane-gds
+top-cts top-grt top-route top-final: lane-views_cts
+top-gds top-views: lane-views lane-gds
 
-lane: lane-views
-top: top-place
+lane: lane-views lane-gds
+top: top-gds
+
+# Both levels to GDS, sign-off of each, and the project's own checks
+signoff: lane top
+	scripts/signoff_all.sh
 
 # floorplan targets of the placed levels
 check-floorplan:

@@ -11,7 +11,7 @@ SHELL := /bin/bash
 LOGS := $(BLOCK_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-STAGES := synth floorplan place_gp place_repair place_dp place views_place cts grt route final gds views
+STAGES := synth floorplan place_gp place_repair place_dp place views_place cts views_cts grt route final gds views
 .PHONY: libs $(STAGES) print-check-settings $(addprefix do-,$(STAGES))
 
 libs: $(SYNTH_LIBS)
@@ -26,6 +26,7 @@ route: $(BLOCK_DIR)/5_2_route.odb
 final: $(BLOCK_DIR)/6_final.odb
 gds: $(BLOCK_DIR)/6_final.gds
 views_place: $(BLOCK_DIR)/views_place/$(DESIGN).lef
+views_cts: $(BLOCK_DIR)/views_cts/$(DESIGN).lef
 views: $(BLOCK_DIR)/views/$(DESIGN).lef
 
 # Stage inputs from the checkout are followed by content, through stamps that change only
@@ -39,7 +40,7 @@ FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/f
 PLACE_GP_STAMP := $(call stamp,place_gp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_gp.tcl flow/scripts/scan.tcl)
 PLACE_REPAIR_STAMP := $(call stamp,place_repair,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_repair.tcl)
 PLACE_DP_STAMP := $(call stamp,place_dp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_dp.tcl flow/scripts/report_paths.tcl)
-CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl $(FINAL_MACRO_LIBS))
+CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl $(FINAL_MACRO_LIBS))
 GRT_STAMP := $(call stamp,grt,$(SDC_FILE) $(OPEN_TCL) flow/scripts/grt.tcl)
 ROUTE_STAMP := $(call stamp,route,$(OPEN_TCL) flow/scripts/route.tcl)
 FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl)
@@ -76,6 +77,8 @@ $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb $(GDS_STAMP)
 	$(MAKE) -f flow/block.mk do-gds
 $(BLOCK_DIR)/views_place/$(DESIGN).lef: $(BLOCK_DIR)/3_place.odb $(VIEWS_STAMP)
 	$(MAKE) -f flow/block.mk do-views_place
+$(BLOCK_DIR)/views_cts/$(DESIGN).lef: $(BLOCK_DIR)/4_cts.odb $(VIEWS_STAMP)
+	$(MAKE) -f flow/block.mk do-views_cts
 $(BLOCK_DIR)/views/$(DESIGN).lef: $(BLOCK_DIR)/6_final.odb $(VIEWS_STAMP)
 	$(MAKE) -f flow/block.mk do-views
 
@@ -96,8 +99,8 @@ do-place_dp:
 	$(OPENROAD) flow/scripts/place_dp.tcl 2>&1 | tee $(LOGS)/3_3_place_dp.log
 
 # From the tree on, hold is repaired at the fast corner beside setup at the slow one, and
-# a partition's routed views stand in for its placed ones.
-do-cts do-grt do-route do-final: VIEW_SET := final
+# a partition's views after its own tree stand in for its placed ones.
+do-cts do-grt do-route do-final: VIEW_SET := cts
 do-cts:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 do-grt:
@@ -122,10 +125,10 @@ do-gds:
 
 # Each timing view is written in a session with one corner loaded, so every view has
 # its own corner's clock-to-output.
-do-views_place do-views: do-%:
+do-views_place do-views_cts do-views: do-%:
 	mkdir -p $(LOGS)
 	for corner in slow typical fast; do \
-	  VIEW_SET=$(if $(filter do-views,$@),final,place) CORNERS=$$corner SDC_NO_DRIVERS=1 \
+	  VIEW_SET=$(or $(subst views,final,$(subst views_,,$*)),final) CORNERS=$$corner SDC_NO_DRIVERS=1 \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/$*_$$corner.log || exit 1; \
 	done
 

@@ -2,10 +2,12 @@
 
 DESIGN := lzc_top
 # The top is placed against the placed lane's views, and from the clock tree on it reads
-# the routed lane's views, whose clock latency the tree balances.
+# the lane's views after its own tree, whose clock insertion the top's tree allows for. So
+# the top's tree and routing need not wait for the lane's routing. Sign-off reads the
+# routed lane's views.
 VIEW_SET ?= place
 LANE_VIEWS_place := $(BUILD_DIR)/lzc_lane/views_place
-LANE_VIEWS_final := $(BUILD_DIR)/lzc_lane/views
+LANE_VIEWS_cts := $(BUILD_DIR)/lzc_lane/views_cts
 LANE_VIEWS = $(LANE_VIEWS_$(VIEW_SET))
 
 # synthesis: the lanes are hard macros
@@ -19,7 +21,7 @@ SLOW_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_slow.lib
 FAST_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_fast.lib
 TYPICAL_MACRO_LIBS = $(LANE_VIEWS)/lzc_lane_typical.lib
 PLACE_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_place)/lzc_lane_$(corner).lib)
-FINAL_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_final)/lzc_lane_$(corner).lib)
+FINAL_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_cts)/lzc_lane_$(corner).lib)
 
 # floorplan
 # scripts/outline.py sizes the core for the utilisation at 1.1:1 (width to height). When

@@ -7,15 +7,21 @@ set reports $::env(BLOCK_DIR)/reports
 file mkdir $reports
 
 # tree
+source $::env(BLOCK_FLOW_DIR)/clock.tcl
+before_clock_tree
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -repair_clock_nets
 detailed_placement
 
+write_db $::env(BLOCK_DIR)/4_0_tree.odb
+
 # From here the clocks are propagated, and the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+after_clock_tree
 estimate_parasitics -placement
 report_clock_skew > $reports/cts_skew.rpt
 report_clock_min_period >> $reports/cts_skew.rpt

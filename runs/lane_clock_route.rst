@@ -1,0 +1,55 @@
+Lane clock tree, global routing and the first detailed routing
+==============================================================
+
+The lane placed on ae2cd96 (``place_final.rst``) was taken through the new clock tree and
+global routing stages on the flow of 52daa7e, ``make lane-cts`` and ``make lane-grt`` with
+``NUM_CORES=8``, with setup at SS and hold at FF in one session. The clock tree stage
+has since gained the per-block clock hooks, which do nothing at the lane but report the
+insertion, so its database stands for the committed flow.
+
+Clock tree
+----------
+
+The tree builder made 538 buffers (``BUFx12_ASAP7_75t_L``, root ``BUFx24``) over 9,050
+sinks, five to six levels deep. The mean insertion at SS with placement parasitics is
+398 ps, and the flops lie between 415 and 441 ps (26 ps of skew). The clock gates sit
+higher in the tree, about 210 ps from the root, so their enable paths lost up to 200 ps::
+
+    after the tree
+    worst slack max -195.86      (u_page_buffer.u_pb1_e0.u_read_gate/ENA)
+    worst slack min -65.20
+
+Repair of the worst 20% of the 285 failing endpoints (153 resized, 57 buffers) and 980
+hold buffers brought it to +0.1 ps setup and +9.9 ps hold.
+
+Global routing
+--------------
+
+No overflow on any layer, with a 0.25 adjustment on M2 to M6. M2 is the busiest layer
+(54% of its tracks), M6 the emptiest (3%), so the lane has room above M4::
+
+    Layer   Resource   Demand   Usage (%)
+    M2      540999     293813   54.31%
+    M3      712894     347964   48.81%
+    M4      560691     143969   25.68%
+    M5      544931      77875   14.29%
+    M6      394878      11779    2.98%
+
+=========================== ================ ================
+figure                      after the tree   after global route
+=========================== ================ ================
+worst setup (SS)            +0.1 ps          -1.4 ps
+total negative setup        0                -2.6 ps
+worst hold (FF)             +9.9 ps          +10.0 ps
+hold buffers added          980              116
+=========================== ================ ================
+
+Detailed routing
+----------------
+
+The first detailed routing ran with 8 threads. Its first pass took 55 minutes and left
+31,896 violations, the second 5,621, and the third had reached 4,590 at 60% when the
+kernel's out-of-memory killer stopped it, together with the top's global routing. The
+router held about 25 GB, and two Verilator builds of the scan simulation were running
+beside it on the 48 GB machine. It was restarted from the global-route database with 10
+threads, and the scan simulation builds were given the higher kill priority.

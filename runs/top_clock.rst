@@ -1,0 +1,60 @@
+Top clock tree
+==============
+
+The top's tree was built on its placed database of 52daa7e's flow (``top_reset.rst``),
+against the lane's views after its own tree (``build/flow/lzc_lane/views_cts``), whose
+clock insertion at SS is 382 ps.
+
+Stock tree with the lanes as sinks
+----------------------------------
+
+The tree builder put the four lanes' clock pins on its macro tree and delayed the top's
+registers to match the lanes' insertion. The lanes' pins were clocked at 390 ps and the
+top's registers up to 942 ps, while the separate ``clk_cfg`` tree stood at 350 to 404 ps::
+
+    Clock clk_core
+     942.05 source latency g_path[1].u_lane_port.lane_cmd_valid$_SDFFE_PN0P_/CLK ^
+    -389.75 target latency u_lane1/clk_core ^
+    after the tree
+    worst slack max -514.55
+    worst slack min -432.25
+
+Repair stopped with RSZ-0060 after 11,915 hold buffers, most of them on paths between the
+two clocks, with setup at -387.5 ps.
+
+Lane feeds and delay chains
+---------------------------
+
+``flow/lzc_top/clock.tcl`` now takes the lanes' clock pins off the net before the tree
+is built, so the tree builder makes only the register trees. After the tree, each lane
+pin gets a feed buffer of its own from the ``clk_core`` pin, and buffers in series bring
+every lane pin to the latest lane's arrival. Buffers in series ahead of each register
+tree then bring the mean ``clk_core`` register arrival to the lanes' pins plus their
+insertion, and ``clk_cfg``'s mean to ``clk_core``'s::
+
+    clock: u_lane0 from 131.1 to 285.2 ps for 287.1 ps, 6 delay buffers
+    clock: u_lane3 from 285.0 to 285.0 ps for 287.1 ps, 0 delay buffers
+    clock: clk_core from 598.0 to 671.1 ps for 669.1 ps, 3 delay buffers
+    clock: clk_cfg from 402.5 to 668.3 ps for 671.1 ps, 11 delay buffers
+    after the tree
+    worst slack max -269.13
+    worst slack min -129.01
+
+========================== =================== ===================
+figure (SS, placement RC)  stock tree          lane feeds
+========================== =================== ===================
+lane clock pins            390 ps              285 to 298 ps
+top registers, clk_core    up to 942 ps        686 to 744 ps
+top registers, clk_cfg     350 to 404 ps       707 to 717 ps
+worst setup after repair   -387.5 ps           -72.1 ps
+worst hold after repair    -95.1 ps            -17.8 ps
+hold buffers               11,915 (stopped)    5,103
+========================== =================== ===================
+
+The worst setup paths left end at the clock gates of the NoC engines' buffers
+(``u_noc_write.g_store[0].u_gate/ENA``, -73 ps): a gate stands high in the tree, so its
+enable has about 240 ps less than a flop's D. The top's register tree alone is 598 ps deep
+before any delay, against the lane's 398 ps. Read late at SS, the top's 11,663 registers
+see the clock between 686 and 744 ps (5th to 95th percentile, median 714 ps, latest
+796 ps), and the 108 ``clk_cfg`` registers between 707 and 717 ps. Both the gates and
+the depth want a tree built from the spine outwards, which was not tried yet.
