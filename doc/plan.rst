@@ -788,8 +788,23 @@ registers are balanced with the top's. The staging macros hang on the top's
 register tree, not on a tree of their own. The ``clk_core`` and ``clk_cfg``
 trees are balanced to each other at the top, because the cfg bridge and the
 core registers exchange toggles as ordinary synchronous paths. Timing across
-the two levels is checked flat by the project's own script. The lane's insertion
-delay is to be measured after its first clock tree run.
+the two levels is checked flat by the project's own script.
+
+The lane's tree is the tree builder's own, with ``BUFx12`` buffers under a
+``BUFx24`` root and the clock wire estimated on M5. Its insertion is about
+400 ps at SS (398 ps mean, 26 ps of skew after its first run), and the lane's
+timing view carries it to the top as the clock pin's insertion delay.
+
+At the top we do not let the tree builder see the lanes. It puts hard blocks on
+a macro tree of their own and then delays every register to match their
+insertion, which clocked the top's registers almost a whole cycle late. So the
+lanes' clock pins are taken off the net before the tree is built. After it,
+each lane pin gets a feed buffer from the ``clk_core`` pin, buffers in series
+bring all four lane pins to the latest one's arrival, and buffers in series
+ahead of the register trees bring the mean ``clk_core`` register arrival to the
+lane pins' arrival plus the lane's insertion, and ``clk_cfg``'s mean to
+``clk_core``'s (``flow/lzc_top/clock.tcl``). The staging macros stay on the
+register tree behind their clock gates.
 
 
 Sizing parameter

@@ -53,3 +53,20 @@ kernel's out-of-memory killer stopped it, together with the top's global routing
 router held about 25 GB, and two Verilator builds of the scan simulation were running
 beside it on the 48 GB machine. It was restarted from the global-route database with 10
 threads, and the scan simulation builds were given the higher kill priority.
+
+Unbuffered ports and scan enable
+--------------------------------
+
+The global router warned about the scan enable at both levels::
+
+    [WARNING GRT-0281] Net scan_en has a large fanout of 9028 terminals.   (lane)
+    [WARNING GRT-0281] Net scan_en has a large fanout of 11878 terminals.  (top)
+
+The flow had never buffered its ports, and ``repair_design`` leaves alone a net that case
+analysis holds constant, which ``scan_en`` is in both modes. On the lane's global-placement
+database a trial gave the slew at the scan enable pins as 62.9 ns against the 320 ps
+limit. The placement repair stage now runs ``buffer_ports``, gives ``scan_en`` and
+``test_mode`` a buffer each, and lifts their case analysis while ``repair_design`` runs.
+In the trial that built 143 buffers on six nets and left one slew miss on a data pin.
+Since every database after placement carried the fault, both levels were restarted from
+placement repair, and the detailed routing above was stopped unfinished.

@@ -5,8 +5,20 @@ open_block $::env(BLOCK_DIR)/3_1_place_gp.odb
 set_thread_count $::env(NUM_CORES)
 estimate_parasitics -placement
 
+# port buffers
+# buffer_ports leaves out the inputs that case analysis holds, so scan_en and test_mode get
+# a buffer each, and their case analysis is lifted while repair_design builds their trees.
+buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # slew, capacitance and fanout
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints
 foreach {cell port} [list $::env(TIELO_CELL) L $::env(TIEHI_CELL) H] {
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation 2 $library/$cell/$port
