@@ -34,10 +34,16 @@ step lane_floorplan make --no-print-directory check-floorplan
 step lane_floorplan_fault make --no-print-directory check-floorplan-fault
 step xcheck tests/xcheck.sh
 step xcheck_fault tests/xcheck/fault.sh
+
+# scan shift through the chains of the placed lane
+printf 'read_db build/flow/lzc_lane/3_1_place_gp.odb\nwrite_verilog %s/lzc_lane_gp.v\n' $logs > $logs/write_lane.tcl
+openroad -no_init -exit $logs/write_lane.tcl > $logs/write_lane.log 2>&1
+step lane_scan_sim python3 scripts/scan_sim.py lane $logs/lzc_lane_gp.v --build build/ci/scan_sim
+step lane_scan_sim_fault tests/scan/fault.sh $logs/lzc_lane_gp.v
 wait $bench_lane
 wait $bench_top
 
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
