@@ -70,3 +70,29 @@ limit. The placement repair stage now runs ``buffer_ports``, gives ``scan_en`` a
 In the trial that built 143 buffers on six nets and left one slew miss on a data pin.
 Since every database after placement carried the fault, both levels were restarted from
 placement repair, and the detailed routing above was stopped unfinished.
+
+Second pass from placement repair
+---------------------------------
+
+With the port buffers and the scan enable trees, the lane was placed again from its
+global placement (c8f5868's flow, 8 threads):
+
+=========================== ============ ============ ================
+figure                      detail place after tree   after global route
+=========================== ============ ============ ================
+worst setup (SS)            +1.6 ps      +0.3 ps      -0.2 ps
+total negative setup        0            0            -0.2 ps
+worst hold                  +25.9 ps SS  +10.0 ps FF  +10.0 ps FF
+overflow                    n/a          n/a          0
+=========================== ============ ============ ================
+
+The clock insertion is unchanged (398.6 ps mean at SS). The global-route stage's
+electrical report (``reports/grt_drv.rpt``) then showed 20 slew misses, all at the
+clock gates in front of the register files' clock pins, up to 403 ps against 320 ps::
+
+    u_page_buffer.u_pb0_e1.u_write_gate/GCLK  320.00  402.85  -82.85 (VIOLATED)
+    u_compress_engine.u_hash_unit.u_ht0.u_read_gate/GCLK  320.00  400.05  -80.05 (VIOLATED)
+
+A gate that drives a macro's clock pin has no tree below it, and every gate was the
+smallest ``ICGx1``. The clock tree stage now gives those 20 gates ``ICGx5`` before the tree
+is built, and the lane was run again from its clock tree.

@@ -1,13 +1,17 @@
 Run table
 =========
 
-Every run below was made with ``NUM_CORES`` = 4, beside one other run, on the slow corner
-with 5% derates and 27 ps of setup uncertainty. Slack is at the given stage with
-placement parasitics. Overflow is the global placer's final weighted routing congestion.
-Nothing has been routed, so no DRC figure exists yet, and the placement checks of the
-flow (``check_placement``, ``check_macros``) and the floorplan check stand in for it.
-Area is the standard-cell area after the scan swap, taps excluded. At global placement it
-is the floorplan's figure, and after detailed placement that of the placed netlist.
+The placement runs were made with ``NUM_CORES`` = 4, beside one other run, and the
+later stages with 4 to 10 threads, as each record says. Setup slack is at the slow corner
+with 5% derates and 27 ps of setup uncertainty, with placement parasitics up to the clock
+tree and global-route parasitics after it. Hold is at the slow corner up to placement and
+at the fast corner from the clock tree on. Overflow is the global placer's final weighted
+routing congestion at placement and the global router's overflow after it. No run has
+finished detailed routing, so no DRC figure exists yet, and the placement checks of the
+flow (``check_placement``, ``check_macros``) and the floorplan check stand in for it. Area
+is the standard-cell area after the scan swap, taps excluded. At global placement it is
+the floorplan's figure, and after detailed placement that of the placed netlist. The
+netlist column names the commit of the flow that made the run.
 
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
 level       netlist       stage        WNS (ps)   TNS (ns)    hold (ps)  overflow   checks       area (um2) record
@@ -34,4 +38,13 @@ lzc_top     52daa7e (1)   detail place -65.6      -1.66       +4.8       n/a    
 lzc_top     52daa7e (2)   global place -165.8     -8.10       not read   not read   not run      not read   top_reset.rst
 lzc_top     52daa7e (2)   repair       +0.5       0           not read   n/a        not run      not read   top_reset.rst
 lzc_top     52daa7e (2)   detail place +2.2       0           +4.3       n/a        see record   6,660      top_reset.rst
+lzc_lane    52daa7e       clock tree   +0.1       0           +9.9       n/a        see record   not read   lane_clock_route.rst
+lzc_lane    52daa7e       global route -1.4       -0.003      +10.0      0          see record   not read   lane_clock_route.rst
+lzc_lane    52daa7e       detail route stopped    n/a         n/a        n/a        4,590 open   not read   lane_clock_route.rst
+lzc_top     778f8a9 (1)   clock tree   -387.5     -17.1       -95.1      n/a        stopped      not read   top_clock.rst
+lzc_top     778f8a9 (2)   clock tree   -72.1      -0.63       -17.8      n/a        see record   not read   top_clock.rst
+lzc_top     778f8a9       global route stopped    n/a         n/a        not read   n/a          not read   lane_clock_route.rst
+lzc_lane    c8f5868       detail place +1.6       0           +25.9      n/a        see record   not read   lane_clock_route.rst
+lzc_lane    c8f5868       clock tree   +0.3       0           +10.0      n/a        see record   not read   lane_clock_route.rst
+lzc_top     c8f5868       detail place +1.6       0           +21.3      n/a        see record   not read   top_clock.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

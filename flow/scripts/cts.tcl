@@ -6,6 +6,25 @@ set_thread_count $::env(NUM_CORES)
 set reports $::env(BLOCK_DIR)/reports
 file mkdir $reports
 
+# macro clock gates
+# A clock gate that drives a macro's clock pin has no tree below it, and ICGx1 gave that
+# pin about 400 ps of slew at SS, so those gates get a strong drive.
+set strong_gate [[ord::get_db] findMaster $::env(MACRO_GATE_CELL)]
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      $inst swapMaster $strong_gate
+      incr resized
+      break
+    }
+  }
+}
+puts "clock gates of macros resized: $resized"
+
 # tree
 source $::env(BLOCK_FLOW_DIR)/clock.tcl
 before_clock_tree
