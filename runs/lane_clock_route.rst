@@ -96,3 +96,26 @@ clock gates in front of the register files' clock pins, up to 403 ps against 320
 A gate that drives a macro's clock pin has no tree below it, and every gate was the
 smallest ``ICGx1``. The clock tree stage now gives those 20 gates ``ICGx5`` before the tree
 is built, and the lane was run again from its clock tree.
+
+After the second pass the placed lane holds 74,534 cells (taps excluded) of 9,716 um2,
+153 of them SLVT (0.21%).
+
+Third pass from the clock tree
+------------------------------
+
+With the 20 macro clock gates at ``ICGx5`` (a232c5a's flow, 8 threads), the lane's mean
+insertion fell from 398.6 to 346.6 ps at SS, and the enables of those gates gained slack:
+
+=========================== ============ ================
+figure                      after tree   after global route
+=========================== ============ ================
+worst setup (SS)            +0.0 ps      -0.2 ps
+total negative setup        0            -0.2 ps
+worst hold (FF)             +10.0 ps     +9.4 ps
+hold buffers added          993          123
+overflow                    n/a          0
+slew, capacitance, fanout   not read     no miss
+=========================== ============ ================
+
+The lane's view after this tree gives the top a clock insertion of 321.6 ps at its clock
+pin (``max_clock_tree_path`` at SS). Detailed routing of this database is the next step.

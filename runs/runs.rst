@@ -47,4 +47,8 @@ lzc_top     778f8a9       global route stopped    n/a         n/a        not rea
 lzc_lane    c8f5868       detail place +1.6       0           +25.9      n/a        see record   not read   lane_clock_route.rst
 lzc_lane    c8f5868       clock tree   +0.3       0           +10.0      n/a        see record   not read   lane_clock_route.rst
 lzc_top     c8f5868       detail place +1.6       0           +21.3      n/a        see record   not read   top_clock.rst
+lzc_lane    a232c5a       clock tree   +0.0       0           +10.0      n/a        see record   not read   lane_clock_route.rst
+lzc_lane    a232c5a       global route -0.2       -0.0002     +9.4       0          no DRV miss  not read   lane_clock_route.rst
+lzc_top     a232c5a (1)   clock tree   stopped    n/a         n/a        n/a        RSZ-0060     not read   top_clock.rst
+lzc_top     a232c5a (2)   clock tree   -88.4      -0.24       +8.7       n/a        see record   not read   top_clock.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

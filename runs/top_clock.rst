@@ -58,3 +58,26 @@ before any delay, against the lane's 398 ps. Read late at SS, the top's 11,663 r
 see the clock between 686 and 744 ps (5th to 95th percentile, median 714 ps, latest
 796 ps), and the 108 ``clk_cfg`` registers between 707 and 717 ps. Both the gates and
 the depth want a tree built from the spine outwards, which was not tried yet.
+
+Second pass
+-----------
+
+The top was placed again from its global placement with the port buffers and scan enable
+trees (c8f5868's flow): +1.6 ps setup and +21.3 ps hold after detailed placement, 40,081
+cells of 6,794 um2, 17 of them SLVT. Its tree was built against the lane's third-pass
+view, whose clock insertion is 321.6 ps, with the four staging-macro gates at ``ICGx5``
+(a232c5a's flow, 10 threads)::
+
+    clock: clk_core from 589.7 to 614.5 ps for 608.7 ps, 1 delay buffers
+    clock: clk_cfg from 402.5 to 620.0 ps for 614.5 ps, 9 delay buffers
+    clock: lane pins 287.1 ps, lane insertion 321.6 ps, clk_core mean 614.7 ps, clk_cfg mean 622.4 ps
+    after the tree
+    worst slack max -277.23
+    worst slack min -87.62
+
+The first run stopped with RSZ-0060 when hold repair reached its cap of 20% more cells, at
+12,089 hold buffers. Most of them sit on scan links between neighbouring flops, which the
+top's tree leaves up to about 110 ps apart. With the cap at 40% for the top, repair ended
+at -88.4 ps setup (total -0.24 ns, five endpoints, all at the NoC engines' clock gates)
+and +8.7 ps hold, with 12,305 hold buffers. The gates' enables and the tree's skew are the
+next things to fix at the top.

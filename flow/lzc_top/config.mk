@@ -43,3 +43,8 @@ PLACE_DENSITY := 0.65
 # routing (M8 and M9 carry power only)
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
+
+# clock tree
+# The top's tree spreads its registers over about 110 ps, and most scan links between
+# neighbouring flops then need hold buffers: 12,089 at the fast corner in the first run.
+MAX_HOLD_BUFFER_PERCENT := 40

@@ -9,16 +9,16 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after detailed placement](runs/lzc_top_placed.png)
 
-The picture shows `lzc_top` after detailed placement (commit 1b8780d, `runs/top_reset.rst`):
+The picture shows `lzc_top` after detailed placement (flow of commit c8f5868, `runs/top_clock.rst`):
 the four lanes in a row on the south edge, the input staging pair in the west half of the
 spine and the output pair in the east half, the top's own cells in grey and the signal pins
 in red on the north edge.
 
 **Status: not signed off.** The RTL, the reference model and the self-checking bench are
 complete, the bench passes, and coverage is above 90% at both levels. Both levels are placed
-within the timing target. The lane has its clock tree and global routing; the top has its
-clock tree. No level has finished detailed routing, no GDS exists, no whole `signoff run`
-has been made, and RTL freeze has not been declared.
+within the timing target, and both have their clock trees. The lane has been globally
+routed with no overflow. No level has finished detailed routing, no GDS exists, no whole
+`signoff run` has been made, and RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -36,16 +36,16 @@ corner (FF), each from the run named in the last column.
 | line and branch coverage | 90% each | top 99.5% and 98.1%, lane 99.4% and 97.5% | `runs/coverage.rst` |
 | mutants caught, all modules | 26 of 30 | top 23, lane 25 | `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
-| cells a lane | about 26,000 (estimate) | 77,411 after synthesis, 74,269 placed | `runs/place_final.rst` |
-| top's own cells | about 16,000 (estimate) | 38,763 after synthesis, 39,092 placed | `runs/top_reset.rst` |
+| cells a lane | about 26,000 (estimate) | 77,411 after synthesis, 74,534 placed | `runs/lane_clock_route.rst` |
+| top's own cells | about 16,000 (estimate) | 38,763 after synthesis, 40,081 placed | `runs/top_clock.rst` |
 | lane outline and utilisation | 1:2, 50% at the start | 111.3 x 221.7 um (1:2), 49.9% | `runs/outline.rst` |
 | top outline and utilisation | 1:1 to 1.2:1, 54% at the start | 497.3 x 437.7 um (1.14:1), 54.0% | `runs/outline.rst` |
-| lane timing, placed (ideal clocks) | WNS within 5% of 909 ps (-45 ps) | -2.0 ps, met | `runs/place_final.rst` |
-| top timing, placed (ideal clocks) | WNS within 5% of 909 ps (-45 ps) | +2.2 ps, met | `runs/top_reset.rst` |
-| lane timing after its tree and global routing | setup and hold met | -1.4 ps setup, +10.0 ps hold | `runs/lane_clock_route.rst` |
-| top timing after its tree | setup and hold met | -72.1 ps setup, -17.8 ps hold | `runs/top_clock.rst` |
-| lane clock insertion and skew | stated, balanced at the top | 398 ps mean, 26 ps skew (placement RC) | `runs/lane_clock_route.rst` |
-| SLVT share of cells | at most 32% | lane 0.07%, top 0.04% (placed) | `runs/place_final.rst`, `runs/top_reset.rst` |
+| lane timing, placed (ideal clocks) | WNS within 5% of 909 ps (-45 ps) | +1.6 ps, met | `runs/lane_clock_route.rst` |
+| top timing, placed (ideal clocks) | WNS within 5% of 909 ps (-45 ps) | +1.6 ps, met | `runs/top_clock.rst` |
+| lane timing after its tree and global routing | setup and hold met | -0.2 ps setup, +9.4 ps hold, no overflow, no slew or capacitance miss | `runs/lane_clock_route.rst` |
+| top timing after its tree | setup and hold met | -88.4 ps setup (five clock-gate enables), +8.7 ps hold | `runs/top_clock.rst` |
+| lane clock insertion | stated, balanced at the top | 346.6 ps mean at SS (placement RC), 321.6 ps in its view | `runs/lane_clock_route.rst` |
+| SLVT share of cells | at most 32% | lane 0.21%, top 0.04% (placed) | placement reports of c8f5868's flow |
 | channels between lanes | at most 10 um | 9.74 to 9.79 um | `scripts/check_targets.sh` on the placed top |
 | detailed routing, DRC, LVS, antennas, IR drop, GDS | as specified | not reached yet | none |
 
@@ -55,13 +55,18 @@ corner (FF), each from the run named in the last column.
 ## Open items
 
 - **Routing and sign-off.** The lane's first detailed routing was stopped by the machine
-  running out of memory in its third pass and was restarted (`runs/lane_clock_route.rst`).
-  No level has a routed database or a GDS yet, so no whole `signoff run`, flat timing on
-  final netlists or scan shift simulation of final netlists has been made. The flow's
-  stages for them are in place (`make signoff` runs all of it).
-- **Top clock tree.** The top's register tree is 598 ps deep before the balancing delays,
-  and the clock gates of the NoC engines stand high in it, so their enables miss by up to
-  73 ps after repair, with hold at -17.8 ps (`runs/top_clock.rst`).
+  running out of memory in its third pass, and the lane was then taken through placement
+  repair, its tree and global routing twice more, for the port buffers, the scan enable
+  trees and the macro clock gates (`runs/lane_clock_route.rst`). Its globally routed
+  database meets timing within 0.2 ps and waits for detailed routing; the top waits for
+  global routing. No level has a routed database or a GDS yet, so no whole
+  `signoff run`, flat timing on final netlists or scan shift simulation of final netlists
+  has been made. The flow's stages for them are in place (`make signoff` runs all of it),
+  but the routing, fill, GDS and routed-view stages have not yet run to completion.
+- **Top clock tree.** The top's register tree is about 590 ps deep before the balancing
+  delays, and the clock gates of the NoC engines stand high in it, so their enables miss
+  by up to 88 ps after repair. Its registers spread over about 110 ps, and hold repair
+  needed 12,305 buffers, most on scan links (`runs/top_clock.rst`).
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
   its outline is sized from the netlist at the specification's ratios instead of the
   plan's 78 x 156 um, and the top grows with it (`runs/outline.rst`).
