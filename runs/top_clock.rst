@@ -81,3 +81,14 @@ top's tree leaves up to about 110 ps apart. With the cap at 40% for the top, rep
 at -88.4 ps setup (total -0.24 ns, five endpoints, all at the NoC engines' clock gates)
 and +8.7 ps hold, with 12,305 hold buffers. The gates' enables and the tree's skew are the
 next things to fix at the top.
+
+Global routing
+--------------
+
+Global routing of that tree's database (12 threads) left no overflow, with every layer
+under 11% of its tracks. With global-route parasitics the top stood at -180.9 ps setup and
+-13.0 ps hold, and setup repair reached only -178.9 ps, with 402 endpoints failing and the
+NoC read engine's clock gates still the worst. The session ended before hold repair and
+the stage's database were finished, so the top has no globally routed database yet. The
+gap between -88 ps after the tree and -181 ps after global routing says the top's long
+spine paths were underestimated at placement; they need reading before the next run.
