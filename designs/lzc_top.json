@@ -25,7 +25,8 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=crafted +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

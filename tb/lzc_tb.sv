@@ -143,6 +143,9 @@ module lzc_tb;
   bit d_completed [0:MAX_DESCRIPTORS-1];
   bit d_fetched [0:MAX_DESCRIPTORS-1];
   bit d_ambiguous [0:MAX_DESCRIPTORS-1];
+  int d_lane [0:MAX_DESCRIPTORS-1];
+  int d_fetch_order [0:MAX_DESCRIPTORS-1];
+  int d_cycle_limit [0:MAX_DESCRIPTORS-1];
   int d_busy_periods [0:MAX_DESCRIPTORS-1];
   int d_cycles [0:MAX_DESCRIPTORS-1];
   int tag_descriptor [0:255];
@@ -164,6 +167,7 @@ module lzc_tb;
   longint core_cycle = 0;
   longint last_completion_cycle = 0;
   bit core_reset_done = 0;
+  bit pages_lost_in_reset = 0;
   bit pushes_halted = 0;
   bit pop_enabled = 1;
   int push_refusals = 0;
@@ -241,6 +245,7 @@ module lzc_tb;
   int longest_compress = 0;
   int longest_expand = 0;
   int three_byte_cycles = -1;
+  int fetches = 0;
 
   initial begin
     for (int i = 0; i < 4; i++) begin
@@ -302,6 +307,8 @@ module lzc_tb;
         end
         if (found >= 0) begin
           d_fetched[found] = 1;
+          d_lane[found] = noc_arid;
+          d_fetch_order[found] = fetches++;
           lane_page[noc_arid] = found;
           lane_page_fresh[noc_arid] = 1;
         end
@@ -329,6 +336,8 @@ module lzc_tb;
           d_cycles[j] = busy_count[i];
           $display("page tag %0d (%s) on lane %0d took %0d cycles", d_tag[j], page_kind(j), i, busy_count[i]);
           if (!d_ambiguous[j]) begin
+            if (d_cycle_limit[j] > 0 && busy_count[i] >= d_cycle_limit[j])
+              fail($sformatf("page tag %0d took %0d cycles, the limit is under %0d", d_tag[j], busy_count[i], d_cycle_limit[j]));
             if (d_op[j][0] == 0 && busy_count[i] > longest_compress) longest_compress = busy_count[i];
             if (d_op[j][0] == 1 && busy_count[i] > longest_expand) longest_expand = busy_count[i];
             if (d_tag[j] == three_byte_tag) three_byte_cycles = busy_count[i];
@@ -583,13 +592,40 @@ module lzc_tb;
     expect_write(DESC_CTRL_ADDRESS, {d_tag[j], d_op[j], 3'b000, d_length[j][12:0]}, 4'hF, OKAY);
   endtask
 
+  // Staging with writes of the changed registers only
+  logic [39:0] staged_source = 0;
+  logic [39:0] staged_destination = 0;
+  logic [31:0] staged_control = 0;
+  bit staged_known = 0;
+
+  task automatic stage_changes(input int j);
+    logic [31:0] control;
+    control = {d_tag[j], d_op[j], 3'b000, d_length[j][12:0]};
+    if (!staged_known || staged_source[31:0] != d_source[j][31:0])
+      expect_write(SRC_LO_ADDRESS, d_source[j][31:0], 4'hF, OKAY);
+    if (!staged_known || staged_source[39:32] != d_source[j][39:32])
+      expect_write(SRC_HI_ADDRESS, {24'h0, d_source[j][39:32]}, 4'hF, OKAY);
+    if (!staged_known || staged_destination[31:0] != d_destination[j][31:0])
+      expect_write(DST_LO_ADDRESS, d_destination[j][31:0], 4'hF, OKAY);
+    if (!staged_known || staged_destination[39:32] != d_destination[j][39:32])
+      expect_write(DST_HI_ADDRESS, {24'h0, d_destination[j][39:32]}, 4'hF, OKAY);
+    if (!staged_known || staged_control != control) expect_write(DESC_CTRL_ADDRESS, control, 4'hF, OKAY);
+    staged_source = d_source[j];
+    staged_destination = d_destination[j];
+    staged_control = control;
+    staged_known = 1;
+  endtask
+
   // Push descriptor j; a refused push is retried later with DESC_PUSH alone. wanted_parity >= 0 makes the
   // push the access that leaves the count since a cfg reset (or core reset) with that parity.
   bit push_retry = 0;
 
   task automatic push_descriptor(input int j, input int wanted_parity, input bit core_count);
     logic [1:0] response;
-    if (!push_retry) stage_descriptor(j);
+    if (!push_retry) begin
+      if (test == "crafted") stage_changes(j);
+      else stage_descriptor(j);
+    end
     if (wanted_parity >= 0)
       set_parity((core_count ? accesses_since_core_reset : accesses_since_cfg_reset) + 1, wanted_parity);
     d_push_tried[j] = 1;
@@ -627,11 +663,11 @@ module lzc_tb;
     j = tag_descriptor[tag];
     if (head[23:19] != 0 || head[14:13] != 0) fail($sformatf("CMPL_HEAD 0x%08h has unused bits set", head));
     if (!expected_present[tag]) begin
-      if (j >= 0 && d_flags[j][3] && !core_reset_done && test == "reset_core") begin
+      if (j >= 0 && d_flags[j][3] && !core_reset_done && pages_lost_in_reset) begin
         $display("completion of tag %0d before the core reset: status %0d length %0d", tag, status, length);
         return;
       end
-      if (j >= 0 && d_flags[j][3] && test == "reset_core")
+      if (j >= 0 && d_flags[j][3] && pages_lost_in_reset)
         fail($sformatf("completion of tag %0d, pushed before the core reset, came after it", tag));
       fail($sformatf("unexpected completion: tag %0d status %0d length %0d", tag, status, length));
     end
@@ -647,6 +683,7 @@ module lzc_tb;
         fail($sformatf("tag %0d needs no lane but a lane was busy with it", tag));
     end
     if (j >= 0) check_written(j, status, length);
+    if (j >= 0) check_lane_order(j);
     tag_seen[tag] = 1;
     completions_seen++;
     if (j >= 0) d_completed[j] = 1;
@@ -665,6 +702,19 @@ module lzc_tb;
     if (wanted >= 0 && beats != wanted)
       fail($sformatf("tag %0d completed with status %0d length %0d after %0d beats were written to its destination, expected %0d",
                      d_tag[j], status, length, beats, wanted));
+    if (memory.descriptor_responses[j] != memory.descriptor_write_bursts[j])
+      fail($sformatf("completion of tag %0d before the write response of %0d of its %0d bursts", d_tag[j],
+                     memory.descriptor_write_bursts[j] - memory.descriptor_responses[j], memory.descriptor_write_bursts[j]));
+  endtask
+
+  // Records of one lane come in the order of its pages
+  task automatic check_lane_order(input int j);
+    if (d_lane[j] < 0 || d_ambiguous[j]) return;
+    for (int i = 0; i < descriptor_count; i++)
+      if (i != j && d_lane[i] == d_lane[j] && !d_ambiguous[i] && d_fetch_order[i] < d_fetch_order[j] &&
+          !d_completed[i] && expected_present[d_tag[i]] && !(core_reset_done && d_flags[i][3]))
+        fail($sformatf("completion of tag %0d on lane %0d before that of tag %0d, which the lane took first", d_tag[j],
+                       d_lane[j], d_tag[i]));
   endtask
 
   // Reads CMPL_HEAD and, when it holds a record and pops are on, checks and pops it; returns whether it did
@@ -753,12 +803,7 @@ module lzc_tb;
     $fclose(fd);
   endtask
 
-  task automatic load_case();
-    int fd;
-    string line;
-    string key;
-    int value;
-
+  task automatic clear_case();
     for (int i = 0; i < MAX_DESCRIPTORS; i++) begin
       descriptor_lines[i] = '1;
       completion_lines[i] = '1;
@@ -772,7 +817,15 @@ module lzc_tb;
       expected_present[t] = 0;
       tag_seen[t] = 0;
     end
+  endtask
 
+  task automatic load_case();
+    int fd;
+    string line;
+    string key;
+    int value;
+
+    clear_case();
     need_file({case_path, ".mem"});
     need_file({case_path, ".desc"});
     need_file({case_path, ".cmp"});
@@ -795,7 +848,10 @@ module lzc_tb;
       end
       $fclose(fd);
     end
+    parse_case();
+  endtask
 
+  task automatic parse_case();
     descriptor_count = 0;
     while (descriptor_count < MAX_DESCRIPTORS && descriptor_lines[descriptor_count] !== '1) begin
       int j;
@@ -819,6 +875,8 @@ module lzc_tb;
       d_completed[j] = 0;
       d_fetched[j] = 0;
       d_ambiguous[j] = 0;
+      d_lane[j] = -1;
+      d_fetch_order[j] = -1;
       d_busy_periods[j] = 0;
       d_cycles[j] = 0;
       if (tag_descriptor[d_tag[j]] >= 0) fail($sformatf("tag %0d appears twice in the descriptors", d_tag[j]));
@@ -841,6 +899,572 @@ module lzc_tb;
       expected_count++;
     end
     $display("case %s: %0d descriptors, %0d completions", test, descriptor_count, expected_count);
+  endtask
+
+  // Reference encoder for the pages the bench makes itself, after the encoder rules of the plan
+  localparam int PAGE = 4096;
+  localparam int STREAM_LIMIT = 4400;
+
+  logic [7:0] page_bytes [0:PAGE-1];
+  logic [7:0] stream_bytes [0:STREAM_LIMIT-1];
+  int stream_length = 0;
+  logic [7:0] pending_literals [0:63];
+  int pending_count = 0;
+  int previous_distance = -1;
+  logic [15:0] table_entries [0:1023];
+  bit table_word_valid [0:255];
+
+  function automatic void put_byte(input logic [7:0] value);
+    if (stream_length >= STREAM_LIMIT) fail("bench: reference stream too long");
+    stream_bytes[stream_length] = value;
+    stream_length++;
+  endfunction
+
+  function automatic void put_literals();
+    if (pending_count <= 15) begin
+      put_byte(8'hE0 | 8'(pending_count));
+    end else begin
+      put_byte(8'hE0);
+      put_byte(8'(pending_count - 16));
+    end
+    for (int i = 0; i < pending_count; i++) put_byte(pending_literals[i]);
+    pending_count = 0;
+  endfunction
+
+  function automatic void add_literal(input logic [7:0] value);
+    pending_literals[pending_count] = value;
+    pending_count++;
+    if (pending_count == 64) put_literals();
+  endfunction
+
+  function automatic void put_continuation(input int remaining);
+    while (remaining > 0) begin
+      int piece;
+      if (remaining <= 15) begin
+        piece = remaining;
+        put_byte(8'hF0 | 8'(piece));
+      end else begin
+        if (remaining <= 271) piece = remaining;
+        else if (remaining - 271 >= 4) piece = 271;
+        else piece = remaining - 4;
+        put_byte(8'hF0);
+        put_byte(8'(piece - 16));
+      end
+      remaining -= piece;
+    end
+  endfunction
+
+  // Match bytes a first opcode of the given maximum can carry, 0 when it can't
+  function automatic int carried_match(input int maximum, input int length);
+    int carried;
+    if (length <= maximum) return length;
+    carried = maximum < length - 4 ? maximum : length - 4;
+    return carried >= 3 ? carried : 0;
+  endfunction
+
+  function automatic void put_sml_d(input int l, input int carried, input int distance);
+    put_byte(8'((l << 6) | ((carried - 3) << 3) | (distance >> 8)));
+    put_byte(8'(distance));
+  endfunction
+
+  function automatic void put_med_d(input int l, input int carried, input int distance);
+    int w;
+    w = (distance << 2) | ((carried - 3) & 3);
+    put_byte(8'(8'hA0 | (l << 3) | ((carried - 3) >> 2)));
+    put_byte(8'(w));
+    put_byte(8'(w >> 8));
+  endfunction
+
+  function automatic void add_match(input int distance, input int length);
+    logic [7:0] literals [0:3];
+    int l;
+    int sml_maximum;
+    int pre_carried;
+    bit near;
+    bit repeated;
+
+    if (pending_count >= 4) put_literals();
+    l = pending_count;
+    for (int i = 0; i < l; i++) literals[i] = pending_literals[i];
+    pending_count = 0;
+
+    sml_maximum = 10 - 2 * l;
+    near = distance <= 1535;
+    repeated = distance == previous_distance;
+    pre_carried = (repeated && l > 0) ? carried_match(sml_maximum, length) : 0;
+
+    if (repeated && l == 0) begin
+      put_continuation(length);
+    end else if (pre_carried != 0) begin
+      put_byte(8'((l << 6) | ((pre_carried - 3) << 3) | 6));
+      for (int i = 0; i < l; i++) put_byte(literals[i]);
+      put_continuation(length - pre_carried);
+    end else if (near && length <= sml_maximum) begin
+      put_sml_d(l, length, distance);
+      for (int i = 0; i < l; i++) put_byte(literals[i]);
+    end else if (length <= 34) begin
+      put_med_d(l, length, distance);
+      for (int i = 0; i < l; i++) put_byte(literals[i]);
+    end else if (near) begin
+      put_sml_d(l, sml_maximum, distance);
+      for (int i = 0; i < l; i++) put_byte(literals[i]);
+      put_continuation(length - sml_maximum);
+    end else begin
+      put_med_d(l, length - 4 < 34 ? length - 4 : 34, distance);
+      for (int i = 0; i < l; i++) put_byte(literals[i]);
+      put_continuation(length - (length - 4 < 34 ? length - 4 : 34));
+    end
+    previous_distance = distance;
+  endfunction
+
+  function automatic logic [15:0] table_lookup(input logic [9:0] index);
+    return table_word_valid[index[9:2]] ? table_entries[index] : 16'hFFFF;
+  endfunction
+
+  function automatic void table_insert(input logic [9:0] index, input logic [15:0] value);
+    if (!table_word_valid[index[9:2]]) begin
+      for (int e = 0; e < 4; e++) table_entries[{index[9:2], 2'(e)}] = 16'hFFFF;
+      table_word_valid[index[9:2]] = 1;
+    end
+    table_entries[index] = value;
+  endfunction
+
+  // page_bytes to stream_bytes and stream_length
+  function automatic void encode_page();
+    int cursor;
+    bit previous_chosen;
+    int previous_chosen_distance;
+
+    for (int w = 0; w < 256; w++) table_word_valid[w] = 0;
+    stream_length = 0;
+    pending_count = 0;
+    previous_distance = -1;
+    cursor = 0;
+    previous_chosen = 0;
+    previous_chosen_distance = 0;
+
+    for (int p = 0; p < PAGE; p += 2) begin
+      logic [9:0] index [0:1];
+      logic [3:0] check [0:1];
+      bit look [0:1];
+      int distance [0:1];
+      int q;
+      int d;
+      bit chosen;
+
+      // Hash of both positions
+      for (int i = 0; i < 2; i++) begin
+        logic [31:0] window;
+        logic [31:0] h;
+        logic [7:0] folded;
+        index[i] = 0;
+        check[i] = 0;
+        if (p + i <= PAGE - 4) begin
+          window = {page_bytes[p+i+3], page_bytes[p+i+2], page_bytes[p+i+1], page_bytes[p+i]};
+          h = window * 32'h9E37_79B1;
+          index[i] = h[31:22];
+          folded = window[7:0] ^ window[15:8] ^ window[23:16] ^ window[31:24];
+          check[i] = folded[3:0] ^ folded[7:4];
+        end
+      end
+      look[0] = p <= PAGE - 4;
+      look[1] = p + 1 <= PAGE - 4 && !(look[0] && index[0][9] == index[1][9] && index[0][8:2] != index[1][8:2]);
+
+      // Lookups before this pair's inserts, then the inserts with p + 1 last
+      for (int i = 0; i < 2; i++) begin
+        logic [15:0] entry;
+        distance[i] = 0;
+        if (look[i]) begin
+          entry = table_lookup(index[i]);
+          if (entry[15:12] == check[i] && int'(entry[11:0]) < p + i) distance[i] = p + i - int'(entry[11:0]);
+        end
+      end
+      for (int i = 0; i < 2; i++) if (look[i]) table_insert(index[i], {check[i], 12'(p + i)});
+
+      // Chosen candidate, continuation rule and parse
+      chosen = distance[0] != 0 || distance[1] != 0;
+      q = distance[0] != 0 ? p : p + 1;
+      d = distance[0] != 0 ? distance[0] : distance[1];
+      if (chosen && !(previous_chosen && previous_chosen_distance == d) && q >= cursor) begin
+        int n;
+        n = 0;
+        while (q + n < PAGE && page_bytes[q+n] == page_bytes[q-d+n]) n++;
+        if (n >= 4) begin
+          for (int c = cursor; c < q; c++) add_literal(page_bytes[c]);
+          add_match(d, n);
+          cursor = q + n;
+        end
+      end
+      previous_chosen = chosen;
+      previous_chosen_distance = d;
+    end
+
+    for (int c = cursor; c < PAGE; c++) add_literal(page_bytes[c]);
+    if (pending_count != 0) put_literals();
+    put_byte(8'h06);
+    repeat (7) put_byte(8'h00);
+  endfunction
+
+  // Pages made by the bench
+  logic [31:0] page_random_state = 1;
+
+  function automatic logic [31:0] page_random();
+    logic [31:0] x;
+    x = page_random_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    page_random_state = x;
+    return x;
+  endfunction
+
+  // Page kinds: 0 two byte values, 1 three letters, 2 copies of 35 to 37 bytes from beyond 1535 bytes back,
+  // 3 runs of 270 to 299 equal bytes between random bytes, 4 a region of two byte values repeated to the end,
+  // 5 random bytes ending in a copy from 2000 bytes back
+  function automatic void make_page(input int kind, input int seed);
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    case (kind)
+      0: for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random() % 2);
+      1: for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'h41 + 8'(page_random() % 3);
+      2: begin
+        int q;
+        int k;
+        for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random());
+        q = 1900;
+        k = 0;
+        while (q + 40 < PAGE) begin
+          int length;
+          int distance;
+          length = 35 + k % 3;
+          distance = 1540 + int'(page_random() % 200);
+          for (int i = 0; i < length; i++) page_bytes[q+i] = page_bytes[q-distance+i];
+          q += 150;
+          k++;
+        end
+      end
+      5: begin
+        int cut;
+        cut = 3936 + int'(page_random() % 16);
+        for (int b = 0; b < PAGE; b++) page_bytes[b] = b < cut ? 8'(page_random()) : page_bytes[b - 2000];
+      end
+      4: begin
+        int period;
+        period = 256 + int'(page_random() % 768);
+        for (int b = 0; b < PAGE; b++) page_bytes[b] = b < period ? 8'(page_random() % 2) : page_bytes[b - period];
+      end
+      default: begin
+        int b;
+        b = 0;
+        while (b < PAGE) begin
+          logic [7:0] value;
+          int length;
+          for (int i = 0; i < 8 && b < PAGE; i++) begin
+            page_bytes[b] = 8'(page_random());
+            b++;
+          end
+          value = 8'(page_random());
+          length = 270 + int'(page_random() % 30);
+          for (int i = 0; i < length && b < PAGE; i++) begin
+            page_bytes[b] = value;
+            b++;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic logic [7:0] memory_byte(input logic [39:0] address);
+    return memory.words[address >> 5][8*address[4:0] +: 8];
+  endfunction
+
+  function automatic void set_memory_byte(input logic [39:0] address, input logic [7:0] value);
+    memory.words[address >> 5][8*address[4:0] +: 8] = value;
+  endfunction
+
+  function automatic void set_expected_byte(input logic [39:0] address, input logic [7:0] value);
+    expected_words[address >> 5][8*address[4:0] +: 8] = value;
+  endfunction
+
+  // The bench's encoder against the model's streams of a case: every compress page's expected completion, and
+  // the destination words of an OK page, before any traffic
+  task automatic check_reference_encoder();
+    int checked;
+    checked = 0;
+    for (int j = 0; j < descriptor_count; j++) begin
+      int tag;
+      if (!d_needs_lane[j] || d_op[j][0] != 0 || d_flags[j][1:0] != 0) continue;
+      tag = d_tag[j];
+      if (!expected_present[tag]) continue;
+      for (int b = 0; b < PAGE; b++) page_bytes[b] = memory_byte(d_source[j] + 40'(b));
+      encode_page();
+      if (stream_length >= PAGE) begin
+        if (expected_status[tag] != STATUS_RAW || expected_length[tag] != PAGE)
+          fail($sformatf("bench encoder: tag %0d gives a raw page, the case expects status %0d length %0d", tag,
+                         expected_status[tag], expected_length[tag]));
+      end else begin
+        if (expected_status[tag] != STATUS_OK || expected_length[tag] != stream_length)
+          fail($sformatf("bench encoder: tag %0d gives %0d bytes, the case expects status %0d length %0d", tag,
+                         stream_length, expected_status[tag], expected_length[tag]));
+        for (int b = 0; b < stream_length; b++) begin
+          logic [39:0] address;
+          address = d_destination[j] + 40'(b);
+          if (expected_words[address >> 5][8*address[4:0] +: 8] !== stream_bytes[b])
+            fail($sformatf("bench encoder: tag %0d differs from the case at stream byte %0d", tag, b));
+        end
+      end
+      checked++;
+    end
+    if (checked == 0) fail("bench encoder: no compress page of the case to check it against");
+    $display("bench encoder agrees with the case on %0d compress pages", checked);
+  endtask
+
+  // Stream of every opcode kind, mostly med_d, written while page_bytes takes the bytes it expands to
+  function automatic void make_stream(input int seed);
+    int out;
+    int previous;
+
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    stream_length = 0;
+    out = 0;
+    previous = -1;
+    put_byte(8'hE0);
+    put_byte(8'd48);
+    for (int i = 0; i < 64; i++) begin
+      page_bytes[out] = 8'(page_random());
+      put_byte(page_bytes[out]);
+      out++;
+    end
+
+    while (out < PAGE - 100) begin
+      int choice;
+      int l;
+      int m;
+      int d;
+      int maximum;
+
+      choice = int'(page_random() % 16);
+      l = int'(page_random() % 4);
+      m = 0;
+      d = previous;
+      if (previous < 0 && choice >= 12 && choice < 14) choice = 0;
+      if (choice >= 12 && choice < 13 && l == 0) l = 1;
+      if (choice >= 13) l = 0;
+      maximum = 10 - 2 * l;
+
+      if (choice < 8) begin
+        m = 3 + int'(page_random() % 32);
+        d = 1 + int'(page_random() % (out < 16383 ? out : 16383));
+        put_byte(8'(8'hA0 | (l << 3) | ((m - 3) >> 2)));
+        put_byte(8'((d << 2) | ((m - 3) & 3)));
+        put_byte(8'(d >> 6));
+      end else if (choice < 10) begin
+        m = 3 + int'(page_random() % (maximum - 2));
+        d = 1 + int'(page_random() % (out < 1535 ? out : 1535));
+        put_byte(8'((l << 6) | ((m - 3) << 3) | (d >> 8)));
+        put_byte(8'(d));
+      end else if (choice < 12) begin
+        m = 3 + int'(page_random() % (maximum - 2));
+        d = 1 + int'(page_random() % out);
+        put_byte(8'((l << 6) | ((m - 3) << 3) | 7));
+        put_byte(8'(d));
+        put_byte(8'(d >> 8));
+      end else if (choice < 13) begin
+        m = 3 + int'(page_random() % (maximum - 2));
+        put_byte(8'((l << 6) | ((m - 3) << 3) | 6));
+      end else if (choice < 14) begin
+        m = 1 + int'(page_random() % 79);
+        if (m <= 15) begin
+          put_byte(8'hF0 | 8'(m));
+        end else begin
+          put_byte(8'hF0);
+          put_byte(8'(m - 16));
+        end
+      end else if (choice < 15) begin
+        put_byte(page_random() % 2 == 0 ? 8'h0E : 8'h16);
+      end else begin
+        l = 1 + int'(page_random() % 15);
+        put_byte(8'hE0 | 8'(l));
+      end
+
+      for (int i = 0; i < l; i++) begin
+        page_bytes[out] = 8'(page_random());
+        put_byte(page_bytes[out]);
+        out++;
+      end
+      for (int i = 0; i < m; i++) begin
+        page_bytes[out] = page_bytes[out - d];
+        out++;
+      end
+      if (m != 0) previous = d;
+    end
+
+    // Literals up to the page end, then eos
+    if (PAGE - out > 15) begin
+      put_byte(8'hE0);
+      put_byte(8'(PAGE - out - 16));
+    end else begin
+      put_byte(8'hE0 | 8'(PAGE - out));
+    end
+    while (out < PAGE) begin
+      page_bytes[out] = 8'(page_random());
+      put_byte(page_bytes[out]);
+      out++;
+    end
+    put_byte(8'h06);
+    repeat (7) put_byte(8'h00);
+  endfunction
+
+  // Crafted case. Sources and destinations are packed at 32-byte steps, so bursts meet 4 KB boundaries anywhere.
+  // A group starts with flag bit 2, so its pages are pushed to idle lanes in quick succession and take lanes 0
+  // to 3 in order.
+  localparam int ENCODED_EXPAND_CYCLES = 580;
+  localparam int ITEM_COMPRESS = 0;
+  localparam int ITEM_ENCODED = 1;
+  localparam int ITEM_TAIL = 2;
+  localparam int ITEM_MADE = 3;
+  localparam int ITEM_BROKEN = 4;
+
+  int made_items = 0;
+  longint made_bytes = 0;
+  logic [39:0] broken_destination = 0;
+  bit broken_allocated = 0;
+
+  function automatic logic [39:0] allocate(input int bytes);
+    logic [39:0] address;
+    address = 40'(made_bytes);
+    made_bytes += (bytes + 31) / 32 * 32;
+    if (made_bytes > WORDS * 32) fail("bench: the crafted case does not fit the memory window");
+    return address;
+  endfunction
+
+  function automatic void set_source_byte(input logic [39:0] address, input logic [7:0] value);
+    set_memory_byte(address, value);
+    set_expected_byte(address, value);
+  endfunction
+
+  task automatic add_item(input int item, input int kind, input int seed, input bit lost, input bit group_start);
+    logic [39:0] source;
+    logic [39:0] destination;
+    int tag;
+    int op;
+    int length;
+    int status;
+    int result_length;
+
+    tag = made_items + 1;
+    op = 1;
+    status = STATUS_OK;
+    result_length = PAGE;
+
+    case (item)
+      ITEM_COMPRESS: begin
+        make_page(kind, seed);
+        encode_page();
+        source = allocate(PAGE);
+        destination = allocate(PAGE);
+        op = 0;
+        length = PAGE;
+        for (int b = 0; b < PAGE; b++) set_source_byte(source + 40'(b), page_bytes[b]);
+        if (stream_length >= PAGE) begin
+          status = STATUS_RAW;
+          for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+        end else begin
+          result_length = stream_length;
+          for (int b = 0; b < stream_length; b++) set_expected_byte(destination + 40'(b), stream_bytes[b]);
+        end
+      end
+      ITEM_ENCODED, ITEM_TAIL: begin
+        make_page(kind, seed);
+        encode_page();
+        length = item == ITEM_TAIL ? PAGE - 1 : stream_length;
+        source = allocate(length);
+        destination = allocate(PAGE);
+        for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
+        for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+        if (item == ITEM_ENCODED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
+      end
+      ITEM_MADE: begin
+        make_stream(seed);
+        length = stream_length;
+        source = allocate(length);
+        destination = allocate(PAGE);
+        for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
+        for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+      end
+      default: begin
+        // An early undefined opcode, an early distance past the output, eos alone, and a stream cut in half
+        status = STATUS_DECODE_ERROR;
+        result_length = 0;
+        length = PAGE - 32;
+        if (!broken_allocated) broken_destination = allocate(PAGE);
+        broken_allocated = 1;
+        destination = broken_destination;
+        if (kind == 3) make_stream(seed);
+        source = allocate(kind == 2 ? 1 : kind == 3 ? stream_length / 2 : length);
+        case (kind)
+          0: set_source_byte(source, 8'hD0);
+          1: begin
+            set_source_byte(source, 8'h00);
+            set_source_byte(source + 1, 8'h05);
+          end
+          2: begin
+            set_source_byte(source, 8'h06);
+            length = 1;
+          end
+          default: begin
+            length = stream_length / 2;
+            for (int b = 0; b < length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
+          end
+        endcase
+      end
+    endcase
+
+    if (lost) begin
+      for (int w = 0; w < PAGE / 32; w++) mask_words[(destination >> 5) + w] = 0;
+    end else begin
+      completion_lines[expected_count] = {8'(tag), 8'(status), 16'(result_length), 96'h0};
+      expected_count++;
+    end
+    descriptor_lines[made_items] = {8'(tag), 8'(op), 16'(length), source, destination,
+                                    12'h0, lost, group_start, 2'b00};
+    made_items++;
+  endtask
+
+  task automatic make_case();
+    clear_case();
+    for (int i = 0; i < WORDS; i++) begin
+      for (int b = 0; b < 32; b++) memory.words[i][8*b +: 8] = 8'hC3 ^ 8'(i * 7 + b);
+    end
+    for (int i = 0; i < WORDS; i++) expected_words[i] = memory.words[i];
+    for (int j = 0; j < MAX_DESCRIPTORS; j++) d_cycle_limit[j] = 0;
+    made_items = 0;
+    made_bytes = 0;
+    broken_allocated = 0;
+    expected_count = 0;
+
+    // Lost in the reset
+    add_item(ITEM_COMPRESS, 2, 11, 1, 0);
+    add_item(ITEM_ENCODED, 3, 12, 1, 0);
+    add_item(ITEM_COMPRESS, 0, 13, 1, 0);
+    add_item(ITEM_MADE, 0, 15, 1, 0);
+
+    // Compress: a repeated two-value region, long copies from far back, long runs, copies from 2000 back at the end
+    add_item(ITEM_COMPRESS, 4, 21, 0, 1);
+    add_item(ITEM_COMPRESS, 2, 22, 0, 0);
+    add_item(ITEM_COMPRESS, 3, 17, 0, 0);
+    add_item(ITEM_COMPRESS, 4, 24, 0, 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_COMPRESS, 5, 81 + k, 0, k == 0);
+
+    // Expand: encoder streams of dense short matches, streams read past their eos, hand-made streams
+    for (int k = 0; k < 4; k++) add_item(ITEM_ENCODED, k % 2, 31 + k, 0, k == 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_TAIL, k % 2 == 0 ? 3 : 1, 41 + k, 0, k == 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_MADE, 0, 51 + k, 0, k == 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_BROKEN, k, 61 + k, 0, k == 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_MADE, 0, 71 + k, 0, k == 0);
+
+    parse_case();
   endtask
 
   // Final memory against the expected image, where the mask is 1; words past the mask file are zero
@@ -1086,6 +1710,7 @@ module lzc_tb;
   task automatic run_queue_full();
     bit pushed;
     bit popped;
+    logic [31:0] status;
     longint waited_from;
 
     start(0);
@@ -1103,6 +1728,16 @@ module lzc_tb;
     end
     repeat (40) cfg_cycle();
     if (irq) fail("irq high with IRQ_EN clear");
+
+    // Completion queue full with pages still finishing behind it: their records wait
+    while (sts_cmpl_level != 8) begin
+      cfg_cycle();
+      if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("the completion queue never filled");
+    end
+    repeat (2000) cfg_cycle();
+    read_status(status);
+    if (status[19:16] != 8 || status[3:0] != 0)
+      fail($sformatf("STATUS 0x%08h with the completion queue held full, expected level 8 and no lane busy", status));
 
     // Interrupts on, then pops and the refused push again
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
@@ -1273,6 +1908,141 @@ module lzc_tb;
     finish_run();
   endtask
 
+  // Every register after a reset, then partial strobes on every read-write register
+  task automatic register_walk();
+    logic [31:0] value;
+    logic [11:0] writable [0:5];
+    logic [31:0] width [0:5];
+    writable = '{CTRL_ADDRESS, SRC_LO_ADDRESS, SRC_HI_ADDRESS, DST_LO_ADDRESS, DST_HI_ADDRESS, DESC_CTRL_ADDRESS};
+    width = '{32'h0000_0001, 32'hFFFF_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_00FF, 32'hFF01_1FFF};
+
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+    expect_read(CTRL_ADDRESS, {31'h0, irq_enable}, OKAY);
+    read_status(value);
+    if (value != 0) fail($sformatf("STATUS 0x%08h after reset", value));
+    for (int r = 1; r < 6; r++) expect_read(writable[r], 32'h0, OKAY);
+    expect_read(HEAD_ADDRESS, 32'h0, OKAY);
+
+    // Address bits [1:0] are ignored
+    expect_read(ID_ADDRESS | 12'h3, ID_VALUE, OKAY);
+    expect_write(SRC_LO_ADDRESS | 12'h2, 32'h1357_9BDF, 4'hF, OKAY);
+    expect_read(SRC_LO_ADDRESS | 12'h1, 32'h1357_9BDF, OKAY);
+
+    for (int r = 0; r < 6; r++) begin
+      logic [31:0] held;
+      held = 32'h5A3C_96E1 & width[r];
+      expect_write(writable[r], 32'h5A3C_96E1, 4'hF, OKAY);
+      expect_read(writable[r], held, OKAY);
+      for (int strobes = 0; strobes < 15; strobes++) begin
+        expect_write(writable[r], ~32'h5A3C_96E1, 4'(strobes), SLVERR);
+        if (strobes % 5 == 0 || r == 0) expect_read(writable[r], held, OKAY);
+      end
+      expect_read(writable[r], held, OKAY);
+      expect_write(writable[r], ~32'h5A3C_96E1, 4'hF, OKAY);
+      expect_read(writable[r], ~32'h5A3C_96E1 & width[r], OKAY);
+    end
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+  endtask
+
+  // The staging registers keep a pushed descriptor
+  task automatic expect_staged(input int j);
+    expect_read(SRC_LO_ADDRESS, d_source[j][31:0], OKAY);
+    expect_read(SRC_HI_ADDRESS, {24'h0, d_source[j][39:32]}, OKAY);
+    expect_read(DST_LO_ADDRESS, d_destination[j][31:0], OKAY);
+    expect_read(DST_HI_ADDRESS, {24'h0, d_destination[j][39:32]}, OKAY);
+    expect_read(DESC_CTRL_ADDRESS, {d_tag[j], 7'h0, d_op[j][0], 3'b000, d_length[j][12:0]}, OKAY);
+  endtask
+
+  // Core reset of exactly one clk_core cycle, from the drive slot of clk_cfg. Without on_cfg_edge it falls
+  // between two clk_cfg edges, so the bridge never samples it low.
+  task automatic pulse_core_reset(input bit on_cfg_edge);
+    if (on_cfg_edge) begin
+      @(posedge clk_core);
+      #(DRIVE_SKEW_NS);
+    end
+    rst_core_n = 0;
+    core_reset_done = 1;
+    push_retry = 0;
+    staged_known = 0;
+    memory.drop_flagged_pages();
+    @(posedge clk_core);
+    #(DRIVE_SKEW_NS);
+    rst_core_n = 1;
+    accesses_since_core_reset = 0;
+    if (!on_cfg_edge) cfg_cycle();
+  endtask
+
+  // A read taken just before a one-cycle core reset is answered SLVERR with data 0
+  task automatic read_cut_by_pulse(input bit on_cfg_edge);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit taken;
+    bit answered;
+    int waited;
+
+    access_start = core_cycle;
+    cfg_arvalid = 1;
+    cfg_araddr = ID_ADDRESS;
+    taken = 0;
+    while (!taken) begin
+      @(posedge clk_cfg);
+      taken = cfg_arvalid && cfg_arready;
+      #(DRIVE_SKEW_NS);
+    end
+    cfg_arvalid = 0;
+    pulse_core_reset(on_cfg_edge);
+    cfg_rready = 1;
+    answered = 0;
+    waited = 0;
+    while (!answered) begin
+      @(posedge clk_cfg);
+      if (cfg_rvalid) begin
+        answered = 1;
+        data = cfg_rdata;
+        response = cfg_rresp;
+      end
+      #(DRIVE_SKEW_NS);
+      waited++;
+      if (waited > ACCESS_CYCLE_LIMIT) fail("read cut by a one-cycle core reset was never answered");
+    end
+    cfg_rready = 0;
+    accesses_since_cfg_reset++;
+    if (response != SLVERR || data != 0)
+      fail($sformatf("read cut by a one-cycle core reset (%s) answered 0x%08h response %0d, expected 0 and SLVERR",
+                     on_cfg_edge ? "on a clk_cfg edge" : "between clk_cfg edges", data, response));
+  endtask
+
+  task automatic run_crafted();
+    bit pushed;
+    bit popped;
+
+    start(1);
+    register_walk();
+
+    // Lost pages in flight, then a reset that no clk_cfg edge sees
+    push_flagged(1);
+    pulse_core_reset(0);
+    expect_read(ID_ADDRESS, ID_VALUE, OKAY);
+    check_core_reset_state();
+    expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    // The crafted pages, with the staging registers read back after each push
+    while (next_push < descriptor_count) begin
+      int pushing;
+      pushing = next_push;
+      round(pushed, popped);
+      if (pushed && d_flags[pushing][2]) expect_staged(pushing);
+    end
+    run_until_done();
+    finish_run();
+
+    // Reads cut by one-cycle core resets
+    read_cut_by_pulse(1);
+    check_core_reset_state();
+    read_cut_by_pulse(0);
+    check_core_reset_state();
+  endtask
+
   // Main sequence
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
@@ -1287,9 +2057,16 @@ module lzc_tb;
       "backpressure": memory.configure(30, 1, seed);
       "bus_errors": memory.configure(10, 1, seed);
       "reset_core", "reset_cfg": memory.configure(5, 1, seed);
+      "crafted": begin
+        memory.configure(20, 1, seed);
+        memory.response_delay = 40;
+      end
       default: memory.configure(0, 0, seed);
     endcase
-    load_case();
+    pages_lost_in_reset = test == "reset_core" || test == "crafted";
+    if (test == "crafted") make_case();
+    else load_case();
+    if (test == "workload") check_reference_encoder();
 
     fork
       begin
@@ -1305,6 +2082,7 @@ module lzc_tb;
       "queue_full": run_queue_full();
       "reset_cfg": run_reset_cfg();
       "reset_core": run_reset_core();
+      "crafted": run_crafted();
       "lengths", "decode_errors", "bus_errors", "raw", "backpressure": run_plain();
       default: fail($sformatf("unknown test %s", test));
     endcase

@@ -40,6 +40,7 @@ module lzc_tb_noc_memory (
   // Settings from the bench
   int stall_percent = 0;
   bit interleave = 0;
+  int response_delay = 0;
   logic [31:0] random_state [0:4];
 
   // Descriptors, for the address checks and the error injection
@@ -52,6 +53,8 @@ module lzc_tb_noc_memory (
   bit read_error_given [0:MAX_DESCRIPTORS-1];
   bit write_error_given [0:MAX_DESCRIPTORS-1];
   int descriptor_write_beats [0:MAX_DESCRIPTORS-1];
+  int descriptor_write_bursts [0:MAX_DESCRIPTORS-1];
+  int descriptor_responses [0:MAX_DESCRIPTORS-1];
   bit flagged_pages_dropped = 0;
 
   // Outstanding read bursts
@@ -74,6 +77,8 @@ module lzc_tb_noc_memory (
   int write_beat = 0;
   logic [3:0] response_id_queue [$];
   logic [1:0] response_code_queue [$];
+  int response_page_queue [$];
+  longint response_cycle_queue [$];
 
   // Activity seen by the bench
   longint cycle = 0;
@@ -111,6 +116,8 @@ module lzc_tb_noc_memory (
       read_error_given[i] = 0;
       write_error_given[i] = 0;
       descriptor_write_beats[i] = 0;
+      descriptor_write_bursts[i] = 0;
+      descriptor_responses[i] = 0;
     end
     for (int i = 0; i < 5; i++) random_state[i] = 32'h1234_5678 + i;
   end
@@ -224,6 +231,8 @@ module lzc_tb_noc_memory (
     write_response_queue.delete();
     response_id_queue.delete();
     response_code_queue.delete();
+    response_page_queue.delete();
+    response_cycle_queue.delete();
     write_beat = 0;
   endfunction
 
@@ -326,6 +335,7 @@ module lzc_tb_noc_memory (
         write_address_queue.push_back(longint'(awaddr));
         write_length_queue.push_back(int'(awlen) + 1);
         write_page_queue.push_back(page);
+        descriptor_write_bursts[page]++;
         if (descriptor_flags[page][1] && !write_error_given[page]) begin
           write_response_queue.push_back(SLVERR);
           write_error_given[page] = 1;
@@ -357,6 +367,8 @@ module lzc_tb_noc_memory (
         if (final_beat) begin
           response_id_queue.push_back(write_id_queue[0]);
           response_code_queue.push_back(write_response_queue[0]);
+          response_page_queue.push_back(write_page_queue[0]);
+          response_cycle_queue.push_back(cycle + response_delay);
           void'(write_id_queue.pop_front());
           void'(write_address_queue.pop_front());
           void'(write_length_queue.pop_front());
@@ -369,12 +381,15 @@ module lzc_tb_noc_memory (
 
       // Write response
       if (bvalid && bready) begin
+        descriptor_responses[response_page_queue[0]]++;
         void'(response_id_queue.pop_front());
         void'(response_code_queue.pop_front());
+        void'(response_page_queue.pop_front());
+        void'(response_cycle_queue.pop_front());
         last_activity = cycle;
       end
       if (!bvalid || bready) begin
-        if (response_id_queue.size() != 0 && !stall(1)) begin
+        if (response_id_queue.size() != 0 && cycle >= response_cycle_queue[0] && !stall(1)) begin
           bvalid <= 1;
           bid <= response_id_queue[0];
           bresp <= response_code_queue[0];

@@ -28,10 +28,13 @@ for entry in design["bench"]["plusargs"]:
 ')
 period=$(python3 -c 'import json; print(json.load(open("designs/lzc_top.json"))["clocks"][0]["period_ns"])')
 
+# A bench left from an earlier build must not stand in for a build that failed.
+rm -f "$build/obj/bench"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   --x-initial unique --x-assign unique --top-module lzc_tb -j "$threads" --Mdir "$build/obj" -o bench \
   "${design[@]}" "${bench[@]}" > "$build/build.log" 2>&1
-if [ ! -x "$build/obj/bench" ]; then
+build_rc=$?
+if [ "$build_rc" != 0 ] || [ ! -x "$build/obj/bench" ]; then
   grep -m 5 '%Error' "$build/build.log"
   echo "the bench did not build; see $build/build.log"
   echo "0 passed, ${#runs[@]} failed"
