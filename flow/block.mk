@@ -12,7 +12,7 @@ LOGS := $(BLOCK_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
 STAGES := synth floorplan place_gp place_repair place_dp place views_place cts views_cts grt route final gds views
-.PHONY: libs $(STAGES) print-check-settings $(addprefix do-,$(STAGES))
+.PHONY: libs $(STAGES) tcl print-check-settings $(addprefix do-,$(STAGES))
 
 libs: $(SYNTH_LIBS)
 synth: $(BLOCK_DIR)/1_synth.v
@@ -131,6 +131,12 @@ do-views_place do-views_cts do-views: do-%:
 	  VIEW_SET=$(or $(subst views,final,$(subst views_,,$*)),final) CORNERS=$$corner SDC_NO_DRIVERS=1 \
 	    $(OPENROAD) flow/scripts/views.tcl 2>&1 | tee $(LOGS)/$*_$$corner.log || exit 1; \
 	done
+
+# An own script in the session of the stages from the tree on (analysis, ECO trials):
+#   make -f flow/block.mk DESIGN=lzc_top tcl SCRIPT=file.tcl
+tcl: VIEW_SET := cts
+tcl:
+	CORNERS="$(or $(TCL_CORNERS),slow fast)" $(OPENROAD) $(SCRIPT)
 
 # settings that the floorplan check reads
 print-check-settings:

@@ -1,7 +1,15 @@
 # Fill, hand-off netlist and DEF, extraction and final timing
 
 source $::env(FLOW_DIR)/scripts/open.tcl
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read, and OpenSTA can't replace a delay with a reference pin. So the
+# SDC is read once the extracted parasitics are in, not when the database is opened.
+rename read_constraints read_constraints_now
+proc read_constraints {} {}
 open_block $::env(BLOCK_DIR)/5_2_route.odb 1
+rename read_constraints {}
+rename read_constraints_now read_constraints
 set_thread_count $::env(NUM_CORES)
 set reports $::env(BLOCK_DIR)/reports
 
@@ -21,6 +29,7 @@ write_spef $::env(BLOCK_DIR)/6_final.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BLOCK_DIR)/6_final.spef
 }
+read_constraints
 
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/final_hold.rpt
