@@ -364,6 +364,19 @@ in ceil(n / 32) beats, and the strobes of the last beat cover the first
 n mod 32 bytes when n is not a multiple of 32. An expanded or raw page is
 written in 128 full beats.
 
+Every NoC input is registered before the engines use it. An AR or AW is
+presented only once the one before it has been accepted, so ``noc_arvalid``
+and ``noc_awvalid`` are low for at least one cycle between two bursts. W beats
+can go out on consecutive cycles. ``noc_rready`` is set a cycle ahead without
+looking at ``noc_rvalid``. R beats are taken one a cycle while the input slots
+take them as fast, and a beat that has to wait for its slot write takes
+``noc_rready`` low for a cycle.
+
+The B response is also registered before it is counted. The completion record
+of a page therefore reaches the completion queue six cycles after the B
+handshake of the page's last burst at the earliest, and ``sts_cmpl_level``
+counts it from that cycle.
+
 
 Lane ports
 ==========
@@ -654,7 +667,7 @@ Where two requests meet on one address or resource the outcome is as follows.
      - Bursts of different IDs may interleave beat by beat. Beats of one ID
        arrive in order.
    * - Staging macro wanted by a gearbox and the NoC in one cycle
-     - The gearbox wins. An R beat that loses waits in a two-beat skid buffer,
-       and ``noc_rready`` falls a cycle ahead because it leaves a flop. No
-       beat is lost or reordered. Lanes 0 and 2 share one macro of each pair,
+     - The gearbox wins. An R beat that loses moves from the R input register
+       into a two-beat buffer, and ``noc_rready`` falls for a cycle. No beat
+       is lost or reordered. Lanes 0 and 2 share one macro of each pair,
        lanes 1 and 3 the other.

@@ -1,9 +1,8 @@
 // NoC write engine. It stores one page at a time from a lane's output slot, or
 // for raw pages from the input slot over the registered crossing, in bursts of
 // up to 16 beats that never cross 4 KB. Slot reads run ahead of W on five
-// credits, one for each cycle from a slot read grant to its W handshake, so W
-// beats can go out back to back. The page is done when every burst has its B
-// response.
+// credits, and each beat waits in a five-entry store until the W port register
+// takes it. The page is done when every burst has its B response.
 
 module lzc_noc_write (
   input  logic             clk,
@@ -46,18 +45,23 @@ module lzc_noc_write (
   logic        active;
   logic [1:0]  lane;
   logic        from_input;
-  logic [4:0]  tail;
+  logic        partial_tail;
+  logic [31:0] tail_strobe;
 
   // Job registers
+  // The strobes of a partial last beat are kept ready in flops, so the W
+  // strobe register sees only its load multiplexer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane       <= 2'd0;
-      from_input <= 1'b0;
-      tail       <= 5'd0;
+      lane         <= 2'd0;
+      from_input   <= 1'b0;
+      partial_tail <= 1'b0;
+      tail_strobe  <= 32'd0;
     end else if (job_start) begin
-      lane       <= job_lane;
-      from_input <= job_input;
-      tail       <= job_tail;
+      lane         <= job_lane;
+      from_input   <= job_input;
+      partial_tail <= (job_tail != 5'd0);
+      tail_strobe  <= ~(32'hFFFF_FFFF << job_tail);
     end
   end
 
@@ -89,11 +93,11 @@ module lzc_noc_write (
     end
   end
 
-  assign aw_issue = aw_burst_valid & (~noc_awvalid | noc_awready);
+  // noc_awready only clears the valid flop. An AW is issued into an empty port
+  // register, so the cycle after an issue never issues and the registered
+  // burst size and next 4 KB page are never stale when used.
+  assign aw_issue = aw_burst_valid & ~noc_awvalid;
 
-  // The registered burst size and next 4 KB page are stale for one cycle
-  // after an issue, so the next AW waits a cycle. W does not notice the gap
-  // on 16-beat bursts.
   // Each valid and ready flop of the port also takes the reset input itself, so
   // it is low from the first edge that samples rst_core_n low. The other
   // registers follow the registered reset a cycle later, while no transfer can
@@ -121,7 +125,7 @@ module lzc_noc_write (
     end else begin
       aw_burst       <= aw_size;
       aw_next_page   <= aw_address[34:7] + 28'd1;
-      aw_burst_valid <= (aw_left != 8'd0) & ~job_start & ~aw_issue;
+      aw_burst_valid <= (aw_left != 8'd0) & ~job_start;
 
       if (job_start) begin
         aw_address <= job_address;
@@ -140,6 +144,9 @@ module lzc_noc_write (
   end
 
   // Slot reads
+  // A credit comes back in the cycle after its beat has entered the W port
+  // register, five cycles after its grant while W flows. Five credits keep a
+  // slot read going every cycle and bound the store to five beats.
   logic [7:0]  read_left;
   logic [6:0]  page_beat;
   logic [3:0]  burst_beat;
@@ -149,12 +156,12 @@ module lzc_noc_write (
   logic [2:0]  stage_tail;
   logic        beat_last;
   logic        beat_tail;
+  logic        loaded;
   logic        w_taken;
 
   assign wread_request = active & (read_left != 8'd0) & (credits != 3'd0);
   assign beat_last     = (burst_beat == 4'd15) | (page_beat == 7'd127) | (read_left == 8'd1);
-  assign beat_tail     = (read_left == 8'd1) & (tail != 5'd0);
-  assign w_taken       = noc_wvalid & noc_wready;
+  assign beat_tail     = (read_left == 8'd1) & partial_tail;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,7 +186,7 @@ module lzc_noc_write (
         burst_beat    <= beat_last ? 4'd0 : burst_beat + 4'd1;
       end
 
-      credits     <= credits - {2'd0, wread_grant} + {2'd0, w_taken};
+      credits     <= credits - {2'd0, wread_grant} + {2'd0, loaded};
       stage_valid <= {stage_valid[1:0], wread_grant};
       stage_last  <= {stage_last[1:0], beat_last};
       stage_tail  <= {stage_tail[1:0], beat_tail};
@@ -214,38 +221,39 @@ module lzc_noc_write (
     crossing_q <= lane[0] ? in_read_data[1] : in_read_data[0];
   end
 
-  // W buffer behind the output register
-  // The next beat is chosen without looking at noc_wready, which only
-  // enables the load, to keep the input's path short.
-  wire  [255:0] store_data [4];
-  wire  [3:0]   store_last;
-  wire  [3:0]   store_tail;
-  logic [1:0]   store_head;
-  logic [1:0]   store_tail_pointer;
+  // W store
+  // Every beat is written into the store, and the port register takes the
+  // oldest stored beat it does not hold yet, or the incoming beat. The store
+  // sees a load only a cycle later through loaded, so in that cycle it skips
+  // the entry just loaded and then frees it. This keeps noc_wready to the
+  // port register load enables and the loaded and w_taken flops.
+  wire  [255:0] store_data [5];
+  wire  [4:0]   store_last;
+  wire  [4:0]   store_partial;
+  logic [4:0]   store_fill;
+  logic [4:0]   store_head;
   logic [2:0]   store_count;
+  logic [4:0]   next_select;
   logic         push;
   logic [255:0] push_data;
-  logic         out_free;
   logic         from_store;
+  logic         port_free;
   logic         next_valid;
+  logic [255:0] next_data;
   logic         next_last;
-  logic         next_tail;
-  logic         store_write;
-  logic         store_read;
-  logic [31:0]  tail_strobe;
+  logic         next_partial;
+  logic [255:0] stored_data;
+  logic         stored_last;
+  logic         stored_partial;
 
   assign push        = stage_valid[2];
   assign push_data   = from_input ? crossing_q : read_q;
-  assign from_store  = (store_count != 3'd0);
+  assign next_select = loaded ? {store_head[3:0], store_head[4]} : store_head;
+  assign from_store  = (store_count != {2'd0, loaded});
   assign next_valid  = from_store | push;
-  assign next_last   = from_store ? store_last[store_head] : stage_last[2];
-  assign next_tail   = from_store ? store_tail[store_head] : stage_tail[2];
-  assign out_free    = ~noc_wvalid | noc_wready;
-  assign store_read  = out_free & from_store;
-  assign store_write = push & ~(out_free & ~from_store);
-  assign tail_strobe = ~(32'hFFFF_FFFF << tail);
+  assign port_free   = ~noc_wvalid | noc_wready;
 
-  for (genvar e = 0; e < 4; e++) begin : g_store
+  for (genvar e = 0; e < 5; e++) begin : g_store
     logic         store_clock;
     logic [255:0] data;
     logic         last;
@@ -253,7 +261,7 @@ module lzc_noc_write (
 
     lzc_icg u_gate (
       .clk         (clk),
-      .enable      ((store_write & (store_tail_pointer == 2'(e))) | ~rst_n),
+      .enable      ((push & store_fill[e]) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (store_clock)
     );
@@ -264,38 +272,61 @@ module lzc_noc_write (
       partial <= stage_tail[2];
     end
 
-    assign store_data[e] = data;
-    assign store_last[e] = last;
-    assign store_tail[e] = partial;
+    assign store_data[e]    = data;
+    assign store_last[e]    = last;
+    assign store_partial[e] = partial;
   end
 
+  always_comb begin
+    stored_data    = '0;
+    stored_last    = 1'b0;
+    stored_partial = 1'b0;
+    for (int e = 0; e < 5; e++) begin
+      stored_data    = stored_data | (store_data[e] & {256{next_select[e]}});
+      stored_last    = stored_last | (store_last[e] & next_select[e]);
+      stored_partial = stored_partial | (store_partial[e] & next_select[e]);
+    end
+  end
+
+  assign next_data    = from_store ? stored_data : push_data;
+  assign next_last    = from_store ? stored_last : stage_last[2];
+  assign next_partial = from_store ? stored_partial : stage_tail[2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_fill  <= 5'b00001;
+      store_head  <= 5'b00001;
+      store_count <= 3'd0;
+    end else begin
+      if (push) begin
+        store_fill <= {store_fill[3:0], store_fill[4]};
+      end
+      store_head  <= next_select;
+      store_count <= store_count + {2'd0, push} - {2'd0, loaded};
+    end
+  end
+
+  // W port registers
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
       noc_wvalid <= 1'b0;
-    end else if (out_free) begin
+    end else if (port_free) begin
       noc_wvalid <= next_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      store_head         <= 2'd0;
-      store_tail_pointer <= 2'd0;
-      store_count        <= 3'd0;
-      noc_wlast          <= 1'b0;
-      noc_wstrb          <= 32'd0;
+      noc_wlast <= 1'b0;
+      noc_wstrb <= 32'd0;
+      loaded    <= 1'b0;
+      w_taken   <= 1'b0;
     end else begin
-      if (store_write) begin
-        store_tail_pointer <= store_tail_pointer + 2'd1;
-      end
-      if (store_read) begin
-        store_head <= store_head + 2'd1;
-      end
-      store_count <= store_count + {2'd0, store_write} - {2'd0, store_read};
-
-      if (out_free) begin
-        noc_wlast  <= next_last;
-        noc_wstrb  <= next_tail ? tail_strobe : 32'hFFFF_FFFF;
+      loaded  <= port_free & next_valid;
+      w_taken <= noc_wvalid & noc_wready;
+      if (port_free) begin
+        noc_wlast <= next_last;
+        noc_wstrb <= next_partial ? tail_strobe : 32'hFFFF_FFFF;
       end
     end
   end
@@ -304,17 +335,23 @@ module lzc_noc_write (
 
   lzc_icg u_wdata_gate (
     .clk         (clk),
-    .enable      ((out_free & next_valid) | ~rst_n),
+    .enable      (next_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (wdata_clock)
   );
 
   always_ff @(posedge wdata_clock) begin
-    noc_wdata <= from_store ? store_data[store_head] : push_data;
+    if (port_free) begin
+      noc_wdata <= next_data;
+    end
   end
 
   // B responses and page completion
+  // The B handshake is registered before it is counted, to keep noc_bvalid
+  // off the counter.
   logic [7:0] w_left;
+  logic       response_valid;
+  logic       response_error;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
@@ -326,14 +363,24 @@ module lzc_noc_write (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      response_valid <= 1'b0;
+      response_error <= 1'b0;
+    end else begin
+      response_valid <= noc_bvalid & noc_bready;
+      response_error <= noc_bvalid & noc_bready & noc_bresp_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       active      <= 1'b0;
       w_left      <= 8'd0;
       bursts_open <= 8'd0;
       job_done    <= 1'b0;
       job_error   <= 1'b0;
     end else begin
-      job_done   <= 1'b0;
-      bursts_open <= bursts_open + {7'd0, aw_issue} - {7'd0, noc_bvalid & noc_bready};
+      job_done    <= 1'b0;
+      bursts_open <= bursts_open + {7'd0, aw_issue} - {7'd0, response_valid};
 
       if (job_start) begin
         active    <= 1'b1;
@@ -343,7 +390,7 @@ module lzc_noc_write (
         if (w_taken) begin
           w_left <= w_left - 8'd1;
         end
-        if (noc_bvalid && noc_bready && noc_bresp_error) begin
+        if (response_error) begin
           job_error <= 1'b1;
         end
         if (active && aw_left == 8'd0 && !noc_awvalid && w_left == 8'd0 &&

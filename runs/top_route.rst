@@ -1,0 +1,81 @@
+Top global routing and its failing paths
+========================================
+
+The top's placed database of c8f5868's flow and its tree of a232c5a's flow were routed
+globally with the flow of dad8831 (4 threads), against the lane's views after its own
+tree. Routing is easy, and timing is not::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Total         16394984       1089408            6.64%             0 /  0 /  0
+    after repair
+    worst slack max -178.88
+    tns max -14000.17
+    worst slack min 10.01
+
+Setup repair at global route moved nothing that mattered (-180.9 to -178.9 ps). The
+failing endpoints, read on the same database (``make -f flow/block.mk DESIGN=lzc_top tcl``
+with a reading script, 4 threads), fall into a few groups:
+
+=================================================== ========= ==========
+endpoint group                                      endpoints worst (ps)
+=================================================== ========= ==========
+``u_noc_read.g_entry[e].u_gate/ENA``                2         -179.7
+``u_noc_write.g_store[e].u_gate/ENA``               4         -104.1
+``u_noc_read.ar_address``, ``ar_left``              172       -99.9
+``u_lane3/scan_in[0..3]`` (func mode)               4         -84.2
+``noc_araddr`` registers                            35        -83.1
+``cfg_wready``, ``cfg_awready``, ``cfg_arready``    3         -71.0
+``u_noc_write.aw_address``                          34        -69.7
+``u_regfile.g_desc[e].u_gate/ENA``                  8         -65.8
+``noc_wdata`` registers and ``u_wdata_gate/ENA``    31        -48.5
+=================================================== ========= ==========
+
+Causes
+------
+
+Most of these paths start at a NoC input. The plan gives a NoC input 909 - 360 - 27 =
+522 ps to its first register and has it go straight into a flop, but the RTL takes
+``noc_rvalid`` into the enable of the R buffer's clock gates, ``noc_wready`` into the
+W store's gates, and ``noc_arready`` and ``noc_awready`` through the AR and AW issue
+logic (8 to 10 levels) into the address registers::
+
+    360.0 1100.6 ^ input external delay
+     75.9 1176.5 ^ noc_rvalid (in)
+    ...
+     33.9 1389.5 ^ u_noc_read.g_entry[0].u_gate/ENA (ICGx1_ASAP7_75t_R)
+          1321.2 ^ u_noc_read.g_entry[0].u_gate/CLK (ICGx1_ASAP7_75t_R)
+    -84.4 1209.8   library setup time
+          -179.7   slack (VIOLATED)
+
+A clock gate is the worst end for a late input, because it is clocked well before the
+flops it gates. Read late at SS with global-route parasitics, the gates of 256 flops sit
+at 470 to 540 ps and their flops at 630 to 700 ps; gates of 22 to 93 flops sit about
+100 ps ahead of theirs.
+
+The tree is deep. The top's register tree alone is about 590 ps, and with 5% OCV and no
+common path between a port's reference register and the capturing flop, a port path
+loses about 60 ps to derating on top of the 27 ps of uncertainty.
+
+The port budgets also counted from the wrong register. The SDC picks the register
+nearest the mean clock arrival when it is read, and the stages read it before any
+parasitics. With placement parasitics the register it picked
+(``g_path[0].u_gearbox_in.out_ready``) sits at 669.7 ps midway between early and late,
+against a mean of 614.7 ps, so every input looked 55 ps worse and every output 55 ps
+better than sign-off will see them. The final stage now reads the SDC after extraction
+(49a748b). The tree and global-route stages still read it early, which is left for the
+next pass, since the change reruns both levels from the floorplan.
+
+The three ``cfg_*ready`` flops take the raw ``rst_core_n`` (``top_reset.rst``), whose pin is
+on the west edge, about 400 ps of wire from the AXI4-Lite pins at the east end of the
+north edge. The lane 3 ``scan_in`` paths are scan links that the func mode times through
+the lane's view, and the top's chain reaches lane 3 from a flop far from its pins.
+
+Fixes
+-----
+
+The NoC engines are changed so that every NoC input goes into a flop first, as the plan
+says (``rtl/top/lzc_noc_read.sv``, ``rtl/top/lzc_noc_write.sv``). The routed top of this
+pass is built from the RTL before that change, to finish the first pass to GDS and
+sign-off, and its timing stands as measured. The next pass also needs the SDC read after
+parasitics in every stage, scan stitching that ends the chain into each lane at a flop
+beside the lane's pins, and a shallower register tree.
