@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
-STAGES := synth floorplan place_gp place_repair place views_place cts grt route final gds views
+STAGES := synth floorplan place_gp place_repair place views_place cts grt route eco final gds views
 
 .PHONY: all lane top signoff check-floorplan check-floorplan-fault ci
 all: top
@@ -23,7 +23,7 @@ do-top-%:
 # The top is placed against the placed lane's views, takes the lane's views after its
 # tree from its own tree on, and needs the routed lane's layout for its GDS.
 top-floorplan top-place_gp top-place_repair top-place: lane-views_place
-top-cts top-grt top-route top-final: lane-views_cts
+top-cts top-grt top-route top-eco top-final: lane-views_cts
 top-gds top-views: lane-views lane-gds
 
 lane: lane-views lane-gds

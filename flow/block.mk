@@ -11,7 +11,7 @@ SHELL := /bin/bash
 LOGS := $(BLOCK_DIR)/logs
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
-STAGES := synth floorplan place_gp place_repair place_dp place views_place cts views_cts grt route final gds views
+STAGES := synth floorplan place_gp place_repair place_dp place views_place cts views_cts grt route eco final gds views
 .PHONY: libs $(STAGES) tcl print-check-settings $(addprefix do-,$(STAGES))
 
 libs: $(SYNTH_LIBS)
@@ -23,6 +23,7 @@ place_dp place: $(BLOCK_DIR)/3_place.odb
 cts: $(BLOCK_DIR)/4_cts.odb
 grt: $(BLOCK_DIR)/5_1_grt.odb
 route: $(BLOCK_DIR)/5_2_route.odb
+eco: $(BLOCK_DIR)/5_3_eco.odb
 final: $(BLOCK_DIR)/6_final.odb
 gds: $(BLOCK_DIR)/6_final.gds
 views_place: $(BLOCK_DIR)/views_place/$(DESIGN).lef
@@ -43,6 +44,7 @@ PLACE_DP_STAMP := $(call stamp,place_dp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/pla
 CTS_STAMP := $(call stamp,cts,$(SDC_FILE) $(OPEN_TCL) flow/scripts/cts.tcl flow/$(DESIGN)/clock.tcl $(FINAL_MACRO_LIBS))
 GRT_STAMP := $(call stamp,grt,$(SDC_FILE) $(OPEN_TCL) flow/scripts/grt.tcl)
 ROUTE_STAMP := $(call stamp,route,$(OPEN_TCL) flow/scripts/route.tcl)
+ECO_STAMP := $(call stamp,eco,$(SDC_FILE) $(OPEN_TCL) flow/scripts/eco.tcl flow/$(DESIGN)/config.mk)
 FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl)
 GDS_STAMP := $(call stamp,gds,flow/block.mk)
 VIEWS_STAMP := $(call stamp,views,$(SDC_FILE) $(OPEN_TCL) flow/scripts/views.tcl)
@@ -71,7 +73,9 @@ $(BLOCK_DIR)/5_1_grt.odb: $(BLOCK_DIR)/4_cts.odb $(GRT_STAMP)
 	$(MAKE) -f flow/block.mk do-grt
 $(BLOCK_DIR)/5_2_route.odb: $(BLOCK_DIR)/5_1_grt.odb $(ROUTE_STAMP)
 	$(MAKE) -f flow/block.mk do-route
-$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_2_route.odb $(FINAL_STAMP)
+$(BLOCK_DIR)/5_3_eco.odb: $(BLOCK_DIR)/5_2_route.odb $(ECO_STAMP)
+	$(MAKE) -f flow/block.mk do-eco
+$(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/5_3_eco.odb $(FINAL_STAMP)
 	$(MAKE) -f flow/block.mk do-final
 $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb $(GDS_STAMP)
 	$(MAKE) -f flow/block.mk do-gds
@@ -100,13 +104,19 @@ do-place_dp:
 
 # From the tree on, hold is repaired at the fast corner beside setup at the slow one, and
 # a partition's views after its own tree stand in for its placed ones.
-do-cts do-grt do-route do-final: VIEW_SET := cts
+do-cts do-grt do-route do-eco do-final: VIEW_SET := cts
 do-cts:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(LOGS)/4_cts.log
 do-grt:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(LOGS)/5_1_grt.log
 do-route:
 	$(OPENROAD) flow/scripts/route.tcl 2>&1 | tee $(LOGS)/5_2_route.log
+do-eco:
+ifeq ($(ECO_REPAIR),1)
+	CORNERS="slow fast" $(OPENROAD) flow/scripts/eco.tcl 2>&1 | tee $(LOGS)/5_3_eco.log
+else
+	cp $(BLOCK_DIR)/5_2_route.odb $(BLOCK_DIR)/5_3_eco.odb
+endif
 do-final:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 

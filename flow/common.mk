@@ -73,6 +73,9 @@ MIN_CLOCK_LAYER := M4
 # routing
 ROUTING_ADJUSTMENT := 0.25
 ROUTE_ITERATIONS := 64
+# timing ECO on the routed database (flow/scripts/eco.tcl)
+ECO_REPAIR := 1
+ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 
 # fill and layout
 FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -52,4 +52,5 @@ lzc_lane    a232c5a       global route -0.2       -0.0002     +9.4       0      
 lzc_top     a232c5a (1)   clock tree   stopped    n/a         n/a        n/a        RSZ-0060     not read   top_clock.rst
 lzc_top     a232c5a (2)   clock tree   -88.4      -0.24       +8.7       n/a        see record   not read   top_clock.rst
 lzc_top     a232c5a (2)   global route -178.9     -17.3       -13.0      0          stopped      not read   top_clock.rst
+lzc_top     dad8831       global route -178.9     -14.0       +10.0      0          no DRV miss  not read   top_route.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

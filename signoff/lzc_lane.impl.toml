@@ -18,6 +18,13 @@ sdc = ["constraints/lzc_lane.sdc"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
 
+# The response status is three bits wide to carry the block's status codes, and a lane
+# answers only OK, RAW or DECODE_ERROR (codes 0 to 2).
+[[allow]]
+what = "constant_output"
+names = ["rsp_status[2]"]
+reason = "a lane returns status codes 0 to 2 only; codes 3 and 4 come from the top"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

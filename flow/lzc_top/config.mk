@@ -48,3 +48,8 @@ MAX_ROUTING_LAYER := M7
 # The top's tree spreads its registers over about 110 ps, and most scan links between
 # neighbouring flops then need hold buffers: 12,089 at the fast corner in the first run.
 MAX_HOLD_BUFFER_PERCENT := 40
+
+# ECO
+# The routed top of the first pass misses setup by about 180 ps on NoC input paths that
+# only the RTL change of 2ea7824 removes, so it goes to the final stage unrepaired.
+ECO_REPAIR := 0

@@ -7,12 +7,17 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 # SDC is read once the extracted parasitics are in, not when the database is opened.
 rename read_constraints read_constraints_now
 proc read_constraints {} {}
-open_block $::env(BLOCK_DIR)/5_2_route.odb 1
+open_block $::env(BLOCK_DIR)/5_3_eco.odb 1
 rename read_constraints {}
 rename read_constraints_now read_constraints
 set_thread_count $::env(NUM_CORES)
 set reports $::env(BLOCK_DIR)/reports
 
+# The placement blockages beside the macros guided the placers only. With them gone the
+# fill reaches those channels, and the end caps that tapcell put there count as placed.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 check_rows $reports/final_check_placement.json
 global_connect
