@@ -23,6 +23,7 @@ lzc_top   11 runs, before           99.51% (2,435 of 2,447)  98.06% (1,010 of 1,
 lzc_top   12 runs, with crafted     99.59% (2,437 of 2,447)  98.54% (1,015 of 1,030)  signoff-bench3-top-cov2
 lzc_lane  11 runs, before           99.41% (1,679 of 1,689)  97.45% (689 of 707)      signoff-bench3-lane-cov
 lzc_lane  12 runs, with crafted     99.41% (1,679 of 1,689)  97.88% (692 of 707)      signoff-bench3-lane-cov2
+lzc_top   12 runs, RTL of 2ea7824   99.60% (2,480 of 2,490)  98.56% (1,028 of 1,043)  noc_inputs/signoff-cov
 ========= ========================= ======================== ======================== =========================
 
 Both levels were above the bar before the change. The crafted run and the longer hold of

@@ -137,3 +137,10 @@ The two ``lzc_boundary_decoder`` table addresses and the hash unit's wait at pai
 the ones not ruled out. Reaching 26 of 30 needs those, or RTL without the logic that no run
 can reach (the ``ack_error`` update between accesses, the ``accepting`` reset value, the
 back-pressure path of the dst slice).
+
+Frozen RTL
+----------
+
+The CI run on a clean clone of 2ea7824, whose NoC engines register every NoC input,
+drew the same mutants and left the same survivors: 24 of 30 and 16 of 20 at the top,
+25 of 30 and 18 of 20 in the lane (``build/signoff-ci-top`` and ``build/signoff-ci-lane``).

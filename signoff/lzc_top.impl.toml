@@ -31,6 +31,20 @@ lef = "build/flow/lzc_lane/views/lzc_lane.lef"
 gds = "build/flow/lzc_lane/6_final.gds"
 lib = { slow = "build/flow/lzc_lane/views/lzc_lane_slow.lib", typical = "build/flow/lzc_lane/views/lzc_lane_typical.lib", fast = "build/flow/lzc_lane/views/lzc_lane_fast.lib" }
 
+# Ports that the AXI4 rules or the block's own formats fix
+[[allow]]
+what = "constant_output"
+names = ["noc_araddr[0]", "noc_araddr[1]", "noc_araddr[2]", "noc_araddr[3]", "noc_araddr[4]",
+  "noc_awaddr[0]", "noc_awaddr[1]", "noc_awaddr[2]", "noc_awaddr[3]", "noc_awaddr[4]",
+  "noc_arid[2]", "noc_arid[3]", "noc_awid[2]", "noc_awid[3]", "cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "bursts start on 32-byte beats, IDs carry the lane number in two bits, and the register port answers OKAY or SLVERR only"
+
+[[allow]]
+what = "unread_input"
+names = ["noc_bid", "noc_rid[2]", "noc_rid[3]", "noc_rlast", "noc_rresp[0]", "noc_bresp[0]",
+  "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
+reason = "write responses are counted, not matched by ID; read beats are counted per lane from the two-bit ID; SLVERR and DECERR both count as an error; register addresses are word-aligned"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

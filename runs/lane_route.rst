@@ -1,0 +1,60 @@
+Lane detailed routing, ECO and sign-off
+=======================================
+
+The lane's globally routed database of a232c5a's flow (``lane_clock_route.rst``) was
+routed in detail with the flow of dad8831, 10 threads, beside the top's global and
+detailed routing. The router needed five passes and 1 h 48 min, with a peak of 26.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 31453.      (0th pass, 31 min)
+    [INFO DRT-0199]   Number of violations = 5236.       (1st, 33 min)
+    [INFO DRT-0199]   Number of violations = 4196.       (2nd, 28 min)
+    [INFO DRT-0199]   Number of violations = 151.        (3rd, 14 min)
+    [INFO DRT-0199]   Number of violations = 5.          (4th)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+
+It used 522 mm of wire (M2 144, M3 213, M4 112, M5 46, M6 7 mm) and 912,293 vias.
+
+First whole sign-off run
+------------------------
+
+The final stage (fill, extraction with OpenRCX) gave -18.6 ps of setup at SS on the
+boundary decoder's pointer loop, 7 endpoints, and +4.5 ps of hold at FF. The first whole
+``signoff run signoff/lzc_lane.toml`` on that database agreed to the picosecond on setup,
+and failed four items besides:
+
+========================== ================================================================
+item                       result
+========================== ================================================================
+placement/legal            1,260 end caps "not placed in rows"
+structure/constant_output  ``rsp_status[2]``
+electrical/slew at FF      29 pins over 0.32 ns, worst 0.338 ns
+slack/setup/func/SS        -18.6 ps, 7 of 19,464 endpoints
+========================== ================================================================
+
+The end caps sit in the rows that tapcell cut, inside the partial placement blockages
+(``-max_density 40``) beside the macro columns. The detailed placer's check counts a
+blocked site as outside the rows; with the blockages removed from a copy of the database,
+``check_placement`` passed. The final stage now removes them before fill.
+
+A lane answers only OK, RAW or DECODE_ERROR, so bit 2 of its three-bit status is always
+low. It is listed under ``[[allow]]`` with that reason.
+
+The 29 slow pins are loads of one net (``net10296``), driven by a BUFx10 whose own edge
+is 13 ps, 65 loads about 30 um away on M2 and M3. The wire alone slows the far loads to
+338 ps at FF, where the kit's limit is 320 ps. The resizer's own estimate of the net does
+not show it, so ``repair_design`` left it.
+
+ECO
+---
+
+The new ``eco`` stage (``flow/scripts/eco.tcl``) works on the routed database: extraction,
+the SDC read after it, ``repair_design``, a buffer for the far loads of each net that still
+breaks the slew limit, setup and hold repair without pin swaps, clones or buffer removal,
+legalisation of the new and resized cells only, and rerouting of the nets whose pins
+changed or moved::
+
+    ECO: 1 buffers for far loads
+    [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 77 hold buffers.
+    ECO: 172 nets to reroute
