@@ -58,3 +58,21 @@ changed or moved::
     [INFO RSZ-0051] Resized 5 instances: 0 up, 0 up match, 0 down, 5 VT
     [INFO RSZ-0032] Inserted 77 hold buffers.
     ECO: 172 nets to reroute
+
+The repair itself closed the lane with extracted parasitics (setup -18.6 to +0.2 ps with
+five cells swapped to a faster threshold voltage, hold +4.5 to +10.0 ps with 77 buffers,
+and one buffer for the 45 far loads of ``net10296``). The rerouting did not work. Its
+first run, with 8 threads, and the second, with 4, were stopped by the kernel's OOM
+killer at 30 and 26 GB beside the top's routing. The third, alone with 8 threads, took
+32 GB and 25 minutes for its first pass, and routed the whole lane again over the wires
+already there::
+
+    Completing 60% with 1858316 violations.
+    Completing 100% with 2961660 violations.
+    Error: checkConnectivity break, net cmd_length[9]
+
+6,685 nets, most of which the ECO had not touched, were reported broken, and no database
+was written. The stage stays in the flow, with ``ECO_REPAIR = 0`` for both levels, so the
+final stage takes the routed database as it is, until the incremental routing works. The
+cause was not found; the violations suggest that the detailed router, started in a new
+session, did not take the stored wires as routed.

@@ -79,3 +79,24 @@ pass is built from the RTL before that change, to finish the first pass to GDS a
 sign-off, and its timing stands as measured. The next pass also needs the SDC read after
 parasitics in every stage, scan stitching that ends the chain into each lane at a flop
 beside the lane's pins, and a shallower register tree.
+
+Detailed routing of this pass
+-----------------------------
+
+The globally routed top was routed in detail with 4 threads beside the lane's routing and
+ECO. The first pass took 2 h 7 min and 18.4 GB and left 17,501 violations, and the second
+had reached 20% (15,308 violations) 40 minutes later. At that rate it could not end in the
+session, and the database is from the RTL before the freeze, so the run was stopped. The
+freed memory went to the lane's ECO, which the kernel had stopped twice beside this run.
+This pass therefore has no routed top, no top GDS and no sign-off run of the top.
+
+The frozen RTL placed
+---------------------
+
+The frozen RTL (2ea7824) was synthesised and placed with the same flow in a folder of its
+own (``BUILD_DIR=build/flow_frozen``, 3 threads), against the same placed lane views:
+39,039 cells after synthesis (38,763 before the change) with 12,322 flops (11,767), and
+after detailed placement +1.8 ps of setup and +11.2 ps of hold with ideal clocks, against
++2.2 ps and +4.3 ps for the top of 52daa7e. Global placement read -316.0 ps before the
+repair, against -165.8 ps; its paths were not read, since the repair stage that buffers
+the high-fanout nets closed them.

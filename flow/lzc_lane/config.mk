@@ -24,3 +24,9 @@ PLACE_DENSITY := 0.60
 # routing
 MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M6
+
+# ECO
+# The ECO stage's detailed routing on the routed lane ended with broken connectivity on
+# nets it had not touched (runs/lane_route.rst), so the lane goes to the final stage as
+# routed until that is found.
+ECO_REPAIR := 0

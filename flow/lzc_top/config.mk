@@ -50,6 +50,6 @@ MAX_ROUTING_LAYER := M7
 MAX_HOLD_BUFFER_PERCENT := 40
 
 # ECO
-# The routed top of the first pass misses setup by about 180 ps on NoC input paths that
-# only the RTL change of 2ea7824 removes, so it goes to the final stage unrepaired.
+# The ECO stage's detailed routing broke the routed lane (runs/lane_route.rst), so the top
+# goes to the final stage as routed too.
 ECO_REPAIR := 0
