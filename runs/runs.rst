@@ -55,7 +55,10 @@ lzc_top     a232c5a (2)   global route -178.9     -17.3       -13.0      0      
 lzc_top     dad8831       global route -178.9     -14.0       +10.0      0          no DRV miss  not read   top_route.rst
 lzc_lane    dad8831       detail route -18.6      -0.062      +4.5       n/a        0 DRC, 0 ant not read   lane_route.rst
 lzc_top     dad8831       detail route stopped    n/a         n/a        n/a        17,501 DRC   not read   top_route.rst
-lzc_top     2ea7824       global place -316.0     -40.75      not read   not read   not run      not read   top_route.rst
-lzc_top     2ea7824       repair       +0.4       0           not read   n/a        not run      not read   top_route.rst
-lzc_top     2ea7824       detail place +1.8       0           +11.2      n/a        see record   not read   top_route.rst
+lzc_top     289740f       global place -316.0     -40.75      not read   not read   not run      not read   top_route.rst
+lzc_top     289740f       repair       +0.4       0           not read   n/a        not run      not read   top_route.rst
+lzc_top     289740f       detail place +1.8       0           +11.2      n/a        see record   not read   top_route.rst
+lzc_top     289740f       clock tree   +1.4       0           -32.5      n/a        see record   not read   top_route.rst
+lzc_top     289740f       global route -3.5       -0.003      +10.0      0          72 slew      not read   top_route.rst
+lzc_lane    5bf1e85       final        -18.6      -0.062      +4.5       n/a        see record   not read   lane_route.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

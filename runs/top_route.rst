@@ -93,10 +93,41 @@ This pass therefore has no routed top, no top GDS and no sign-off run of the top
 The frozen RTL placed
 ---------------------
 
-The frozen RTL (2ea7824) was synthesised and placed with the same flow in a folder of its
+The frozen RTL (2ea7824) was synthesised and placed with the flow of 289740f in a folder of its
 own (``BUILD_DIR=build/flow_frozen``, 3 threads), against the same placed lane views:
 39,039 cells after synthesis (38,763 before the change) with 12,322 flops (11,767), and
 after detailed placement +1.8 ps of setup and +11.2 ps of hold with ideal clocks, against
 +2.2 ps and +4.3 ps for the top of 52daa7e. Global placement read -316.0 ps before the
 repair, against -165.8 ps; its paths were not read, since the repair stage that buffers
 the high-fanout nets closed them.
+
+Its tree and global routing (flow of 289740f, 6 threads, same lane views after the lane's
+tree) show what the change bought::
+
+    clock: lane pins 256.8 ps, lane insertion 321.6 ps, clk_core mean 575.6 ps, clk_cfg mean 573.5 ps
+    after repair                      (tree stage)
+    worst slack max 1.42
+    worst slack min -32.46
+    after global route
+    worst slack max -53.84
+    after repair                      (global-route stage)
+    worst slack max -3.47
+    tns max -3.47
+    worst slack min 10.01
+
+========================================= ============================ ============================
+figure (SS setup, FF hold)                RTL of 52daa7e               frozen RTL (2ea7824)
+========================================= ============================ ============================
+setup after the tree stage                -88.4 ps                     +1.4 ps
+hold after the tree stage                 +8.7 ps (12,305 buffers)     -32.5 ps (12,839 buffers)
+setup after global routing and repair     -178.9 ps, 402 endpoints     -3.5 ps, 1 endpoint
+hold after global routing and repair      +10.0 ps                     +10.0 ps (1,146 more)
+global-route overflow                     0                            0
+========================================= ============================ ============================
+
+The one setup miss left is the ``sts_lane_busy[3]`` output. The hold repair of the tree
+stage stopped at -32.5 ps (RSZ-0064, 7,465 endpoints before it), and the global-route
+stage closed it. Its electrical check leaves 72 scan-enable pins over the 320 ps slew
+limit (``u_noc_read.entry_data`` and ``in_write_data`` flops, worst 409 ps), because the
+scan enable is a constant in func mode and ``repair_design`` skips constant nets. These
+databases are in ``build/flow_frozen``; the next pass builds them in the normal folders.
