@@ -76,3 +76,37 @@ was written. The stage stays in the flow, with ``ECO_REPAIR = 0`` for both level
 final stage takes the routed database as it is, until the incremental routing works. The
 cause was not found; the violations suggest that the detailed router, started in a new
 session, did not take the stored wires as routed.
+
+Second whole sign-off run
+-------------------------
+
+The lane was then taken to the final stage as routed (flow of 5bf1e85: blockages removed
+before fill, ``rsp_status[2]`` allowed), streamed to GDS and given its views, and a whole
+``signoff run signoff/lzc_lane.toml`` was made on it (32 minutes)::
+
+    FAIL  electrical   11 of 13 items passed
+    FAIL  slack        35 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    FAIL  rtl          4 of 6 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    ERROR record       0 of 1 items passed
+    SIGNOFF FAIL lzc_lane (not signed off): 23 passed; failed: rtl, slack, electrical, record; open: mutants
+
+Placement, structure, grid, equivalence with the synthesised netlist, crossings, clocks,
+power, DRC, LVS, routing and IR drop passed. Setup (-18.6 ps) and the slew of one net
+failed as in the first run. Sign-off's power figure is 69.2 mW.
+
+The ``rtl`` check, which compares the final netlist with the RTL by proof and over random
+cycles where the proof is incomplete, found 1,622 of the final registers with no RTL
+register of their name, 2,966 registers only in the final netlist (with names such as
+``_142831_``), 296 macro inputs that it could not match, and 48 registers whose next
+states differ (``expand_pb_write_data[8]`` to ``[15]``, ``entry_in_flight[1]``). The
+final netlist equals the synthesised one (``equiv``) and the bench passes on both netlists
+(``gatesim``), so the difference lies between the RTL and the synthesised netlist as this
+check reads them. Its cause has not been analysed; it stands in ``tb/pending`` with the
+other two misses. The ``record`` error asks for a run with ``--record``, which was started
+next.
