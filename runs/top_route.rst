@@ -74,9 +74,9 @@ Fixes
 -----
 
 The NoC engines are changed so that every NoC input goes into a flop first, as the plan
-says (``rtl/top/lzc_noc_read.sv``, ``rtl/top/lzc_noc_write.sv``). The routed top of this
-pass is built from the RTL before that change, to finish the first pass to GDS and
-sign-off, and its timing stands as measured. The next pass also needs the SDC read after
+says (``rtl/top/lzc_noc_read.sv``, ``rtl/top/lzc_noc_write.sv``). This pass went on
+routing the top built from the RTL before that change, to reach a GDS and a sign-off run
+early, which it did not (below). The next pass also needs the SDC read after
 parasitics in every stage, scan stitching that ends the chain into each lane at a flop
 beside the lane's pins, and a shallower register tree.
 
