@@ -108,5 +108,9 @@ states differ (``expand_pb_write_data[8]`` to ``[15]``, ``entry_in_flight[1]``).
 final netlist equals the synthesised one (``equiv``) and the bench passes on both netlists
 (``gatesim``), so the difference lies between the RTL and the synthesised netlist as this
 check reads them. Its cause has not been analysed; it stands in ``tb/pending`` with the
-other two misses. The ``record`` error asks for a run with ``--record``, which was started
-next.
+other two misses. The ``record`` error asks for a run with ``--record``. That run, with the three
+misses in ``tb/pending``, ended::
+
+    SIGNOFF OPEN lzc_lane (not signed off): 23 passed; open: mutants, rtl, slack, electrical
+
+and wrote ``runs/signoff.csv``; its output is in ``runs/lane_signoff.txt``.

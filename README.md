@@ -15,9 +15,9 @@ east edges, and the two hash-table banks at the south edge), and the pins on the
 placed top is pictured in `runs/lzc_top_placed.png`.
 
 **Status: not signed off.** The lane is routed, filled, extracted and streamed to GDS,
-and a whole `signoff run` of it ended SIGNOFF FAIL: 23 checks passed (DRC, LVS, routing,
-IR drop and equivalence among them), and setup, slew and the `rtl` check failed, all
-three now listed in `tb/pending`. The top has no routed database in
+and whole `signoff run`s of it end SIGNOFF OPEN: 23 checks pass (DRC, LVS, routing, IR
+drop and equivalence among them), and setup, slew, the `rtl` check and mutants stand open
+in `tb/pending` (`runs/lane_signoff.txt`, recorded in `runs/signoff.csv`). The top has no routed database in
 this pass: the top built from the RTL before the freeze was routed globally and its detailed
 routing was stopped, and the frozen RTL's top reached global routing at -3.5 ps of setup and
 +10.0 ps of hold. RTL freeze is declared below. Each figure below names the commit or run that
@@ -63,7 +63,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | -18.6 ps setup (7 endpoints of the boundary decoder's pointer loop), +4.5 ps hold, 29 pins over the FF slew limit | `runs/lane_route.rst` |
 | lane routing | no DRC or antenna violation | 0 router violations, 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; `rtl`, `slack` (setup), `electrical` (slew) fail, `mutants` open, `record` not yet written | `runs/lane_route.rst` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; `rtl`, `slack` (setup), `electrical` (slew) and `mutants` open | `runs/lane_signoff.txt` |
 | top timing, placed (frozen RTL, ideal clocks) | WNS within 5% of 909 ps (-45 ps) | +1.8 ps setup, +11.2 ps hold | `runs/top_route.rst` |
 | top timing after its tree (frozen RTL) | setup and hold met | +1.4 ps setup, -32.5 ps hold (12,839 hold buffers) | `runs/top_route.rst` |
 | top timing after global routing (frozen RTL) | setup and hold met | -3.5 ps setup (1 endpoint), +10.0 ps hold, no overflow, 72 scan-enable pins over the slew limit | `runs/top_route.rst` |
