@@ -20,10 +20,10 @@ top-%:
 do-top-%:
 	$(BLOCK_MAKE) DESIGN=lzc_top do-$*
 
-# The top is placed against the placed lane's views, takes the lane's views after its
-# tree from its own tree on, and needs the routed lane's layout for its GDS.
+# The top is placed against the placed lane's views, takes the routed lane's views from
+# its own tree on, and needs the routed lane's layout for its GDS.
 top-floorplan top-place_gp top-place_repair top-place: lane-views_place
-top-cts top-grt top-route top-eco top-final: lane-views_cts
+top-cts top-grt top-route top-eco top-final: lane-views
 top-gds top-views: lane-views lane-gds
 
 lane: lane-views lane-gds

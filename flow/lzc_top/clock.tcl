@@ -24,15 +24,22 @@ proc pin_location {iterm} {
   return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
 
-# lane clock insertion from the lane's slow view (its max_clock_tree_path)
+# lane clock insertion from the lane's slow view: the middle of its registers' spread,
+# between min_clock_tree_path and max_clock_tree_path (260 and 300 ps on the routed lane),
+# so that the top's registers sit at the lane's mean and not at its latest register.
 proc lane_insertion {} {
   set file [open [lindex $::env(SLOW_MACRO_LIBS) 0]]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "no max_clock_tree_path in the lane's slow view"
+  set values {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${type}_clock_tree_path in the lane's slow view"
+    }
+    lappend values $value
   }
-  return $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc arrival {pin} {
@@ -162,4 +169,8 @@ proc after_clock_tree {} {
   estimate_parasitics -placement
   puts [format "clock: lane pins %.1f ps, lane insertion %.1f ps, clk_core mean %.1f ps, clk_cfg mean %.1f ps" \
     $latest [lane_insertion] [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_cfg slow]]
+
+  # The port budgets count from a register near the mean arrival, which the SDC picks when
+  # it is read: read it again now that the delays are in and the wires are estimated.
+  read_constraints
 }

@@ -2,12 +2,13 @@
 
 DESIGN := lzc_top
 # The top is placed against the placed lane's views, and from the clock tree on it reads
-# the lane's views after its own tree, whose clock insertion the top's tree allows for. So
-# the top's tree and routing need not wait for the lane's routing. Sign-off reads the
-# routed lane's views.
+# the routed lane's views, whose clock insertion the top's tree allows for. A top balanced
+# to the views after the lane's tree (22 ps more insertion at SS than routed) missed hold
+# out of the lanes by 49 ps at FF in flat timing (runs/runs.rst). Sign-off reads the same
+# routed views.
 VIEW_SET ?= place
 LANE_VIEWS_place := $(BUILD_DIR)/lzc_lane/views_place
-LANE_VIEWS_cts := $(BUILD_DIR)/lzc_lane/views_cts
+LANE_VIEWS_cts := $(BUILD_DIR)/lzc_lane/views
 LANE_VIEWS = $(LANE_VIEWS_$(VIEW_SET))
 
 # synthesis: the lanes are hard macros
