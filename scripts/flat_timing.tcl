@@ -67,12 +67,70 @@ foreach lane $lanes {
 puts "linked: [llength [get_cells -hierarchical *]] instances, lanes [join $lanes {, }] as modules"
 
 # parasitics per level
+# The top SPEF goes first. A top-level read_spef starts a new network for every net it names
+# and drops what a lane read had put there, while a read under -path adds the lane's half to
+# the network of the net outside the port. In this order each boundary net holds both halves,
+# joined at the lane's hierarchical pin (u_laneN:PORT in the top SPEF, PORT in the lane's).
 if {$parasitics} {
-  foreach lane $lanes {
-    read_spef -path $lane $::env(LANE_SPEF)
+  sta::redirect_string_begin
+  set failed [catch {
+    read_spef $::env(TOP_SPEF)
+    foreach lane $lanes {
+      read_spef -path $lane $::env(LANE_SPEF)
+    }
+  } error]
+  set warnings [lsearch -all -inline -regexp [split [sta::redirect_string_end] "\n"] {^(Warning|Error)}]
+  foreach line [lrange $warnings 0 9] {
+    puts $line
   }
-  read_spef $::env(TOP_SPEF)
+  if {$failed} {
+    stop "cannot read the parasitics: $error"
+  }
+  if {[llength $warnings]} {
+    stop "[llength $warnings] warnings while reading the parasitics"
+  }
+
+  # annotation check
+  # A driver without parasitics passes only if nothing loads it, as for the clock tree's dummy
+  # loads and unused inputs. Any driver whose network misses a load fails the run.
   report_parasitic_annotation -report_unannotated > $reports/parasitics.rpt
+  set handle [open $reports/parasitics.rpt]
+  set section ""
+  set partial ""
+  set bare {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+      set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend bare $name
+    }
+  }
+  close $handle
+  if {$partial eq ""} {
+    stop "parasitics.rpt holds no annotation count"
+  }
+  set loaded {}
+  foreach name $bare {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "cannot find $name of parasitics.rpt"
+    }
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_load] && ![$other is_hierarchical]} {
+        lappend loaded $name
+        break
+      }
+    }
+    $iterator finish
+  }
+  puts "parasitics: $partial drivers partly annotated, [llength $bare] without parasitics, [llength $loaded] of them with loads"
+  if {$partial > 0 || [llength $loaded]} {
+    stop "$partial drivers reach only part of their loads through the parasitics and [llength $loaded] loaded drivers have none, see parasitics.rpt"
+  }
 } else {
   puts "no parasitics: wires are timed without resistance or capacitance"
 }
