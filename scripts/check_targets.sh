@@ -22,8 +22,10 @@ esac
 odb=${2:-build/flow/$design/6_final.odb}
 
 # flow settings of a level, as shell exports
+# VIEW_SET=cts gives the top the routed lane's views. The placed views have ideal clocks and
+# put the whole tree's load on the lane's clock pin (about 2.4 ns of delay at the feed).
 settings() {
-  make --no-print-directory -s -f flow/block.mk DESIGN="$1" --eval 'print-target-settings: ; @for name in \
+  make --no-print-directory -s -f flow/block.mk DESIGN="$1" VIEW_SET=cts --eval 'print-target-settings: ; @for name in \
     FLOW_DIR PLATFORM_DIR SLOW_LIBS MACRO_LIBS SLOW_MACRO_LIBS SDC_FILE FLOW_MODE DONT_USE_CELLS \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER TAP_CELL_NAME FILL_CELLS; do \
     printf "export %s=%q\n" $$name "$${!name}"; done' print-target-settings
