@@ -73,9 +73,21 @@ already there::
 
 6,685 nets, most of which the ECO had not touched, were reported broken, and no database
 was written. The stage stays in the flow, with ``ECO_REPAIR = 0`` for both levels, so the
-final stage takes the routed database as it is, until the incremental routing works. The
-cause was not found; the violations suggest that the detailed router, started in a new
-session, did not take the stored wires as routed.
+final stage takes the routed database as it is, until the incremental routing works.
+
+A later probe (``detailed_route -droute_end_iter 1`` on the routed database in
+a new session, 3 threads, nothing changed, no global-route call) showed that the router
+lays every net again from its guides even when nothing has changed: track assignment took
+the full 361,825 vertical and 249,400 horizontal wires, and memory reached 23 GB at 30%
+of the first pass. There, with the stored guides, the pass kept to 8 violations at 30%
+(stopped then), against 1,165,687 at the same point in the ECO. So the stored wires are
+not the cause on their own; the ECO's ``global_route -end_incremental`` gave the router
+guides that no longer match the wires left in place (probably; not proven), and it routed the nets again inside
+the new guides on top of the old wires. The fix for the next ECO is the one the sign-off command's notes
+describe (``signoff help closing``): destroy every signal net's wires after the incremental global route, keep the
+guides, and route in detail from there, which costs about as much as the first detailed
+route (1 h 48 min and 26.6 GB at 10 threads), so it cannot run beside another route on
+this machine. It has not been run.
 
 Second whole sign-off run
 -------------------------

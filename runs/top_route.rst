@@ -131,3 +131,77 @@ stage closed it. Its electrical check leaves 72 scan-enable pins over the 320 ps
 limit (``u_noc_read.entry_data`` and ``in_write_data`` flops, worst 409 ps), because the
 scan enable is a constant in func mode and ``repair_design`` skips constant nets. These
 databases are in ``build/flow_frozen``; the next pass builds them in the normal folders.
+
+The frozen top balanced to the routed lane
+------------------------------------------
+
+Flat timing of the databases above put the lanes' registers 66 to 90 ps ahead of the
+top's, and paths out of the lanes missed hold by up to 49.1 ps at FF. The top's tree had
+been balanced to the lane's views after its tree, whose insertion (max_clock_tree_path
+321.6 ps at SS) is 22 ps above the routed lane's (260.2 to 299.8 ps), and to the latest
+lane register rather than the middle of the lane's spread. Two changes follow:
+
+- from its tree on, the top reads the routed lane's views (``flow/lzc_top/config.mk``),
+- the tree hook aims the top's registers at the lane pin plus the middle of the lane's
+  spread (280.0 ps), and reads the SDC again once the delays are in and the wires are
+  estimated, so that the port budgets count from a register near the new mean
+  (``flow/lzc_top/clock.tcl``).
+
+The frozen top's synthesis and placement from ``build/flow_frozen`` were taken over
+unchanged (the same RTL, scripts and placed lane views, compared byte for byte), and the
+tree and global routing were run again in ``build/flow`` with 12 threads (11 and 28
+minutes)::
+
+    clock: lane pins 254.0 ps, lane insertion 280.0 ps, clk_core mean 551.2 ps, clk_cfg mean 548.8 ps
+    after repair                      (tree stage)
+    worst slack max 0.04
+    worst slack min -32.46
+    [INFO RSZ-0032] Inserted 12863 hold buffers.
+    after repair                      (global-route stage)
+    worst slack max -4.65
+    tns max -8.76
+    worst slack min 9.43
+
+The three setup misses left are the ``sts_lane_busy[0]``, ``[1]`` and ``[3]`` outputs (-4.65,
+-0.06 and -4.06 ps), and the same 72 scan-enable pins stand over the slew limit.
+
+Flat timing of this database (its netlist with parasitics estimated from global routes,
+the routed lanes with their SPEF, ``scripts/flat_timing.sh``) first read -31.7 ps of hold
+out of the lanes at FF. The worst path, read again in the top's own session, showed that
+the flat script gave each net across a lane's edge only the lane's half of its parasitics
+(1.0 fF and no wire delay on ``u_lane3/dst_data[62]``, against 14.5 fF and 20.9 ps in the
+top's session). OpenSTA's top-level ``read_spef`` starts a new network for every net it
+names, so reading the top's SPEF after the lanes' dropped the lanes' halves. The script
+now reads the top first, stops on any warning from the reader, and fails when a driver
+with loads is left without parasitics or reaches only part of its loads (seen to fail on a
+truncated top SPEF, on a top SPEF without one boundary net, and on a lane SPEF with one
+port renamed). On the same path the flat slack went from -31.7 to +10.9 ps, against +18.2
+ps in the top's own session::
+
+    before   1.0    5.4   10.8  377.7 v u_lane3/output14457/Y (BUFx2_ASAP7_75t_L)
+                    5.4    0.0  377.7 v g_path[3].u_lane_port.u_dst.g_double.spare_data[62]$_DFF_P_/D
+    after   14.5   35.7   18.7  393.4 v u_lane3/output14457/Y (BUFx2_ASAP7_75t_L)
+                   78.9   21.7  415.1 v g_path[3].u_lane_port.u_dst.g_double.spare_data[62]$_DFF_P_/D
+
+=================================== ================ ================ =================
+flat timing (worst slack, ps)       tree to the      routed views,    routed views,
+                                    tree views       old SPEF reads   both halves read
+=================================== ================ ================ =================
+lanes' mean minus top's mean, SS    -66 to -90       -40 to -64       -27 to -52
+SS func setup                       -55.5            -36.9            -27.9
+SS func setup into the lanes        +52.0            +60.1            -4.4
+SS func hold out of the lanes       -46.7            -19.0            +37.7
+FF func hold (worst anywhere)       -49.1            -31.7            -0.8
+FF shift hold                       -42.4            -23.5            -1.6
+=================================== ================ ================ =================
+
+The first column is the earlier top (balanced to the lane's tree views), read with the old
+script. With both halves read, hold out of the lanes passes in every mode, and the worst
+hold paths lie inside the top (``noc_rdata[156]`` into ``u_noc_read.beat_data[156]`` at
+-0.8 ps, ``noc_wready`` into ``u_noc_write.w_taken`` at -1.6 ps in shift). The worst setup
+paths are the ``sts_lane_busy[0]`` output (-27.9 ps) and, into the lanes, ``scan_in[15]``
+through ``u_lane3/input14332`` to a scan flop, a scan path timed in func mode (-4.4 ps). The
+top's register tree is still later with global-route parasitics (606.6 ps mean) than with
+the placement estimate that the tree stage balances against (551.2 ps). The lane's view
+has one table per output arc for early and late alike, and on the path above the top's
+session reads 7 ps more hold slack than flat timing does.
