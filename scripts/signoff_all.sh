@@ -23,13 +23,10 @@ verdict() {
   grep -o 'SIGNOFF [A-Z]*' "$1" | tail -n 1
 }
 
-# The two sign-off runs read different layouts and write different folders, so they run
-# side by side (about 10 GB for the lane's run); their lines are shown in this order.
-step lane_signoff signoff run signoff/lzc_lane.toml > $logs/lane_signoff.step &
-lane_run=$!
-step top_signoff signoff run signoff/lzc_top.toml > $logs/top_signoff.step
-wait $lane_run
-cat $logs/lane_signoff.step $logs/top_signoff.step
+# One sign-off run at a time: side by side, the two took more than the 47 GB of the build
+# machine and the kernel stopped both.
+step lane_signoff signoff run signoff/lzc_lane.toml
+step top_signoff signoff run signoff/lzc_top.toml
 step scan_lane python3 scripts/scan_sim.py lane build/flow/lzc_lane/6_final.v
 step scan_top python3 scripts/scan_sim.py top build/flow/lzc_top/6_final.v build/flow/lzc_lane/6_final.v
 step xcheck tests/xcheck.sh
