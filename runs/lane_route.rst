@@ -126,3 +126,16 @@ misses in ``tb/pending``, ended::
     SIGNOFF OPEN lzc_lane (not signed off): 23 passed; open: mutants, rtl, slack, electrical
 
 and wrote ``runs/signoff.csv``; its output is in ``runs/lane_signoff.txt``.
+
+A later ``rtl`` check alone (``--only rtl``, clean checkout of 0ed9f63, same databases) gave the
+same counts. Its list of unproved points (``points.txt``) shows where the unmatched
+registers lie: 1,622 RTL registers of arrays and wide words (``u_copy_executor.lay_data``
+192, ``u_compress_engine.word_queue`` 192, ``u_boundary_decoder.window`` 128,
+``group_next`` 110, ``entry_cursor`` 100 and smaller groups) have no register of their name
+in the netlist, whose 2,966 unnamed flops (``_142831_`` and on) stand for them. The 48
+differing registers (``older_bytes`` 16, ``expand_pb_write_data`` 8, ``source_reach`` 6,
+``one_term`` 5 and a few more) are fed by such registers, so they are compared from start
+states that don't correspond, which is probably why they differ; that has not been shown.
+The top's ``rtl`` check, whose registers keep their names, passes. The synthesis script
+already renames flops after their wires before mapping, so the names are lost at a later
+step; finding it and rebuilding the lane is left for the next pass.

@@ -6,9 +6,10 @@ later stages with 4 to 10 threads, as each record says. Setup slack is at the sl
 with 5% derates and 27 ps of setup uncertainty, with placement parasitics up to the clock
 tree and global-route parasitics after it. Hold is at the slow corner up to placement and
 at the fast corner from the clock tree on. Overflow is the global placer's final weighted
-routing congestion at placement and the global router's overflow after it. No run has
-finished detailed routing, so no DRC figure exists yet, and the placement checks of the
-flow (``check_placement``, ``check_macros``) and the floorplan check stand in for it. Area
+routing congestion at placement and the global router's overflow after it. After
+detailed routing, checks gives the router's and the antenna checker's violations, and WNS
+and hold come from the final stage's extracted parasitics. Before it, the placement checks
+of the flow (``check_placement``, ``check_macros``) and the floorplan check stand in. Area
 is the standard-cell area after the scan swap, taps excluded. At global placement it is
 the floorplan's figure, and after detailed placement that of the placed netlist. The
 netlist column names the commit of the flow that made the run.
@@ -61,4 +62,7 @@ lzc_top     289740f       detail place +1.8       0           +11.2      n/a    
 lzc_top     289740f       clock tree   +1.4       0           -32.5      n/a        see record   not read   top_route.rst
 lzc_top     289740f       global route -3.5       -0.003      +10.0      0          72 slew      not read   top_route.rst
 lzc_lane    5bf1e85       final        -18.6      -0.062      +4.5       n/a        see record   not read   lane_route.rst
+lzc_top     9abc02c       clock tree   +0.04      0           -32.5      n/a        see record   not read   top_route.rst
+lzc_top     9abc02c       global route -4.65      -0.009      +9.4       0          72 slew      not read   top_route.rst
+lzc_top     9abc02c       final        +30.1      0           -8.0       n/a        0 DRC, 0 ant not read   top_route.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -205,3 +205,60 @@ top's register tree is still later with global-route parasitics (606.6 ps mean) 
 the placement estimate that the tree stage balances against (551.2 ps). The lane's view
 has one table per output arc for early and late alike, and on the path above the top's
 session reads 7 ps more hold slack than flat timing does.
+
+Detailed routing, final stage and GDS of the frozen top
+-------------------------------------------------------
+
+The globally routed database above was routed in detail alone with 14 threads (flow of
+9abc02c). The router needed seven passes and 2 h 28 min, with a peak of 24.2 GB, and no
+antenna repair was needed::
+
+    pass 0   18,672 violations      pass 4   10
+    pass 1    2,259                 pass 5    8
+    pass 2    1,344                 pass 6    8
+    pass 3       41                 pass 7    0 (stubborn tiles)
+    [INFO ANT-0002] Found 0 net violations.
+
+The final stage (fill, extraction, timing with the SDC read after the SPEF) and the GDS
+followed (35 minutes together)::
+
+    worst slack max 30.10
+    tns max 0.00
+    worst slack min -8.01
+    tns min -49.70
+
+Setup at SS came out 35 ps better than at global routing, and the three status outputs now
+meet it. Hold at FF misses by up to 8.0 ps on paths from ``access_wdata`` (``clk_cfg``) into
+``u_regfile.desc_new`` (``clk_core``), a crossing between the two related clocks whose trees
+the tree stage balanced with placement parasitics. 76 pins stand over the 320 ps slew limit
+at SS with extracted parasitics: 16 outputs of buffers that the placement-stage repair put
+in (``place8209`` at 431 ps the worst), 49 pins of synthesised gates, 8 of the
+``g_path[0].u_gearbox_out`` word registers and 3 others. The global-route repair saw none of
+them with its estimate. Both need an ECO on the routed
+database, which costs a full detailed route on this router (``lane_route.rst``).
+
+The layout picture is ``lzc_top_routed.png`` (``scripts/gds_picture.py`` with M8 and M9 left
+out): the four lanes along the south edge, the staging SRAMs and the top's logic north of
+them.
+
+Whole sign-off run of the top
+-----------------------------
+
+``signoff run signoff/lzc_top.toml --record`` on the routed top (clean checkout of 0ed9f63,
+beside the end of the flat timing and a lane ``rtl`` check) is excerpted in
+``top_signoff.txt``. It confirms the hold and slew misses above (-8.0 ps on the same 14
+endpoints, 74 slew pins at SS against the flow's 76), and found three more:
+
+- ``macros``: the top was placed and routed against the placed lane's abstract, whose
+  obstructions on M1 to M6 and the threshold-voltage layers start at y = 0.517 um, while
+  the routed lane's start at 0.175 um. Every other shape and pin agrees. The top's flow
+  reads ``views_place/lzc_lane.lef`` at every stage (``MACRO_LEFS``); the next build of the
+  top must read the routed abstract, which reruns the top from its floorplan.
+- ``clocks``: 3 of the 704 port registers sit up to 59 ps from the mean clock arrival at
+  SS (``u_noc_read.beat_data[211]``), over the 45.5 ps bar, in the 124 ps spread of the top's
+  register tree, and two clock pins of ``u_noc_write.crossing_q`` reach 77 ps of clock slew
+  at TT (bar 60 ps).
+
+All five stand in ``tb/pending`` now; the run itself was made before the last three rows were
+written, so its verdict will be FAIL. It was still in its DRC, LVS and routing checks when
+this record was written.

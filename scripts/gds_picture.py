@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """PNG of a GDS: the ASAP7 metal layers M1 to M9 in KLayout's default colours.
 
-usage: gds_picture.py LAYOUT.gds OUT.png WIDTH_PIXELS [TOP_CELL]
+usage: gds_picture.py LAYOUT.gds OUT.png WIDTH_PIXELS [TOP_CELL [M7]]
 """
 
 import sys
@@ -16,6 +16,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds, True)
 view.max_hier()
 if top:
@@ -24,7 +25,10 @@ if top:
 view.add_missing_layers()
 
 # metals only (GDS layers 19, 20, 30 to 90), so wells and implants don't cover the routing
+# With a fifth argument of M7, the power straps on M8 and M9 are left out too.
 metals = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+if len(sys.argv) > 5 and sys.argv[5] == "M7":
+    metals -= {80, 90}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()

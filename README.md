@@ -7,21 +7,26 @@ level, `lzc_top`, which holds four copies of a hardened lane partition, `lzc_lan
 lanes. Each lane compresses or expands one page at a time with ten 128x64 register-file
 macros. Software queues descriptors and collects completions over a 32-bit AXI4-Lite port.
 
-![lzc_lane after routing](runs/lzc_lane_routed.png)
+![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_lane` (M1 to M6, from its GDS, flow of 5bf1e85,
-`runs/lane_route.rst`): the ten register-file macros (four in each column along the west and
-east edges, and the two hash-table banks at the south edge), and the pins on the north edge. The
-placed top is pictured in `runs/lzc_top_placed.png`.
+The picture shows the routed `lzc_top` (M1 to M7 from its GDS, with the M8 and M9 power
+straps left out, flow of 9abc02c, `runs/top_route.rst`): the four lanes along the south edge,
+the four staging SRAMs and the top's logic north of them. The routed lane is pictured in
+`runs/lzc_lane_routed.png`.
 
-**Status: not signed off.** The lane is routed, filled, extracted and streamed to GDS,
-and whole `signoff run`s of it end SIGNOFF OPEN: 23 checks pass (DRC, LVS, routing, IR
-drop and equivalence among them), and setup, slew, the `rtl` check and mutants stand open
-in `tb/pending` (`runs/lane_signoff.txt`, recorded in `runs/signoff.csv`). The top has no routed database in
-this pass: the top built from the RTL before the freeze was routed globally and its detailed
-routing was stopped, and the frozen RTL's top reached global routing at -3.5 ps of setup and
-+10.0 ps of hold. RTL freeze is declared below. Each figure below names the commit or run that
-made it.
+**Status: not signed off.** Both levels are routed, filled, extracted and streamed to GDS,
+and `make signoff` on a clean checkout of eab5acb found every stage up to date and ran the
+project's own checks (`runs/make_signoff.rst`). The lane's whole `signoff run` ends SIGNOFF
+OPEN: 23 checks pass, and setup (-18.6 ps), slew, the `rtl` check and mutants stand open in
+`tb/pending` (`runs/lane_signoff.txt`). The top's first whole `signoff run` had reported 27
+of its 34 checks when this was written: 19 pass, among them equivalence, the `rtl` check,
+the bench on both netlists, crossings, power and IR drop; hold (-8.0 ps), slew and mutants
+are listed misses, and the lane abstract that the top was routed with (`macros`) and clock
+port skew and slew (`clocks`) failed and are now listed too, so its verdict will be FAIL.
+Its DRC, LVS and routing checks were still running (`runs/top_signoff.txt`). Most misses of
+both levels need an ECO with a full detailed route, and the abstract miss a new build of the
+top; neither fitted in this pass. RTL freeze is declared below. Each figure below names the
+commit or run that made it.
 
 ## RTL freeze
 
@@ -57,89 +62,94 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | mutants caught, all modules | 26 of 30 | top 24, lane 25 | `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
 | cells a lane | about 26,000 (estimate) | 77,411 after synthesis, 76,485 standard cells routed | `runs/lane_route.rst` |
-| top's own cells | about 16,000 (estimate) | 39,039 after synthesis (frozen RTL) | `runs/top_route.rst` |
-| lane outline and utilisation | 1:2, 50% at the start | 111.3 x 221.7 um (1:2), 49.9% | `runs/outline.rst` |
-| top outline and utilisation | 1:1 to 1.2:1, 54% at the start | 497.3 x 437.7 um (1.14:1), 54.0% | `runs/outline.rst` |
+| top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 56,182 standard cells routed | `runs/top_route.rst`, `runs/make_signoff.rst` |
+| lane outline and utilisation | 1:2, 50% at the start | 111.3 x 221.7 um (1:2), 53.1% routed | `runs/outline.rst`, `runs/make_signoff.rst` |
+| top outline and utilisation | 1:1 to 1.2:1, 54% at the start | 497.3 x 437.7 um (1.14:1), 55.0% routed | `runs/outline.rst`, `runs/make_signoff.rst` |
 | lane timing, routed and extracted | setup and hold met | -18.6 ps setup (7 endpoints of the boundary decoder's pointer loop), +4.5 ps hold, 29 pins over the FF slew limit | `runs/lane_route.rst` |
-| lane routing | no DRC or antenna violation | 0 router violations, 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
+| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; `rtl`, `slack` (setup), `electrical` (slew) and `mutants` open | `runs/lane_signoff.txt` |
-| top timing, placed (frozen RTL, ideal clocks) | WNS within 5% of 909 ps (-45 ps) | +1.8 ps setup, +11.2 ps hold | `runs/top_route.rst` |
-| top timing after its tree (frozen RTL) | setup and hold met | +1.4 ps setup, -32.5 ps hold (12,839 hold buffers) | `runs/top_route.rst` |
-| top timing after global routing (frozen RTL) | setup and hold met | -3.5 ps setup (1 endpoint), +10.0 ps hold, no overflow, 72 scan-enable pins over the slew limit | `runs/top_route.rst` |
-| top routing, GDS, sign-off | as specified | not reached: the detailed routing of the pre-freeze top was stopped | `runs/top_route.rst` |
-| lane clock insertion | stated, balanced at the top | 330.0 ps mean at SS in the lane's own session (9,007 flops within 31.0 ps); lanes' registers 66 to 90 ps ahead of the top's in flat timing | `scripts/check_targets.sh`, flat timing (below) |
-| SLVT share of cells | at most 32% | lane 0.7% (routed), top 0.6% (frozen RTL, globally routed) | `scripts/check_targets.sh` |
-| channels between lanes | at most 10 um | 9.74 to 9.79 um | `scripts/check_targets.sh` on the placed top |
+| top timing, routed and extracted | setup and hold met | +30.1 ps setup, -8.0 ps hold (14 endpoints from `clk_cfg` into `clk_core`), 74 pins over the SS slew limit | `runs/top_route.rst` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 2 h 28 min at 14 threads) | `runs/top_route.rst` |
+| top sign-off | SIGNOFF PASS | first whole run, 27 of 34 checks reported: 19 pass; `slack` (hold), `electrical` (slew) and `mutants` open; `macros` (the lane abstract used) and `clocks` (port skew, clock slew) failed and are now listed; DRC, LVS and routing still running | `runs/top_signoff.txt` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival within -2.6 to +9.0 ps (SS) and -7.4 to +10.0 ps (FF) of the top's in flat timing; lane insertion 318.4 to 349.4 ps at SS | `runs/make_signoff.rst` |
+| SLVT share of cells | at most 32% | lane 0.7%, top 0.6% (routed) | `scripts/check_targets.sh`, `runs/make_signoff.rst` |
+| channels between lanes | at most 10 um | 9.74 to 9.79 um | `scripts/check_targets.sh`, `runs/make_signoff.rst` |
 
-## Own checks of this pass
+## Own checks
 
-The checks that `signoff` does not make ran on the routed lane (flow of 5bf1e85) and on
-the frozen top's globally routed database in `build/flow_frozen` (flow of 289740f), since
-no routed top exists yet.
+`make signoff` ran the checks that `signoff` does not make on the routed databases of both
+levels (lane flow of 5bf1e85, top flow of 9abc02c, `runs/make_signoff.rst`).
 
-| check | result | run |
-|---|---|---|
-| scan shift simulation, lane | 4 of 4 chains pass (2,251 to 2,252 flops a chain) on the routed netlist | `scripts/scan_sim.py lane build/flow/lzc_lane/6_final.v` |
-| scan shift simulation, top | 24 of 24 chains pass on the frozen top's global-route netlist with the routed lanes | `scripts/scan_sim.py top` |
-| four-state reset check | pass, in CI on 2ea7824 and later | `tests/xcheck.sh` |
-| target checks, lane | 5 of 5 pass: 53.1% utilisation, 0.500 aspect, 0.7% SLVT, pin sides and order | `scripts/check_targets.sh lzc_lane` |
-| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.74 to 9.79 um, 0.6% SLVT, pin sides and order | `scripts/check_targets.sh -e lzc_top build/flow_frozen/lzc_top/5_1_grt.odb` |
-| flat timing, SS func | setup -55.5 ps (`sts_lane_busy` outputs), hold at SS -46.7 ps out of the lanes; into the lanes +52.0 ps setup, +69.9 ps hold | `scripts/flat_timing.sh` |
-| flat timing, SS shift | setup met, hold -10.3 ps; 10,527 register clock pins behind clock gates untimed (see Open items) | `scripts/flat_timing.sh` |
-| flat timing, FF func | setup +70.9 ps, hold -49.1 ps (TNS -9.8 ns) out of the lanes; into the lanes +31.6 ps hold | `scripts/flat_timing.sh` |
-| flat timing, FF shift | setup met, hold -42.4 ps out of the lanes | `scripts/flat_timing.sh` |
+| check | result |
+|---|---|
+| scan shift simulation, lane | 4 of 4 chains pass (2,251 to 2,252 flops a chain) on the routed netlist |
+| scan shift simulation, top | 24 of 24 chains pass on the routed top with the routed lanes |
+| four-state reset check | pass |
+| target checks, lane | 5 of 5 pass: 53.1% utilisation, 0.500 aspect, 0.7% SLVT, pin sides and order |
+| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.74 to 9.79 um, 0.6% SLVT, pin sides and order |
+| flat timing, SS func | setup -18.6 ps (the lanes' boundary decoder loop), hold +13.0 ps; into and out of the lanes +74.6 and +145.8 ps setup, +52.0 and +68.5 ps hold |
+| flat timing, SS shift | setup met, hold +24.4 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +182.0 ps, hold -8.0 ps (the top's `clk_cfg` to `clk_core` paths); into and out of the lanes +11.8 and +28.4 ps hold |
+| flat timing, FF shift | setup met, hold -8.0 ps (same paths) |
 
-Flat timing read the frozen top's netlist with parasitics that the flow estimated from
-its global routes, and the lanes' routed netlists with their extracted SPEF. The lanes'
-registers sit 66 to 90 ps ahead of the top's, because the top's tree was balanced to the
-lane's views after its tree (321.6 ps of insertion) instead of the routed lane's. So paths
-out of the lanes miss hold, and the next top tree must be balanced to the routed lane's
-views. The target check of the top printed the lanes' pins at about 2,630 ps on that
-database, against 261 to 285 ps read with global-route parasitics in the flow; it prints
-the lane balance as a figure and does not judge it, so it passed. That is a weakness of
-the check, not yet mended.
+Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
+edge gets both halves of its parasitics, the top's read first, and the run fails if a
+driver with loads is left without parasitics or reaches only part of them. Before that
+order was fixed, the check gave those nets only the lane's half and read up to 33 ps too
+little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top not routed in this pass.** The top built from the RTL before the freeze was routed
-  globally (-178.9 ps setup) and its detailed routing was stopped in its second pass,
-  after 2 h 7 min for the first with 17,501 violations at 4 threads, when it could not end
-  in the session (`runs/top_route.rst`). The frozen RTL's top was placed, given its tree and
-  routed globally (-3.5 ps setup, +10.0 ps hold). So this pass has no routed top, no top GDS and no
-  `signoff run` of the top; flat timing and the top's scan shift simulation ran on the
-  frozen top's globally routed netlist, with estimated parasitics for the top.
-- **`make signoff` end to end.** Each stage ran from `make` in this checkout, but no run
-  of `make signoff` from a clean checkout to both GDS has been made.
+- **Top timing and slew.** After routing, 14 endpoints from `access_wdata` (`clk_cfg`) into
+  `u_regfile.desc_new` (`clk_core`) miss hold by up to 8.0 ps at FF, because the `clk_cfg`
+  registers sit 42 ps ahead of the `clk_core` mean after extraction, and 74 pins stand over
+  the 320 ps slew limit at SS (16 of them placement repair buffers, 431 ps the worst), which
+  the global-route repair did not see with its estimate. Both are listed in `tb/pending`.
+- **Lane abstract at the top.** The top was placed and routed against the placed lane's
+  abstract, whose obstructions start 0.34 um above the routed lane's, and sign-off's
+  `macros` check fails on it. The top's flow reads `views_place/lzc_lane.lef` at every stage;
+  the next top build must read the routed abstract, from the floorplan on.
+- **Top clocks.** 3 of 704 port registers sit up to 59 ps from the clock's mean arrival
+  (bar 45.5 ps), and two clock pins of `u_noc_write.crossing_q` reach 77 ps of clock slew at
+  TT (bar 60 ps). Both stand in `tb/pending`.
+- **ECO routing.** The ECO stage's repair closed the lane (+0.2 ps setup, +10 ps hold, one
+  buffer for the far loads of the slow net), but its routing laid new wires over the
+  routed lane (2,961,660 violations). A probe showed that the detailed router lays every net
+  again from its guides in a new session, so an ECO needs every signal wire destroyed after
+  the incremental global route, at the cost of a full detailed route (1 h 48 min for the
+  lane, 2 h 28 min for the top). It is switched off (`ECO_REPAIR = 0`) until then
+  (`runs/lane_route.rst`).
 - **Lane timing and slew.** The routed lane misses setup by 18.6 ps on 7 endpoints of the
   boundary decoder's pointer loop, and 29 loads of one net reach 338 ps of slew at FF
-  (limit 320 ps). The ECO stage repaired both with extracted parasitics, but its
-  incremental detailed routing laid new wires over the routed lane (2,961,660 violations,
-  6,685 broken nets), so it is switched off (`ECO_REPAIR = 0`) until that is found
-  (`runs/lane_route.rst`). An ECO's routing also needs about 32 GB.
-- **Lane netlist against the RTL.** Sign-off's `rtl` check could not match 1,622 of the
-  routed lane's registers to RTL registers by name and found 48 whose next states differ
-  (`expand_pb_write_data[8]` to `[15]` among them), while the final netlist equals the
-  synthesised one and the bench passes on both netlists. The cause has not been analysed
-  (`runs/lane_route.rst`).
-- **Lane clock balance at the top.** The top's tree was balanced to the lane's views after
-  the lane's tree, and the routed lanes' registers sit 66 to 90 ps ahead of the top's in
-  flat timing, so paths out of the lanes miss hold by up to 49.1 ps at FF (see Own checks).
-- **Top hold and scan enable.** The frozen top's tree needed 12,839 hold buffers and left
-  -32.5 ps of hold after the tree stage, +10.0 ps after global routing. Its scan enable
-  tree is a constant net in func mode, which `repair_design` skips, so 72 scan-enable pins
-  stand over the 320 ps slew limit after global routing.
-- **Top tree depth.** The top's registers sit about 575 ps into the tree, to match the
-  lanes' pins plus their insertion, and a port path loses about 60 ps to OCV on it. The
-  tree and global-route stages still read the SDC before parasitics, so their port
-  budgets count from a register about 55 ps late; the final and ECO stages read it after
-  extraction (`runs/top_route.rst`).
+  (limit 320 ps). Both wait for the ECO.
+- **Lane netlist against the RTL.** Sign-off's `rtl` check finds registers whose next states
+  differ from the RTL (`expand_pb_write_data[8]` to `[15]` among them) and macro inputs that
+  differ, while the final netlist equals the synthesised one and the bench passes on both
+  netlists. 1,622 RTL registers of arrays and wide words have no register of their name in
+  the netlist, and the differing registers are fed by them, which probably explains the
+  differences but has not been shown; the top's `rtl` check passes (`runs/lane_route.rst`).
+- **`make signoff` from an empty build folder.** The clean checkout's `make signoff` took
+  every stage over by its content stamps. A rebuild from nothing would take about nine
+  hours and has not been made. The run's two sign-off runs were stopped by the kernel
+  when they ran side by side, so the script now runs them one after the other; the lane's
+  whole run of this database is the one in `runs/lane_signoff.txt`.
+- **Top tree depth and balance.** The top's registers sit about 530 ps into the tree after
+  extraction (467.8 to 591.6 ps, 123.8 ps of skew), and 12,863 hold buffers went in after
+  the tree. The tree stage balances with placement parasitics, which put the register tree
+  about 55 ps early against global-route parasitics. The tree and global-route stages still
+  read the SDC before parasitics, so their port budgets count from a register about 55 ps
+  late; the tree hook of the top, the final stage and the ECO stage read it again
+  afterwards (`runs/top_route.rst`).
+- **Lane views.** The lane's Liberty view has one table per output arc for early and late
+  alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
+  lanes than flat timing does (`runs/top_route.rst`).
 - **Mutants.** 24 of 30 at the top and 25 of 30 in the lane, against 26 needed; both rows
   stand in `tb/pending` (`runs/mutants.rst`).
 - **A crafted compress page takes 2,215 cycles.** In the crafted bench run, one page of
   the crafted set (tag 8, lane 3, run on 52daa7e's RTL) took 2,215 cycles, over the
-  2,200 of the specification. Every workload page meets the target. The cause has not been analysed, and the bench does not judge crafted pages
-  against the target.
+  2,200 of the specification. Every workload page meets the target. The cause has not
+  been analysed, and the bench does not judge crafted pages against the target.
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
   its outline is sized from the netlist at the specification's ratios instead of the
   plan's 78 x 156 um, and the top grows with it (`runs/outline.rst`).
@@ -151,6 +161,9 @@ the check, not yet mended.
 - **Shift-mode timing in the flow.** With `scan_en` held high, OpenSTA passes no rising
   edge through the kit's clock gate, so the flow and the flat timing script leave the
   registers behind each gate untimed in shift mode; sign-off times them.
+- **Target check.** It prints clock latency, skew and the lanes' balance as figures and
+  judges none of them, and its balance figure adds the lane's insertion from the lane's own
+  session, which puts the lanes about 30 ps later than flat timing does (`runs/make_signoff.rst`).
 - Not started: the late change (ECO) revision, whose rules stand in `doc/plan.rst`.
 
 ## Running it
@@ -162,7 +175,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the lane through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset check, each with its deliberate failure |
-| `make signoff` | both levels to GDS, `signoff run` on `lzc_lane` then `lzc_top`, the scan shift simulation, the four-state check, flat timing and the target checks (`scripts/signoff_all.sh`) |
+| `make signoff` | both levels to GDS, `signoff run` on `lzc_lane` then `lzc_top` (one after the other, about 10 and 15 GB), the scan shift simulation, the four-state check, flat timing and the target checks (`scripts/signoff_all.sh`) |
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
