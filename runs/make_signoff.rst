@@ -37,7 +37,7 @@ stopped both (9.2 and 14.7 GB each, with the flat timing's sessions beside them)
 either wrote a verdict. Up to then the top's run had failed ``slack`` and ``electrical``
 and passed the other eleven checks it had reached, and the lane's had passed all nine it
 had reached. The script now runs them one after the other (0ed9f63), and the top's whole
-run was made again on its own (below).
+run was started again on its own (``top_route.rst``, ``top_signoff.txt``).
 
 The scan shift simulation passed every chain: 4 of 4 in the lane (2,251 to 2,252 flops a
 chain) and 24 of 24 in the top with the lanes' netlists (1,745 flops in each of the top's

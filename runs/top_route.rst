@@ -260,5 +260,6 @@ endpoints, 74 slew pins at SS against the flow's 76), and found three more:
   at TT (bar 60 ps).
 
 All five stand in ``tb/pending`` now; the run itself was made before the last three rows were
-written, so its verdict will be FAIL. It was still in its DRC, LVS and routing checks when
-this record was written.
+written, so its verdict will be FAIL. LVS and the routing check passed; the DRC, which the
+command runs in 440 windows of the top's GDS, had checked 72 of them when this record was
+written, about 25 minutes in beside a CI run.
