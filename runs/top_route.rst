@@ -259,7 +259,15 @@ endpoints, 74 slew pins at SS against the flow's 76), and found three more:
   register tree, and two clock pins of ``u_noc_write.crossing_q`` reach 77 ps of clock slew
   at TT (bar 60 ps).
 
-All five stand in ``tb/pending`` now; the run itself was made before the last three rows were
-written, so its verdict will be FAIL. LVS and the routing check passed; the DRC, which the
-command runs in 440 windows of the top's GDS, had checked 72 of them when this record was
-written, about 25 minutes in beside a CI run.
+All five stand in ``tb/pending`` now. The run ended::
+
+    PASS  drc          3 of 3 items passed, 6612 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lzc_lane: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL lzc_top (not signed off): 23 passed; failed: macros, clocks, levels; open: mutants, slack, electrical
+
+DRC (440 windows of the top's GDS, 1 h 50 min, 25 minutes of it beside a CI run), LVS and
+the routing check passed. ``levels`` reads the lane's own sign-off report, which the lane's
+run in ``make signoff`` had emptied before the kernel stopped it; with the lane's run OPEN it
+can at best leave the top open. A new whole run of the lane was started after this one,
+and the top's verdict stands until a run of the top follows it.
