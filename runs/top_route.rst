@@ -269,5 +269,10 @@ All five stand in ``tb/pending`` now. The run ended::
 DRC (440 windows of the top's GDS, 1 h 50 min, 25 minutes of it beside a CI run), LVS and
 the routing check passed. ``levels`` reads the lane's own sign-off report, which the lane's
 run in ``make signoff`` had emptied before the kernel stopped it; with the lane's run OPEN it
-can at best leave the top open. A new whole run of the lane was started after this one,
-and the top's verdict stands until a run of the top follows it.
+can at best leave the top open. A new whole run of the lane followed (SIGNOFF OPEN, 24
+passed, ``lane_signoff.txt``), after which ``--only levels`` on the top reads::
+
+    OPEN  levels       0 of 1 items passed, 16 s
+            fail lzc_lane: build/signoff/lzc_lane/report.json says OPEN [open: listed at the block's level]
+
+The top's whole-run verdict stands until another whole run of the top.

@@ -17,16 +17,17 @@ the four staging SRAMs and the top's logic north of them. The routed lane is pic
 **Status: not signed off.** Both levels are routed, filled, extracted and streamed to GDS,
 and `make signoff` on a clean checkout of eab5acb found every stage up to date and ran the
 project's own checks (`runs/make_signoff.rst`). The lane's whole `signoff run` ends SIGNOFF
-OPEN: 23 checks pass, and setup (-18.6 ps), slew, the `rtl` check and mutants stand open in
+OPEN: 24 checks pass, and setup (-18.6 ps), slew, the `rtl` check and mutants stand open in
 `tb/pending` (`runs/lane_signoff.txt`). The top's first whole `signoff run` ended SIGNOFF
 FAIL with 23 checks passed, among them DRC, LVS, routing, equivalence, the `rtl` check, the
 bench on both netlists, crossings, power and IR drop. Hold (-8.0 ps), slew and mutants are
 listed misses. The lane abstract that the top was routed with (`macros`) and clock port skew
 and slew (`clocks`) failed and have been listed since, and `levels` failed because the
-lane's own run report had been lost to a stopped run (`runs/top_signoff.txt`). Most misses
-of both levels need an ECO with a full detailed route, and the abstract miss a new build of
-the top; neither fitted in this pass. RTL freeze is declared below. Each figure below names
-the commit or run that made it.
+lane's own run report had been lost to a stopped run. After a new whole run of the lane,
+`levels` alone reads OPEN (`runs/top_signoff.txt`, `runs/top_route.rst`). Most misses of
+both levels need an ECO with a full detailed route, and the abstract miss a new build of the
+top; neither fitted in this pass. RTL freeze is declared below. Each figure below names the
+commit or run that made it.
 
 ## RTL freeze
 
@@ -68,7 +69,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | -18.6 ps setup (7 endpoints of the boundary decoder's pointer loop), +4.5 ps hold, 29 pins over the FF slew limit | `runs/lane_route.rst` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; `rtl`, `slack` (setup), `electrical` (slew) and `mutants` open | `runs/lane_signoff.txt` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; `rtl`, `slack` (setup), `electrical` (slew) and `mutants` open | `runs/lane_signoff.txt` |
 | top timing, routed and extracted | setup and hold met | +30.1 ps setup, -8.0 ps hold (14 endpoints from `clk_cfg` into `clk_core`), 74 pins over the SS slew limit | `runs/top_route.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 2 h 28 min at 14 threads); sign-off's DRC, LVS and routing checks pass | `runs/top_route.rst` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS and routing among them); `slack` (hold), `electrical` (slew) and `mutants` open; `macros` (the lane abstract used), `clocks` (port skew, clock slew) and `levels` (no lane report) failed | `runs/top_signoff.txt` |
@@ -114,9 +115,9 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   (bar 45.5 ps), and two clock pins of `u_noc_write.crossing_q` reach 77 ps of clock slew at
   TT (bar 60 ps). Both stand in `tb/pending`.
 - **Top `levels` check.** It needs the lane's own sign-off report on the same GDS, which the
-  stopped run in `make signoff` had emptied. A new whole run of the lane was started after
-  the top's, and the top needs a whole run after it; while the lane stays OPEN the top can
-  at best be OPEN.
+  stopped run in `make signoff` had emptied. The lane's new whole run ends OPEN, and with it
+  `levels` alone (`--only levels`) reads OPEN at the top. No whole run of the top has been
+  made since.
 - **ECO routing.** The ECO stage's repair closed the lane (+0.2 ps setup, +10 ps hold, one
   buffer for the far loads of the slow net), but its routing laid new wires over the
   routed lane (2,961,660 violations). A probe showed that the detailed router lays every net
