@@ -20,9 +20,9 @@ top-%:
 do-top-%:
 	$(BLOCK_MAKE) DESIGN=lzc_top do-$*
 
-# The top is placed against the placed lane's views, takes the routed lane's views from
-# its own tree on, and needs the routed lane's layout for its GDS.
-top-floorplan top-place_gp top-place_repair top-place: lane-views_place
+# The top is placed against the placed lane's timing views and the routed lane's abstract,
+# takes the routed lane's timing views from its own tree on, and needs the routed lane's layout for its GDS.
+top-floorplan top-place_gp top-place_repair top-place: lane-views_place lane-views
 top-cts top-grt top-route top-eco top-final: lane-views
 top-gds top-views: lane-views lane-gds
 

@@ -1,9 +1,9 @@
 # lzc_top
 
 DESIGN := lzc_top
-# The top is placed against the placed lane's views, and from the clock tree on it reads
-# the routed lane's views, whose clock insertion the top's tree allows for. A top balanced
-# to the views after the lane's tree (22 ps more insertion at SS than routed) missed hold
+# The top is placed against the placed lane's timing views (no lane clock insertion, as the
+# top's clocks are still ideal), and from the clock tree on it reads the routed lane's
+# views, whose clock insertion the top's tree allows for. A top balanced to the views after the lane's tree (22 ps more insertion at SS than routed) missed hold
 # out of the lanes by 49 ps at FF in flat timing (runs/runs.rst). Sign-off reads the same
 # routed views.
 VIEW_SET ?= place
@@ -27,7 +27,10 @@ FINAL_MACRO_LIBS := $(foreach corner,slow typical fast,$(LANE_VIEWS_cts)/lzc_lan
 # floorplan
 # scripts/outline.py sizes the core for the utilisation at 1.1:1 (width to height). When
 # the row of lanes needs more width, the core is made wider and lower, down to 1.2:1.
-MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS_place)/lzc_lane.lef
+# The lane's abstract is the routed lane's from the floorplan on: sign-off holds the top to
+# the LEF that its layout was made with, and the placed lane's obstructions start 0.34 um
+# higher (runs/top_route.rst). Its pins are the same.
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS_cts)/lzc_lane.lef
 MACRO_GDS := $(BUILD_DIR)/lzc_lane/6_final.gds
 CORE_UTILISATION := 54
 CORE_ASPECT := 0.909

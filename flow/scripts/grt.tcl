@@ -13,8 +13,18 @@ puts "after global route"
 report_worst_slack -max
 report_worst_slack -min
 
+# A level's own clock corrections with global-route parasitics (lzc_top: grt_hook.tcl)
+if {[file exists $::env(BLOCK_FLOW_DIR)/grt_hook.tcl]} {
+  source $::env(BLOCK_FLOW_DIR)/grt_hook.tcl
+  after_global_route
+}
+
 # electrical repair
-repair_design
+# Extraction can read more slew than global-route parasitics do, so a level's hook may
+# set a margin (in percent) in ::grt_slew_margin and ::grt_cap_margin.
+set slew_margin [expr {[info exists ::grt_slew_margin] ? $::grt_slew_margin : 0}]
+set cap_margin [expr {[info exists ::grt_cap_margin] ? $::grt_cap_margin : 0}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
