@@ -3,9 +3,9 @@
 DESIGN := lzc_top
 # The top is placed against the placed lane's timing views (no lane clock insertion, as the
 # top's clocks are still ideal), and from the clock tree on it reads the routed lane's
-# views, whose clock insertion the top's tree allows for. A top balanced to the views after the lane's tree (22 ps more insertion at SS than routed) missed hold
-# out of the lanes by 49 ps at FF in flat timing (runs/runs.rst). Sign-off reads the same
-# routed views.
+# views, whose clock insertion the top's tree allows for. A top balanced to the views
+# after the lane's tree (22 ps more insertion at SS than routed) missed hold out of the
+# lanes by 49 ps at FF in flat timing (runs/runs.rst). Sign-off reads the same routed views.
 VIEW_SET ?= place
 LANE_VIEWS_place := $(BUILD_DIR)/lzc_lane/views_place
 LANE_VIEWS_cts := $(BUILD_DIR)/lzc_lane/views
