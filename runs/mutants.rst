@@ -144,3 +144,45 @@ Frozen RTL
 The CI run on a clean clone of 2ea7824, whose NoC engines register every NoC input,
 drew the same mutants and left the same survivors: 24 of 30 and 16 of 20 at the top,
 25 of 30 and 18 of 20 in the lane (``build/signoff-ci-top`` and ``build/signoff-ci-lane``).
+
+Paced expand streams
+--------------------
+
+The two ``lzc_boundary_decoder`` survivors of the lane turned out to cost cycles only.
+With the ``one_ready`` address bit 4 inverted, the entry for buffer byte 13 never reads
+ready, so a literal opcode that forms a group of its own there waits one or two cycles and
+then issues. With the ``two_ready`` address bit 1 inverted, a pair of opcodes that starts at
+byte 9 is split in two when the buffer did not shift in the cycle before. Output bytes,
+status and length stay right, and the existing streams never let the decoder set the pace.
+
+The crafted run therefore has eight more expand pages (tags 33 to 40), each held to the
+580-cycle target. They are built from 8-byte records that each write 24 bytes, exactly
+three cycles of output, and need three decoder steps each. Every opcode writes at least
+4 bytes. One kind puts an ``E5`` literal run at byte 5 of an input word after a pair of
+``sml_m`` matches, the other a pair of ``sml_m`` matches from byte 1 after an ``E4`` run.
+Both kinds run on all four lanes, and the expected pages come from the bench's own stream
+builder.
+
+=================================== ====================== ============ =============
+run                                 paced pages (cycles)   mutant 18    mutant 20
+=================================== ====================== ============ =============
+frozen RTL                          530, pass              692, fails   693, fails
+=================================== ====================== ============ =============
+
+Those figures come from bench runs on scratch copies of the RTL, each with one of the
+changes. Sign-off then ran on the committed RTL with the new bench::
+
+    signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out build/mut-helper-lane
+    signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out build/mut-helper-top
+
+The lane now catches 27 of 30 (4 others proved equal) and 18 of 20 in control logic, so
+its row in ``tb/pending`` is gone. The top still catches 24 of 30 and 16 of 20, and its
+bench passes all runs with the new pages. The crafted run takes 18 us of simulated time
+instead of 15 (1.6 s on one core).
+
+These pages also show a limit of the plan's throughput rule. The same records cut to
+20 bytes (a literal run of 4 or 5 bytes and matches of 7 to 10) took 629 cycles on the
+frozen RTL, although every opcode writes at least 4 bytes. The plan holds such pages to
+8 bytes a cycle. Whether the project's own encoder ever writes that pattern has not been
+checked; its workload pages stay under 564 cycles. Each kind runs at one byte position
+only, since the bench's memory window has no room for all eight.

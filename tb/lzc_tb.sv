@@ -1316,6 +1316,87 @@ module lzc_tb;
     repeat (7) put_byte(8'h00);
   endfunction
 
+  // Copy of length bytes at the given distance, into page_bytes
+  function automatic void copy_bytes(inout int out, input int distance, input int length);
+    for (int i = 0; i < length; i++) begin
+      page_bytes[out] = page_bytes[out - distance];
+      out++;
+    end
+  endfunction
+
+  function automatic void put_random_literals(inout int out, input int count);
+    for (int i = 0; i < count; i++) begin
+      page_bytes[out] = 8'(page_random());
+      put_byte(page_bytes[out]);
+      out++;
+    end
+  endfunction
+
+  // Paced streams of 8-byte records, each writing 24 bytes, three cycles of output. The boundary decoder needs
+  // three steps a record (two opcodes a step, and one more for the literal run), so a decoder that loses a cycle
+  // on every record misses the 580-cycle target. Every opcode writes at least 4 bytes, as this encoder's do, so
+  // the target applies.
+  // Kind 0 has E5 and 5 literals with the opcode at byte 5 of an input word, then sml_m of 9 and 10 bytes, so
+  // each literal opcode starts a group of its own right after a pair of matches. Kind 1 has sml_m of 7, 7 and 6
+  // bytes from byte 1, then E4 and 4 literals, so each pair of matches starts right after a literal run.
+  function automatic void make_paced_stream(input int kind, input int seed);
+    int out;
+
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    stream_length = 0;
+    out = 0;
+
+    // 100 literals, then sml_d of 4 bytes from 100 back sets the distance for every sml_m
+    put_byte(8'hE0);
+    put_byte(8'd84);
+    put_random_literals(out, 100);
+    put_byte(8'h08);
+    put_byte(8'd100);
+    copy_bytes(out, 100, 4);
+
+    // Record alignment
+    while (stream_length % 8 != (kind == 0 ? 5 : 1)) begin
+      put_byte(8'hF4);
+      copy_bytes(out, 100, 4);
+    end
+
+    while (out + 24 < PAGE - 40) begin
+      if (kind == 0) begin
+        put_byte(8'hE5);
+        put_random_literals(out, 5);
+        put_byte(8'hF9);
+        copy_bytes(out, 100, 9);
+        put_byte(8'hFA);
+        copy_bytes(out, 100, 10);
+      end else begin
+        put_byte(8'hF7);
+        copy_bytes(out, 100, 7);
+        put_byte(8'hF7);
+        copy_bytes(out, 100, 7);
+        put_byte(8'hF6);
+        copy_bytes(out, 100, 6);
+        put_byte(8'hE4);
+        put_random_literals(out, 4);
+      end
+    end
+
+    // Matches up to the page end, then eos
+    while (out < PAGE) begin
+      int length;
+      length = PAGE - out > 271 ? 271 : PAGE - out;
+      if (length <= 15) begin
+        put_byte(8'hF0 | 8'(length));
+      end else begin
+        put_byte(8'hF0);
+        put_byte(8'(length - 16));
+      end
+      copy_bytes(out, 100, length);
+    end
+    put_byte(8'h06);
+    repeat (7) put_byte(8'h00);
+  endfunction
+
   // Crafted case. Sources and destinations are packed at 32-byte steps, so bursts meet 4 KB boundaries anywhere.
   // A group starts with flag bit 2, so its pages are pushed to idle lanes in quick succession and take lanes 0
   // to 3 in order.
@@ -1325,6 +1406,7 @@ module lzc_tb;
   localparam int ITEM_TAIL = 2;
   localparam int ITEM_MADE = 3;
   localparam int ITEM_BROKEN = 4;
+  localparam int ITEM_PACED = 5;
 
   int made_items = 0;
   longint made_bytes = 0;
@@ -1385,13 +1467,15 @@ module lzc_tb;
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
         if (item == ITEM_ENCODED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
       end
-      ITEM_MADE: begin
-        make_stream(seed);
+      ITEM_MADE, ITEM_PACED: begin
+        if (item == ITEM_PACED) make_paced_stream(kind, seed);
+        else make_stream(seed);
         length = stream_length;
         source = allocate(length);
         destination = allocate(PAGE);
         for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+        if (item == ITEM_PACED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
       end
       default: begin
         // An early undefined opcode, an early distance past the output, eos alone, and a stream cut in half
@@ -1463,6 +1547,10 @@ module lzc_tb;
     for (int k = 0; k < 4; k++) add_item(ITEM_MADE, 0, 51 + k, 0, k == 0);
     for (int k = 0; k < 4; k++) add_item(ITEM_BROKEN, k, 61 + k, 0, k == 0);
     for (int k = 0; k < 4; k++) add_item(ITEM_MADE, 0, 71 + k, 0, k == 0);
+
+    // Expand at the output rate: each paced stream on every lane
+    for (int k = 0; k < 4; k++) add_item(ITEM_PACED, 0, 91 + k, 0, k == 0);
+    for (int k = 0; k < 4; k++) add_item(ITEM_PACED, 1, 95 + k, 0, k == 0);
 
     parse_case();
   endtask
