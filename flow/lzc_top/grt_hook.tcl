@@ -28,10 +28,17 @@ set clock_slew_bar 65.0
 set cfg_offset 28.0
 set stronger {BUFx6f BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
 
-proc reroute_incremental {} {
+# edits go between these two, so that the router's journal sees every new or changed cell
+proc start_edits {} {
   global_route -start_incremental
+}
+
+# Edits through odb leave nets marked stale, which only a placement estimate clears,
+# and the repairs that follow stop on a stale net (EST-0104).
+proc end_edits {} {
   detailed_placement
   global_route -end_incremental
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
 }
 
@@ -119,11 +126,12 @@ proc balance_cfg {} {
     set add [expr {max(1, int(round(($target - $cfg) / $step)))}]
     set before $cfg
     set added $add
+    start_edits
     for {set i 0} {$i < $add} {incr i} {
       buffer_ahead $iterm clk_cfg_grt_delay_$count
       incr count
     }
-    reroute_incremental
+    end_edits
   }
   puts [format "clock: clk_cfg from %.1f to %.1f ps at SS for clk_core's %.1f plus %.1f, %d delay buffers" \
     $start [mean_clock_arrival clk_cfg slow] [mean_clock_arrival clk_core slow] $::cfg_offset $count]
@@ -131,10 +139,13 @@ proc balance_cfg {} {
 
 proc after_global_route {} {
   estimate_parasitics -global_routing
-  if {[strengthen_clock_buffers]} {
-    reroute_incremental
-    strengthen_clock_buffers
-    reroute_incremental
+  for {set round 0} {$round < 2} {incr round} {
+    start_edits
+    set changed [strengthen_clock_buffers]
+    end_edits
+    if {!$changed} {
+      break
+    }
   }
   balance_cfg
   puts [format "clock: after the hook clk_core mean %.1f ps, clk_cfg mean %.1f ps at SS" \
