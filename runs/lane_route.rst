@@ -139,3 +139,25 @@ states that don't correspond, which is probably why they differ; that has not be
 The top's ``rtl`` check, whose registers keep their names, passes. The synthesis script
 already renames flops after their wires before mapping, so the names are lost at a later
 step; finding it and rebuilding the lane is left for the next pass.
+
+Why the lane's ``rtl`` check fails
+----------------------------------
+
+The paragraph above is wrong about the names. The final netlist does hold registers of
+those names, but indexed differently. The RTL reading names an element of an unpacked
+array by entry and bit (``u_boundary_decoder.buffer[47][6]`` of ``logic [7:0] buffer [48]``),
+while synthesis had merged the array's entries into wide memory words before mapping them
+to flops, so the netlist holds ``u_boundary_decoder.buffer[0][100]`` and the like (word 0,
+bit 100). The whole lane run of 4896cb3 lists 1,612 RTL registers without a partner and
+2,966 netlist registers only in the netlist (720 of them ``buffer``, 240 each
+``one_size`` and ``two_size``, and smaller groups of other arrays). Other registers,
+``hold_data[0]`` for one, are in both lists although the netlist has
+``hold_data[0]$_DFF_P_``, probably because they are fed by the unmatched arrays.
+
+A small module with an array written four entries at a time reproduces the names in
+Yosys. ``synth`` widens the memory's ports (``memory_share``), and ``memory_map`` then
+names each flop by wide word and bit. Running ``proc`` and ``memory -nowiden`` before
+``synth`` keeps one word an entry and gives ``buffer[5][3]$_DFFE_PP_``, with the same
+number of flops and two more cells in that module. The change goes into
+``flow/scripts/synth.tcl`` with the next rebuild of both levels; the lane's ``rtl`` check
+stays in ``tb/pending`` until then.

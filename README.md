@@ -42,7 +42,7 @@ registers every NoC input before the NoC engines use it, as the plan's timing bu
 | compress, expand, 3-byte stream (cycles a page) | 2,164, 564, 701 | bench `+test=workload`, `+test=short_matches` |
 | coverage, top (lines, branches) | 99.60%, 98.56% | `runs/coverage.rst` |
 | coverage, lane (lines, branches) | 99.41%, 97.88% | `runs/coverage.rst` (lane RTL unchanged since 32b66c0) |
-| mutants, top and lane | 24 and 25 of 30, control 16 and 18 of 20 | CI on 2ea7824, `runs/mutants.rst` |
+| mutants, top and lane | 24 and 27 of 30, control 16 and 18 of 20 | `signoff run --only lock,design,bench,mutants` with the bench of 4896cb3, `runs/mutants.rst` |
 | top's cells and flops after synthesis | 39,039 and 12,322 | `runs/top_route.rst` |
 | lane's cells after synthesis | 77,411 | `runs/lane_clock_route.rst` |
 
@@ -60,7 +60,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 701 cycles | bench `+test=short_matches` |
 | bench runs | all pass | 12 of 12 | bench, CI on 2ea7824 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | top 24, lane 25 | `runs/mutants.rst` |
+| mutants caught, all modules | 26 of 30 | top 24, lane 27 | `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
 | cells a lane | about 26,000 (estimate) | 77,411 after synthesis, 76,485 standard cells routed | `runs/lane_route.rst` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 56,182 standard cells routed | `runs/top_route.rst`, `runs/make_signoff.rst` |
@@ -69,7 +69,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | -18.6 ps setup (7 endpoints of the boundary decoder's pointer loop), +4.5 ps hold, 29 pins over the FF slew limit | `runs/lane_route.rst` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 checks pass; `rtl`, `slack` (setup), `electrical` (slew) and `mutants` open | `runs/lane_signoff.txt` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; `rtl`, `slack` (setup) and `electrical` (slew) open | `runs/lane_signoff.txt` (bench of 4896cb3) |
 | top timing, routed and extracted | setup and hold met | +30.1 ps setup, -8.0 ps hold (14 endpoints from `clk_cfg` into `clk_core`), 74 pins over the SS slew limit | `runs/top_route.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 2 h 28 min at 14 threads); sign-off's DRC, LVS and routing checks pass | `runs/top_route.rst` |
 | top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS and routing among them); `slack` (hold), `electrical` (slew) and `mutants` open; `macros` (the lane abstract used), `clocks` (port skew, clock slew) and `levels` (no lane report) failed | `runs/top_signoff.txt` |
@@ -131,9 +131,12 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Lane netlist against the RTL.** Sign-off's `rtl` check finds registers whose next states
   differ from the RTL (`expand_pb_write_data[8]` to `[15]` among them) and macro inputs that
   differ, while the final netlist equals the synthesised one and the bench passes on both
-  netlists. 1,622 RTL registers of arrays and wide words have no register of their name in
-  the netlist, and the differing registers are fed by them, which probably explains the
-  differences but has not been shown; the top's `rtl` check passes (`runs/lane_route.rst`).
+  netlists. Synthesis merged the entries of unpacked arrays into wide memory words, so the
+  netlist names an array's flops by word and bit (`u_boundary_decoder.buffer[0][100]`) where
+  the RTL reading names them by entry and bit (`buffer[12][4]`), and 1,612 RTL registers
+  find no partner. `memory -nowiden` ahead of `synth` keeps the RTL's indexing in a small
+  reproduction; it goes into the synthesis script with the next rebuild of both levels
+  (`runs/lane_route.rst`). The top's `rtl` check passes.
 - **`make signoff` from an empty build folder.** The clean checkout's `make signoff` took
   every stage over by its content stamps. A rebuild from nothing would take about nine
   hours and has not been made. The run's two sign-off runs were stopped by the kernel
@@ -149,8 +152,15 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Lane views.** The lane's Liberty view has one table per output arc for early and late
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
   lanes than flat timing does (`runs/top_route.rst`).
-- **Mutants.** 24 of 30 at the top and 25 of 30 in the lane, against 26 needed; both rows
-  stand in `tb/pending` (`runs/mutants.rst`).
+- **Mutants.** The top catches 24 of 30 against 26 needed, and its row stands in
+  `tb/pending`. The lane catches 27 of 30 since the crafted run holds paced expand pages to
+  the 580-cycle target (`runs/mutants.rst`).
+- **Expand rate of some legal streams.** A probe page of 20-byte records (a literal run of
+  4 or 5 bytes and two matches of 7 to 10 bytes) took 629 cycles to expand, over the
+  580-cycle target, although every opcode writes at least 4 bytes, which the plan's
+  throughput rule holds to 8 bytes a cycle. Whether the project's encoder writes such
+  pages has not been checked; its workload pages take at most 564 cycles
+  (`runs/mutants.rst`).
 - **A crafted compress page takes 2,215 cycles.** In the crafted bench run, one page of
   the crafted set (tag 8, lane 3, run on 52daa7e's RTL) took 2,215 cycles, over the
   2,200 of the specification. Every workload page meets the target. The cause has not
