@@ -66,7 +66,7 @@ NoC write engine's crossing gate) and added no delay to ``clk_cfg``, which alrea
 figure (SS setup, FF hold)              routed top of 9abc02c    this build
 ======================================= ======================== ========================
 after the tree and its repair           +0.04 / -32.5 ps         +0.19 / -14.1 ps
-hold buffers at the tree stage          12,863                   4 (RSZ-0064)
+hold buffers, tree stage                12,863                   12,784
 after global routing, before repair     -55.3 / -43.4 ps         -61.6 / -25.9 ps
 after repair                            -4.65 / +9.43 ps         -16.3 / +6.7 ps
 hold buffers at global route            1,146                    867
