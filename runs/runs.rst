@@ -65,4 +65,8 @@ lzc_lane    5bf1e85       final        -18.6      -0.062      +4.5       n/a    
 lzc_top     9abc02c       clock tree   +0.04      0           -32.5      n/a        see record   not read   top_route.rst
 lzc_top     9abc02c       global route -4.65      -0.009      +9.4       0          72 slew      not read   top_route.rst
 lzc_top     9abc02c       final        +30.1      0           -8.0       n/a        0 DRC, 0 ant not read   top_route.rst
+lzc_top     32b6110       detail place +8.1       0           +11.2      n/a        see record   not read   top_rebuild.rst
+lzc_top     32b6110       clock tree   +0.19      0           -14.1      n/a        see record   not read   top_rebuild.rst
+lzc_top     32b6110       global route -16.3      -0.016      +6.7       0          13 slew      not read   top_rebuild.rst
+lzc_top     32b6110       final        +18.5      0           -19.2      n/a        0 DRC, 0 ant not read   top_rebuild.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

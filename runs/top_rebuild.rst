@@ -76,3 +76,89 @@ slew misses after repair                not kept                 13 (12 scan-ena
 
 The one setup miss is the ``sts_lane_busy[3]`` output, as before. Setup improved by
 35 ps from global route to extraction on the last routed top.
+
+Routing and the final database
+------------------------------
+
+Detailed routing (14 threads) took 1 h 44 min in 7 passes (18,023, 2,065, 1,062, 12, 4, 4
+and 0 violations) with a peak of 23.6 GB, against 2 h 28 min on the last routed top, and
+left no antenna violation. The final stage (fill, extraction at SS and FF) reported:
+
+======================================= ======================== ========================
+figure                                  routed top of 9abc02c    this build
+======================================= ======================== ========================
+setup, SS                               +30.1 ps                 +18.5 ps
+hold, worst corner                      -8.0 ps (FF)             -19.2 ps (SS)
+slew misses (final report)              74                       20
+hold buffers in the final netlist       about 14,000             13,651
+clk_core and clk_cfg means, SS          494.3 and 459.0 ps       556.3 and 544.5 ps
+======================================= ======================== ========================
+
+The last two rows of means come from sign-off's figures for the old top and from
+``scripts/check_targets.sh`` for this one (both extracted, late arrivals at SS).
+``clk_cfg`` now sits 12 ps ahead of ``clk_core`` instead of 35 ps, and the 14
+``access_wdata`` to ``desc_new`` hold misses are gone.
+
+The new hold misses are scan links. Every one starts at a register of the NoC write
+engine's crossing buffer (``u_noc_write.crossing_q``), whose clock comes through the
+engine's crossing gate, and ends at a ``u_gearbox_in.buffer_data`` register on the
+register tree::
+
+    434.1 ^ u_noc_write.crossing_q[84]$_DFF_P_/CLK
+    508.0 v g_path[1].u_gearbox_in.buffer_data[253]$_DFF_P_/SI
+    539.3   clock network delay at the capture register (SS)
+    -19.2   slack (VIOLATED)
+
+The gated branch sits about 100 ps ahead of its neighbours after extraction. With
+global-route parasitics the hold repair had closed these links at +6.7 ps, so their slack
+moved by 26 ps between the two estimates. The hook had also made two leaf buffers of that
+branch stronger, which speeds the branch up. The slew misses left are five placement repair
+buffers at SS (worst ``place7778/Y``, 357 ps) and 16 scan-enable pins of the same engine at
+FF (worst 327 ps), against 74 pins before.
+
+Sign-off and the own checks
+---------------------------
+
+``signoff run signoff/lzc_top.toml --only macros,clocks`` (clean checkout of 85ff1aa)
+passed both checks on their own items. Its only failures were the pending rows of the
+earlier top (``lef/lzc_lane``, ``port_skew*``, ``slew*``), which nothing fails under any
+more, so they were taken out of ``tb/pending``. A whole run with ``--record`` was then
+started on a clean checkout of a3e80c2. Its first checks, before DRC, read::
+
+    OPEN  electrical   9 of 13 items passed
+          fail slew/func/SS: 5 pins over; worst place7778/Y 0.3565 ns (at most 0.32)
+          fail slew/func/FF: 16 pins over; worst u_noc_write.read_q[152]$_DFF_P_/SE 0.3269 ns
+    OPEN  slack        30 of 36 items passed
+          fail hold/func/SS: -0.019172 ns, u_noc_write.crossing_q[84]$_DFF_P_/QN to
+               g_path[1].u_gearbox_in.buffer_data[253]$_DFF_P_/SI; 32 of 26181 endpoints miss
+          fail hold/func/FF: -0.014444 ns ...; 157 of 26181 endpoints miss
+
+Setup passes at every corner. The project's own checks ran on the same databases, one by
+one with the commands of ``scripts/signoff_all.sh``: the scan shift simulation passed 24 of
+24 chains (340 s), the target checks 6 of 6 (55.0% utilisation, 1.135 aspect, channels
+9.74 to 9.79 um, 1.0% SLVT, pin sides and order), and flat timing gave::
+
+    corner mode  | setup wns  setup tns | hold wns  hold tns | setup in  setup out  hold in  hold out | lane skew
+    slow  func   |     -18.6     -247.0 |    -19.2    -178.7 |     40.2      108.4     41.0      45.8 | -26.5/155.4
+    slow  shift  |    4297.6        0.0 |     23.5       0.0 |   4297.6     4383.0     57.4     126.5 | -41.4/155.4
+    fast  func   |     199.4        0.0 |    -14.4    -637.1 |    308.3      434.2     -9.3      16.3 | -23.0/119.4
+    fast  shift  |    4534.8        0.0 |     -4.6       -9.4 |   4534.8     4623.7     25.0      39.3 | -37.2/119.4
+
+The setup miss is the lanes' own loop, and the hold misses inside the top are the scan
+links above. Lanes 0 and 1 sit 20 to 23 ps ahead of the top's mean at FF, lanes 2 and 3
+within 2 ps, and one path into lane 2 misses hold by 9.3 ps
+(``g_path[2].u_lane_port.lane_cmd_tag[5]``, clocked at 282.5 ps, 72 ps before the top's
+mean, into ``u_lane2/command_tag[5]`` at 365.2 ps). The top's sign-off times the lanes by
+their Liberty views, which gave about 7 ps more hold slack than flat timing on the earlier
+top; whether this path is among its 157 misses at FF has not been read.
+
+Next steps
+----------
+
+- A hold and slew ECO on the routed top, with every signal wire destroyed and rerouted
+  (about 1 h 45 min of routing at 14 threads).
+- Estimates that follow extraction, so that the tree and global-route stages see the
+  extracted skew of gated branches. OpenROAD's public source scales its estimates to a
+  SPEF that has been read; that has not been tried with the installed version.
+- The tree hook should move the lane feeds later when the register tree comes out past its
+  target, so that lanes 0 and 1 stop running ahead.

@@ -10,24 +10,22 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
 The picture shows the routed `lzc_top` (M1 to M7 from its GDS, with the M8 and M9 power
-straps left out, flow of 9abc02c, `runs/top_route.rst`): the four lanes along the south edge,
-the four staging SRAMs and the top's logic north of them. The routed lane is pictured in
-`runs/lzc_lane_routed.png`.
+straps left out, rebuilt with the flow of 32b6110, `runs/top_rebuild.rst`): the four lanes
+along the south edge, the four staging SRAMs and the top's logic north of them. The routed
+lane is pictured in `runs/lzc_lane_routed.png`.
 
-**Status: not signed off.** Both levels are routed, filled, extracted and streamed to GDS,
-and `make signoff` on a clean checkout of eab5acb found every stage up to date and ran the
-project's own checks (`runs/make_signoff.rst`). The lane's whole `signoff run` ends SIGNOFF
-OPEN: 24 checks pass, and setup (-18.6 ps), slew, the `rtl` check and mutants stand open in
-`tb/pending` (`runs/lane_signoff.txt`). The top's first whole `signoff run` ended SIGNOFF
-FAIL with 23 checks passed, among them DRC, LVS, routing, equivalence, the `rtl` check, the
-bench on both netlists, crossings, power and IR drop. Hold (-8.0 ps), slew and mutants are
-listed misses. The lane abstract that the top was routed with (`macros`) and clock port skew
-and slew (`clocks`) failed and have been listed since, and `levels` failed because the
-lane's own run report had been lost to a stopped run. After a new whole run of the lane,
-`levels` alone reads OPEN (`runs/top_signoff.txt`, `runs/top_route.rst`). Most misses of
-both levels need an ECO with a full detailed route, and the abstract miss a new build of the
-top; neither fitted in this pass. RTL freeze is declared below. Each figure below names the
-commit or run that made it.
+**Status: not signed off.** Both levels are routed, filled, extracted and streamed to GDS.
+The lane's whole `signoff run` (bench of 4896cb3) ends SIGNOFF OPEN: 25 checks pass, and
+setup (-18.6 ps), slew and the `rtl` check stand open in `tb/pending`
+(`runs/lane_signoff.txt`). The top was rebuilt from its floorplan with the routed lane's
+abstract and clock corrections at global route (`runs/top_rebuild.rst`). On it, sign-off's
+`macros` and `clocks` checks now pass (`--only macros,clocks`), and the first checks of its
+whole run leave hold (-19.2 ps, scan links out of one gated branch) and slew (5 pins at SS,
+16 at FF) open in `tb/pending`, with the top's mutants (24 of 30). The whole run of the
+rebuilt top is in progress; the top's last complete whole run, on the top of 9abc02c,
+ended SIGNOFF FAIL with 23 checks passed (`runs/top_signoff.txt`). The remaining misses of
+both levels need an ECO with a full detailed route, or a rebuild. RTL freeze is declared
+below. Each figure below names the commit or run that made it.
 
 ## RTL freeze
 
@@ -63,36 +61,38 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | mutants caught, all modules | 26 of 30 | top 24, lane 27 | `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
 | cells a lane | about 26,000 (estimate) | 77,411 after synthesis, 76,485 standard cells routed | `runs/lane_route.rst` |
-| top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 56,182 standard cells routed | `runs/top_route.rst`, `runs/make_signoff.rst` |
+| top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 56,209 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the rebuilt top |
 | lane outline and utilisation | 1:2, 50% at the start | 111.3 x 221.7 um (1:2), 53.1% routed | `runs/outline.rst`, `runs/make_signoff.rst` |
-| top outline and utilisation | 1:1 to 1.2:1, 54% at the start | 497.3 x 437.7 um (1.14:1), 55.0% routed | `runs/outline.rst`, `runs/make_signoff.rst` |
+| top outline and utilisation | 1:1 to 1.2:1, 54% at the start | 497.3 x 437.7 um (1.14:1), 55.0% routed | `runs/outline.rst`, `scripts/check_targets.sh` on the rebuilt top |
 | lane timing, routed and extracted | setup and hold met | -18.6 ps setup (7 endpoints of the boundary decoder's pointer loop), +4.5 ps hold, 29 pins over the FF slew limit | `runs/lane_route.rst` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations; sign-off's DRC, LVS and routing checks pass | `runs/lane_route.rst` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; `rtl`, `slack` (setup) and `electrical` (slew) open | `runs/lane_signoff.txt` (bench of 4896cb3) |
-| top timing, routed and extracted | setup and hold met | +30.1 ps setup, -8.0 ps hold (14 endpoints from `clk_cfg` into `clk_core`), 74 pins over the SS slew limit | `runs/top_route.rst` |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 2 h 28 min at 14 threads); sign-off's DRC, LVS and routing checks pass | `runs/top_route.rst` |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass (DRC, LVS and routing among them); `slack` (hold), `electrical` (slew) and `mutants` open; `macros` (the lane abstract used), `clocks` (port skew, clock slew) and `levels` (no lane report) failed | `runs/top_signoff.txt` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival within -2.6 to +9.0 ps (SS) and -7.4 to +10.0 ps (FF) of the top's in flat timing; lane insertion 318.4 to 349.4 ps at SS | `runs/make_signoff.rst` |
-| SLVT share of cells | at most 32% | lane 0.7%, top 0.6% (routed) | `scripts/check_targets.sh`, `runs/make_signoff.rst` |
+| top timing, routed and extracted | setup and hold met | +18.5 ps setup at SS, -19.2 ps hold at SS (scan links from `u_noc_write.crossing_q` into `u_gearbox_in`), 5 pins over the slew limit at SS and 16 at FF | `runs/top_rebuild.rst`, sign-off's `slack` and `electrical` checks |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 1 h 44 min at 14 threads) | `runs/top_rebuild.rst` |
+| top sign-off | SIGNOFF PASS | rebuilt top: `macros` and `clocks` pass, `slack` (hold) and `electrical` (slew) open, whole run in progress; top of 9abc02c: SIGNOFF FAIL, 23 checks pass | `runs/top_rebuild.rst`, `runs/top_signoff.txt` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival -26.5 to +1.9 ps from the top's in flat timing (lanes 0 and 1 early); `clk_cfg` mean 12 ps before `clk_core`'s at SS | `runs/top_rebuild.rst` |
+| SLVT share of cells | at most 32% | lane 0.7%, top 1.0% (routed) | `scripts/check_targets.sh` |
 | channels between lanes | at most 10 um | 9.74 to 9.79 um | `scripts/check_targets.sh`, `runs/make_signoff.rst` |
 
 ## Own checks
 
-`make signoff` ran the checks that `signoff` does not make on the routed databases of both
-levels (lane flow of 5bf1e85, top flow of 9abc02c, `runs/make_signoff.rst`).
+The checks that `signoff` does not make ran on the routed databases of the rebuilt top
+(flow of 32b6110) and of the lane (flow of 5bf1e85), one by one as `make signoff` runs
+them (`runs/top_rebuild.rst`). The lane's scan and target checks are those of
+`runs/make_signoff.rst`, since the lane has not changed.
 
 | check | result |
 |---|---|
 | scan shift simulation, lane | 4 of 4 chains pass (2,251 to 2,252 flops a chain) on the routed netlist |
-| scan shift simulation, top | 24 of 24 chains pass on the routed top with the routed lanes |
-| four-state reset check | pass |
+| scan shift simulation, top | 24 of 24 chains pass on the rebuilt top with the routed lanes (340 s) |
+| four-state reset check | pass (CI on 32b6110) |
 | target checks, lane | 5 of 5 pass: 53.1% utilisation, 0.500 aspect, 0.7% SLVT, pin sides and order |
-| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.74 to 9.79 um, 0.6% SLVT, pin sides and order |
-| flat timing, SS func | setup -18.6 ps (the lanes' boundary decoder loop), hold +13.0 ps; into and out of the lanes +74.6 and +145.8 ps setup, +52.0 and +68.5 ps hold |
-| flat timing, SS shift | setup met, hold +24.4 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func | setup +182.0 ps, hold -8.0 ps (the top's `clk_cfg` to `clk_core` paths); into and out of the lanes +11.8 and +28.4 ps hold |
-| flat timing, FF shift | setup met, hold -8.0 ps (same paths) |
+| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.74 to 9.79 um, 1.0% SLVT, pin sides and order |
+| flat timing, SS func | setup -18.6 ps (the lanes' boundary decoder loop), hold -19.2 ps (the top's scan links out of `u_noc_write.crossing_q`); into and out of the lanes +40.2 and +108.4 ps setup, +41.0 and +45.8 ps hold |
+| flat timing, SS shift | setup met, hold +23.5 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +199.4 ps, hold -14.4 ps (the top's scan links); into the lanes -9.3 ps hold (`u_lane_port.lane_cmd_tag` into lane 2's `command_tag`), out of the lanes +16.3 ps |
+| flat timing, FF shift | setup met, hold -4.6 ps |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -102,22 +102,24 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top timing and slew.** After routing, 14 endpoints from `access_wdata` (`clk_cfg`) into
-  `u_regfile.desc_new` (`clk_core`) miss hold by up to 8.0 ps at FF, because the `clk_cfg`
-  registers sit 42 ps ahead of the `clk_core` mean after extraction, and 74 pins stand over
-  the 320 ps slew limit at SS (16 of them placement repair buffers, 431 ps the worst), which
-  the global-route repair did not see with its estimate. Both are listed in `tb/pending`.
-- **Lane abstract at the top.** The top was placed and routed against the placed lane's
-  abstract, whose obstructions start 0.34 um above the routed lane's, and sign-off's
-  `macros` check fails on it. The top's flow reads `views_place/lzc_lane.lef` at every stage;
-  the next top build must read the routed abstract, from the floorplan on.
-- **Top clocks.** 3 of 704 port registers sit up to 59 ps from the clock's mean arrival
-  (bar 45.5 ps), and two clock pins of `u_noc_write.crossing_q` reach 77 ps of clock slew at
-  TT (bar 60 ps). Both stand in `tb/pending`.
-- **Top `levels` check.** It needs the lane's own sign-off report on the same GDS, which the
-  stopped run in `make signoff` had emptied. The lane's new whole run ends OPEN, and with it
-  `levels` alone (`--only levels`) reads OPEN at the top. No whole run of the top has been
-  made since.
+- **Top hold and slew.** On the rebuilt top, scan links from the NoC write engine's
+  crossing registers (`u_noc_write.crossing_q`, behind the engine's crossing gate) into
+  the `u_gearbox_in` registers miss hold by up to 19.2 ps at SS and 14.4 ps at FF (157
+  endpoints at FF). That gated branch sits about 100 ps ahead of its neighbours after
+  extraction, and global-route parasitics had shown the links met at +6.7 ps. Five
+  placement repair buffers (worst 357 ps at SS) and 16 scan-enable pins of the same engine
+  (worst 327 ps at FF) stand over the 320 ps slew limit. Both stand in `tb/pending`
+  (`runs/top_rebuild.rst`). The `clk_cfg` to `clk_core` hold misses, the lane abstract and
+  the clock checks of the earlier top are closed by this build.
+- **Estimates against extraction.** Global-route parasitics overrate the top's clock trees
+  (569 ps against 494 ps extracted for `clk_core`'s mean on the earlier top) and not
+  evenly, so hold repaired at global route can reappear after extraction. A hold ECO on the
+  routed database, or estimates calibrated to the extracted SPEF, is the next step.
+- **Lane balance at the top.** The tree stage put the top's register tree 46 ps past its
+  target with placement parasitics, and it cannot speed a tree up. In flat timing lanes 0
+  and 1 sit 20 to 23 ps (FF) and up to 26.5 ps (SS) ahead of the top's mean, and one path
+  into lane 2 misses hold by 9.3 ps at FF (`u_lane_port.lane_cmd_tag[5]`, launched 72 ps
+  before the top's mean). Sign-off at the top times the lanes by their Liberty views.
 - **ECO routing.** The ECO stage's repair closed the lane (+0.2 ps setup, +10 ps hold, one
   buffer for the far loads of the slow net), but its routing laid new wires over the
   routed lane (2,961,660 violations). A probe showed that the detailed router lays every net
@@ -137,18 +139,16 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   find no partner. `memory -nowiden` ahead of `synth` keeps the RTL's indexing in a small
   reproduction; it goes into the synthesis script with the next rebuild of both levels
   (`runs/lane_route.rst`). The top's `rtl` check passes.
-- **`make signoff` from an empty build folder.** The clean checkout's `make signoff` took
-  every stage over by its content stamps. A rebuild from nothing would take about nine
-  hours and has not been made. The run's two sign-off runs were stopped by the kernel
-  when they ran side by side, so the script now runs them one after the other; the lane's
-  whole run of this database is the one in `runs/lane_signoff.txt`.
-- **Top tree depth and balance.** The top's registers sit about 530 ps into the tree after
-  extraction (467.8 to 591.6 ps, 123.8 ps of skew), and 12,863 hold buffers went in after
-  the tree. The tree stage balances with placement parasitics, which put the register tree
-  about 55 ps early against global-route parasitics. The tree and global-route stages still
-  read the SDC before parasitics, so their port budgets count from a register about 55 ps
-  late; the tree hook of the top, the final stage and the ECO stage read it again
-  afterwards (`runs/top_route.rst`).
+- **`make signoff` from an empty build folder.** The clean checkout's `make signoff` of
+  eab5acb took every stage over by its content stamps (`runs/make_signoff.rst`). A rebuild
+  from nothing would take about eight hours and has not been made. The rebuilt top's
+  stages ran from `make top-gds` in the working tree, and its own checks ran one by one
+  with the commands of `scripts/signoff_all.sh`, not through `make signoff`.
+- **Top tree depth.** The rebuilt top's registers sit 482 to 609 ps into the tree after
+  extraction (mean 556 ps, 127 ps of skew at SS), and 13,651 hold buffers went in, 12,784
+  of them after the tree. The tree and global-route stages still read the SDC before
+  parasitics; the tree hook of the top and the final stage read it again afterwards
+  (`runs/top_route.rst`).
 - **Lane views.** The lane's Liberty view has one table per output arc for early and late
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
   lanes than flat timing does (`runs/top_route.rst`).
