@@ -123,7 +123,9 @@ Sign-off and the own checks
 passed both checks on their own items. Its only failures were the pending rows of the
 earlier top (``lef/lzc_lane``, ``port_skew*``, ``slew*``), which nothing fails under any
 more, so they were taken out of ``tb/pending``. A whole run with ``--record`` was then
-started on a clean checkout of a3e80c2. Its first checks, before DRC, read::
+started on a clean checkout of a3e80c2. The kernel stopped it after its first checks
+(15 GB), when the scan shift simulation's compile and flat timing had started beside it,
+and a new whole run followed on its own. The first checks read::
 
     OPEN  electrical   9 of 13 items passed
           fail slew/func/SS: 5 pins over; worst place7778/Y 0.3565 ns (at most 0.32)
