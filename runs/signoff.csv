@@ -17,15 +17,15 @@ lzc_lane,wire_length_um,519031
 lzc_top,bench_compress_page_cycles,2164
 lzc_top,bench_expand_3byte_cycles,701
 lzc_top,bench_expand_page_cycles,564
-lzc_top,cell_area_um2,8483.69
+lzc_top,cell_area_um2,8526.4
 lzc_top,core_area_um2,215280
 lzc_top,die_area_um2,217293
 lzc_top,excepted_endpoints,0
 lzc_top,exceptions,4
-lzc_top,hold_slack_ns,-0.008007
+lzc_top,hold_slack_ns,-0.019172
 lzc_top,period_ns,0.909
-lzc_top,power_mw,55.6266
-lzc_top,setup_slack_ns,0.030024
+lzc_top,power_mw,332.507
+lzc_top,setup_slack_ns,0.018538
 lzc_top,synth_cells,39031
 lzc_top,timed_endpoints,53278
-lzc_top,wire_length_um,629700
+lzc_top,wire_length_um,631572

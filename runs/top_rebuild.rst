@@ -135,6 +135,16 @@ and a new whole run followed on its own. The first checks read::
                g_path[1].u_gearbox_in.buffer_data[253]$_DFF_P_/SI; 32 of 26181 endpoints miss
           fail hold/func/FF: -0.014444 ns ...; 157 of 26181 endpoints miss
 
+The new whole run, alone on the machine, took 1 h 39 min (DRC 440 of the die's 2,200
+windows) and ended::
+
+    SIGNOFF OPEN lzc_top (not signed off): 25 passed; open: mutants, slack, electrical, levels;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC, LVS, routing, ``macros``, ``clocks``, ``rtl``, equivalence, gatesim, power (332.5 mW)
+and IR drop pass. ``levels`` is open because the lane's own run is OPEN, and ``record``
+wrote ``runs/signoff.csv``. The excerpt is in ``top_signoff.txt``.
+
 Setup passes at every corner. The project's own checks ran on the same databases, one by
 one with the commands of ``scripts/signoff_all.sh``: the scan shift simulation passed 24 of
 24 chains (340 s), the target checks 6 of 6 (55.0% utilisation, 1.135 aspect, channels

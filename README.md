@@ -18,12 +18,12 @@ lane is pictured in `runs/lzc_lane_routed.png`.
 The lane's whole `signoff run` (bench of 4896cb3) ends SIGNOFF OPEN: 25 checks pass, and
 setup (-18.6 ps), slew and the `rtl` check stand open in `tb/pending`
 (`runs/lane_signoff.txt`). The top was rebuilt from its floorplan with the routed lane's
-abstract and clock corrections at global route (`runs/top_rebuild.rst`). On it, sign-off's
-`macros` and `clocks` checks now pass (`--only macros,clocks`), and the first checks of its
-whole run leave hold (-19.2 ps, scan links out of one gated branch) and slew (5 pins at SS,
-16 at FF) open in `tb/pending`, with the top's mutants (24 of 30). The whole run of the
-rebuilt top is in progress; the top's last complete whole run, on the top of 9abc02c,
-ended SIGNOFF FAIL with 23 checks passed (`runs/top_signoff.txt`). The remaining misses of
+abstract and clock corrections at global route (`runs/top_rebuild.rst`), and its whole
+`signoff run --record` (clean checkout of 014a41a) ends SIGNOFF OPEN: 25 checks pass,
+among them DRC, LVS, routing, `macros`, `clocks`, `rtl`, equivalence, gatesim, power and IR
+drop. Open are hold (-19.2 ps, scan links out of one gated branch), slew (5 pins at SS, 16
+at FF), the top's mutants (24 of 30) and `levels`, since the lane's own run is OPEN
+(`runs/top_signoff.txt`). The remaining misses of
 both levels need an ECO with a full detailed route, or a rebuild. RTL freeze is declared
 below. Each figure below names the commit or run that made it.
 
@@ -69,8 +69,8 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
 | lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; `rtl`, `slack` (setup) and `electrical` (slew) open | `runs/lane_signoff.txt` (bench of 4896cb3) |
 | top timing, routed and extracted | setup and hold met | +18.5 ps setup at SS, -19.2 ps hold at SS (scan links from `u_noc_write.crossing_q` into `u_gearbox_in`), 5 pins over the slew limit at SS and 16 at FF | `runs/top_rebuild.rst`, sign-off's `slack` and `electrical` checks |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 1 h 44 min at 14 threads) | `runs/top_rebuild.rst` |
-| top sign-off | SIGNOFF PASS | rebuilt top: `macros` and `clocks` pass, `slack` (hold) and `electrical` (slew) open, whole run in progress; top of 9abc02c: SIGNOFF FAIL, 23 checks pass | `runs/top_rebuild.rst`, `runs/top_signoff.txt` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations (7 passes, 1 h 44 min at 14 threads); sign-off's DRC (440 windows), LVS and routing checks pass | `runs/top_rebuild.rst`, `runs/top_signoff.txt` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (DRC, LVS, routing, `macros` and `clocks` among them); `slack` (hold), `electrical` (slew), `mutants` and `levels` open | `runs/top_signoff.txt`, `runs/top_rebuild.rst` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival -26.5 to +1.9 ps from the top's in flat timing (lanes 0 and 1 early); `clk_cfg` mean 12 ps before `clk_core`'s at SS | `runs/top_rebuild.rst` |
 | SLVT share of cells | at most 32% | lane 0.7%, top 1.0% (routed) | `scripts/check_targets.sh` |
 | channels between lanes | at most 10 um | 9.74 to 9.79 um | `scripts/check_targets.sh`, `runs/make_signoff.rst` |
