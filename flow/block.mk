@@ -46,7 +46,10 @@ GRT_HOOK := $(wildcard flow/$(DESIGN)/grt_hook.tcl)
 GRT_STAMP := $(call stamp,grt,$(SDC_FILE) $(OPEN_TCL) flow/scripts/grt.tcl $(GRT_HOOK) $(if $(GRT_HOOK),flow/$(DESIGN)/clock.tcl))
 ROUTE_STAMP := $(call stamp,route,$(OPEN_TCL) flow/scripts/route.tcl)
 ECO_STAMP := $(call stamp,eco,$(SDC_FILE) $(OPEN_TCL) flow/scripts/eco.tcl flow/scripts/eco_swaps.tcl flow/common.mk flow/$(DESIGN)/config.mk)
-FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl)
+# A design's final hook (the top's clock branch trim) runs after the final stage, on its
+# database and parasitics.
+FINAL_HOOK := $(wildcard flow/$(DESIGN)/final_hook.tcl)
+FINAL_STAMP := $(call stamp,final,$(SDC_FILE) $(OPEN_TCL) flow/scripts/final.tcl $(if $(FINAL_HOOK),$(FINAL_HOOK) flow/scripts/clock_trim.tcl))
 GDS_STAMP := $(call stamp,gds,flow/block.mk)
 VIEWS_STAMP := $(call stamp,views,$(SDC_FILE) $(OPEN_TCL) flow/scripts/views.tcl)
 
@@ -125,6 +128,7 @@ else
 endif
 do-final:
 	CORNERS="slow fast" $(OPENROAD) flow/scripts/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(if $(FINAL_HOOK),CORNERS="slow fast" $(OPENROAD) $(FINAL_HOOK) 2>&1 | tee $(LOGS)/6_final_hook.log)
 
 # The GDS merges the kit's cell layouts into the routed DEF. The register files and
 # staging RAMs have no layout in the kit, so their cells stay empty.

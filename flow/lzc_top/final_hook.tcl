@@ -1,0 +1,14 @@
+# Final hook of the top: clock branch trim (flow/scripts/clock_trim.tcl)
+#
+# The tree stage put the NoC read engine's gated branch early: its beat registers, which
+# take noc_rdata and end scan chains at scan_out, reached their clock 47.2 ps before the
+# mean of clk_core's registers at SS on the top of 5ddd8b2 (the limit for registers on
+# port paths is 5% of the period, 45.45 ps), and two of them launched the two hold misses
+# into the staging input register (-3.2 and -0.6 ps at FF). One threshold-voltage step on
+# the branch's first two buffer levels (the root buffer below the clock gate and its two
+# loads) moved the branch about 10 ps later at SS in a trial on that database, which
+# left hold at +2.1 ps at FF (runs/top_trim.rst).
+set trim_clock clk_core
+set trim_nets {u_noc_read.beat_clock}
+set trim_levels 2
+source $::env(FLOW_DIR)/scripts/clock_trim.tcl
