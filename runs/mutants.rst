@@ -186,3 +186,15 @@ frozen RTL, although every opcode writes at least 4 bytes. The plan holds such p
 8 bytes a cycle. Whether the project's own encoder ever writes that pattern has not been
 checked; its workload pages stay under 564 cycles. Each kind runs at one byte position
 only, since the bench's memory window has no room for all eight.
+
+Lane survivor after 88320fa
+---------------------------
+
+The lane's draw on the RTL after 88320fa left ``lzc_hash_unit.sv`` line 81 alive
+(``front_position <= LAST_WINDOW`` stuck at 1, in the logic of ``window_live0``). We read
+it against the RTL and did not simulate it. The condition is false only for the last pair
+of a page (positions 4094 and 4095), whose 4-byte window runs past the page end. With the
+mutant, position 4094 is hashed from stale bytes and may look up or insert a candidate.
+A match that starts there has at most 2 bytes before the end of the page, under the
+3-byte minimum of every match opcode, and an entry written at 4094 is never read again
+in that page. We expect no output change; no run was made to show it.
