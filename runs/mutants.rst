@@ -195,6 +195,6 @@ The lane's draw on the RTL after 88320fa left ``lzc_hash_unit.sv`` line 81 alive
 it against the RTL and did not simulate it. The condition is false only for the last pair
 of a page (positions 4094 and 4095), whose 4-byte window runs past the page end. With the
 mutant, position 4094 is hashed from stale bytes and may look up or insert a candidate.
-A match that starts there has at most 2 bytes before the end of the page, under the
-3-byte minimum of every match opcode, and an entry written at 4094 is never read again
-in that page. We expect no output change; no run was made to show it.
+A match that starts there has at most 2 bytes before the end of the page, and the match
+extender drops a finished candidate under 4 bytes (``lzc_match_extender.sv`` line 230).
+An entry written at 4094 is never read again in that page. We expect no output change; no run was made to show it.
