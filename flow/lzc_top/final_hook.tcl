@@ -8,7 +8,12 @@
 # the branch's first two buffer levels (the root buffer below the clock gate and its two
 # loads) moved the branch about 10 ps later at SS in a trial on that database, which
 # left hold at +2.1 ps at FF (runs/top_trim.rst).
+#
+# Flat timing of both levels after that trim read hold at FF 4.8 ps short from the command
+# registers of lane ports 2 and 3 into lanes 2 and 3, whose registers sit 25 to 32 ps
+# after the top's mean there. The lanes' views hide it from the top's own timing. The
+# same step on those two gated branches launches the commands later.
 set trim_clock clk_core
-set trim_nets {u_noc_read.beat_clock}
+set trim_nets {u_noc_read.beat_clock g_path[2].u_lane_port.u_cmd.main_clock g_path[3].u_lane_port.u_cmd.main_clock}
 set trim_levels 2
 source $::env(FLOW_DIR)/scripts/clock_trim.tcl

@@ -75,7 +75,7 @@ proc branch_arrival {registers} {
 proc report_branches {tag} {
   set clock_mean [mean_clock_arrival $::trim_clock slow]
   foreach name $::trim_nets {
-    set net [get_nets $name]
+    set net [get_nets [string map {[ {\[} ] {\]}} $name]]
     set registers [branch_registers $net]
     puts [format "TRIM %s: %s, %d registers at %.1f ps (slow); clock %s mean %.1f ps" $tag $name \
       [llength $registers] [branch_arrival $registers] $::trim_clock $clock_mean]
@@ -90,8 +90,8 @@ lassign [report_branches before] setup_before hold_before
 
 set swaps {}
 foreach name $trim_nets {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
+  set net [get_nets -quiet [string map {[ {\[} ] {\]}} $name]]
+  if {[llength $net] != 1} {
     error "clock trim: no net $name"
   }
   set nets [list $net]
