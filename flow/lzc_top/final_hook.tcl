@@ -12,8 +12,12 @@
 # Flat timing of both levels after that trim read hold at FF 4.8 ps short from the command
 # registers of lane ports 2 and 3 into lanes 2 and 3, whose registers sit 25 to 32 ps
 # after the top's mean there. The lanes' views hide it from the top's own timing. The
-# same step on those two gated branches launches the commands later.
+# same step on those two gated branches launches the commands later, and left -0.4 ps
+# at lane 3's command_length[8]. So the command registers of those two ports go one
+# threshold voltage slower as well, which adds a few ps of clock-to-output on paths with
+# over 400 ps of setup slack.
 set trim_clock clk_core
 set trim_nets {u_noc_read.beat_clock g_path[2].u_lane_port.u_cmd.main_clock g_path[3].u_lane_port.u_cmd.main_clock}
 set trim_levels 2
+set trim_registers {g_path[2].u_lane_port.lane_cmd_* g_path[3].u_lane_port.lane_cmd_*}
 source $::env(FLOW_DIR)/scripts/clock_trim.tcl

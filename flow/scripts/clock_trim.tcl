@@ -3,7 +3,8 @@
 #
 # A design's final hook sets trim_clock, trim_nets (clock nets of that clock, each the
 # output of a clock gate or a tree buffer) and trim_levels (how many buffer levels below
-# each net), then sources this file. Each buffer on those levels goes one threshold voltage slower (L to R, SL to L).
+# each net), then sources this file. It may also set trim_registers, patterns of
+# registers that go one threshold voltage slower for a later clock-to-output. Each buffer on those levels goes one threshold voltage slower (L to R, SL to L).
 # The cells keep their layout but for the implant, so the routing, the fill and the
 # parasitics stay as they are; the database, DEF and netlists are written again.
 # The stage fails if worst setup at the slow corner or worst hold at the fast corner ends
@@ -120,6 +121,30 @@ foreach name $trim_nets {
     set nets $next
   }
 }
+# launching registers
+if {[info exists trim_registers]} {
+  foreach pattern $trim_registers {
+    set cells [get_cells -quiet $pattern]
+    if {[llength $cells] == 0} {
+      error "clock trim: no register matches $pattern"
+    }
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^SDF.*_ASAP7_75t_(SL|L)$} $master -> vt]} {
+        continue
+      }
+      regsub {_ASAP7_75t_(SL|L)$} $master "_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]" target
+      set new [$db findMaster $target]
+      if {$new eq "NULL"} {
+        error "clock trim: no master $target"
+      }
+      $inst swapMaster $new
+      lappend swaps "[$inst getName] $master $target"
+    }
+  }
+}
+
 if {[llength $swaps] == 0} {
   error "clock trim: no buffer below [join $trim_nets {, }]"
 }
