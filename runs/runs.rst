@@ -75,4 +75,5 @@ lzc_lane    5ddd8b2       final        +0.03      0           +1.16      n/a    
 lzc_top     5ddd8b2       clock tree   -8.29      -0.048      -25.1      n/a        see record   not read   top_relane.rst
 lzc_top     5ddd8b2       global route +1.05      0           +8.98      0          no DRV miss  not read   top_relane.rst
 lzc_top     5ddd8b2       final        +35.1      0           -3.2       n/a        0 DRC, 0 ant not read   top_relane.rst
+lzc_top     4915d3a       final trim   +35.0      0           +2.1       n/a        see record   not read   top_trim.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -22,10 +22,10 @@ lzc_top,core_area_um2,217064
 lzc_top,die_area_um2,219085
 lzc_top,excepted_endpoints,0
 lzc_top,exceptions,4
-lzc_top,hold_slack_ns,-0.003233
+lzc_top,hold_slack_ns,0.002141
 lzc_top,period_ns,0.909
-lzc_top,power_mw,334.143
-lzc_top,setup_slack_ns,0.034295
+lzc_top,power_mw,334.141
+lzc_top,setup_slack_ns,0.034702
 lzc_top,synth_cells,39415
 lzc_top,timed_endpoints,53294
 lzc_top,wire_length_um,635468

@@ -60,11 +60,60 @@ Sign-off
 --------
 
 A whole ``signoff run signoff/lzc_top.toml --record`` on a clean checkout of 99917e8 read
-both items met and failed ``slack`` and ``clocks`` only because their pending rows had
-nothing left to hold (``nothing fails under the pending row ... remove the row``). It
-was stopped after the IR check, the rows were removed (abcf0cc), and the whole run was
-made again (``top_signoff.txt``).
+hold and port skew met and failed ``slack`` and ``clocks`` only because their pending rows
+had nothing left to hold (``nothing fails under the pending row ... remove the row``). The
+rows were removed (abcf0cc), and the next run was stopped once flat timing had shown the
+command-path misses below.
 
-The hold margin left is small (2.1 ps at FF). The hook's figures come from the flow's
-session with both corners loaded, and sign-off's one-corner sessions agreed with them on
-this database before the trim (-3.2 ps).
+The run that counts is on a clean checkout of 4915d3a with the products of ``make top``
+on that commit (``top_signoff.txt``, 43 minutes)::
+
+    PASS  slack        36 of 36 items passed, 669 s
+    PASS  clocks       16 of 16 items passed, 988 s
+    PASS  levels       1 of 1 items passed, 0 s
+    OPEN  mutants      1 of 2 items passed, 1315 s
+    SIGNOFF OPEN lzc_top (not signed off): 28 passed; open: mutants
+
+Setup is +34.7 ps and hold +2.1 ps. The ``levels`` check needed a new whole lane run first
+(SIGNOFF PASS on a clean checkout of a8972bb, ``lane_signoff.txt``), since the GDS stage
+of 99917e8 had written the lane's GDS again. Its stamp covers ``flow/block.mk``, which
+that commit changed, and a new GDS counts as a new layout.
+
+Flat timing and the command branches
+------------------------------------
+
+``scripts/flat_timing.sh`` on both levels' final netlists and SPEF after the first trim
+(99917e8) met setup everywhere, but missed hold at FF in mode ``func`` by up to 4.8 ps on
+ten paths from the command registers of lane ports 2 and 3 into the lanes'
+``command_tag`` and ``command_length`` registers. Lanes 2 and 3 sit 25.5 and 32.2 ps after
+the top's register mean at FF, lanes 0 and 1 4.5 ps. The top's own timing reads the lanes
+by their Liberty views and met these paths. The top side of each path is one inverter
+(already RVT), so there was no cell to slow in place::
+
+   290.7  290.7   clock network delay (propagated)
+    31.4  322.1 ^ g_path[3].u_lane_port.lane_cmd_tag[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+     8.6  330.6 v _44149_/Y (INVx1_ASAP7_75t_R)
+    13.8  344.5 v u_lane3/hold15106/Y (BUFx2_ASAP7_75t_R)
+   ...
+    -3.6   slack (VIOLATED)
+
+The command registers of each lane port sit behind a clock gate of their own with the same
+two buffer levels. Trimming those branches of ports 2 and 3 (ecb7bad) moved their launch 4.2 ps later at FF and left
+-0.4 ps on one path. The hook then also takes the 44 command registers of those ports one
+threshold voltage slower (4915d3a). Flat timing on the result, at 6 threads for the final
+stage and hook:
+
+=========================== ================ ================ ================
+flat timing, FF ``func``    first trim       branches         branches and
+                                                              registers
+=========================== ================ ================ ================
+worst hold                  -4.8 ps          -0.4 ps          +1.2 ps
+hold into the lanes         -4.8 ps          -0.4 ps          +6.4 ps
+hold out of the lanes       +34.6 ps         +34.6 ps         +34.6 ps
+worst setup                 +199.7 ps        +200.3 ps        +200.3 ps
+=========================== ================ ================ ================
+
+At SS (``func``) setup reads +0.0 ps (the lane's own +0.026 ps) and hold +19.5 ps, and
+paths into and out of the lanes keep +148.9 and +159.6 ps of setup. In mode ``shift``
+hold is +22.0 ps at SS and +4.5 ps at FF. The top's own final timing is unchanged by the
+second step (+35.0 ps setup, +2.1 ps hold).

@@ -10,25 +10,28 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
 The picture shows the routed `lzc_top` (M1 to M7 from its GDS, with the M8 and M9 power
-straps left out, rebuilt around the signed-off lane, `runs/top_relane.rst`): the four
+straps left out, rebuilt around the signed-off lane, `runs/top_relane.rst`; the later
+clock branch trim changes threshold voltages only): the four
 lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
 lane is pictured in `runs/lzc_lane_routed.png`.
 
-**Status: the lane is signed off, the top is not.** The lane was rebuilt from an empty
-build folder with the one RTL change after the freeze (88320fa) and a synthesis that keeps
-every register, routed, and repaired in place by threshold-voltage swaps. Its whole
-`signoff run --record` (clean checkout of 5ddd8b2) ends SIGNOFF PASS with 27 checks
-passed (`runs/lane_signoff.txt`, `runs/lane_rebuild.rst`). The top was then rebuilt around
-that lane (`runs/top_relane.rst`). It meets setup (+35.1 ps) and slew, and misses hold at
-FF by 3.2 ps on two paths after its ECO. Its whole `signoff run --record` (clean checkout
-of bdc3d99) ends SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, `rtl`, `macros`
-and `levels` among them. Failed is `clocks`: 32 of 704 port registers sit up to 47.2 ps
-before their mean (45.45 ps allowed). Open are the hold miss and the top's mutants (24 of
-30) (`runs/top_signoff.txt`). Two page-time targets are missed on
-pages that the workload does not hold: pages that the encoder writes as runs of short
-records take up to 1,010 cycles to expand (580 allowed), and one crafted compress page
-takes 2,215 (2,200 allowed). Both need RTL changes (Open items). Each figure below names
-the commit or run that made it.
+**Status: the lane is signed off, the top is open on mutants only.** The lane was rebuilt
+from an empty build folder with the one RTL change after the freeze (88320fa) and a
+synthesis that keeps every register, routed, and repaired in place by threshold-voltage
+swaps. Its whole `signoff run --record` ends SIGNOFF PASS with 27 checks passed, last on a
+clean checkout of a8972bb (`runs/lane_signoff.txt`, `runs/lane_rebuild.rst`). The top was
+rebuilt around that lane (`runs/top_relane.rst`), and a final hook now trims three gated
+clock branches and 44 command registers by threshold voltage (`runs/top_trim.rst`). That
+cleared the top's last hold miss (-3.2 ps at FF), its port skew (47.2 ps against 45.45)
+and the hold miss into lanes 2 and 3 that flat timing of both levels showed (-4.8 ps).
+Its whole `signoff run --record` (clean checkout of 4915d3a) ends SIGNOFF OPEN with
+28 checks passed, DRC, LVS, routing, `rtl`, `clocks`, `slack` and `levels` among them
+(setup +34.7 ps, hold +2.1 ps). Open is the top's mutants check (24 of 30 caught, 26
+needed), whose survivors no run has shown (`runs/top_signoff.txt`, `runs/mutants.rst`). Two page-time targets are missed on pages that
+the workload does not hold: pages that the encoder writes as runs of short records take up
+to 1,010 cycles to expand (580 allowed), and one crafted compress page takes 2,215 (2,200
+allowed). Both need RTL changes (Open items). Each figure below names the commit or run
+that made it.
 
 ## RTL freeze
 
@@ -78,33 +81,32 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | +0.03 ps setup at SS after 12 threshold-voltage swaps, +1.16 ps hold at FF, no slew or capacitance miss | `runs/lane_rebuild.rst` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (33 min at 12 threads); sign-off's DRC, LVS and routing checks pass | `runs/lane_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | `runs/lane_signoff.txt` (clean checkout of 5ddd8b2) |
-| top timing, routed and extracted | setup and hold met | +35.1 ps setup at SS, **-3.2 ps hold** at FF (2 endpoints, `u_noc_read.beat_data` into `in_write_data`), no slew miss | `runs/top_relane.rst` (final stage) |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | `runs/lane_signoff.txt` (clean checkouts of 5ddd8b2 and a8972bb) |
+| top timing, routed and extracted | setup and hold met | +35.0 ps setup at SS, +2.1 ps hold at FF, no slew miss (final stage and clock trim of 4915d3a) | `runs/top_trim.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (56 min at 10 threads) and after the ECO's reroute (55 min) | `runs/top_relane.rst` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 26 checks pass (DRC in 440 windows, LVS, routing, `rtl`, `macros`, `levels`); `clocks` fails (port skew 47.2 ps on 32 of 704 port registers, bar 45.45 ps), `slack` (hold -3.2 ps) and `mutants` (24 of 30) open | `runs/top_signoff.txt`, `runs/top_relane.rst` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion | top of 014a41a: lanes' mean clock arrival -26.5 to +1.9 ps from the top's in flat timing; not measured on the new top (flat timing not run) | `runs/top_rebuild.rst` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC in 440 windows, LVS, routing, `rtl`, `clocks`, `slack` with +34.7 ps setup and +2.1 ps hold, `levels`); `mutants` open (24 of 30) | `runs/top_signoff.txt` (clean checkout of 4915d3a), `runs/top_trim.rst` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival +4.5 to +32.2 ps from the top's at FF, +21.3 to +38.6 ps at SS, in flat timing; every path across the lanes' edges meets setup and hold | `scripts/flat_timing.sh` on the top of 4915d3a, `runs/top_trim.rst` |
 | SLVT share of cells | at most 32% | lane 0.4%, top 1.1% (both rebuilt) | `scripts/check_targets.sh` |
 | channels between lanes | at most 10 um | 9.73 to 9.78 um | `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
 
 ## Own checks
 
-The checks that `signoff` does not make ran one by one, as `make signoff` runs them. The
-lane's rows come from the rebuilt lane (final products of 5ddd8b2, `runs/lane_rebuild.rst`).
-The top's target checks come from the top rebuilt around that lane (`runs/top_relane.rst`).
-The scan shift simulation of the top and flat timing have not been run on it, and their
-rows come from the top of 014a41a and the lane it was built around (`runs/top_rebuild.rst`).
+The checks that `signoff` does not make ran one by one with the commands of
+`scripts/signoff_all.sh`, which `make signoff` runs. The lane's rows come from the rebuilt
+lane (final products of 5ddd8b2, `runs/lane_rebuild.rst`), the top's from the top rebuilt
+around it with the clock trim of 4915d3a (`runs/top_trim.rst`).
 
 | check | result |
 |---|---|
 | scan shift simulation, lane | 4 of 4 chains pass (2,293 to 2,294 flops a chain) on the rebuilt lane's final netlist (77 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the top of 014a41a with its lanes (340 s); not run on the new top |
-| four-state reset check | pass (CI on 32b6110) |
+| scan shift simulation, top | 24 of 24 chains pass on the final netlist of 4915d3a with its lanes (221 s) |
+| four-state reset check | pass (local CI run on a clean clone of 4915d3a, 12 of 12 steps) |
 | target checks, lane | 5 of 5 pass on the rebuilt lane: 53.0% utilisation, 0.500 aspect, 0.4% SLVT, pin sides and order; clock latency 321.8 to 347.3 ps at SS (25.5 ps skew) |
-| target checks, top | 6 of 6 pass on the rebuilt top: 55.0% utilisation, 1.135 aspect, channels 9.73 to 9.78 um, 1.1% SLVT, pin sides and order |
-| flat timing, SS func, top of 014a41a | setup -18.6 ps (the lanes' boundary decoder loop), hold -19.2 ps (the top's scan links out of `u_noc_write.crossing_q`); into and out of the lanes +40.2 and +108.4 ps setup, +41.0 and +45.8 ps hold |
-| flat timing, SS shift, top of 014a41a | setup met, hold +23.5 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func, top of 014a41a | setup +199.4 ps, hold -14.4 ps (the top's scan links); into the lanes -9.3 ps hold (`u_lane_port.lane_cmd_tag` into lane 2's `command_tag`), out of the lanes +16.3 ps |
-| flat timing, FF shift, top of 014a41a | setup met, hold -4.6 ps |
+| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.73 to 9.78 um, 1.1% SLVT, pin sides and order |
+| flat timing, SS func | setup +0.0 ps (the lane's own +0.026 ps), hold +19.5 ps; into and out of the lanes +148.9 and +159.6 ps setup, +39.2 and +70.5 ps hold |
+| flat timing, SS shift | setup met, hold +22.0 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +200.3 ps, hold +1.2 ps; into the lanes +6.4 ps hold (-4.8 ps before the command-branch trim), out of the lanes +34.6 ps |
+| flat timing, FF shift | setup met, hold +4.5 ps |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -114,16 +116,6 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top hold.** The top rebuilt around the new lane misses hold at FF on two paths from
-  `u_noc_read.beat_data` into `in_write_data` (-3.2 and -0.6 ps) after the ECO's reroute,
-  whose 33 hold buffers were sized on global-route parasitics of routes it had not yet
-  made. It stands in `tb/pending` (`runs/top_relane.rst`). The scan-link misses, the slew
-  misses and the `clk_cfg` to `clk_core` misses of earlier tops are gone.
-- **Top port skew.** On the rebuilt top, 32 of the 704 port registers, the NoC read
-  engine's `beat_data` among them, are clocked up to 47.2 ps before the port registers'
-  mean at SS, over the 45.45 ps that sign-off's `clocks` check allows. The same registers
-  launch the two hold misses. The tree stage balances the register tree as a whole and
-  did not pull that branch in. It stands in `tb/pending` (`runs/top_relane.rst`).
 - **Estimates against extraction.** Global-route parasitics overrate the top's clock trees
   (569 ps against 494 ps extracted for `clk_core`'s mean on the earlier top) and not
   evenly, so hold repaired at global route can reappear after extraction. On the routed
@@ -133,11 +125,12 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   clock nets' loads read 17 to 22 fF with global-route parasitics and 10 to 15 fF
   extracted (`runs/lane_rebuild.rst`). The ECO stage repairs what remains after
   extraction; estimates calibrated to the extracted SPEF have not been tried.
-- **Lane balance at the top.** The tree stage put the top's register tree 46 ps past its
-  target with placement parasitics, and it cannot speed a tree up. In flat timing lanes 0
-  and 1 sit 20 to 23 ps (FF) and up to 26.5 ps (SS) ahead of the top's mean, and one path
-  into lane 2 misses hold by 9.3 ps at FF (`u_lane_port.lane_cmd_tag[5]`, launched 72 ps
-  before the top's mean). Sign-off at the top times the lanes by their Liberty views.
+- **Lane balance at the top.** The tree stage put the top's register tree past its target
+  with placement parasitics, and it cannot speed a tree up. On the top of 4915d3a, flat
+  timing puts lanes 2 and 3 25.5 and 32.2 ps after the top's register mean at FF (lanes 0
+  and 1 4.5 ps). The command paths into lanes 2 and 3 missed hold by up to 4.8 ps until
+  the final hook slowed their launching branch and registers; they now meet it by 6.4 ps.
+  Sign-off at the top times the lanes by their Liberty views and does not see these paths.
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -154,11 +147,16 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   memory to the lane.
 - **`make signoff` from an empty build folder.** The clean checkout's `make signoff` of
   eab5acb took every stage over by its content stamps (`runs/make_signoff.rst`). The lane
-  has since been built from an empty build folder by `make lane` (`runs/lane_rebuild.rst`),
-  which showed that `make top-gds` needed the placed lane's views as a prerequisite (fixed
-  in the Makefile). `make signoff` itself has not been run from nothing. The rebuilt top's
-  stages ran from `make top-gds` in the working tree, and its own checks ran one by one
-  with the commands of `scripts/signoff_all.sh`, not through `make signoff`.
+  has since been built from an empty build folder by `make lane` (`runs/lane_rebuild.rst`).
+  `make signoff` itself has not been run from nothing (about five and a half hours on this
+  machine by the stage times of the last builds). The top's stages ran from `make top` in
+  the working tree, and the own checks of this build ran one by one with the commands of
+  `scripts/signoff_all.sh`.
+- **Clock branch trim.** The final hook of the top names its branches and registers
+  (`flow/lzc_top/final_hook.tcl`), and the names of tree buffers come from the tree stage.
+  After a new tree the hook fails on a name it cannot find, so the list has to be read
+  again against the new tree's timing. The trim left +2.1 ps of hold at FF in the top and
+  +1.2 ps in flat timing.
 - **Top tree depth.** The registers of the top of 014a41a sit 482 to 609 ps into the tree after
   extraction (mean 556 ps, 127 ps of skew at SS), and 13,651 hold buffers went in, 12,784
   of them after the tree. The tree and global-route stages still read the SDC before
@@ -168,9 +166,15 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
   lanes than flat timing does (`runs/top_route.rst`).
 - **Mutants.** The top catches 24 of 30 against 26 needed, and its row stands in
-  `tb/pending` (`runs/mutants.rst`). The lane's draw changed with the RTL after 88320fa,
-  and it catches 26 of 30 (`runs/lane_signoff.txt`). Its new survivor,
-  `lzc_hash_unit.sv` line 81, has not been analysed.
+  `tb/pending` (`runs/mutants.rst`). It is the only item that keeps the top from SIGNOFF
+  PASS. Each of the six survivors was read against the RTL. Four change logic whose
+  effect no stimulus at the top's ports can show by that reading (`ack_error` written between
+  accesses, the output gearbox's `accepting` reset value, the dst slice's back-pressure
+  path and `check_failed`'s reset), one gives the same `known` for every code, and one
+  (the decoder's room check) changes page times by a few cycles within the limits. No run
+  has shown any of them. The lane's draw changed with the RTL after 88320fa, and it
+  catches 26 of 30 (`runs/lane_signoff.txt`). Its new survivor, `lzc_hash_unit.sv` line
+  81, was read and not simulated (`runs/mutants.rst`).
 - **Expand rate of short-record streams.** Pages that the model's encoder writes as long
   runs of short records expand too slowly. `tests/expand_rate.sh` builds four such pages
   with `model/record_pages.py` and feeds them to the bench's workload run in place of its
@@ -181,9 +185,15 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   boundary decoder setting the pace. A literal opcode ends its group, and its bytes take a
   decoder step of their own, so an 8-byte record takes two steps (485 group steps and 504
   literal-run steps on an 8-byte page) and a 20-byte record three. The plan's rule that two
-  opcodes a cycle keep 8 bytes a cycle does not hold for these streams. Closing it needs
-  the literal bytes in the step of their opcode, or more opcodes a cycle, and then a
-  rebuild of both levels. How often real pages take this form has not been measured.
+  opcodes a cycle keep 8 bytes a cycle does not hold for these streams. How often real pages
+  take this form has not been measured. A fix is on the branch `expand-rate` (78e1493,
+  `runs/expand_rate.rst`): the decoder sizes a literal opcode of one to five bytes with
+  its bytes, so it stays in its group. There the four record pages take 530 and 531
+  cycles, the bench passes 12 of 12 (workload expand 541 cycles), and the lane grows by
+  1.4% of cells after synthesis. It is not on the main line, since the lane's mutants fall
+  to 24 of 30 with it (two decoder-table survivors come back), records with 6 to 11
+  literals and one short match still take two decoder steps (819 cycles for a page of
+  6-literal records in a scratch copy), and both levels need a rebuild.
 - **A crafted compress page takes 2,215 cycles.** In the crafted bench run, the page of
   random bytes 0x00 and 0x01 repeated with a period of 494 bytes (tag 8) takes 2,215
   cycles, over the 2,200 of the specification, and a page of the same kind with a period of
