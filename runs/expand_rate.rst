@@ -81,4 +81,20 @@ the lane's CI run fails.
 Layout
 ------
 
-LAYOUT_PARAGRAPH
+The lane was built with the fix from an empty build folder of its own by ``make lane``
+(placement at 4 threads, the rest at 10, on the main line of a8972bb with 78e1493 on top,
+beside other runs). Only the flow's own timing was read, no sign-off run was made, and
+the top was not built around it.
+
+===================== ====================== ======================
+stage                 lane of 5ddd8b2        lane with the fix
+===================== ====================== ======================
+global route, setup   -0.25 ps (repaired)    -0.05 ps (repaired)
+detailed route        0 violations           0 violations
+ECO (in place)        12 swaps, +0.03 ps     14 swaps, +1.4 ps
+final setup at SS     +0.03 ps               +1.42 ps
+final hold at FF      +1.16 ps               +4.01 ps
+===================== ====================== ======================
+
+So the decoder change does not cost the lane its timing, as far as the flow's final timing
+reads it.
