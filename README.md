@@ -164,7 +164,9 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   (`runs/top_route.rst`).
 - **Lane views.** The lane's Liberty view has one table per output arc for early and late
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
-  lanes than flat timing does (`runs/top_route.rst`).
+  lanes than flat timing does (`runs/top_route.rst`). Into the lanes the views were
+  optimistic too: before the command-branch trim, the top met hold on every path into
+  lanes 2 and 3 while flat timing read -4.8 ps (`runs/top_trim.rst`).
 - **Mutants.** The top catches 24 of 30 against 26 needed, and its row stands in
   `tb/pending` (`runs/mutants.rst`). It is the only item that keeps the top from SIGNOFF
   PASS. Each of the six survivors was read against the RTL. Four change logic whose
