@@ -69,3 +69,27 @@ databases::
 The last line adds the lane's insertion from its own session to the pin arrival, which
 puts the lanes about 30 ps later than flat timing does. The check prints these as figures
 and judges none of them.
+
+Clean checkout of 632f6b4
+-------------------------
+
+``make signoff NUM_CORES=10`` ran again on a fresh clone of 632f6b4, with ``build/`` linked
+to the build folder of ``lane_rebuild.rst``, ``top_relane.rst`` and ``top_trim.rst``. As
+before, every stage of both levels was up to date by its stamps and nothing was rebuilt.
+The script took 70 minutes and printed::
+
+    PASS lane_signoff (1074 s) SIGNOFF PASS
+    PASS top_signoff (2228 s) SIGNOFF OPEN
+    PASS scan_lane (80 s)
+    PASS scan_top (205 s)
+    PASS xcheck (6 s)
+    PASS flat_timing (479 s)
+    PASS targets_lane (45 s)
+    PASS targets_top (82 s)
+    8 passed, 0 failed, 1 sign-off runs open
+
+The top's run ended ``SIGNOFF OPEN lzc_top (not signed off): 29 passed; open: mutants``,
+with the record check passing against the figures of the top's ``--record`` run. Flat
+timing gave the figures of ``top_trim.rst`` to the tenth of a picosecond. This run still
+built nothing from an empty build folder; the lane was built that way by ``make lane``
+(``lane_rebuild.rst``), and the top from its placed state.

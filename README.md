@@ -92,7 +92,8 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
-`scripts/signoff_all.sh`, which `make signoff` runs. The lane's rows come from the rebuilt
+`scripts/signoff_all.sh`, and again through `make signoff` on a clean checkout of 632f6b4
+with the same results (`runs/make_signoff.rst`). The lane's rows come from the rebuilt
 lane (final products of 5ddd8b2, `runs/lane_rebuild.rst`), the top's from the top rebuilt
 around it with the clock trim of 4915d3a (`runs/top_trim.rst`).
 
@@ -145,13 +146,13 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   reroute. A full reroute of the top started from that state kept to the first route's
   pace (884 violations at 10% of the first pass, against 912) and was stopped to give the
   memory to the lane.
-- **`make signoff` from an empty build folder.** The clean checkout's `make signoff` of
-  eab5acb took every stage over by its content stamps (`runs/make_signoff.rst`). The lane
-  has since been built from an empty build folder by `make lane` (`runs/lane_rebuild.rst`).
-  `make signoff` itself has not been run from nothing (about five and a half hours on this
-  machine by the stage times of the last builds). The top's stages ran from `make top` in
-  the working tree, and the own checks of this build ran one by one with the commands of
-  `scripts/signoff_all.sh`.
+- **`make signoff` from an empty build folder.** `make signoff` on a clean checkout of
+  632f6b4 took every stage of both levels over by its content stamps and ran both
+  sign-off runs and every own check: 8 of 8 steps pass, the lane SIGNOFF PASS and the top
+  SIGNOFF OPEN on mutants only (`runs/make_signoff.rst`). The lane has been built from an
+  empty build folder by `make lane` (`runs/lane_rebuild.rst`), and the top from its
+  placed state. `make signoff` itself has not been run from nothing (about five and a half
+  hours on this machine by the stage times of the last builds).
 - **Clock branch trim.** The final hook of the top names its branches and registers
   (`flow/lzc_top/final_hook.tcl`), and the names of tree buffers come from the tree stage.
   After a new tree the hook fails on a name it cannot find, so the list has to be read
