@@ -79,3 +79,8 @@ max = 579
 [[goal]]
 figure = "bench_compress_page_cycles"
 max = 2199
+
+# outline: the row of four planned lanes, 54% (first full pass: 219,090 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 223500
