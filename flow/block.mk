@@ -37,7 +37,7 @@ stamp = $(or $(shell scripts/stamp.sh $(BLOCK_DIR)/stamps/$(1) $(2) -- $(SETTING
 unexport stamp
 OPEN_TCL := flow/scripts/open.tcl
 SYNTH_STAMP := $(call stamp,synth,$(RTL_FILES) flow/scripts/synth.tcl flow/scripts/lzc_icg_cell.v)
-FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py $(MACRO_LEFS) $(PLACE_MACRO_LIBS))
+FLOORPLAN_STAMP := $(call stamp,floorplan,$(SDC_FILE) $(OPEN_TCL) flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/pins.tcl flow/scripts/macros.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl flow/pin_order.txt scripts/outline.py flow/$(DESIGN)/outline.tcl $(MACRO_LEFS) $(PLACE_MACRO_LIBS))
 PLACE_GP_STAMP := $(call stamp,place_gp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_gp.tcl flow/scripts/scan.tcl)
 PLACE_REPAIR_STAMP := $(call stamp,place_repair,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_repair.tcl)
 PLACE_DP_STAMP := $(call stamp,place_dp,$(SDC_FILE) $(OPEN_TCL) flow/scripts/place_dp.tcl flow/scripts/report_paths.tcl)
@@ -96,7 +96,7 @@ do-synth: | $(SYNTH_LIBS)
 	grep -A3 'Chip area' $(BLOCK_DIR)/synth_stat.txt | tail -4
 do-floorplan:
 	mkdir -p $(LOGS)
-	python3 scripts/outline.py > $(BLOCK_DIR)/outline.tcl
+	python3 scripts/outline.py --fixed flow/$(DESIGN)/outline.tcl > $(BLOCK_DIR)/outline.tcl
 	cat $(BLOCK_DIR)/outline.tcl
 	$(OPENROAD) flow/scripts/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
 do-place_gp:

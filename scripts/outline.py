@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Die and core outline of a level from its synthesised cell area and its macros."""
+"""Die and core outline of a level from its synthesised cell area and its macros.
+
+With --fixed FILE the outline is the committed one, and the script only reports the
+netlist's utilisation in it and fails if that exceeds the target or the lanes do not fit.
+"""
 
 import math
 import os
@@ -40,8 +44,25 @@ def round_up(value, step):
     return math.ceil(value / step - 1e-9) * step
 
 
+def read_outline(path):
+    boxes = {}
+    with open(path) as outline:
+        for line in outline:
+            match = re.match(r"set (die_area|core_area) \{([-0-9. ]+)\}", line)
+            if match:
+                boxes[match.group(1)] = [float(word) for word in match.group(2).split()]
+    if set(boxes) != {"die_area", "core_area"}:
+        sys.exit(f"outline: {path} does not set die_area and core_area")
+    return boxes["die_area"], boxes["core_area"]
+
+
 def main():
     env = os.environ
+    fixed = None
+    if len(sys.argv) == 3 and sys.argv[1] == "--fixed":
+        fixed = sys.argv[2]
+    elif len(sys.argv) != 1:
+        sys.exit("usage: outline.py [--fixed FILE]")
     design = env["DESIGN"]
     cells = synth_cells(os.path.join(env["BLOCK_DIR"], "synth_stat.txt"))
     sizes = lef_sizes(env["CELL_LEFS"].split() + env["MACRO_LEFS"].split())
@@ -99,6 +120,26 @@ def main():
     width = round_up(width, SITE_WIDTH)
     height = round_up(height, ROW_HEIGHT)
     used = placed_area + macro_area + taps
+
+    if fixed:
+        die, core = read_outline(fixed)
+        core_width = core[2] - core[0]
+        core_height = core[3] - core[1]
+        rows = core_height / ROW_HEIGHT
+        taps = rows * (2 + core_width / 50) * tap_area * (1 - macro_area / (core_width * core_height))
+        used = placed_area + macro_area + taps
+        fixed_use = 100 * used / (core_width * core_height)
+        print(f"# {design} outline, fixed in {fixed}")
+        print(f"# placed cells {placed_area:.0f} um2, macros {macro_area:.0f} um2, taps about {taps:.0f} um2")
+        print(f"# die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um ({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), "
+              f"utilisation {fixed_use:.1f}% (at most {env['CORE_UTILISATION']}%)")
+        print(f"set die_area {{{' '.join(f'{value:.3f}' for value in die)}}}")
+        print(f"set core_area {{{' '.join(f'{value:.3f}' for value in core)}}}")
+        if fixed_use > float(env["CORE_UTILISATION"]) + 1e-6:
+            sys.exit(f"outline: the netlist fills {fixed_use:.1f}% of the fixed core, over {env['CORE_UTILISATION']}%")
+        if min_width and core_width < min_width - 1e-6:
+            sys.exit(f"outline: the lane row needs {min_width:.2f} um, the fixed core is {core_width:.2f} um wide")
+        return
     die_width = width + 2 * margin
     die_height = height + 2 * margin
 
