@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
 STAGES := synth floorplan place_gp place_repair place views_place cts grt route eco final gds views
 
-.PHONY: all lane top signoff check-floorplan check-floorplan-fault ci
+.PHONY: all lane top signoff handoff check-handoff-fault check-floorplan check-floorplan-fault ci
 all: top
 
 # lane-STAGE and top-STAGE rebuild what is out of date; do-lane-STAGE and do-top-STAGE
@@ -33,6 +33,20 @@ top: top-gds
 # Both levels to GDS, sign-off of each, and the project's own checks
 signoff: lane top
 	scripts/signoff_all.sh
+
+# Hand-off of both levels of one revision into HANDOFF_DIR/REVISION, taken from the
+# revision's built and signed-off products. It builds nothing and fails on a missing product.
+# A revision's build folder holds flow/LEVEL/ and signoff/LEVEL/report.json.
+REVISION ?= base
+HANDOFF_DIR ?= build/handoff
+REVISION_BUILD_base := build
+REVISION_BUILD_eco := build/eco
+handoff:
+	scripts/handoff.sh $(REVISION) "$(REVISION_BUILD_$(REVISION))" $(HANDOFF_DIR) $(NUM_CORES)
+
+# The hand-off check must fail on spoilt copies of a hand-off folder.
+check-handoff-fault:
+	tests/handoff/fault.sh
 
 # floorplan targets of the placed levels
 check-floorplan:

@@ -32,6 +32,7 @@ wait $top_synth
 step top_early signoff run signoff/lzc_top.toml --early build/flow/lzc_top/1_synth.v --out build/signoff-ci-top-early
 step lane_floorplan make --no-print-directory check-floorplan
 step lane_floorplan_fault make --no-print-directory check-floorplan-fault
+step handoff_fault make --no-print-directory check-handoff-fault
 step xcheck tests/xcheck.sh
 step xcheck_fault tests/xcheck/fault.sh
 
@@ -46,4 +47,4 @@ wait $bench_top
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
