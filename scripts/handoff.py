@@ -60,16 +60,17 @@ def provenance(products):
             path = f'{products}/flow/{level}/{product}'
             if path not in inputs:
                 faults.append(f'{level}: the sign-off run did not read {path}')
-        unequal = []
+        unchanged = 0
         for path, digest in sorted(inputs.items()):
             if not os.path.isfile(path):
                 faults.append(f'{level}: {path}, read by the sign-off run, is missing')
             elif sha256(path) != digest:
-                unequal.append(path)
-        faults += [f'{level}: {path} is not the file that the sign-off run read' for path in unequal]
+                faults.append(f'{level}: {path} is not the file that the sign-off run read')
+            else:
+                unchanged += 1
         open_checks = [name for name, check in report.get('checks', {}).items() if check.get('status') == 'open']
         status = f'SIGNOFF {verdict}' + (f', open: {", ".join(open_checks)}' if open_checks else '')
-        print(f'{level:<12}{status}; {len(inputs) - len(unequal)} of {len(inputs)} files that it read are '
+        print(f'{level:<12}{status}; {unchanged} of {len(inputs)} files that it read are '
               f'unchanged ({report_path})')
     for fault in faults:
         print(f'FAULT {fault}', file=sys.stderr)
