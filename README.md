@@ -221,6 +221,15 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Target check.** It prints clock latency, skew and the lanes' balance as figures and
   judges none of them, and its balance figure adds the lane's insertion from the lane's own
   session, which puts the lanes about 30 ps later than flat timing does (`runs/make_signoff.rst`).
+- **Hand-off.** `make handoff` on the base products (lane of 5ddd8b2, top of 4915d3a) wrote
+  both levels in 7 minutes at 2 threads, and the top's constraints as written read +34.7 ps
+  of setup and +2.1 ps of hold on its database, as its sign-off did. The top's timing view
+  gives `clk_core` clock tree paths of 405.2 ps (min) and 225.7 ps (max) at SS, which do not
+  describe its registers (459.7 to 550.8 ps), so the SoC notes give the latencies instead
+  (run record *Hand-off of the base revision*). `make top-views` would load the placed
+  lane's views, since only the stages from the tree on set `VIEW_SET` to `cts`. The hand-off
+  sets it itself. Fixing it changes `flow/block.mk`, whose content is stamped into the GDS
+  stage, so the fix waits for the rebuild.
 - Not started: the late change (ECO) revision, whose rules stand in `doc/plan.rst`.
 
 ## Running it
@@ -231,8 +240,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the lane through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset check, each with its deliberate failure |
+| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the lane through global placement, `signoff run --early` on both levels, the floorplan check, the hand-off check and the four-state reset check, each with its deliberate failure |
 | `make signoff` | both levels to GDS, `signoff run` on `lzc_lane` then `lzc_top` (one after the other, about 10 and 15 GB), the scan shift simulation, the four-state check, flat timing and the target checks (`scripts/signoff_all.sh`) |
+| `make handoff REVISION=base HANDOFF_DIR=folder` | the SoC hand-off of both levels from the revision's built and signed-off products (GDS, abstract, timing views at SS, TT and FF, netlists, SPEF, SDC of both modes, DEF, pin order) with a manifest of checksums and commit; it builds nothing and stops on a missing product, on a layout that sign-off did not read and on a dirty checkout |
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
@@ -246,7 +256,7 @@ committed files. A stage reruns when the content of its inputs or settings chang
 
 | folder | content |
 |---|---|
-| `doc/` | `plan.rst` (the specification as built: encoder rules, budgets, floorplan and clocking), `interface.rst` (ports, registers, formats, resets and ordering), `design_review.rst` (review findings and the runs that cover them) |
+| `doc/` | `plan.rst` (the specification as built: encoder rules, budgets, floorplan and clocking), `interface.rst` (ports, registers, formats, resets and ordering), `design_review.rst` (review findings and the runs that cover them), `integration.rst` (what the SoC team needs to place, clock, power and time the block) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the partition, `top/` the top level, `models/` behavioural models of the two kit macros |
 | `model/` | the reference model (LZVN encoder and decoder, the top's rules) and the case generator |
 | `tb/`, `tests/` | the top-level bench and its known misses, the generated cases, the unit benches, the model's tests, the four-state check and the fault tests of the project's checks |
