@@ -266,10 +266,17 @@ def queue_full(directory):
     # compresses first keep the lanes busy while the queue fills
     for name, page in kinds[:6]:
         case.compress(page, note=f"compress {name}")
-    for name, page in kinds:
-        stream = encode(page)
-        if len(stream) < PAGE_SIZE:
-            case.expand(stream, note=f"expand {name}")
+    expands = [(name, encode(page)) for name, page in kinds]
+    expands = [(name, stream) for name, stream in expands if len(stream) < PAGE_SIZE]
+
+    # The run needs 13 lane pages, one more than the lanes and the completion
+    # queue hold, so text pages stand in for pages that went raw.
+    seed = 300
+    while len(expands) < 7:
+        expands.append(("text", encode(pages.text_page(seed))))
+        seed += 1
+    for name, stream in expands:
+        case.expand(stream, note=f"expand {name}")
 
     # Invalid descriptors need no lane, so they fill the completion queue at a
     # known pace. The first waits for every earlier page to complete.

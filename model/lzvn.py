@@ -8,6 +8,7 @@ PAGE_SIZE = 4096
 LAST_WINDOW = PAGE_SIZE - 4
 HASH_MULTIPLIER = 0x9E3779B1
 EMPTY_ENTRY = 0xFFFF
+ISSUE_SPACING = 3
 LITERAL_BUFFER = 64
 SML_D_MAX_DISTANCE = 1535
 MED_D_MAX_MATCH = 34
@@ -74,6 +75,7 @@ def scan_pairs(page):
     table = HashTable()
     pairs = []
     previous_chosen_distance = None
+    last_issue = -ISSUE_SPACING
 
     for k in range(PAGE_SIZE // 2):
         p = 2 * k
@@ -109,11 +111,15 @@ def scan_pairs(page):
 
         issued = None
         dropped = False
+        ruled_out = False
         if chosen is not None:
             if chosen[1] == previous_chosen_distance:
                 dropped = True
+            elif k - last_issue < ISSUE_SPACING:
+                ruled_out = True
             else:
                 issued = chosen
+                last_issue = k
         previous_chosen_distance = chosen[1] if chosen is not None else None
 
         pairs.append({
@@ -125,6 +131,7 @@ def scan_pairs(page):
             "candidates": candidates,
             "chosen": chosen,
             "dropped": dropped,
+            "ruled_out": ruled_out,
             "issued": issued,
         })
     return pairs
@@ -310,7 +317,7 @@ def encode_trace(page):
     pairs: per pair k, position p = 2k, fields [(bank, word, entry, check) or None] of
     p and p+1, skip flags, looked-up table entries (None when not looked up), each
     position's candidate distance, chosen (q, d), dropped by the continuation rule,
-    issued (q, d) or None.
+    ruled_out by the issue rule, issued (q, d) or None.
     matches: every issued candidate in position order with length, extension reads
     and result ('accepted', 'short' under 4 bytes, or 'behind' the cursor).
     opcodes: every emitted opcode with its stream byte offset.
@@ -323,6 +330,7 @@ def encode_trace(page):
         "compressed_size": len(stream),
         "status": "RAW" if len(stream) >= PAGE_SIZE else "OK",
         "chosen": sum(1 for r in pairs if r["chosen"] is not None),
+        "ruled_out": sum(1 for r in pairs if r["ruled_out"]),
         "issued": issued,
         "verified": len(verified),
         "accepted": len(accepted),
@@ -479,7 +487,7 @@ def format_trace(trace):
         parts = [position_text(r["fields"][i], r["skip"][i], r["entries"][i], r["candidates"][i])
                  for i in range(2)]
         chosen = f"{r['chosen'][0]}:{r['chosen'][1]}" if r["chosen"] else "-"
-        state = "drop" if r["dropped"] else ("issue" if r["issued"] else "")
+        state = "drop" if r["dropped"] else "rule" if r["ruled_out"] else "issue" if r["issued"] else ""
         lines.append(f"pair {r['pair']:4d} {r['position']:4d} | {parts[0]} | {parts[1]} | {chosen} {state}".rstrip())
 
     lines.append("# match position distance length reads result")

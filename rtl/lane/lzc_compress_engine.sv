@@ -121,8 +121,8 @@ module lzc_compress_engine (
   assign pb_write_bytes = 8'hFF;
 
   // Units
-  logic        queue_full;
   logic        store_block;
+  logic        output_hold;
   logic        stream_take;
   logic [15:0] pair_bytes;
   logic        candidate_valid;
@@ -141,8 +141,8 @@ module lzc_compress_engine (
     .word_data          (word_queue[word_read]),
     .next_data          (word_queue[word_after]),
     .word_pop           (word_pop),
-    .queue_full         (queue_full),
     .store_block        (store_block),
+    .output_hold        (output_hold),
     .stream_take        (stream_take),
     .pair_bytes         (pair_bytes),
     .candidate_valid    (candidate_valid),
@@ -171,7 +171,6 @@ module lzc_compress_engine (
     .candidate_distance (candidate_distance),
     .stream_position    (stream_position),
     .read_limit         (read_limit),
-    .queue_full         (queue_full),
     .pb_read0_enable    (pb_read0_enable),
     .pb_read0_address   (pb_read0_address),
     .pb_read0_data      (pb_read0_data),
@@ -206,6 +205,7 @@ module lzc_compress_engine (
     .decided_position (decided_position),
     .parse_finished   (parse_finished),
     .store_block      (store_block),
+    .output_hold      (output_hold),
     .dst_valid        (dst_valid),
     .dst_ready        (dst_ready),
     .dst_data         (dst_data),

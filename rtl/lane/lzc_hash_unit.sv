@@ -14,8 +14,8 @@ module lzc_hash_unit (
   input  logic [63:0] word_data,
   input  logic [63:0] next_data,
   output logic        word_pop,
-  input  logic        queue_full,
   input  logic        store_block,
+  input  logic        output_hold,
   output logic        stream_take,
   output logic [15:0] pair_bytes,
   output logic        candidate_valid,
@@ -407,6 +407,21 @@ module lzc_hash_unit (
   assign chosen_distance = choice_has0 ? choice_distance0 : choice_distance1;
   assign dropped         = previous_chosen & (previous_distance == chosen_distance);
 
+  // Issue rule: a candidate goes to the extender only when none went in the
+  // two pairs before it
+  logic [1:0] quiet;
+  logic       issued;
+
+  assign issued = chosen & ~dropped & quiet[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      quiet <= 2'd2;
+    end else if (advance & choice_valid) begin
+      quiet <= issued ? 2'd0 : quiet + {1'b0, ~quiet[1]};
+    end
+  end
+
   // A dropped candidate still counts as the previous pair's choice
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -431,7 +446,7 @@ module lzc_hash_unit (
       candidate_valid <= 1'b0;
     end else if (advance) begin
       output_valid    <= choice_valid;
-      candidate_valid <= choice_valid & chosen & ~dropped;
+      candidate_valid <= choice_valid & issued;
     end
   end
 
@@ -443,8 +458,10 @@ module lzc_hash_unit (
     end
   end
 
-  // Stream flow: the whole pipe waits when the output pair cannot leave
-  assign advance     = ~(output_valid & ((candidate_valid & queue_full) | store_block));
+  // Stream flow: the pipe never waits for the extender. It waits while dst
+  // holds the packer, so that no candidate arrives that the packer could not
+  // take in time, and when the literal store is full.
+  assign advance     = ~(output_valid & (store_block | output_hold));
   assign stream_take = output_valid & advance;
 
   always_ff @(posedge clk) begin

@@ -1,8 +1,9 @@
-// Candidate queue and match extender. Every queued candidate is verified
-// speculatively, oldest first, one 8-byte read a cycle (cursor from copy 0,
-// candidate from copy 1), and keeps reading on its own while it matches. The
-// head is committed in position order by the parse rule, and an accepted match
-// goes to the packer, first as a start once 8 bytes are known.
+// Candidate queue and match extender. Each queued candidate gets its first
+// 8-byte read (cursor from copy 0, candidate from copy 1) ahead of every other
+// read, and one more read when all 8 bytes match. The head is committed in
+// position order by the parse rule. A match still running after 16 bytes
+// leaves the queue for the extension slot, which keeps up to three reads in
+// flight, and the candidates behind its growing end are discarded at the head.
 
 module lzc_match_extender (
   input  logic        clk,
@@ -14,7 +15,6 @@ module lzc_match_extender (
   input  logic [11:0] candidate_distance,
   input  logic [12:0] stream_position,
   input  logic [12:0] read_limit,
-  output logic        queue_full,
   output logic        pb_read0_enable,
   output logic [11:0] pb_read0_address,
   input  logic [63:0] pb_read0_data,
@@ -33,17 +33,20 @@ module lzc_match_extender (
 );
 
   localparam int ENTRIES = 12;
+  localparam int SLOTS = ENTRIES + 1;
   localparam int INDEX_BITS = 4;
+  localparam logic [INDEX_BITS-1:0] EXTENSION = INDEX_BITS'(ENTRIES);
 
-  // Queue entries
-  logic [ENTRIES-1:0] entry_occupied;
-  logic [1:0]         entry_generation [ENTRIES];
-  logic [11:0]        entry_position [ENTRIES];
-  logic [11:0]        entry_distance [ENTRIES];
-  logic [12:0]        entry_cursor [ENTRIES];
-  logic [12:0]        entry_length [ENTRIES];
-  logic [1:0]         entry_in_flight [ENTRIES];
-  logic [ENTRIES-1:0] entry_done;
+  // Slots 0 to 11 are the queue, slot 12 the extension
+  logic [SLOTS-1:0] entry_occupied;
+  logic [1:0]       entry_generation [SLOTS];
+  logic [11:0]      entry_position [SLOTS];
+  logic [11:0]      entry_distance [SLOTS];
+  logic [12:0]      entry_cursor [SLOTS];
+  logic [12:0]      entry_length [SLOTS];
+  logic [1:0]       entry_in_flight [SLOTS];
+  logic [SLOTS-1:0] entry_done;
+  logic [SLOTS-1:0] entry_fresh;
 
   logic [INDEX_BITS-1:0] head;
   logic [INDEX_BITS-1:0] tail;
@@ -51,40 +54,58 @@ module lzc_match_extender (
   logic [12:0]           cursor;
   logic                  started;
   logic [12:0]           bound;
-  logic [11:0]           last_position;
+  logic                  extending;
 
-  assign queue_full  = count == (INDEX_BITS + 1)'(ENTRIES);
   assign match_bound = bound;
+  assign extending   = entry_occupied[EXTENSION];
 
-  // Issue choice: oldest entry that may read now
-  logic [ENTRIES-1:0]    entry_ready;
+  // Issue choice: the extension first, then the head, then the oldest first
+  // read, then the oldest entry that may read
+  logic [SLOTS-1:0]      entry_ready;
   logic                  issue;
   logic [INDEX_BITS-1:0] issue_index;
 
   // An entry behind the parse cursor still reads and is discarded at the
   // head. Leaving out that compare saves about 600 cells and costs under
   // ten cycles a page.
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
-    logic limit_reached;
+  // The extension may read again right after its own issue, before its
+  // cursor and count have moved, so that check is made on the moved values.
+  logic extension_again;
 
-    assign limit_reached  = (entry_length[i] < 13'd16) ? (entry_in_flight[i] != 2'd0) : entry_in_flight[i][1];
-    assign entry_ready[i] = entry_occupied[i] & ~entry_done[i] & ~limit_reached &
-                            (entry_cursor[i] < read_limit) & ~(issue & (issue_index == INDEX_BITS'(i)));
+  assign extension_again = issue & (issue_index == EXTENSION) & ~entry_done[EXTENSION] &
+                           ~entry_in_flight[EXTENSION][1] &
+                           ((entry_cursor[EXTENSION] + 13'd8) < read_limit);
+
+  // A queue entry reads one word at a time and at most two
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
+    assign entry_ready[i] = entry_occupied[i] & ~entry_done[i] & (entry_length[i] < 13'd16) &
+                            (entry_in_flight[i] == 2'd0) & (entry_cursor[i] < read_limit) &
+                            ~(issue & (issue_index == INDEX_BITS'(i)));
   end
 
+  assign entry_ready[EXTENSION] = (extending & ~entry_done[EXTENSION] & ~(&entry_in_flight[EXTENSION]) &
+                                   (entry_cursor[EXTENSION] < read_limit) & ~(issue & (issue_index == EXTENSION))) |
+                                  extension_again;
+
+  logic [ENTRIES-1:0]    queue_ready;
+  logic [ENTRIES-1:0]    fresh_ready;
   logic [ENTRIES-1:0]    ready_older;
+  logic [ENTRIES-1:0]    fresh_older;
   logic                  choose;
   logic [INDEX_BITS-1:0] choose_index;
 
-  assign choose = |entry_ready;
+  assign queue_ready = entry_ready[ENTRIES-1:0];
+  assign fresh_ready = queue_ready & entry_fresh[ENTRIES-1:0];
+  assign choose      = |entry_ready;
 
   // Slots from the head up to the end are older than the ones that wrapped
-  assign ready_older = entry_ready & ({ENTRIES{1'b1}} << head);
+  assign ready_older = queue_ready & ({ENTRIES{1'b1}} << head);
+  assign fresh_older = fresh_ready & ({ENTRIES{1'b1}} << head);
 
   always_comb begin
     choose_index = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (entry_ready[i]) begin
+      if (queue_ready[i]) begin
         choose_index = INDEX_BITS'(i);
       end
     end
@@ -92,6 +113,22 @@ module lzc_match_extender (
       if (ready_older[i]) begin
         choose_index = INDEX_BITS'(i);
       end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (fresh_ready[i]) begin
+        choose_index = INDEX_BITS'(i);
+      end
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (fresh_older[i]) begin
+        choose_index = INDEX_BITS'(i);
+      end
+    end
+    if (queue_ready[head]) begin
+      choose_index = head;
+    end
+    if (entry_ready[EXTENSION]) begin
+      choose_index = EXTENSION;
     end
   end
 
@@ -190,11 +227,11 @@ module lzc_match_extender (
     result_more       <= (equal_count == 4'd8) & (page_room > 13'd8);
   end
 
-  // Commit of the head in position order
-  logic                  discard;
-  logic                  pop;
-  logic                  flush;
-  logic                  enqueue;
+  // Commit in position order
+  logic discard;
+  logic pop;
+  logic enqueue;
+  logic move;
 
   // Head view, one cycle behind the entry it copies. Length and done only
   // move forward, so a late view delays a decision and never changes it. A
@@ -226,22 +263,33 @@ module lzc_match_extender (
     head_done     <= pop ? entry_done[head_after] : entry_done[head];
   end
 
-  assign discard = head_valid & ~started &
-                   (({1'b0, head_position} < cursor) | (head_done & (head_length < 13'd4)));
+  // While a match is extended, the head is only discarded, once the match
+  // has passed it. Otherwise the head is discarded behind the cursor or
+  // under 4 bytes, and sends a start at 8 bytes and its end when done.
+  logic head_event;
+  logic extension_end;
+  logic event_take;
 
-  assign event_valid    = head_valid & ~discard & (head_done | (~started & (head_length >= 13'd8)));
-  assign event_end      = head_done;
-  assign event_position = head_position;
-  assign event_distance = head_distance;
-  assign event_length   = head_length;
+  assign discard = head_valid & (extending ? ({1'b0, head_position} < bound) :
+                   (~started & (({1'b0, head_position} < cursor) | (head_done & (head_length < 13'd4)))));
 
-  assign pop     = discard | (event_valid & event_ready & head_done);
+  assign head_event    = head_valid & ~extending & ~discard & (head_done | (~started & (head_length >= 13'd8)));
+  assign extension_end = extending & entry_done[EXTENSION];
+
+  assign event_valid    = extension_end | head_event;
+  assign event_end      = extending | head_done;
+  assign event_position = extending ? entry_position[EXTENSION] : head_position;
+  assign event_distance = extending ? entry_distance[EXTENSION] : head_distance;
+  assign event_length   = extending ? entry_length[EXTENSION] : head_length;
+  assign event_take     = event_valid & event_ready;
+
+  // A started head that still matches after 16 bytes, with no read in
+  // flight, moves to the extension slot
+  assign move = started & ~extending & entry_occupied[head] & ~entry_done[head] &
+                (entry_length[head] >= 13'd16) & (entry_in_flight[head] == 2'd0);
+
+  assign pop     = discard | (head_event & event_ready & head_done) | move;
   assign enqueue = stream_take & candidate_valid & ({1'b0, candidate_position} >= bound);
-
-  // Every younger entry behind a started match is dead, so they are dropped
-  // at once. Without this a long match waiting for input could hold a full
-  // queue while the input waits for the queue.
-  assign flush = started & ~pop & ~enqueue & (count > 1) & ({1'b0, last_position} < bound);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -253,24 +301,21 @@ module lzc_match_extender (
       bound   <= '0;
     end else begin
       head <= head_next;
-      if (flush) begin
-        tail  <= head_after;
-        count <= 1;
-      end else begin
-        if (enqueue) begin
-          tail <= (tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : tail + 1'b1;
-        end
-        count <= count + {{INDEX_BITS{1'b0}}, enqueue} - {{INDEX_BITS{1'b0}}, pop};
+      if (enqueue) begin
+        tail <= (tail == INDEX_BITS'(ENTRIES - 1)) ? '0 : tail + 1'b1;
       end
+      count <= count + {{INDEX_BITS{1'b0}}, enqueue} - {{INDEX_BITS{1'b0}}, pop};
 
-      if (event_valid & event_ready) begin
-        started <= ~head_done;
-        if (head_done) begin
-          cursor <= {1'b0, head_position} + head_length;
+      if (event_take) begin
+        started <= ~event_end;
+        if (event_end) begin
+          cursor <= {1'b0, event_position} + event_length;
         end
       end
 
-      if (started) begin
+      if (extending) begin
+        bound <= {1'b0, entry_position[EXTENSION]} + entry_length[EXTENSION];
+      end else if (started) begin
         bound <= {1'b0, head_position} + head_length;
       end else begin
         bound <= cursor;
@@ -278,24 +323,24 @@ module lzc_match_extender (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      last_position <= candidate_position;
-    end
-  end
-
-  // Entry state
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+  // Slot state
+  for (genvar i = 0; i < SLOTS; i++) begin : g_entry
     logic allocate;
     logic issued;
     logic returned;
     logic release_entry;
 
-    assign allocate      = enqueue & (tail == INDEX_BITS'(i));
-    assign issued        = issue & (issue_index == INDEX_BITS'(i));
-    assign returned      = result_valid & (result_index == INDEX_BITS'(i)) &
-                           (result_generation == entry_generation[i]) & ~entry_done[i];
-    assign release_entry = (pop & (head == INDEX_BITS'(i))) | (flush & (head != INDEX_BITS'(i)));
+    if (i < ENTRIES) begin : g_queue
+      assign allocate      = enqueue & (tail == INDEX_BITS'(i));
+      assign release_entry = pop & (head == INDEX_BITS'(i));
+    end else begin : g_extension
+      assign allocate      = move;
+      assign release_entry = extension_end & event_ready;
+    end
+
+    assign issued   = issue & (issue_index == INDEX_BITS'(i));
+    assign returned = result_valid & (result_index == INDEX_BITS'(i)) &
+                      (result_generation == entry_generation[i]) & ~entry_done[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
@@ -311,15 +356,24 @@ module lzc_match_extender (
 
     always_ff @(posedge clk) begin
       if (allocate) begin
-        entry_position[i]  <= candidate_position;
-        entry_distance[i]  <= candidate_distance;
-        entry_cursor[i]    <= {1'b0, candidate_position};
-        entry_length[i]    <= '0;
+        if (i < ENTRIES) begin
+          entry_position[i] <= candidate_position;
+          entry_distance[i] <= candidate_distance;
+          entry_cursor[i]   <= {1'b0, candidate_position};
+          entry_length[i]   <= '0;
+        end else begin
+          entry_position[i] <= entry_position[head];
+          entry_distance[i] <= entry_distance[head];
+          entry_cursor[i]   <= entry_cursor[head];
+          entry_length[i]   <= entry_length[head];
+        end
         entry_in_flight[i] <= '0;
         entry_done[i]      <= 1'b0;
+        entry_fresh[i]     <= (i < ENTRIES);
       end else begin
         if (issued) begin
           entry_cursor[i] <= entry_cursor[i] + 13'd8;
+          entry_fresh[i]  <= 1'b0;
         end
         entry_in_flight[i] <= entry_in_flight[i] + {1'b0, issued} - {1'b0, returned};
         if (returned) begin
@@ -336,12 +390,14 @@ module lzc_match_extender (
       decided_position <= '0;
       parse_finished   <= 1'b0;
     end else begin
-      if (count == '0) begin
+      if (extending) begin
+        decided_position <= {1'b0, entry_position[EXTENSION]};
+      end else if (count == '0) begin
         decided_position <= stream_position;
       end else if (head_valid) begin
         decided_position <= {1'b0, head_position};
       end
-      parse_finished <= (count == '0) & (stream_position == 13'd4096);
+      parse_finished <= (count == '0) & ~extending & (stream_position == 13'd4096);
     end
   end
 

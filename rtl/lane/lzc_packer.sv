@@ -21,6 +21,7 @@ module lzc_packer (
   input  logic [12:0] decided_position,
   input  logic        parse_finished,
   output logic        store_block,
+  output logic        output_hold,
   output logic        dst_valid,
   input  logic        dst_ready,
   output logic [63:0] dst_data,
@@ -674,9 +675,10 @@ module lzc_packer (
     end
   end
 
-  assign dst_valid = queue_count != 2'd0;
-  assign dst_data  = queue_data[0];
-  assign dst_last  = queue_last[0];
+  assign output_hold = ~advance;
+  assign dst_valid   = queue_count != 2'd0;
+  assign dst_data    = queue_data[0];
+  assign dst_last    = queue_last[0];
 
   // Completion
   logic done_sent;

@@ -93,9 +93,9 @@ module tb_compress_engine;
   int          done_cycle;
   bit          started;
   bit          finished;
-  int          stall_queue;
   int          stall_store;
   int          starve;
+  int          queue_most;
 
   initial begin
     if (!$value$plusargs("page=%s", page_file) ||
@@ -211,7 +211,7 @@ module tb_compress_engine;
     if (problems == 0) begin
       $display("PASS cycles %0d status %0d length %0d words %0d", done_cycle - first_word_cycle,
                done_status, done_length, dst_index);
-      $display("STALLS queue %0d store %0d starve %0d", stall_queue, stall_store, starve);
+      $display("STALLS store %0d starve %0d queue_most %0d", stall_store, starve, queue_most);
     end else begin
       $display("FAIL %0d errors", problems);
     end
@@ -224,19 +224,25 @@ module tb_compress_engine;
     end
   end
 
-  // Stall statistics for the run report
+  // Stall statistics for the run report. The hash stream never waits for the
+  // extender, so a candidate that meets a full queue is an error.
   always @(posedge clk) begin
     if (!rst_n) begin
-      stall_queue <= 0;
       stall_store <= 0;
       starve      <= 0;
+      queue_most  <= 0;
     end else if (!finished) begin
       if (u_compress_engine.u_hash_unit.output_valid && !u_compress_engine.u_hash_unit.advance) begin
-        if (u_compress_engine.u_hash_unit.store_block) begin
-          stall_store <= stall_store + 1;
-        end else begin
-          stall_queue <= stall_queue + 1;
-        end
+        stall_store <= stall_store + 1;
+      end
+      if (int'(u_compress_engine.u_match_extender.count) > queue_most) begin
+        queue_most <= int'(u_compress_engine.u_match_extender.count);
+      end
+      if (u_compress_engine.u_match_extender.enqueue && !u_compress_engine.u_match_extender.pop &&
+          u_compress_engine.u_match_extender.count == 5'd12) begin
+        $display("ERROR candidate at position %0d meets a full queue",
+                 u_compress_engine.u_match_extender.candidate_position);
+        errors <= errors + 1;
       end
       if (started && !u_compress_engine.u_hash_unit.front_ready && !u_compress_engine.u_hash_unit.front_done) begin
         starve <= starve + 1;
