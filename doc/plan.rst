@@ -94,10 +94,10 @@ Lane units
      - Two hashes a cycle (positions p and p+1) into a 1024-entry table in two
        128x64 banks (``u_ht0``, ``u_ht1``), four 16-bit entries a word.
    * - ``lzc_match_extender``
-     - Holds the 12-entry candidate queue. Verifies issued candidates, oldest
-       first, one 8-byte read a cycle, and extends them. The cursor is read
-       from copy 0 and the candidate from copy 1. Commits the results in
-       position order by the parse rule.
+     - Holds the 12-entry candidate queue and the extension slot. Verifies
+       issued candidates with 8-byte reads, one read a cycle, and extends the
+       accepted matches. The cursor is read from copy 0 and the candidate from
+       copy 1. Commits the results in position order by the parse rule.
    * - ``lzc_packer``
      - Keeps the pair bytes of the hash stream in a 96-byte literal store and
        packs literal chunks, matches and the end of stream into 64-bit words.
@@ -123,11 +123,19 @@ both page copies, and its bytes go to the hash unit. The hash unit looks up and
 inserts each pair of positions as in `Encoder rules`_ and passes the issued
 candidates to the match extender's candidate queue of 12 entries.
 
-The match extender reads only bytes that have already been written. It verifies
-queued candidates speculatively, without waiting for the previous result, and
-commits them at the head of the queue in position order, where the parse
-discards those that fall inside an accepted match or match fewer than 4 bytes.
-Accepted matches go to the packer, whose cost selector picks the opcodes.
+The match extender reads only bytes that have already been written. Each read
+compares 8 bytes at the cursor (copy 0) with 8 bytes at the candidate (copy 1),
+and the port takes one read a cycle. A new candidate's first read goes ahead of
+every other read, so its result is known 8 cycles after it arrives. A queued
+candidate whose 8 bytes all match gets one more read, so it reads at most
+16 bytes while it waits in the queue. The queue is committed at its head in
+position order, where the parse discards the candidates that fall inside an
+accepted match or match fewer than 4 bytes. A match that still runs after
+16 bytes leaves the queue for the extension slot, which keeps up to three reads
+in flight until the mismatch or the last written byte. Candidates behind the end
+that the extension has reached so far are dropped when they arrive, or
+discarded when they reach the head, one a cycle. Accepted matches go to the
+packer, whose cost selector picks the opcodes.
 
 Literal bytes travel with the hash stream to the packer, so the packer needs no
 page-buffer port. Its literal store holds 96 bytes, indexed by position modulo
@@ -135,9 +143,11 @@ page-buffer port. Its literal store holds 96 bytes, indexed by position modulo
 positions that the extender has not decided yet. A store of 80 bytes cost the
 literal-heavy pages about 75 cycles.
 
-The hash stream waits when the candidate queue is full, and also when the
-literal store has no room for the next pair. Both stalls only delay the stream,
-so the output never depends on timing.
+The hash stream never waits for the extender. It waits only for the packer,
+when the literal store has no room for the next pair or when the destination
+holds the packer's output queue. Both stalls only delay the stream, so the
+output never depends on timing. The issue rule of `Candidates`_ keeps the
+extender's work within its read rate, as `Throughput`_ shows.
 
 Expand engine
 -------------
@@ -230,6 +240,13 @@ verified, when pair k-1 had a chosen candidate with the same distance. Pair
 k-1's chosen candidate counts here even if it was itself dropped by this rule.
 Inside a long match every pair tends to find the same distance again, and this
 rule keeps those candidates away from the match extender.
+
+Issue rule. A chosen candidate that the continuation rule keeps is issued only
+when no candidate was issued in pairs k-2 and k-1. Otherwise it is dropped and
+never verified. Candidates are therefore issued at least three pairs apart, and
+the extender has three read cycles for each one (see `Throughput`_). The rule
+depends on the page bytes alone, so the stream is the same however the lane is
+paced.
 
 The chosen candidates that remain are the issued candidates, in position order.
 
@@ -385,14 +402,87 @@ so the packer writes 64 chunks of E0 30 and 64 literals. The stream reaches
 Throughput
 ==========
 
-Compression runs at the pace of the hash stream, 2048 cycles for a page, plus
-the latency of the hash unit, extender, cost selector and packer. That leaves
-about 150 cycles of the specification's 2200-cycle target for latency and
-drain. The pace holds only while the candidate queue does not fill, which is
-why the continuation rule exists. Without it, a page of 8-byte values drawn
-from a set of eight gives matches of exactly 8 bytes with about four candidates
-each, more than the extender can verify and extend in four cycles. With the
-rule, the compress unit testbench runs that page in 2,088 cycles.
+Compression runs at the pace of the hash stream, one pair a cycle and 2048
+cycles for a page, because the stream never waits for the match extender. What
+follows the last pair is a latency that does not depend on the page, and it
+must fit in the 152 cycles left of the specification's 2200-cycle target.
+
+The extender's service
+----------------------
+
+The extender's page-buffer port compares 8 bytes a cycle. The issue rule lets
+at most one candidate in every three pairs, that is every three cycles, and a
+candidate takes at most two reads while it is queued. So the queue needs at
+most two of every three read cycles, and the extension slot gets at least the
+third. At 8 bytes a read that is 2.7 bytes a cycle for the extension, more than
+the 2 bytes a cycle at which the page is written, so the extension always keeps
+up with the last written byte.
+
+The cycles of one candidate, from the hash unit's output register:
+
+==========================================  ======  ==========
+Step                                        Cycles  Running
+==========================================  ======  ==========
+queue entry written                         1       1
+read chosen (first reads go first)          1       2
+read issued to both copies                  1       3
+page-buffer read and byte rotate            3       6
+compare                                     1       7
+result in the entry                         1       8
+second read, when all 8 bytes match         7       15
+head view and commit                        2       17
+==========================================  ======  ==========
+
+A candidate therefore waits at most about 17 cycles, in which at most 6 more
+arrive, so the queue holds at most 7 waiting candidates of its 12 entries. A
+match that still runs after 16 bytes goes to the extension slot, which keeps
+three reads in flight and moves 24 bytes every 7 cycles (3.4 bytes a cycle)
+until it reaches the last written byte. The stream is then about 30 bytes
+ahead of the match's known end, so the slot catches it within about 21 cycles.
+The candidates that arrive in that time lie inside the match, unless it ends,
+and are dropped on arrival or discarded at the head, one a cycle, once the
+extension has passed them. Their own reads may wait behind the extension
+without harm, because their results are not needed. After the catch-up the
+slot reads one word every four cycles, as the page is written.
+
+A page of 8-byte values from a set of eight shows why the rule is needed.
+Nearly every pair finds a candidate at a new distance whose first 8 bytes
+match, so without the rule each pair asks for two reads. With one candidate in
+every two pairs the demand is still one read a cycle, and the queue overflowed
+on such pages in the compress unit testbench.
+
+Bound of the page time
+----------------------
+
+The page time is counted from the lane's first input word to its response.
+Every stage after the last pair has a fixed worst case:
+
+==========================================  ==================  =============
+Stage                                       Worst case          Measured
+==========================================  ==================  =============
+first pair taken after the first word       2                   2
+last pair taken, 2047 pairs later           2047                2047
+hash pipeline to the output register        7                   7
+last candidate verified and committed       17                  15
+parse finished                              2                   2
+packer: opcode, compose, pack, dst word     8                   7
+response after the last word                2                   2
+==========================================  ==================  =============
+
+The worst cases add up to 2085 cycles, and the longest page measured took
+2082. The drain of a long final match (15 continuation pieces, one a cycle) or
+of a last literal chunk (64 bytes, 8 words) overlaps the last candidate's
+verification and stayed within the packer's share in every page measured. The compress unit testbench
+(``tests/unit/compress/run.py`` and ``--adversarial``, with dst always
+ready) measured every page between 2067 and 2082 cycles. The measured column
+is its longest page, a page of 8-byte values from a set of eight. In the
+top-level bench the lanes share the staging macros and a page can wait longer
+for its output words. There the longest compress page took 2099 cycles (the
+crafted run of ``tests/run_bench.sh``, with the bench's own encoder given the
+issue rule).
+
+Expansion
+---------
 
 Expansion writes 8 bytes a cycle, so a page needs at least 512 cycles, which
 leaves 67 cycles of the 580-cycle target. Every opcode that this encoder writes
@@ -405,7 +495,8 @@ is measured and reported, not held to 580 cycles.
 The testbench measures each page from the lane's first input word to its
 response (``sts_lane_busy``) and prints the longest page of its runs. The
 figures below come from ``tests/run_bench.sh`` on commit 1e78402 with the
-expand engine of commit 851f47e, in which all eleven runs pass.
+expand engine of commit 851f47e, in which all eleven runs pass. They precede
+the issue rule.
 
 =====================================  ===========  ==========  ======================
 Figure                                 Target       Measured    Run
@@ -868,7 +959,7 @@ This rule changes the inserts of `Pairs and table`_ and nothing else.
 The first window of a run is still inserted, so zero pages keep their matches.
 In the example page above the output stays 44 bytes, but from pair 2 on the
 table keeps position 2 for the zero window, every pair finds a new distance,
-and 2046 candidates are issued instead of one. All of them fall inside the
+and a candidate is issued every third pair, 682 instead of one. All of them fall inside the
 accepted match, so they are discarded, but the extender must keep its pace
 while it discards them. The ECO bench case runs this page and measures its
 compress time.

@@ -3,6 +3,7 @@
 
 import argparse
 import pathlib
+import random
 import re
 import subprocess
 import sys
@@ -18,7 +19,7 @@ CYCLE_LIMIT = 2200
 VERBOSE = False
 
 # src and dst busy percentages of the stalled runs: moderate, then heavy enough
-# that the literal store and the candidate queue fill
+# that the literal store fills and dst holds the stream
 STALL_MODES = ((45, 60, 7), (20, 8, 11))
 
 SOURCES = [
@@ -53,7 +54,37 @@ def build(threads, icarus):
     return [str(BUILD / "obj" / "tb_compress_engine")]
 
 
-def page_set(quick, mixed):
+def repeated(block):
+    return (block * (lzvn.PAGE_SIZE // len(block) + 1))[:lzvn.PAGE_SIZE]
+
+
+def adversarial_pages():
+    """Pages that issue a candidate at nearly every pair or start long matches often."""
+    cases = [("zero", bytes(lzvn.PAGE_SIZE)), ("random", random.Random(9).randbytes(lzvn.PAGE_SIZE))]
+    for seed in range(3):
+        rng = random.Random(100 + seed)
+        cases.append((f"two_values_{seed}", bytes(rng.randrange(2) for _ in range(lzvn.PAGE_SIZE))))
+        for period in (494, 947):
+            rng = random.Random(period + seed)
+            cases.append((f"two_values_{period}_{seed}", repeated(bytes(rng.randrange(2) for _ in range(period)))))
+    for period in range(1, 17):
+        rng = random.Random(400 + period)
+        cases.append((f"period_{period}", repeated(rng.randbytes(period))))
+        cases.append((f"two_values_period_{period}", repeated(bytes(rng.randrange(2) for _ in range(period)))))
+    for letters in (3, 4, 8):
+        rng = random.Random(600 + letters)
+        cases.append((f"alphabet_{letters}", bytes(rng.randrange(letters) for _ in range(lzvn.PAGE_SIZE))))
+    for count, width in ((2, 4), (4, 4), (8, 8), (16, 4), (4, 8), (8, 12), (8, 16), (3, 6)):
+        rng = random.Random(700 + count * width)
+        values = [rng.randbytes(width) for _ in range(count)]
+        page = b"".join(rng.choice(values) for _ in range(lzvn.PAGE_SIZE // width + 1))
+        cases.append((f"values_{count}x{width}", page[:lzvn.PAGE_SIZE]))
+    return cases
+
+
+def page_set(quick, mixed, adversarial):
+    if adversarial:
+        return adversarial_pages()
     cases = []
     for variant in (0,) if quick else (0, 1, 2):
         for name, page in pages.workload_pages(variant):
@@ -86,11 +117,12 @@ def run_case(binary, name, page, src_percent, dst_percent, seed):
     if found is None:
         print(f"{name:24s} FAIL")
         print("\n".join(result.stdout.splitlines()[:12]))
-        return False, None
+        return False, None, None
     stalls = re.search(r"^STALLS (.*)$", result.stdout, re.MULTILINE)
     if stalls and VERBOSE:
         print(f"{name:24s} {stalls.group(1)}")
-    return True, int(found.group(1))
+    most = re.search(r"queue_most (\d+)", result.stdout)
+    return True, int(found.group(1)), int(most.group(1))
 
 
 def main():
@@ -100,6 +132,8 @@ def main():
     parser.add_argument("--only", help="run the cases whose name contains this")
     parser.add_argument("--verbose", action="store_true", help="print stall counts")
     parser.add_argument("--mixed", type=int, default=12, help="number of mixed pages")
+    parser.add_argument("--adversarial", action="store_true",
+                        help="pages that stress the candidate queue instead of the workload set")
     parser.add_argument("--icarus", action="store_true",
                         help="four-state simulation with Icarus instead of Verilator")
     args = parser.parse_args()
@@ -108,25 +142,30 @@ def main():
 
     binary = build(args.threads, args.icarus)
     failures = 0
-    print(f"{'case':24s} {'result':6s} {'cycles':>6s} {'stalled':>7s}")
-    for name, page in page_set(args.quick, args.mixed):
+    longest = (0, "")
+    most = (0, "")
+    print(f"{'case':24s} {'result':6s} {'cycles':>6s} {'queue':>5s} {'stalled':>7s}")
+    for name, page in page_set(args.quick, args.mixed, args.adversarial):
         if args.only and args.only not in name:
             continue
-        passed, cycles = run_case(binary, name, page, 100, 100, 1)
+        passed, cycles, queue = run_case(binary, name, page, 100, 100, 1)
         if not passed:
             failures += 1
             continue
         slow = cycles >= CYCLE_LIMIT
         failures += slow
+        longest = max(longest, (cycles, name))
+        most = max(most, (queue, name))
         passed_stalled = True
         for src_percent, dst_percent, seed in STALL_MODES:
-            passed, _ = run_case(binary, f"{name}_stall{seed}", page, src_percent, dst_percent, seed)
+            passed, _, _ = run_case(binary, f"{name}_stall{seed}", page, src_percent, dst_percent, seed)
             passed_stalled &= passed
         failures += not passed_stalled
         verdict = "SLOW" if slow else "PASS"
         stalled = "PASS" if passed_stalled else "FAIL"
-        print(f"{name:24s} {verdict:6s} {cycles:6d} {stalled:>7s}")
+        print(f"{name:24s} {verdict:6s} {cycles:6d} {queue:5d} {stalled:>7s}")
 
+    print(f"longest page {longest[0]} cycles ({longest[1]}), candidate queue at most {most[0]} ({most[1]})")
     print("all passed" if failures == 0 else f"{failures} failures")
     return 1 if failures else 0
 
