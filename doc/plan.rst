@@ -448,8 +448,9 @@ slot reads one word every four cycles, as the page is written.
 A page of 8-byte values from a set of eight shows why the rule is needed.
 Nearly every pair finds a candidate at a new distance whose first 8 bytes
 match, so without the rule each pair asks for two reads. With one candidate in
-every two pairs the demand is still one read a cycle, and the queue overflowed
-on such pages in the compress unit testbench.
+every two pairs the queue alone may ask for every read cycle, and nothing is
+left for the extension. When such a rule also let candidates come in bursts,
+the queue overflowed on these pages in the compress unit testbench.
 
 Bound of the page time
 ----------------------
