@@ -8,8 +8,11 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import bounds  # noqa: E402
+import crafted_pages  # noqa: E402
 import pages  # noqa: E402
-from lzvn import PAGE_SIZE, encode, encode_trace  # noqa: E402
+import record_sweep  # noqa: E402
+from lzvn import PAGE_SIZE, decode, encode, encode_trace  # noqa: E402
 from top import (BEAT_BYTES, FLAG_BEFORE_RESET, FLAG_READ_ERROR, FLAG_WAIT, FLAG_WRITE_ERROR,  # noqa: E402
                  WINDOW_BYTES, Descriptor, run)
 
@@ -23,6 +26,7 @@ class Case:
         self.top = 0
         self.descriptors = []
         self.notes = []
+        self.bounds = {}
         self.rng = random.Random(seed)
 
     def allocate(self, size, align=PAGE_SIZE):
@@ -50,12 +54,18 @@ class Case:
 
     def compress(self, page, flags=0, note=""):
         source = self.place(page)
-        return self.add(0, PAGE_SIZE, source, self.destination(), flags, note)
+        tag = self.add(0, PAGE_SIZE, source, self.destination(), flags, note)
+        if not flags & FLAG_READ_ERROR:
+            self.bounds[tag] = bounds.compress_bound()
+        return tag
 
     def expand(self, stream, length=None, flags=0, note=""):
         source = self.place(stream, BEAT_BYTES)
         length = len(stream) if length is None else length
-        return self.add(1, length, source, self.destination(), flags, note)
+        tag = self.add(1, length, source, self.destination(), flags, note)
+        if not flags & FLAG_READ_ERROR and length == len(stream) and encoder_stream(stream):
+            self.bounds[tag] = bounds.expand_bound(stream)
+        return tag
 
     def write(self, directory, reset_drops_marked=False, info=()):
         completions, final, mask = run(self.memory, self.descriptors, reset_drops_marked)
@@ -75,12 +85,43 @@ class Case:
             ".desc": [f"{d.pack():032x}" for d in self.descriptors],
             ".cmp": [f"{c.pack():032x}" for c in sorted(completions.values(), key=lambda c: c.tag)],
             ".info": [f"descriptors {len(self.descriptors)}", f"completions {len(completions)}"]
-            + list(info) + self.notes,
+            + list(info) + limit_lines() + [f"page_bound {tag} {cycles}" for tag, cycles in sorted(self.bounds.items())]
+            + self.notes,
         }
         for suffix, lines in files.items():
             with open(base + suffix, "w") as handle:
                 handle.write("\n".join([HEADER] + lines) + "\n")
         return completions
+
+
+def encoder_stream(stream):
+    """Whether the model's encoder writes exactly this stream for the page it expands to."""
+    if len(stream) >= PAGE_SIZE:
+        return False
+    status, page = decode(stream, len(stream))
+    return status == "OK" and encode(page) == bytes(stream)
+
+
+def limit_lines():
+    return [f"compress_cycle_limit {bounds.COMPRESS_LIMIT}", f"expand_cycle_limit {bounds.EXPAND_LIMIT}"]
+
+
+def extra_workload_pages():
+    """Pages of the encoder's hardest forms, as (name, page, compressed too)."""
+    import record_pages
+
+    extra = []
+    for shape, seed in (("records8", 1), ("records8", 2), ("records20", 1), ("records20", 2)):
+        extra.append((f"{shape}_{seed}", record_pages.build(shape, seed)[0], True))
+    for name, page, _ in record_sweep.sweep_pages():
+        extra.append((name, page, name in ("sweep_l0", "sweep_l6", "sweep_l13")))
+    extra.append(("random3800_zero296", random.Random(3800).randbytes(3800) + bytes(296), True))
+    for tag, operation, kind, seed in crafted_pages.ITEMS:
+        if tag in (5, 6, 7, 8, 9):
+            extra.append((f"crafted_{kind}_{seed}", crafted_pages.make_page(kind, seed), True))
+        if tag in (13, 14):
+            extra.append((f"crafted_{kind}_{seed}", crafted_pages.make_page(kind, seed), False))
+    return extra
 
 
 # Cases
@@ -102,7 +143,20 @@ def workload(directory):
             case.expand(stream, note=f"expand {name}")
     for name, stream in rest:
         case.expand(stream, note=f"expand {name}")
-    case.write(directory, info=["compress_cycle_limit 2200", "expand_cycle_limit 580"])
+
+    # the encoder's hardest forms, each compress page followed by two expands
+    extra = extra_workload_pages()
+    expands = [(name, encode(page)) for name, page, _ in extra]
+    expands = [(name, stream) for name, stream in expands if len(stream) < PAGE_SIZE]
+    for name, page, compressed in extra:
+        if compressed:
+            case.compress(page, note=f"compress {name}")
+            for name_expand, stream in expands[:2]:
+                case.expand(stream, note=f"expand {name_expand}")
+            del expands[:2]
+    for name, stream in expands:
+        case.expand(stream, note=f"expand {name}")
+    case.write(directory)
 
     print("workload pages: kind, compressed size, issued, verified, accepted, extension reads")
     for variant in (0, 1):
@@ -320,6 +374,17 @@ def backpressure(directory):
     case.write(directory)
 
 
+def crafted(directory):
+    """Bounds of the pages that the crafted run lays out itself, with the lengths that identify them."""
+    lines = limit_lines()
+    for tag, operation, kind, seed in crafted_pages.ITEMS:
+        stream = encode(crafted_pages.make_page(kind, seed))
+        bound = bounds.compress_bound() if operation == crafted_pages.COMPRESS else bounds.expand_bound(stream)
+        lines += [f"page_bound {tag} {bound}", f"encoded_length {tag} {len(stream)}"]
+    with open(os.path.join(directory, "crafted.info"), "w") as handle:
+        handle.write("\n".join([HEADER] + lines) + "\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="generate bench cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
@@ -337,6 +402,7 @@ def main(argv=None):
     reset_case(args.out, "reset_core", drop=True)
     reset_case(args.out, "reset_cfg", drop=False)
     backpressure(args.out)
+    crafted(args.out)
 
     total = sum(os.path.getsize(os.path.join(args.out, f)) for f in os.listdir(args.out))
     print(f"cases written to {os.path.normpath(args.out)}, {total / 1e6:.1f} MB")

@@ -4,7 +4,7 @@ from dataclasses import dataclass
 
 from lzvn import PAGE_SIZE, compress, decode
 
-WINDOW_BYTES = 256 * 1024
+WINDOW_BYTES = 2048 * 1024
 BEAT_BYTES = 32
 
 STATUS_CODES = {"OK": 0, "RAW": 1, "DECODE_ERROR": 2, "BUS_ERROR": 3, "DESC_ERROR": 4}

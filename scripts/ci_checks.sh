@@ -19,13 +19,15 @@ step() {
   fi
 }
 
-# The benches with their mutants and the top's synthesis run beside the lane flow.
+# The benches with their mutants, the model's tests and the top's synthesis run beside the lane flow.
 step lane_bench signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants --out build/signoff-ci-lane &
 bench_lane=$!
 step top_bench signoff run signoff/lzc_top.toml --only lock,design,bench,mutants --out build/signoff-ci-top &
 bench_top=$!
 step top_synth make --no-print-directory top-synth NUM_CORES=2 &
 top_synth=$!
+step model_tests python3 -m unittest discover -s tests/model &
+model_tests=$!
 step lane_place make --no-print-directory lane-place_gp NUM_CORES=$NUM_CORES
 step lane_early signoff run signoff/lzc_lane.toml --early build/flow/lzc_lane/3_1_place_gp.odb --out build/signoff-ci-lane-early
 wait $top_synth
@@ -42,8 +44,9 @@ step lane_scan_sim python3 scripts/scan_sim.py lane $logs/lzc_lane_gp.v --build 
 step lane_scan_sim_fault tests/scan/fault.sh $logs/lzc_lane_gp.v
 wait $bench_lane
 wait $bench_top
+wait $model_tests
 
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 12 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

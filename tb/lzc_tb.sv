@@ -3,7 +3,7 @@
 module lzc_tb;
 
   localparam int MAX_DESCRIPTORS = 256;
-  localparam int WORDS = 8192;
+  localparam int WORDS = 65536;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
@@ -148,6 +148,7 @@ module lzc_tb;
   int d_cycle_limit [0:MAX_DESCRIPTORS-1];
   int d_busy_periods [0:MAX_DESCRIPTORS-1];
   int d_cycles [0:MAX_DESCRIPTORS-1];
+  int d_partner_beats [0:MAX_DESCRIPTORS-1];
   int tag_descriptor [0:255];
 
   int expected_count = 0;
@@ -162,6 +163,9 @@ module lzc_tb;
   int three_byte_tag = -1;
   int compress_cycle_limit = -1;
   int expand_cycle_limit = -1;
+  int tag_bound [0:255];
+  int tag_encoded_length [0:255];
+  string tag_note [0:255];
 
   // Bench state
   longint core_cycle = 0;
@@ -182,6 +186,12 @@ module lzc_tb;
     $display("BENCH FAIL %s: %s (time %0.3f ns, core cycle %0d)", test, text, $realtime, core_cycle);
     failed = 1;
     $finish;
+  endfunction
+
+  // A page over its time fails the run but lets it go on, so every slow page of the run is listed.
+  function automatic void page_fail(input string text);
+    $display("BENCH FAIL %s: %s (core cycle %0d)", test, text, core_cycle);
+    failed = 1;
   endfunction
 
   function automatic int unsigned cfg_random();
@@ -251,6 +261,22 @@ module lzc_tb;
   int three_byte_cycles = -1;
   int fetches = 0;
 
+  // Write beats that the write engine reads from an output macro, by lane. Lanes 0 and 2 share output macro 0,
+  // lanes 1 and 3 macro 1, so an expanding lane counts the beats of its partner lane i ^ 2 while it is busy.
+  localparam int SHARED_MACRO_BEATS = 64;
+  int write_lanes [$];
+  int write_beat_lane = -1;
+  int partner_beats [0:3];
+
+  function automatic int output_slot_lane(input logic [3:0] lane, input logic [39:0] address);
+    for (int j = 0; j < descriptor_count; j++) begin
+      if (!d_push_tried[j] || !d_needs_lane[j] || !expected_present[d_tag[j]]) continue;
+      if (address < d_destination[j] || address >= d_destination[j] + 40'd4096) continue;
+      return expected_status[d_tag[j]] == STATUS_OK ? int'(lane) : -1;
+    end
+    return -1;
+  endfunction
+
   initial begin
     for (int i = 0; i < 4; i++) begin
       busy_before[i] = 0;
@@ -268,6 +294,51 @@ module lzc_tb;
     return d_raw_expand[j] ? "raw expand" : "expand";
   endfunction
 
+  function automatic string page_name(input int j);
+    if (j >= 0 && tag_note[d_tag[j]] != "") return tag_note[d_tag[j]];
+    return page_kind(j);
+  endfunction
+
+  function automatic string page_detail(input int j);
+    string text;
+    text = "";
+    if (tag_bound[d_tag[j]] > 0) text = $sformatf(", bound %0d", tag_bound[d_tag[j]]);
+    if (d_op[j][0] == 1 && d_partner_beats[j] > 0)
+      text = {text, $sformatf(", %0d write beats of lane %0d meanwhile", d_partner_beats[j], d_lane[j] ^ 2)};
+    return text;
+  endfunction
+
+  // Pages of this encoder are held to their own bound and to the specification's limit, and only they make the
+  // longest-page figures. Other streams and hand-made pages keep a limit of their own where they have one.
+  int pages_judged = 0;
+  int pages_over = 0;
+  int longest_shared_expand = 0;
+
+  function automatic void judge_page(input int j);
+    int cycles;
+    int bound;
+    int limit;
+    cycles = d_cycles[j];
+    bound = tag_bound[d_tag[j]];
+    limit = d_op[j][0] == 0 ? compress_cycle_limit : expand_cycle_limit;
+    if (bound > 0) begin
+      pages_judged++;
+      if (cycles > bound || (limit > 0 && cycles >= limit)) begin
+        pages_over++;
+        page_fail($sformatf("page tag %0d (%s) took %0d cycles, its bound is %0d and the limit under %0d", d_tag[j],
+                            page_name(j), cycles, bound, limit));
+      end
+      if (d_op[j][0] == 0 && cycles > longest_compress) longest_compress = cycles;
+      if (d_op[j][0] == 1 && cycles > longest_expand) longest_expand = cycles;
+      if (d_op[j][0] == 1 && d_partner_beats[j] >= SHARED_MACRO_BEATS && cycles > longest_shared_expand)
+        longest_shared_expand = cycles;
+    end
+    if (d_cycle_limit[j] > 0 && cycles >= d_cycle_limit[j])
+      page_fail($sformatf("page tag %0d (%s) took %0d cycles, the limit is under %0d", d_tag[j], page_name(j), cycles,
+                          d_cycle_limit[j]));
+    if (d_tag[j] == three_byte_tag) three_byte_cycles = cycles;
+  endfunction
+
   always @(posedge clk_core) begin
     if (core_checking && core_reset_before &&
         (irq || sts_lane_busy != 0 || sts_desc_level != 0 || sts_cmpl_level != 0))
@@ -278,6 +349,7 @@ module lzc_tb;
       core_checking = 1;
       irq_known = 0;
       irq_known_cycles = 0;
+      write_lanes.delete();
       for (int i = 0; i < 4; i++) begin
         busy_before[i] = 0;
         lane_page_fresh[i] = 0;
@@ -318,10 +390,19 @@ module lzc_tb;
         end
       end
 
+      // Write beats by lane; a beat is never taken before its address
+      write_beat_lane = -1;
+      if (noc_wvalid && noc_wready && write_lanes.size() != 0) begin
+        write_beat_lane = write_lanes[0];
+        if (noc_wlast) void'(write_lanes.pop_front());
+      end
+      if (noc_awvalid && noc_awready) write_lanes.push_back(output_slot_lane(noc_awid, noc_awaddr));
+
       // Lane busy periods
       together = 0;
       for (int i = 0; i < 4; i++) begin
         if (sts_lane_busy[i]) together++;
+        if (sts_lane_busy[i] && write_beat_lane == (i ^ 2)) partner_beats[i]++;
         if (sts_lane_busy[i] && !busy_before[i]) begin
           if (!lane_page_fresh[i]) fail($sformatf("lane %0d turned busy with no page fetched for it", i));
           busy_page[i] = lane_page[i];
@@ -330,6 +411,7 @@ module lzc_tb;
             fail($sformatf("lane %0d started on the raw expand page with tag %0d", i, d_tag[busy_page[i]]));
           d_busy_periods[busy_page[i]]++;
           busy_count[i] = 1;
+          partner_beats[i] = 0;
           busy_periods++;
           lane_used[i] = 1;
         end else if (sts_lane_busy[i]) begin
@@ -338,14 +420,10 @@ module lzc_tb;
           int j;
           j = busy_page[i];
           d_cycles[j] = busy_count[i];
-          $display("page tag %0d (%s) on lane %0d took %0d cycles", d_tag[j], page_kind(j), i, busy_count[i]);
-          if (!d_ambiguous[j]) begin
-            if (d_cycle_limit[j] > 0 && busy_count[i] >= d_cycle_limit[j])
-              fail($sformatf("page tag %0d took %0d cycles, the limit is under %0d", d_tag[j], busy_count[i], d_cycle_limit[j]));
-            if (d_op[j][0] == 0 && busy_count[i] > longest_compress) longest_compress = busy_count[i];
-            if (d_op[j][0] == 1 && busy_count[i] > longest_expand) longest_expand = busy_count[i];
-            if (d_tag[j] == three_byte_tag) three_byte_cycles = busy_count[i];
-          end
+          d_partner_beats[j] = partner_beats[i];
+          $display("page tag %0d (%s) on lane %0d took %0d cycles%s", d_tag[j], page_name(j), i, busy_count[i],
+                   page_detail(j));
+          if (!d_ambiguous[j]) judge_page(j);
         end
         busy_before[i] = sts_lane_busy[i];
       end
@@ -820,15 +898,13 @@ module lzc_tb;
       tag_descriptor[t] = -1;
       expected_present[t] = 0;
       tag_seen[t] = 0;
+      tag_bound[t] = 0;
+      tag_encoded_length[t] = -1;
+      tag_note[t] = "";
     end
   endtask
 
   task automatic load_case();
-    int fd;
-    string line;
-    string key;
-    int value;
-
     clear_case();
     need_file({case_path, ".mem"});
     need_file({case_path, ".desc"});
@@ -841,19 +917,46 @@ module lzc_tb;
     $readmemh({case_path, ".exp"}, expected_words);
     $readmemh({case_path, ".msk"}, mask_words);
 
-    // Optional notes: the tag of the 3-byte-match page
-    fd = $fopen({case_path, ".info"}, "r");
-    if (fd != 0) begin
-      while ($fgets(line, fd) > 0) begin
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_3byte_tag") three_byte_tag = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "cmpl_wrap_first") cmpl_wrap_tag = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "compress_cycle_limit") compress_cycle_limit = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_cycle_limit") expand_cycle_limit = value;
-      end
-      $fclose(fd);
-    end
+    read_info();
     parse_case();
   endtask
+
+  // Notes of a case: limits, each page's bound, special tags and the names of the pages
+  task automatic read_info();
+    int fd;
+    string line;
+    string key;
+    int value;
+    int second;
+
+    need_file({case_path, ".info"});
+    fd = $fopen({case_path, ".info"}, "r");
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %d %d", key, value, second) == 3 && value >= 0 && value < 256) begin
+        if (key == "page_bound") tag_bound[value] = second;
+        if (key == "encoded_length") tag_encoded_length[value] = second;
+      end else if ($sscanf(line, "%s %d", key, value) == 2) begin
+        if (key == "expand_3byte_tag") three_byte_tag = value;
+        if (key == "cmpl_wrap_first") cmpl_wrap_tag = value;
+        if (key == "compress_cycle_limit") compress_cycle_limit = value;
+        if (key == "expand_cycle_limit") expand_cycle_limit = value;
+      end
+      if (line.len() > 4 && line.substr(0, 2) == "tag" && $sscanf(line, "tag%d", value) == 1 && value >= 0 && value < 256)
+        tag_note[value] = note_text(line);
+    end
+    $fclose(fd);
+  endtask
+
+  // The words after the tag, without the line end
+  function automatic string note_text(input string line);
+    int first;
+    int last;
+    first = 0;
+    while (first < line.len() && line[first] != " ") first++;
+    last = line.len() - 1;
+    while (last > first && (line[last] == "\n" || line[last] == "\r")) last--;
+    return first + 1 <= last ? line.substr(first + 1, last) : "";
+  endfunction
 
   task automatic parse_case();
     descriptor_count = 0;
@@ -883,6 +986,7 @@ module lzc_tb;
       d_fetch_order[j] = -1;
       d_busy_periods[j] = 0;
       d_cycles[j] = 0;
+      d_partner_beats[j] = 0;
       if (tag_descriptor[d_tag[j]] >= 0) fail($sformatf("tag %0d appears twice in the descriptors", d_tag[j]));
       tag_descriptor[d_tag[j]] = j;
       memory.add_descriptor(d_source[j], d_destination[j], ((length + 31) / 32) * 32, d_flags[j], d_valid[j]);
@@ -1404,7 +1508,7 @@ module lzc_tb;
   // Crafted case. Sources and destinations are packed at 32-byte steps, so bursts meet 4 KB boundaries anywhere.
   // A group starts with flag bit 2, so its pages are pushed to idle lanes in quick succession and take lanes 0
   // to 3 in order.
-  localparam int ENCODED_EXPAND_CYCLES = 580;
+  localparam int PACED_EXPAND_LIMIT = 580;
   localparam int ITEM_COMPRESS = 0;
   localparam int ITEM_ENCODED = 1;
   localparam int ITEM_TAIL = 2;
@@ -1430,6 +1534,15 @@ module lzc_tb;
     set_expected_byte(address, value);
   endfunction
 
+  // The model writes the bounds of the crafted pages from its own copy of make_page, and the length of each
+  // page's stream shows that both made the same page.
+  task automatic check_crafted_bound(input int tag);
+    if (tag_bound[tag] <= 0) fail($sformatf("crafted.info gives no bound for page tag %0d", tag));
+    if (tag_encoded_length[tag] != stream_length)
+      fail($sformatf("crafted.info was written for another page tag %0d: its stream is %0d bytes there, %0d here", tag,
+                     tag_encoded_length[tag], stream_length));
+  endtask
+
   task automatic add_item(input int item, input int kind, input int seed, input bit lost, input bit group_start);
     logic [39:0] source;
     logic [39:0] destination;
@@ -1452,6 +1565,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         op = 0;
         length = PAGE;
+        if (!lost) check_crafted_bound(tag);
         for (int b = 0; b < PAGE; b++) set_source_byte(source + 40'(b), page_bytes[b]);
         if (stream_length >= PAGE) begin
           status = STATUS_RAW;
@@ -1469,7 +1583,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
-        if (item == ITEM_ENCODED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
+        if (item == ITEM_ENCODED && !lost) check_crafted_bound(tag);
       end
       ITEM_MADE, ITEM_PACED: begin
         if (item == ITEM_PACED) make_paced_stream(kind, seed);
@@ -1479,7 +1593,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
-        if (item == ITEM_PACED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
+        if (item == ITEM_PACED) d_cycle_limit[made_items] = PACED_EXPAND_LIMIT;
       end
       default: begin
         // An early undefined opcode, an early distance past the output, eos alone, and a stream cut in half
@@ -1522,6 +1636,7 @@ module lzc_tb;
 
   task automatic make_case();
     clear_case();
+    read_info();
     for (int i = 0; i < WORDS; i++) begin
       for (int b = 0; b < 32; b++) memory.words[i][8*b +: 8] = 8'hC3 ^ 8'(i * 7 + b);
     end
@@ -1637,9 +1752,16 @@ module lzc_tb;
           d_busy_periods[j] != 1)
         fail($sformatf("tag %0d had %0d lane busy periods", d_tag[j], d_busy_periods[j]));
 
+    // Every page with a bound that completed whole on a lane was timed
+    for (int j = 0; j < descriptor_count; j++)
+      if (d_completed[j] && d_needs_lane[j] && !d_ambiguous[j] && tag_bound[d_tag[j]] > 0 && d_cycles[j] == 0 &&
+          (expected_status[d_tag[j]] == STATUS_OK || expected_status[d_tag[j]] == STATUS_RAW))
+        fail($sformatf("page tag %0d has a bound but no page time", d_tag[j]));
+
     compare_memory();
     $display("%0d completions checked, %0d lane busy periods, %0d refused pushes, up to %0d lanes busy together",
              completions_seen, busy_periods, push_refusals, lanes_busy_together);
+    $display("%0d pages held to their bounds, %0d over", pages_judged, pages_over);
   endtask
 
   // Runs
@@ -1650,12 +1772,15 @@ module lzc_tb;
     for (int i = 0; i < 4; i++) if (!lane_used[i]) fail($sformatf("lane %0d was never used", i));
     if (lanes_busy_together < 4) fail("the four lanes were never busy together");
     if (longest_compress == 0 || longest_expand == 0) fail("no compress or no expand page was measured");
-    if (compress_cycle_limit > 0 && longest_compress >= compress_cycle_limit)
-      fail($sformatf("a compress page took %0d cycles, the limit is under %0d", longest_compress, compress_cycle_limit));
-    if (expand_cycle_limit > 0 && longest_expand >= expand_cycle_limit)
-      fail($sformatf("an expand page took %0d cycles, the limit is under %0d", longest_expand, expand_cycle_limit));
+    if (compress_cycle_limit <= 0 || expand_cycle_limit <= 0) fail("the case gives no page time limits");
+
+    // Output gearbox writes win the output macro over the write engine's burst reads, so an expanding lane keeps
+    // its pace while its partner's page is written out.
+    if (longest_shared_expand == 0)
+      fail($sformatf("no expand page ran beside %0d write beats of the lane sharing its output macro", SHARED_MACRO_BEATS));
     $display("FIGURE compress_page_cycles %0d", longest_compress);
     $display("FIGURE expand_page_cycles %0d", longest_expand);
+    $display("FIGURE shared_macro_expand_cycles %0d", longest_shared_expand);
   endtask
 
   task automatic run_short_matches();
@@ -1670,6 +1795,10 @@ module lzc_tb;
     start(1);
     run_until_done();
     finish_run();
+    if (test == "backpressure") begin
+      $display("FIGURE backpressure_compress_page_cycles %0d", longest_compress);
+      $display("FIGURE backpressure_expand_page_cycles %0d", longest_expand);
+    end
   endtask
 
   task automatic register_checks();
@@ -2127,6 +2256,8 @@ module lzc_tb;
     end
     run_until_done();
     finish_run();
+    $display("FIGURE crafted_compress_page_cycles %0d", longest_compress);
+    $display("FIGURE crafted_expand_page_cycles %0d", longest_expand);
 
     // Reads cut by one-cycle core resets
     read_cut_by_pulse(1);

@@ -29,8 +29,8 @@ module lzc_tb_noc_memory (
   output logic [1:0]   rresp,
   output logic         rlast);
 
-  localparam int WORDS = 8192;
-  localparam longint WINDOW_BYTES = 64'h4_0000;
+  localparam int WORDS = 65536;
+  localparam longint WINDOW_BYTES = 64'h20_0000;
   localparam int MAX_BURSTS = 32;
   localparam int MAX_DESCRIPTORS = 256;
   localparam logic [1:0] SLVERR = 2'b10;

@@ -1,0 +1,93 @@
+"""Pages that the testbench's crafted run makes itself, generated the same way here."""
+
+from lzvn import PAGE_SIZE
+
+MASK32 = 0xFFFFFFFF
+
+# Kinds of the bench's make_page
+TWO_VALUES = 0
+THREE_LETTERS = 1
+FAR_COPIES = 2
+LONG_RUNS = 3
+TWO_VALUE_PERIOD = 4
+FAR_TAIL = 5
+
+
+class Xorshift:
+    """The bench's page generator: xorshift32 seeded from the item's seed."""
+
+    def __init__(self, seed):
+        self.state = (0x2545F491 ^ (seed * 0x9E3779B9)) & MASK32 or 1
+
+    def __call__(self):
+        x = self.state
+        x ^= (x << 13) & MASK32
+        x ^= x >> 17
+        x ^= (x << 5) & MASK32
+        self.state = x
+        return x
+
+
+def make_page(kind, seed):
+    random = Xorshift(seed)
+    page = bytearray(PAGE_SIZE)
+
+    if kind == TWO_VALUES:
+        for b in range(PAGE_SIZE):
+            page[b] = random() % 2
+    elif kind == THREE_LETTERS:
+        for b in range(PAGE_SIZE):
+            page[b] = 0x41 + random() % 3
+    elif kind == FAR_COPIES:
+        for b in range(PAGE_SIZE):
+            page[b] = random() & 0xFF
+        q = 1900
+        k = 0
+        while q + 40 < PAGE_SIZE:
+            length = 35 + k % 3
+            distance = 1540 + random() % 200
+            for i in range(length):
+                page[q + i] = page[q - distance + i]
+            q += 150
+            k += 1
+    elif kind == FAR_TAIL:
+        cut = 3936 + random() % 16
+        for b in range(PAGE_SIZE):
+            page[b] = random() & 0xFF if b < cut else page[b - 2000]
+    elif kind == TWO_VALUE_PERIOD:
+        period = 256 + random() % 768
+        for b in range(PAGE_SIZE):
+            page[b] = random() % 2 if b < period else page[b - period]
+    else:
+        b = 0
+        while b < PAGE_SIZE:
+            for _ in range(8):
+                if b < PAGE_SIZE:
+                    page[b] = random() & 0xFF
+                    b += 1
+            value = random() & 0xFF
+            length = 270 + random() % 30
+            for _ in range(length):
+                if b < PAGE_SIZE:
+                    page[b] = value
+                    b += 1
+    return bytes(page)
+
+
+# Items of the crafted run that the lanes run in full: (tag, operation, kind, seed)
+COMPRESS = 0
+EXPAND = 1
+ITEMS = (
+    (5, COMPRESS, TWO_VALUE_PERIOD, 21),
+    (6, COMPRESS, FAR_COPIES, 22),
+    (7, COMPRESS, LONG_RUNS, 17),
+    (8, COMPRESS, TWO_VALUE_PERIOD, 24),
+    (9, COMPRESS, FAR_TAIL, 81),
+    (10, COMPRESS, FAR_TAIL, 82),
+    (11, COMPRESS, FAR_TAIL, 83),
+    (12, COMPRESS, FAR_TAIL, 84),
+    (13, EXPAND, TWO_VALUES, 31),
+    (14, EXPAND, THREE_LETTERS, 32),
+    (15, EXPAND, TWO_VALUES, 33),
+    (16, EXPAND, THREE_LETTERS, 34),
+)
