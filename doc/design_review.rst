@@ -6,7 +6,9 @@ The plan was reviewed before design work by reviewers who had no part in it and
 had only the specification and the plan. They worked concrete cases through it
 and reported only faults they could show. Findings R1 to R12 come from that
 review. Cases C1 to C4 come from a second reading of the plan, in which nothing
-was run. The plan was changed as stated, and no requirement was eased.
+was run. Findings R13 to R16 were raised later against the built design's page
+times, figures and outline. The plan was changed as stated, and no requirement
+was eased.
 
 Bench runs are the ``+test=`` runs of the top-level testbench, and figures are
 the ``FIGURE`` lines it prints. Flow runs are recorded in ``runs/``. A row is
@@ -14,6 +16,13 @@ marked covered only when its run exists and passes. The bench rows were run
 with ``tests/run_bench.sh`` on commit 1e78402 with the expand engine of commit
 851f47e, where all eleven runs pass. No flow run has reached placement with
 timing yet, so those rows are still planned.
+
+Rows R13 to R15 name the bench of commit 7161d4b and later, in which every page
+of this encoder is held to its own bound (sum over its records of the larger of
+input and output bytes, at 8 bytes a cycle, plus a fixed latency) and to the
+page-time limit. A page over either is a ``BENCH FAIL`` line of its run. Their
+status is that of ``tests/run_bench.sh`` on the RTL of 0756b39, before the
+expand-rate and issue-rule changes.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +151,59 @@ timing yet, so those rows are still planned.
        register path -24.8 ps); the top still misses on its reset and scan
        ports (``runs/place_final.rst``)
      - partly covered
+   * - R13
+     - The decoder rule assumed a full 16-byte window every cycle, but
+       ``src_`` brings 8 bytes a cycle. Pages of 6-literal records settle near
+       6.2 output bytes a cycle (about 666 cycles). A record of 13 literals
+       with a ``med_d`` match is 17 bytes, so it never lies in the window.
+     - serious
+     - An input queue holds two words ahead of the window, a literal opcode
+       that does not fit starts streaming in its group, and the executor fills
+       8-byte writes across groups. A page is bounded by the sum over its
+       records of max(input, output) bytes / 8, plus a budgeted latency.
+     - ``+test=workload``, page bound check on the record pages and the sweep
+       pages of 5 to 13 literals: ``sweep_l5`` to ``sweep_l13`` (match lengths
+       and distances in turn) and ``sweep_lN_m4_small``, ``_medium`` (``sml_d``),
+       ``_large`` (``med_d``) and ``_previous``, each held to its bound and to
+       580 cycles
+     - open: the uniform pages of 5 to 10 literals take 601 to 917 cycles,
+       the record pages 625 to 1,010
+   * - R14
+     - The 67-cycle expand allowance ignored the bytes of literal opcodes. A
+       page of 3,800 random bytes and 296 zero bytes compresses to about 4,052
+       bytes with 32-byte literal chunks, and its input alone sets a floor of
+       542 cycles.
+     - moderate
+     - Latency is budgeted stage by stage, and the literal chunk size and the
+       budget keep the page under 580 cycles.
+     - ``+test=workload``, page bound check on ``random3800_zero296`` (expand
+       and compress), held to its bound and to 580 cycles
+     - page passes with today's 64-byte chunks: 3,935 bytes, 544 cycles
+       against a bound of 567
+   * - R15
+     - The figures were redefined as the longest page that any run took, which
+       took in the 3-byte stream and the runs that hold handshakes back, so
+       the 579-cycle goal could never pass.
+     - serious
+     - ``expand_page_cycles`` and ``compress_page_cycles`` are the longest
+       pages over every page of this encoder, all in the workload run, where
+       the NoC model and software serve at full rate. The 3-byte stream prints
+       ``expand_3byte_cycles``, and the backpressure and crafted runs print
+       figures of their own names.
+     - the ``FIGURE`` lines of ``+test=workload`` and the top's goals
+       ``bench_expand_page_cycles`` and ``bench_compress_page_cycles`` in a
+       whole sign-off run
+     - planned: the workload run fails today (1,028 and 2,215 cycles), and
+       sign-off takes no figure from a failing run
+   * - R16
+     - The outline was too small for the lane with the fixes at 50%
+       utilisation.
+     - serious
+     - The lane die is at most 25,400 um2 and the top die at most 223,500 um2,
+       set once as goals.
+     - the target check's utilisation and die figures
+       (``scripts/check_targets.sh``) and sign-off's goals check
+     - planned
    * - C1
      - A page of 8-byte values drawn from eight, each value followed by a
        different one than last time, gives matches of exactly 8 bytes. The hash

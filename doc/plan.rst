@@ -73,6 +73,8 @@ Top units
    * - Staging control
      - Arbitration of the four single-port staging macros, and one 256-to-64
        and one 64-to-256 gearbox per lane, each holding two 256-bit words.
+       At every macro the gearboxes win, and the NoC engines take the cycles
+       they leave.
 
 Lane units
 ----------
@@ -403,17 +405,38 @@ needs 1366 source reads, at least 683 cycles with two reads a cycle. That case
 is measured and reported, not held to 580 cycles.
 
 The testbench measures each page from the lane's first input word to its
-response (``sts_lane_busy``) and prints the longest page of its runs. The
-figures below come from ``tests/run_bench.sh`` on commit 1e78402 with the
-expand engine of commit 851f47e, in which all eleven runs pass.
+response (``sts_lane_busy``). Every page that this encoder writes is held to
+the target and to a bound of its own, which the case generator takes from the
+model and writes into the case. A stream is cut into records, each starting at
+an opcode that carries literals and holding the opcodes without literals that
+follow it, so a literal run and its matches make one record. The expand bound
+is the sum over the records of the larger of input and output bytes, divided by
+8 and rounded up for the page, plus ``EXPAND_LATENCY``. The compress bound is
+the 2048 position pairs plus ``COMPRESS_LATENCY``. Both latencies are named at
+the top of ``model/bounds.py`` and come from the stage budgets. For example, a
+page of 4-literal records with 4-byte ``sml_d`` matches has records of 7 input
+and 8 output bytes, so its pace is about 512 cycles, while a page of 3,800 random
+bytes and 296 zero bytes is held to 527 cycles of pace by its literal input.
 
-=====================================  ===========  ==========  ======================
-Figure                                 Target       Measured    Run
-=====================================  ===========  ==========  ======================
-``FIGURE compress_page_cycles``        below 2200   2164        ``+test=workload``
-``FIGURE expand_page_cycles``          below 580    544         ``+test=workload``
-``FIGURE expand_3byte_cycles``         none (683+)  700         ``+test=short_matches``
-=====================================  ===========  ==========  ======================
+The two page figures are the longest page over the workload run, which holds
+every kind of page that this encoder writes (the workload kinds, pages of
+short records, a sweep of record forms with 0 to 16 literals and matches of 4
+to 12 bytes at every kind of distance, and the crafted run's pages), with the
+NoC model and software at full rate. Sign-off takes a figure from the workload
+run alone, so no other run prints these two names. The 3-byte stream of
+another encoder, and the runs that hold handshakes back or stall the NoC on
+purpose, print figures of their own names. The figures below come from
+``tests/run_bench.sh`` on the RTL of 0756b39, with ``EXPAND_LATENCY`` 40 and
+``COMPRESS_LATENCY`` 120, where the workload run fails on 48 of its 135 pages.
+
+==============================================  ===========  ==========  ==========================
+Figure                                          Target       Measured    Run
+==============================================  ===========  ==========  ==========================
+``FIGURE compress_page_cycles``                 below 2200   2215        ``+test=workload``
+``FIGURE expand_page_cycles``                   below 580    1028        ``+test=workload``
+``FIGURE expand_3byte_cycles``                  none (683+)  701         ``+test=short_matches``
+``FIGURE backpressure_expand_page_cycles``      none         553         ``+test=backpressure``
+==============================================  ===========  ==========  ==========================
 
 
 Targets

@@ -67,8 +67,8 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 |---|---|---|---|
 | compress time a page, longest in the workload | under 2,200 cycles | 2,164 | bench `+test=workload` |
 | expand time a page, longest in the workload | under 580 cycles | 564 | bench `+test=workload` |
-| expand time of pages that the model's encoder writes as short records | under 580 cycles | **missed**: 1,010 (8-byte records), 625 and 629 (20-byte records) | `tests/expand_rate.sh` (fails, listed) |
-| compress time, crafted page of two byte values repeated | under 2,200 cycles | **missed**: 2,215 | bench `+test=crafted` (page time printed, not judged) |
+| expand time of pages that the model's encoder writes as short records | under 580 cycles and each page's bound | **missed**: 1,010 (8-byte records), 625 and 629 (20-byte records), up to 1,028 on the sweep pages of uniform records | bench `+test=workload` on 0756b39 (fails, listed in `tb/pending`) |
+| compress time, crafted page of two byte values repeated | under 2,200 cycles and 2,168 (bound) | **missed**: 2,215 | bench `+test=workload` and `+test=crafted` on 0756b39 (fails, listed) |
 | 3-byte-match stream (another encoder's, listed) | no target | 701 cycles | bench `+test=short_matches` |
 | bench runs | all pass | 12 of 12 | bench, CI on 2ea7824 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
@@ -179,9 +179,10 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   catches 26 of 30 (`runs/lane_signoff.txt`). Its new survivor, `lzc_hash_unit.sv` line
   81, was read and not simulated (`runs/mutants.rst`).
 - **Expand rate of short-record streams.** Pages that the model's encoder writes as long
-  runs of short records expand too slowly. `tests/expand_rate.sh` builds four such pages
-  with `model/record_pages.py` and feeds them to the bench's workload run in place of its
-  own case. It fails: the two pages of 8-byte records (a literal run of 4 bytes, then one
+  runs of short records expand too slowly. The bench's workload run holds four such pages
+  from `model/record_pages.py` (also run alone by `tests/expand_rate.sh`) and a sweep of
+  record forms from `model/record_sweep.py`, each held to its own bound and to 580 cycles.
+  It fails: the two pages of 8-byte records (a literal run of 4 bytes, then one
   4-byte match) take 1,010 cycles each, and the two pages of 20-byte records (4 or 5
   literals, then two matches of 7 to 10 bytes) take 625 and 629, against the 580 of the
   specification. Counters added to a scratch copy of the RTL (not committed) showed the
@@ -205,8 +206,8 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   showed the hash stream waiting 136 cycles on a full candidate queue of the match
   extender, mostly while the queue's head, a match of 8 bytes or more, waited for its
   second read. With a 16-entry queue in that copy the page took 2,091 cycles. No rule of
-  the plan bounds candidates at new distances. The bench prints crafted page times and
-  does not judge them against the target.
+  the plan bounds candidates at new distances. Both pages are judged in the crafted run
+  and, at full rate, in the workload run.
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
   its outline is sized from the netlist at the specification's ratios instead of the
   plan's 78 x 156 um, and the top grows with it (`runs/outline.rst`).
@@ -231,13 +232,13 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the lane through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset check, each with its deliberate failure |
+| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the model's tests, the lane through global placement, `signoff run --early` on both levels, the floorplan check and the four-state reset check, each with its deliberate failure |
 | `make signoff` | both levels to GDS, `signoff run` on `lzc_lane` then `lzc_top` (one after the other, about 10 and 15 GB), the scan shift simulation, the four-state check, flat timing and the target checks (`scripts/signoff_all.sh`) |
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
-| `tests/expand_rate.sh` | the workload run on pages of short records from `model/record_pages.py`; it fails today (Open items) and is not in CI |
-| `python3 -m unittest discover -s tests/model` | the reference model's tests (they also regenerate the cases and compare) |
+| `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
+| `python3 -m unittest discover -s tests/model` | the reference model's tests (they also regenerate the cases and compare, about 2 minutes), run by CI |
 
 `build/` holds every result and is not committed, so `make` rebuilds each one from the
 committed files. A stage reruns when the content of its inputs or settings changes.
