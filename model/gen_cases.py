@@ -325,6 +325,11 @@ def queue_full(directory):
         if len(stream) < PAGE_SIZE:
             case.expand(stream, note=f"expand {name}")
 
+    # pages for the pushes aimed at a dispatch from the full queue
+    for index in range(32):
+        name, page = kinds[(6, 7)[index % 2]]
+        case.expand(encode(page), note=f"expand {name} aimed")
+
     # Invalid descriptors need no lane, so they fill the completion queue at a
     # known pace. The first waits for every earlier page to complete.
     first = len(case.descriptors) + 1

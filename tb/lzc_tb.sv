@@ -179,6 +179,12 @@ module lzc_tb;
   int accesses_since_core_reset = 0;
   logic [31:0] cfg_random_state = 32'h2545_F491;
 
+  // Handshake delays of the AXI4-Lite manager, in clk_cfg cycles: bready and rready are held back below
+  // cfg_hold_limit, and with cfg_gap_limit above 1 each valid waits below it before it rises.
+  int cfg_hold_limit = 3;
+  int cfg_gap_limit = 1;
+  int cfg_order = -1;
+
   // $finish ends the run only after the current time step, so a later BENCH PASS is held back here.
   bit failed = 0;
 
@@ -502,8 +508,47 @@ module lzc_tb;
     #(DRIVE_SKEW_NS);
   endtask
 
+  // One thread drives every access, and the access tasks only hand it over and wait for the answer. The tasks are
+  // called from many places, and Verilator copies a task's whole body into each caller.
+  bit cfg_pending = 0;
+  bit cfg_pending_write = 0;
+  logic [11:0] cfg_pending_address = 0;
+  logic [31:0] cfg_pending_data = 0;
+  logic [3:0] cfg_pending_strobes = 0;
+  logic [31:0] cfg_answer_data = 0;
+  logic [1:0] cfg_answer_response = 0;
+
+  initial begin
+    forever begin
+      wait (cfg_pending);
+      if (cfg_pending_write) drive_write(cfg_pending_address, cfg_pending_data, cfg_pending_strobes, cfg_answer_response);
+      else drive_read(cfg_pending_address, cfg_answer_data, cfg_answer_response);
+      cfg_pending = 0;
+    end
+  end
+
   task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response);
+    cfg_pending_write = 1;
+    cfg_pending_address = address;
+    cfg_pending_data = data;
+    cfg_pending_strobes = strobes;
+    cfg_pending = 1;
+    wait (!cfg_pending);
+    response = cfg_answer_response;
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    cfg_pending_write = 0;
+    cfg_pending_address = address;
+    cfg_pending = 1;
+    wait (!cfg_pending);
+    data = cfg_answer_data;
+    response = cfg_answer_response;
+  endtask
+
+  task automatic drive_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             output logic [1:0] response);
     int order;
     int ready_delay;
     int waited;
@@ -515,9 +560,11 @@ module lzc_tb;
 
     // Address and data together, address first or data first
     order = cfg_random() % 3;
+    if (cfg_order >= 0) order = cfg_order;
     address_done = 0;
     data_done = 0;
     waited = 0;
+    if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
     access_start = core_cycle;
     if (address == CTRL_ADDRESS) irq_known = 0;
     if (order != 2) begin
@@ -548,18 +595,20 @@ module lzc_tb;
         cfg_wstrb = cfg_random();
       end
       if (order == 1 && address_done && !data_done && !cfg_wvalid) begin
+        if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
         cfg_wvalid = 1;
         cfg_wdata = data;
         cfg_wstrb = strobes;
       end
       if (order == 2 && data_done && !address_done && !cfg_awvalid) begin
+        if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
         cfg_awvalid = 1;
         cfg_awaddr = address;
       end
     end
 
     // Response, with bready held back for a cycle or two at times
-    ready_delay = cfg_random() % 3;
+    ready_delay = cfg_random() % cfg_hold_limit;
     cfg_bready = ready_delay == 0;
     answered = 0;
     while (!answered) begin
@@ -586,7 +635,7 @@ module lzc_tb;
     end
   endtask
 
-  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic drive_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int ready_delay;
     int waited;
     bit taken;
@@ -594,6 +643,7 @@ module lzc_tb;
 
     waited = 0;
     taken = 0;
+    if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
     access_start = core_cycle;
     cfg_arvalid = 1;
     cfg_araddr = address;
@@ -607,7 +657,7 @@ module lzc_tb;
     cfg_arvalid = 0;
     cfg_araddr = cfg_random();
 
-    ready_delay = cfg_random() % 3;
+    ready_delay = cfg_random() % cfg_hold_limit;
     cfg_rready = ready_delay == 0;
     answered = 0;
     while (!answered) begin
@@ -701,6 +751,7 @@ module lzc_tb;
   // Push descriptor j; a refused push is retried later with DESC_PUSH alone. wanted_parity >= 0 makes the
   // push the access that leaves the count since a cfg reset (or core reset) with that parity.
   bit push_retry = 0;
+  int pushes_meeting_dispatch = 0;
 
   task automatic push_descriptor(input int j, input int wanted_parity, input bit core_count);
     logic [1:0] response;
@@ -713,11 +764,14 @@ module lzc_tb;
     d_push_tried[j] = 1;
     cfg_write(PUSH_ADDRESS, 32'h0, 4'hF, response);
     if (response == OKAY) begin
+      if (!status_seen(access_start, access_end, 12'h0F0, 12'h080, 2))
+        fail($sformatf("push of tag %0d taken while sts_desc_level stayed at 8", d_tag[j]));
       d_pushed[j] = 1;
       push_retry = 0;
     end else if (response == SLVERR) begin
       if (!status_seen(access_start, access_end, 12'h0F0, 12'h080, 0))
         fail($sformatf("push of tag %0d refused while sts_desc_level was below 8", d_tag[j]));
+      if (status_seen(access_start, access_end, 12'h0F0, 12'h080, 2)) pushes_meeting_dispatch++;
       push_refusals++;
       push_retry = 1;
     end else begin
@@ -1006,6 +1060,9 @@ module lzc_tb;
       expected_length[tag] = line_value[111:96];
       expected_count++;
     end
+    for (int j = 0; j < descriptor_count; j++)
+      if (expected_present[d_tag[j]] && (expected_status[d_tag[j]] == STATUS_OK || expected_status[d_tag[j]] == STATUS_RAW))
+        memory.descriptor_expected_beats[j] = (expected_length[d_tag[j]] + 31) / 32;
     $display("case %s: %0d descriptors, %0d completions", test, descriptor_count, expected_count);
   endtask
 
@@ -1928,6 +1985,72 @@ module lzc_tb;
     end
   endtask
 
+  // Pushes aimed at a dispatch from the full queue. The last write response of each page is held, so a page
+  // completes, and its lane takes the head of the queue, a fixed time after the bench releases it. Each push is
+  // offered AIM_START cycles after a release point moved over AIM_SPAN cycles either way, so one push is performed
+  // in the cycle of the dispatch and must be refused, and the later ones are taken.
+  localparam int AIM_START = 40;
+  localparam int AIM_SPAN = 8;
+
+  task automatic aim_pushes_at_dispatches();
+    bit popped;
+    int refusals;
+    int taken;
+    int refused;
+    longint waited_from;
+
+    taken = 0;
+    refused = 0;
+    memory.hold_final = 1;
+    cfg_order = 0;
+    for (int offset = -AIM_SPAN; offset <= AIM_SPAN; offset++) begin
+      longint start_cycle;
+      int j;
+      string outcome;
+
+      refusals = push_refusals;
+      while (push_refusals == refusals) begin
+        if (next_push >= descriptor_count || d_flags[next_push][2]) fail("the case has too few pages for the aimed pushes");
+        push_descriptor(next_push, -1, 0);
+        if (d_pushed[next_push]) next_push++;
+      end
+      waited_from = core_cycle;
+      while (!memory.final_response_held()) begin
+        collect(popped);
+        if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("no page came to its last write response");
+      end
+
+      j = next_push;
+      start_cycle = core_cycle;
+      fork
+        begin
+          repeat (AIM_START / 2) cfg_cycle();
+          push_descriptor(j, -1, 0);
+        end
+        begin
+          while (core_cycle < start_cycle + AIM_START + offset) @(posedge clk_core);
+          memory.final_releases = 1;
+        end
+      join
+      if (d_pushed[j]) begin
+        taken++;
+        next_push++;
+        outcome = "taken";
+      end else begin
+        refused++;
+        outcome = "refused";
+      end
+      $display("push offered %0d cycles after the release of a page's last write response: %s", -offset, outcome);
+
+      // the dispatch of a refused push's event comes before the queue is filled again
+      repeat (32) cfg_cycle();
+    end
+    memory.hold_final = 0;
+    cfg_order = -1;
+    if (taken == 0 || refused == 0)
+      fail($sformatf("the aimed pushes did not straddle a dispatch: %0d taken, %0d refused", taken, refused));
+  endtask
+
   task automatic run_queue_full();
     bit pushed;
     bit popped;
@@ -1960,6 +2083,7 @@ module lzc_tb;
     if (status[19:16] != 8 || status[3:0] != 0)
       fail($sformatf("STATUS 0x%08h with the completion queue held full, expected level 8 and no lane busy", status));
 
+
     // Interrupts on, then pops and the refused push again
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
     waited_from = core_cycle;
@@ -1974,6 +2098,8 @@ module lzc_tb;
     expect_write(CTRL_ADDRESS, 32'h0, 4'hF, OKAY);
     while (completions_seen < 8) round(pushed, popped);
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    aim_pushes_at_dispatches();
 
     // Completion queue filled from read pointers 7 and 3, with the lanes idle
     if (cmpl_wrap_tag < 0 || tag_descriptor[cmpl_wrap_tag] < 0) fail("the case names no first invalid descriptor");
@@ -2240,8 +2366,9 @@ module lzc_tb;
     start(1);
     register_walk();
 
-    // Lost pages in flight, then a reset that no clk_cfg edge sees
+    // Lost pages in flight, then a reset that no clk_cfg edge sees, at a point of their pages drawn from the seed
     push_flagged(1);
+    repeat (cfg_random() % 1200) cfg_cycle();
     pulse_core_reset(0);
     expect_read(ID_ADDRESS, ID_VALUE, OKAY);
     check_core_reset_state();
@@ -2277,7 +2404,12 @@ module lzc_tb;
     if (test == "") fail("no +test given");
 
     case (test)
-      "backpressure": memory.configure(30, 1, seed);
+      "backpressure": begin
+        memory.configure(30, 1, seed);
+        memory.shaken = 1;
+        cfg_hold_limit = 10;
+        cfg_gap_limit = 5;
+      end
       "bus_errors": memory.configure(10, 1, seed);
       "reset_core", "reset_cfg": memory.configure(5, 1, seed);
       "crafted": begin

@@ -41,7 +41,20 @@ module lzc_tb_noc_memory (
   int stall_percent = 0;
   bit interleave = 0;
   int response_delay = 0;
-  logic [31:0] random_state [0:4];
+  logic [31:0] random_state [0:7];
+
+  // Shaken handshakes: stalls come in gaps of 1 to GAP_LIMIT cycles on every channel, W beats may come
+  // before their address, and each write response is held back 0 to RESPONSE_HOLD_LIMIT cycles.
+  localparam int GAP_LIMIT = 12;
+  localparam int RESPONSE_HOLD_LIMIT = 48;
+  localparam int EARLY_BEAT_LIMIT = 32;
+  bit shaken = 0;
+  int gap_left [0:7];
+
+  // With hold_final, the last write response of each page waits for a release from the bench.
+  bit hold_final = 0;
+  int final_releases = 0;
+  int descriptor_expected_beats [0:MAX_DESCRIPTORS-1];
 
   // Descriptors, for the address checks and the error injection
   int descriptor_count = 0;
@@ -75,8 +88,12 @@ module lzc_tb_noc_memory (
   int write_page_queue [$];
   logic [1:0] write_response_queue [$];
   int write_beat = 0;
+  logic [255:0] early_data_queue [$];
+  logic [31:0] early_strobe_queue [$];
+  logic early_last_queue [$];
   logic [3:0] response_id_queue [$];
   logic [1:0] response_code_queue [$];
+  bit response_final_queue [$];
   int response_page_queue [$];
   longint response_cycle_queue [$];
 
@@ -118,8 +135,12 @@ module lzc_tb_noc_memory (
       descriptor_write_beats[i] = 0;
       descriptor_write_bursts[i] = 0;
       descriptor_responses[i] = 0;
+      descriptor_expected_beats[i] = 0;
     end
-    for (int i = 0; i < 5; i++) random_state[i] = 32'h1234_5678 + i;
+    for (int i = 0; i < 8; i++) begin
+      random_state[i] = 32'h1234_5678 + i;
+      gap_left[i] = 0;
+    end
   end
 
   function automatic void fail(input string text);
@@ -135,7 +156,7 @@ module lzc_tb_noc_memory (
   task automatic configure(input int stalls, input bit interleaved, input int seed);
     stall_percent = stalls;
     interleave = interleaved;
-    for (int i = 0; i < 5; i++) random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
+    for (int i = 0; i < 8; i++) random_state[i] = 32'h9E37_79B9 * (seed + 1) + 32'h7F4A_7C15 * (i + 1);
   endtask
 
   task automatic add_descriptor(input logic [39:0] source, input logic [39:0] destination, input int read_bytes,
@@ -166,7 +187,14 @@ module lzc_tb_noc_memory (
 
   function automatic bit stall(input int channel);
     if (stall_percent == 0) return 0;
-    return (next_random(channel) % 100) < stall_percent;
+    if (!shaken) return (next_random(channel) % 100) < stall_percent;
+    if (gap_left[channel] > 0) begin
+      gap_left[channel]--;
+      return 1;
+    end
+    if ((next_random(channel) % 100) >= stall_percent / 3) return 0;
+    gap_left[channel] = next_random(channel) % GAP_LIMIT;
+    return 1;
   endfunction
 
   function automatic int find_page(input longint address, input int bytes, input bit write);
@@ -195,13 +223,18 @@ module lzc_tb_noc_memory (
       fail($sformatf("%s burst at 0x%0h of %0d beats crosses a 4 KB boundary", channel, address, length + 1));
   endfunction
 
+  function automatic bit final_response_held();
+    return hold_final && !bvalid && response_id_queue.size() != 0 && response_final_queue[0] && final_releases == 0;
+  endfunction
+
   function automatic bit reads_pending();
     for (int i = 0; i < MAX_BURSTS; i++) if (read_used[i]) return 1;
     return 0;
   endfunction
 
   function automatic bit busy();
-    return reads_pending() || write_id_queue.size() != 0 || response_id_queue.size() != 0 || rvalid || bvalid;
+    return reads_pending() || write_id_queue.size() != 0 || response_id_queue.size() != 0 || rvalid || bvalid ||
+           early_data_queue.size() != 0;
   endfunction
 
   // Oldest burst of one ID, or of all IDs for id = -1
@@ -233,7 +266,46 @@ module lzc_tb_noc_memory (
     response_code_queue.delete();
     response_page_queue.delete();
     response_cycle_queue.delete();
+    response_final_queue.delete();
+    early_data_queue.delete();
+    early_strobe_queue.delete();
+    early_last_queue.delete();
     write_beat = 0;
+  endfunction
+
+  // One W beat against the oldest write address
+  function automatic void take_beat(input logic [255:0] data, input logic [31:0] strobes, input logic last);
+    longint address;
+    bit final_beat;
+    address = write_address_queue[0] + 32 * write_beat;
+    final_beat = write_beat == write_length_queue[0] - 1;
+    if (last != final_beat)
+      fail($sformatf("wlast %0b on beat %0d of a %0d-beat burst at 0x%0h", last, write_beat, write_length_queue[0],
+                     write_address_queue[0]));
+    if (!final_beat && strobes != '1)
+      fail($sformatf("strobes 0x%08h on beat %0d of a %0d-beat burst at 0x%0h", strobes, write_beat,
+                     write_length_queue[0], write_address_queue[0]));
+    if (strobes == 0 || (strobes & (strobes + 32'd1)) != 0)
+      fail($sformatf("strobes 0x%08h at 0x%0h are not a run of bytes from byte 0", strobes, address));
+    for (int b = 0; b < 32; b++)
+      if (strobes[b]) words[address >> 5][8*b +: 8] = data[8*b +: 8];
+    write_beat++;
+    write_beats_seen++;
+    descriptor_write_beats[write_page_queue[0]]++;
+    if (final_beat) begin
+      response_id_queue.push_back(write_id_queue[0]);
+      response_code_queue.push_back(write_response_queue[0]);
+      response_page_queue.push_back(write_page_queue[0]);
+      response_cycle_queue.push_back(cycle + response_delay + (shaken ? next_random(6) % RESPONSE_HOLD_LIMIT : 0));
+      response_final_queue.push_back(descriptor_expected_beats[write_page_queue[0]] != 0 &&
+                                     descriptor_write_beats[write_page_queue[0]] == descriptor_expected_beats[write_page_queue[0]]);
+      void'(write_id_queue.pop_front());
+      void'(write_address_queue.pop_front());
+      void'(write_length_queue.pop_front());
+      void'(write_page_queue.pop_front());
+      void'(write_response_queue.pop_front());
+      write_beat = 0;
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -345,38 +417,18 @@ module lzc_tb_noc_memory (
         last_activity = cycle;
       end
 
-      // Write data; a beat is taken only once its address is known
+      // Write data. Beats taken before their address wait for it, in order.
       if (wvalid && wready) begin
-        longint address;
-        bit final_beat;
-        address = write_address_queue[0] + 32 * write_beat;
-        final_beat = write_beat == write_length_queue[0] - 1;
-        if (wlast != final_beat)
-          fail($sformatf("wlast %0b on beat %0d of a %0d-beat burst at 0x%0h", wlast, write_beat, write_length_queue[0],
-                         write_address_queue[0]));
-        if (!final_beat && wstrb != '1)
-          fail($sformatf("strobes 0x%08h on beat %0d of a %0d-beat burst at 0x%0h", wstrb, write_beat,
-                         write_length_queue[0], write_address_queue[0]));
-        if (wstrb == 0 || (wstrb & (wstrb + 32'd1)) != 0)
-          fail($sformatf("strobes 0x%08h at 0x%0h are not a run of bytes from byte 0", wstrb, address));
-        for (int b = 0; b < 32; b++)
-          if (wstrb[b]) words[address >> 5][8*b +: 8] = wdata[8*b +: 8];
-        write_beat++;
-        write_beats_seen++;
-        descriptor_write_beats[write_page_queue[0]]++;
-        if (final_beat) begin
-          response_id_queue.push_back(write_id_queue[0]);
-          response_code_queue.push_back(write_response_queue[0]);
-          response_page_queue.push_back(write_page_queue[0]);
-          response_cycle_queue.push_back(cycle + response_delay);
-          void'(write_id_queue.pop_front());
-          void'(write_address_queue.pop_front());
-          void'(write_length_queue.pop_front());
-          void'(write_page_queue.pop_front());
-          void'(write_response_queue.pop_front());
-          write_beat = 0;
-        end
+        early_data_queue.push_back(wdata);
+        early_strobe_queue.push_back(wstrb);
+        early_last_queue.push_back(wlast);
         last_activity = cycle;
+      end
+      while (early_data_queue.size() != 0 && write_address_queue.size() != 0) begin
+        take_beat(early_data_queue[0], early_strobe_queue[0], early_last_queue[0]);
+        void'(early_data_queue.pop_front());
+        void'(early_strobe_queue.pop_front());
+        void'(early_last_queue.pop_front());
       end
 
       // Write response
@@ -386,10 +438,13 @@ module lzc_tb_noc_memory (
         void'(response_code_queue.pop_front());
         void'(response_page_queue.pop_front());
         void'(response_cycle_queue.pop_front());
+        void'(response_final_queue.pop_front());
         last_activity = cycle;
       end
       if (!bvalid || bready) begin
-        if (response_id_queue.size() != 0 && cycle >= response_cycle_queue[0] && !stall(1)) begin
+        if (response_id_queue.size() != 0 && cycle >= response_cycle_queue[0] && !stall(1) &&
+            !(hold_final && response_final_queue[0] && final_releases == 0)) begin
+          if (hold_final && response_final_queue[0]) final_releases--;
           bvalid <= 1;
           bid <= response_id_queue[0];
           bresp <= response_code_queue[0];
@@ -401,7 +456,8 @@ module lzc_tb_noc_memory (
       // Readies for the next cycle
       arready <= !stall(2);
       awready <= write_id_queue.size() < 4 && !stall(3);
-      wready <= write_id_queue.size() != 0 && !stall(3);
+      if (shaken) wready <= early_data_queue.size() < EARLY_BEAT_LIMIT && !stall(5);
+      else wready <= write_id_queue.size() != 0 && !stall(3);
     end
 
     reset_before = !rst_n;
