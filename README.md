@@ -208,6 +208,13 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   second read. With a 16-entry queue in that copy the page took 2,091 cycles. No rule of
   the plan bounds candidates at new distances. Both pages are judged in the crafted run
   and, at full rate, in the workload run.
+- **Page bounds.** Every page that the encoder writes is held to its own bound (records at
+  8 bytes a cycle plus `EXPAND_LATENCY`, or 2,048 pairs plus `COMPRESS_LATENCY`, in
+  `model/bounds.py`) as well as to the limits. With the starting latencies of 40 and 120,
+  the RTL of 0756b39 fails seven of the twelve runs on page times alone, and only those
+  (`runs/bench_pages.rst`). The latencies are to be set from the stage budgets of the
+  expand-rate and issue-rule changes. While the bench fails, sign-off's mutants check cannot
+  run, so the mutant figures above predate it.
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
   its outline is sized from the netlist at the specification's ratios instead of the
   plan's 78 x 156 um, and the top grows with it (`runs/outline.rst`).
