@@ -271,6 +271,7 @@ module lzc_tb;
   // lanes 1 and 3 macro 1, so an expanding lane counts the beats of its partner lane i ^ 2 while it is busy.
   localparam int SHARED_MACRO_BEATS = 64;
   int write_lanes [$];
+  int bursts_ahead = 0;
   int write_beat_lane = -1;
   int partner_beats [0:3];
 
@@ -356,6 +357,7 @@ module lzc_tb;
       irq_known = 0;
       irq_known_cycles = 0;
       write_lanes.delete();
+      bursts_ahead = 0;
       for (int i = 0; i < 4; i++) begin
         busy_before[i] = 0;
         lane_page_fresh[i] = 0;
@@ -396,13 +398,20 @@ module lzc_tb;
         end
       end
 
-      // Write beats by lane; a beat is never taken before its address
+      // Write beats by lane. The backpressure runs take beats ahead of their address, and those count for no lane.
       write_beat_lane = -1;
-      if (noc_wvalid && noc_wready && write_lanes.size() != 0) begin
-        write_beat_lane = write_lanes[0];
-        if (noc_wlast) void'(write_lanes.pop_front());
+      if (noc_wvalid && noc_wready) begin
+        if (write_lanes.size() != 0) begin
+          write_beat_lane = write_lanes[0];
+          if (noc_wlast) void'(write_lanes.pop_front());
+        end else if (noc_wlast) begin
+          bursts_ahead++;
+        end
       end
-      if (noc_awvalid && noc_awready) write_lanes.push_back(output_slot_lane(noc_awid, noc_awaddr));
+      if (noc_awvalid && noc_awready) begin
+        if (bursts_ahead > 0) bursts_ahead--;
+        else write_lanes.push_back(output_slot_lane(noc_awid, noc_awaddr));
+      end
 
       // Lane busy periods
       together = 0;

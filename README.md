@@ -28,9 +28,10 @@ Its whole `signoff run --record` (clean checkout of 4915d3a) ends SIGNOFF OPEN w
 28 checks passed, DRC, LVS, routing, `rtl`, `clocks`, `slack` and `levels` among them
 (setup +34.7 ps, hold +2.1 ps). Open is the top's mutants check (24 of 30 caught, 26
 needed), whose survivors no run has shown (`runs/top_signoff.txt`, `runs/mutants.rst`). Two page-time targets are missed on pages that
-the workload does not hold: pages that the encoder writes as runs of short records take up
-to 1,010 cycles to expand (580 allowed), and one crafted compress page takes 2,215 (2,200
-allowed). Both need RTL changes (Open items). Each figure below names the commit or run
+the bench's workload run now holds: pages that the encoder writes as runs of short records
+take up to 1,028 cycles to expand (580 allowed), and one crafted compress page takes 2,215
+(2,200 allowed). Both need RTL changes (Open items), and until then the bench fails on
+page times (`runs/bench_pages.rst`). Each figure below names the commit or run
 that made it.
 
 ## RTL freeze
