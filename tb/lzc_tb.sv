@@ -3,7 +3,7 @@
 module lzc_tb;
 
   localparam int MAX_DESCRIPTORS = 256;
-  localparam int WORDS = 8192;
+  localparam int WORDS = 65536;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
   localparam logic [11:0] CTRL_ADDRESS = 12'h004;
@@ -148,6 +148,7 @@ module lzc_tb;
   int d_cycle_limit [0:MAX_DESCRIPTORS-1];
   int d_busy_periods [0:MAX_DESCRIPTORS-1];
   int d_cycles [0:MAX_DESCRIPTORS-1];
+  int d_partner_beats [0:MAX_DESCRIPTORS-1];
   int tag_descriptor [0:255];
 
   int expected_count = 0;
@@ -162,6 +163,9 @@ module lzc_tb;
   int three_byte_tag = -1;
   int compress_cycle_limit = -1;
   int expand_cycle_limit = -1;
+  int tag_bound [0:255];
+  int tag_encoded_length [0:255];
+  string tag_note [0:255];
 
   // Bench state
   longint core_cycle = 0;
@@ -175,6 +179,12 @@ module lzc_tb;
   int accesses_since_core_reset = 0;
   logic [31:0] cfg_random_state = 32'h2545_F491;
 
+  // Handshake delays of the AXI4-Lite manager, in clk_cfg cycles: bready and rready are held back below
+  // cfg_hold_limit, and with cfg_gap_limit above 1 each valid waits below it before it rises.
+  int cfg_hold_limit = 3;
+  int cfg_gap_limit = 1;
+  int cfg_order = -1;
+
   // $finish ends the run only after the current time step, so a later BENCH PASS is held back here.
   bit failed = 0;
 
@@ -182,6 +192,12 @@ module lzc_tb;
     $display("BENCH FAIL %s: %s (time %0.3f ns, core cycle %0d)", test, text, $realtime, core_cycle);
     failed = 1;
     $finish;
+  endfunction
+
+  // A page over its time fails the run but lets it go on, so every slow page of the run is listed.
+  function automatic void page_fail(input string text);
+    $display("BENCH FAIL %s: %s (core cycle %0d)", test, text, core_cycle);
+    failed = 1;
   endfunction
 
   function automatic int unsigned cfg_random();
@@ -251,6 +267,23 @@ module lzc_tb;
   int three_byte_cycles = -1;
   int fetches = 0;
 
+  // Write beats that the write engine reads from an output macro, by lane. Lanes 0 and 2 share output macro 0,
+  // lanes 1 and 3 macro 1, so an expanding lane counts the beats of its partner lane i ^ 2 while it is busy.
+  localparam int SHARED_MACRO_BEATS = 64;
+  int write_lanes [$];
+  int bursts_ahead = 0;
+  int write_beat_lane = -1;
+  int partner_beats [0:3];
+
+  function automatic int output_slot_lane(input logic [3:0] lane, input logic [39:0] address);
+    for (int j = 0; j < descriptor_count; j++) begin
+      if (!d_push_tried[j] || !d_needs_lane[j] || !expected_present[d_tag[j]]) continue;
+      if (address < d_destination[j] || address >= d_destination[j] + 40'd4096) continue;
+      return expected_status[d_tag[j]] == STATUS_OK ? int'(lane) : -1;
+    end
+    return -1;
+  endfunction
+
   initial begin
     for (int i = 0; i < 4; i++) begin
       busy_before[i] = 0;
@@ -268,6 +301,51 @@ module lzc_tb;
     return d_raw_expand[j] ? "raw expand" : "expand";
   endfunction
 
+  function automatic string page_name(input int j);
+    if (j >= 0 && tag_note[d_tag[j]] != "") return tag_note[d_tag[j]];
+    return page_kind(j);
+  endfunction
+
+  function automatic string page_detail(input int j);
+    string text;
+    text = "";
+    if (tag_bound[d_tag[j]] > 0) text = $sformatf(", bound %0d", tag_bound[d_tag[j]]);
+    if (d_op[j][0] == 1 && d_partner_beats[j] > 0)
+      text = {text, $sformatf(", %0d write beats of lane %0d meanwhile", d_partner_beats[j], d_lane[j] ^ 2)};
+    return text;
+  endfunction
+
+  // Pages of this encoder are held to their own bound and to the specification's limit, and only they make the
+  // longest-page figures. Other streams and hand-made pages keep a limit of their own where they have one.
+  int pages_judged = 0;
+  int pages_over = 0;
+  int longest_shared_expand = 0;
+
+  function automatic void judge_page(input int j);
+    int cycles;
+    int bound;
+    int limit;
+    cycles = d_cycles[j];
+    bound = tag_bound[d_tag[j]];
+    limit = d_op[j][0] == 0 ? compress_cycle_limit : expand_cycle_limit;
+    if (bound > 0) begin
+      pages_judged++;
+      if (cycles > bound || (limit > 0 && cycles >= limit)) begin
+        pages_over++;
+        page_fail($sformatf("page tag %0d (%s) took %0d cycles, its bound is %0d and the limit under %0d", d_tag[j],
+                            page_name(j), cycles, bound, limit));
+      end
+      if (d_op[j][0] == 0 && cycles > longest_compress) longest_compress = cycles;
+      if (d_op[j][0] == 1 && cycles > longest_expand) longest_expand = cycles;
+      if (d_op[j][0] == 1 && d_partner_beats[j] >= SHARED_MACRO_BEATS && cycles > longest_shared_expand)
+        longest_shared_expand = cycles;
+    end
+    if (d_cycle_limit[j] > 0 && cycles >= d_cycle_limit[j])
+      page_fail($sformatf("page tag %0d (%s) took %0d cycles, the limit is under %0d", d_tag[j], page_name(j), cycles,
+                          d_cycle_limit[j]));
+    if (d_tag[j] == three_byte_tag) three_byte_cycles = cycles;
+  endfunction
+
   always @(posedge clk_core) begin
     if (core_checking && core_reset_before &&
         (irq || sts_lane_busy != 0 || sts_desc_level != 0 || sts_cmpl_level != 0))
@@ -278,6 +356,8 @@ module lzc_tb;
       core_checking = 1;
       irq_known = 0;
       irq_known_cycles = 0;
+      write_lanes.delete();
+      bursts_ahead = 0;
       for (int i = 0; i < 4; i++) begin
         busy_before[i] = 0;
         lane_page_fresh[i] = 0;
@@ -318,10 +398,26 @@ module lzc_tb;
         end
       end
 
+      // Write beats by lane. The backpressure runs take beats ahead of their address, and those count for no lane.
+      write_beat_lane = -1;
+      if (noc_wvalid && noc_wready) begin
+        if (write_lanes.size() != 0) begin
+          write_beat_lane = write_lanes[0];
+          if (noc_wlast) void'(write_lanes.pop_front());
+        end else if (noc_wlast) begin
+          bursts_ahead++;
+        end
+      end
+      if (noc_awvalid && noc_awready) begin
+        if (bursts_ahead > 0) bursts_ahead--;
+        else write_lanes.push_back(output_slot_lane(noc_awid, noc_awaddr));
+      end
+
       // Lane busy periods
       together = 0;
       for (int i = 0; i < 4; i++) begin
         if (sts_lane_busy[i]) together++;
+        if (sts_lane_busy[i] && write_beat_lane == (i ^ 2)) partner_beats[i]++;
         if (sts_lane_busy[i] && !busy_before[i]) begin
           if (!lane_page_fresh[i]) fail($sformatf("lane %0d turned busy with no page fetched for it", i));
           busy_page[i] = lane_page[i];
@@ -330,6 +426,7 @@ module lzc_tb;
             fail($sformatf("lane %0d started on the raw expand page with tag %0d", i, d_tag[busy_page[i]]));
           d_busy_periods[busy_page[i]]++;
           busy_count[i] = 1;
+          partner_beats[i] = 0;
           busy_periods++;
           lane_used[i] = 1;
         end else if (sts_lane_busy[i]) begin
@@ -338,14 +435,10 @@ module lzc_tb;
           int j;
           j = busy_page[i];
           d_cycles[j] = busy_count[i];
-          $display("page tag %0d (%s) on lane %0d took %0d cycles", d_tag[j], page_kind(j), i, busy_count[i]);
-          if (!d_ambiguous[j]) begin
-            if (d_cycle_limit[j] > 0 && busy_count[i] >= d_cycle_limit[j])
-              fail($sformatf("page tag %0d took %0d cycles, the limit is under %0d", d_tag[j], busy_count[i], d_cycle_limit[j]));
-            if (d_op[j][0] == 0 && busy_count[i] > longest_compress) longest_compress = busy_count[i];
-            if (d_op[j][0] == 1 && busy_count[i] > longest_expand) longest_expand = busy_count[i];
-            if (d_tag[j] == three_byte_tag) three_byte_cycles = busy_count[i];
-          end
+          d_partner_beats[j] = partner_beats[i];
+          $display("page tag %0d (%s) on lane %0d took %0d cycles%s", d_tag[j], page_name(j), i, busy_count[i],
+                   page_detail(j));
+          if (!d_ambiguous[j]) judge_page(j);
         end
         busy_before[i] = sts_lane_busy[i];
       end
@@ -424,8 +517,47 @@ module lzc_tb;
     #(DRIVE_SKEW_NS);
   endtask
 
+  // One thread drives every access, and the access tasks only hand it over and wait for the answer. The tasks are
+  // called from many places, and Verilator copies a task's whole body into each caller.
+  bit cfg_pending = 0;
+  bit cfg_pending_write = 0;
+  logic [11:0] cfg_pending_address = 0;
+  logic [31:0] cfg_pending_data = 0;
+  logic [3:0] cfg_pending_strobes = 0;
+  logic [31:0] cfg_answer_data = 0;
+  logic [1:0] cfg_answer_response = 0;
+
+  initial begin
+    forever begin
+      wait (cfg_pending);
+      if (cfg_pending_write) drive_write(cfg_pending_address, cfg_pending_data, cfg_pending_strobes, cfg_answer_response);
+      else drive_read(cfg_pending_address, cfg_answer_data, cfg_answer_response);
+      cfg_pending = 0;
+    end
+  end
+
   task automatic cfg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                            output logic [1:0] response);
+    cfg_pending_write = 1;
+    cfg_pending_address = address;
+    cfg_pending_data = data;
+    cfg_pending_strobes = strobes;
+    cfg_pending = 1;
+    wait (!cfg_pending);
+    response = cfg_answer_response;
+  endtask
+
+  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    cfg_pending_write = 0;
+    cfg_pending_address = address;
+    cfg_pending = 1;
+    wait (!cfg_pending);
+    data = cfg_answer_data;
+    response = cfg_answer_response;
+  endtask
+
+  task automatic drive_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
+                             output logic [1:0] response);
     int order;
     int ready_delay;
     int waited;
@@ -437,9 +569,11 @@ module lzc_tb;
 
     // Address and data together, address first or data first
     order = cfg_random() % 3;
+    if (cfg_order >= 0) order = cfg_order;
     address_done = 0;
     data_done = 0;
     waited = 0;
+    if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
     access_start = core_cycle;
     if (address == CTRL_ADDRESS) irq_known = 0;
     if (order != 2) begin
@@ -470,18 +604,20 @@ module lzc_tb;
         cfg_wstrb = cfg_random();
       end
       if (order == 1 && address_done && !data_done && !cfg_wvalid) begin
+        if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
         cfg_wvalid = 1;
         cfg_wdata = data;
         cfg_wstrb = strobes;
       end
       if (order == 2 && data_done && !address_done && !cfg_awvalid) begin
+        if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
         cfg_awvalid = 1;
         cfg_awaddr = address;
       end
     end
 
     // Response, with bready held back for a cycle or two at times
-    ready_delay = cfg_random() % 3;
+    ready_delay = cfg_random() % cfg_hold_limit;
     cfg_bready = ready_delay == 0;
     answered = 0;
     while (!answered) begin
@@ -508,7 +644,7 @@ module lzc_tb;
     end
   endtask
 
-  task automatic cfg_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic drive_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int ready_delay;
     int waited;
     bit taken;
@@ -516,6 +652,7 @@ module lzc_tb;
 
     waited = 0;
     taken = 0;
+    if (cfg_gap_limit > 1) repeat (cfg_random() % cfg_gap_limit) cfg_cycle();
     access_start = core_cycle;
     cfg_arvalid = 1;
     cfg_araddr = address;
@@ -529,7 +666,7 @@ module lzc_tb;
     cfg_arvalid = 0;
     cfg_araddr = cfg_random();
 
-    ready_delay = cfg_random() % 3;
+    ready_delay = cfg_random() % cfg_hold_limit;
     cfg_rready = ready_delay == 0;
     answered = 0;
     while (!answered) begin
@@ -623,6 +760,7 @@ module lzc_tb;
   // Push descriptor j; a refused push is retried later with DESC_PUSH alone. wanted_parity >= 0 makes the
   // push the access that leaves the count since a cfg reset (or core reset) with that parity.
   bit push_retry = 0;
+  int pushes_meeting_dispatch = 0;
 
   task automatic push_descriptor(input int j, input int wanted_parity, input bit core_count);
     logic [1:0] response;
@@ -635,11 +773,14 @@ module lzc_tb;
     d_push_tried[j] = 1;
     cfg_write(PUSH_ADDRESS, 32'h0, 4'hF, response);
     if (response == OKAY) begin
+      if (!status_seen(access_start, access_end, 12'h0F0, 12'h080, 2))
+        fail($sformatf("push of tag %0d taken while sts_desc_level stayed at 8", d_tag[j]));
       d_pushed[j] = 1;
       push_retry = 0;
     end else if (response == SLVERR) begin
       if (!status_seen(access_start, access_end, 12'h0F0, 12'h080, 0))
         fail($sformatf("push of tag %0d refused while sts_desc_level was below 8", d_tag[j]));
+      if (status_seen(access_start, access_end, 12'h0F0, 12'h080, 2)) pushes_meeting_dispatch++;
       push_refusals++;
       push_retry = 1;
     end else begin
@@ -820,15 +961,13 @@ module lzc_tb;
       tag_descriptor[t] = -1;
       expected_present[t] = 0;
       tag_seen[t] = 0;
+      tag_bound[t] = 0;
+      tag_encoded_length[t] = -1;
+      tag_note[t] = "";
     end
   endtask
 
   task automatic load_case();
-    int fd;
-    string line;
-    string key;
-    int value;
-
     clear_case();
     need_file({case_path, ".mem"});
     need_file({case_path, ".desc"});
@@ -841,19 +980,46 @@ module lzc_tb;
     $readmemh({case_path, ".exp"}, expected_words);
     $readmemh({case_path, ".msk"}, mask_words);
 
-    // Optional notes: the tag of the 3-byte-match page
-    fd = $fopen({case_path, ".info"}, "r");
-    if (fd != 0) begin
-      while ($fgets(line, fd) > 0) begin
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_3byte_tag") three_byte_tag = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "cmpl_wrap_first") cmpl_wrap_tag = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "compress_cycle_limit") compress_cycle_limit = value;
-        if ($sscanf(line, "%s %d", key, value) == 2 && key == "expand_cycle_limit") expand_cycle_limit = value;
-      end
-      $fclose(fd);
-    end
+    read_info();
     parse_case();
   endtask
+
+  // Notes of a case: limits, each page's bound, special tags and the names of the pages
+  task automatic read_info();
+    int fd;
+    string line;
+    string key;
+    int value;
+    int second;
+
+    need_file({case_path, ".info"});
+    fd = $fopen({case_path, ".info"}, "r");
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %d %d", key, value, second) == 3 && value >= 0 && value < 256) begin
+        if (key == "page_bound") tag_bound[value] = second;
+        if (key == "encoded_length") tag_encoded_length[value] = second;
+      end else if ($sscanf(line, "%s %d", key, value) == 2) begin
+        if (key == "expand_3byte_tag") three_byte_tag = value;
+        if (key == "cmpl_wrap_first") cmpl_wrap_tag = value;
+        if (key == "compress_cycle_limit") compress_cycle_limit = value;
+        if (key == "expand_cycle_limit") expand_cycle_limit = value;
+      end
+      if (line.len() > 4 && line.substr(0, 2) == "tag" && $sscanf(line, "tag%d", value) == 1 && value >= 0 && value < 256)
+        tag_note[value] = note_text(line);
+    end
+    $fclose(fd);
+  endtask
+
+  // The words after the tag, without the line end
+  function automatic string note_text(input string line);
+    int first;
+    int last;
+    first = 0;
+    while (first < line.len() && line[first] != " ") first++;
+    last = line.len() - 1;
+    while (last > first && (line[last] == "\n" || line[last] == "\r")) last--;
+    return first + 1 <= last ? line.substr(first + 1, last) : "";
+  endfunction
 
   task automatic parse_case();
     descriptor_count = 0;
@@ -883,6 +1049,7 @@ module lzc_tb;
       d_fetch_order[j] = -1;
       d_busy_periods[j] = 0;
       d_cycles[j] = 0;
+      d_partner_beats[j] = 0;
       if (tag_descriptor[d_tag[j]] >= 0) fail($sformatf("tag %0d appears twice in the descriptors", d_tag[j]));
       tag_descriptor[d_tag[j]] = j;
       memory.add_descriptor(d_source[j], d_destination[j], ((length + 31) / 32) * 32, d_flags[j], d_valid[j]);
@@ -902,6 +1069,9 @@ module lzc_tb;
       expected_length[tag] = line_value[111:96];
       expected_count++;
     end
+    for (int j = 0; j < descriptor_count; j++)
+      if (expected_present[d_tag[j]] && (expected_status[d_tag[j]] == STATUS_OK || expected_status[d_tag[j]] == STATUS_RAW))
+        memory.descriptor_expected_beats[j] = (expected_length[d_tag[j]] + 31) / 32;
     $display("case %s: %0d descriptors, %0d completions", test, descriptor_count, expected_count);
   endtask
 
@@ -1038,6 +1208,7 @@ module lzc_tb;
     int cursor;
     bit previous_chosen;
     int previous_chosen_distance;
+    int last_issue;
 
     for (int w = 0; w < 256; w++) table_word_valid[w] = 0;
     stream_length = 0;
@@ -1046,6 +1217,7 @@ module lzc_tb;
     cursor = 0;
     previous_chosen = 0;
     previous_chosen_distance = 0;
+    last_issue = -3;
 
     for (int p = 0; p < PAGE; p += 2) begin
       logic [9:0] index [0:1];
@@ -1055,6 +1227,7 @@ module lzc_tb;
       int q;
       int d;
       bit chosen;
+      bit issued;
 
       // Hash of both positions
       for (int i = 0; i < 2; i++) begin
@@ -1085,11 +1258,13 @@ module lzc_tb;
       end
       for (int i = 0; i < 2; i++) if (look[i]) table_insert(index[i], {check[i], 12'(p + i)});
 
-      // Chosen candidate, continuation rule and parse
+      // Chosen candidate, continuation rule, issue rule and parse
       chosen = distance[0] != 0 || distance[1] != 0;
       q = distance[0] != 0 ? p : p + 1;
       d = distance[0] != 0 ? distance[0] : distance[1];
-      if (chosen && !(previous_chosen && previous_chosen_distance == d) && q >= cursor) begin
+      issued = chosen && !(previous_chosen && previous_chosen_distance == d) && p / 2 - last_issue >= 3;
+      if (issued) last_issue = p / 2;
+      if (issued && q >= cursor) begin
         int n;
         n = 0;
         while (q + n < PAGE && page_bytes[q+n] == page_bytes[q-d+n]) n++;
@@ -1404,7 +1579,7 @@ module lzc_tb;
   // Crafted case. Sources and destinations are packed at 32-byte steps, so bursts meet 4 KB boundaries anywhere.
   // A group starts with flag bit 2, so its pages are pushed to idle lanes in quick succession and take lanes 0
   // to 3 in order.
-  localparam int ENCODED_EXPAND_CYCLES = 580;
+  localparam int PACED_EXPAND_LIMIT = 580;
   localparam int ITEM_COMPRESS = 0;
   localparam int ITEM_ENCODED = 1;
   localparam int ITEM_TAIL = 2;
@@ -1430,6 +1605,15 @@ module lzc_tb;
     set_expected_byte(address, value);
   endfunction
 
+  // The model writes the bounds of the crafted pages from its own copy of make_page, and the length of each
+  // page's stream shows that both made the same page.
+  task automatic check_crafted_bound(input int tag);
+    if (tag_bound[tag] <= 0) fail($sformatf("crafted.info gives no bound for page tag %0d", tag));
+    if (tag_encoded_length[tag] != stream_length)
+      fail($sformatf("crafted.info was written for another page tag %0d: its stream is %0d bytes there, %0d here", tag,
+                     tag_encoded_length[tag], stream_length));
+  endtask
+
   task automatic add_item(input int item, input int kind, input int seed, input bit lost, input bit group_start);
     logic [39:0] source;
     logic [39:0] destination;
@@ -1452,6 +1636,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         op = 0;
         length = PAGE;
+        if (!lost) check_crafted_bound(tag);
         for (int b = 0; b < PAGE; b++) set_source_byte(source + 40'(b), page_bytes[b]);
         if (stream_length >= PAGE) begin
           status = STATUS_RAW;
@@ -1469,7 +1654,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
-        if (item == ITEM_ENCODED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
+        if (item == ITEM_ENCODED && !lost) check_crafted_bound(tag);
       end
       ITEM_MADE, ITEM_PACED: begin
         if (item == ITEM_PACED) make_paced_stream(kind, seed);
@@ -1479,7 +1664,7 @@ module lzc_tb;
         destination = allocate(PAGE);
         for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
         for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
-        if (item == ITEM_PACED) d_cycle_limit[made_items] = ENCODED_EXPAND_CYCLES;
+        if (item == ITEM_PACED) d_cycle_limit[made_items] = PACED_EXPAND_LIMIT;
       end
       default: begin
         // An early undefined opcode, an early distance past the output, eos alone, and a stream cut in half
@@ -1522,6 +1707,7 @@ module lzc_tb;
 
   task automatic make_case();
     clear_case();
+    read_info();
     for (int i = 0; i < WORDS; i++) begin
       for (int b = 0; b < 32; b++) memory.words[i][8*b +: 8] = 8'hC3 ^ 8'(i * 7 + b);
     end
@@ -1637,9 +1823,16 @@ module lzc_tb;
           d_busy_periods[j] != 1)
         fail($sformatf("tag %0d had %0d lane busy periods", d_tag[j], d_busy_periods[j]));
 
+    // Every page with a bound that completed whole on a lane was timed
+    for (int j = 0; j < descriptor_count; j++)
+      if (d_completed[j] && d_needs_lane[j] && !d_ambiguous[j] && tag_bound[d_tag[j]] > 0 && d_cycles[j] == 0 &&
+          (expected_status[d_tag[j]] == STATUS_OK || expected_status[d_tag[j]] == STATUS_RAW))
+        fail($sformatf("page tag %0d has a bound but no page time", d_tag[j]));
+
     compare_memory();
     $display("%0d completions checked, %0d lane busy periods, %0d refused pushes, up to %0d lanes busy together",
              completions_seen, busy_periods, push_refusals, lanes_busy_together);
+    $display("%0d pages held to their bounds, %0d over", pages_judged, pages_over);
   endtask
 
   // Runs
@@ -1650,12 +1843,15 @@ module lzc_tb;
     for (int i = 0; i < 4; i++) if (!lane_used[i]) fail($sformatf("lane %0d was never used", i));
     if (lanes_busy_together < 4) fail("the four lanes were never busy together");
     if (longest_compress == 0 || longest_expand == 0) fail("no compress or no expand page was measured");
-    if (compress_cycle_limit > 0 && longest_compress >= compress_cycle_limit)
-      fail($sformatf("a compress page took %0d cycles, the limit is under %0d", longest_compress, compress_cycle_limit));
-    if (expand_cycle_limit > 0 && longest_expand >= expand_cycle_limit)
-      fail($sformatf("an expand page took %0d cycles, the limit is under %0d", longest_expand, expand_cycle_limit));
+    if (compress_cycle_limit <= 0 || expand_cycle_limit <= 0) fail("the case gives no page time limits");
+
+    // Output gearbox writes win the output macro over the write engine's burst reads, so an expanding lane keeps
+    // its pace while its partner's page is written out.
+    if (longest_shared_expand == 0)
+      fail($sformatf("no expand page ran beside %0d write beats of the lane sharing its output macro", SHARED_MACRO_BEATS));
     $display("FIGURE compress_page_cycles %0d", longest_compress);
     $display("FIGURE expand_page_cycles %0d", longest_expand);
+    $display("FIGURE shared_macro_expand_cycles %0d", longest_shared_expand);
   endtask
 
   task automatic run_short_matches();
@@ -1670,6 +1866,10 @@ module lzc_tb;
     start(1);
     run_until_done();
     finish_run();
+    if (test == "backpressure") begin
+      $display("FIGURE backpressure_compress_page_cycles %0d", longest_compress);
+      $display("FIGURE backpressure_expand_page_cycles %0d", longest_expand);
+    end
   endtask
 
   task automatic register_checks();
@@ -1799,6 +1999,72 @@ module lzc_tb;
     end
   endtask
 
+  // Pushes aimed at a dispatch from the full queue. The last write response of each page is held, so a page
+  // completes, and its lane takes the head of the queue, a fixed time after the bench releases it. Each push is
+  // offered AIM_START cycles after a release point moved over AIM_SPAN cycles either way, so one push is performed
+  // in the cycle of the dispatch and must be refused, and the later ones are taken.
+  localparam int AIM_START = 40;
+  localparam int AIM_SPAN = 8;
+
+  task automatic aim_pushes_at_dispatches();
+    bit popped;
+    int refusals;
+    int taken;
+    int refused;
+    longint waited_from;
+
+    taken = 0;
+    refused = 0;
+    memory.hold_final = 1;
+    cfg_order = 0;
+    for (int offset = -AIM_SPAN; offset <= AIM_SPAN; offset++) begin
+      longint start_cycle;
+      int j;
+      string outcome;
+
+      refusals = push_refusals;
+      while (push_refusals == refusals) begin
+        if (next_push >= descriptor_count || d_flags[next_push][2]) fail("the case has too few pages for the aimed pushes");
+        push_descriptor(next_push, -1, 0);
+        if (d_pushed[next_push]) next_push++;
+      end
+      waited_from = core_cycle;
+      while (!memory.final_response_held()) begin
+        collect(popped);
+        if (core_cycle - waited_from > PROGRESS_CYCLE_LIMIT) fail("no page came to its last write response");
+      end
+
+      j = next_push;
+      start_cycle = core_cycle;
+      fork
+        begin
+          repeat (AIM_START / 2) cfg_cycle();
+          push_descriptor(j, -1, 0);
+        end
+        begin
+          while (core_cycle < start_cycle + AIM_START + offset) @(posedge clk_core);
+          memory.final_releases = 1;
+        end
+      join
+      if (d_pushed[j]) begin
+        taken++;
+        next_push++;
+        outcome = "taken";
+      end else begin
+        refused++;
+        outcome = "refused";
+      end
+      $display("push offered %0d cycles after the release of a page's last write response: %s", -offset, outcome);
+
+      // the dispatch of a refused push's event comes before the queue is filled again
+      repeat (32) cfg_cycle();
+    end
+    memory.hold_final = 0;
+    cfg_order = -1;
+    if (taken == 0 || refused == 0)
+      fail($sformatf("the aimed pushes did not straddle a dispatch: %0d taken, %0d refused", taken, refused));
+  endtask
+
   task automatic run_queue_full();
     bit pushed;
     bit popped;
@@ -1831,6 +2097,7 @@ module lzc_tb;
     if (status[19:16] != 8 || status[3:0] != 0)
       fail($sformatf("STATUS 0x%08h with the completion queue held full, expected level 8 and no lane busy", status));
 
+
     // Interrupts on, then pops and the refused push again
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
     waited_from = core_cycle;
@@ -1845,6 +2112,8 @@ module lzc_tb;
     expect_write(CTRL_ADDRESS, 32'h0, 4'hF, OKAY);
     while (completions_seen < 8) round(pushed, popped);
     expect_write(CTRL_ADDRESS, 32'h1, 4'hF, OKAY);
+
+    aim_pushes_at_dispatches();
 
     // Completion queue filled from read pointers 7 and 3, with the lanes idle
     if (cmpl_wrap_tag < 0 || tag_descriptor[cmpl_wrap_tag] < 0) fail("the case names no first invalid descriptor");
@@ -2111,8 +2380,9 @@ module lzc_tb;
     start(1);
     register_walk();
 
-    // Lost pages in flight, then a reset that no clk_cfg edge sees
+    // Lost pages in flight, then a reset that no clk_cfg edge sees, at a point of their pages drawn from the seed
     push_flagged(1);
+    repeat (cfg_random() % 1200) cfg_cycle();
     pulse_core_reset(0);
     expect_read(ID_ADDRESS, ID_VALUE, OKAY);
     check_core_reset_state();
@@ -2127,6 +2397,8 @@ module lzc_tb;
     end
     run_until_done();
     finish_run();
+    $display("FIGURE crafted_compress_page_cycles %0d", longest_compress);
+    $display("FIGURE crafted_expand_page_cycles %0d", longest_expand);
 
     // Reads cut by one-cycle core resets
     read_cut_by_pulse(1);
@@ -2146,7 +2418,12 @@ module lzc_tb;
     if (test == "") fail("no +test given");
 
     case (test)
-      "backpressure": memory.configure(30, 1, seed);
+      "backpressure": begin
+        memory.configure(30, 1, seed);
+        memory.shaken = 1;
+        cfg_hold_limit = 10;
+        cfg_gap_limit = 5;
+      end
       "bus_errors": memory.configure(10, 1, seed);
       "reset_core", "reset_cfg": memory.configure(5, 1, seed);
       "crafted": begin
