@@ -1,15 +1,18 @@
 #!/bin/bash
 # Checks one level against the targets that sign-off leaves unmeasured:
-#   check_targets.sh [-e] [-l LANE_ODB] DESIGN [ODB]
+#   check_targets.sh [-e] [-l LANE_ODB] [-f FLAT_DIR] DESIGN [ODB]
 set -euo pipefail
 
 estimate=0
 lane_odb=build/flow/lzc_lane/6_final.odb
-# The SPEF beside each database is read unless -e asks for a placement estimate.
-while getopts "el:" option; do
+flat_dir=build/flat/timing
+# The SPEF beside each database is read unless -e asks for a placement estimate. The top's
+# lane balance comes from the reports of scripts/flat_timing.sh in FLAT_DIR.
+while getopts "el:f:" option; do
   case $option in
     e) estimate=1 ;;
     l) lane_odb=$OPTARG ;;
+    f) flat_dir=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -17,7 +20,7 @@ shift $((OPTIND - 1))
 design=${1:-}
 case $design in
   lzc_lane | lzc_top) ;;
-  *) echo "usage: check_targets.sh [-e] [-l LANE_ODB] lzc_lane|lzc_top [ODB]"; exit 2 ;;
+  *) echo "usage: check_targets.sh [-e] [-l LANE_ODB] [-f FLAT_DIR] lzc_lane|lzc_top [ODB]"; exit 2 ;;
 esac
 odb=${2:-build/flow/$design/6_final.odb}
 
@@ -42,7 +45,7 @@ run() {
   (
     eval "$exports"
     [ -n "$SLOW_LIBS" ] && [ -n "$SDC_FILE" ] || { echo "FAIL read: incomplete flow settings for $level"; exit 1; }
-    DESIGN=$level ODB=$database SPEF=$spef PIN_ORDER=flow/pin_order.txt CLOCKS_ONLY=${3:-0} LANE_INSERTION=${4:-} \
+    DESIGN=$level ODB=$database SPEF=$spef PIN_ORDER=flow/pin_order.txt CLOCKS_ONLY=${3:-0} LANE_INSERTION=${4:-} FLAT_DIR=$flat_dir \
       openroad -no_init -exit -threads 1 scripts/check_targets.tcl 2>&1
   )
 }
@@ -59,7 +62,7 @@ fi
 status=0
 log=$(mktemp)
 run "$design" "$odb" 0 "$lane_insertion" > "$log" || status=$?
-grep -E '^(PASS|FAIL|FIGURE|check_targets|Error|\[ERROR)' "$log" || true
+grep -E '^(PASS|FAIL|UNJUDGED|FIGURE|check_targets|Error|\[ERROR)' "$log" || true
 if ! grep -q "^check_targets $design: " "$log"; then
   grep -q '^FAIL' "$log" || tail -5 "$log"
   echo "FAIL session: the check did not finish"

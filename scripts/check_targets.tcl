@@ -120,6 +120,61 @@ if {$clocks_only} {
   exit [expr {$failed > 0}]
 }
 
+# clock skew and hold buffers of the top
+# Skew is the spread of the late arrivals at clk_core's registers (lanes and staging
+# macros left out), judged at SS with extracted parasitics only. The resizer names each
+# hold buffer hold<N>, and the count is judged on any stage's database.
+if {$design eq "lzc_top"} {
+  set skew_limit 60.0
+  set hold_buffer_limit 3000
+  if {[dict exists $latency clk_core]} {
+    lassign [dict get $latency clk_core] low mean high
+    set skew [expr {$high - $low}]
+    if {$::env(SPEF) ne ""} {
+      verdict clock_skew [expr {$skew <= $skew_limit}] [format "clk_core registers %.1f to %.1f ps at SS, skew %.1f ps, limit %.0f ps, %s" \
+        $low $high $skew $skew_limit $parasitics]
+    } else {
+      puts [format "UNJUDGED clock_skew: %.1f ps at SS with %s; the limit of %.0f ps holds after extraction" $skew $parasitics $skew_limit]
+    }
+  }
+  set hold_buffers 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_buffers
+    }
+  }
+  verdict hold_buffers [expr {$hold_buffers <= $hold_buffer_limit}] \
+    "$hold_buffers hold buffers in [file tail $::env(ODB)], limit $hold_buffer_limit"
+
+  # lane balance from flat timing (scripts/flat_timing.sh), mode func at SS and FF
+  set balance_limit 30.0
+  foreach corner {slow fast} {
+    set report [file join $::env(FLAT_DIR) ${corner}_func lane_skew.rpt]
+    if {![file readable $report]} {
+      verdict lane_balance_$corner 0 "no flat timing report $report"
+      continue
+    }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set offsets [regexp -all -inline {(u_lane\d) mean minus top mean (-?[0-9.]+)} $text]
+    if {[llength $offsets] != 12} {
+      verdict lane_balance_$corner 0 "$report gives no mean for each of the four lanes"
+      continue
+    }
+    set worst 0.0
+    set listed {}
+    foreach {- lane offset} $offsets {
+      lappend listed [format "%s %+.1f" $lane $offset]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+    }
+    verdict lane_balance_$corner [expr {abs($worst) <= $balance_limit}] \
+      "lane register means against the top's in flat timing ([join $listed {, }] ps), limit $balance_limit ps, from $report"
+  }
+}
+
 # lanes' registers against the top's
 # The lanes are abstracts here, so the insertion inside a lane comes from a session on the
 # lane's own database.

@@ -1,49 +1,36 @@
 # lzc_top clock tree hooks
-# The tree builder builds the register trees of clk_core and clk_cfg without the lanes.
-# Each lane's clock pin then gets a feed of its own from the clk_core pin, and buffers in
-# series delay the register trees, so that the top's registers, the lanes' registers and
-# clk_cfg's registers all see the clock at about the same time.
+# The tree builder takes each lane's clock pin as a sink with the insertion delay of the
+# lane's Liberty view and balances the lanes, the clock gates and the register trees of
+# clk_core itself. clk_cfg has a tree of its own, which a delay chain brings to clk_core's
+# mean. The scan chains are then stitched again in the order of the tree's leaves.
 
-set lane_feed_cell BUFx12_ASAP7_75t_L
+# wire estimates
+# Fitted to the extracted SPEF of the routed top of 4915d3a (runs/top_tree.rst). The
+# global router's routes are about a third longer than the detailed routes of the same
+# nets, and the tree's long trunks see less coupling than the kit's figures assume, so
+# each layer gets the mean of the clock and signal nets' extracted values for each um of
+# global route. Placement estimates of clock nets get the clock nets' extracted
+# capacitance for each um of Steiner tree.
+foreach {layer resistance capacitance} {
+  M2 0.0205 0.120
+  M3 0.0252 0.119
+  M4 0.0179 0.141
+  M5 0.0169 0.114
+  M6 0.0117 0.147
+  M7 0.0114 0.160
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+set_wire_rc -clock -resistance 0.019 -capacitance 0.110
+set_wire_rc -signal -resistance 0.0323 -capacitance 0.158
+
 set delay_cell BUFx4_ASAP7_75t_L
 set balance_tolerance 4.0
-
-proc lanes {} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "lzc_lane"} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
 
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-}
-
-# lane clock insertion from the lane's slow view: the middle of its registers' spread,
-# between min_clock_tree_path and max_clock_tree_path (260 and 300 ps on the routed lane),
-# so that the top's registers sit at the lane's mean and not at its latest register.
-proc lane_insertion {} {
-  set file [open [lindex $::env(SLOW_MACRO_LIBS) 0]]
-  set text [read $file]
-  close $file
-  set values {}
-  foreach type {min max} {
-    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "no ${type}_clock_tree_path in the lane's slow view"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
-proc arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 # One buffer between an input pin and its net, placed at the pin
@@ -93,7 +80,7 @@ proc delay_entry {entry tag target measure} {
 }
 
 # Every load of a clock port's net moves behind one buffer, whose input is then the
-# register tree's entry.
+# tree's entry.
 proc tree_entry {port} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -114,61 +101,225 @@ proc tree_entry {port} {
   return ${port}_tree_entry/A
 }
 
-proc before_clock_tree {} {
-  set ::detached_lanes {}
-  foreach lane [lanes] {
-    [$lane findITerm clk_core] disconnect
-    lappend ::detached_lanes $lane
+# scan order along the tree
+# A clock net's loads are either flops, whose clock pin ends the walk, or cells that pass
+# the clock on (tree buffers, inverters, clock gates). Macros and lanes end it too. The
+# loads of each net are visited nearest first from where the walk stands, so a chain runs
+# through one leaf's flops before it moves to the next leaf of the same branch.
+proc is_passing {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} {
+    return 0
+  }
+  return 1
+}
+
+proc inst_location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+proc tree_flops {net cursor_name} {
+  upvar $cursor_name cursor
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      lappend items [list flop $inst [inst_location $inst]]
+    } elseif {[is_passing $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend items [list branch [$output getNet] [inst_location $inst]]
+        }
+      }
+    }
+  }
+  set order {}
+  while {[llength $items]} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach item $items {
+      lassign [lindex $item 2] x y
+      set distance [expr {abs($x - [lindex $cursor 0]) + abs($y - [lindex $cursor 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $items $best] kind object location
+    set items [lreplace $items $best $best]
+    if {$kind eq "flop"} {
+      lappend order $object
+      set cursor $location
+    } else {
+      lappend order {*}[tree_flops $object cursor]
+    }
+  }
+  return $order
+}
+
+# a buffer or inverter left without loads goes, and so does the net behind it
+proc drop_loadless {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      $driver disconnect
+      odb::dbNet_destroy $net
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
   }
 }
 
-proc after_clock_tree {} {
+# The net that carries scan_in[bit] to its chain's first flop, past the port buffers
+proc chain_head {bit} {
+  set net [[[ord::get_db_block] findBTerm "scan_in\[$bit\]"] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $net
+      }
+      if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    set net $next
+  }
+  error "scan: no chain behind scan_in\[$bit\]"
+}
+
+# The pin that takes the chain's last flop towards scan_out[bit], before the port buffers
+proc chain_tail {bit} {
+  set bterm [[ord::get_db_block] findBTerm "scan_out\[$bit\]"]
+  set pin $bterm
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $pin
+    }
+    set pin [$driver findITerm A]
+    set net [$pin getNet]
+  }
+  error "scan: no chain ahead of scan_out\[$bit\]"
+}
+
+proc output_net {flop} {
+  set output [$flop findITerm QN]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$flop getName]_scan"]
+    $output connect $net
+  }
+  return $net
+}
+
+# Each clock's flops in tree order are cut into its chains (SCAN_CHAINS), of equal length.
+# Every scan flop of the level must be found below one of the clocks, or the chains would
+# be left broken.
+proc order_scan_chains {} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set core_entry [tree_entry clk_core]
+  set orders {}
+  set found 0
+  dict for {clock bits} $::env(SCAN_CHAINS) {
+    set root [[$block findBTerm $clock] getNet]
+    set cursor [inst_location [[lindex [$root getITerms] 0] getInst]]
+    set flops [tree_flops $root cursor]
+    dict set orders $clock $flops
+    incr found [llength $flops]
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  if {$found != $scan_flops} {
+    error "scan: the clock trees reach $found of $scan_flops scan flops"
+  }
+
+  dict for {clock bits} $::env(SCAN_CHAINS) {
+    set flops [dict get $orders $clock]
+    set heads {}
+    set tails {}
+    foreach bit $bits {
+      lappend heads [chain_head $bit]
+      lappend tails [chain_tail $bit]
+    }
+    set old_nets {}
+    foreach pin [concat [lmap flop $flops {$flop findITerm SI}] $tails] {
+      if {[$pin getNet] ne "NULL"} {
+        lappend old_nets [[$pin getNet] getName]
+      }
+      $pin disconnect
+    }
+
+    set total [llength $flops]
+    set chains [llength $bits]
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set first [expr {$chain * $total / $chains}]
+      set last [expr {($chain + 1) * $total / $chains - 1}]
+      set previous [lindex $heads $chain]
+      foreach flop [lrange $flops $first $last] {
+        [$flop findITerm SI] connect $previous
+        set previous [output_net $flop]
+      }
+      [lindex $tails $chain] connect $previous
+      puts "scan: chain [lindex $bits $chain] on $clock holds [expr {$last - $first + 1}] flops in tree order"
+    }
+    foreach name [lsort -unique $old_nets] {
+      drop_loadless [$block findNet $name]
+    }
+  }
+}
+
+proc before_clock_tree {} {
+}
+
+proc after_clock_tree {} {
+  order_scan_chains
+
+  # clk_cfg's mean to clk_core's
   set cfg_entry [tree_entry clk_cfg]
-
-  # lane feeds
-  set root [[$block findBTerm clk_core] getNet]
-  foreach lane $::detached_lanes {
-    set name [$lane getName]
-    set pin [$lane findITerm clk_core]
-    lassign [pin_location $pin] x y
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-    set feed [odb::dbInst_create $block [$db findMaster $::lane_feed_cell] ${name}_clock_feed]
-    $feed setLocation [expr {int($x * $units)}] [expr {int(($y + 2.0) * $units)}]
-    $feed setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$feed findITerm A] connect $root
-    [$feed findITerm Y] connect $net
-    $pin connect $net
-  }
-  global_connect
-  detailed_placement
   estimate_parasitics -placement
-  repair_clock_nets
-  detailed_placement
-
-  # every lane pin at the latest lane's arrival
-  estimate_parasitics -placement
-  set latest 0.0
-  foreach lane $::detached_lanes {
-    set latest [expr {max($latest, [arrival [$lane getName]/clk_core])}]
-  }
-  foreach lane $::detached_lanes {
-    set name [$lane getName]
-    delay_entry ${name}_clock_feed/A $name $latest [list arrival $name/clk_core]
-  }
-
-  # the register trees after the lanes' insertion
-  set target [expr {$latest + [lane_insertion]}]
-  delay_entry $core_entry clk_core $target {mean_clock_arrival clk_core slow}
   delay_entry $cfg_entry clk_cfg [mean_clock_arrival clk_core slow] {mean_clock_arrival clk_cfg slow}
   detailed_placement
   estimate_parasitics -placement
-  puts [format "clock: lane pins %.1f ps, lane insertion %.1f ps, clk_core mean %.1f ps, clk_cfg mean %.1f ps" \
-    $latest [lane_insertion] [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_cfg slow]]
+  puts [format "clock: clk_core mean %.1f ps, clk_cfg mean %.1f ps at SS" \
+    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_cfg slow]]
 
   # The port budgets count from a register near the mean arrival, which the SDC picks when
   # it is read: read it again now that the delays are in and the wires are estimated.

@@ -24,8 +24,10 @@ set ::grt_cap_margin 20
 
 # slew at SS on any clock buffer's load, above which its driver is made stronger
 set clock_slew_bar 65.0
-# clk_cfg's mean after clk_core's at SS with these parasitics
-set cfg_offset 28.0
+# clk_cfg's mean after clk_core's at SS with these parasitics. On the routed top the
+# calibrated estimate put clk_cfg's long trunk 58 ps later than extraction did,
+# against 23 ps for clk_core (runs/top_tree.rst).
+set cfg_offset 35.0
 set stronger {BUFx6f BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24}
 
 # edits go between these two, so that the router's journal sees every new or changed cell
