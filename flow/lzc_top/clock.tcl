@@ -306,10 +306,143 @@ proc order_scan_chains {} {
   }
 }
 
+# branch balance
+# The tree builder leaves the gated branches of clk_core up to 80 ps apart, and puts the
+# lanes by the mean of their view's rise and fall insertion. So after the tree, each
+# branch below a clock gate that is early against the mean of the registers outside the
+# gates gets buffers ahead of its gate, and each macro whose view gives an insertion
+# delay gets buffers ahead of its clock pin until pin and insertion reach that mean.
+# Both only add delay. Arrivals are late ones at SS.
+
+# {cell insertion} for each macro cell with a max_clock_tree_path in the slow views (rise)
+proc view_insertions {} {
+  set found {}
+  foreach lib $::env(SLOW_MACRO_LIBS) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    foreach {- cell body} [regexp -all -inline {\n\s*cell\s*\(\s*"?([^")]+)"?\s*\)\s*\{(.*?)\n  \}} $text] {
+      if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $body -> value]} {
+        dict set found $cell $value
+      }
+    }
+  }
+  return $found
+}
+
+proc sink_arrival {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# Register clock pins below a net, through buffers, inverters and clock gates. Gates met
+# on the way are collected in the array named by gates, with their own registers.
+proc clock_sinks_below {net gates_name} {
+  upvar $gates_name gates
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      lappend sinks $iterm
+    } elseif {[is_passing $inst]} {
+      set output [[lindex [lmap it [$inst getITerms] {expr {[$it isOutputSignal] ? $it : [continue]}}] 0] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      if {[regexp {^ICG} $master]} {
+        set below [clock_sinks_below $output gates]
+        set gates([$inst getName]) $below
+        lappend sinks {*}$below
+      } else {
+        lappend sinks {*}[clock_sinks_below $output gates]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_of {sinks} {
+  set sum 0.0
+  foreach iterm $sinks {
+    set sum [expr {$sum + [sink_arrival $iterm]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set balance_step 25.0
+set balance_index 0
+
+proc balance_branches {clock} {
+  set block [ord::get_db_block]
+  set insertions [view_insertions]
+  set root [[$block findBTerm $clock] getNet]
+  array set gates {}
+  set all [clock_sinks_below $root gates]
+  set gated {}
+  foreach {name sinks} [array get gates] {
+    foreach iterm $sinks {
+      dict set gated $iterm 1
+    }
+  }
+  set free [lmap iterm $all {expr {[dict exists $gated $iterm] ? [continue] : $iterm}}]
+
+  # entries: {pin kind sinks offset}, a gate's clock pin or a macro's clock pin
+  set entries {}
+  foreach {name sinks} [array get gates] {
+    if {[llength $sinks]} {
+      lappend entries [list [[$block findInst $name] findITerm CLK] gate $sinks 0.0]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] && [dict exists $insertions $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+          lappend entries [list $iterm macro [list $iterm] [dict get $insertions $master]]
+        }
+      }
+    }
+  }
+
+  set added {}
+  for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set target [mean_of $free]
+    set inserted 0
+    set spread {}
+    foreach entry $entries {
+      lassign $entry pin kind sinks offset
+      set mean [expr {[mean_of $sinks] + $offset}]
+      lappend spread $mean
+      set deficit [expr {$target - $mean}]
+      set count [expr {int(round($deficit / $::balance_step))}]
+      if {$deficit < $::balance_tolerance || $count < 1} {
+        continue
+      }
+      for {set i 0} {$i < $count} {incr i} {
+        buffer_ahead $pin clock_balance_[incr ::balance_index]
+      }
+      incr inserted $count
+      lappend added $pin $count $mean
+    }
+    puts [format "clock: round %d, %s registers outside gates at %.1f ps, %d gates and macros from %.1f to %.1f ps, %d buffers added" \
+      $round $clock $target [llength $entries] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $inserted]
+    if {!$inserted} {
+      break
+    }
+  }
+  detailed_placement
+}
+
 proc before_clock_tree {} {
 }
 
 proc after_clock_tree {} {
+  balance_branches clk_core
   order_scan_chains
 
   # clk_cfg's mean to clk_core's
