@@ -136,6 +136,8 @@ if {$design eq "lzc_top"} {
     } else {
       puts [format "UNJUDGED clock_skew: %.1f ps at SS with %s; the limit of %.0f ps holds after extraction" $skew $parasitics $skew_limit]
     }
+  } else {
+    verdict clock_skew 0 "no clk_core register has a clock arrival"
   }
   set hold_buffers 0
   foreach inst [$block getInsts] {

@@ -32,7 +32,7 @@ step scan_top python3 scripts/scan_sim.py top build/flow/lzc_top/6_final.v build
 step xcheck tests/xcheck.sh
 step flat_timing scripts/flat_timing.sh -o $logs/flat
 step targets_lane scripts/check_targets.sh lzc_lane
-step targets_top scripts/check_targets.sh lzc_top
+step targets_top scripts/check_targets.sh -f $logs/flat lzc_top
 
 failed=$(grep -c '^FAIL' $logs/results)
 open=$(grep -c 'SIGNOFF OPEN' $logs/results)

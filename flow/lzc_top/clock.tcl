@@ -1,8 +1,9 @@
 # lzc_top clock tree hooks
 # The tree builder takes each lane's clock pin as a sink with the insertion delay of the
 # lane's Liberty view and balances the lanes, the clock gates and the register trees of
-# clk_core itself. clk_cfg has a tree of its own, which a delay chain brings to clk_core's
-# mean. The scan chains are then stitched again in the order of the tree's leaves.
+# clk_core itself. After it, branches that it left early get buffers ahead of them,
+# clk_cfg's tree gets a delay chain up to clk_core's mean, and the scan chains are
+# stitched again in the order of the tree's leaves.
 
 # wire estimates
 # Fitted to the extracted SPEF of the routed top of 4915d3a (runs/top_tree.rst). The
@@ -34,11 +35,12 @@ proc pin_location {iterm} {
 }
 
 # One buffer between an input pin and its net, placed at the pin
-proc buffer_ahead {iterm name} {
+proc buffer_ahead {iterm name {cell ""}} {
   set block [ord::get_db_block]
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
   set net [$iterm getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] $name]
+  set master [expr {$cell eq "" ? $::delay_cell : $cell}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [pin_location $iterm] x y
   $buffer setLocation [expr {int($x * $units)}] [expr {int($y * $units)}]
   $buffer setPlacementStatus PLACED
@@ -373,7 +375,10 @@ proc mean_of {sinks} {
   return [expr {$sum / [llength $sinks]}]
 }
 
-set balance_step 25.0
+# BUFx2 steps a branch by about 17 ps at SS, so no branch is left more than about 9 ps
+# off its target.
+set balance_cell BUFx2_ASAP7_75t_L
+set balance_step 17.0
 set balance_index 0
 
 proc balance_branches {clock} {
@@ -409,7 +414,7 @@ proc balance_branches {clock} {
   }
 
   set added {}
-  for {set round 0} {$round < 3} {incr round} {
+  for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set target [mean_of $free]
     set inserted 0
@@ -424,7 +429,7 @@ proc balance_branches {clock} {
         continue
       }
       for {set i 0} {$i < $count} {incr i} {
-        buffer_ahead $pin clock_balance_[incr ::balance_index]
+        buffer_ahead $pin clock_balance_[incr ::balance_index] $::balance_cell
       }
       incr inserted $count
       lappend added $pin $count $mean
@@ -439,6 +444,11 @@ proc balance_branches {clock} {
 }
 
 proc before_clock_tree {} {
+  # The clock gates are macro sinks to the tree builder, which by default clusters them
+  # four at a time within 444 um. With the registers' clustering the registers outside
+  # the gates came out 33 ps earlier at SS (runs/top_tree.rst).
+  set_cts_config -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -macro_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 }
 
 proc after_clock_tree {} {
