@@ -795,16 +795,19 @@ The lane's tree is the tree builder's own, with ``BUFx12`` buffers under a
 400 ps at SS (398 ps mean, 26 ps of skew after its first run), and the lane's
 timing view carries it to the top as the clock pin's insertion delay.
 
-At the top we do not let the tree builder see the lanes. It puts hard blocks on
-a macro tree of their own and then delays every register to match their
-insertion, which clocked the top's registers almost a whole cycle late. So the
-lanes' clock pins are taken off the net before the tree is built. After it,
-each lane pin gets a feed buffer from the ``clk_core`` pin, buffers in series
-bring all four lane pins to the latest one's arrival, and buffers in series
-ahead of the register trees bring the mean ``clk_core`` register arrival to the
-lane pins' arrival plus the lane's insertion, and ``clk_cfg``'s mean to
-``clk_core``'s (``flow/lzc_top/clock.tcl``). The staging macros stay on the
-register tree behind their clock gates.
+At the top the tree builder sees the lanes. Each lane's clock pin is a sink whose
+insertion delay the tree builder reads from the view's ``max_clock_tree_path``, and its
+balancer delays whichever branches come out early. It balances the branches below the
+clock gates only roughly and takes the mean of the view's rise and fall insertion, so a
+step after it puts buffers ahead of each clock gate and each lane pin whose register mean
+is early against the registers outside the gates, and a delay chain brings ``clk_cfg``'s
+mean to ``clk_core``'s (``flow/lzc_top/clock.tcl``). The staging macros stay on the
+register tree behind their clock gates. The scan chains are then stitched again in the
+order of the tree's leaves, so that neighbouring flops on a chain share a branch.
+
+The tree and global-route stages of the top estimate wires with resistance and
+capacitance fitted to the extracted top, since the kit's values put the tree about 80 ps
+later at SS than extraction does (``runs/top_tree.rst``).
 
 
 Sizing parameter

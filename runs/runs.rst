@@ -76,4 +76,6 @@ lzc_top     5ddd8b2       clock tree   -8.29      -0.048      -25.1      n/a    
 lzc_top     5ddd8b2       global route +1.05      0           +8.98      0          no DRV miss  not read   top_relane.rst
 lzc_top     5ddd8b2       final        +35.1      0           -3.2       n/a        0 DRC, 0 ant not read   top_relane.rst
 lzc_top     4915d3a       final trim   +35.0      0           +2.1       n/a        see record   not read   top_trim.rst
+lzc_top     9cd7863       clock tree   -4.29      -0.009      +9.83      n/a        see record   not read   top_tree.rst
+lzc_top     9cd7863       global route +15.3      0           +8.95      0          no DRV miss  not read   top_tree.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -31,7 +31,9 @@ needed), whose survivors no run has shown (`runs/top_signoff.txt`, `runs/mutants
 the workload does not hold: pages that the encoder writes as runs of short records take up
 to 1,010 cycles to expand (580 allowed), and one crafted compress page takes 2,215 (2,200
 allowed). Both need RTL changes (Open items). Each figure below names the commit or run
-that made it.
+that made it. The flow now builds the top's tree with the lanes on it and without the
+final hook (`runs/top_tree.rst`), so the top's routed products and sign-off above are
+those of the flow before that change.
 
 ## RTL freeze
 
@@ -117,21 +119,19 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Estimates against extraction.** Global-route parasitics overrate the top's clock trees
-  (569 ps against 494 ps extracted for `clk_core`'s mean on the earlier top) and not
-  evenly, so hold repaired at global route can reappear after extraction. On the routed
-  top of 014a41a, the worst hold path's launching branch (long wires behind the NoC write
-  engine's crossing gate) arrives 97 ps earlier after extraction than with global-route
-  parasitics, and its capturing branch (mostly delay buffers) 67 ps earlier; the long
-  clock nets' loads read 17 to 22 fF with global-route parasitics and 10 to 15 fF
-  extracted (`runs/lane_rebuild.rst`). The ECO stage repairs what remains after
-  extraction; estimates calibrated to the extracted SPEF have not been tried.
-- **Lane balance at the top.** The tree stage put the top's register tree past its target
-  with placement parasitics, and it cannot speed a tree up. On the top of 4915d3a, flat
-  timing puts lanes 2 and 3 25.5 and 32.2 ps after the top's register mean at FF (lanes 0
-  and 1 4.5 ps). The command paths into lanes 2 and 3 missed hold by up to 4.8 ps until
-  the final hook slowed their launching branch and registers; they now meet it by 6.4 ps.
-  Sign-off at the top times the lanes by their Liberty views and does not see these paths.
+- **Estimates against extraction.** The global-route and placement estimates of the top
+  are fitted to the routed top's extracted SPEF (`flow/lzc_top/clock.tcl`). On that top
+  `clk_core`'s mean arrival read 553.5 ps at SS with global-route parasitics against
+  473.1 ps extracted, and now reads 495.8 ps (474.7 ps with the placement estimate). The
+  global router's clock routes are about a third longer than the detailed ones, and
+  `clk_cfg`'s long trunk still reads 35 ps higher than `clk_core` (`runs/top_tree.rst`).
+  The lane keeps the kit's values.
+- **Lane balance at the top.** The lanes stay on `clk_core` through the tree stage, and the
+  tree builder balances them by the insertion delay of their views. A step after it puts
+  buffers ahead of every clock gate and lane pin that is early against the registers
+  outside the gates. At global route on today's lane views, flat timing with the
+  estimated parasitics puts the lanes -1.8 to +15.7 ps from the top's register mean at SS and
+  +11.0 to +25.1 ps at FF (`runs/top_tree.rst`). The routed top has not been built with it.
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -153,16 +153,14 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   empty build folder by `make lane` (`runs/lane_rebuild.rst`), and the top from its
   placed state. `make signoff` itself has not been run from nothing (about five and a half
   hours on this machine by the stage times of the last builds).
-- **Clock branch trim.** The final hook of the top names its branches and registers
-  (`flow/lzc_top/final_hook.tcl`), and the names of tree buffers come from the tree stage.
-  After a new tree the hook fails on a name it cannot find, so the list has to be read
-  again against the new tree's timing. The trim left +2.1 ps of hold at FF in the top and
-  +1.2 ps in flat timing.
-- **Top tree depth.** The registers of the top of 014a41a sit 482 to 609 ps into the tree after
-  extraction (mean 556 ps, 127 ps of skew at SS), and 13,651 hold buffers went in, 12,784
-  of them after the tree. The tree and global-route stages still read the SDC before
-  parasitics; the tree hook of the top and the final stage read it again afterwards
-  (`runs/top_route.rst`).
+- **Top tree depth and hold buffers.** Scan chains are stitched again in the tree's order
+  after the tree, so scan links no longer need hold buffers (81 of 1,734 endpoints below
+  the margin before repair). At global route the top holds 3,588 hold buffers, against
+  13,309 with the flow of 5ddd8b2 and the 3,000 of the target. The rest follow the tree's
+  depth: the lanes' pins sit about 400 ps into the tree at SS and their own insertion adds
+  296 ps, and the 5% derates on that depth cost paths that part high in the tree about
+  55 ps at FF (`runs/top_tree.rst`). The global-route stage still reads the SDC before
+  parasitics, and the tree hook and the final stage read it again afterwards.
 - **Lane views.** The lane's Liberty view has one table per output arc for early and late
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
   lanes than flat timing does (`runs/top_route.rst`). Into the lanes the views were
@@ -218,9 +216,13 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Shift-mode timing in the flow.** With `scan_en` held high, OpenSTA passes no rising
   edge through the kit's clock gate, so the flow and the flat timing script leave the
   registers behind each gate untimed in shift mode; sign-off times them.
-- **Target check.** It prints clock latency, skew and the lanes' balance as figures and
-  judges none of them, and its balance figure adds the lane's insertion from the lane's own
-  session, which puts the lanes about 30 ps later than flat timing does (`runs/make_signoff.rst`).
+- **Target check.** It judges the top's hold buffers on any stage's database (at most
+  3,000), the skew of `clk_core`'s registers at SS with extracted parasitics (at most
+  60 ps) and the lanes' register means against the top's in flat timing at SS and FF
+  (within 30 ps, from the reports of `scripts/flat_timing.sh`). Each judgement fails on the
+  routed top of main (13,743 hold buffers, 91.1 ps, lanes up to +38.6 ps). Its lane clock
+  figure adds the lane's insertion from the lane's own session, which puts the lanes
+  about 30 ps later than flat timing does (`runs/make_signoff.rst`).
 - Not started: the late change (ECO) revision, whose rules stand in `doc/plan.rst`.
 
 ## Running it
