@@ -13,7 +13,7 @@ import argparse
 import random
 import sys
 
-from lzvn import EMPTY_ENTRY, LAST_WINDOW, PAGE_SIZE, HashTable, candidate_of, encode_trace, hash_fields, window
+from lzvn import EMPTY_ENTRY, ISSUE_SPACING, LAST_WINDOW, PAGE_SIZE, HashTable, candidate_of, encode_trace, hash_fields, window
 
 LITERAL_COUNTS = range(17)
 MATCH_LENGTHS = range(4, 13)
@@ -34,6 +34,7 @@ class Scanner:
         self.table = HashTable()
         self.pair = 0
         self.previous = None
+        self.last_issue = -ISSUE_SPACING
         self.issued = []
 
     def copy(self):
@@ -43,6 +44,7 @@ class Scanner:
         other.table.valid = [list(flags) for flags in self.table.valid]
         other.pair = self.pair
         other.previous = self.previous
+        other.last_issue = self.last_issue
         other.issued = list(self.issued)
         return other
 
@@ -73,8 +75,9 @@ class Scanner:
             chosen = (p, candidates[0])
         elif candidates[1] is not None:
             chosen = (p + 1, candidates[1])
-        if chosen is not None and chosen[1] != self.previous:
+        if chosen is not None and chosen[1] != self.previous and self.pair - self.last_issue >= ISSUE_SPACING:
             self.issued.append(chosen)
+            self.last_issue = self.pair
         self.previous = chosen[1] if chosen is not None else None
         self.pair += 1
 
