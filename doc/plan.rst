@@ -405,9 +405,10 @@ Throughput
 ==========
 
 Compression runs at the pace of the hash stream, one pair a cycle and 2048
-cycles for a page, because the stream never waits for the match extender. What
-follows the last pair is a latency that does not depend on the page, and it
-must fit in the 152 cycles left of the specification's 2200-cycle target.
+cycles for a page, because the stream never waits for the match extender. It
+does wait for the packer's literal store, one cycle at the end of a long match
+(see `Bound of the page time`_). These stalls and the stages after the last
+pair must fit in the 152 cycles left of the specification's 2200-cycle target.
 
 The extender's service
 ----------------------
@@ -457,32 +458,68 @@ the queue overflowed on these pages in the compress unit testbench.
 Bound of the page time
 ----------------------
 
-The page time is counted from the lane's first input word to its response.
-Every stage after the last pair has a fixed worst case:
+The page time is counted in the top-level testbench from the first input word
+at the lane's port to the response at that port. Compared with the compress
+engine alone, the lane's port flop and source buffer add two cycles at the
+start, and its output register adds one at the end.
 
-==========================================  ==================  =============
-Stage                                       Worst case          Measured
-==========================================  ==================  =============
-first pair taken after the first word       2                   2
-last pair taken, 2047 pairs later           2047                2047
-hash pipeline to the output register        7                   7
-last candidate verified and committed       17                  15
-parse finished                              2                   2
-packer: opcode, compose, pack, dst word     8                   7
-response after the last word                2                   2
-==========================================  ==================  =============
+==========================================  ==========  ========
+Stage                                       Worst case  Measured
+==========================================  ==========  ========
+first pair taken after the first word       4           4
+last pair taken, 2047 pairs later           2047        2047
+store stalls, one per match of 64 bytes     64          13
+hash pipeline to the output register        7           7
+last candidate committed, parse finished    19          17
+packer: opcode, compose, pack, dst word     8           8
+response after the last word                3           3
+==========================================  ==========  ========
 
-The worst cases add up to 2085 cycles, and the longest page measured took
-2082. The drain of a long final match (15 continuation pieces, one a cycle) or
-of a last literal chunk (64 bytes, 8 words) overlaps the last candidate's
-verification and stayed within the packer's share in every page measured. The compress unit testbench
-(``tests/unit/compress/run.py`` and ``--adversarial``, with dst always
-ready) measured every page between 2067 and 2082 cycles. The measured column
-is its longest page, a page of 8-byte values from a set of eight. In the
-top-level bench the lanes share the staging macros and a page can wait longer
-for its output words. There the longest compress page took 2099 cycles (the
-crafted run of ``tests/run_bench.sh``, with the bench's own encoder given the
-issue rule).
+The worst cases add up to 2152 cycles, so ``COMPRESS_LATENCY`` in
+``model/bounds.py`` is 104. The measured column is the crafted run's page tag 7
+on lane 2 (``+test=crafted +seed=3`` of ``tests/run_bench.sh``), a page of
+runs of 270 to 299 equal bytes. It took 2099 cycles, the longest compress page
+of the crafted and workload runs. The split into stages comes from handshake
+traces of both runs in a scratch copy of the testbench (not committed).
+
+The store stalls come from the packer's store protection. While the packer
+waits for the end of a match, it keeps the store from the extender's match
+bound. Once the end is buffered, it keeps it from the match start instead,
+because the extender may already be working on the next match. When the stream
+is then 93 bytes or more past the match start, the store reads as full for one
+cycle and the stream waits. Every match that is still open when the stream is
+that far along costs one cycle, also a match that runs to the end of the page
+when its end is found before the last pair. Page tag 7 has 13 such matches and
+loses 13 cycles, and each of the four far-tail pages of the crafted run (one
+match of 132 to 160 bytes to the page end) loses one.
+
+A match shorter than 64 bytes never stalls. Its first 16 bytes are decided
+within 17 cycles of its candidate, and the extension slot covers the other 48
+bytes at no less than 2.7 bytes a cycle plus one read of 7 cycles. The end is
+thus buffered within about 42 cycles, while the stream is at most 84 bytes past
+the match start. Matches do not overlap, so a page holds at most 64 matches of
+64 bytes or more, and we budget 64 cycles.
+
+The tail from the last pair to the response was at most 29 cycles on every
+compress page of the crafted and workload runs. On page tag 7 it is 28 cycles,
+because its last match (18 bytes from byte 4078) goes to the extension slot and
+is committed 17 cycles after the last pair. The drain of a long final match (15
+continuation pieces, one a cycle) or of a last literal chunk (64 bytes, 8
+words) overlaps the last candidate's verification and stayed within the
+packer's share in every page measured.
+
+Neither staging macro delays a compress page. The top fetches the whole page
+into the input slot before it starts the lane. Each input gearbox holds two
+beats of four words, a beat arrives within four cycles of its request, and the
+lane takes one word every four cycles. The output gearbox takes a word every
+cycle into its assembly and holding buffers, and its macro write waits at most
+one cycle for the other lane of the pair. In both runs the hash stream never
+waited for input, and dst was never held.
+
+The compress unit testbench (``tests/unit/compress/run.py`` and
+``--adversarial``, with dst always ready) counts from the engine's first word
+to its done flag, without the lane's three cycles, and measured every page
+between 2067 and 2082 cycles.
 
 Expansion
 ---------

@@ -2,9 +2,10 @@
 
 from lzvn import PAGE_SIZE
 
-# Fixed latencies on top of the pace, in cycles
+# Latencies on top of the pace, in cycles. The compress one holds up to 64 one-cycle
+# stalls of the hash stream at the ends of long matches.
 EXPAND_LATENCY = 40
-COMPRESS_LATENCY = 120
+COMPRESS_LATENCY = 104
 
 # The specification's page times: a page must take fewer cycles than these
 EXPAND_LIMIT = 580

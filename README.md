@@ -210,8 +210,10 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   8 bytes a cycle plus `EXPAND_LATENCY`, or 2,048 pairs plus `COMPRESS_LATENCY`, in
   `model/bounds.py`) as well as to the limits. With the starting latencies of 40 and 120,
   the RTL of 0756b39 fails seven of the twelve runs on page times alone, and only those
-  (`runs/bench_pages.rst`). The latencies are to be set from the stage budgets of the
-  expand-rate and issue-rule changes. While the bench fails, sign-off's mutants check cannot
+  (`runs/bench_pages.rst`). `COMPRESS_LATENCY` is now 104, from the compress stage budget
+  in `doc/plan.rst` (Throughput, Bound of the page time), and every compress page of the
+  crafted and workload runs is within it. `EXPAND_LATENCY` is still to be set from the
+  expand-rate change. While the bench fails, sign-off's mutants check cannot
   run, so the mutant figures above predate it.
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
   its outline is sized from the netlist at the specification's ratios instead of the
