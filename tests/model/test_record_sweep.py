@@ -7,7 +7,7 @@ import unittest
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
 import record_sweep  # noqa: E402
-from lzvn import encode_trace  # noqa: E402
+from lzvn import ISSUE_SPACING, encode_trace  # noqa: E402
 
 
 class Sweep(unittest.TestCase):
@@ -24,14 +24,20 @@ class Sweep(unittest.TestCase):
     def test_literal_runs(self):
         for name, page, records in self.sweep:
             literals = records[0][1]
+            # A record shorter than the issue spacing cannot follow another at once, because
+            # the next candidate is not issued, so at most every other record keeps its form.
+            shortest = literals + min(record[2] for record in records)
+            expected = len(records) - 8
+            if shortest < 2 * ISSUE_SPACING:
+                expected = expected // 2
             with self.subTest(page=name):
                 opcodes = encode_trace(page)["opcodes"]
                 if literals >= 4:
                     runs = [op["literals"] for op in opcodes if op["kind"] in ("sml_l", "lrg_l")]
-                    self.assertGreaterEqual(runs.count(literals), len(records) - 8)
+                    self.assertGreaterEqual(runs.count(literals), expected)
                 else:
                     carried = [op["literals"] for op in opcodes if op["kind"] in ("sml_d", "med_d", "pre_d")]
-                    self.assertGreaterEqual(carried.count(literals), len(records) - 8)
+                    self.assertGreaterEqual(carried.count(literals), expected)
 
     def test_forms(self):
         forms = {(r[1], r[2], r[4]) for _, _, records in self.sweep for r in records}
