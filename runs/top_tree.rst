@@ -88,14 +88,22 @@ and one feed a lane                        4,858      not run    2,402      n/a 
 and the gates' clustering                  4,234      not run    1,971      n/a        n/a
 branch balance and gates' clustering       3,482      290        1,736      +20.6 ps   +9.51 ps
 and BUFx2 steps in the balance (9cd7863)   3,271      317        1,926      +15.3 ps   +8.95 ps
+hold margin 5 ps at tree and grt           2,466      261        1,285      +14.3 ps   +4.80 ps
 ========================================== ========== ========== ========== ========== ==========
 
 The feeds of their own put the lanes on a branch of the port of their own, to give them an
 earlier pin. The tree builder then built a tree of two or five sinks at the port and
 delayed both branches, the lanes did not come out earlier (pins at 348 to 416 ps at SS),
-and hold repair grew, so they were dropped. The last row is the flow of this record: its
+and hold repair grew, so they were dropped. The row before the last is the flow of 9cd7863: its
 balance steps are BUFx2 (about 17 ps at SS) in place of BUFx4 (about 25 ps), which left
 each branch within about 9 ps of its target and the lanes closer together.
+
+The last row keeps 5 ps of hold at the tree and global-route stages in place of 10
+(``HOLD_MARGIN`` in the top's settings), since the fitted estimates put the clock within
+about 23 ps of extraction with a spread of 6 ps. Run with 4 threads from the same placed
+top: 2,466 hold buffers at the tree and 261 at global route (2,727 in all, under the
+3,000 of the target), setup +14.26 ps at SS and hold +4.80 ps at FF at global route. Its
+skew and lane balance were not measured; what extraction shows is left to the ECO stage.
 
 Figures of that run at global route, with the global-route SPEF written from the fitted
 estimate for the top and the lane's final netlist and SPEF for the lanes:

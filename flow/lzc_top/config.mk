@@ -49,8 +49,11 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
 # clock tree
-# The top's tree spreads its registers over about 110 ps, and most scan links between
-# neighbouring flops then need hold buffers: 12,089 at the fast corner in the first run.
+# The tree and global-route stages keep 5 ps of hold in place of 10, because their wire
+# estimates are fitted to the routed top's SPEF (clock arrival within about 23 ps, spread
+# 6 ps). With 10 the top took 3,588 hold buffers, with 5 it took 2,727 (runs/top_tree.rst).
+# What extraction still shows is repaired by the ECO stage.
+HOLD_MARGIN := 5
 MAX_HOLD_BUFFER_PERCENT := 40
 
 # ECO
