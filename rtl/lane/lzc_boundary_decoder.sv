@@ -1,34 +1,39 @@
-// Boundary decoder of the expand engine. Input words collect in a six-word buffer.
-// A first table stage finds, at every buffer byte taken as an opcode, the length of
-// that opcode and of the two opcodes from it, and a second stage doubles that to the
-// group of up to DECODE_OPS opcodes that fits in the 16 bytes from the byte. The
-// opcode pointer loop then only picks its own group among 24 positions. Literal runs
-// pass in chunks of up to 16 bytes a cycle, and a decode stage turns groups into pieces.
+// Boundary decoder of the expand engine. Input words collect in a seven-word buffer, and two
+// table stages work out, at every buffer byte, the group of up to DECODE_OPS opcodes that fits
+// in the 16 bytes from it, a short literal opcode counted with its bytes. The opcode pointer
+// loop then only picks its own group among 24 positions, and a long literal run takes the rest
+// of its window and streams on at up to 16 bytes a cycle. A decode stage turns each group into
+// up to DECODE_OPS + 1 pieces.
 
 module lzc_boundary_decoder #(
-  parameter int DECODE_OPS = 2
+  parameter int DECODE_OPS  = 2,
+  parameter int QUEUE_DEPTH = 8
 ) (
-  input  logic                      clk,
-  input  logic                      rst_n,
-  input  logic                      start,
-  input  logic [12:0]               length,
-  input  logic                      src_valid,
-  output logic                      src_ready,
-  input  logic [63:0]               src_data,
-  input  logic                      stop_decode,
-  input  logic [4:0]                queue_count,
-  output logic [DECODE_OPS-1:0]     piece_slot,
-  output logic [DECODE_OPS-1:0]     piece_valid,
-  output logic [DECODE_OPS*101-1:0] piece,
-  output logic                      input_done
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          start,
+  input  logic [12:0]                   length,
+  input  logic                          src_valid,
+  output logic                          src_ready,
+  input  logic [63:0]                   src_data,
+  input  logic                          stop_decode,
+  input  logic [4:0]                    queue_count,
+  output logic [DECODE_OPS:0]           piece_slot,
+  output logic [DECODE_OPS:0]           piece_valid,
+  output logic [(DECODE_OPS+1)*101-1:0] piece,
+  output logic                          input_done
 );
 
-  localparam int K           = DECODE_OPS;
-  localparam int QUEUE_DEPTH = 8;
-  localparam int TABLE       = 40;
-  localparam int GROUPS      = 24;
-  localparam int WORDS       = 6;
-  localparam int BYTES       = 8 * WORDS;
+  localparam int K      = DECODE_OPS;
+  localparam int PIECES = DECODE_OPS + 1;
+  localparam int TABLE  = 40;
+  localparam int GROUPS = 24;
+
+  // The bytes of the last group stay in the buffer until the next shift, and
+  // a 16-byte group needs two more words behind it for the table stages. With
+  // six words the buffer turned away an input word every few such groups.
+  localparam int WORDS  = 7;
+  localparam int BYTES  = 8 * WORDS;
 
   localparam logic [1:0] TERM_NONE  = 2'd0;
   localparam logic [1:0] TERM_RUN   = 2'd1;
@@ -65,6 +70,7 @@ module lzc_boundary_decoder #(
   // Buffer after this cycle's shift, without the word arriving now
   logic [7:0]  view [BYTES];
   logic [12:0] left_after;
+  logic [5:0]  view_present;
 
   always_comb begin
     for (int q = 0; q < BYTES; q++) begin
@@ -75,7 +81,8 @@ module lzc_boundary_decoder #(
         view[q] = (q + 16 < BYTES) ? buffer[(q + 16) % BYTES] : 8'd0;
       end
     end
-    left_after = (input_left > 13'(8 * 32'(view_shift))) ? input_left - 13'(8 * 32'(view_shift)) : 13'd0;
+    left_after   = (input_left > 13'(8 * 32'(view_shift))) ? input_left - 13'(8 * 32'(view_shift)) : 13'd0;
+    view_present = 6'(words - 3'(view_shift)) << 3;
   end
 
   // Opcode at every position
@@ -85,49 +92,48 @@ module lzc_boundary_decoder #(
   logic [5:0] buffer_end;
   logic       first_ready [BYTES];
   logic [1:0] first_term  [BYTES];
-  logic [2:0] first_size  [BYTES];
-  logic [2:0] first_span  [BYTES];
+  logic [4:0] first_size  [BYTES];
+  logic [4:0] first_span  [BYTES];
 
   assign buffer_present = 6'(words) << 3;
 
   for (genvar q = 0; q < BYTES; q++) begin : g_first
     logic [7:0] code;
-    logic [2:0] size;
+    logic [4:0] size;
     logic [1:0] term;
     logic       known;
     logic       past_end;
     logic       past_present;
 
     always_comb begin
-      code      = buffer[q];
-      term      = TERM_NONE;
-      known     = 1'b1;
+      code  = buffer[q];
+      term  = TERM_NONE;
+      known = 1'b1;
       if (code == 8'hF0) begin
-        size = 3'd2;
+        size = 5'd2;
       end else if (code > 8'hF0) begin
-        size = 3'd1;
+        size = 5'd1;
       end else if (code == 8'hE0) begin
-        size = 3'd2;
+        size = 5'd2;
         term = TERM_RUN;
       end else if (code > 8'hE0) begin
-        size = 3'd1;
-        term = TERM_RUN;
+        size = 5'd1 + 5'(code[3:0]);
       end else if ((code[7:4] == 4'hD) || (code[7:4] == 4'h7)) begin
-        size = 3'd1;
+        size  = 5'd1;
         known = 1'b0;
       end else if (code[7:5] == 3'b101) begin
-        size = 3'd3 + 3'(code[4:3]);
+        size = 5'd3 + 5'(code[4:3]);
       end else if (code[2:0] == 3'd7) begin
-        size = 3'd3 + 3'(code[7:6]);
+        size = 5'd3 + 5'(code[7:6]);
       end else if (code[2:0] == 3'd6) begin
-        size = 3'd1 + 3'(code[7:6]);
+        size = 5'd1 + 5'(code[7:6]);
         if (code == 8'h06) begin
           term = TERM_END;
         end else if (code < 8'h40 && code != 8'h0E && code != 8'h16) begin
           known = 1'b0;
         end
       end else begin
-        size = 3'd2 + 3'(code[7:6]);
+        size = 5'd2 + 5'(code[7:6]);
       end
       first_span[q] = size;
 
@@ -135,8 +141,8 @@ module lzc_boundary_decoder #(
       // per size, so the compares run beside the decode
       past_end     = 1'b0;
       past_present = 1'b0;
-      for (int step = 1; step <= 6; step++) begin
-        if (size == 3'(step)) begin
+      for (int step = 1; step <= 16; step++) begin
+        if (size == 5'(step)) begin
           past_end     = 7'(q + step) > 7'(buffer_end);
           past_present = 7'(q + step) > 7'(buffer_present);
         end
@@ -145,23 +151,23 @@ module lzc_boundary_decoder #(
       if (6'(q) >= buffer_end) begin
         first_ready[q] = 1'b1;
         first_term[q]  = TERM_ERROR;
-        first_size[q]  = 3'd1;
+        first_size[q]  = 5'd1;
       end else if (6'(q) >= buffer_present) begin
         first_ready[q] = 1'b0;
         first_term[q]  = TERM_NONE;
-        first_size[q]  = 3'd1;
+        first_size[q]  = 5'd1;
       end else if (!known || (term != TERM_END && past_end)) begin
         first_ready[q] = 1'b1;
         first_term[q]  = TERM_ERROR;
-        first_size[q]  = 3'd1;
+        first_size[q]  = 5'd1;
       end else if (term != TERM_END && past_present) begin
         first_ready[q] = 1'b0;
         first_term[q]  = TERM_NONE;
-        first_size[q]  = 3'd1;
+        first_size[q]  = 5'd1;
       end else begin
         first_ready[q] = 1'b1;
         first_term[q]  = term;
-        first_size[q]  = (term == TERM_END) ? 3'd1 : size;
+        first_size[q]  = (term == TERM_END) ? 5'd1 : size;
       end
     end
   end
@@ -169,16 +175,17 @@ module lzc_boundary_decoder #(
   // Table stage: each opcode and the one after it
   // An entry that waits for bytes is worked out again every cycle, and a ready
   // entry never changes, so entries simply move down with the buffer shift.
+  // A pair longer than 16 bytes never fits a group and is held as 31.
   logic       one_ready [TABLE];
   logic [1:0] one_term  [TABLE];
-  logic [2:0] one_size  [TABLE];
+  logic [4:0] one_size  [TABLE];
   logic       two_ready [TABLE];
   logic [1:0] two_term  [TABLE];
-  logic [3:0] two_size  [TABLE];
+  logic [4:0] two_size  [TABLE];
 
   logic       pair_ready [BYTES];
   logic [1:0] pair_term  [BYTES];
-  logic [3:0] pair_size  [BYTES];
+  logic [4:0] pair_size  [BYTES];
 
   // Pairs step by the decoded size before the ready checks. It only matters
   // where the first opcode is ready, and there the two sizes agree.
@@ -186,20 +193,22 @@ module lzc_boundary_decoder #(
     for (int q = 0; q < BYTES; q++) begin
       logic       second_ready;
       logic [1:0] second_term;
-      logic [2:0] second_size;
+      logic [4:0] second_size;
+      logic [5:0] total;
       second_ready = 1'b0;
       second_term  = TERM_NONE;
-      second_size  = 3'd1;
-      for (int step = 1; step <= 6; step++) begin
-        if (first_span[q] == 3'(step) && q + step < BYTES) begin
+      second_size  = 5'd1;
+      for (int step = 1; step <= 16; step++) begin
+        if (first_span[q] == 5'(step) && q + step < BYTES) begin
           second_ready = first_ready[(q + step) % BYTES];
           second_term  = first_term[(q + step) % BYTES];
           second_size  = first_span[(q + step) % BYTES];
         end
       end
+      total         = 6'(first_span[q]) + 6'(second_size);
       pair_ready[q] = first_ready[q] && (first_term[q] == TERM_NONE) && second_ready;
       pair_term[q]  = second_term;
-      pair_size[q]  = 4'(first_span[q]) + 4'(second_size);
+      pair_size[q]  = (total > 6'd16) ? 5'd31 : total[4:0];
     end
   end
 
@@ -207,10 +216,10 @@ module lzc_boundary_decoder #(
     for (int q = 0; q < TABLE; q++) begin
       one_ready[q] <= 1'b0;
       one_term[q]  <= TERM_NONE;
-      one_size[q]  <= 3'd1;
+      one_size[q]  <= 5'd1;
       two_ready[q] <= 1'b0;
       two_term[q]  <= TERM_NONE;
-      two_size[q]  <= 4'd2;
+      two_size[q]  <= 5'd2;
       for (int step = 0; step < 3; step++) begin
         if (view_shift == 2'(step) && q + 8 * step < BYTES) begin
           one_ready[q] <= first_ready[(q + 8 * step) % BYTES] && !start;
@@ -227,19 +236,19 @@ module lzc_boundary_decoder #(
   // Table entries after this cycle's shift
   logic       shifted_ready  [TABLE];
   logic [1:0] shifted_term   [TABLE];
-  logic [2:0] shifted_size   [TABLE];
+  logic [4:0] shifted_size   [TABLE];
   logic       shifted_ready2 [TABLE];
   logic [1:0] shifted_term2  [TABLE];
-  logic [3:0] shifted_size2  [TABLE];
+  logic [4:0] shifted_size2  [TABLE];
 
   always_comb begin
     for (int q = 0; q < TABLE; q++) begin
       shifted_ready[q]  = 1'b0;
       shifted_term[q]   = TERM_NONE;
-      shifted_size[q]   = 3'd1;
+      shifted_size[q]   = 5'd1;
       shifted_ready2[q] = 1'b0;
       shifted_term2[q]  = TERM_NONE;
-      shifted_size2[q]  = 4'd2;
+      shifted_size2[q]  = 5'd2;
       for (int step = 0; step < 3; step++) begin
         if (table_select[step] && q + 8 * step < TABLE) begin
           shifted_ready[q]  = one_ready[(q + 8 * step) % TABLE];
@@ -254,7 +263,10 @@ module lzc_boundary_decoder #(
   end
 
   // Group stage
+  // A group that ends in a long literal run goes on to the end of its window,
+  // or to the last byte present, and its run continues from there.
   logic [2:0] group_count  [GROUPS];
+  logic       group_extra  [GROUPS];
   logic [5:0] group_next   [GROUPS];
   logic [1:0] group_term   [GROUPS];
   logic [4:0] group_offset [GROUPS][K];
@@ -262,64 +274,67 @@ module lzc_boundary_decoder #(
   for (genvar p = 0; p < GROUPS; p++) begin : g_group
     logic       third_ready;
     logic [1:0] third_term;
-    logic [2:0] third_size;
+    logic [4:0] third_size;
     logic       third_ready2;
     logic [1:0] third_term2;
-    logic [3:0] third_size2;
+    logic [4:0] third_size2;
     logic       third_inside;
     logic       fifth_ready;
     logic [1:0] fifth_term;
-    logic [2:0] fifth_size;
+    logic [4:0] fifth_size;
     logic       fifth_ready2;
     logic [1:0] fifth_term2;
-    logic [3:0] fifth_size2;
+    logic [4:0] fifth_size2;
     logic       fifth_inside;
-    logic [4:0] offset [7];
+    logic [5:0] offset [7];
     logic       ready  [7];
     logic [1:0] term   [7];
     logic [2:0] count;
+    logic [5:0] run_end;
 
-    // Third opcode sits 2 to 12 bytes on
+    // Third opcode sits 2 to 16 bytes on
     always_comb begin
       third_inside = 1'b0;
       third_ready  = 1'b0;
       third_term   = TERM_NONE;
-      third_size   = 3'd1;
+      third_size   = 5'd1;
       third_ready2 = 1'b0;
       third_term2  = TERM_NONE;
-      third_size2  = 4'd2;
-      for (int step = 2; step <= 12; step++) begin
-        if (shifted_size2[p] == 4'(step) && p + step < TABLE) begin
-          third_inside = 1'b1;
-          third_ready  = shifted_ready[(p + step) % TABLE];
-          third_term   = shifted_term[(p + step) % TABLE];
-          third_size   = shifted_size[(p + step) % TABLE];
-          third_ready2 = shifted_ready2[(p + step) % TABLE];
-          third_term2  = shifted_term2[(p + step) % TABLE];
-          third_size2  = shifted_size2[(p + step) % TABLE];
+      third_size2  = 5'd2;
+      if (K > 2) begin
+        for (int step = 2; step <= 16; step++) begin
+          if (shifted_size2[p] == 5'(step) && p + step < TABLE) begin
+            third_inside = 1'b1;
+            third_ready  = shifted_ready[(p + step) % TABLE];
+            third_term   = shifted_term[(p + step) % TABLE];
+            third_size   = shifted_size[(p + step) % TABLE];
+            third_ready2 = shifted_ready2[(p + step) % TABLE];
+            third_term2  = shifted_term2[(p + step) % TABLE];
+            third_size2  = shifted_size2[(p + step) % TABLE];
+          end
         end
       end
 
-      offset[1] = 5'(shifted_size[p]);
+      offset[1] = 6'(shifted_size[p]);
       ready[1]  = shifted_ready[p];
       term[1]   = shifted_term[p];
 
-      offset[2] = 5'(shifted_size2[p]);
+      offset[2] = 6'(shifted_size2[p]);
       ready[2]  = shifted_ready2[p];
       term[2]   = shifted_term2[p];
 
       if (third_inside) begin
-        offset[3] = 5'(shifted_size2[p]) + 5'(third_size);
+        offset[3] = 6'(shifted_size2[p]) + 6'(third_size);
         ready[3]  = ready[2] && (term[2] == TERM_NONE) && third_ready;
         term[3]   = third_term;
-        offset[4] = 5'(shifted_size2[p]) + 5'(third_size2);
+        offset[4] = 6'(shifted_size2[p]) + 6'(third_size2);
         ready[4]  = ready[2] && (term[2] == TERM_NONE) && third_ready2;
         term[4]   = third_term2;
       end else begin
-        offset[3] = 5'd31;
+        offset[3] = 6'd63;
         ready[3]  = 1'b0;
         term[3]   = TERM_NONE;
-        offset[4] = 5'd31;
+        offset[4] = 6'd63;
         ready[4]  = 1'b0;
         term[4]   = TERM_NONE;
       end
@@ -328,13 +343,13 @@ module lzc_boundary_decoder #(
       fifth_inside = 1'b0;
       fifth_ready  = 1'b0;
       fifth_term   = TERM_NONE;
-      fifth_size   = 3'd1;
+      fifth_size   = 5'd1;
       fifth_ready2 = 1'b0;
       fifth_term2  = TERM_NONE;
-      fifth_size2  = 4'd2;
+      fifth_size2  = 5'd2;
       if (K > 4) begin
         for (int step = 4; step <= 16; step++) begin
-          if (offset[4] == 5'(step) && p + step < TABLE) begin
+          if (offset[4] == 6'(step) && p + step < TABLE) begin
             fifth_inside = 1'b1;
             fifth_ready  = shifted_ready[(p + step) % TABLE];
             fifth_term   = shifted_term[(p + step) % TABLE];
@@ -346,17 +361,17 @@ module lzc_boundary_decoder #(
         end
       end
       if (fifth_inside) begin
-        offset[5] = offset[4] + 5'(fifth_size);
+        offset[5] = offset[4] + 6'(fifth_size);
         ready[5]  = ready[4] && (term[4] == TERM_NONE) && fifth_ready;
         term[5]   = fifth_term;
-        offset[6] = offset[4] + 5'(fifth_size2);
+        offset[6] = offset[4] + 6'(fifth_size2);
         ready[6]  = ready[4] && (term[4] == TERM_NONE) && fifth_ready2;
         term[6]   = fifth_term2;
       end else begin
-        offset[5] = 5'd31;
+        offset[5] = 6'd63;
         ready[5]  = 1'b0;
         term[5]   = TERM_NONE;
-        offset[6] = 5'd31;
+        offset[6] = 6'd63;
         ready[6]  = 1'b0;
         term[6]   = TERM_NONE;
       end
@@ -364,19 +379,25 @@ module lzc_boundary_decoder #(
       // Largest group that is ready and fits in 16 bytes
       count = 3'd0;
       for (int c = 1; c <= K; c++) begin
-        if (ready[c] && offset[c] <= 5'd16) begin
+        if (ready[c] && offset[c] <= 6'd16) begin
           count = 3'(c);
         end
       end
+      run_end = (6'(p + 16) <= view_present) ? 6'(p + 16) : view_present;
     end
 
     always_ff @(posedge clk) begin
       group_count[p] <= start ? 3'd0 : count;
-      group_next[p]  <= 6'(p) + ((count == 3'd0) ? 6'd0 : 6'(offset[count]));
-      group_term[p]  <= term[(count == 3'd0) ? 3'd1 : count];
+      group_extra[p] <= (count != 3'd0) && (term[count] == TERM_RUN || offset[count] >= 6'd10);
+      if (count != 3'd0 && term[count] == TERM_RUN) begin
+        group_next[p] <= run_end;
+      end else begin
+        group_next[p] <= 6'(p) + ((count == 3'd0) ? 6'd0 : offset[count]);
+      end
+      group_term[p] <= term[(count == 3'd0) ? 3'd1 : count];
       group_offset[p][0] <= 5'd0;
       for (int i = 1; i < K; i++) begin
-        group_offset[p][i] <= offset[i];
+        group_offset[p][i] <= offset[i][4:0];
       end
     end
   end
@@ -387,10 +408,11 @@ module lzc_boundary_decoder #(
   logic [23:0] run_at;
   logic [8:0]  run_left;
   logic [8:0]  run_length;
-  logic [7:0]  run_code;
   logic [7:0]  run_next;
+  logic [4:0]  run_taken;
   logic [4:0]  run_limit;
   logic [2:0]  chosen_count;
+  logic        chosen_extra;
   logic [5:0]  chosen_next;
   logic [1:0]  chosen_term;
   logic [4:0]  chosen_last;
@@ -402,11 +424,12 @@ module lzc_boundary_decoder #(
   logic [5:0]  run_space;
   logic [4:0]  chunk;
   logic [5:0]  pointer_after;
-  logic [2:0]  decode_count;
+  logic [2:0]  decode_reserve;
   logic        decode_run;
 
   always_comb begin
     chosen_count = group_count[pointer];
+    chosen_extra = group_extra[pointer];
     chosen_next  = group_next[pointer];
     chosen_term  = group_term[pointer];
     chosen_last  = 5'd0;
@@ -415,23 +438,27 @@ module lzc_boundary_decoder #(
         chosen_last = group_offset[pointer][i];
       end
     end
-    // In the cycle after a run opcode issues, only its kind and short length
-    // steer the first chunk. The cut check waits a cycle, which is safe
-    // because a cut page fails anyway.
-    run_code = 8'd0;
+
+    // In the cycle after a run issues, its length byte is read from the buffer,
+    // to keep the lookup off the pointer loop. The cut check waits a cycle,
+    // which is safe because a cut page fails anyway. The group took run_taken
+    // of the run's bytes, never more than 14, and the run holds 16 or more.
     run_next = 8'd0;
     for (int q = 0; q < 24; q++) begin
-      run_code = run_code | (run_at[q] ? buffer[q] : 8'd0);
       run_next = run_next | (run_at[q] ? buffer[q + 1] : 8'd0);
     end
     run_length = run_left;
     run_limit  = (run_left > 9'd16) ? 5'd16 : 5'(run_left);
     if (run_load) begin
-      run_length = (run_code == 8'hE0) ? 9'(run_next) + 9'd16 : 9'(run_code[3:0]);
-      run_limit  = (run_code == 8'hE0) ? 5'd16 : 5'(run_code[3:0]);
+      run_length = 9'(run_next) + 9'd16 - 9'(run_taken);
+      run_limit  = (run_next >= 8'(run_taken)) ? 5'd16 : 5'd16 - run_taken + run_next[4:0];
     end
-    room         = (6'(queue_count) + 6'(decode_run ? 3'd2 : decode_count) +
-                    6'(run_mode ? 3'd2 : chosen_count)) <= 6'(QUEUE_DEPTH);
+
+    // A group of 10 bytes or more, or one that ends in a run, reserves a slot
+    // more than its opcodes, since a literal opcode of more than 8 bytes or
+    // the window's tail of a run makes two pieces
+    room = (6'(queue_count) + 6'(decode_reserve) + 6'(run_mode ? 3'd2 : chosen_count) +
+            6'(!run_mode && chosen_extra)) <= 6'(QUEUE_DEPTH);
 
     present   = 6'(words) << 3;
     run_space = present - 6'(pointer);
@@ -455,6 +482,7 @@ module lzc_boundary_decoder #(
   logic [7:0] window [16];
   logic       decode_valid;
   logic       decode_cut;
+  logic [2:0] decode_count;
   logic [1:0] decode_term;
   logic [4:0] decode_chunk;
   logic [4:0] decode_offset [K];
@@ -463,23 +491,24 @@ module lzc_boundary_decoder #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      words        <= 3'd0;
-      pointer      <= 5'd0;
-      view_shift_n <= 2'b11;
-      table_select <= 3'b001;
-      input_left   <= length;
-      buffer_end   <= (length > 13'd63) ? 6'd63 : length[5:0];
-      words_taken  <= 10'd0;
-      words_total  <= 10'((14'(length) + 14'd7) >> 3);
-      stopped      <= !rst_n;
-      run_mode     <= 1'b0;
-      run_load     <= 1'b0;
-      run_left     <= 9'd0;
-      src_ready    <= rst_n;
-      decode_valid <= 1'b0;
-      decode_count <= 3'd0;
-      decode_run   <= 1'b0;
-      decode_dead  <= 1'b0;
+      words          <= 3'd0;
+      pointer        <= 5'd0;
+      view_shift_n   <= 2'b11;
+      table_select   <= 3'b001;
+      input_left     <= length;
+      buffer_end     <= (length > 13'd63) ? 6'd63 : length[5:0];
+      words_taken    <= 10'd0;
+      words_total    <= 10'((14'(length) + 14'd7) >> 3);
+      stopped        <= !rst_n;
+      run_mode       <= 1'b0;
+      run_load       <= 1'b0;
+      run_left       <= 9'd0;
+      src_ready      <= rst_n;
+      decode_valid   <= 1'b0;
+      decode_count   <= 3'd0;
+      decode_reserve <= 3'd0;
+      decode_run     <= 1'b0;
+      decode_dead    <= 1'b0;
     end else begin
       logic [2:0] words_next;
       logic [9:0] taken_next;
@@ -503,15 +532,15 @@ module lzc_boundary_decoder #(
         end
       end
 
-      words       <= words_next;
-      words_taken <= taken_next;
-      input_left  <= left_after;
-      buffer_end  <= (left_after > 13'd63) ? 6'd63 : left_after[5:0];
-      pointer     <= pointer_next;
+      words        <= words_next;
+      words_taken  <= taken_next;
+      input_left   <= left_after;
+      buffer_end   <= (left_after > 13'd63) ? 6'd63 : left_after[5:0];
+      pointer      <= pointer_next;
       view_shift_n <= ~pointer_next[4:3];
       table_select <= 3'b001 << pointer_next[4:3];
-      stopped     <= stopped_next;
-      src_ready   <= (taken_next != words_total) && (stopped_next || words_next < 3'(WORDS));
+      stopped      <= stopped_next;
+      src_ready    <= (taken_next != words_total) && (stopped_next || words_next < 3'(WORDS));
 
       if (issue_group && chosen_term == TERM_RUN) begin
         run_mode <= 1'b1;
@@ -524,11 +553,12 @@ module lzc_boundary_decoder #(
         run_left <= run_length;
       end
 
-      run_load     <= issue_group && chosen_term == TERM_RUN;
-      decode_valid <= issue_group || issue_run;
-      decode_count <= issue_group ? chosen_count : 3'd0;
-      decode_run   <= issue_run;
-      decode_dead  <= decode_dead || decode_failed;
+      run_load       <= issue_group && chosen_term == TERM_RUN;
+      decode_valid   <= issue_group || issue_run;
+      decode_count   <= issue_group ? chosen_count : 3'd0;
+      decode_reserve <= issue_group ? chosen_count + 3'(chosen_extra) : (issue_run ? 3'd2 : 3'd0);
+      decode_run     <= issue_run;
+      decode_dead    <= decode_dead || decode_failed;
     end
   end
 
@@ -536,8 +566,9 @@ module lzc_boundary_decoder #(
   // keep the lookup off the pointer loop. Its place is kept one-hot and is
   // already in the shifted buffer.
   always_ff @(posedge clk) begin
-    run_at       <= 24'd1 << (5'(pointer[2:0]) + chosen_last);
-    decode_cut   <= run_cut;
+    run_at     <= 24'd1 << (5'(pointer[2:0]) + chosen_last);
+    run_taken  <= 5'(chosen_next - 6'(pointer) - 6'(chosen_last) - 6'd2);
+    decode_cut <= run_cut;
     for (int i = 0; i < 16; i++) begin
       for (int step = 0; step < 8; step++) begin
         if (pointer[2:0] == 3'(step)) begin
@@ -553,140 +584,221 @@ module lzc_boundary_decoder #(
   end
 
   // Decode stage
-  logic        previous_known;
-  logic [12:0] previous_distance;
-  logic        chain_known    [K+1];
-  logic [12:0] chain_distance [K+1];
-  logic        slot_valid     [K];
-  logic        slot_failed    [K];
-  logic [1:0]  slot_kind      [K];
-  logic [3:0]  slot_literals  [K];
-  logic [8:0]  slot_match     [K];
-  logic [12:0] slot_distance  [K];
-  logic [63:0] slot_data      [K];
+  // Each opcode gives up to two pieces, a literal opcode's bytes in pieces of
+  // up to 8, and a match opcode one piece with its own literals. A literal
+  // piece of up to 8 bytes takes in the match opcode right after it when that
+  // opcode has no literals of its own. The pieces are then packed from slot 0.
+  logic [127:0] window_bits;
+  logic         previous_known;
+  logic [12:0]  previous_distance;
+  logic         chain_known    [K+1];
+  logic [12:0]  chain_distance [K+1];
+  logic         part_valid     [2*K];
+  logic         part_failed    [2*K];
+  logic [1:0]   part_kind      [2*K];
+  logic [3:0]   part_literals  [2*K];
+  logic [4:0]   part_start     [2*K];
+  logic [8:0]   part_match     [2*K];
+  logic [12:0]  part_distance  [2*K];
+  logic         slot_valid     [PIECES];
+  logic         slot_failed    [PIECES];
+  logic [1:0]   slot_kind      [PIECES];
+  logic [3:0]   slot_literals  [PIECES];
+  logic [4:0]   slot_start     [PIECES];
+  logic [8:0]   slot_match     [PIECES];
+  logic [12:0]  slot_distance  [PIECES];
+  logic [63:0]  slot_data      [PIECES];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      window_bits[8*i +: 8] = window[i];
+    end
+  end
 
   always_comb begin
     chain_known[0]    = previous_known;
     chain_distance[0] = previous_distance;
-    decode_failed     = 1'b0;
     for (int i = 0; i < K; i++) begin
+      logic [4:0]  at;
       logic [7:0]  code;
       logic [7:0]  operand1;
       logic [7:0]  operand2;
-      logic [7:0]  op_bytes [6];
-      logic [2:0]  size;
+      logic [4:0]  size;
       logic [1:0]  literals;
       logic [15:0] far;
       logic        explicit;
       logic        uses_previous;
+      logic        literal_run;
+      logic [4:0]  run_count;
+      logic [4:0]  run_start;
+      logic        valid;
       logic        last;
+      logic [8:0]  match;
+      logic [12:0] distance;
+      logic        failed;
 
-      // Opcode i starts between byte i and byte 6i of the window
-      for (int j = 0; j < 6; j++) begin
-        op_bytes[j] = window[(i + j) % 16];
-        for (int at = 1; at < 16; at++) begin
-          if (at > i && at <= 6 * i && decode_offset[i] == 5'(at)) begin
-            op_bytes[j] = window[(at + j) % 16];
-          end
-        end
-      end
-      code     = op_bytes[0];
-      operand1 = op_bytes[1];
-      operand2 = op_bytes[2];
+      at       = decode_offset[i];
+      code     = window[at[3:0]];
+      operand1 = window[4'(at + 5'd1)];
+      operand2 = window[4'(at + 5'd2)];
+      valid    = 3'(i) < decode_count;
       last     = 3'(i + 1) == decode_count;
 
-      size          = 3'd1;
+      size          = 5'd1;
       literals      = 2'd0;
       far           = 16'd0;
       explicit      = 1'b0;
       uses_previous = 1'b0;
-      slot_match[i] = 9'd0;
-      slot_kind[i]  = KIND_DATA;
-      slot_valid[i] = 3'(i) < decode_count;
+      literal_run   = 1'b0;
+      run_count     = 5'd0;
+      run_start     = at + 5'd1;
+      match         = 9'd0;
 
       if (code == 8'hF0) begin
-        slot_match[i] = 9'(operand1) + 9'd16;
+        match         = 9'(operand1) + 9'd16;
         uses_previous = 1'b1;
       end else if (code > 8'hF0) begin
-        slot_match[i] = 9'(code[3:0]);
+        match         = 9'(code[3:0]);
         uses_previous = 1'b1;
+      end else if (code == 8'hE0) begin
+        // Only the last opcode of a group is a long run, with the window's tail
+        literal_run = 1'b1;
+        run_count   = run_taken;
+        run_start   = at + 5'd2;
+      end else if (code > 8'hE0) begin
+        literal_run = 1'b1;
+        run_count   = 5'(code[3:0]);
       end else if (code[7:5] == 3'b101) begin
-        size          = 3'd3;
-        literals      = code[4:3];
-        slot_match[i] = 9'({code[2:0], operand1[1:0]}) + 9'd3;
-        far           = {2'b00, operand2, operand1[7:2]};
-        explicit      = 1'b1;
+        size     = 5'd3;
+        literals = code[4:3];
+        match    = 9'({code[2:0], operand1[1:0]}) + 9'd3;
+        far      = {2'b00, operand2, operand1[7:2]};
+        explicit = 1'b1;
       end else if (code[2:0] == 3'd7) begin
-        size          = 3'd3;
-        literals      = code[7:6];
-        slot_match[i] = 9'(code[5:3]) + 9'd3;
-        far           = {operand2, operand1};
-        explicit      = 1'b1;
+        size     = 5'd3;
+        literals = code[7:6];
+        match    = 9'(code[5:3]) + 9'd3;
+        far      = {operand2, operand1};
+        explicit = 1'b1;
       end else if (code[2:0] == 3'd6) begin
-        size          = 3'd1;
+        size          = 5'd1;
         literals      = code[7:6];
-        slot_match[i] = 9'(code[5:3]) + 9'd3;
+        match         = 9'(code[5:3]) + 9'd3;
         uses_previous = 1'b1;
-        // A nop goes out as an empty piece, so valid pieces stay packed
+        // A nop gives no piece
         if (code < 8'h40) begin
-          slot_match[i] = 9'd0;
+          match         = 9'd0;
           uses_previous = 1'b0;
         end
       end else begin
-        size          = 3'd2;
-        literals      = code[7:6];
-        slot_match[i] = 9'(code[5:3]) + 9'd3;
-        far           = {5'd0, code[2:0], operand1};
-        explicit      = 1'b1;
-      end
-
-      slot_literals[i] = 4'(literals);
-      slot_data[i]     = 64'd0;
-      for (int j = 0; j < 3; j++) begin
-        slot_data[i][8*j +: 8] = op_bytes[(32'(size) + j) % 6];
+        size     = 5'd2;
+        literals = code[7:6];
+        match    = 9'(code[5:3]) + 9'd3;
+        far      = {5'd0, code[2:0], operand1};
+        explicit = 1'b1;
       end
 
       if (explicit) begin
-        slot_distance[i] = (far > 16'd8191) ? 13'h1FFF : far[12:0];
+        distance = (far > 16'd8191) ? 13'h1FFF : far[12:0];
       end else begin
-        slot_distance[i] = chain_distance[i];
+        distance = chain_distance[i];
       end
-      slot_failed[i] = (explicit && far == 16'd0) || (uses_previous && !chain_known[i]);
+      failed = valid && ((explicit && far == 16'd0) || (uses_previous && !chain_known[i]));
 
-      if (last && decode_term == TERM_RUN) begin
-        slot_valid[i] = 1'b0;
-      end
+      part_valid[2*i]      = 1'b0;
+      part_failed[2*i]     = 1'b0;
+      part_kind[2*i]       = KIND_DATA;
+      part_literals[2*i]   = 4'd0;
+      part_start[2*i]      = run_start;
+      part_match[2*i]      = 9'd0;
+      part_distance[2*i]   = distance;
+      part_valid[2*i+1]    = 1'b0;
+      part_failed[2*i+1]   = 1'b0;
+      part_kind[2*i+1]     = KIND_DATA;
+      part_literals[2*i+1] = 4'(run_count - 5'd8);
+      part_start[2*i+1]    = run_start + 5'd8;
+      part_match[2*i+1]    = 9'd0;
+      part_distance[2*i+1] = distance;
+
       if (last && decode_term == TERM_END) begin
-        slot_kind[i]  = KIND_END;
-        slot_failed[i] = 1'b0;
-        slot_valid[i] = 1'b1;
-      end
-      if (last && decode_term == TERM_ERROR) begin
-        slot_kind[i]   = KIND_ERROR;
-        slot_failed[i] = 1'b0;
-        slot_valid[i]  = 1'b1;
-      end
-      if (!slot_valid[i] || decode_run) begin
-        slot_failed[i] = 1'b0;
-      end
-      if (slot_failed[i]) begin
-        slot_kind[i] = KIND_ERROR;
+        part_valid[2*i] = 1'b1;
+        part_kind[2*i]  = KIND_END;
+      end else if (last && decode_term == TERM_ERROR) begin
+        part_valid[2*i] = 1'b1;
+        part_kind[2*i]  = KIND_ERROR;
+      end else if (literal_run) begin
+        part_valid[2*i]    = valid && (run_count != 5'd0);
+        part_literals[2*i] = (run_count > 5'd8) ? 4'd8 : 4'(run_count);
+        part_valid[2*i+1]  = valid && (run_count > 5'd8);
+      end else begin
+        part_valid[2*i]    = valid && (match != 9'd0 || literals != 2'd0);
+        part_failed[2*i]   = failed;
+        part_kind[2*i]     = failed ? KIND_ERROR : KIND_DATA;
+        part_literals[2*i] = 4'(literals);
+        part_start[2*i]    = at + size;
+        part_match[2*i]    = match;
+        // Literals that came just before join this match
+        if (i > 0 && valid && literals == 2'd0 && match != 9'd0) begin
+          if (part_valid[2*i-1] && part_match[2*i-1] == 9'd0 && part_kind[2*i-1] == KIND_DATA) begin
+            part_valid[2*i]      = 1'b0;
+            part_match[2*i-1]    = match;
+            part_distance[2*i-1] = distance;
+            part_failed[2*i-1]   = failed;
+            part_kind[2*i-1]     = failed ? KIND_ERROR : KIND_DATA;
+          end else if (part_valid[2*i-2] && !part_valid[2*i-1] && part_match[2*i-2] == 9'd0 &&
+                       part_kind[2*i-2] == KIND_DATA) begin
+            part_valid[2*i]      = 1'b0;
+            part_match[2*i-2]    = match;
+            part_distance[2*i-2] = distance;
+            part_failed[2*i-2]   = failed;
+            part_kind[2*i-2]     = failed ? KIND_ERROR : KIND_DATA;
+          end
+        end
       end
 
-      chain_known[i+1]    = chain_known[i] || (slot_valid[i] && explicit);
-      chain_distance[i+1] = (slot_valid[i] && explicit) ? slot_distance[i] : chain_distance[i];
+      chain_known[i+1]    = chain_known[i] || (valid && explicit);
+      chain_distance[i+1] = (valid && explicit) ? distance : chain_distance[i];
+    end
+  end
+
+  // Packing, then nothing after the first failing piece
+  always_comb begin
+    int n;
+    logic seen;
+    decode_failed = 1'b0;
+    for (int j = 0; j < PIECES; j++) begin
+      slot_valid[j]    = 1'b0;
+      slot_failed[j]   = 1'b0;
+      slot_kind[j]     = KIND_DATA;
+      slot_literals[j] = 4'd0;
+      slot_start[j]    = 5'd0;
+      slot_match[j]    = 9'd0;
+      slot_distance[j] = 13'd0;
+    end
+    n = 0;
+    for (int c = 0; c < 2 * K; c++) begin
+      if (part_valid[c] && n < PIECES) begin
+        slot_valid[n]    = 1'b1;
+        slot_failed[n]   = part_failed[c];
+        slot_kind[n]     = part_kind[c];
+        slot_literals[n] = part_literals[c];
+        slot_start[n]    = part_start[c];
+        slot_match[n]    = part_match[c];
+        slot_distance[n] = part_distance[c];
+      end
+      n = n + 32'(part_valid[c]);
     end
 
     // Literal run chunks
     if (decode_run) begin
-      for (int i = 0; i < K; i++) begin
-        slot_valid[i]    = 1'b0;
-        slot_failed[i]   = 1'b0;
-        slot_kind[i]     = KIND_DATA;
-        slot_literals[i] = 4'd0;
-        slot_match[i]    = 9'd0;
-        slot_distance[i] = 13'd0;
-        slot_data[i]     = 64'd0;
+      for (int j = 0; j < PIECES; j++) begin
+        slot_valid[j]    = 1'b0;
+        slot_failed[j]   = 1'b0;
+        slot_kind[j]     = KIND_DATA;
+        slot_literals[j] = 4'd0;
+        slot_start[j]    = 5'(8 * j);
+        slot_match[j]    = 9'd0;
+        slot_distance[j] = 13'd0;
       end
       if (decode_cut) begin
         slot_valid[0] = 1'b1;
@@ -696,28 +808,24 @@ module lzc_boundary_decoder #(
         slot_literals[0] = (decode_chunk > 5'd8) ? 4'd8 : 4'(decode_chunk);
         slot_valid[1]    = decode_chunk > 5'd8;
         slot_literals[1] = 4'(decode_chunk - 5'd8);
-        for (int j = 0; j < 8; j++) begin
-          slot_data[0][8*j +: 8] = window[j];
-          slot_data[1][8*j +: 8] = window[8 + j];
-        end
       end
     end
 
-    // Nothing after the first failing opcode
-    begin
-      logic seen;
-      seen = 1'b0;
-      for (int i = 0; i < K; i++) begin
-        if (seen || !decode_valid || decode_dead) begin
-          slot_valid[i] = 1'b0;
-        end
-        if (slot_valid[i] && slot_kind[i] == KIND_ERROR) begin
-          seen = 1'b1;
-        end
-        if (slot_valid[i] && slot_failed[i]) begin
-          decode_failed = 1'b1;
-        end
+    seen = 1'b0;
+    for (int j = 0; j < PIECES; j++) begin
+      if (seen || !decode_valid || decode_dead) begin
+        slot_valid[j] = 1'b0;
       end
+      if (slot_valid[j] && slot_kind[j] == KIND_ERROR) begin
+        seen = 1'b1;
+      end
+      if (slot_valid[j] && slot_failed[j]) begin
+        decode_failed = 1'b1;
+      end
+    end
+
+    for (int j = 0; j < PIECES; j++) begin
+      slot_data[j] = 64'(window_bits >> (8 * slot_start[j][3:0]));
     end
   end
 
@@ -731,9 +839,9 @@ module lzc_boundary_decoder #(
     end
   end
 
-  for (genvar i = 0; i < K; i++) begin : g_piece
+  for (genvar i = 0; i < PIECES; i++) begin : g_piece
     logic [8:0] total;
-    assign piece_slot[i] = decode_run ? (i < 2) : (3'(i) < decode_count);
+    assign piece_slot[i]  = 3'(i) < decode_reserve;
     assign total          = 9'(slot_literals[i]) + slot_match[i];
     assign piece_valid[i] = slot_valid[i];
     assign piece[i*101 +: 101] = {slot_kind[i], total, slot_literals[i], slot_match[i],

@@ -34,15 +34,17 @@ module lzc_expand_engine #(
   output logic [12:0] done_length
 );
 
-  localparam int QUEUE_DEPTH = 8;
+  // A group writes up to one piece more than its opcodes
+  localparam int PIECES      = DECODE_OPS + 1;
+  localparam int QUEUE_DEPTH = (2 * PIECES > 8) ? 2 * PIECES : 8;
 
   logic                         stop_decode;
   logic                         input_done;
   logic                         output_done;
   logic                         decode_error;
-  logic [DECODE_OPS-1:0]        piece_slot;
-  logic [DECODE_OPS-1:0]        piece_valid;
-  logic [DECODE_OPS*101-1:0]    piece;
+  logic [PIECES-1:0]            piece_slot;
+  logic [PIECES-1:0]            piece_valid;
+  logic [PIECES*101-1:0]        piece;
   logic [1:0]                   queue_level;
   logic [4:0]                   queue_count;
   logic [302:0]                 queue_head;
@@ -50,7 +52,8 @@ module lzc_expand_engine #(
   logic                         busy;
 
   lzc_boundary_decoder #(
-    .DECODE_OPS (DECODE_OPS)
+    .DECODE_OPS  (DECODE_OPS),
+    .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_boundary_decoder (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -68,7 +71,7 @@ module lzc_expand_engine #(
   );
 
   lzc_expand_queue #(
-    .WRITES (DECODE_OPS),
+    .WRITES (PIECES),
     .DEPTH  (QUEUE_DEPTH)
   ) u_expand_queue (
     .clk         (clk),
