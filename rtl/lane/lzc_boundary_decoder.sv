@@ -26,8 +26,8 @@ module lzc_boundary_decoder #(
 
   localparam int K      = DECODE_OPS;
   localparam int PIECES = DECODE_OPS + 1;
-  localparam int TABLE  = 40;
   localparam int GROUPS = 24;
+  localparam int REACH  = GROUPS + 16;
 
   // The bytes of the last group stay in the buffer until the next shift, and
   // a 16-byte group needs two more words behind it for the table stages. With
@@ -93,7 +93,6 @@ module lzc_boundary_decoder #(
   logic       first_ready [BYTES];
   logic [1:0] first_term  [BYTES];
   logic [4:0] first_size  [BYTES];
-  logic [4:0] first_span  [BYTES];
 
   assign buffer_present = 6'(words) << 3;
 
@@ -135,18 +134,10 @@ module lzc_boundary_decoder #(
       end else begin
         size = 5'd2 + 5'(code[7:6]);
       end
-      first_span[q] = size;
 
-      // Opcode end against the input end and the bytes present, one compare
-      // per size, so the compares run beside the decode
-      past_end     = 1'b0;
-      past_present = 1'b0;
-      for (int step = 1; step <= 16; step++) begin
-        if (size == 5'(step)) begin
-          past_end     = 7'(q + step) > 7'(buffer_end);
-          past_present = 7'(q + step) > 7'(buffer_present);
-        end
-      end
+      // Opcode end against the input end and the bytes present
+      past_end     = 7'(q) + 7'(size) > 7'(buffer_end);
+      past_present = 7'(q) + 7'(size) > 7'(buffer_present);
 
       if (6'(q) >= buffer_end) begin
         first_ready[q] = 1'b1;
@@ -172,92 +163,123 @@ module lzc_boundary_decoder #(
     end
   end
 
-  // Table stage: each opcode and the one after it
+  // Table stage: each opcode
   // An entry that waits for bytes is worked out again every cycle, and a ready
   // entry never changes, so entries simply move down with the buffer shift.
-  // A pair longer than 16 bytes never fits a group and is held as 31.
-  logic       one_ready [TABLE];
-  logic [1:0] one_term  [TABLE];
-  logic [4:0] one_size  [TABLE];
-  logic       two_ready [TABLE];
-  logic [1:0] two_term  [TABLE];
-  logic [4:0] two_size  [TABLE];
-
-  logic       pair_ready [BYTES];
-  logic [1:0] pair_term  [BYTES];
-  logic [4:0] pair_size  [BYTES];
-
-  // Pairs step by the decoded size before the ready checks. It only matters
-  // where the first opcode is ready, and there the two sizes agree.
-  always_comb begin
-    for (int q = 0; q < BYTES; q++) begin
-      logic       second_ready;
-      logic [1:0] second_term;
-      logic [4:0] second_size;
-      logic [5:0] total;
-      second_ready = 1'b0;
-      second_term  = TERM_NONE;
-      second_size  = 5'd1;
-      for (int step = 1; step <= 16; step++) begin
-        if (first_span[q] == 5'(step) && q + step < BYTES) begin
-          second_ready = first_ready[(q + step) % BYTES];
-          second_term  = first_term[(q + step) % BYTES];
-          second_size  = first_span[(q + step) % BYTES];
-        end
-      end
-      total         = 6'(first_span[q]) + 6'(second_size);
-      pair_ready[q] = first_ready[q] && (first_term[q] == TERM_NONE) && second_ready;
-      pair_term[q]  = second_term;
-      pair_size[q]  = (total > 6'd16) ? 5'd31 : total[4:0];
-    end
-  end
+  // The table covers the whole buffer, so that after a shift of two words the
+  // second opcode of a group at byte 23 is still in it.
+  logic       one_ready [BYTES];
+  logic [1:0] one_term  [BYTES];
+  logic [4:0] one_size  [BYTES];
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < TABLE; q++) begin
+    for (int q = 0; q < BYTES; q++) begin
       one_ready[q] <= 1'b0;
       one_term[q]  <= TERM_NONE;
       one_size[q]  <= 5'd1;
-      two_ready[q] <= 1'b0;
-      two_term[q]  <= TERM_NONE;
-      two_size[q]  <= 5'd2;
       for (int step = 0; step < 3; step++) begin
         if (view_shift == 2'(step) && q + 8 * step < BYTES) begin
           one_ready[q] <= first_ready[(q + 8 * step) % BYTES] && !start;
           one_term[q]  <= first_term[(q + 8 * step) % BYTES];
           one_size[q]  <= first_size[(q + 8 * step) % BYTES];
-          two_ready[q] <= pair_ready[(q + 8 * step) % BYTES] && !start;
-          two_term[q]  <= pair_term[(q + 8 * step) % BYTES];
-          two_size[q]  <= pair_size[(q + 8 * step) % BYTES];
         end
       end
     end
   end
 
   // Table entries after this cycle's shift
-  logic       shifted_ready  [TABLE];
-  logic [1:0] shifted_term   [TABLE];
-  logic [4:0] shifted_size   [TABLE];
-  logic       shifted_ready2 [TABLE];
-  logic [1:0] shifted_term2  [TABLE];
-  logic [4:0] shifted_size2  [TABLE];
+  logic       shifted_ready [REACH];
+  logic [1:0] shifted_term  [REACH];
+  logic [4:0] shifted_size  [REACH];
 
   always_comb begin
-    for (int q = 0; q < TABLE; q++) begin
-      shifted_ready[q]  = 1'b0;
-      shifted_term[q]   = TERM_NONE;
-      shifted_size[q]   = 5'd1;
-      shifted_ready2[q] = 1'b0;
-      shifted_term2[q]  = TERM_NONE;
-      shifted_size2[q]  = 5'd2;
+    for (int q = 0; q < REACH; q++) begin
+      shifted_ready[q] = 1'b0;
+      shifted_term[q]  = TERM_NONE;
+      shifted_size[q]  = 5'd1;
       for (int step = 0; step < 3; step++) begin
-        if (table_select[step] && q + 8 * step < TABLE) begin
-          shifted_ready[q]  = one_ready[(q + 8 * step) % TABLE];
-          shifted_term[q]   = one_term[(q + 8 * step) % TABLE];
-          shifted_size[q]   = one_size[(q + 8 * step) % TABLE];
-          shifted_ready2[q] = two_ready[(q + 8 * step) % TABLE];
-          shifted_term2[q]  = two_term[(q + 8 * step) % TABLE];
-          shifted_size2[q]  = two_size[(q + 8 * step) % TABLE];
+        if (table_select[step] && q + 8 * step < BYTES) begin
+          shifted_ready[q] = one_ready[(q + 8 * step) % BYTES];
+          shifted_term[q]  = one_term[(q + 8 * step) % BYTES];
+          shifted_size[q]  = one_size[(q + 8 * step) % BYTES];
         end
+      end
+    end
+  end
+
+  // Pair table, for groups of more than two opcodes
+  // A pair longer than 16 bytes never fits a group and is held as 31. Two
+  // opcodes are taken straight from the table above.
+  logic       shifted_ready2 [REACH];
+  logic [1:0] shifted_term2  [REACH];
+  logic [4:0] shifted_size2  [REACH];
+
+  if (K > 2) begin : g_pairs
+    logic       two_ready  [BYTES];
+    logic [1:0] two_term   [BYTES];
+    logic [4:0] two_size   [BYTES];
+    logic       pair_ready [BYTES];
+    logic [1:0] pair_term  [BYTES];
+    logic [4:0] pair_size  [BYTES];
+
+    always_comb begin
+      for (int q = 0; q < BYTES; q++) begin
+        logic       second_ready;
+        logic [1:0] second_term;
+        logic [4:0] second_size;
+        logic [5:0] total;
+        second_ready = 1'b0;
+        second_term  = TERM_NONE;
+        second_size  = 5'd1;
+        for (int step = 1; step <= 6; step++) begin
+          if (first_size[q] == 5'(step) && q + step < BYTES) begin
+            second_ready = first_ready[(q + step) % BYTES];
+            second_term  = first_term[(q + step) % BYTES];
+            second_size  = first_size[(q + step) % BYTES];
+          end
+        end
+        total         = 6'(first_size[q]) + 6'(second_size);
+        pair_ready[q] = first_ready[q] && (first_term[q] == TERM_NONE) && (first_size[q] <= 5'd6) && second_ready;
+        pair_term[q]  = second_term;
+        pair_size[q]  = (total > 6'd16) ? 5'd31 : total[4:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < BYTES; q++) begin
+        two_ready[q] <= 1'b0;
+        two_term[q]  <= TERM_NONE;
+        two_size[q]  <= 5'd2;
+        for (int step = 0; step < 3; step++) begin
+          if (view_shift == 2'(step) && q + 8 * step < BYTES) begin
+            two_ready[q] <= pair_ready[(q + 8 * step) % BYTES] && !start;
+            two_term[q]  <= pair_term[(q + 8 * step) % BYTES];
+            two_size[q]  <= pair_size[(q + 8 * step) % BYTES];
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int q = 0; q < REACH; q++) begin
+        shifted_ready2[q] = 1'b0;
+        shifted_term2[q]  = TERM_NONE;
+        shifted_size2[q]  = 5'd2;
+        for (int step = 0; step < 3; step++) begin
+          if (table_select[step] && q + 8 * step < BYTES) begin
+            shifted_ready2[q] = two_ready[(q + 8 * step) % BYTES];
+            shifted_term2[q]  = two_term[(q + 8 * step) % BYTES];
+            shifted_size2[q]  = two_size[(q + 8 * step) % BYTES];
+          end
+        end
+      end
+    end
+  end else begin : g_no_pairs
+    always_comb begin
+      for (int q = 0; q < REACH; q++) begin
+        shifted_ready2[q] = 1'b0;
+        shifted_term2[q]  = TERM_NONE;
+        shifted_size2[q]  = 5'd2;
       end
     end
   end
@@ -269,9 +291,12 @@ module lzc_boundary_decoder #(
   logic       group_extra  [GROUPS];
   logic [5:0] group_next   [GROUPS];
   logic [1:0] group_term   [GROUPS];
-  logic [4:0] group_offset [GROUPS][K];
+  logic [4:0] group_offset [GROUPS][1:K-1];
 
   for (genvar p = 0; p < GROUPS; p++) begin : g_group
+    logic       second_ready;
+    logic [1:0] second_term;
+    logic [4:0] second_size;
     logic       third_ready;
     logic [1:0] third_term;
     logic [4:0] third_size;
@@ -291,6 +316,8 @@ module lzc_boundary_decoder #(
     logic [1:0] term   [7];
     logic [2:0] count;
     logic [5:0] run_end;
+    logic [4:0] last_size;
+    logic       extra;
 
     // Third opcode sits 2 to 16 bytes on
     always_comb begin
@@ -303,14 +330,14 @@ module lzc_boundary_decoder #(
       third_size2  = 5'd2;
       if (K > 2) begin
         for (int step = 2; step <= 16; step++) begin
-          if (shifted_size2[p] == 5'(step) && p + step < TABLE) begin
+          if (shifted_size2[p] == 5'(step) && p + step < REACH) begin
             third_inside = 1'b1;
-            third_ready  = shifted_ready[(p + step) % TABLE];
-            third_term   = shifted_term[(p + step) % TABLE];
-            third_size   = shifted_size[(p + step) % TABLE];
-            third_ready2 = shifted_ready2[(p + step) % TABLE];
-            third_term2  = shifted_term2[(p + step) % TABLE];
-            third_size2  = shifted_size2[(p + step) % TABLE];
+            third_ready  = shifted_ready[(p + step) % REACH];
+            third_term   = shifted_term[(p + step) % REACH];
+            third_size   = shifted_size[(p + step) % REACH];
+            third_ready2 = shifted_ready2[(p + step) % REACH];
+            third_term2  = shifted_term2[(p + step) % REACH];
+            third_size2  = shifted_size2[(p + step) % REACH];
           end
         end
       end
@@ -319,9 +346,29 @@ module lzc_boundary_decoder #(
       ready[1]  = shifted_ready[p];
       term[1]   = shifted_term[p];
 
-      offset[2] = 6'(shifted_size2[p]);
-      ready[2]  = shifted_ready2[p];
-      term[2]   = shifted_term2[p];
+      // Second opcode sits 1 to 6 bytes on
+      // A literal opcode of more than 5 bytes is never the first of two, which
+      // keeps this select at six ways. In a run of records the match of each
+      // then pairs with the literal opcode of the next.
+      if (K > 2) begin
+        offset[2] = 6'(shifted_size2[p]);
+        ready[2]  = shifted_ready2[p];
+        term[2]   = shifted_term2[p];
+      end else begin
+        second_ready = 1'b0;
+        second_term  = TERM_NONE;
+        second_size  = 5'd1;
+        for (int step = 1; step <= 6; step++) begin
+          if (shifted_size[p] == 5'(step) && p + step < REACH) begin
+            second_ready = shifted_ready[(p + step) % REACH];
+            second_term  = shifted_term[(p + step) % REACH];
+            second_size  = shifted_size[(p + step) % REACH];
+          end
+        end
+        offset[2] = 6'(shifted_size[p]) + 6'(second_size);
+        ready[2]  = ready[1] && (term[1] == TERM_NONE) && (shifted_size[p] <= 5'd6) && second_ready;
+        term[2]   = second_term;
+      end
 
       if (third_inside) begin
         offset[3] = 6'(shifted_size2[p]) + 6'(third_size);
@@ -349,14 +396,14 @@ module lzc_boundary_decoder #(
       fifth_size2  = 5'd2;
       if (K > 4) begin
         for (int step = 4; step <= 16; step++) begin
-          if (offset[4] == 6'(step) && p + step < TABLE) begin
+          if (offset[4] == 6'(step) && p + step < REACH) begin
             fifth_inside = 1'b1;
-            fifth_ready  = shifted_ready[(p + step) % TABLE];
-            fifth_term   = shifted_term[(p + step) % TABLE];
-            fifth_size   = shifted_size[(p + step) % TABLE];
-            fifth_ready2 = shifted_ready2[(p + step) % TABLE];
-            fifth_term2  = shifted_term2[(p + step) % TABLE];
-            fifth_size2  = shifted_size2[(p + step) % TABLE];
+            fifth_ready  = shifted_ready[(p + step) % REACH];
+            fifth_term   = shifted_term[(p + step) % REACH];
+            fifth_size   = shifted_size[(p + step) % REACH];
+            fifth_ready2 = shifted_ready2[(p + step) % REACH];
+            fifth_term2  = shifted_term2[(p + step) % REACH];
+            fifth_size2  = shifted_size2[(p + step) % REACH];
           end
         end
       end
@@ -384,18 +431,30 @@ module lzc_boundary_decoder #(
         end
       end
       run_end = (6'(p + 16) <= view_present) ? 6'(p + 16) : view_present;
+
+      // A group writes a piece more than its opcodes when its last opcode
+      // brings more than 8 literals, or its run more than 8 bytes of the window
+      last_size = (count == 3'd2) ? second_size : shifted_size[p];
+      if (count == 3'd0) begin
+        extra = 1'b0;
+      end else if (term[count] == TERM_RUN) begin
+        extra = run_end - 6'(p) - offset[count] > 6'd8;
+      end else if (K > 2) begin
+        extra = offset[count] >= 6'd10;
+      end else begin
+        extra = last_size >= 5'd10;
+      end
     end
 
     always_ff @(posedge clk) begin
       group_count[p] <= start ? 3'd0 : count;
-      group_extra[p] <= (count != 3'd0) && (term[count] == TERM_RUN || offset[count] >= 6'd10);
+      group_extra[p] <= extra;
       if (count != 3'd0 && term[count] == TERM_RUN) begin
         group_next[p] <= run_end;
       end else begin
         group_next[p] <= 6'(p) + ((count == 3'd0) ? 6'd0 : offset[count]);
       end
       group_term[p] <= term[(count == 3'd0) ? 3'd1 : count];
-      group_offset[p][0] <= 5'd0;
       for (int i = 1; i < K; i++) begin
         group_offset[p][i] <= offset[i][4:0];
       end
@@ -454,9 +513,6 @@ module lzc_boundary_decoder #(
       run_limit  = (run_next >= 8'(run_taken)) ? 5'd16 : 5'd16 - run_taken + run_next[4:0];
     end
 
-    // A group of 10 bytes or more, or one that ends in a run, reserves a slot
-    // more than its opcodes, since a literal opcode of more than 8 bytes or
-    // the window's tail of a run makes two pieces
     room = (6'(queue_count) + 6'(decode_reserve) + 6'(run_mode ? 3'd2 : chosen_count) +
             6'(!run_mode && chosen_extra)) <= 6'(QUEUE_DEPTH);
 
@@ -485,7 +541,7 @@ module lzc_boundary_decoder #(
   logic [2:0] decode_count;
   logic [1:0] decode_term;
   logic [4:0] decode_chunk;
-  logic [4:0] decode_offset [K];
+  logic [4:0] decode_offset [1:K-1];
   logic       decode_dead;
   logic       decode_failed;
 
@@ -578,16 +634,16 @@ module lzc_boundary_decoder #(
     end
     decode_term  <= chosen_term;
     decode_chunk <= chunk;
-    for (int i = 0; i < K; i++) begin
+    for (int i = 1; i < K; i++) begin
       decode_offset[i] <= group_offset[pointer][i];
     end
   end
 
   // Decode stage
-  // Each opcode gives up to two pieces, a literal opcode's bytes in pieces of
-  // up to 8, and a match opcode one piece with its own literals. A literal
-  // piece of up to 8 bytes takes in the match opcode right after it when that
-  // opcode has no literals of its own. The pieces are then packed from slot 0.
+  // Each opcode gives up to two pieces, a literal opcode's bytes in one or two
+  // pieces of up to 8, and a match opcode one piece with its own literals. A
+  // literal piece takes in the match opcode right after it when that opcode
+  // has no literals of its own. The pieces are then packed from slot 0.
   logic [127:0] window_bits;
   logic         previous_known;
   logic [12:0]  previous_distance;
@@ -637,7 +693,7 @@ module lzc_boundary_decoder #(
       logic [12:0] distance;
       logic        failed;
 
-      at       = decode_offset[i];
+      at       = (i == 0) ? 5'd0 : decode_offset[i];
       code     = window[at[3:0]];
       operand1 = window[4'(at + 5'd1)];
       operand2 = window[4'(at + 5'd2)];
@@ -715,8 +771,8 @@ module lzc_boundary_decoder #(
       part_valid[2*i+1]    = 1'b0;
       part_failed[2*i+1]   = 1'b0;
       part_kind[2*i+1]     = KIND_DATA;
-      part_literals[2*i+1] = 4'(run_count - 5'd8);
-      part_start[2*i+1]    = run_start + 5'd8;
+      part_literals[2*i+1] = 4'(run_count >> 1);
+      part_start[2*i+1]    = run_start + 5'(run_count - (run_count >> 1));
       part_match[2*i+1]    = 9'd0;
       part_distance[2*i+1] = distance;
 
@@ -728,7 +784,8 @@ module lzc_boundary_decoder #(
         part_kind[2*i]  = KIND_ERROR;
       end else if (literal_run) begin
         part_valid[2*i]    = valid && (run_count != 5'd0);
-        part_literals[2*i] = (run_count > 5'd8) ? 4'd8 : 4'(run_count);
+        // More than 8 bytes go as two halves, so that no piece is short
+        part_literals[2*i] = (run_count > 5'd8) ? 4'(run_count - (run_count >> 1)) : 4'(run_count);
         part_valid[2*i+1]  = valid && (run_count > 5'd8);
       end else begin
         part_valid[2*i]    = valid && (match != 9'd0 || literals != 2'd0);

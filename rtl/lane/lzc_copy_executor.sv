@@ -41,6 +41,7 @@ module lzc_copy_executor (
   localparam logic [2:0] FROM_READ1   = 3'd2;
   localparam logic [2:0] FROM_LAST    = 3'd3;
   localparam logic [2:0] FROM_OLDER   = 3'd4;
+  localparam logic [2:0] FROM_HELD    = 3'd5;
 
   // Head pieces
   logic [1:0]  head_kind     [3];
@@ -101,12 +102,32 @@ module lzc_copy_executor (
   logic [8:0]  cut_rest2;
   logic [4:0]  cut_literals1;
   logic [4:0]  cut_literals2;
+  logic [5:0]  near_limit;
+  logic        far0;
+  logic        far1;
+  logic        far2;
   logic        need0;
   logic        need1;
   logic        need2;
   logic        split01;
   logic        share2;
   logic        reads_ok2;
+  logic        own0;
+  logic        own1;
+  logic        own2;
+  logic [1:0]  ports;
+  logic        covered;
+  logic        cut;
+  logic [8:0]  cut_match;
+  logic [12:0] cut_distance;
+  logic [4:0]  cut_anchor;
+  logic        cut_own;
+  logic        cut_port;
+  logic        anchored;
+  logic        covered_next;
+  logic        prefetch;
+  logic        carry_port_next;
+  logic [2:0]  carry_offset_next;
   logic        go;
   logic [3:0]  window_count;
   logic [1:0]  pop_count;
@@ -136,11 +157,16 @@ module lzc_copy_executor (
     cut_literals1 = 5'(head_literals[1]) + 5'(start1);
     cut_literals2 = 5'(head_literals[2]) + end1;
 
-    // Every match counts as a read here, to keep the forwarding range out of
-    // this loop. The layout stage drops the reads that forwarding covers.
-    need0 = rest0 > 9'(literals_left0);
-    need1 = include1 && (head_match[1] != 9'd0);
-    need2 = head_match[2] != 9'd0;
+    // A match counts as a read unless its distance lies within the last five
+    // windows, which forwarding covers. Piece 0 needs none when the reads of
+    // the window before already hold its bytes.
+    near_limit = 6'(history[0]) + 6'(history[1]) + 6'(history[2]) + 6'(history[3]) + 6'(history[4]);
+    far0  = head_distance[0] > 13'(near_limit);
+    far1  = head_distance[1] > 13'(near_limit);
+    far2  = head_distance[2] > 13'(near_limit);
+    need0 = (rest0 > 9'(literals_left0)) && far0 && !covered;
+    need1 = include1 && (head_match[1] != 9'd0) && far1;
+    need2 = (head_match[2] != 9'd0) && far2;
 
     split01   = need0 && need1 && (head_distance[1] != head_distance[0]);
     share2    = (need0 && (head_distance[2] == head_distance[0])) ||
@@ -149,6 +175,13 @@ module lzc_copy_executor (
     include2  = fits2 && reads_ok2;
 
     go = running && !finished && !failed && !check_failed && head_ok[0] && credit_ok;
+
+    // Reads of this window, one a distance
+    own0  = need0;
+    own1  = need1 && !(need0 && (head_distance[1] == head_distance[0]));
+    own2  = include2 && need2 && !(need0 && (head_distance[2] == head_distance[0])) &&
+            !(need1 && (head_distance[2] == head_distance[1]));
+    ports = 2'(own0) + 2'(own1) + 2'(own2);
 
     if (include2) begin
       window_count = whole2 ? end2[3:0] : 4'd8;
@@ -181,6 +214,39 @@ module lzc_copy_executor (
     end else begin
       pop_count = 2'd3;
     end
+
+    // Piece that the window end cuts, and its read
+    // Each read starts at the first match byte of its piece in the window, so
+    // the read of a cut piece also holds its first bytes of the next window.
+    // When that is not enough and a port is spare, the spare port reads the
+    // next window's bytes of the piece now. Only distances of 64 or more take
+    // part, since a read goes a window ahead of its own bytes and must not
+    // meet bytes that are not yet written.
+    cut          = !whole0 || (include1 && !whole1) || (include2 && !whole2);
+    cut_match    = head_match[0];
+    cut_distance = head_distance[0];
+    cut_anchor   = 5'(literals_left0);
+    cut_own      = own0;
+    cut_port     = 1'b0;
+    if (include2 && !whole2) begin
+      cut_match    = head_match[2];
+      cut_distance = head_distance[2];
+      cut_anchor   = 5'(start2) + 5'(head_literals[2]);
+      cut_own      = own2;
+      cut_port     = own0 || own1;
+    end else if (include1 && !whole1) begin
+      cut_match    = head_match[1];
+      cut_distance = head_distance[1];
+      cut_anchor   = 5'(start1) + 5'(head_literals[1]);
+      cut_own      = own1;
+      cut_port     = own0;
+    end
+    anchored          = cut_own && (literals_next == 4'd0) && (rest_next <= 9'(cut_anchor));
+    covered_next      = cut && (cut_match != 9'd0) && (cut_distance[12:6] != 7'd0) &&
+                        (anchored || ports < 2'd2);
+    prefetch          = covered_next && !anchored;
+    carry_port_next   = anchored ? cut_port : ports[0];
+    carry_offset_next = anchored ? 3'(5'd8 - cut_anchor) : 3'd0;
   end
 
   // End and error pieces at the head
@@ -206,6 +272,15 @@ module lzc_copy_executor (
   logic [63:0] lay_data [3];
   logic [11:0] source_address [3];
   logic        lay_need [3];
+  logic        lay_covered;
+  logic        lay_prefetch;
+  logic [11:0] lay_prefetch_distance;
+  logic        lay_carry_port;
+  logic [2:0]  lay_carry_offset;
+  logic [2:0]  carry_offset;
+  logic [4:0]  lay_anchor [3];
+  logic [4:0]  read_anchor [2];
+  logic [11:0] prefetch_address;
 
   // The last window count is added a cycle late, to keep the position adder
   // out of the layout loop
@@ -221,14 +296,19 @@ module lzc_copy_executor (
 
   always_comb begin
     for (int j = 0; j < 3; j++) begin
-      source_address[j] = lay_position[11:0] - lay_distance[j][11:0];
-      lay_need[j]       = lay_include[j] && lay_has_match[j] && beyond(lay_distance[j], lay_sum[4]);
+      lay_anchor[j]     = (lay_distance[j] < 13'd8) ? 5'd0 : lay_match_start[j];
+      source_address[j] = lay_position[11:0] + 12'(lay_anchor[j]) - lay_distance[j][11:0];
+      lay_need[j]       = lay_include[j] && lay_has_match[j] && beyond(lay_distance[j], lay_sum[4]) &&
+                          !(j == 0 && lay_covered);
     end
     lay_split   = lay_need[0] && lay_need[1] && (lay_distance[1] != lay_distance[0]);
     lay_slot[0] = 1'b0;
     lay_slot[1] = lay_split;
     lay_slot[2] = lay_need[0] ? (lay_distance[2] != lay_distance[0]) :
                   (lay_need[1] && (lay_distance[2] != lay_distance[1]));
+    read_anchor[0]   = lay_need[0] ? lay_anchor[0] : (lay_need[1] ? lay_anchor[1] : lay_anchor[2]);
+    read_anchor[1]   = lay_split ? lay_anchor[1] : lay_anchor[2];
+    prefetch_address = lay_position[11:0] + 12'd8 - lay_prefetch_distance;
   end
 
   always_ff @(posedge clk) begin
@@ -238,6 +318,7 @@ module lzc_copy_executor (
       failed     <= 1'b0;
       position_base <= 13'd0;
       head_fresh <= 1'b1;
+      covered    <= 1'b0;
       for (int i = 0; i < 5; i++) begin
         history[i] <= 4'd0;
       end
@@ -265,8 +346,16 @@ module lzc_copy_executor (
       position_base <= position;
 
       lay_valid       <= go;
-      pb_read0_enable <= lay_valid && (lay_need[0] || lay_need[1] || lay_need[2]);
-      pb_read1_enable <= lay_valid && (lay_split || (lay_need[2] && lay_slot[2]));
+      pb_read0_enable <= lay_valid && (lay_need[0] || lay_need[1] || lay_need[2] ||
+                                       (lay_prefetch && !lay_carry_port));
+      pb_read1_enable <= lay_valid && (lay_split || (lay_need[2] && lay_slot[2]) ||
+                                       (lay_prefetch && lay_carry_port));
+      if (go) begin
+        covered <= covered_next;
+      end
+      if (lay_valid) begin
+        carry_offset <= lay_carry_offset;
+      end
     end
   end
 
@@ -276,8 +365,21 @@ module lzc_copy_executor (
       head_rest          <= rest_next;
       head_literals_left <= literals_next;
     end
-    pb_read0_address   <= lay_need[0] ? source_address[0] : (lay_need[1] ? source_address[1] : source_address[2]);
-    pb_read1_address   <= lay_split ? source_address[1] : source_address[2];
+    if (lay_need[0] || lay_need[1] || lay_need[2]) begin
+      pb_read0_address <= lay_need[0] ? source_address[0] : (lay_need[1] ? source_address[1] : source_address[2]);
+    end else begin
+      pb_read0_address <= prefetch_address;
+    end
+    if (lay_split || (lay_need[2] && lay_slot[2])) begin
+      pb_read1_address <= lay_split ? source_address[1] : source_address[2];
+    end else begin
+      pb_read1_address <= prefetch_address;
+    end
+    lay_covered           <= covered;
+    lay_prefetch          <= prefetch;
+    lay_prefetch_distance <= cut_distance[11:0];
+    lay_carry_port        <= carry_port_next;
+    lay_carry_offset      <= carry_offset_next;
     lay_position       <= position;
     lay_count          <= window_count;
     lay_sum[0]         <= 6'(history[0]);
@@ -322,6 +424,7 @@ module lzc_copy_executor (
   logic [5:0]  reach        [8];
   logic [2:0]  read_index   [8];
   logic        read_slot    [8];
+  logic        read_held    [8];
 
   for (genvar k = 0; k < 8; k++) begin : g_source
     logic [1:0]  piece;
@@ -345,6 +448,7 @@ module lzc_copy_executor (
       data            = lay_data[piece];
       literal_index   = 3'(4'(k) - lay_start[piece] + lay_skip[piece]);
       literal_byte[k] = data[8*literal_index +: 8];
+      read_held[k]    = (piece == 2'd0) && lay_covered;
       read_slot[k]    = lay_slot[piece];
 
       for (int j = 0; j < 3; j++) begin
@@ -367,9 +471,12 @@ module lzc_copy_executor (
         if (distance < 13'd8) begin
           back         = 13'(-inner);
           each_read[j] = 3'(inner + $signed({3'b0, distance[2:0]}));
+        end else if (j == 0 && lay_covered) begin
+          back         = distance - 13'(k);
+          each_read[j] = 3'(k) + carry_offset;
         end else begin
           back         = distance - 13'(k);
-          each_read[j] = 3'(k);
+          each_read[j] = 3'(5'(k) - read_anchor[lay_slot[j]]);
         end
         each_reach[j] = back[5:0];
         each_near[j]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
@@ -441,6 +548,8 @@ module lzc_copy_executor (
   logic [5:0]  source_reach   [8];
   logic [2:0]  source_read    [8];
   logic        source_slot    [8];
+  logic        source_held    [8];
+  logic        source_carry_port;
   logic [63:0] source_literal;
 
   always_ff @(posedge clk) begin
@@ -456,7 +565,8 @@ module lzc_copy_executor (
   end
 
   always_ff @(posedge clk) begin
-    source_position <= lay_position[11:0];
+    source_position   <= lay_position[11:0];
+    source_carry_port <= lay_carry_port;
     source_count    <= lay_count;
     for (int i = 0; i < 5; i++) begin
       source_sum[i] <= lay_sum[i];
@@ -469,6 +579,7 @@ module lzc_copy_executor (
       source_reach[k]          <= reach[k];
       source_read[k]           <= read_index[k];
       source_slot[k]           <= read_slot[k];
+      source_held[k]           <= read_held[k];
       source_literal[8*k +: 8] <= literal_byte[k];
     end
   end
@@ -492,7 +603,10 @@ module lzc_copy_executor (
       base_index[k] = 3'(k);
       base_older[k] = 5'd0;
       if (source_match[k] && !source_chained[k]) begin
-        if (!source_near[k]) begin
+        if (!source_near[k] && source_held[k]) begin
+          base_class[k] = FROM_HELD;
+          base_index[k] = source_read[k];
+        end else if (!source_near[k]) begin
           base_class[k] = source_slot[k] ? FROM_READ1 : FROM_READ0;
           base_index[k] = source_read[k];
         end else if (reach_small <= source_sum[0]) begin
@@ -528,6 +642,7 @@ module lzc_copy_executor (
   logic [2:0]  hold_index [8];
   logic [4:0]  hold_older [8];
   logic [63:0] hold_literal;
+  logic        hold_carry_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -538,7 +653,8 @@ module lzc_copy_executor (
   end
 
   always_ff @(posedge clk) begin
-    hold_position <= source_position;
+    hold_position   <= source_position;
+    hold_carry_port <= source_carry_port;
     hold_count    <= source_count;
     hold_literal  <= source_literal;
     for (int k = 0; k < 8; k++) begin
@@ -559,6 +675,7 @@ module lzc_copy_executor (
   logic [2:0]  delay_index [8];
   logic [4:0]  delay_older [8];
   logic [63:0] delay_literal;
+  logic        delay_carry_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -569,7 +686,8 @@ module lzc_copy_executor (
   end
 
   always_ff @(posedge clk) begin
-    delay_position <= hold_position;
+    delay_position   <= hold_position;
+    delay_carry_port <= hold_carry_port;
     delay_count    <= hold_count;
     delay_literal  <= hold_literal;
     for (int k = 0; k < 8; k++) begin
@@ -590,6 +708,7 @@ module lzc_copy_executor (
   logic [2:0]  older_index [8];
   logic [63:0] older_literal;
   logic [63:0] older_bytes;
+  logic        older_carry_port;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -600,7 +719,8 @@ module lzc_copy_executor (
   end
 
   always_ff @(posedge clk) begin
-    older_position <= delay_position;
+    older_position   <= delay_position;
+    older_carry_port <= delay_carry_port;
     older_count    <= delay_count;
     older_literal  <= delay_literal;
     for (int k = 0; k < 8; k++) begin
@@ -611,13 +731,23 @@ module lzc_copy_executor (
   end
 
   // Merge
+  // The read that holds the next window's bytes of the cut piece is kept for
+  // that window.
   logic [63:0] merged;
+  logic [63:0] held;
+
+  always_ff @(posedge clk) begin
+    if (older_valid) begin
+      held <= older_carry_port ? pb_read1_data : pb_read0_data;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       case (older_class[k])
         FROM_READ0: merged[8*k +: 8] = pb_read0_data[8*older_index[k] +: 8];
         FROM_READ1: merged[8*k +: 8] = pb_read1_data[8*older_index[k] +: 8];
+        FROM_HELD:  merged[8*k +: 8] = held[8*older_index[k] +: 8];
         FROM_LAST:  merged[8*k +: 8] = window[0][8*older_index[k] +: 8];
         FROM_OLDER: merged[8*k +: 8] = older_bytes[8*older_index[k] +: 8];
         default:    merged[8*k +: 8] = older_literal[8*older_index[k] +: 8];
