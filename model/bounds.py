@@ -4,7 +4,7 @@ from lzvn import PAGE_SIZE
 
 # Latencies on top of the pace, in cycles. The compress one holds up to 64 one-cycle
 # stalls of the hash stream at the ends of long matches.
-EXPAND_LATENCY = 40
+EXPAND_LATENCY = 32
 COMPRESS_LATENCY = 104
 
 # The specification's page times: a page must take fewer cycles than these
