@@ -21,8 +21,8 @@ Rows R13 to R15 name the bench of commit 7161d4b and later, in which every page
 of this encoder is held to its own bound (sum over its records of the larger of
 input and output bytes, at 8 bytes a cycle, plus a fixed latency) and to the
 page-time limit. A page over either is a ``BENCH FAIL`` line of its run. Their
-status is that of ``tests/run_bench.sh`` on the RTL of 0756b39, before the
-expand-rate and issue-rule changes.
+status is that of ``tests/run_bench.sh`` on commit 546f79f, with the expand-rate
+and issue-rule changes and ``EXPAND_LATENCY`` 32.
 
 .. list-table::
    :header-rows: 1
@@ -166,8 +166,9 @@ expand-rate and issue-rule changes.
        and distances in turn) and ``sweep_lN_m4_small``, ``_medium`` (``sml_d``),
        ``_large`` (``med_d``) and ``_previous``, each held to its bound and to
        580 cycles
-     - open: the uniform pages of 5 to 10 literals take 601 to 917 cycles,
-       the record pages 625 to 1,010
+     - covered: every sweep and record page within its bound, longest 543
+       cycles, and ``tests/expand_sweep.sh`` on all 600 record forms and 72
+       pages of mixed match lengths at new distances, longest 544
    * - R14
      - The 67-cycle expand allowance ignored the bytes of literal opcodes. A
        page of 3,800 random bytes and 296 zero bytes compresses to about 4,052
@@ -176,10 +177,13 @@ expand-rate and issue-rule changes.
      - moderate
      - Latency is budgeted stage by stage, and the literal chunk size and the
        budget keep the page under 580 cycles.
-     - ``+test=workload``, page bound check on ``random3800_zero296`` (expand
-       and compress), held to its bound and to 580 cycles
-     - page passes with today's 64-byte chunks: 3,935 bytes, 544 cycles
-       against a bound of 567
+     - page bound check on ``random3800_zero296``, compressed in
+       ``+test=workload`` and expanded in ``tests/expand_sweep.sh``, held to
+       its bound and to 580 cycles
+     - covered: the stage budget of the plan (Throughput, Expansion) gives
+       ``EXPAND_LATENCY`` 32. With today's 64-byte chunks the page (3,935 bytes)
+       expands in 544 cycles against a bound of 559 in ``tests/expand_sweep.sh``,
+       and the workload run compresses it
    * - R15
      - The figures were redefined as the longest page that any run took, which
        took in the 3-byte stream and the runs that hold handshakes back, so
@@ -193,8 +197,8 @@ expand-rate and issue-rule changes.
      - the ``FIGURE`` lines of ``+test=workload`` and the top's goals
        ``bench_expand_page_cycles`` and ``bench_compress_page_cycles`` in a
        whole sign-off run
-     - planned: the workload run fails today (1,028 and 2,215 cycles), and
-       sign-off takes no figure from a failing run
+     - bench covered: the workload run passes (543 and 2,099 cycles). The
+       goals wait for a whole sign-off run
    * - R16
      - The outline was too small for the lane with the fixes at 50%
        utilisation.

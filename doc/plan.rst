@@ -154,19 +154,38 @@ extender's work within its read rate, as `Throughput`_ shows.
 Expand engine
 -------------
 
-The boundary decoder collects input words in a small buffer. One stage ahead
-of the opcode pointer it works out, at every buffer byte taken as an opcode,
-the length of that opcode and of the group of opcodes that follows it. The
-pointer loop then only selects its own group, for any ``DECODE_OPS`` from 2 to
-6. Each opcode becomes one or more pieces (a literal run or a copy), which wait
-in the expand queue.
+The boundary decoder collects input words in a buffer of seven words. Two table
+stages ahead of the opcode pointer work out, at every buffer byte taken as an
+opcode, the length of that opcode and of the group of up to ``DECODE_OPS``
+opcodes that starts there and fits in the 16 bytes from it. A literal opcode of
+up to 15 literals (``sml_l``) counts with its literal bytes, so it stays in its
+group like any other opcode. A long run (``lrg_l``) ends its group and takes the
+rest of the group's 16 bytes with it, and its other bytes stream on at up to 16
+a cycle. The pointer loop then only selects its own group among 24 positions,
+for any ``DECODE_OPS`` from 2 to 6. The decode stage turns a group into at most
+``DECODE_OPS`` + 1 pieces, each a run of up to 8 literals followed by a copy,
+which wait in the expand queue of 8 pieces. A literal opcode right before a match
+opcode that has no literals of its own goes into that match's piece, and more
+than 8 literals are cut into two halves.
 
-The copy executor takes pieces from the head of the queue and lays out one
-output window of up to 8 bytes a cycle. Far match sources are read from both
-copies. Source bytes that are still in its recent windows are taken from its
-own registers, so a page-buffer word is never read before its write has
-landed. The output stream to the top is taken from the write data, which leaves
-both read ports free for match sources.
+The buffer needs its seventh word because the bytes of the group just taken
+stay in it until the next cycle's shift, while a group of 16 bytes needs two
+more words behind it for the table stages. With six words the decoder turned
+away an input word every few groups on pages of 13-literal records.
+
+The copy executor takes up to three pieces from the head of the queue and lays
+out one output window of up to 8 bytes a cycle, across piece and group
+boundaries. Far match sources are read from both copies, one 8-byte read for
+each distance in the window, and each read starts at the first match byte of
+its piece in the window. When the window end cuts a piece, the read therefore
+already holds the piece's first bytes of the next window, and it is kept for
+that window. When the piece needs more than the read holds and a port is spare,
+the spare port reads the piece's bytes of the next window at once. Only
+distances of 64 bytes or more are carried to the next window, so a read never
+meets bytes that are not yet written. Source bytes that are still in the last
+five windows are taken from the executor's own registers, and such a match
+needs no read when the window is laid out. The output stream to the top is
+taken from the write data, which leaves both read ports free for match sources.
 
 Two loops are fixed by the architecture and cannot be pipelined away. The
 overlap forward loop (byte rotate, literal merge and write enable back into the
@@ -524,27 +543,85 @@ between 2067 and 2082 cycles.
 Expansion
 ---------
 
-Expansion writes 8 bytes a cycle, so a page needs at least 512 cycles, which
-leaves 67 cycles of the 580-cycle target. Every opcode that this encoder writes
-produces at least 4 bytes (the last literal opcode and end of stream aside), so
-its pages need at most two source reads a cycle and keep the full rate. A legal
-stream from another encoder made of 3-byte matches (1366 ``sml_d`` opcodes)
-needs 1366 source reads, at least 683 cycles with two reads a cycle. That case
-is measured and reported, not held to 580 cycles.
-
 The testbench measures each page from the lane's first input word to its
 response (``sts_lane_busy``). Every page that this encoder writes is held to
 the target and to a bound of its own, which the case generator takes from the
 model and writes into the case. A stream is cut into records, each starting at
 an opcode that carries literals and holding the opcodes without literals that
-follow it, so a literal run and its matches make one record. The expand bound
-is the sum over the records of the larger of input and output bytes, divided by
-8 and rounded up for the page, plus ``EXPAND_LATENCY``. The compress bound is
-the 2048 position pairs plus ``COMPRESS_LATENCY``. Both latencies are named at
-the top of ``model/bounds.py`` and come from the stage budgets. For example, a
-page of 4-literal records with 4-byte ``sml_d`` matches has records of 7 input
-and 8 output bytes, so its pace is about 512 cycles, while a page of 3,800 random
-bytes and 296 zero bytes is held to 527 cycles of pace by its literal input.
+follow it, so a literal run and its matches make one record. The pace of a page
+is the sum over its records of the larger of input and output bytes, divided by
+8 and rounded up. The expand bound is the pace plus ``EXPAND_LATENCY``, and the
+compress bound is the 2048 position pairs plus ``COMPRESS_LATENCY``. Both
+latencies are named at the top of ``model/bounds.py`` and come from the stage
+budgets. For example, a page of 6-literal records with 4-byte ``sml_d``
+matches has records of 9 input and 10 output bytes, so it must come near 10/8
+cycles a record, about 513 cycles of pace in all.
+
+Each unit of the expand engine keeps the pace of this encoder's records:
+
+* The lane takes one input word a cycle, and the decoder's seven-word buffer
+  stays open behind a group of 16 bytes.
+* The decoder takes one group a cycle. Each opcode of this encoder writes at
+  least 4 bytes (the last literal opcode and end of stream aside), so a group of
+  two opcodes writes at least 8. A record with up to 3 literals is one opcode,
+  and a record with 4 to 13 literals (12 with ``med_d``) is two opcodes that fit
+  in 16 bytes. With ``DECODE_OPS`` at 2 a literal opcode of more than 5 literals
+  is only ever the second opcode of a group, to keep the second-opcode select at
+  six ways, so in a run of such records each match pairs with the literals of
+  the next record. A group of one opcode stands alone when the next opcode has
+  not arrived, or when it does not fit, and then the two take more than 16
+  input bytes. A record of 13
+  literals and a ``med_d`` is 17 bytes and takes two groups, which is less than
+  its 2.1 cycles of input. Longer runs stream at up to 16 bytes a cycle, twice
+  the input rate.
+* The executor writes 8 bytes a window from up to three pieces. The issue rule
+  puts the matches of this encoder at least 5 bytes apart, so no window holds
+  more than two match starts, and the bytes of a piece cut at the window end
+  usually come from its kept or early read. A window needs a third read only
+  when the piece carried into it has a distance below 64, or found neither a
+  long enough read nor a spare port. The window then ends before the third
+  piece, and the sweep below measures what that costs.
+
+On top of the pace, a page takes the time to fill the pipeline and to drain
+it. The stages, with the cycle at which the zero page of the workload leaves
+each in ``tests/expand_latency.sh`` (its first input word at cycle 0, its last
+output word at the lane's port at cycle 526):
+
+=================================================  ======  ==========
+Stage                                              Cycles  Zero page
+=================================================  ======  ==========
+input queue (lane port flop, source buffer)        2       2
+decoder lookahead (opcode table, group table)      2       4
+pointer (group selected and issued)                1       5
+decode (pieces written into the queue)             1       6
+queue (head pieces read, window laid out)          1       7
+executor (sources, forwarding, merge, write)       6       13
+output assembly (word assembly, lane output flop)  2       15
+response (engine done, lane response flop)         3       529
+=================================================  ======  ==========
+
+The first window is laid out 7 cycles after the first input word, and the
+response comes 11 cycles after the last window, so a page whose output sets its
+pace takes 17 cycles more than its windows. The zero page lays out its 512
+windows in 512 cycles and takes 529 against a pace of 513, since its last
+record counts one cycle for the bytes of end of stream. The rest
+of the budget covers the cycles that a page loses against its pace. On the
+pages of 9-literal records with 4-byte matches the executor sometimes finds
+only two pieces in the queue, because each group reserves three of its 8
+entries, and these pages lose 12 cycles, the most of any page measured. So
+``EXPAND_LATENCY`` is 32, 17 for the pipeline and 15 for lost cycles.
+
+No page of this encoder has a pace above 529 cycles. Its output is 4096 bytes,
+and only two kinds of record take more input than output: a literal chunk of
+64 (2 bytes more) and the last record, which takes the 8 bytes of end of stream
+(at most 10 bytes more). A match opcode writes at least 4 bytes from at most 3,
+so no other record takes more input than output. A stream shorter than 4096
+bytes holds at most 61 chunks, so the records take at most 4096 + 122 + 10 =
+4228 bytes of pace, 529 cycles, and every bound is at most 561 cycles, under
+the target of 580. The page of 3,800 random bytes and 296 zero bytes shows the
+literal part. With this encoder's 64-byte chunks its stream is 3,935 bytes and
+its pace 527 cycles, and it takes 544. With 32-byte chunks its stream would be
+about 4,052 bytes, its pace 542 cycles and its bound 574, still under 580.
 
 The two page figures are the longest page over the workload run, which holds
 every kind of page that this encoder writes (the workload kinds, pages of
@@ -552,18 +629,24 @@ short records, a sweep of record forms with 0 to 16 literals and matches of 4
 to 12 bytes at every kind of distance, and the crafted run's pages), with the
 NoC model and software at full rate. Sign-off takes a figure from the workload
 run alone, so no other run prints these two names. The 3-byte stream of
-another encoder, and the runs that hold handshakes back or stall the NoC on
-purpose, print figures of their own names. The figures below come from
-``tests/run_bench.sh`` on the RTL of 0756b39, with ``EXPAND_LATENCY`` 40 and
-``COMPRESS_LATENCY`` 120, where the workload run fails on 48 of its 135 pages.
+another encoder (1366 ``sml_d`` opcodes, which need 1366 source reads and at
+least 683 cycles with two reads a cycle), and the runs that hold handshakes
+back or stall the NoC on purpose, print figures of their own names.
+``tests/expand_sweep.sh`` runs a page of every record form that the encoder
+writes (600 forms, the uniform 16-literal pages at small, medium and large
+distances being stored raw) and 72 pages of matches of mixed lengths at new
+distances through the workload run. The figures below come from
+``tests/run_bench.sh`` and ``tests/expand_sweep.sh`` on commit 546f79f, where
+all twelve runs pass.
 
 ==============================================  ===========  ==========  ==========================
 Figure                                          Target       Measured    Run
 ==============================================  ===========  ==========  ==========================
-``FIGURE compress_page_cycles``                 below 2200   2215        ``+test=workload``
-``FIGURE expand_page_cycles``                   below 580    1028        ``+test=workload``
-``FIGURE expand_3byte_cycles``                  none (683+)  701         ``+test=short_matches``
-``FIGURE backpressure_expand_page_cycles``      none         553         ``+test=backpressure``
+``FIGURE compress_page_cycles``                 below 2200   2099        ``+test=workload``
+``FIGURE expand_page_cycles``                   below 580    543         ``+test=workload``
+``FIGURE expand_3byte_cycles``                  none (683+)  700         ``+test=short_matches``
+``FIGURE backpressure_expand_page_cycles``      none         530         ``+test=backpressure``
+longest sweep page, excess over its pace        below 580    544, 29     ``tests/expand_sweep.sh``
 ==============================================  ===========  ==========  ==========================
 
 
@@ -983,12 +1066,10 @@ The runs, and the one at 6 that ran out of memory, are recorded in
 engine. Even at 2 the lane is about 3.6 times the estimate, so
 the parameter alone cannot bring it to its planned size.
 
-The parameter sets the expand rate of literal-heavy streams, which decode at
-``DECODE_OPS`` opcodes a cycle. This encoder's own opcodes produce at least 4
-bytes each (the last literal opcode and end of stream aside), so two a cycle
-already keep 8 bytes a cycle on its pages, and the workload's expand pages stay
-below 580 cycles. Streams of shorter opcodes from other encoders gain from a
-larger value.
+The parameter sets how many opcodes the decoder takes a cycle. Since a literal
+opcode of up to 15 literals counts with its bytes, two a cycle keep this
+encoder's records at their pace (see `Throughput`_). Streams of shorter opcodes
+from other encoders gain from a larger value.
 
 
 Late change
