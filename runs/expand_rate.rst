@@ -1,100 +1,144 @@
 Expand rate of short-record pages
 =================================
 
-``tests/expand_rate.sh`` expands four pages that the model's encoder writes as runs of
-short records (``model/record_pages.py``) and holds them to the 580 cycles of the
-specification. On the frozen RTL (99917e8) it failed::
+On the RTL of f2a2fee the bench's workload run failed 52 of its 133 page checks
+(``EXPAND_LATENCY`` 40), all on expand pages, 47 of them record and sweep pages. The decoder
+ended a group at every literal opcode and took the literal bytes in a step of their own, so a
+record of 4 literals and a 4-byte match took two steps for 8 bytes of output. The record pages
+of ``tests/expand_rate.sh``, with the bounds of this branch::
 
-    page tag 3 (expand) on lane 2 took 629 cycles
-    page tag 4 (expand) on lane 3 took 625 cycles
-    page tag 1 (expand) on lane 0 took 1010 cycles
-    page tag 2 (expand) on lane 1 took 1010 cycles
-    BENCH FAIL workload: an expand page took 1010 cycles, the limit is under 580
+    page tag 1 (expand records8_1) on lane 0 took 1010 cycles, bound 547
+    page tag 3 (expand records20_1) on lane 2 took 624 cycles, bound 547
 
-Cause
------
-
-We spliced counters into a scratch copy of the expand engine (not committed) and ran the
-same case. On a page of 8-byte records (``sml_l`` of 4 bytes, then one ``sml_d`` of 4) the
-boundary decoder issued 484 groups that ended at a literal opcode and 504 literal-run
-steps, about two steps a record. The copy executor only ever had one piece at the head of
-its queue, so it laid out 958 windows of 4 bytes and 33 of 8 in 991 cycles. It can merge a
-literal piece and a match piece into one window, but the decoder never gave it both in
-time. A page of 20-byte records took three decoder steps a record (192 groups of two
-matches, 197 groups that ended at the literal opcode, 217 run steps), and 190 of its 610
-windows were 4 or 5 bytes wide.
+Two more limits showed once the decoder kept its pace. With six input words the decoder
+turned away an input word every few groups on pages of 13-literal records (614 cycles in the
+expand unit bench), because the bytes of the last group stay in the buffer until the next
+shift. And the executor gave each distance one read of the window's 8 bytes, so a window
+that held the tail of one match and two more matches at new distances needed three reads.
+It ended before the third piece, and pages of matches of mixed lengths at new distances
+(4 and 9 bytes in turn, for example) lost about one window in five (up to 640 cycles in the
+unit bench).
 
 Fix
 ---
 
-The fix is on the branch ``expand-rate`` (78e1493), not on the main line. The layouts and
-sign-off runs of the main line are of the frozen RTL with 88320fa, and the fix needs a
-rebuild of both levels and a better test first (see below). The boundary decoder there
-sizes a literal opcode of one to five bytes (``E1`` to
-``E5``) with its bytes, as it already does for a match opcode with literals, so the opcode
-does not end its group and its bytes leave in its own piece. Every opcode still spans at
-most six bytes, so the lookahead selects keep their width and the pointer loop is
-unchanged. Literal opcodes of six bytes or more still end their group and take run mode.
-The copy executor is unchanged. With the fix, every window of the four pages is 8 bytes
-wide (512 windows a page). On the 20-byte pages the decoder now waits on a full piece
-queue for about 190 cycles a page, so the executor sets the pace.
+The decoder sizes a literal opcode of up to 15 literals with its bytes, so it stays in its
+group. A long run ends its group, takes the rest of the window with it and streams on at up
+to 16 bytes a cycle. The input buffer holds seven words. A group writes up to three pieces,
+and a literal opcode before a match without literals goes into the match's piece. With
+``DECODE_OPS`` at 2, a literal opcode of more than 5 literals pairs only as the second opcode,
+which keeps the group table's second-opcode select at six ways.
 
-========================================  ==============  ==============
-figure                                    99917e8         78e1493
-========================================  ==============  ==============
-record pages, 8-byte records (cycles)     1,010 and 1,010 531 and 531
-record pages, 20-byte records (cycles)    629 and 625     530 and 530
-``FIGURE expand_page_cycles``             564             541
-``FIGURE compress_page_cycles``           2,164           2,164
-``FIGURE expand_3byte_cycles``            701             700
-bench runs                                12 of 12        12 of 12
-lane cells after synthesis                77,635          78,748
-lane cell area after synthesis (um2)      9,201.8         9,262.0
-lane flops after synthesis                9,175           9,175
-========================================  ==============  ==============
+The executor starts each read at the first match byte of its piece in the window and keeps
+it for the next window, where the cut piece takes its first bytes from it. When the piece
+needs more, a spare port reads its next window's bytes at once. Only distances of 64 bytes or
+more are carried, so no read meets a byte that is not yet written. A match whose source lies
+within the last five windows counts no read when the window is laid out. The lane's ports
+and ``DECODE_OPS`` are unchanged.
 
-Every page time of the twelve bench runs was compared between the two commits. Of the
-pages that changed, all are expand pages and all got faster (by 1 to 30 cycles). The
-synthesis figures come from ``make -f flow/block.mk DESIGN=lzc_lane synth`` in a build
-folder of each commit's own.
+``EXPAND_LATENCY`` is now 32, from the stage budget in the plan (Throughput, Expansion), and
+the cases were regenerated, which changed their page bounds only.
 
-Not covered
------------
+Results
+-------
 
-Records with a literal run of 6 to 11 bytes and one short match still take two decoder
-steps. In the scratch copy, pages built by ``record_pages.py`` with 6 literals and a 4-byte
-match took 819 cycles, and with 8 literals and a 4-byte match 691. Closing that needs
-literal opcodes of up to 11 bytes in a group, which spreads one opcode over two pieces.
+Bench runs are ``BENCH_BUILD=build/tb/bench BENCH_THREADS=3 tests/run_bench.sh`` with the
+bench of f2a2fee. The RTL before is that of f2a2fee, run with the same bench and cases. The
+sweep is ``tests/expand_sweep.sh`` on 546f79f, and its pages were also run on the RTL before.
+
+==============================================  ======================  ======================
+figure                                          RTL of f2a2fee          this branch (546f79f)
+==============================================  ======================  ======================
+bench runs passing                              4 of 12                 12 of 12
+``expand_page_cycles`` (workload)               1,028                   543
+``compress_page_cycles`` (workload)             2,099                   2,099
+``expand_3byte_cycles``                         701                     700
+``backpressure_expand_page_cycles``             573                     530
+record pages of ``tests/expand_rate.sh``        1,010, 1,010, 624, 626  530, 530, 530, 530
+sweep pages within pace + 40 and under 580      492 of 673              673 of 673
+longest sweep page                              1,028                   544
+largest excess over a page's pace               514                     29
+==============================================  ======================  ======================
+
+The sweep's 673 pages are a page of every record form that the encoder writes (0 to 16
+literals, matches of 4 to 12 bytes, small, medium, large and previous distances, 600 pages,
+the three uniform 16-literal pages other than previous being stored raw), 72 pages of
+matches of mixed lengths at new distances, and the page of 3,800 random and 296 zero bytes.
+On this branch 665 of them take 14 to 17 cycles more than their pace. The others are the
+pages of 9 literals and 4-byte matches (29 at small, medium and previous distances, 22 at
+large) and of 16 literals and 5-byte matches (23 and 24), where the executor sometimes finds
+only two pieces in the queue. The random and zero page takes 544 cycles against a pace of 527.
+
+``tests/expand_latency.sh`` expands five pages through one lane and prints when each stage
+first and last acts. On the zero page the first input word enters the decoder at cycle 2, the
+first group issues at 5, the first window is laid out at 7 and written at 13, the first output
+word leaves the lane at 15, the last window is laid out at 518 and the response comes at 529.
+The random and zero page, the 4-literal and 13-literal record pages and the page of 4- and
+9-byte matches take 544, 530, 530 and 530 cycles there, as in the bench.
+
+The expand unit bench (``tests/unit/expand/run.sh``) passes all 62 cases at ``DECODE_OPS`` 2,
+3 and 4, and at 2 and 4 with stalls of 25 and 20 percent on both streams.
+
+Size
+----
+
+``make lane-synth NUM_CORES=3`` on 546f79f, and the same synthesis with the expand engine
+of f2a2fee in a build folder of its own (``make -f flow/block.mk DESIGN=lzc_lane
+BLOCK_DIR=build/flow/lane_main RTL_FILES=... do-synth``):
+
+==============================  ============  ============
+figure                          f2a2fee       546f79f
+==============================  ============  ============
+cells after synthesis           78,521        86,367
+cell area (um2)                 9,243.4       10,042.9
+==============================  ============  ============
+
+The lane grows by 10.0% of its cells, to 6,367 cells over the plan's 80,000, and its cell
+area by 800 um2 inside the fixed die. The README's 77,625 predates the compress issue rule.
+A generic synthesis of the expand modules alone in a scratch folder (Yosys ``synth`` and
+``abc -g``, not the flow, not committed) puts the growth in the piece queue's third write
+port (5,001 to 7,084 cells), the executor's reads (19,715 to 21,656) and the decoder (22,025
+to 25,109).
 
 Mutants
 -------
 
-``signoff run signoff/lzc_lane.toml --only lock,design,bench,mutants`` on the fix (the
-main line of a8972bb with 78e1493 on top) catches 24 of 30, under the 26 needed. The two
-boundary-decoder table survivors are back (write address bit 4 of ``one_ready`` and bit 1
-of ``two_ready``). On the frozen RTL only the paced expand pages of the crafted run
-caught them, through the 580-cycle limit (``mutants.rst``). The fix speeds expand pages by
-up to 30 cycles, so those pages likely stay under the limit with either mutant now; we
-have not traced it. So the fix needs a new page that the table entries decide before it can go on the main line, or
-the lane's CI run fails.
+``signoff run signoff/lzc_lane.toml -j 3 --only lock,design,bench,mutants --out
+build/so-mut`` on 546f79f took 10 minutes. The bench check passed all twelve runs and failed
+only on the pending row that nothing fails under any more. The mutants check caught 24 of 30
+over all modules (bar 26) and passed in control logic. The survivors:
 
-Layout
-------
+======  ==========================================  =================================================
+number  place                                       change
+======  ==========================================  =================================================
+7       ``lzc_compress_engine.sv:95``               ``read_limit[4]`` stuck at 0
+11      ``lzc_lane_ctrl.sv:201``                    ``rsp_ready`` inverted as the condition of ``if``
+16      ``lzc_copy_executor.sv:803``                bit 0 of the constant in ``3'(j) >= fill`` inverted
+17      ``lzc_hash_unit.sv:337``                    ``output_valid & (store_block | output_hold)``
+                                                    stuck at 1
+25      ``lzc_boundary_decoder.sv:719``             ``code == 8'hE0`` stuck at 0, in the logic of
+                                                    ``part_literals``
+27      ``lzc_match_extender.sv:109``               bit 1 of the constant in ``choose_index``
+                                                    inverted
+91      ``lzc_lane.sv:77`` (control)                ``~cmd_ready`` stuck at 1
+93      ``lzc_page_buffer.sv:127`` (control)        ``read1_enable`` stuck at 1 in ``read1_enable_o0``
+======  ==========================================  =================================================
 
-The lane was built with the fix from an empty build folder of its own by ``make lane``
-(placement at 4 threads, the rest at 10, on the main line of a8972bb with 78e1493 on top,
-beside other runs). Only the flow's own timing was read, no sign-off run was made, and
-the top was not built around it.
+Two survivors are in the expand engine. Mutant 25 only changes the literal count of a match
+opcode (``literals``) for the code E0, and the decode stage never reads that count for E0,
+since E0 is a literal run. So no stimulus shows it, and the proof did not settle it within its
+minute. Mutant 16 changes which bytes of a partial output word are kept when a window neither
+starts nor ends the word. The executor now writes full windows, so such windows come only when
+the piece queue runs dry in the middle of a word, and no page of the bench does that twice in
+one word. Pages whose input comes in gaps during long literal runs would. The other six are in
+the compress engine and the lane's port logic, which this change leaves alone.
 
-===================== ====================== ======================
-stage                 lane of 5ddd8b2        lane with the fix
-===================== ====================== ======================
-global route, setup   -0.25 ps (repaired)    -0.05 ps (repaired)
-detailed route        0 violations           0 violations
-ECO (in place)        12 swaps, +0.03 ps     14 swaps, +1.4 ps
-final setup at SS     +0.03 ps               +1.42 ps
-final hold at FF      +1.16 ps               +4.01 ps
-===================== ====================== ======================
+Not covered
+-----------
 
-So the decoder change does not cost the lane its timing, as far as the flow's final timing
-reads it.
+- Timing. The pointer loop is unchanged, but the decode stage now packs up to three pieces and
+  shifts their literal data, and the executor's layout adds a compare of each distance against
+  the last five windows' bytes. No timing was run after synthesis.
+- Only the lane was synthesised. Neither level was placed, and the top was not rebuilt.
+- The lane's die is fixed at 25,365 um2 (01a0ed0), and its utilisation grows with the cell
+  area above. No floorplan was run on the larger netlist.
