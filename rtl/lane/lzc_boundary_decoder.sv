@@ -88,8 +88,11 @@ module lzc_boundary_decoder #(
   // Opcode at every position
   // Opcodes are decoded from the buffer before its shift, and the results are
   // shifted on their way into the table, so the wide shift is off this path.
+  // The input end is held to 127 bytes, not 63, because a literal opcode late
+  // in the buffer ends as far as byte 71, and a cap below that read as an
+  // opcode past the input end.
   logic [5:0] buffer_present;
-  logic [5:0] buffer_end;
+  logic [6:0] buffer_end;
   logic       first_ready [BYTES];
   logic [1:0] first_term  [BYTES];
   logic [4:0] first_size  [BYTES];
@@ -136,10 +139,10 @@ module lzc_boundary_decoder #(
       end
 
       // Opcode end against the input end and the bytes present
-      past_end     = 7'(q) + 7'(size) > 7'(buffer_end);
+      past_end     = 7'(q) + 7'(size) > buffer_end;
       past_present = 7'(q) + 7'(size) > 7'(buffer_present);
 
-      if (6'(q) >= buffer_end) begin
+      if (7'(q) >= buffer_end) begin
         first_ready[q] = 1'b1;
         first_term[q]  = TERM_ERROR;
         first_size[q]  = 5'd1;
@@ -288,7 +291,7 @@ module lzc_boundary_decoder #(
   // A group that ends in a long literal run goes on to the end of its window,
   // or to the last byte present, and its run continues from there.
   logic [2:0] group_count  [GROUPS];
-  logic       group_extra  [GROUPS];
+  logic [2:0] group_slots  [GROUPS];
   logic [5:0] group_next   [GROUPS];
   logic [1:0] group_term   [GROUPS];
   logic [4:0] group_offset [GROUPS][1:K-1];
@@ -448,7 +451,7 @@ module lzc_boundary_decoder #(
 
     always_ff @(posedge clk) begin
       group_count[p] <= start ? 3'd0 : count;
-      group_extra[p] <= extra;
+      group_slots[p] <= start ? 3'd0 : count + 3'(extra);
       if (count != 3'd0 && term[count] == TERM_RUN) begin
         group_next[p] <= run_end;
       end else begin
@@ -471,7 +474,7 @@ module lzc_boundary_decoder #(
   logic [4:0]  run_taken;
   logic [4:0]  run_limit;
   logic [2:0]  chosen_count;
-  logic        chosen_extra;
+  logic [2:0]  chosen_slots;
   logic [5:0]  chosen_next;
   logic [1:0]  chosen_term;
   logic [4:0]  chosen_last;
@@ -488,7 +491,7 @@ module lzc_boundary_decoder #(
 
   always_comb begin
     chosen_count = group_count[pointer];
-    chosen_extra = group_extra[pointer];
+    chosen_slots = group_slots[pointer];
     chosen_next  = group_next[pointer];
     chosen_term  = group_term[pointer];
     chosen_last  = 5'd0;
@@ -513,8 +516,10 @@ module lzc_boundary_decoder #(
       run_limit  = (run_next >= 8'(run_taken)) ? 5'd16 : 5'd16 - run_taken + run_next[4:0];
     end
 
-    room = (6'(queue_count) + 6'(decode_reserve) + 6'(run_mode ? 3'd2 : chosen_count) +
-            6'(!run_mode && chosen_extra)) <= 6'(QUEUE_DEPTH);
+    // A group reserves its slots (opcodes and the extra piece) from the table,
+    // so the room check adds no more than it did with opcodes alone
+    room = (6'(queue_count) + 6'(decode_reserve) + 6'(run_mode ? 3'd2 : chosen_slots)) <=
+           6'(QUEUE_DEPTH);
 
     present   = 6'(words) << 3;
     run_space = present - 6'(pointer);
@@ -552,7 +557,7 @@ module lzc_boundary_decoder #(
       view_shift_n   <= 2'b11;
       table_select   <= 3'b001;
       input_left     <= length;
-      buffer_end     <= (length > 13'd63) ? 6'd63 : length[5:0];
+      buffer_end     <= (length > 13'd127) ? 7'd127 : length[6:0];
       words_taken    <= 10'd0;
       words_total    <= 10'((14'(length) + 14'd7) >> 3);
       stopped        <= !rst_n;
@@ -591,7 +596,7 @@ module lzc_boundary_decoder #(
       words        <= words_next;
       words_taken  <= taken_next;
       input_left   <= left_after;
-      buffer_end   <= (left_after > 13'd63) ? 6'd63 : left_after[5:0];
+      buffer_end   <= (left_after > 13'd127) ? 7'd127 : left_after[6:0];
       pointer      <= pointer_next;
       view_shift_n <= ~pointer_next[4:3];
       table_select <= 3'b001 << pointer_next[4:3];
@@ -612,7 +617,7 @@ module lzc_boundary_decoder #(
       run_load       <= issue_group && chosen_term == TERM_RUN;
       decode_valid   <= issue_group || issue_run;
       decode_count   <= issue_group ? chosen_count : 3'd0;
-      decode_reserve <= issue_group ? chosen_count + 3'(chosen_extra) : (issue_run ? 3'd2 : 3'd0);
+      decode_reserve <= issue_group ? chosen_slots : (issue_run ? 3'd2 : 3'd0);
       decode_run     <= issue_run;
       decode_dead    <= decode_dead || decode_failed;
     end
