@@ -21,7 +21,7 @@ Rows R13 to R15 name the bench of commit 7161d4b and later, in which every page
 of this encoder is held to its own bound (sum over its records of the larger of
 input and output bytes, at 8 bytes a cycle, plus a fixed latency) and to the
 page-time limit. A page over either is a ``BENCH FAIL`` line of its run. Their
-status is that of ``tests/run_bench.sh`` on commit 546f79f, with the expand-rate
+status is that of ``tests/run_bench.sh`` on commit 9501d0f, with the expand-rate
 and issue-rule changes and ``EXPAND_LATENCY`` 32.
 
 .. list-table::

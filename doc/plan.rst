@@ -636,7 +636,7 @@ back or stall the NoC on purpose, print figures of their own names.
 writes (600 forms, the uniform 16-literal pages at small, medium and large
 distances being stored raw) and 72 pages of matches of mixed lengths at new
 distances through the workload run. The figures below come from
-``tests/run_bench.sh`` and ``tests/expand_sweep.sh`` on commit 546f79f, where
+``tests/run_bench.sh`` and ``tests/expand_sweep.sh`` on commit 9501d0f, where
 all twelve runs pass.
 
 ==============================================  ===========  ==========  ==========================

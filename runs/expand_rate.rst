@@ -36,6 +36,11 @@ more are carried, so no read meets a byte that is not yet written. A match whose
 within the last five windows counts no read when the window is laid out. The lane's ports
 and ``DECODE_OPS`` are unchanged.
 
+The decoder holds the input end to 127 bytes instead of 63, since a literal opcode late in
+the seven-word buffer can end at byte 71. With the cap of 63 a stale table entry read such an
+opcode as past the input end, and the expand unit bench's page ``mixed_4`` failed with
+DECODE_ERROR until 9501d0f.
+
 ``EXPAND_LATENCY`` is now 32, from the stage budget in the plan (Throughput, Expansion), and
 the cases were regenerated, which changed their page bounds only.
 
@@ -44,10 +49,10 @@ Results
 
 Bench runs are ``BENCH_BUILD=build/tb/bench BENCH_THREADS=3 tests/run_bench.sh`` with the
 bench of f2a2fee. The RTL before is that of f2a2fee, run with the same bench and cases. The
-sweep is ``tests/expand_sweep.sh`` on 546f79f, and its pages were also run on the RTL before.
+sweep is ``tests/expand_sweep.sh`` on 9501d0f, and its pages were also run on the RTL before.
 
 ==============================================  ======================  ======================
-figure                                          RTL of f2a2fee          this branch (546f79f)
+figure                                          RTL of f2a2fee          this branch (9501d0f)
 ==============================================  ======================  ======================
 bench runs passing                              4 of 12                 12 of 12
 ``expand_page_cycles`` (workload)               1,028                   543
@@ -82,19 +87,19 @@ The expand unit bench (``tests/unit/expand/run.sh``) passes all 62 cases at ``DE
 Size
 ----
 
-``make lane-synth NUM_CORES=3`` on 546f79f, and the same synthesis with the expand engine
+``make lane-synth NUM_CORES=3`` on 9501d0f, and the same synthesis with the expand engine
 of f2a2fee in a build folder of its own (``make -f flow/block.mk DESIGN=lzc_lane
 BLOCK_DIR=build/flow/lane_main RTL_FILES=... do-synth``):
 
 ==============================  ============  ============
-figure                          f2a2fee       546f79f
+figure                          f2a2fee       9501d0f
 ==============================  ============  ============
-cells after synthesis           78,521        86,367
-cell area (um2)                 9,243.4       10,042.9
+cells after synthesis           78,521        87,617
+cell area (um2)                 9,243.4       10,224.1
 ==============================  ============  ============
 
-The lane grows by 10.0% of its cells, to 6,367 cells over the plan's 80,000, and its cell
-area by 800 um2 inside the fixed die. The README's 77,625 predates the compress issue rule.
+The lane grows by 11.6% of its cells, to 7,617 cells over the plan's 80,000, and its cell
+area by 981 um2 inside the fixed die. The README's 77,625 predates the compress issue rule.
 A generic synthesis of the expand modules alone in a scratch folder (Yosys ``synth`` and
 ``abc -g``, not the flow, not committed) puts the growth in the piece queue's third write
 port (5,001 to 7,084 cells), the executor's reads (19,715 to 21,656) and the decoder (22,025
@@ -104,9 +109,9 @@ Mutants
 -------
 
 ``signoff run signoff/lzc_lane.toml -j 3 --only lock,design,bench,mutants --out
-build/so-mut`` on 546f79f took 10 minutes. The bench check passed all twelve runs and failed
-only on the pending row that nothing fails under any more. The mutants check caught 24 of 30
-over all modules (bar 26) and passed in control logic. The survivors:
+build/so-mut2`` on 9501d0f took 9 minutes. The bench check passed, and the mutants check
+caught 24 of 30 over all modules (bar 26, now listed in ``tb/pending``) and passed in control
+logic. The same draw on 546f79f gave the same verdicts. The survivors:
 
 ======  ==========================================  =================================================
 number  place                                       change
@@ -116,7 +121,7 @@ number  place                                       change
 16      ``lzc_copy_executor.sv:803``                bit 0 of the constant in ``3'(j) >= fill`` inverted
 17      ``lzc_hash_unit.sv:337``                    ``output_valid & (store_block | output_hold)``
                                                     stuck at 1
-25      ``lzc_boundary_decoder.sv:719``             ``code == 8'hE0`` stuck at 0, in the logic of
+25      ``lzc_boundary_decoder.sv:724``             ``code == 8'hE0`` stuck at 0, in the logic of
                                                     ``part_literals``
 27      ``lzc_match_extender.sv:109``               bit 1 of the constant in ``choose_index``
                                                     inverted
