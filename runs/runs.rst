@@ -78,4 +78,10 @@ lzc_top     5ddd8b2       final        +35.1      0           -3.2       n/a    
 lzc_top     4915d3a       final trim   +35.0      0           +2.1       n/a        see record   not read   top_trim.rst
 lzc_top     9cd7863       clock tree   -4.29      -0.009      +9.83      n/a        see record   not read   top_tree.rst
 lzc_top     9cd7863       global route +15.3      0           +8.95      0          no DRV miss  not read   top_tree.rst
+lzc_top     f2a2fee       clock tree   -4.29      -0.009      +3.92      n/a        see record   not read   top_tree.rst
+lzc_top     f2a2fee       global route +14.26     0           +4.80      0          no DRV miss  not read   top_tree.rst
+lzc_lane    ab691fd       detail place +0.16      0           not read   n/a        see record   not read   lane_compress.rst
+lzc_lane    ab691fd       clock tree   -0.42      -0.0004     +9.96      n/a        see record   not read   lane_compress.rst
+lzc_lane    ab691fd       global route -0.99      -0.0024     +10.01     0          94 slew rep. not read   lane_compress.rst
+lzc_lane    ab691fd       final        -1.42      not read    +4.55      n/a        0 DRC, 0 ant not read   lane_compress.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================
