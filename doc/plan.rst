@@ -900,6 +900,21 @@ width / 1.2 high. Macro places and pin ranges are computed from the derived
 outline, so no coordinate assumes a size. The outlines derived for each
 netlist are recorded in ``runs/``.
 
+From the netlist with both page-time fixes on, the outlines are fixed and
+committed with each level's flow settings, and the rule above only checks them.
+Each is the largest outline that the planned size allows: a lane die of at most
+25,400 um2 at 1:2, and a top die that holds the row of four such lanes within
+223,500 um2. At the floorplan, ``scripts/outline.py --fixed`` reports the
+netlist's use of the fixed core and stops the flow above 50% (lane) or 54% (top),
+or when the lane row does not fit.
+
+=========  ==========================  ===========================  ===========
+Level      Die (um)                    Core (um)                    Die (um2)
+=========  ==========================  ===========================  ===========
+Lane       112.644 x 225.180           111.564 x 224.100            25,365
+Top        502.740 x 444.420           500.580 x 442.260            223,429
+=========  ==========================  ===========================  ===========
+
 
 Floorplan
 =========
