@@ -20,7 +20,7 @@ module lzc_boundary_decoder #(
   input  logic [4:0]                    queue_count,
   output logic [DECODE_OPS:0]           piece_slot,
   output logic [DECODE_OPS:0]           piece_valid,
-  output logic [(DECODE_OPS+1)*101-1:0] piece,
+  output logic [(DECODE_OPS+1)*104-1:0] piece,
   output logic                          input_done
 );
 
@@ -644,7 +644,6 @@ module lzc_boundary_decoder #(
   // pieces of up to 8, and a match opcode one piece with its own literals. A
   // literal piece takes in the match opcode right after it when that opcode
   // has no literals of its own. The pieces are then packed from slot 0.
-  logic [127:0] window_bits;
   logic         previous_known;
   logic [12:0]  previous_distance;
   logic         chain_known    [K+1];
@@ -664,12 +663,6 @@ module lzc_boundary_decoder #(
   logic [8:0]   slot_match     [PIECES];
   logic [12:0]  slot_distance  [PIECES];
   logic [63:0]  slot_data      [PIECES];
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      window_bits[8*i +: 8] = window[i];
-    end
-  end
 
   always_comb begin
     chain_known[0]    = previous_known;
@@ -881,8 +874,13 @@ module lzc_boundary_decoder #(
       end
     end
 
+    // Piece bytes go rotated by their start within a word, which leaves a
+    // choice of two window bytes at each place in place of a full shift. The
+    // copy executor turns the rotation back with its literal index.
     for (int j = 0; j < PIECES; j++) begin
-      slot_data[j] = 64'(window_bits >> (8 * slot_start[j][3:0]));
+      for (int b = 0; b < 8; b++) begin
+        slot_data[j][8*b +: 8] = (!slot_start[j][3] && 3'(b) >= slot_start[j][2:0]) ? window[b] : window[8 + b];
+      end
     end
   end
 
@@ -901,8 +899,8 @@ module lzc_boundary_decoder #(
     assign piece_slot[i]  = 3'(i) < decode_reserve;
     assign total          = 9'(slot_literals[i]) + slot_match[i];
     assign piece_valid[i] = slot_valid[i];
-    assign piece[i*101 +: 101] = {slot_kind[i], total, slot_literals[i], slot_match[i],
-                                  slot_distance[i], slot_data[i]};
+    assign piece[i*104 +: 104] = {slot_kind[i], total, slot_literals[i], slot_match[i],
+                                  slot_distance[i], slot_start[i][2:0], slot_data[i]};
   end
 
 endmodule

@@ -10,7 +10,7 @@ module lzc_copy_executor (
   input  logic         rst_n,
   input  logic         start,
   input  logic [1:0]   queue_level,
-  input  logic [302:0] queue_head,
+  input  logic [311:0] queue_head,
   output logic [1:0]   queue_pop,
   output logic         stop_decode,
   output logic         pb_write_enable,
@@ -31,7 +31,7 @@ module lzc_copy_executor (
   output logic         decode_error
 );
 
-  localparam int PIECE_BITS = 101;
+  localparam int PIECE_BITS = 104;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_END  = 2'd1;
   localparam logic [3:0] DST_DEPTH = 4'd8;
@@ -49,17 +49,19 @@ module lzc_copy_executor (
   logic [3:0]  head_literals [3];
   logic [8:0]  head_match    [3];
   logic [12:0] head_distance [3];
+  logic [2:0]  head_rotate   [3];
   logic [63:0] head_data     [3];
   logic        head_ok       [3];
 
   for (genvar j = 0; j < 3; j++) begin : g_head
     logic [PIECE_BITS-1:0] piece;
     assign piece              = queue_head[j*PIECE_BITS +: PIECE_BITS];
-    assign head_kind[j]       = piece[100:99];
-    assign head_length[j]     = piece[98:90];
-    assign head_literals[j]   = piece[89:86];
-    assign head_match[j]      = piece[85:77];
-    assign head_distance[j]   = piece[76:64];
+    assign head_kind[j]       = piece[103:102];
+    assign head_length[j]     = piece[101:93];
+    assign head_literals[j]   = piece[92:89];
+    assign head_match[j]      = piece[88:80];
+    assign head_distance[j]   = piece[79:67];
+    assign head_rotate[j]     = piece[66:64];
     assign head_data[j]       = piece[63:0];
     assign head_ok[j]         = (queue_level > 2'(j)) && (head_kind[j] == KIND_DATA);
   end
@@ -268,7 +270,7 @@ module lzc_copy_executor (
   logic [4:0]  lay_match_start [3];
   logic        lay_has_match [3];
   logic [12:0] lay_distance [3];
-  logic [3:0]  lay_skip [3];
+  logic [2:0]  lay_origin [3];
   logic [63:0] lay_data [3];
   logic [11:0] source_address [3];
   logic        lay_need [3];
@@ -402,9 +404,9 @@ module lzc_copy_executor (
     lay_distance[0]    <= head_distance[0];
     lay_distance[1]    <= head_distance[1];
     lay_distance[2]    <= head_distance[2];
-    lay_skip[0]        <= 4'(head_literals[0] - literals_left0);
-    lay_skip[1]        <= 4'd0;
-    lay_skip[2]        <= 4'd0;
+    lay_origin[0]      <= 3'(literals_left0) - 3'(head_literals[0]) - head_rotate[0];
+    lay_origin[1]      <= start1 - head_rotate[1];
+    lay_origin[2]      <= start2[2:0] - head_rotate[2];
     lay_data[0]        <= head_data[0];
     lay_data[1]        <= head_data[1];
     lay_data[2]        <= head_data[2];
@@ -446,7 +448,7 @@ module lzc_copy_executor (
         piece = 2'd0;
       end
       data            = lay_data[piece];
-      literal_index   = 3'(4'(k) - lay_start[piece] + lay_skip[piece]);
+      literal_index   = 3'(k) - lay_origin[piece];
       literal_byte[k] = data[8*literal_index +: 8];
       read_held[k]    = (piece == 2'd0) && lay_covered;
       read_slot[k]    = lay_slot[piece];
