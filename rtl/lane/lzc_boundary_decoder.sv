@@ -20,7 +20,7 @@ module lzc_boundary_decoder #(
   input  logic [4:0]                    queue_count,
   output logic [DECODE_OPS:0]           piece_slot,
   output logic [DECODE_OPS:0]           piece_valid,
-  output logic [(DECODE_OPS+1)*104-1:0] piece,
+  output logic [(DECODE_OPS+1)*96-1:0]  piece,
   output logic                          input_done
 );
 
@@ -53,8 +53,7 @@ module lzc_boundary_decoder #(
   logic [1:0]  view_shift_n;
   logic [2:0]  table_select;
   logic [12:0] input_left;
-  logic [9:0]  words_taken;
-  logic [9:0]  words_total;
+  logic [9:0]  words_left;
   logic        stopped;
   logic        take;
 
@@ -65,7 +64,7 @@ module lzc_boundary_decoder #(
   assign shift      = pointer[4:3];
   assign view_shift = ~view_shift_n;
   assign take       = src_valid && src_ready;
-  assign input_done = words_taken == words_total;
+  assign input_done = words_left == 10'd0;
 
   // Buffer after this cycle's shift, without the word arriving now
   logic [7:0]  view [BYTES];
@@ -553,8 +552,7 @@ module lzc_boundary_decoder #(
       table_select   <= 3'b001;
       input_left     <= length;
       buffer_end     <= (length > 13'd63) ? 6'd63 : length[5:0];
-      words_taken    <= 10'd0;
-      words_total    <= 10'((14'(length) + 14'd7) >> 3);
+      words_left     <= 10'((14'(length) + 14'd7) >> 3);
       stopped        <= !rst_n;
       run_mode       <= 1'b0;
       run_load       <= 1'b0;
@@ -567,7 +565,7 @@ module lzc_boundary_decoder #(
       decode_dead    <= 1'b0;
     end else begin
       logic [2:0] words_next;
-      logic [9:0] taken_next;
+      logic [9:0] left_next;
       logic       stopped_next;
       logic [4:0] pointer_next;
 
@@ -576,7 +574,7 @@ module lzc_boundary_decoder #(
                      (issue_run && run_cut);
       words_next   = words - 3'(view_shift) + 3'(take && !stopped);
       pointer_next = 5'(pointer_after - (6'(shift) << 3));
-      taken_next   = words_taken + 10'(take);
+      left_next    = words_left - 10'(take);
 
       for (int w = 0; w < WORDS; w++) begin
         for (int b = 0; b < 8; b++) begin
@@ -589,14 +587,14 @@ module lzc_boundary_decoder #(
       end
 
       words        <= words_next;
-      words_taken  <= taken_next;
+      words_left   <= left_next;
       input_left   <= left_after;
       buffer_end   <= (left_after > 13'd63) ? 6'd63 : left_after[5:0];
       pointer      <= pointer_next;
       view_shift_n <= ~pointer_next[4:3];
       table_select <= 3'b001 << pointer_next[4:3];
       stopped      <= stopped_next;
-      src_ready    <= (taken_next != words_total) && (stopped_next || words_next < 3'(WORDS));
+      src_ready    <= (left_next != 10'd0) && (stopped_next || words_next < 3'(WORDS));
 
       if (issue_group && chosen_term == TERM_RUN) begin
         run_mode <= 1'b1;
@@ -899,8 +897,8 @@ module lzc_boundary_decoder #(
     assign piece_slot[i]  = 3'(i) < decode_reserve;
     assign total          = 9'(slot_literals[i]) + slot_match[i];
     assign piece_valid[i] = slot_valid[i];
-    assign piece[i*104 +: 104] = {slot_kind[i], total, slot_literals[i], slot_match[i],
-                                  slot_distance[i], slot_start[i][2:0], slot_data[i]};
+    assign piece[i*96 +: 96] = {slot_kind[i], total, slot_literals[i], slot_match[i] != 9'd0,
+                                slot_distance[i], slot_start[i][2:0], slot_data[i]};
   end
 
 endmodule

@@ -10,7 +10,7 @@ module lzc_copy_executor (
   input  logic         rst_n,
   input  logic         start,
   input  logic [1:0]   queue_level,
-  input  logic [311:0] queue_head,
+  input  logic [287:0] queue_head,
   output logic [1:0]   queue_pop,
   output logic         stop_decode,
   output logic         pb_write_enable,
@@ -31,7 +31,7 @@ module lzc_copy_executor (
   output logic         decode_error
 );
 
-  localparam int PIECE_BITS = 104;
+  localparam int PIECE_BITS = 96;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_END  = 2'd1;
   localparam logic [3:0] DST_DEPTH = 4'd8;
@@ -47,7 +47,7 @@ module lzc_copy_executor (
   logic [1:0]  head_kind     [3];
   logic [8:0]  head_length   [3];
   logic [3:0]  head_literals [3];
-  logic [8:0]  head_match    [3];
+  logic        head_matched  [3];
   logic [12:0] head_distance [3];
   logic [2:0]  head_rotate   [3];
   logic [63:0] head_data     [3];
@@ -56,10 +56,10 @@ module lzc_copy_executor (
   for (genvar j = 0; j < 3; j++) begin : g_head
     logic [PIECE_BITS-1:0] piece;
     assign piece              = queue_head[j*PIECE_BITS +: PIECE_BITS];
-    assign head_kind[j]       = piece[103:102];
-    assign head_length[j]     = piece[101:93];
-    assign head_literals[j]   = piece[92:89];
-    assign head_match[j]      = piece[88:80];
+    assign head_kind[j]       = piece[95:94];
+    assign head_length[j]     = piece[93:85];
+    assign head_literals[j]   = piece[84:81];
+    assign head_matched[j]    = piece[80];
     assign head_distance[j]   = piece[79:67];
     assign head_rotate[j]     = piece[66:64];
     assign head_data[j]       = piece[63:0];
@@ -120,7 +120,7 @@ module lzc_copy_executor (
   logic [1:0]  ports;
   logic        covered;
   logic        cut;
-  logic [8:0]  cut_match;
+  logic        cut_matched;
   logic [12:0] cut_distance;
   logic [4:0]  cut_anchor;
   logic        cut_own;
@@ -167,8 +167,8 @@ module lzc_copy_executor (
     far1  = head_distance[1] > 13'(near_limit);
     far2  = head_distance[2] > 13'(near_limit);
     need0 = (rest0 > 9'(literals_left0)) && far0 && !covered;
-    need1 = include1 && (head_match[1] != 9'd0) && far1;
-    need2 = (head_match[2] != 9'd0) && far2;
+    need1 = include1 && head_matched[1] && far1;
+    need2 = head_matched[2] && far2;
 
     split01   = need0 && need1 && (head_distance[1] != head_distance[0]);
     share2    = (need0 && (head_distance[2] == head_distance[0])) ||
@@ -225,26 +225,26 @@ module lzc_copy_executor (
     // part, since a read goes a window ahead of its own bytes and must not
     // meet bytes that are not yet written.
     cut          = !whole0 || (include1 && !whole1) || (include2 && !whole2);
-    cut_match    = head_match[0];
+    cut_matched  = head_matched[0];
     cut_distance = head_distance[0];
     cut_anchor   = 5'(literals_left0);
     cut_own      = own0;
     cut_port     = 1'b0;
     if (include2 && !whole2) begin
-      cut_match    = head_match[2];
+      cut_matched  = head_matched[2];
       cut_distance = head_distance[2];
       cut_anchor   = 5'(start2) + 5'(head_literals[2]);
       cut_own      = own2;
       cut_port     = own0 || own1;
     end else if (include1 && !whole1) begin
-      cut_match    = head_match[1];
+      cut_matched  = head_matched[1];
       cut_distance = head_distance[1];
       cut_anchor   = 5'(start1) + 5'(head_literals[1]);
       cut_own      = own1;
       cut_port     = own0;
     end
     anchored          = cut_own && (literals_next == 4'd0) && (rest_next <= 9'(cut_anchor));
-    covered_next      = cut && (cut_match != 9'd0) && (cut_distance[12:6] != 7'd0) &&
+    covered_next      = cut && cut_matched && (cut_distance[12:6] != 7'd0) &&
                         (anchored || ports < 2'd2);
     prefetch          = covered_next && !anchored;
     carry_port_next   = anchored ? cut_port : ports[0];
@@ -399,8 +399,8 @@ module lzc_copy_executor (
     lay_match_start[1] <= 5'(start1) + 5'(head_literals[1]);
     lay_match_start[2] <= 5'(start2) + 5'(head_literals[2]);
     lay_has_match[0]   <= rest0 > 9'(literals_left0);
-    lay_has_match[1]   <= include1 && (head_match[1] != 9'd0);
-    lay_has_match[2]   <= include2 && (head_match[2] != 9'd0);
+    lay_has_match[1]   <= include1 && head_matched[1];
+    lay_has_match[2]   <= include2 && head_matched[2];
     lay_distance[0]    <= head_distance[0];
     lay_distance[1]    <= head_distance[1];
     lay_distance[2]    <= head_distance[2];

@@ -44,10 +44,10 @@ module lzc_expand_engine #(
   logic                         decode_error;
   logic [PIECES-1:0]            piece_slot;
   logic [PIECES-1:0]            piece_valid;
-  logic [PIECES*104-1:0]        piece;
+  logic [PIECES*96-1:0]         piece;
   logic [1:0]                   queue_level;
   logic [4:0]                   queue_count;
-  logic [311:0]                 queue_head;
+  logic [287:0]                 queue_head;
   logic [1:0]                   queue_pop;
   logic                         busy;
 

@@ -9,14 +9,14 @@ module lzc_expand_queue #(
   input  logic                    start,
   input  logic [WRITES-1:0]       write_slot,
   input  logic [WRITES-1:0]       write_valid,
-  input  logic [WRITES*104-1:0]   write_piece,
+  input  logic [WRITES*96-1:0]    write_piece,
   input  logic [1:0]              pop,
   output logic [1:0]              level,
   output logic [4:0]              held,
-  output logic [311:0]            head
+  output logic [287:0]            head
 );
 
-  localparam int PIECE_BITS   = 104;
+  localparam int PIECE_BITS   = 96;
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [PIECE_BITS-1:0]   entry [DEPTH];
