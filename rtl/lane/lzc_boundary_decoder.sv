@@ -315,7 +315,8 @@ module lzc_boundary_decoder #(
     logic [1:0] term   [7];
     logic [2:0] count;
     logic [5:0] run_end;
-    logic [4:0] last_size;
+    logic       extra_first;
+    logic       extra_second;
     logic       extra;
 
     // Third opcode sits 2 to 16 bytes on
@@ -432,16 +433,27 @@ module lzc_boundary_decoder #(
       run_end = (6'(p + 16) <= view_present) ? 6'(p + 16) : view_present;
 
       // A group writes a piece more than its opcodes when its last opcode
-      // brings more than 8 literals, or its run more than 8 bytes of the window
-      last_size = (count == 3'd2) ? second_size : shifted_size[p];
-      if (count == 3'd0) begin
+      // brings more than 8 literals, or its run more than 8 bytes of the window.
+      // With two opcodes the run opcode is 2 bytes, so the run test needs no
+      // offset adder, and both outcomes are formed ahead of the count.
+      if (K == 2) begin
+        if (term[1] == TERM_RUN) begin
+          extra_first = view_present > 6'(p + 10);
+        end else begin
+          extra_first = shifted_size[p] >= 5'd10;
+        end
+        if (second_term == TERM_RUN) begin
+          extra_second = (shifted_size[p] < 5'd6) && (view_present > 6'(p + 10) + 6'(shifted_size[p]));
+        end else begin
+          extra_second = second_size >= 5'd10;
+        end
+        extra = (count == 3'd2) ? extra_second : ((count == 3'd1) && extra_first);
+      end else if (count == 3'd0) begin
         extra = 1'b0;
       end else if (term[count] == TERM_RUN) begin
         extra = run_end - 6'(p) - offset[count] > 6'd8;
-      end else if (K > 2) begin
-        extra = offset[count] >= 6'd10;
       end else begin
-        extra = last_size >= 5'd10;
+        extra = offset[count] >= 6'd10;
       end
     end
 
