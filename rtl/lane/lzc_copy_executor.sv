@@ -10,7 +10,8 @@ module lzc_copy_executor (
   input  logic         rst_n,
   input  logic         start,
   input  logic [1:0]   queue_level,
-  input  logic [287:0] queue_head,
+  input  logic [95:0]  queue_head,
+  input  logic [191:0] queue_data,
   output logic [1:0]   queue_pop,
   output logic         stop_decode,
   output logic         pb_write_enable,
@@ -31,7 +32,7 @@ module lzc_copy_executor (
   output logic         decode_error
 );
 
-  localparam int PIECE_BITS = 96;
+  localparam int HEAD_BITS = 32;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_END  = 2'd1;
   localparam logic [3:0] DST_DEPTH = 4'd8;
@@ -50,19 +51,20 @@ module lzc_copy_executor (
   logic        head_matched  [3];
   logic [12:0] head_distance [3];
   logic [2:0]  head_rotate   [3];
-  logic [63:0] head_data     [3];
+  logic [63:0] lay_data      [3];
   logic        head_ok       [3];
 
   for (genvar j = 0; j < 3; j++) begin : g_head
-    logic [PIECE_BITS-1:0] piece;
-    assign piece              = queue_head[j*PIECE_BITS +: PIECE_BITS];
-    assign head_kind[j]       = piece[95:94];
-    assign head_length[j]     = piece[93:85];
-    assign head_literals[j]   = piece[84:81];
-    assign head_matched[j]    = piece[80];
-    assign head_distance[j]   = piece[79:67];
-    assign head_rotate[j]     = piece[66:64];
-    assign head_data[j]       = piece[63:0];
+    logic [HEAD_BITS-1:0] piece;
+    assign piece              = queue_head[j*HEAD_BITS +: HEAD_BITS];
+    assign head_kind[j]       = piece[31:30];
+    assign head_length[j]     = piece[29:21];
+    assign head_literals[j]   = piece[20:17];
+    assign head_matched[j]    = piece[16];
+    assign head_distance[j]   = piece[15:3];
+    assign head_rotate[j]     = piece[2:0];
+    // The queue gives the literal bytes a cycle late, in step with the layout stage
+    assign lay_data[j]        = queue_data[j*64 +: 64];
     assign head_ok[j]         = (queue_level > 2'(j)) && (head_kind[j] == KIND_DATA);
   end
 
@@ -271,7 +273,6 @@ module lzc_copy_executor (
   logic        lay_has_match [3];
   logic [12:0] lay_distance [3];
   logic [2:0]  lay_origin [3];
-  logic [63:0] lay_data [3];
   logic [11:0] source_address [3];
   logic        lay_need [3];
   logic        lay_covered;
@@ -407,9 +408,6 @@ module lzc_copy_executor (
     lay_origin[0]      <= 3'(literals_left0) - 3'(head_literals[0]) - head_rotate[0];
     lay_origin[1]      <= start1 - head_rotate[1];
     lay_origin[2]      <= start2[2:0] - head_rotate[2];
-    lay_data[0]        <= head_data[0];
-    lay_data[1]        <= head_data[1];
-    lay_data[2]        <= head_data[2];
   end
 
   // Byte sources, first half

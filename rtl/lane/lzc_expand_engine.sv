@@ -47,7 +47,8 @@ module lzc_expand_engine #(
   logic [PIECES*96-1:0]         piece;
   logic [1:0]                   queue_level;
   logic [4:0]                   queue_count;
-  logic [287:0]                 queue_head;
+  logic [95:0]                  queue_head;
+  logic [191:0]                 queue_data;
   logic [1:0]                   queue_pop;
   logic                         busy;
 
@@ -83,7 +84,8 @@ module lzc_expand_engine #(
     .pop         (queue_pop),
     .level       (queue_level),
     .held        (queue_count),
-    .head        (queue_head)
+    .head        (queue_head),
+    .head_data   (queue_data)
   );
 
   lzc_copy_executor u_copy_executor (
@@ -92,6 +94,7 @@ module lzc_expand_engine #(
     .start            (start),
     .queue_level      (queue_level),
     .queue_head       (queue_head),
+    .queue_data       (queue_data),
     .queue_pop        (queue_pop),
     .stop_decode      (stop_decode),
     .pb_write_enable  (pb_write_enable),

@@ -13,7 +13,8 @@ module lzc_expand_queue #(
   input  logic [1:0]              pop,
   output logic [1:0]              level,
   output logic [4:0]              held,
-  output logic [287:0]            head
+  output logic [95:0]             head,
+  output logic [191:0]            head_data
 );
 
   localparam int PIECE_BITS   = 96;
@@ -21,6 +22,7 @@ module lzc_expand_queue #(
 
   logic [PIECE_BITS-1:0]   entry [DEPTH];
   logic [POINTER_BITS-1:0] read_pointer [3];
+  logic [POINTER_BITS-1:0] data_pointer [3];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [3:0]              written;
   logic [1:0]              popped;
@@ -67,6 +69,7 @@ module lzc_expand_queue #(
     if (!rst_n || start) begin
       for (int j = 0; j < 3; j++) begin
         read_pointer[j] <= POINTER_BITS'(j);
+        data_pointer[j] <= POINTER_BITS'(j);
       end
       write_pointer <= '0;
       count         <= 5'd0;
@@ -74,6 +77,7 @@ module lzc_expand_queue #(
     end else begin
       for (int j = 0; j < 3; j++) begin
         read_pointer[j] <= read_step[j + 32'(pop)];
+        data_pointer[j] <= read_pointer[j];
       end
       write_pointer <= advance(write_pointer, POINTER_BITS'(written));
       count         <= held + 5'(written);
@@ -85,9 +89,14 @@ module lzc_expand_queue #(
   assign held  = count - 5'(popped);
   assign level = (held > 5'd3) ? 2'd3 : held[1:0];
 
-  // Each head slot keeps its own pointer, so the head reads need no adder
+  // Each head slot keeps its own pointer, so the head reads need no adder.
+  // The literal bytes of the heads are read a cycle late, from the pointers of
+  // the cycle before, in place of a register copy in the executor. An entry
+  // that was a valid head is not written again before the decoder sees it
+  // popped, so it still holds its piece then.
   for (genvar j = 0; j < 3; j++) begin : g_head
-    assign head[j*PIECE_BITS +: PIECE_BITS] = entry[read_pointer[j]];
+    assign head[j*32 +: 32]      = entry[read_pointer[j]][PIECE_BITS-1:64];
+    assign head_data[j*64 +: 64] = entry[data_pointer[j]][63:0];
   end
 
 endmodule
