@@ -268,7 +268,7 @@ module lzc_copy_executor (
   logic [3:0]  lay_count;
   logic [5:0]  lay_sum [5];
   logic        lay_include [3];
-  logic [3:0]  lay_start [3];
+  logic [1:0]  lay_piece [8];
   logic [4:0]  lay_match_start [3];
   logic        lay_has_match [3];
   logic [12:0] lay_distance [3];
@@ -393,9 +393,15 @@ module lzc_copy_executor (
     lay_include[0]     <= 1'b1;
     lay_include[1]     <= include1;
     lay_include[2]     <= include2;
-    lay_start[0]       <= 4'd0;
-    lay_start[1]       <= {1'b0, start1};
-    lay_start[2]       <= start2;
+    for (int k = 0; k < 8; k++) begin
+      if (include2 && (4'(k) >= start2)) begin
+        lay_piece[k] <= 2'd2;
+      end else if (include1 && (3'(k) >= start1)) begin
+        lay_piece[k] <= 2'd1;
+      end else begin
+        lay_piece[k] <= 2'd0;
+      end
+    end
     lay_match_start[0] <= 5'(literals_left0);
     lay_match_start[1] <= 5'(start1) + 5'(head_literals[1]);
     lay_match_start[2] <= 5'(start2) + 5'(head_literals[2]);
@@ -411,11 +417,11 @@ module lzc_copy_executor (
   end
 
   // Byte sources, first half
-  // Each byte finds its piece and literal, and a match byte finds how far back
-  // its source is. A match byte whose source lies inside this window points at
-  // that byte instead. The match fields are worked out for all three pieces and
-  // picked afterwards, to keep the piece choice off the long path.
+  // Each byte takes its piece from the layout and finds its literal, and a match
+  // byte finds how far back its source is. A match byte whose source lies inside
+  // this window points at that byte instead.
 
+  logic [63:0] lay_literals [3];
   logic [7:0]  literal_byte [8];
   logic        is_match     [8];
   logic [2:0]  pointer      [8];
@@ -426,68 +432,61 @@ module lzc_copy_executor (
   logic        read_slot    [8];
   logic        read_held    [8];
 
+  // Each piece's bytes are rotated into window order first, so that a byte
+  // only picks among three pieces
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [63:0] turned;
+      turned = lay_data[j];
+      if (lay_origin[j][0]) begin
+        turned = {turned[55:0], turned[63:56]};
+      end
+      if (lay_origin[j][1]) begin
+        turned = {turned[47:0], turned[63:48]};
+      end
+      if (lay_origin[j][2]) begin
+        turned = {turned[31:0], turned[63:32]};
+      end
+      lay_literals[j] = turned;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_source
     logic [1:0]  piece;
-    logic [2:0]  literal_index;
-    logic [63:0] data;
-    logic        each_match   [3];
-    logic        each_chained [3];
-    logic        each_near    [3];
-    logic [5:0]  each_reach   [3];
-    logic [2:0]  each_read    [3];
-    logic [2:0]  each_pointer [3];
+    logic [12:0] distance;
+    logic [4:0]  match_start;
+    logic [2:0]  offset;
+    logic signed [5:0] inner;
+    logic [12:0] back;
 
     always_comb begin
-      if (lay_include[2] && (4'(k) >= lay_start[2])) begin
-        piece = 2'd2;
-      end else if (lay_include[1] && (4'(k) >= lay_start[1])) begin
-        piece = 2'd1;
-      end else begin
-        piece = 2'd0;
-      end
-      data            = lay_data[piece];
-      literal_index   = 3'(k) - lay_origin[piece];
-      literal_byte[k] = data[8*literal_index +: 8];
+      piece           = lay_piece[k];
+      literal_byte[k] = lay_literals[piece][8*k +: 8];
       read_held[k]    = (piece == 2'd0) && lay_covered;
       read_slot[k]    = lay_slot[piece];
 
-      for (int j = 0; j < 3; j++) begin
-        logic [12:0] distance;
-        logic [4:0]  match_start;
-        logic [2:0]  offset;
-        logic signed [5:0] inner;
-        logic [12:0] back;
+      distance        = lay_distance[piece];
+      match_start     = lay_match_start[piece];
+      is_match[k]     = 5'(k) >= match_start;
 
-        distance        = lay_distance[j];
-        match_start     = lay_match_start[j];
-        each_match[j]   = 5'(k) >= match_start;
+      // Source inside the window for distances under 8
+      offset          = modulo(3'(k - 32'(match_start)), distance[2:0]);
+      inner           = $signed({1'b0, match_start}) - $signed({3'b0, distance[2:0]}) + $signed({3'b0, offset});
+      chained[k]      = (distance < 13'd8) && (inner >= 6'sd0);
+      pointer[k]      = (is_match[k] && chained[k]) ? inner[2:0] : 3'(k);
 
-        // Source inside the window for distances under 8
-        offset          = modulo(3'(k - 32'(match_start)), distance[2:0]);
-        inner           = $signed({1'b0, match_start}) - $signed({3'b0, distance[2:0]}) + $signed({3'b0, offset});
-        each_chained[j] = (distance < 13'd8) && (inner >= 6'sd0);
-        each_pointer[j] = (each_match[j] && each_chained[j]) ? inner[2:0] : 3'(k);
-
-        if (distance < 13'd8) begin
-          back         = 13'(-inner);
-          each_read[j] = 3'(inner + $signed({3'b0, distance[2:0]}));
-        end else if (j == 0 && lay_covered) begin
-          back         = distance - 13'(k);
-          each_read[j] = 3'(k) + carry_offset;
-        end else begin
-          back         = distance - 13'(k);
-          each_read[j] = 3'(5'(k) - read_anchor[lay_slot[j]]);
-        end
-        each_reach[j] = back[5:0];
-        each_near[j]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
+      if (distance < 13'd8) begin
+        back          = 13'(-inner);
+        read_index[k] = 3'(inner + $signed({3'b0, distance[2:0]}));
+      end else if (read_held[k]) begin
+        back          = distance - 13'(k);
+        read_index[k] = 3'(k) + carry_offset;
+      end else begin
+        back          = distance - 13'(k);
+        read_index[k] = 3'(5'(k) - read_anchor[read_slot[k]]);
       end
-
-      is_match[k]   = each_match[piece];
-      chained[k]    = each_chained[piece];
-      pointer[k]    = each_pointer[piece];
-      near[k]       = each_near[piece];
-      reach[k]      = each_reach[piece];
-      read_index[k] = each_read[piece];
+      reach[k] = back[5:0];
+      near[k]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
     end
   end
 
