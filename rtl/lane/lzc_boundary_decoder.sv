@@ -20,7 +20,7 @@ module lzc_boundary_decoder #(
   input  logic [4:0]                    queue_count,
   output logic [DECODE_OPS:0]           piece_slot,
   output logic [DECODE_OPS:0]           piece_valid,
-  output logic [(DECODE_OPS+1)*101-1:0] piece,
+  output logic [(DECODE_OPS+1)*96-1:0]  piece,
   output logic                          input_done
 );
 
@@ -53,8 +53,7 @@ module lzc_boundary_decoder #(
   logic [1:0]  view_shift_n;
   logic [2:0]  table_select;
   logic [12:0] input_left;
-  logic [9:0]  words_taken;
-  logic [9:0]  words_total;
+  logic [9:0]  words_left;
   logic        stopped;
   logic        take;
 
@@ -65,7 +64,7 @@ module lzc_boundary_decoder #(
   assign shift      = pointer[4:3];
   assign view_shift = ~view_shift_n;
   assign take       = src_valid && src_ready;
-  assign input_done = words_taken == words_total;
+  assign input_done = words_left == 10'd0;
 
   // Buffer after this cycle's shift, without the word arriving now
   logic [7:0]  view [BYTES];
@@ -319,7 +318,8 @@ module lzc_boundary_decoder #(
     logic [1:0] term   [7];
     logic [2:0] count;
     logic [5:0] run_end;
-    logic [4:0] last_size;
+    logic       extra_first;
+    logic       extra_second;
     logic       extra;
 
     // Third opcode sits 2 to 16 bytes on
@@ -436,16 +436,27 @@ module lzc_boundary_decoder #(
       run_end = (6'(p + 16) <= view_present) ? 6'(p + 16) : view_present;
 
       // A group writes a piece more than its opcodes when its last opcode
-      // brings more than 8 literals, or its run more than 8 bytes of the window
-      last_size = (count == 3'd2) ? second_size : shifted_size[p];
-      if (count == 3'd0) begin
+      // brings more than 8 literals, or its run more than 8 bytes of the window.
+      // With two opcodes the run opcode is 2 bytes, so the run test needs no
+      // offset adder, and both outcomes are formed ahead of the count.
+      if (K == 2) begin
+        if (term[1] == TERM_RUN) begin
+          extra_first = view_present > 6'(p + 10);
+        end else begin
+          extra_first = shifted_size[p] >= 5'd10;
+        end
+        if (second_term == TERM_RUN) begin
+          extra_second = (shifted_size[p] < 5'd6) && (view_present > 6'(p + 10) + 6'(shifted_size[p]));
+        end else begin
+          extra_second = second_size >= 5'd10;
+        end
+        extra = (count == 3'd2) ? extra_second : ((count == 3'd1) && extra_first);
+      end else if (count == 3'd0) begin
         extra = 1'b0;
       end else if (term[count] == TERM_RUN) begin
         extra = run_end - 6'(p) - offset[count] > 6'd8;
-      end else if (K > 2) begin
-        extra = offset[count] >= 6'd10;
       end else begin
-        extra = last_size >= 5'd10;
+        extra = offset[count] >= 6'd10;
       end
     end
 
@@ -558,8 +569,7 @@ module lzc_boundary_decoder #(
       table_select   <= 3'b001;
       input_left     <= length;
       buffer_end     <= (length > 13'd127) ? 7'd127 : length[6:0];
-      words_taken    <= 10'd0;
-      words_total    <= 10'((14'(length) + 14'd7) >> 3);
+      words_left     <= 10'((14'(length) + 14'd7) >> 3);
       stopped        <= !rst_n;
       run_mode       <= 1'b0;
       run_load       <= 1'b0;
@@ -572,7 +582,7 @@ module lzc_boundary_decoder #(
       decode_dead    <= 1'b0;
     end else begin
       logic [2:0] words_next;
-      logic [9:0] taken_next;
+      logic [9:0] left_next;
       logic       stopped_next;
       logic [4:0] pointer_next;
 
@@ -581,7 +591,7 @@ module lzc_boundary_decoder #(
                      (issue_run && run_cut);
       words_next   = words - 3'(view_shift) + 3'(take && !stopped);
       pointer_next = 5'(pointer_after - (6'(shift) << 3));
-      taken_next   = words_taken + 10'(take);
+      left_next    = words_left - 10'(take);
 
       for (int w = 0; w < WORDS; w++) begin
         for (int b = 0; b < 8; b++) begin
@@ -594,14 +604,14 @@ module lzc_boundary_decoder #(
       end
 
       words        <= words_next;
-      words_taken  <= taken_next;
+      words_left   <= left_next;
       input_left   <= left_after;
       buffer_end   <= (left_after > 13'd127) ? 7'd127 : left_after[6:0];
       pointer      <= pointer_next;
       view_shift_n <= ~pointer_next[4:3];
       table_select <= 3'b001 << pointer_next[4:3];
       stopped      <= stopped_next;
-      src_ready    <= (taken_next != words_total) && (stopped_next || words_next < 3'(WORDS));
+      src_ready    <= (left_next != 10'd0) && (stopped_next || words_next < 3'(WORDS));
 
       if (issue_group && chosen_term == TERM_RUN) begin
         run_mode <= 1'b1;
@@ -649,7 +659,6 @@ module lzc_boundary_decoder #(
   // pieces of up to 8, and a match opcode one piece with its own literals. A
   // literal piece takes in the match opcode right after it when that opcode
   // has no literals of its own. The pieces are then packed from slot 0.
-  logic [127:0] window_bits;
   logic         previous_known;
   logic [12:0]  previous_distance;
   logic         chain_known    [K+1];
@@ -669,12 +678,6 @@ module lzc_boundary_decoder #(
   logic [8:0]   slot_match     [PIECES];
   logic [12:0]  slot_distance  [PIECES];
   logic [63:0]  slot_data      [PIECES];
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      window_bits[8*i +: 8] = window[i];
-    end
-  end
 
   always_comb begin
     chain_known[0]    = previous_known;
@@ -886,8 +889,13 @@ module lzc_boundary_decoder #(
       end
     end
 
+    // Piece bytes go rotated by their start within a word, which leaves a
+    // choice of two window bytes at each place in place of a full shift. The
+    // copy executor turns the rotation back with its literal index.
     for (int j = 0; j < PIECES; j++) begin
-      slot_data[j] = 64'(window_bits >> (8 * slot_start[j][3:0]));
+      for (int b = 0; b < 8; b++) begin
+        slot_data[j][8*b +: 8] = (!slot_start[j][3] && 3'(b) >= slot_start[j][2:0]) ? window[b] : window[8 + b];
+      end
     end
   end
 
@@ -906,8 +914,8 @@ module lzc_boundary_decoder #(
     assign piece_slot[i]  = 3'(i) < decode_reserve;
     assign total          = 9'(slot_literals[i]) + slot_match[i];
     assign piece_valid[i] = slot_valid[i];
-    assign piece[i*101 +: 101] = {slot_kind[i], total, slot_literals[i], slot_match[i],
-                                  slot_distance[i], slot_data[i]};
+    assign piece[i*96 +: 96] = {slot_kind[i], total, slot_literals[i], slot_match[i] != 9'd0,
+                                slot_distance[i], slot_start[i][2:0], slot_data[i]};
   end
 
 endmodule
