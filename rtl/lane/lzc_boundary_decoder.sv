@@ -286,11 +286,15 @@ module lzc_boundary_decoder #(
   // Group stage
   // A group that ends in a long literal run goes on to the end of its window,
   // or to the last byte present, and its run continues from there.
-  logic [2:0] group_count  [GROUPS];
-  logic       group_extra  [GROUPS];
-  logic [5:0] group_next   [GROUPS];
-  logic [1:0] group_term   [GROUPS];
-  logic [4:0] group_offset [GROUPS][1:K-1];
+  // With two opcodes the second sits at most 6 bytes on, and its offset is
+  // only used when the group holds both, so 3 bits of it are kept.
+  localparam int OFFSET_BITS = (K > 2) ? 5 : 3;
+
+  logic [2:0]             group_count  [GROUPS];
+  logic                   group_extra  [GROUPS];
+  logic [5:0]             group_next   [GROUPS];
+  logic [1:0]             group_term   [GROUPS];
+  logic [OFFSET_BITS-1:0] group_offset [GROUPS][1:K-1];
 
   for (genvar p = 0; p < GROUPS; p++) begin : g_group
     logic       second_ready;
@@ -467,7 +471,7 @@ module lzc_boundary_decoder #(
       end
       group_term[p] <= term[(count == 3'd0) ? 3'd1 : count];
       for (int i = 1; i < K; i++) begin
-        group_offset[p][i] <= offset[i][4:0];
+        group_offset[p][i] <= offset[i][OFFSET_BITS-1:0];
       end
     end
   end
@@ -505,7 +509,7 @@ module lzc_boundary_decoder #(
     chosen_last  = 5'd0;
     for (int i = 1; i < K; i++) begin
       if (chosen_count == 3'(i + 1)) begin
-        chosen_last = group_offset[pointer][i];
+        chosen_last = 5'(group_offset[pointer][i]);
       end
     end
 
@@ -552,7 +556,7 @@ module lzc_boundary_decoder #(
   logic [2:0] decode_count;
   logic [1:0] decode_term;
   logic [4:0] decode_chunk;
-  logic [4:0] decode_offset [1:K-1];
+  logic [OFFSET_BITS-1:0] decode_offset [1:K-1];
   logic       decode_dead;
   logic       decode_failed;
 
@@ -696,7 +700,7 @@ module lzc_boundary_decoder #(
       logic [12:0] distance;
       logic        failed;
 
-      at       = (i == 0) ? 5'd0 : decode_offset[i];
+      at       = (i == 0) ? 5'd0 : 5'(decode_offset[i]);
       code     = window[at[3:0]];
       operand1 = window[4'(at + 5'd1)];
       operand2 = window[4'(at + 5'd2)];
