@@ -506,33 +506,27 @@ module lzc_copy_executor (
     return result;
   endfunction
 
-  // Range checks, over two stages
+  // Range checks
   // A window past the page end or a match reaching before the page start fails
-  // the page. The result comes two cycles after the window, and the one or two
-  // windows laid out meanwhile only write bytes of a page that has failed.
-  logic [13:0] check_end;
-  logic [13:0] check_start [3];
-  logic [12:0] check_distance [3];
-  logic        check_match [3];
-  logic        check_valid;
-  logic        check_bad;
+  // the page. The result is held a cycle and comes two cycles after the window,
+  // and the one or two windows laid out meanwhile only write bytes of a page
+  // that has failed.
+  logic check_valid;
+  logic check_bad;
+  logic lay_bad;
 
-  always_ff @(posedge clk) begin
-    check_end <= 14'(lay_position) + 14'(lay_count);
+  always_comb begin
+    lay_bad = 14'(lay_position) + 14'(lay_count) > 14'd4096;
     for (int j = 0; j < 3; j++) begin
-      check_start[j]    <= 14'(lay_position) + 14'(lay_match_start[j]);
-      check_distance[j] <= lay_distance[j];
-      check_match[j]    <= lay_include[j] && lay_has_match[j];
+      if (lay_include[j] && lay_has_match[j] &&
+          ((14'(lay_distance[j]) > 14'(lay_position) + 14'(lay_match_start[j])) || (lay_distance[j] == 13'd0))) begin
+        lay_bad = 1'b1;
+      end
     end
   end
 
-  always_comb begin
-    check_bad = check_end > 14'd4096;
-    for (int j = 0; j < 3; j++) begin
-      if (check_match[j] && ((14'(check_distance[j]) > check_start[j]) || (check_distance[j] == 13'd0))) begin
-        check_bad = 1'b1;
-      end
-    end
+  always_ff @(posedge clk) begin
+    check_bad <= lay_bad;
   end
 
   // Source stage
