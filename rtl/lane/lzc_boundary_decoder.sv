@@ -890,7 +890,8 @@ module lzc_boundary_decoder #(
 
     // Piece bytes go rotated by their start within a word, which leaves a
     // choice of two window bytes at each place in place of a full shift. The
-    // copy executor turns the rotation back with its literal index.
+    // copy executor allows for the rotation when it turns the bytes into
+    // window order.
     for (int j = 0; j < PIECES; j++) begin
       for (int b = 0; b < 8; b++) begin
         slot_data[j][8*b +: 8] = (!slot_start[j][3] && 3'(b) >= slot_start[j][2:0]) ? window[b] : window[8 + b];
