@@ -10,7 +10,8 @@ module lzc_copy_executor (
   input  logic         rst_n,
   input  logic         start,
   input  logic [1:0]   queue_level,
-  input  logic [302:0] queue_head,
+  input  logic [95:0]  queue_head,
+  input  logic [191:0] queue_data,
   output logic [1:0]   queue_pop,
   output logic         stop_decode,
   output logic         pb_write_enable,
@@ -31,7 +32,7 @@ module lzc_copy_executor (
   output logic         decode_error
 );
 
-  localparam int PIECE_BITS = 101;
+  localparam int HEAD_BITS = 32;
   localparam logic [1:0] KIND_DATA = 2'd0;
   localparam logic [1:0] KIND_END  = 2'd1;
   localparam logic [3:0] DST_DEPTH = 4'd8;
@@ -47,20 +48,23 @@ module lzc_copy_executor (
   logic [1:0]  head_kind     [3];
   logic [8:0]  head_length   [3];
   logic [3:0]  head_literals [3];
-  logic [8:0]  head_match    [3];
+  logic        head_matched  [3];
   logic [12:0] head_distance [3];
-  logic [63:0] head_data     [3];
+  logic [2:0]  head_rotate   [3];
+  logic [63:0] lay_data      [3];
   logic        head_ok       [3];
 
   for (genvar j = 0; j < 3; j++) begin : g_head
-    logic [PIECE_BITS-1:0] piece;
-    assign piece              = queue_head[j*PIECE_BITS +: PIECE_BITS];
-    assign head_kind[j]       = piece[100:99];
-    assign head_length[j]     = piece[98:90];
-    assign head_literals[j]   = piece[89:86];
-    assign head_match[j]      = piece[85:77];
-    assign head_distance[j]   = piece[76:64];
-    assign head_data[j]       = piece[63:0];
+    logic [HEAD_BITS-1:0] piece;
+    assign piece              = queue_head[j*HEAD_BITS +: HEAD_BITS];
+    assign head_kind[j]       = piece[31:30];
+    assign head_length[j]     = piece[29:21];
+    assign head_literals[j]   = piece[20:17];
+    assign head_matched[j]    = piece[16];
+    assign head_distance[j]   = piece[15:3];
+    assign head_rotate[j]     = piece[2:0];
+    // The queue gives the literal bytes a cycle late, in step with the layout stage
+    assign lay_data[j]        = queue_data[j*64 +: 64];
     assign head_ok[j]         = (queue_level > 2'(j)) && (head_kind[j] == KIND_DATA);
   end
 
@@ -118,7 +122,7 @@ module lzc_copy_executor (
   logic [1:0]  ports;
   logic        covered;
   logic        cut;
-  logic [8:0]  cut_match;
+  logic        cut_matched;
   logic [12:0] cut_distance;
   logic [4:0]  cut_anchor;
   logic        cut_own;
@@ -165,8 +169,8 @@ module lzc_copy_executor (
     far1  = head_distance[1] > 13'(near_limit);
     far2  = head_distance[2] > 13'(near_limit);
     need0 = (rest0 > 9'(literals_left0)) && far0 && !covered;
-    need1 = include1 && (head_match[1] != 9'd0) && far1;
-    need2 = (head_match[2] != 9'd0) && far2;
+    need1 = include1 && head_matched[1] && far1;
+    need2 = head_matched[2] && far2;
 
     split01   = need0 && need1 && (head_distance[1] != head_distance[0]);
     share2    = (need0 && (head_distance[2] == head_distance[0])) ||
@@ -223,26 +227,26 @@ module lzc_copy_executor (
     // part, since a read goes a window ahead of its own bytes and must not
     // meet bytes that are not yet written.
     cut          = !whole0 || (include1 && !whole1) || (include2 && !whole2);
-    cut_match    = head_match[0];
+    cut_matched  = head_matched[0];
     cut_distance = head_distance[0];
     cut_anchor   = 5'(literals_left0);
     cut_own      = own0;
     cut_port     = 1'b0;
     if (include2 && !whole2) begin
-      cut_match    = head_match[2];
+      cut_matched  = head_matched[2];
       cut_distance = head_distance[2];
       cut_anchor   = 5'(start2) + 5'(head_literals[2]);
       cut_own      = own2;
       cut_port     = own0 || own1;
     end else if (include1 && !whole1) begin
-      cut_match    = head_match[1];
+      cut_matched  = head_matched[1];
       cut_distance = head_distance[1];
       cut_anchor   = 5'(start1) + 5'(head_literals[1]);
       cut_own      = own1;
       cut_port     = own0;
     end
     anchored          = cut_own && (literals_next == 4'd0) && (rest_next <= 9'(cut_anchor));
-    covered_next      = cut && (cut_match != 9'd0) && (cut_distance[12:6] != 7'd0) &&
+    covered_next      = cut && cut_matched && (cut_distance[12:6] != 7'd0) &&
                         (anchored || ports < 2'd2);
     prefetch          = covered_next && !anchored;
     carry_port_next   = anchored ? cut_port : ports[0];
@@ -264,12 +268,11 @@ module lzc_copy_executor (
   logic [3:0]  lay_count;
   logic [5:0]  lay_sum [5];
   logic        lay_include [3];
-  logic [3:0]  lay_start [3];
+  logic [1:0]  lay_piece [8];
   logic [4:0]  lay_match_start [3];
   logic        lay_has_match [3];
   logic [12:0] lay_distance [3];
-  logic [3:0]  lay_skip [3];
-  logic [63:0] lay_data [3];
+  logic [2:0]  lay_origin [3];
   logic [11:0] source_address [3];
   logic        lay_need [3];
   logic        lay_covered;
@@ -390,32 +393,35 @@ module lzc_copy_executor (
     lay_include[0]     <= 1'b1;
     lay_include[1]     <= include1;
     lay_include[2]     <= include2;
-    lay_start[0]       <= 4'd0;
-    lay_start[1]       <= {1'b0, start1};
-    lay_start[2]       <= start2;
+    for (int k = 0; k < 8; k++) begin
+      if (include2 && (4'(k) >= start2)) begin
+        lay_piece[k] <= 2'd2;
+      end else if (include1 && (3'(k) >= start1)) begin
+        lay_piece[k] <= 2'd1;
+      end else begin
+        lay_piece[k] <= 2'd0;
+      end
+    end
     lay_match_start[0] <= 5'(literals_left0);
     lay_match_start[1] <= 5'(start1) + 5'(head_literals[1]);
     lay_match_start[2] <= 5'(start2) + 5'(head_literals[2]);
     lay_has_match[0]   <= rest0 > 9'(literals_left0);
-    lay_has_match[1]   <= include1 && (head_match[1] != 9'd0);
-    lay_has_match[2]   <= include2 && (head_match[2] != 9'd0);
+    lay_has_match[1]   <= include1 && head_matched[1];
+    lay_has_match[2]   <= include2 && head_matched[2];
     lay_distance[0]    <= head_distance[0];
     lay_distance[1]    <= head_distance[1];
     lay_distance[2]    <= head_distance[2];
-    lay_skip[0]        <= 4'(head_literals[0] - literals_left0);
-    lay_skip[1]        <= 4'd0;
-    lay_skip[2]        <= 4'd0;
-    lay_data[0]        <= head_data[0];
-    lay_data[1]        <= head_data[1];
-    lay_data[2]        <= head_data[2];
+    lay_origin[0]      <= 3'(literals_left0) - 3'(head_literals[0]) - head_rotate[0];
+    lay_origin[1]      <= start1 - head_rotate[1];
+    lay_origin[2]      <= start2[2:0] - head_rotate[2];
   end
 
   // Byte sources, first half
-  // Each byte finds its piece and literal, and a match byte finds how far back
-  // its source is. A match byte whose source lies inside this window points at
-  // that byte instead. The match fields are worked out for all three pieces and
-  // picked afterwards, to keep the piece choice off the long path.
+  // Each byte takes its piece from the layout and finds its literal, and a match
+  // byte finds how far back its source is. A match byte whose source lies inside
+  // this window points at that byte instead.
 
+  logic [63:0] lay_literals [3];
   logic [7:0]  literal_byte [8];
   logic        is_match     [8];
   logic [2:0]  pointer      [8];
@@ -426,68 +432,61 @@ module lzc_copy_executor (
   logic        read_slot    [8];
   logic        read_held    [8];
 
+  // Each piece's bytes are rotated into window order first, so that a byte
+  // only picks among three pieces
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      logic [63:0] turned;
+      turned = lay_data[j];
+      if (lay_origin[j][0]) begin
+        turned = {turned[55:0], turned[63:56]};
+      end
+      if (lay_origin[j][1]) begin
+        turned = {turned[47:0], turned[63:48]};
+      end
+      if (lay_origin[j][2]) begin
+        turned = {turned[31:0], turned[63:32]};
+      end
+      lay_literals[j] = turned;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_source
     logic [1:0]  piece;
-    logic [2:0]  literal_index;
-    logic [63:0] data;
-    logic        each_match   [3];
-    logic        each_chained [3];
-    logic        each_near    [3];
-    logic [5:0]  each_reach   [3];
-    logic [2:0]  each_read    [3];
-    logic [2:0]  each_pointer [3];
+    logic [12:0] distance;
+    logic [4:0]  match_start;
+    logic [2:0]  offset;
+    logic signed [5:0] inner;
+    logic [12:0] back;
 
     always_comb begin
-      if (lay_include[2] && (4'(k) >= lay_start[2])) begin
-        piece = 2'd2;
-      end else if (lay_include[1] && (4'(k) >= lay_start[1])) begin
-        piece = 2'd1;
-      end else begin
-        piece = 2'd0;
-      end
-      data            = lay_data[piece];
-      literal_index   = 3'(4'(k) - lay_start[piece] + lay_skip[piece]);
-      literal_byte[k] = data[8*literal_index +: 8];
+      piece           = lay_piece[k];
+      literal_byte[k] = lay_literals[piece][8*k +: 8];
       read_held[k]    = (piece == 2'd0) && lay_covered;
       read_slot[k]    = lay_slot[piece];
 
-      for (int j = 0; j < 3; j++) begin
-        logic [12:0] distance;
-        logic [4:0]  match_start;
-        logic [2:0]  offset;
-        logic signed [5:0] inner;
-        logic [12:0] back;
+      distance        = lay_distance[piece];
+      match_start     = lay_match_start[piece];
+      is_match[k]     = 5'(k) >= match_start;
 
-        distance        = lay_distance[j];
-        match_start     = lay_match_start[j];
-        each_match[j]   = 5'(k) >= match_start;
+      // Source inside the window for distances under 8
+      offset          = modulo(3'(k - 32'(match_start)), distance[2:0]);
+      inner           = $signed({1'b0, match_start}) - $signed({3'b0, distance[2:0]}) + $signed({3'b0, offset});
+      chained[k]      = (distance < 13'd8) && (inner >= 6'sd0);
+      pointer[k]      = (is_match[k] && chained[k]) ? inner[2:0] : 3'(k);
 
-        // Source inside the window for distances under 8
-        offset          = modulo(3'(k - 32'(match_start)), distance[2:0]);
-        inner           = $signed({1'b0, match_start}) - $signed({3'b0, distance[2:0]}) + $signed({3'b0, offset});
-        each_chained[j] = (distance < 13'd8) && (inner >= 6'sd0);
-        each_pointer[j] = (each_match[j] && each_chained[j]) ? inner[2:0] : 3'(k);
-
-        if (distance < 13'd8) begin
-          back         = 13'(-inner);
-          each_read[j] = 3'(inner + $signed({3'b0, distance[2:0]}));
-        end else if (j == 0 && lay_covered) begin
-          back         = distance - 13'(k);
-          each_read[j] = 3'(k) + carry_offset;
-        end else begin
-          back         = distance - 13'(k);
-          each_read[j] = 3'(5'(k) - read_anchor[lay_slot[j]]);
-        end
-        each_reach[j] = back[5:0];
-        each_near[j]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
+      if (distance < 13'd8) begin
+        back          = 13'(-inner);
+        read_index[k] = 3'(inner + $signed({3'b0, distance[2:0]}));
+      end else if (read_held[k]) begin
+        back          = distance - 13'(k);
+        read_index[k] = 3'(k) + carry_offset;
+      end else begin
+        back          = distance - 13'(k);
+        read_index[k] = 3'(5'(k) - read_anchor[read_slot[k]]);
       end
-
-      is_match[k]   = each_match[piece];
-      chained[k]    = each_chained[piece];
-      pointer[k]    = each_pointer[piece];
-      near[k]       = each_near[piece];
-      reach[k]      = each_reach[piece];
-      read_index[k] = each_read[piece];
+      reach[k] = back[5:0];
+      near[k]  = (back[12:6] == 7'd0) && (back[5:0] <= lay_sum[4]);
     end
   end
 
@@ -507,33 +506,27 @@ module lzc_copy_executor (
     return result;
   endfunction
 
-  // Range checks, over two stages
+  // Range checks
   // A window past the page end or a match reaching before the page start fails
-  // the page. The result comes two cycles after the window, and the one or two
-  // windows laid out meanwhile only write bytes of a page that has failed.
-  logic [13:0] check_end;
-  logic [13:0] check_start [3];
-  logic [12:0] check_distance [3];
-  logic        check_match [3];
-  logic        check_valid;
-  logic        check_bad;
+  // the page. The result is held a cycle and comes two cycles after the window,
+  // and the one or two windows laid out meanwhile only write bytes of a page
+  // that has failed.
+  logic check_valid;
+  logic check_bad;
+  logic lay_bad;
 
-  always_ff @(posedge clk) begin
-    check_end <= 14'(lay_position) + 14'(lay_count);
+  always_comb begin
+    lay_bad = 14'(lay_position) + 14'(lay_count) > 14'd4096;
     for (int j = 0; j < 3; j++) begin
-      check_start[j]    <= 14'(lay_position) + 14'(lay_match_start[j]);
-      check_distance[j] <= lay_distance[j];
-      check_match[j]    <= lay_include[j] && lay_has_match[j];
+      if (lay_include[j] && lay_has_match[j] &&
+          ((14'(lay_distance[j]) > 14'(lay_position) + 14'(lay_match_start[j])) || (lay_distance[j] == 13'd0))) begin
+        lay_bad = 1'b1;
+      end
     end
   end
 
-  always_comb begin
-    check_bad = check_end > 14'd4096;
-    for (int j = 0; j < 3; j++) begin
-      if (check_match[j] && ((14'(check_distance[j]) > check_start[j]) || (check_distance[j] == 13'd0))) begin
-        check_bad = 1'b1;
-      end
-    end
+  always_ff @(posedge clk) begin
+    check_bad <= lay_bad;
   end
 
   // Source stage
