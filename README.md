@@ -15,25 +15,21 @@ clock branch trim changes threshold voltages only): the four
 lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
 lane is pictured in `runs/lzc_lane_routed.png`.
 
-**Status: the lane is signed off, the top is open on mutants only.** The lane was rebuilt
-from an empty build folder with the one RTL change after the freeze (88320fa) and a
-synthesis that keeps every register, routed, and repaired in place by threshold-voltage
-swaps. Its whole `signoff run --record` ends SIGNOFF PASS with 27 checks passed, last on a
-clean checkout of a8972bb (`runs/lane_signoff.txt`, `runs/lane_rebuild.rst`). The top was
-rebuilt around that lane (`runs/top_relane.rst`), and a final hook now trims three gated
-clock branches and 44 command registers by threshold voltage (`runs/top_trim.rst`). That
-cleared the top's last hold miss (-3.2 ps at FF), its port skew (47.2 ps against 45.45)
-and the hold miss into lanes 2 and 3 that flat timing of both levels showed (-4.8 ps).
-Its whole `signoff run --record` (clean checkout of 4915d3a) ends SIGNOFF OPEN with
-28 checks passed, DRC, LVS, routing, `rtl`, `clocks`, `slack` and `levels` among them
-(setup +34.7 ps, hold +2.1 ps). Open is the top's mutants check (24 of 30 caught, 26
-needed), whose survivors no run has shown (`runs/top_signoff.txt`, `runs/mutants.rst`). Two page-time targets are missed on pages that
-the workload does not hold: pages that the encoder writes as runs of short records take up
-to 1,028 cycles to expand (580 allowed), and one crafted compress page takes 2,215 (2,200
-allowed). Both need RTL changes (Open items). Each figure below names the commit or run
-that made it. The flow now builds the top's tree with the lanes on it and without the
-final hook (`runs/top_tree.rst`), so the top's routed products and sign-off above are
-those of the flow before that change.
+**Status: the RTL carries both page-time fixes and the bench passes every page; neither
+level is built from it yet.** The RTL after the freeze now holds the two page-time fixes
+that the bench's new page checks call for. The boundary decoder keeps literal opcodes in
+their groups and the copy executor fills its writes across groups, so every page that the
+encoder writes expands in at most 544 cycles (1,028 before). The hash stream no longer
+waits for the match extender, because a candidate is issued only when none was issued in
+the two pairs before, so every compress page takes at most 2,099 cycles (2,215 before). The
+bench judges every page against its own bound and the limits, and passes 12 of 12
+(`runs/bench_pages.rst`, `runs/expand_rate.rst`, `runs/compress_issue.rst`). The outlines
+are now fixed (lane die 112.644 x 225.180 um, top die 502.740 x 444.420 um), and the top's
+tree carries the lanes without the hand-named trims of the first pass
+(`runs/top_tree.rst`). The signed-off products of the first full pass (lane SIGNOFF PASS on
+a8972bb, top SIGNOFF OPEN on mutants on 4915d3a, `runs/lane_signoff.txt`,
+`runs/top_signoff.txt`) are of the RTL and flow before these changes, and both levels must
+be built and signed off again. Each figure below names the commit or run that made it.
 
 ## RTL freeze
 
@@ -57,29 +53,33 @@ Changes after the freeze, each with the report that called for it:
 | commit | change | reason |
 |---|---|---|
 | 88320fa | the boundary decoder holds its two copies of the pointer's word bits in codes of their own (inverted, one-hot) | the routed lane's setup report: all 7 failing endpoints start at `pointer[3]`, because synthesis had merged both copies into it (`runs/lane_rebuild.rst`) |
+| 38303da | the hash stream never waits for the match extender: a candidate is issued only when none was issued in the two pairs before, in the model and the RTL, and the extender gives a new candidate's first read priority | the crafted compress page of 2,215 cycles (bench `+test=crafted`), since a stream that waits on a full candidate queue has no bound (`runs/compress_issue.rst`) |
+| 927e22f, 3cf2395, 9501d0f | the boundary decoder keeps a literal opcode of up to 15 literals in its group, streams long runs, holds seven input words and writes up to three pieces a group; the copy executor starts each read at its piece's first match byte and fills writes across groups | the bench's record and sweep pages, up to 1,028 cycles against 580 (review findings R13 and R14, `runs/expand_rate.rst`); 9501d0f fixes a false decode error that the expand unit bench showed |
 
 ## Targets and results
 
-Bench figures come from the twelve runs of the top-level bench on the frozen RTL. Timing
+Bench figures come from the twelve runs of the top-level bench on the RTL with both
+page-time fixes. Layout and sign-off figures are those of the first full pass, on the RTL
+and flow before these changes, until both levels are built again. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compress time a page, longest in the workload | under 2,200 cycles | 2,164 | bench `+test=workload` |
-| expand time a page, longest in the workload | under 580 cycles | 564 | bench `+test=workload` |
-| expand time of pages that the model's encoder writes as short records | under 580 cycles and each page's bound | **missed**: 1,010 (8-byte records), 625 and 629 (20-byte records), up to 1,028 on the sweep pages of uniform records | bench `+test=workload` on 0756b39 (fails, listed in `tb/pending`) |
-| compress time, crafted page of two byte values repeated | under 2,200 cycles and 2,168 (bound) | **missed**: 2,215 | bench `+test=workload` and `+test=crafted` on 0756b39 (fails, listed) |
-| 3-byte-match stream (another encoder's, listed) | no target | 701 cycles | bench `+test=short_matches` |
-| bench runs | all pass | 12 of 12 | bench, CI on 2ea7824 |
+| compress time a page, longest over every page this encoder writes at full rate | under 2,200 cycles | 2,099 (`FIGURE compress_page_cycles`), every page within 2,048 pairs plus 104 | bench `+test=workload` on 81bda48 |
+| expand time a page, longest over every page this encoder writes at full rate | under 580 cycles | 544 (`FIGURE expand_page_cycles`), every page within its records' pace plus 32 | bench `+test=workload` on 81bda48 |
+| expand time of short-record pages and the record sweep (673 pages) | under 580 cycles and each page's bound | 530 on each record page (1,010 before), at most 544 on the sweep (1,028 before) | `tests/expand_sweep.sh` and bench `+test=workload` on 81bda48 |
+| compress time, crafted pages of two byte values | under 2,200 cycles and 2,152 (bound) | 2,099 (2,215 before) | bench `+test=crafted` on 81bda48 |
+| 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
+| bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | top 24, lane 26 | `runs/mutants.rst`, `runs/lane_signoff.txt` |
+| mutants caught, all modules | 26 of 30 | **missed**: lane 24 with the new RTL (26 before it), top 24 (draw before the changes) | `runs/expand_rate.rst`, `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
-| cells a lane | about 26,000 (estimate) | 77,625 after synthesis, 76,614 standard cells routed | `runs/lane_signoff.txt`, `scripts/check_targets.sh` on the rebuilt lane |
+| cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
-| lane outline and utilisation | 1:2, 50% at the start | core 110.5 x 221.1 um (1:2), 53.0% routed | `runs/outline.rst`, `scripts/check_targets.sh` on the rebuilt lane |
-| top outline and utilisation | 1:1 to 1.2:1, 54% at the start | core 496.3 x 437.4 um (1.135:1), 55.0% routed | `runs/outline.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
+| lane outline and utilisation | 1:2, at most 50%, die at most 25,400 um2 | fixed die 112.644 x 225.180 um (25,365 um2, 1:2), 49.9% of the core by the netlist of both fixes (53.0% routed in the first pass) | `scripts/outline.py --fixed`, `runs/lane_area.rst` |
+| top outline and utilisation | 1:1 to 1.2:1, at most 54%, die at most 223,500 um2 | fixed die 502.740 x 444.420 um (223,429 um2, 1.13:1), 52.9% with the first pass's lane and about 54.0% with the new lane outline (55.0% routed in the first pass) | `scripts/outline.py --fixed` |
 | lane timing, routed and extracted | setup and hold met | +0.03 ps setup at SS after 12 threshold-voltage swaps, +1.16 ps hold at FF, no slew or capacitance miss | `runs/lane_rebuild.rst` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (33 min at 12 threads); sign-off's DRC, LVS and routing checks pass | `runs/lane_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
@@ -119,19 +119,45 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Estimates against extraction.** The global-route and placement estimates of the top
-  are fitted to the routed top's extracted SPEF (`flow/lzc_top/clock.tcl`). On that top
-  `clk_core`'s mean arrival read 553.5 ps at SS with global-route parasitics against
-  473.1 ps extracted, and now reads 495.8 ps (474.7 ps with the placement estimate). The
-  global router's clock routes are about a third longer than the detailed ones, and
-  `clk_cfg`'s long trunk still reads 35 ps higher than `clk_core` (`runs/top_tree.rst`).
-  The lane keeps the kit's values.
-- **Lane balance at the top.** The lanes stay on `clk_core` through the tree stage, and the
-  tree builder balances them by the insertion delay of their views. A step after it puts
-  buffers ahead of every clock gate and lane pin that is early against the registers
-  outside the gates. At global route on today's lane views, flat timing with the
-  estimated parasitics puts the lanes -1.8 to +15.7 ps from the top's register mean at SS and
-  +11.0 to +25.1 ps at FF (`runs/top_tree.rst`). The routed top has not been built with it.
+- **Both levels to be rebuilt and signed off.** No level has been built from the RTL with
+  both page-time fixes. A lane with the issue rule alone (ab691fd) was built from an empty
+  build folder in the new outline (49.0% of the core) to routing: +0.16 ps setup placed,
+  -0.99 ps setup and +10.0 ps hold at global route, no overflow, and 0 violations after
+  detailed routing (`runs/runs.rst`). That lane is not the design, and the top has not been
+  rebuilt around any new lane.
+- **Lane size.** With both fixes the lane synthesises to 81,735 cells (9,490 um2),
+  against the planned 80,000, and fills 49.9% of the fixed core by `scripts/outline.py
+  --fixed`, within the 50% of the plan but with little room for the late change
+  (`runs/lane_area.rst`). The expand change alone had taken it to 87,617 cells, and its
+  first version filled 52.0% of the core. Timing of the cut logic has not been seen after
+  placement.
+- **Mutants.** With the new RTL the lane catches 24 of 30 (26 needed; `tb/pending`). Two
+  survivors are in the new expand logic (`lzc_boundary_decoder.sv` line 724, whose value is
+  never read for that code, and `lzc_copy_executor.sv` line 803, which needs two partial
+  windows in one output word), six in code the change did not touch
+  (`runs/expand_rate.rst`). The top's figure, 24 of 30, is of the draw before the changes,
+  and its six survivors were read against the RTL (`runs/mutants.rst`). The bench gained
+  randomised handshakes on every NoC and AXI4-Lite channel, held write responses, seeded
+  reset points and pushes that meet a dispatch (`runs/bench_pages.rst`); no mutant run of
+  the top has been made with it. No survivor has a formal proof of equality yet.
+- **Top tree depth and hold buffers.** The lanes stay on the tree and the tree builder
+  balances them, and scan chains are stitched again in the tree's order after it, so scan
+  links no longer need hold buffers. At global route on the lane views of the first pass,
+  the top holds 2,727 hold buffers with 5 ps of hold margin (3,588 with 10 ps, 13,309 on
+  the flow of 5ddd8b2; target 3,000). The lanes' pins sit about 400 ps into the tree at SS
+  and their own insertion adds 296 ps, so paths that part high in the tree pay about 55 ps
+  of derates at FF (`runs/top_tree.rst`). Skew (51.8 ps) and lane balance (-1.8 to +25.1 ps)
+  were judged on the global-route estimate only.
+- **Cost of the issue rule.** The issue rule makes the output 11.2% larger on the workload
+  mix (text pages 16.7%, pages of eight byte values 72.8%, zero and incompressible pages
+  unchanged), by `model/issue_cost.py` (`runs/compress_issue.rst`).
+- **Output staging priority.** At each output staging macro the output gearboxes win over
+  the write engine's burst reads. The bench shows an expanding lane keeping its pace beside
+  a lane in the same macro whose output is written out (`runs/bench_pages.rst`).
+- **`make signoff` from an empty build folder.** It has not been run in one go (about five
+  and a half hours on this machine). The lane was built from nothing by `make lane`, and
+  `make signoff` on a clean checkout of 632f6b4 took every stage over by its content
+  stamps (`runs/make_signoff.rst`).
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -146,78 +172,11 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   reroute. A full reroute of the top started from that state kept to the first route's
   pace (884 violations at 10% of the first pass, against 912) and was stopped to give the
   memory to the lane.
-- **`make signoff` from an empty build folder.** `make signoff` on a clean checkout of
-  632f6b4 took every stage of both levels over by its content stamps and ran both
-  sign-off runs and every own check: 8 of 8 steps pass, the lane SIGNOFF PASS and the top
-  SIGNOFF OPEN on mutants only (`runs/make_signoff.rst`). The lane has been built from an
-  empty build folder by `make lane` (`runs/lane_rebuild.rst`), and the top from its
-  placed state. `make signoff` itself has not been run from nothing (about five and a half
-  hours on this machine by the stage times of the last builds).
-- **Top tree depth and hold buffers.** Scan chains are stitched again in the tree's order
-  after the tree, so scan links no longer need hold buffers (81 of 1,734 endpoints below
-  the margin before repair). At global route the top holds 3,588 hold buffers, against
-  13,309 with the flow of 5ddd8b2 and the 3,000 of the target. The rest follow the tree's
-  depth: the lanes' pins sit about 400 ps into the tree at SS and their own insertion adds
-  296 ps, and the 5% derates on that depth cost paths that part high in the tree about
-  55 ps at FF (`runs/top_tree.rst`). The global-route stage still reads the SDC before
-  parasitics, and the tree hook and the final stage read it again afterwards.
 - **Lane views.** The lane's Liberty view has one table per output arc for early and late
   alike, so the top's hold repair and sign-off read about 7 ps more hold slack out of the
   lanes than flat timing does (`runs/top_route.rst`). Into the lanes the views were
   optimistic too: before the command-branch trim, the top met hold on every path into
   lanes 2 and 3 while flat timing read -4.8 ps (`runs/top_trim.rst`).
-- **Mutants.** The top catches 24 of 30 against 26 needed, and its row stands in
-  `tb/pending` (`runs/mutants.rst`). It is the only item that keeps the top from SIGNOFF
-  PASS. Each of the six survivors was read against the RTL. Four change logic whose
-  effect no stimulus at the top's ports can show by that reading (`ack_error` written between
-  accesses, the output gearbox's `accepting` reset value, the dst slice's back-pressure
-  path and `check_failed`'s reset), one gives the same `known` for every code, and one
-  (the decoder's room check) changes page times by a few cycles within the limits. No run
-  has shown any of them. The lane's draw changed with the RTL after 88320fa, and it
-  catches 26 of 30 (`runs/lane_signoff.txt`). Its new survivor, `lzc_hash_unit.sv` line
-  81, was read and not simulated (`runs/mutants.rst`).
-- **Expand rate of short-record streams.** Pages that the model's encoder writes as long
-  runs of short records expand too slowly. The bench's workload run holds four such pages
-  from `model/record_pages.py` (also run alone by `tests/expand_rate.sh`) and a sweep of
-  record forms from `model/record_sweep.py`, each held to its own bound and to 580 cycles.
-  It fails: the two pages of 8-byte records (a literal run of 4 bytes, then one
-  4-byte match) take 1,010 cycles each, and the two pages of 20-byte records (4 or 5
-  literals, then two matches of 7 to 10 bytes) take 625 and 629, against the 580 of the
-  specification. Counters added to a scratch copy of the RTL (not committed) showed the
-  boundary decoder setting the pace. A literal opcode ends its group, and its bytes take a
-  decoder step of their own, so an 8-byte record takes two steps (485 group steps and 504
-  literal-run steps on an 8-byte page) and a 20-byte record three. The plan's rule that two
-  opcodes a cycle keep 8 bytes a cycle does not hold for these streams. How often real pages
-  take this form has not been measured. A fix is on the branch `expand-rate` (78e1493,
-  `runs/expand_rate.rst`): the decoder sizes a literal opcode of one to five bytes with
-  its bytes, so it stays in its group. There the four record pages take 530 and 531
-  cycles, the bench passes 12 of 12 (workload expand 541 cycles), and the lane grows by
-  1.4% of cells after synthesis. It is not on the main line, since the lane's mutants fall
-  to 24 of 30 with it (two decoder-table survivors come back), records with 6 to 11
-  literals and one short match still take two decoder steps (819 cycles for a page of
-  6-literal records in a scratch copy), and both levels need a rebuild.
-- **A crafted compress page takes 2,215 cycles.** In the crafted bench run, the page of
-  random bytes 0x00 and 0x01 repeated with a period of 494 bytes (tag 8) takes 2,215
-  cycles, over the 2,200 of the specification, and a page of the same kind with a period of
-  947 takes 2,185. Only 16 hash windows occur on such a page, so 84% of the pairs issue a
-  candidate, most at new distances. Counters in a scratch copy of the RTL (not committed)
-  showed the hash stream waiting 136 cycles on a full candidate queue of the match
-  extender, mostly while the queue's head, a match of 8 bytes or more, waited for its
-  second read. With a 16-entry queue in that copy the page took 2,091 cycles. No rule of
-  the plan bounds candidates at new distances. Both pages are judged in the crafted run
-  and, at full rate, in the workload run.
-- **Page bounds.** Every page that the encoder writes is held to its own bound (records at
-  8 bytes a cycle plus `EXPAND_LATENCY`, or 2,048 pairs plus `COMPRESS_LATENCY`, in
-  `model/bounds.py`) as well as to the limits. With the starting latencies of 40 and 120,
-  the RTL of 0756b39 fails seven of the twelve runs on page times alone, and only those
-  (`runs/bench_pages.rst`). `COMPRESS_LATENCY` is now 104, from the compress stage budget
-  in `doc/plan.rst` (Throughput, Bound of the page time), and every compress page of the
-  crafted and workload runs is within it. `EXPAND_LATENCY` is still to be set from the
-  expand-rate change. While the bench fails, sign-off's mutants check cannot
-  run, so the mutant figures above predate it.
-- **Size.** The lane is about three times the specification's estimate of 26,000 cells, so
-  its outline is sized from the netlist at the specification's ratios instead of the
-  plan's 78 x 156 um, and the top grows with it (`runs/outline.rst`).
 - **Reset budget.** `rst_core_n` has a 200 ps input budget, set by the project, because the
   pin reaches flops up to 650 um away at the first edge (`runs/top_reset.rst`).
 - **cfg bridge at the start of a core reset.** The cfg ready outputs are flops on
@@ -242,6 +201,16 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   lane's views, since only the stages from the tree on set `VIEW_SET` to `cts`. The hand-off
   sets it itself. Fixing it changes `flow/block.mk`, whose content is stamped into the GDS
   stage, so the fix waits for the rebuild.
+- **Estimates against extraction.** The global-route and placement estimates of the top
+  are fitted to the routed top's extracted SPEF (`flow/lzc_top/clock.tcl`). On that top
+  `clk_core`'s mean arrival read 553.5 ps at SS with global-route parasitics against
+  473.1 ps extracted, and now reads 495.8 ps (474.7 ps with the placement estimate). The
+  global router's clock routes are about a third longer than the detailed ones, and
+  `clk_cfg`'s long trunk still reads 35 ps higher than `clk_core` (`runs/top_tree.rst`).
+  The lane keeps the kit's values.
+- **Size.** The lane is about three times the specification's estimate of 26,000 cells, and
+  the plan's size is corrected to 80,000 cells a lane. Neither level is padded or cut to an
+  estimate.
 - Not started: the late change (ECO) revision, whose rules stand in `doc/plan.rst`.
 
 ## Running it
