@@ -55,6 +55,7 @@ Changes after the freeze, each with the report that called for it:
 | 88320fa | the boundary decoder holds its two copies of the pointer's word bits in codes of their own (inverted, one-hot) | the routed lane's setup report: all 7 failing endpoints start at `pointer[3]`, because synthesis had merged both copies into it (`runs/lane_rebuild.rst`) |
 | 38303da | the hash stream never waits for the match extender: a candidate is issued only when none was issued in the two pairs before, in the model and the RTL, and the extender gives a new candidate's first read priority | the crafted compress page of 2,215 cycles (bench `+test=crafted`), since a stream that waits on a full candidate queue has no bound (`runs/compress_issue.rst`) |
 | 927e22f, 3cf2395, 9501d0f | the boundary decoder keeps a literal opcode of up to 15 literals in its group, streams long runs, holds seven input words and writes up to three pieces a group; the copy executor starts each read at its piece's first match byte and fills writes across groups | the bench's record and sweep pages, up to 1,028 cycles against 580 (review findings R13 and R14, `runs/expand_rate.rst`); 9501d0f fixes a false decode error that the expand unit bench showed |
+| e805963 to 8fe2011 (merged in 81bda48) | area cuts of the expand path that keep its function: rotated piece bytes, a match flag, one piece per window byte in the executor, literal bytes a cycle late from the queue, a 3-bit second-opcode offset, range checks in one stage | the expand-rate change filled 52.0% of the fixed lane core against 50% (`scripts/outline.py --fixed`, `runs/lane_area.rst`) |
 
 ## Targets and results
 
