@@ -205,9 +205,12 @@ and issue-rule changes and ``EXPAND_LATENCY`` 32.
      - serious
      - The lane die is at most 25,400 um2 and the top die at most 223,500 um2,
        set once as goals.
-     - the target check's utilisation and die figures
-       (``scripts/check_targets.sh``) and sign-off's goals check
-     - planned
+     - the floorplan's use check (``scripts/outline.py --fixed``), the target
+       check's utilisation and die figures (``scripts/check_targets.sh``) and
+       sign-off's goals check
+     - use check covered: the lane of 81bda48 fills 49.9% of the fixed core
+       after synthesis. The target check and the goals wait for the rebuilt
+       levels
    * - C1
      - A page of 8-byte values drawn from eight, each value followed by a
        different one than last time, gives matches of exactly 8 bytes. The hash

@@ -229,6 +229,9 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
 | `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
+| `tests/expand_sweep.sh` | the 673 pages of every record form from `model/expand_sweep.py` through the bench, each held to its bound and to 580 cycles |
+| `tests/expand_latency.sh` | one lane expanding five pages at a word a cycle, with the cycle at which each stage acts |
+| `python3 -m unittest discover -s tests/model` | the reference model's tests, with the check that the committed cases equal the regenerated ones |
 | `python3 -m unittest discover -s tests/model` | the reference model's tests (they also regenerate the cases and compare, about 2 minutes), run by CI |
 
 `build/` holds every result and is not committed, so `make` rebuilds each one from the
