@@ -50,4 +50,4 @@ wait $model_tests
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
