@@ -38,11 +38,21 @@ single steps read less exactly than the whole. The input-end fix keeps each grou
 in the group table, which costs about 75 um2 against the cut branch alone. On 81bda48 the
 expand unit bench passes at ``DECODE_OPS`` 2 and the bench and the sweep pass as above.
 
+Lane of 81bda48 to global route
+-------------------------------
+
+The lane of 81bda48 was built from synthesis to global route in the fixed outline
+(``make lane-grt NUM_CORES=8``, beside other runs). Placement ended at -14.35 ps setup at
+SS. Its worst paths are in the decoder's table stage (``buffer`` into ``one_size`` and
+``one_ready``, -13.3 ps, 19 levels), its group stage (``table_select`` into
+``group_next``, -12.9 ps), the hash unit's multiplier into the bank select (-12.2 ps) and
+the extender's head position into the packer's finish (-12.2 ps), none in the opcode
+pointer loop or the executor. The clock tree stage ended at -2.01 ps (TNS -0.015 ns) and
++10.0 ps hold, and global routing at -4.51 ps (TNS -0.111 ns) and +10.0 ps hold with no
+overflow. Detailed routing, the ECO stage and extraction were not run.
+
 Not checked
 -----------
 
-No placement or timing analysis was run on the cut logic. The opcode pointer loop is
-unchanged. Two cuts deepen paths outside it: the executor's three-way pick now comes before
-its match arithmetic, and the range checks put a 14-bit add and compare in one cycle. Both
-must be read when the lane is placed. The lane's 49.9% leaves about 30 um2 of the core for
-the late change (about 70 gates).
+The paths of the global-route stage were not read. The lane's 49.9% leaves about 30 um2 of
+the core for the late change (about 70 gates).

@@ -84,4 +84,7 @@ lzc_lane    ab691fd       detail place +0.16      0           not read   n/a    
 lzc_lane    ab691fd       clock tree   -0.42      -0.0004     +9.96      n/a        see record   not read   lane_compress.rst
 lzc_lane    ab691fd       global route -0.99      -0.0024     +10.01     0          94 slew rep. not read   lane_compress.rst
 lzc_lane    ab691fd       final        -1.42      not read    +4.55      n/a        0 DRC, 0 ant not read   lane_compress.rst
+lzc_lane    81bda48       detail place -14.35     not read    not read   n/a        see record   not read   lane_area.rst
+lzc_lane    81bda48       clock tree   -2.01      -0.015      +10.01     n/a        see record   not read   lane_area.rst
+lzc_lane    81bda48       global route -4.51      -0.111      +10.00     0          81 slew rep. not read   lane_area.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

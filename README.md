@@ -125,7 +125,10 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   build folder in the new outline (49.0% of the core) to routing: +0.16 ps setup placed,
   -0.99 ps setup and +10.0 ps hold at global route, no overflow, and 0 violations after
   detailed routing (`runs/runs.rst`). That lane is not the design, and the top has not been
-  rebuilt around any new lane.
+  rebuilt around any new lane. The lane of 81bda48, with both fixes, reached global route
+  in the fixed outline at -4.51 ps setup (TNS -0.111 ns), +10.0 ps hold and no overflow;
+  its placement's worst paths are in the decoder's table and group stages, the hash unit
+  and the extender-to-packer path, not in the opcode pointer loop (`runs/lane_area.rst`).
 - **Lane size.** With both fixes the lane synthesises to 81,735 cells (9,490 um2),
   against the planned 80,000, and fills 49.9% of the fixed core by `scripts/outline.py
   --fixed`, within the 50% of the plan but with little room for the late change
