@@ -75,7 +75,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | **missed**: lane 24 with the new RTL (26 before it), top 24 (draw before the changes) | `runs/expand_rate.rst`, `runs/mutants.rst` |
+| mutants caught, all modules | 26 of 30 | **missed**: lane 23 (1 more proved equivalent by sign-off), top 23 (7 more proved equivalent), both on the draw of the RTL with both fixes (lane 26, top 24 before) | `signoff run --only lock,design,bench,mutants` in local CI on 9fa4036, `runs/expand_rate.rst`, `runs/mutants.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -135,15 +135,17 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   (`runs/lane_area.rst`). The expand change alone had taken it to 87,617 cells, and its
   first version filled 52.0% of the core. Timing of the cut logic has not been seen after
   placement.
-- **Mutants.** With the new RTL the lane catches 24 of 30 (26 needed; `tb/pending`). Two
-  survivors are in the new expand logic (`lzc_boundary_decoder.sv` line 724, whose value is
+- **Mutants.** On the draw of the RTL with both fixes and the area cuts, sign-off's
+  mutants check catches 23 of 30 at the lane (one more proved equivalent) and 23 of 30 at
+  the top (seven more proved equivalent), against 26 needed; both rows stand in
+  `tb/pending` (local CI on 9fa4036). On 9501d0f, before the area cuts, the lane caught 24:
+  two survivors were in the new expand logic (`lzc_boundary_decoder.sv` line 724, whose value is
   never read for that code, and `lzc_copy_executor.sv` line 803, which needs two partial
   windows in one output word), six in code the change did not touch
-  (`runs/expand_rate.rst`). The top's figure, 24 of 30, is of the draw before the changes,
-  and its six survivors were read against the RTL (`runs/mutants.rst`). The bench gained
-  randomised handshakes on every NoC and AXI4-Lite channel, held write responses, seeded
-  reset points and pushes that meet a dispatch (`runs/bench_pages.rst`); no mutant run of
-  the top has been made with it. No survivor has a formal proof of equality yet.
+  (`runs/expand_rate.rst`). The survivors of the new draws have not been read yet. The
+  bench gained randomised handshakes on every NoC and AXI4-Lite channel, held write
+  responses, seeded reset points and pushes that meet a dispatch (`runs/bench_pages.rst`),
+  and the CI runs above used it. No survivor has a project proof of equality yet.
 - **Top tree depth and hold buffers.** The lanes stay on the tree and the tree builder
   balances them, and scan chains are stitched again in the tree's order after it, so scan
   links no longer need hold buffers. At global route on the lane views of the first pass,
