@@ -144,7 +144,9 @@ do-gds:
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
 
 # Each timing view is written in a session with one corner loaded, so every view has
-# its own corner's clock-to-output.
+# its own corner's clock-to-output. The routed views of a level read the routed views of
+# the level below, as its stages from the tree on do.
+do-views: VIEW_SET := cts
 do-views_place do-views_cts do-views: do-%:
 	mkdir -p $(LOGS)
 	for corner in slow typical fast; do \

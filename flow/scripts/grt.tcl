@@ -35,8 +35,13 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_design.rpt
 
 # setup and hold
+# Global-route parasitics read the lane of 81bda48 at -43 ps (1,089 endpoints) where the
+# tree's placement estimate read -2 ps. Repair of the worst 20% of those endpoints left
+# -4.51 ps on 51 endpoints (runs/lane_area.rst), so every failing endpoint is repaired here.
+# Extraction read 2.2 ps less setup than global route on the lane of ab691fd
+# (runs/lane_compress.rst), so the repair aims 5 ps above the stage margin.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 20 -skip_buffer_removal \
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN) + 5}] -repair_tns 100 -skip_buffer_removal \
   -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent $::env(MAX_HOLD_BUFFER_PERCENT)
