@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
 STAGES := synth floorplan place_gp place_repair place views_place cts grt route eco final gds views
 
-.PHONY: all lane top signoff handoff check-handoff-fault check-floorplan check-floorplan-fault ci
+.PHONY: all lane top signoff eco-rtl handoff check-handoff-fault check-floorplan check-floorplan-fault ci
 all: top
 
 # lane-STAGE and top-STAGE rebuild what is out of date; do-lane-STAGE and do-top-STAGE
@@ -33,6 +33,20 @@ top: top-gds
 # Both levels to GDS, sign-off of each, and the project's own checks
 signoff: lane top
 	scripts/signoff_all.sh
+
+# The ECO revision's RTL: a copy of rtl/ with eco/lane.patch applied, so that rtl/ stays the
+# base. The copy is patched aside and moved in only when every hunk applies without fuzz.
+ECO_RTL := build/eco/rtl
+RTL_FILES := $(wildcard rtl/*/*.sv)
+
+eco-rtl: $(ECO_RTL)/.patched
+$(ECO_RTL)/.patched: eco/lane.patch $(RTL_FILES)
+	rm -rf $(ECO_RTL) $(ECO_RTL).new
+	mkdir -p $(dir $(ECO_RTL))
+	cp -r rtl $(ECO_RTL).new
+	patch -d $(ECO_RTL).new -p2 --fuzz=0 --forward --batch --no-backup-if-mismatch < eco/lane.patch
+	mv $(ECO_RTL).new $(ECO_RTL)
+	touch $@
 
 # Hand-off of both levels of one revision into HANDOFF_DIR/REVISION, taken from the
 # revision's built and signed-off products. It builds nothing and fails on a missing product.

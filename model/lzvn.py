@@ -13,6 +13,7 @@ LITERAL_BUFFER = 64
 SML_D_MAX_DISTANCE = 1535
 MED_D_MAX_MATCH = 34
 EOS = bytes([0x06, 0, 0, 0, 0, 0, 0, 0])
+REVISIONS = ("base", "eco")
 
 # Longest first-opcode match by literal count, with undefined codes left out
 PRE_D_MAX = (0, 8, 6, 4)
@@ -29,6 +30,11 @@ def window_check(word32):
     """Check bits: the XOR of the window's four bytes, folded to a nibble."""
     folded = (word32 ^ (word32 >> 8) ^ (word32 >> 16) ^ (word32 >> 24)) & 0xFF
     return (folded ^ (folded >> 4)) & 15
+
+
+def is_run(word32):
+    """Whether the window's four bytes are equal."""
+    return word32 == (word32 & 0xFF) * 0x01010101
 
 
 def hash_fields(word32):
@@ -66,14 +72,17 @@ def candidate_of(position, fields, table_entry):
 
 # Candidate stream
 
-def scan_pairs(page):
+def scan_pairs(page, revision="base"):
     """Hash, look up and insert every pair, and apply the continuation rule.
 
     Returns one record per pair k (positions 2k and 2k+1) with the fields the
     hash unit produces.
     """
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
     table = HashTable()
     pairs = []
+    run_flags = [False, False]
     previous_chosen_distance = None
     last_issue = -ISSUE_SPACING
 
@@ -97,11 +106,21 @@ def scan_pairs(page):
                 entries[i] = table.lookup(bank, word, entry)
                 candidates[i] = candidate_of(p + i, fields[i], entries[i])
 
-        # p+1 goes second, so it wins a shared entry
+        # p+1 goes second, so it wins a shared entry. In the ECO revision a run
+        # window is not inserted while the last window that its port wrote was
+        # a run, and only a written insert moves the port's flag.
+        suppressed = [False, False]
         for i in range(2):
-            if not skip[i]:
-                bank, word, entry, check = fields[i]
-                table.insert(bank, word, entry, (check << 12) | (p + i))
+            if skip[i]:
+                continue
+            if revision == "eco":
+                run = is_run(window(page, p + i))
+                if run and run_flags[i]:
+                    suppressed[i] = True
+                    continue
+                run_flags[i] = run
+            bank, word, entry, check = fields[i]
+            table.insert(bank, word, entry, (check << 12) | (p + i))
 
         chosen = None
         if candidates[0] is not None:
@@ -127,6 +146,7 @@ def scan_pairs(page):
             "position": p,
             "fields": fields,
             "skip": skip,
+            "suppressed": suppressed,
             "entries": entries,
             "candidates": candidates,
             "chosen": chosen,
@@ -258,12 +278,12 @@ class Emitter:
 
 # Encoder
 
-def _encode(page):
+def _encode(page, revision):
     page = bytes(page)
     if len(page) != PAGE_SIZE:
         raise ValueError(f"page must be {PAGE_SIZE} bytes, got {len(page)}")
 
-    pairs = scan_pairs(page)
+    pairs = scan_pairs(page, revision)
     emitter = Emitter()
     results = []
     cursor = 0
@@ -295,34 +315,36 @@ def _encode(page):
     return bytes(emitter.stream), pairs, results, emitter.opcodes
 
 
-def encode(page):
+def encode(page, revision="base"):
     """Whole LZVN stream of a 4096-byte page, eos included.
 
     The caller stores the page raw when the result is 4096 bytes or longer.
+    revision "eco" applies the late change's run flags to the table inserts.
     """
-    return _encode(page)[0]
+    return _encode(page, revision)[0]
 
 
-def compress(page):
+def compress(page, revision="base"):
     """Lane compress result as (status, output bytes)."""
-    stream = encode(page)
+    stream = encode(page, revision)
     if len(stream) >= PAGE_SIZE:
         return "RAW", bytes(page)
     return "OK", stream
 
 
-def encode_trace(page):
+def encode_trace(page, revision="base"):
     """Encoder internals for RTL debug.
 
     pairs: per pair k, position p = 2k, fields [(bank, word, entry, check) or None] of
-    p and p+1, skip flags, looked-up table entries (None when not looked up), each
+    p and p+1, skip flags, suppressed inserts (ECO revision), looked-up table entries
+    (None when not looked up), each
     position's candidate distance, chosen (q, d), dropped by the continuation rule,
     ruled_out by the issue rule, issued (q, d) or None.
     matches: every issued candidate in position order with length, extension reads
     and result ('accepted', 'short' under 4 bytes, or 'behind' the cursor).
     opcodes: every emitted opcode with its stream byte offset.
     """
-    stream, pairs, results, opcodes = _encode(page)
+    stream, pairs, results, opcodes = _encode(page, revision)
     issued = sum(1 for r in pairs if r["issued"] is not None)
     verified = [m for m in results if m["result"] != "behind"]
     accepted = [m for m in results if m["result"] == "accepted"]
@@ -330,6 +352,7 @@ def encode_trace(page):
         "compressed_size": len(stream),
         "status": "RAW" if len(stream) >= PAGE_SIZE else "OK",
         "chosen": sum(1 for r in pairs if r["chosen"] is not None),
+        "suppressed": sum(sum(r["suppressed"]) for r in pairs),
         "ruled_out": sum(1 for r in pairs if r["ruled_out"]),
         "issued": issued,
         "verified": len(verified),
@@ -472,7 +495,7 @@ def format_trace(trace):
     """Plain-text trace, one line per pair, then matches and opcodes."""
     lines = []
 
-    def position_text(fields, skip, entry, candidate):
+    def position_text(fields, skip, entry, candidate, suppressed):
         if fields is None:
             return "nolive"
         bank, word, slot, check = fields
@@ -480,12 +503,13 @@ def format_trace(trace):
         if skip:
             return text + " skip"
         text += f" t{entry:04x}"
-        return text + (f" d{candidate}" if candidate is not None else " -")
+        text += f" d{candidate}" if candidate is not None else " -"
+        return text + (" sup" if suppressed else "")
 
     lines.append("# pair p | p: bank word entry check table-entry cand | p+1: ... | chosen issued")
     for r in trace["pairs"]:
-        parts = [position_text(r["fields"][i], r["skip"][i], r["entries"][i], r["candidates"][i])
-                 for i in range(2)]
+        parts = [position_text(r["fields"][i], r["skip"][i], r["entries"][i], r["candidates"][i],
+                               r["suppressed"][i]) for i in range(2)]
         chosen = f"{r['chosen'][0]}:{r['chosen'][1]}" if r["chosen"] else "-"
         state = "drop" if r["dropped"] else "rule" if r["ruled_out"] else "issue" if r["issued"] else ""
         lines.append(f"pair {r['pair']:4d} {r['position']:4d} | {parts[0]} | {parts[1]} | {chosen} {state}".rstrip())
@@ -512,11 +536,13 @@ def main(argv=None):
 
     trace_command = commands.add_parser("trace", help="encoder trace of a 4096-byte page")
     trace_command.add_argument("page")
+    trace_command.add_argument("--revision", choices=REVISIONS, default="base")
 
     encode_command = commands.add_parser("encode", help="compress a 4096-byte page")
     encode_command.add_argument("page")
     encode_command.add_argument("-o", "--output", required=True)
     encode_command.add_argument("--words", action="store_true", help="write $readmemh 64-bit words")
+    encode_command.add_argument("--revision", choices=REVISIONS, default="base")
 
     decode_command = commands.add_parser("decode", help="expand a stream")
     decode_command.add_argument("stream")
@@ -528,12 +554,12 @@ def main(argv=None):
 
     if args.command == "trace":
         with open(args.page, "rb") as handle:
-            sys.stdout.write(format_trace(encode_trace(handle.read())))
+            sys.stdout.write(format_trace(encode_trace(handle.read(), args.revision)))
         return 0
 
     if args.command == "encode":
         with open(args.page, "rb") as handle:
-            stream = encode(handle.read())
+            stream = encode(handle.read(), args.revision)
         status = "RAW" if len(stream) >= PAGE_SIZE else "OK"
         if args.words:
             write_words64(args.output, stream)

@@ -130,6 +130,46 @@ def mixed_page(seed):
     return bytes(out[:PAGE_SIZE])
 
 
+# Pages of the late change
+
+def runs_text_page(seed):
+    """Text cut by runs of one byte value, from 4 to 300 bytes long."""
+    rng = random.Random(seed)
+    text = text_page(seed)
+    out = bytearray()
+    position = 0
+    while len(out) < PAGE_SIZE:
+        take = rng.randint(16, 200)
+        out += text[position:position + take]
+        position += take
+        value = rng.choice((0, 0, 0x20, 0xFF, rng.randrange(256)))
+        out += bytes([value]) * rng.choice((rng.randint(4, 9), rng.randint(10, 80), rng.randint(100, 300)))
+    return bytes(out[:PAGE_SIZE])
+
+
+def one_zero_page(breaks=()):
+    """Byte 0 is 1 and the rest is zero, but for a byte of 7 at each position in breaks."""
+    page = bytearray(PAGE_SIZE)
+    page[0] = 1
+    for position in breaks:
+        page[position] = 7
+    return bytes(page)
+
+
+def zero_tail_page(seed, zeros=1000):
+    """Text that ends in a run of zeros."""
+    return text_page(seed)[:PAGE_SIZE - zeros] + bytes(zeros)
+
+
+def eco_pages():
+    """Compress pages of the late change, as (name, page)."""
+    return [("zero", zero_page()),
+            ("one_zero", one_zero_page()),
+            ("one_zero_break100", one_zero_page((100,))),
+            ("one_zero_break1000", one_zero_page((1000,)))] + [
+            (f"runs_text{seed}", runs_text_page(seed)) for seed in (1, 2, 3, 4)]
+
+
 def sized_page(target):
     """Page whose encoded stream is exactly target bytes long, or None.
 

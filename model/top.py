@@ -64,7 +64,7 @@ def _overlap(first, second):
     return first[0] < second[1] and second[0] < first[1]
 
 
-def run(memory, descriptors, reset_drops_marked=False):
+def run(memory, descriptors, reset_drops_marked=False, revision="base"):
     """Expected outcome of a descriptor list.
 
     memory is the initial image of the window. Returns (completions by tag,
@@ -74,6 +74,7 @@ def run(memory, descriptors, reset_drops_marked=False):
 
     With reset_drops_marked, descriptors with flag bit 3 are taken as lost to a
     core reset: no completion, destination free. Without it they run normally.
+    revision selects the lane encoder (see lzvn.encode).
     """
     memory = bytearray(memory)
     if len(memory) > WINDOW_BYTES:
@@ -124,7 +125,7 @@ def run(memory, descriptors, reset_drops_marked=False):
             continue
 
         if descriptor.op & 1 == 0:
-            status, output = compress(source)
+            status, output = compress(source, revision)
             final[destination:destination + len(output)] = output
             completions[descriptor.tag] = Completion(descriptor.tag, status, len(output))
         elif length == PAGE_SIZE:

@@ -1,12 +1,33 @@
 #!/bin/bash
 # Build the top-level testbench with Verilator and run each of its runs as sign-off does.
 #   tests/run_bench.sh [run-name-pattern]
-# BENCH_BUILD (build folder), BENCH_THREADS (default 3) and BENCH_DESIGN (space-separated design files,
-# for a stand-in) may be set in the environment.
+# BENCH_BUILD (build folder), BENCH_THREADS (default 3), BENCH_DESIGN (space-separated design files,
+# for a stand-in) and BENCH_REVISION (base or eco) may be set in the environment.
+# The eco revision runs the patched copy of make eco-rtl with the runs of designs/lzc_top_eco.json.
 set -u
 cd "$(dirname "$0")/.."
 
-build=${BENCH_BUILD:-build/tb/bench}
+revision=${BENCH_REVISION:-base}
+case "$revision" in
+  base)
+    rtl=rtl
+    description=designs/lzc_top.json
+    build=${BENCH_BUILD:-build/tb/bench}
+    ;;
+  eco)
+    rtl=build/eco/rtl
+    description=designs/lzc_top_eco.json
+    build=${BENCH_BUILD:-build/tb/bench-eco}
+    if [ ! -f "$rtl/.patched" ]; then
+      echo "no patched copy in $rtl; run make eco-rtl first"
+      exit 1
+    fi
+    ;;
+  *)
+    echo "unknown revision $revision"
+    exit 1
+    ;;
+esac
 threads=${BENCH_THREADS:-3}
 pattern=${1:-}
 mkdir -p "$build"
@@ -15,18 +36,18 @@ mkdir -p "$build"
 if [ -n "${BENCH_DESIGN:-}" ]; then
   read -r -a design <<< "$BENCH_DESIGN"
 else
-  design=(rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv rtl/models/*.sv)
+  design=($rtl/common/*.sv $rtl/lane/*.sv $rtl/top/*.sv rtl/models/*.sv)
 fi
 bench=(tb/*.sv)
 
 # Runs and the period of the first clock, from the design description
 mapfile -t runs < <(python3 -c '
-import json
-design = json.load(open("designs/lzc_top.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 for entry in design["bench"]["plusargs"]:
     print(entry)
-')
-period=$(python3 -c 'import json; print(json.load(open("designs/lzc_top.json"))["clocks"][0]["period_ns"])')
+' "$description")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$description")
 
 # A bench left from an earlier build must not stand in for a build that failed.
 rm -f "$build/obj/bench"

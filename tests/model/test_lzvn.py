@@ -1,5 +1,7 @@
 """Encoder and decoder of the reference model."""
 
+import contextlib
+import io
 import os
 import sys
 import unittest
@@ -106,6 +108,115 @@ class KnownAnswers(unittest.TestCase):
         pairs = lzvn.encode_trace(bytes(4096))["pairs"]
         self.assertEqual(pairs[2046]["skip"], [False, True])
         self.assertEqual(pairs[2047]["skip"], [True, True])
+
+
+class EcoRevision(unittest.TestCase):
+    def test_base_is_the_default(self):
+        for name, page in pages.workload_pages(0) + pages.eco_pages():
+            with self.subTest(page=name):
+                self.assertEqual(lzvn.encode(page), lzvn.encode(page, "base"))
+                self.assertFalse(any(any(r["suppressed"]) for r in lzvn.encode_trace(page)["pairs"]))
+
+    def test_pages_without_runs(self):
+        # no window of these pages is a run, so the late change leaves them alone
+        for page in (pages.text_page(5), pages.incompressible_page(6), pages.codes16_page(7)):
+            self.assertFalse(any(lzvn.is_run(lzvn.window(page, p)) for p in range(lzvn.LAST_WINDOW + 1)))
+            self.assertEqual(lzvn.encode(page, "eco"), lzvn.encode(page))
+
+    def test_unknown_revision(self):
+        with self.assertRaises(ValueError):
+            lzvn.encode(bytes(4096), "late")
+
+    def test_is_run(self):
+        self.assertTrue(lzvn.is_run(0))
+        self.assertTrue(lzvn.is_run(0x41414141))
+        self.assertFalse(lzvn.is_run(0x41414140))
+        self.assertFalse(lzvn.is_run(0x00000001))
+
+    def test_zero_page(self):
+        # pair 0 writes both positions, then both ports hold back every run window: the table keeps
+        # position 1, pair k chooses distance 2k - 1 and every third pair issues
+        trace = lzvn.encode_trace(bytes(4096), "eco")
+        pairs = trace["pairs"]
+        self.assertEqual(trace["stream"], lzvn.encode(bytes(4096)))
+        self.assertEqual(pairs[0]["suppressed"], [False, False])
+        self.assertEqual(pairs[1]["suppressed"], [True, True])
+        self.assertEqual(pairs[100]["entries"][0], 0x0001)
+        self.assertEqual(pairs[100]["chosen"], (200, 199))
+        self.assertEqual(trace["summary"]["suppressed"], 4091)
+        self.assertEqual(trace["summary"]["chosen"], 2046)
+        self.assertEqual(trace["summary"]["issued"], 682)
+        self.assertEqual(trace["summary"]["accepted"], 1)
+
+    def test_one_zero_page(self):
+        # the plan's example: position 2 is written and position 3, on the same entry, is held
+        # back, so the table keeps position 2 and the output stays 44 bytes
+        page = pages.one_zero_page()
+        trace = lzvn.encode_trace(page, "eco")
+        pairs = trace["pairs"]
+        self.assertEqual(pairs[1]["fields"][0][:3], pairs[1]["fields"][1][:3])
+        self.assertEqual(pairs[1]["suppressed"], [False, True])
+        self.assertEqual(pairs[2]["entries"][0], 0x0002)
+        self.assertEqual(pairs[2]["candidates"], [2, 3])
+        self.assertEqual(trace["summary"]["issued"], 682)
+        self.assertEqual(trace["stream"], lzvn.encode(page))
+        self.assertEqual(len(trace["stream"]), 44)
+
+    def test_skipped_position_keeps_flag(self):
+        # position 101 is skipped, so port 1 keeps the clear flag of position 99 and writes position 103
+        page = pages.one_zero_page((100,))
+        pairs = lzvn.encode_trace(page, "eco")["pairs"]
+        self.assertEqual(pairs[50]["skip"], [False, True])
+        self.assertEqual(pairs[51]["suppressed"], [False, False])
+        self.assertEqual(pairs[52]["entries"][0], 0x0067)
+
+    def test_breaks_in_zeros(self):
+        # the base drops every distance-1 candidate after the break and goes raw
+        page = pages.one_zero_page((100,))
+        self.assertEqual(lzvn.compress(page)[0], "RAW")
+        self.assertEqual(len(lzvn.encode(page)), 4134)
+        stream = lzvn.encode(page, "eco")
+        self.assertEqual(len(stream), 57)
+        self.assertEqual(lzvn.decode(stream, len(stream)), ("OK", page))
+
+    def test_zero_tail_then_zero_page(self):
+        # both ports end the zero-tail page with their flags set, and the next page starts clear
+        tail = lzvn.encode_trace(pages.zero_tail_page(7), "eco")["pairs"]
+        self.assertEqual(tail[2045]["suppressed"], [True, True])
+        zero = lzvn.encode_trace(bytes(4096), "eco")["pairs"]
+        self.assertEqual(zero[0]["suppressed"], [False, False])
+
+    def test_runs_text(self):
+        for seed in (1, 2, 3, 4):
+            with self.subTest(seed=seed):
+                page = pages.runs_text_page(seed)
+                trace = lzvn.encode_trace(page, "eco")
+                self.assertGreater(trace["summary"]["suppressed"], 1000)
+                self.assertNotEqual(trace["stream"], lzvn.encode(page))
+                self.assertEqual(lzvn.decode(trace["stream"], len(trace["stream"])), ("OK", page))
+
+    def test_round_trip(self):
+        for seed in range(20):
+            page = pages.mixed_page(seed)
+            stream = lzvn.encode(page, "eco")
+            self.assertEqual(lzvn.decode(stream, len(stream)), ("OK", page))
+
+    def test_command_line(self):
+        directory = os.environ.get("TMPDIR", "/tmp")
+        page_path = os.path.join(directory, f"lzvn_eco_{os.getpid()}.bin")
+        out_path = page_path + ".lzvn"
+        try:
+            with open(page_path, "wb") as handle:
+                handle.write(pages.runs_text_page(1))
+            for revision in lzvn.REVISIONS:
+                with contextlib.redirect_stdout(io.StringIO()):
+                    self.assertEqual(lzvn.main(["encode", page_path, "-o", out_path, "--revision", revision]), 0)
+                with open(out_path, "rb") as handle:
+                    self.assertEqual(handle.read(), lzvn.encode(pages.runs_text_page(1), revision))
+        finally:
+            for path in (page_path, out_path):
+                if os.path.exists(path):
+                    os.remove(path)
 
 
 class Emission(unittest.TestCase):

@@ -1,0 +1,2 @@
+# Base revision of lzc_lane
+design = "designs/lzc_lane.json"

@@ -1,0 +1,2 @@
+# Base revision of lzc_top
+design = "designs/lzc_top.json"
