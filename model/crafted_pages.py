@@ -11,6 +11,9 @@ FAR_COPIES = 2
 LONG_RUNS = 3
 TWO_VALUE_PERIOD = 4
 FAR_TAIL = 5
+RUN_TO_END = 6
+LAST_WINDOW = 7
+RANDOM_BYTES = 8
 
 
 class Xorshift:
@@ -54,6 +57,17 @@ def make_page(kind, seed):
         cut = 3936 + random() % 16
         for b in range(PAGE_SIZE):
             page[b] = random() & 0xFF if b < cut else page[b - 2000]
+    elif kind == RUN_TO_END:
+        cut = 1000 + random() % 200
+        for b in range(PAGE_SIZE):
+            page[b] = random() & 0xFF if b < cut else page[b - 1]
+    elif kind == RANDOM_BYTES:
+        for b in range(PAGE_SIZE):
+            page[b] = random() & 0xFF
+    elif kind == LAST_WINDOW:
+        for b in range(PAGE_SIZE):
+            page[b] = random() & 0xFF
+        page[4040:4044] = bytes([page[4094], page[4095], page[4072], page[4073]])
     elif kind == TWO_VALUE_PERIOD:
         period = 256 + random() % 768
         for b in range(PAGE_SIZE):
@@ -90,4 +104,8 @@ ITEMS = (
     (14, EXPAND, THREE_LETTERS, 32),
     (15, EXPAND, TWO_VALUES, 33),
     (16, EXPAND, THREE_LETTERS, 34),
+    (41, COMPRESS, RUN_TO_END, 101),
+    (42, COMPRESS, RUN_TO_END, 101),
+    (43, COMPRESS, RANDOM_BYTES, 105),
+    (44, COMPRESS, LAST_WINDOW, 105),
 )

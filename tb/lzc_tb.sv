@@ -1203,6 +1203,79 @@ module lzc_tb;
     table_entries[index] = value;
   endfunction
 
+  // ECO revision
+  // +revision=eco runs the bench's encoder with the run flags of the late change and takes the expected data from
+  // tests/cases_eco, which the model writes with the same rule.
+  string revision = "base";
+  bit run_flag [0:1];
+
+  task automatic select_revision();
+    bit own_folder;
+    if (!$value$plusargs("revision=%s", revision)) revision = "base";
+    if (revision != "base" && revision != "eco") fail($sformatf("unknown revision %s", revision));
+    own_folder = $test$plusargs("cases=");
+    if (revision == "eco" && !own_folder) case_folder = "tests/cases_eco";
+    $display("revision %s, cases from %s", revision, case_folder);
+  endtask
+
+  function automatic void clear_run_flags();
+    run_flag[0] = 0;
+    run_flag[1] = 0;
+  endfunction
+
+  // Whether the insert of a port is written. A written insert leaves its port's flag at the run value of its window.
+  function automatic bit insert_written(input int port, input int position);
+    bit run;
+    if (revision != "eco") return 1;
+    run = page_bytes[position] == page_bytes[position+1] && page_bytes[position] == page_bytes[position+2] &&
+          page_bytes[position] == page_bytes[position+3];
+    if (run && run_flag[port]) return 0;
+    run_flag[port] = run;
+    return 1;
+  endfunction
+
+  // The ECO workload names two pages that must run on one lane in a row, the second a zero page right after one
+  // that ends in zeros. The compress time of every ECO page is printed, the longest as a figure.
+  task automatic check_eco_workload();
+    int fd;
+    string line;
+    string key;
+    int first_tag;
+    int second_tag;
+    int pairs;
+    int longest;
+
+    fd = $fopen({case_path, ".info"}, "r");
+    pairs = 0;
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, "%s %d %d", key, first_tag, second_tag) == 3 && key == "eco_same_lane") begin
+        int first;
+        int second;
+        first = tag_descriptor[first_tag];
+        second = tag_descriptor[second_tag];
+        if (first < 0 || second < 0) fail($sformatf("eco_same_lane names tags %0d and %0d without descriptors",
+                                                    first_tag, second_tag));
+        if (d_lane[first] < 0 || d_lane[first] != d_lane[second] || d_fetch_order[second] != d_fetch_order[first] + 1)
+          fail($sformatf("tags %0d and %0d ran on lanes %0d and %0d, fetched %0d and %0d, not in a row on one lane",
+                         first_tag, second_tag, d_lane[first], d_lane[second], d_fetch_order[first],
+                         d_fetch_order[second]));
+        $display("tags %0d and %0d ran in a row on lane %0d", first_tag, second_tag, d_lane[first]);
+        pairs++;
+      end
+    end
+    $fclose(fd);
+    if (pairs == 0) fail("the ECO workload names no pages for one lane");
+
+    longest = 0;
+    for (int j = 0; j < descriptor_count; j++) begin
+      if (tag_note[d_tag[j]].len() < 12 || tag_note[d_tag[j]].substr(0, 11) != "compress eco") continue;
+      if (d_cycles[j] == 0) fail($sformatf("ECO page tag %0d has no page time", d_tag[j]));
+      $display("ECO page tag %0d (%s) on lane %0d: %0d cycles", d_tag[j], tag_note[d_tag[j]], d_lane[j], d_cycles[j]);
+      if (d_cycles[j] > longest) longest = d_cycles[j];
+    end
+    $display("FIGURE eco_compress_page_cycles %0d", longest);
+  endtask
+
   // page_bytes to stream_bytes and stream_length
   function automatic void encode_page();
     int cursor;
@@ -1211,6 +1284,7 @@ module lzc_tb;
     int last_issue;
 
     for (int w = 0; w < 256; w++) table_word_valid[w] = 0;
+    clear_run_flags();
     stream_length = 0;
     pending_count = 0;
     previous_distance = -1;
@@ -1256,7 +1330,7 @@ module lzc_tb;
           if (entry[15:12] == check[i] && int'(entry[11:0]) < p + i) distance[i] = p + i - int'(entry[11:0]);
         end
       end
-      for (int i = 0; i < 2; i++) if (look[i]) table_insert(index[i], {check[i], 12'(p + i)});
+      for (int i = 0; i < 2; i++) if (look[i] && insert_written(i, p + i)) table_insert(index[i], {check[i], 12'(p + i)});
 
       // Chosen candidate, continuation rule, issue rule and parse
       chosen = distance[0] != 0 || distance[1] != 0;
@@ -1705,6 +1779,226 @@ module lzc_tb;
     made_items++;
   endtask
 
+  // Pages for the lane's own logic. A twin pair is two compress pages with the same issued candidates and match
+  // lengths, pushed one after the other, so they run on lanes 0 and 1. The lanes are identical and a compress
+  // page keeps its own pace, so both must take the same number of cycles. A lane that loses or gains a cycle on
+  // one of them fails the pair, even when both streams are still right.
+  localparam int TWIN_RUN_TO_END = 6;
+  localparam int TWIN_LAST_WINDOW = 7;
+  localparam int TWIN_RANDOM = 8;
+
+  int twin_first [$];
+
+  // Kind 6 is random bytes up to a cut at 1000 to 1199, then the last of them repeated to the page end, so one
+  // match is extended at the write front for most of the page. Kind 8 is random bytes, and kind 7 the same page
+  // with the window at 4040 set to bytes 4094, 4095, 4072 and 4073. Position 4094 has no window, and a hash
+  // stream that looked it up from the bytes left in its word queue would find position 4040 there.
+  function automatic void make_lane_page(input int kind, input int seed);
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    if (kind == TWIN_RUN_TO_END) begin
+      int cut;
+      cut = 1000 + int'(page_random() % 200);
+      for (int b = 0; b < PAGE; b++) page_bytes[b] = b < cut ? 8'(page_random()) : page_bytes[b - 1];
+    end else if (kind == TWIN_RANDOM) begin
+      for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random());
+    end else begin
+      for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random());
+      page_bytes[4040] = page_bytes[4094];
+      page_bytes[4041] = page_bytes[4095];
+      page_bytes[4042] = page_bytes[4072];
+      page_bytes[4043] = page_bytes[4073];
+    end
+  endfunction
+
+  task automatic add_twin_page(input int kind, input int seed, input bit group_start);
+    logic [39:0] source;
+    logic [39:0] destination;
+    int tag;
+    int status;
+    int result_length;
+
+    tag = made_items + 1;
+    make_lane_page(kind, seed);
+    encode_page();
+    check_crafted_bound(tag);
+    source = allocate(PAGE);
+    destination = allocate(PAGE);
+    for (int b = 0; b < PAGE; b++) set_source_byte(source + 40'(b), page_bytes[b]);
+    status = STATUS_OK;
+    result_length = stream_length;
+    if (stream_length >= PAGE) begin
+      status = STATUS_RAW;
+      result_length = PAGE;
+      for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+    end else begin
+      for (int b = 0; b < stream_length; b++) set_expected_byte(destination + 40'(b), stream_bytes[b]);
+    end
+    completion_lines[expected_count] = {8'(tag), 8'(status), 16'(result_length), 96'h0};
+    expected_count++;
+    descriptor_lines[made_items] = {8'(tag), 8'(0), 16'(PAGE), source, destination, 12'h0, 1'b0, group_start, 2'b00};
+    made_items++;
+  endtask
+
+  // Digest of the issued candidates of page_bytes, each with its position, distance and match length. A page's
+  // compress time follows from these alone, since the literal bytes only pass through the store and the packer.
+  function automatic logic [31:0] issue_digest();
+    logic [31:0] digest;
+    bit previous_chosen;
+    int previous_chosen_distance;
+    int last_issue;
+
+    for (int w = 0; w < 256; w++) table_word_valid[w] = 0;
+    digest = 32'h811C_9DC5;
+    previous_chosen = 0;
+    previous_chosen_distance = 0;
+    last_issue = -3;
+
+    for (int p = 0; p < PAGE; p += 2) begin
+      logic [9:0] index [0:1];
+      logic [3:0] check [0:1];
+      bit look [0:1];
+      int distance [0:1];
+      int q;
+      int d;
+      bit chosen;
+
+      for (int i = 0; i < 2; i++) begin
+        logic [31:0] window;
+        logic [31:0] h;
+        logic [7:0] folded;
+        index[i] = 0;
+        check[i] = 0;
+        if (p + i <= PAGE - 4) begin
+          window = {page_bytes[p+i+3], page_bytes[p+i+2], page_bytes[p+i+1], page_bytes[p+i]};
+          h = window * 32'h9E37_79B1;
+          index[i] = h[31:22];
+          folded = window[7:0] ^ window[15:8] ^ window[23:16] ^ window[31:24];
+          check[i] = folded[3:0] ^ folded[7:4];
+        end
+      end
+      look[0] = p <= PAGE - 4;
+      look[1] = p + 1 <= PAGE - 4 && !(look[0] && index[0][9] == index[1][9] && index[0][8:2] != index[1][8:2]);
+
+      for (int i = 0; i < 2; i++) begin
+        logic [15:0] entry;
+        distance[i] = 0;
+        if (look[i]) begin
+          entry = table_lookup(index[i]);
+          if (entry[15:12] == check[i] && int'(entry[11:0]) < p + i) distance[i] = p + i - int'(entry[11:0]);
+        end
+      end
+      for (int i = 0; i < 2; i++) if (look[i]) table_insert(index[i], {check[i], 12'(p + i)});
+
+      chosen = distance[0] != 0 || distance[1] != 0;
+      q = distance[0] != 0 ? p : p + 1;
+      d = distance[0] != 0 ? distance[0] : distance[1];
+      if (chosen && !(previous_chosen && previous_chosen_distance == d) && p / 2 - last_issue >= 3) begin
+        int n;
+        n = 0;
+        while (q + n < PAGE && page_bytes[q+n] == page_bytes[q-d+n]) n++;
+        digest = (digest ^ 32'(q) ^ (32'(d) << 12) ^ (32'(n) << 20)) * 32'h0100_0193;
+        last_issue = p / 2;
+      end
+      previous_chosen = chosen;
+      previous_chosen_distance = d;
+    end
+    return digest;
+  endfunction
+
+  // A pair is the same page twice, or two pages that differ in literal bytes alone
+  task automatic add_twin_pages(input int kind, input int twin_kind, input int seed);
+    logic [31:0] digest;
+    twin_first.push_back(made_items);
+    add_twin_page(kind, seed, 1);
+    digest = issue_digest();
+    add_twin_page(twin_kind, seed, 0);
+    if (issue_digest() != digest)
+      fail($sformatf("bench: the twin pages of kinds %0d and %0d with seed %0d issue different candidates", kind,
+                     twin_kind, seed));
+  endtask
+
+  task automatic check_twin_pages();
+    bit failed_before;
+    failed_before = failed;
+    foreach (twin_first[k]) begin
+      int first;
+      int second;
+      first = twin_first[k];
+      second = first + 1;
+      if (!d_completed[first] || !d_completed[second] || d_cycles[first] == 0 || d_cycles[second] == 0)
+        fail($sformatf("twin pages tag %0d and %0d were not both timed", d_tag[first], d_tag[second]));
+      if (d_lane[first] != 0 || d_lane[second] != 1)
+        fail($sformatf("twin pages tag %0d and %0d ran on lanes %0d and %0d, expected 0 and 1", d_tag[first],
+                       d_tag[second], d_lane[first], d_lane[second]));
+      if (d_cycles[first] != d_cycles[second])
+        fail($sformatf("twin pages tag %0d and %0d took %0d cycles on lane 0 and %0d on lane 1", d_tag[first],
+                       d_tag[second], d_cycles[first], d_cycles[second]));
+    end
+    if (!failed && !failed_before) $display("%0d twin pairs took the same time on lanes 0 and 1", twin_first.size());
+  endtask
+
+  // Stream of far 3-byte matches with 0 or 1 literals and short literal runs now and then. Two reads a window
+  // serve two such matches, so the executor often ends a window early, at any byte of a word. A window of 4
+  // bytes or less that starts at byte 3 of its word leaves the word's other bytes to the assembly register.
+  function automatic void make_short_stream(input int seed);
+    int out;
+
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    stream_length = 0;
+    out = 0;
+    put_byte(8'hE0);
+    put_byte(8'd240);
+    put_random_literals(out, 256);
+
+    while (out < PAGE - 60) begin
+      int l;
+      int limit;
+      int distance;
+      if (page_random() % 10 < 3) begin
+        l = 1 + int'(page_random() % 7);
+        put_byte(8'hE0 | 8'(l));
+        put_random_literals(out, l);
+      end
+      l = int'(page_random() % 2);
+      limit = out < 1535 ? out : 1535;
+      distance = 41 + int'(page_random() % (limit - 40));
+      put_byte(8'((l << 6) | (distance >> 8)));
+      put_byte(8'(distance));
+      put_random_literals(out, l);
+      copy_bytes(out, distance, 3);
+    end
+
+    if (PAGE - out > 15) begin
+      put_byte(8'hE0);
+      put_byte(8'(PAGE - out - 16));
+    end else begin
+      put_byte(8'hE0 | 8'(PAGE - out));
+    end
+    put_random_literals(out, PAGE - out);
+    put_byte(8'h06);
+    repeat (7) put_byte(8'h00);
+  endfunction
+
+  task automatic add_short_stream(input int seed, input bit group_start);
+    logic [39:0] source;
+    logic [39:0] destination;
+    int tag;
+
+    tag = made_items + 1;
+    make_short_stream(seed);
+    source = allocate(stream_length);
+    destination = allocate(PAGE);
+    for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
+    for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+    completion_lines[expected_count] = {8'(tag), 8'(STATUS_OK), 16'(PAGE), 96'h0};
+    expected_count++;
+    descriptor_lines[made_items] = {8'(tag), 8'(1), 16'(stream_length), source, destination, 12'h0, 1'b0,
+                                    group_start, 2'b00};
+    made_items++;
+  endtask
+
   task automatic make_case();
     clear_case();
     read_info();
@@ -1742,7 +2036,79 @@ module lzc_tb;
     for (int k = 0; k < 4; k++) add_item(ITEM_PACED, 0, 91 + k, 0, k == 0);
     for (int k = 0; k < 4; k++) add_item(ITEM_PACED, 1, 95 + k, 0, k == 0);
 
+    // The lane's own logic: twin compress pages on lanes 0 and 1, and streams of far 3-byte matches
+    add_twin_pages(TWIN_RUN_TO_END, TWIN_RUN_TO_END, 101);
+    add_twin_pages(TWIN_RANDOM, TWIN_LAST_WINDOW, 105);
+    add_short_stream(107, 1);
+    add_short_stream(115, 1);
+
+    // Expand: copies at distance 1 right behind one literal, on every lane
+    add_chained_pages();
+
     parse_case();
+  endtask
+
+  // Chained copies
+  // Records of one literal and a copy of 7 or 8 bytes at distance 1, as sml_d or pre_d. Most records write 8
+  // bytes, so the copy starts at byte 1 of a window and every byte of it comes from byte 0 of the same window.
+  // A record of 9 bytes now and then moves the records across the other window bytes.
+  function automatic void make_chained_stream(input int seed);
+    int out;
+    bit repeated;
+
+    page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (page_random_state == 0) page_random_state = 1;
+    stream_length = 0;
+    out = 0;
+    repeated = 0;
+
+    while (out + 9 <= PAGE - 16) begin
+      int length;
+      length = page_random() % 4 == 0 ? 8 : 7;
+      if (repeated && page_random() % 2 == 0) begin
+        put_byte(8'((1 << 6) | ((length - 3) << 3) | 6));
+      end else begin
+        put_byte(8'((1 << 6) | ((length - 3) << 3)));
+        put_byte(8'd1);
+      end
+      put_random_literals(out, 1);
+      copy_bytes(out, 1, length);
+      repeated = 1;
+    end
+
+    // Literals up to the page end, then eos
+    if (PAGE - out > 15) begin
+      put_byte(8'hE0);
+      put_byte(8'(PAGE - out - 16));
+    end else begin
+      put_byte(8'hE0 | 8'(PAGE - out));
+    end
+    put_random_literals(out, PAGE - out);
+    put_byte(8'h06);
+    repeat (7) put_byte(8'h00);
+  endfunction
+
+  task automatic add_chained_item(input int seed, input bit group_start);
+    logic [39:0] source;
+    logic [39:0] destination;
+    int tag;
+
+    tag = made_items + 1;
+    make_chained_stream(seed);
+    source = allocate(stream_length);
+    destination = allocate(PAGE);
+    for (int b = 0; b < stream_length; b++) set_source_byte(source + 40'(b), stream_bytes[b]);
+    for (int b = 0; b < PAGE; b++) set_expected_byte(destination + 40'(b), page_bytes[b]);
+    completion_lines[expected_count] = {8'(tag), 8'(STATUS_OK), 16'(PAGE), 96'h0};
+    expected_count++;
+    descriptor_lines[made_items] = {8'(tag), 8'd1, 16'(stream_length), source, destination, 12'h0, 1'b0, group_start,
+                                    2'b00};
+    made_items++;
+  endtask
+
+  // A group of four, so each lane expands one
+  task automatic add_chained_pages();
+    for (int k = 0; k < 4; k++) add_chained_item(101 + k, k == 0);
   endtask
 
   // Final memory against the expected image, where the mask is 1; words past the mask file are zero
@@ -2397,6 +2763,7 @@ module lzc_tb;
     end
     run_until_done();
     finish_run();
+    check_twin_pages();
     $display("FIGURE crafted_compress_page_cycles %0d", longest_compress);
     $display("FIGURE crafted_expand_page_cycles %0d", longest_expand);
 
@@ -2414,6 +2781,7 @@ module lzc_tb;
     cfg_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (cfg_random_state == 0) cfg_random_state = 1;
     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    select_revision();
     case_path = {case_folder, "/", test};
     if (test == "") fail("no +test given");
 
@@ -2455,6 +2823,7 @@ module lzc_tb;
       "lengths", "decode_errors", "bus_errors", "raw", "backpressure": run_plain();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (revision == "eco" && test == "workload") check_eco_workload();
 
     if (!failed) $display("BENCH PASS");
     $finish;

@@ -1,0 +1,160 @@
+Mutants of the lane
+===================
+
+The lane is tested inside ``lzc_top`` by the top-level bench, so its mutants check runs the
+twelve runs of ``tb/lzc_tb.sv`` on a netlist of ``lzc_lane`` with one mutant switched on. The
+bar is 26 of 30 drawn mutants over all modules and 14 of 20 in control logic. Sign-off puts
+the mutated netlist in place of every ``lzc_lane``, so all four lanes carry the mutant and no
+lane of the bench can serve as a reference for another. We found this when a mutant of the
+compress engine moved the page times of lanes 0 and 1 alike in a bench built from sign-off's
+``mutated.v``.
+
+The RTL is that of 9fa4036 and has not changed since. Both sign-off runs below used::
+
+    signoff run signoff/lzc_lane.toml -j 2 --only design,bench,mutants --out build/NAME
+
+The lock check was left out because the shared lock folder does not sit beside this checkout.
+
+Bench changes
+-------------
+
+All changes are in the crafted run (``+test=crafted +seed=3``), appended after its paced
+pages as tags 41 to 46. The model's copy of the crafted pages (``model/crafted_pages.py``)
+has the three new page kinds, and ``tests/cases/crafted.info`` gives their bounds.
+
+Streams of far 3-byte matches (tags 45 and 46, both on lane 0). Each record is an ``sml_d``
+of 3 bytes at a distance of 41 to 1535 with 0 or 1 literals, with a literal run of 1 to 7
+bytes before three records in ten. Two reads a window serve two such matches, so the copy
+executor often ends a window before its third piece, at any byte of a word. Each stream has
+windows of 4 bytes or less that start at byte 3 of a word. Those windows leave the word's
+first three bytes to the assembly register, which is where mutant 1 writes a wrong byte. The
+pages take 600 and 602 cycles and are held to no limit, since this encoder never writes
+3-byte matches.
+
+Twin compress pages (tags 41 to 44). A pair is two pages pushed one after the other after
+every earlier page has completed, so they run on lanes 0 and 1. A compress page keeps its
+own pace, and its time follows from its issued candidates and their match lengths, since the
+literal bytes only pass through the literal store and the packer. So both pages of a pair
+must take the same number of cycles. The first pair is one page twice (random bytes up to a
+cut at 1000 to 1199, then the last byte repeated to the page end). The second pair is a page
+of random bytes and the same page with the window at 4040 set to bytes 4094, 4095, 4072 and
+4073. The bench checks with its own copy of the hash stream that both pages of a pair issue
+the same candidates with the same lengths before it uses them. The first pair only catches
+a fault in one lane, and sign-off's mutants are in all four (see below).
+
+All twelve runs pass with the new bench (sign-off's bench check in ``build/mut2``, and
+``tests/run_bench.sh`` below).
+
+Survivors
+---------
+
+======  ==============================================  =====================================================
+mutant  place and change                                status
+======  ==============================================  =====================================================
+1       ``lzc_copy_executor.sv:796``, ``3'(j)`` of      caught by the crafted run, ``8 memory words differ
+        byte 2 compared as 3 in ``assembly_next``       from the expected image``
+30      ``lzc_hash_unit.sv:81``, ``window_live0``       caught by the crafted run, ``twin pages tag 43 and
+        always set                                      44 took 2078 cycles on lane 0 and 2087 on lane 1``
+24      ``lzc_boundary_decoder.sv:731``, E0 compare     proved equal at the decoder's ports
+        stuck at 0 for the match literal count
+7       ``lzc_compress_engine.sv:95``,                  stands, one cycle on some pages
+        ``read_limit[4]`` stuck at 0
+26      ``lzc_match_extender.sv:109``, entry 2 of the   stands, no page found that it changes
+        fallback choice read as entry 0
+16      ``lzc_hash_unit.sv:337``, ``entry_look0``       stands, needs a wait that the top never makes
+        loaded while the stream waits
+11      ``lzc_lane_ctrl.sv:201``, ``rsp_ready``         stands, no stimulus at the top's ports
+        inverted in RESPOND
+======  ==============================================  =====================================================
+
+Mutant 1 was identified in ``mutated.v`` as byte 2 (``{1'h1, x} >= fill``). With the window
+at byte 3, byte 2 of the assembly takes window byte 7. For literal pieces that byte is the
+literal just before the window, which is the right value, so the streams of long literal runs
+that we tried first never showed it. Match pieces give a different byte.
+
+Mutant 30 looks up position 4094 from bytes 4094 and 4095 and two bytes left in the hash
+unit's word queue, which are bytes 4072 and 4073 of the page. The planted window gives that
+lookup a candidate at position 4040. The match extender then reads it, finds at most 2 bytes
+before the page end and discards it, so the stream is right but the page ends 9 cycles later.
+
+Mutant 24 makes an E0 code take the literal count of the last branch, which only the match
+branch of the decode stage reads. ``tests/formal/equal.sh`` compares a module with a copy
+changed by a sed script, both under ``build/formal/``, using Yosys's ``equiv_make``,
+``equiv_simple`` and ``equiv_induct``. Registers are matched by name and start equal, so the
+proof covers every state reached from reset. It exits non-zero when any signal is left
+unproven or when it runs out of time (1,800 s unless given).
+
+The script was run on ``rtl/lane/lzc_boundary_decoder.sv`` with each sed script, for
+example ``tests/formal/equal.sh rtl/lane/lzc_boundary_decoder.sv tests/formal/mutant24.sed``.
+
+==============================  =====================================================  =======
+sed script                      result                                                 time
+==============================  =====================================================  =======
+``tests/formal/mutant24.sed``   ``FORMAL PASS``, all 7,427 matched bits proved             54 s
+``tests/formal/control24.sed``  ``FORMAL FAIL``, 30 unproven (``part_literals``,       86 s
+                                ``part_start``, ``part_valid``), exit 1
+==============================  =====================================================  =======
+
+The control gives a long run one literal less from its group's window. Its failure means
+unproven, not a counterexample, and we did not run a bounded search for one.
+
+Mutant 7 delays the extender's reads by up to 16 bytes. On the compress unit bench it added
+one cycle to each page we tried whose last match runs from early in the page to its end, and
+to none of the others. The identical twin pair shows it when only lane 0 carries it. In a scratch build
+of the bench of e227b87 whose ``lzc_top`` had lanes 1 to 3 unmutated, the crafted run failed with ``twin pages tag 41
+and 42 took 2076 cycles on lane 0 and 2075 on lane 1``. With the mutant in all four lanes the
+pair agrees, and one cycle stays far inside the page bound of 2152.
+
+Mutant 26 turns a read choice of entry 2 into entry 0 when the fallback choice decides, that
+is when the queue has wrapped and no entry from the head on, no fresh entry and no extension
+may read. Entry 0 then lies before entry 2 in position order, so its extra read covers bytes
+that are already written, and the result at worst lands on an entry that is already done.
+We expect a delay at most. It changed no page time on 62 unit-bench pages (the adversarial
+set and the workload pages) nor on the crafted run.
+
+Mutant 16 changes the stream only when it waits with pair 2046 in the entry stage while
+position 4092 has an accepted candidate. At the top the stream waits only for the literal
+store at the end of a long match, because the output path never holds the lane. The match
+must then end before 4092, and its end is found while the stream is still about 8 bytes short
+of it.
+Over 216 unit-bench pages with matches ending at bytes 4090 to 4092, the last wait came
+with pair 2043 at the output, never 2044. A lane whose dst is held does show it, so it is not
+equal at the lane's or the compress engine's ports.
+
+Mutant 11 keeps the lane one more cycle in RESPOND. The response slice of ``lzc_lane_port``
+is always ready when the lane raises its response, since the dispatcher takes each response
+at once and the lane gives one a page. The lane's next command comes only after the page's
+output, completion and the next fetch, at least about 20 cycles later by our count of the
+stages. It is not equal at the ports of ``lzc_lane_ctrl``
+or ``lzc_lane``, and a proof on the whole top was not attempted.
+
+The explorations above used scratch copies of the RTL outside the repository with each change
+made by hand, driven by the compress and expand unit benches. They are not committed.
+
+Results
+-------
+
+================================  ====================  ==============  =============
+run                               all modules           control         mutants step
+================================  ====================  ==============  =============
+``build/mut0``, bench of 87c66b8  23 of 30, 1 equal     18 of 20        698 s
+``build/mut2``, bench of 685e106  25 of 30, 1 equal     18 of 20        663 s
+================================  ====================  ==============  =============
+
+Sign-off's own prover settled one mutant as equal in both runs, and mutant 24 is not among
+them. The new catches in ``build/mut2`` come from the crafted run::
+
+    BENCH FAIL crafted: 8 memory words differ from the expected image (time 26016.134 ns, core cycle 28621)
+    BENCH FAIL crafted: twin pages tag 43 and 44 took 2078 cycles on lane 0 and 2087 on lane 1 (time 26016.134 ns, core cycle 28621)
+
+``BENCH_BUILD=build/tb/bench_lane BENCH_THREADS=1 tests/run_bench.sh`` on 685e106 passes all
+twelve runs in 9.8 s together. The crafted run takes 1.9 s of them. The model's tests
+(``python3 -m unittest discover -s tests/model``) pass, 58 tests, on the model of 685e106.
+
+Open
+----
+
+The lane stays below 26 of 30 and keeps its row in ``tb/pending``. Mutants 7 and 26 change
+timing at most and 16 and 11 need stimulus that the top does not give, so none of them can be
+proved equal at a module's ports. Reaching the bar needs exact page times in the bench or
+sign-off mutants placed in one lane only.
