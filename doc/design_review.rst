@@ -114,9 +114,12 @@ and issue-rule changes and ``EXPAND_LATENCY`` 32.
        gated, the valid flag follows the gated enable, the flag follows only
        writes that landed, and the base design uses the window register for
        the check bits.
-     - ECO bench case on zero and mixed pages against the model's ECO rule,
-       ECO sign-off at both levels
-     - planned, ECO not built
+     - ECO bench case on zero and mixed pages against the model's ECO rule
+       (``+revision=eco``, run record Function of the late change), ECO
+       sign-off at both levels
+     - bench covered: 12 of 12 on the patched copy, and its zero page takes
+       2,080 cycles against the bound of 2,152. ECO layout and sign-off
+       planned
    * - R9
      - A literal opcode gives its count before its bytes, so a 271-byte run
        needs a 271-byte store, about 790 um2 and 24% of the lane's cell area.
@@ -233,9 +236,12 @@ and issue-rule changes and ``EXPAND_LATENCY`` 32.
      - Each port's mask is gated before the merge, so an unsuppressed insert to
        the same entry still writes, and both run flags are cleared at page
        start.
-     - ECO bench case with this page, once the ECO is built. The rules stand
+     - ECO bench case with this page, and with pages whose zeros are broken
+       by one byte, where the kept entry changes the stream. The rules stand
        under Late change in the Burzil-LZC plan
-     - planned, ECO not built
+     - bench covered: the ECO workload passes, and a copy with the merged
+       mask gated fails it (run record Function of the late change). ECO
+       sign-off planned
    * - C3
      - A reset of one domain alone after an odd number of accesses leaves the
        other side's toggle and stored copy at 1, so an access is replayed or

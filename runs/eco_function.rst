@@ -1,6 +1,10 @@
 Function of the late change
 ===========================
 
+.. note:: The runs below were made on a machine that was replaced before their commits
+   reached main. Their files went in unchanged: the flow as b7445ed, the late change as
+   ab808a5 and the mutant tests as 571ed67, so this record names those commits.
+
 The late change stops the hash table from inserting most positions whose 4-byte window is
 one repeated byte (the plan, Late change). We built its function as a second revision
 beside the base. The RTL change is ``eco/lane.patch``, which ``make eco-rtl`` applies to a

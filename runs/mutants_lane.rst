@@ -1,6 +1,10 @@
 Mutants of the lane
 ===================
 
+.. note:: The runs below were made on a machine that was replaced before their commits
+   reached main. Their files went in unchanged: the flow as b7445ed, the late change as
+   ab808a5 and the mutant tests as 571ed67, so this record names those commits.
+
 The lane is tested inside ``lzc_top`` by the top-level bench, so its mutants check runs the
 twelve runs of ``tb/lzc_tb.sv`` on a netlist of ``lzc_lane`` with one mutant switched on. The
 bar is 26 of 30 drawn mutants over all modules and 14 of 20 in control logic. Sign-off puts
@@ -137,8 +141,8 @@ Results
 ================================  ====================  ==============  =============
 run                               all modules           control         mutants step
 ================================  ====================  ==============  =============
-``build/mut0``, bench of 87c66b8  23 of 30, 1 equal     18 of 20        698 s
-``build/mut2``, bench of 685e106  25 of 30, 1 equal     18 of 20        663 s
+``build/mut0``, bench of b7445ed  23 of 30, 1 equal     18 of 20        698 s
+``build/mut2``, lane-test bench (now in 571ed67)  25 of 30, 1 equal     18 of 20        663 s
 ================================  ====================  ==============  =============
 
 Sign-off's own prover settled one mutant as equal in both runs, and mutant 24 is not among
@@ -147,9 +151,9 @@ them. The new catches in ``build/mut2`` come from the crafted run::
     BENCH FAIL crafted: 8 memory words differ from the expected image (time 26016.134 ns, core cycle 28621)
     BENCH FAIL crafted: twin pages tag 43 and 44 took 2078 cycles on lane 0 and 2087 on lane 1 (time 26016.134 ns, core cycle 28621)
 
-``BENCH_BUILD=build/tb/bench_lane BENCH_THREADS=1 tests/run_bench.sh`` on 685e106 passes all
+``BENCH_BUILD=build/tb/bench_lane BENCH_THREADS=1 tests/run_bench.sh`` on the lane-test branch (now in 571ed67) passes all
 twelve runs in 9.8 s together. The crafted run takes 1.9 s of them. The model's tests
-(``python3 -m unittest discover -s tests/model``) pass, 58 tests, on the model of 685e106.
+(``python3 -m unittest discover -s tests/model``) pass, 58 tests, on the model of the lane-test branch (now in 571ed67).
 
 Open
 ----

@@ -1,6 +1,10 @@
 Mutants of the top-level draw on 9fa4036
 =========================================
 
+.. note:: The runs below were made on a machine that was replaced before their commits
+   reached main. Their files went in unchanged: the flow as b7445ed, the late change as
+   ab808a5 and the mutant tests as 571ed67, so this record names those commits.
+
 Sign-off's mutants check of ``lzc_top`` catches a mutant when some run of the top-level
 bench fails or hangs. The bar is 26 of 30 over all modules and 14 of 20 in control logic.
 We reproduced the draw of the local CI on the unchanged RTL::

@@ -1,19 +1,24 @@
 name,figure,value
-lzc_lane,bench_compress_page_cycles,2164
-lzc_lane,bench_expand_3byte_cycles,701
-lzc_lane,bench_expand_page_cycles,564
-lzc_lane,cell_area_um2,10035.7
-lzc_lane,core_area_um2,24431.3
-lzc_lane,die_area_um2,24790.6
+lzc_lane,bench_backpressure_compress_page_cycles,2084
+lzc_lane,bench_backpressure_expand_page_cycles,530
+lzc_lane,bench_compress_page_cycles,2099
+lzc_lane,bench_crafted_compress_page_cycles,2099
+lzc_lane,bench_crafted_expand_page_cycles,531
+lzc_lane,bench_expand_3byte_cycles,700
+lzc_lane,bench_expand_page_cycles,543
+lzc_lane,bench_shared_macro_expand_cycles,543
+lzc_lane,cell_area_um2,10686.9
+lzc_lane,core_area_um2,25001.5
+lzc_lane,die_area_um2,25365.2
 lzc_lane,excepted_endpoints,0
 lzc_lane,exceptions,4
-lzc_lane,hold_slack_ns,0.001159
+lzc_lane,hold_slack_ns,0.004984
 lzc_lane,period_ns,0.909
-lzc_lane,power_mw,69.6092
-lzc_lane,setup_slack_ns,2.6e-05
-lzc_lane,synth_cells,77625
-lzc_lane,timed_endpoints,38422
-lzc_lane,wire_length_um,534120
+lzc_lane,power_mw,68.7671
+lzc_lane,setup_slack_ns,0.001353
+lzc_lane,synth_cells,81725
+lzc_lane,timed_endpoints,37756
+lzc_lane,wire_length_um,548500
 lzc_top,bench_compress_page_cycles,2164
 lzc_top,bench_expand_3byte_cycles,701
 lzc_top,bench_expand_page_cycles,564

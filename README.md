@@ -9,27 +9,25 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` (M1 to M7 from its GDS, with the M8 and M9 power
-straps left out, rebuilt around the signed-off lane, `runs/top_relane.rst`; the later
-clock branch trim changes threshold voltages only): the four
-lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
-lane is pictured in `runs/lzc_lane_routed.png`.
+The picture shows the routed `lzc_top` of the rebuild on b7445ed (M1 to M7 from its GDS,
+with the M8 and M9 power straps left out, `runs/rebuild.rst`): the four lanes along the
+south edge, the four staging SRAMs and the top's logic north of them. The lane is pictured
+in `runs/lzc_lane_routed.png`.
 
-**Status: the RTL carries both page-time fixes and the bench passes every page; neither
-level is built from it yet.** The RTL after the freeze now holds the two page-time fixes
-that the bench's new page checks call for. The boundary decoder keeps literal opcodes in
-their groups and the copy executor fills its writes across groups, so every page that the
-encoder writes expands in at most 544 cycles (1,028 before). The hash stream no longer
-waits for the match extender, because a candidate is issued only when none was issued in
-the two pairs before, so every compress page takes at most 2,099 cycles (2,215 before). The
-bench judges every page against its own bound and the limits, and passes 12 of 12
-(`runs/bench_pages.rst`, `runs/expand_rate.rst`, `runs/compress_issue.rst`). The outlines
-are now fixed (lane die 112.644 x 225.180 um, top die 502.740 x 444.420 um), and the top's
-tree carries the lanes without the hand-named trims of the first pass
-(`runs/top_tree.rst`). The signed-off products of the first full pass (lane SIGNOFF PASS on
-a8972bb, top SIGNOFF OPEN on mutants on 4915d3a, `runs/lane_signoff.txt`,
-`runs/top_signoff.txt`) are of the RTL and flow before these changes, and both levels must
-be built and signed off again. Each figure below names the commit or run that made it.
+**Status: both levels are rebuilt from the RTL with both page-time fixes; the lane
+reaches SIGNOFF OPEN on mutants only, and the top's routed netlist has a functional
+fault.** The lane and then the top were built in a clean clone of b7445ed
+(`runs/rebuild.rst`). The lane met timing after routing (+1.35 ps setup at SS, +4.98 ps
+hold at FF) and its whole sign-off run passed 27 checks with only `mutants` open
+(`runs/lane_signoff.txt`). The top's tree now takes 1,276 hold buffers, but the routed top
+misses setup by 25.2 ps and hold by 1.3 ps on the core reset input, and sign-off's
+equivalence and gate-level simulation show that NoC read data bits 17, 188 and 251 are
+wired wrongly in its final netlist (cause not found). The bench judges every page and
+passes 12 of 12 in both revisions (every expand page within 544 cycles, every compress page
+within 2,099). The late change's function is in `eco/` with the model option and the
+bench's ECO revision (`runs/eco_function.rst`); its layout stage is not written.
+The pictures are of the rebuilt products. Each figure below names the commit or run
+that made it.
 
 ## RTL freeze
 
@@ -60,8 +58,9 @@ Changes after the freeze, each with the report that called for it:
 ## Targets and results
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
-page-time fixes. Layout and sign-off figures are those of the first full pass, on the RTL
-and flow before these changes, until both levels are built again. Timing
+page-time fixes. Layout and sign-off rows of the lane and the top's timing and sign-off come from the rebuild
+on b7445ed (`runs/rebuild.rst`); the other layout rows and the own checks below are still
+those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
@@ -75,19 +74,19 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | **missed**: lane 23 (1 more proved equivalent by sign-off), top 23 (7 more proved equivalent), both on the draw of the RTL with both fixes (lane 26, top 24 before) | `signoff run --only lock,design,bench,mutants` in local CI on 9fa4036, `runs/expand_rate.rst`, `runs/mutants.rst` |
+| mutants caught, all modules | 26 of 30 | **missed**: lane 25 (mutant 24 proved equal by `tests/formal/equal.sh`, 1 more by sign-off), top 24 (mutant 0 proved equal by `tests/formal/prove.sh`, 7 more by sign-off) | `signoff run --only design,bench,mutants` with the lane-test and top-test benches (both now in 571ed67), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
 | mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
 | lane outline and utilisation | 1:2, at most 50%, die at most 25,400 um2 | fixed die 112.644 x 225.180 um (25,365 um2, 1:2), 49.9% of the core by the netlist of both fixes (53.0% routed in the first pass) | `scripts/outline.py --fixed`, `runs/lane_area.rst` |
 | top outline and utilisation | 1:1 to 1.2:1, at most 54%, die at most 223,500 um2 | fixed die 502.740 x 444.420 um (223,429 um2, 1.13:1), 52.9% with the first pass's lane and about 54.0% with the new lane outline (55.0% routed in the first pass) | `scripts/outline.py --fixed` |
-| lane timing, routed and extracted | setup and hold met | +0.03 ps setup at SS after 12 threshold-voltage swaps, +1.16 ps hold at FF, no slew or capacitance miss | `runs/lane_rebuild.rst` |
+| lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS after 3 threshold-voltage swaps, +4.98 ps hold at FF | `runs/rebuild.rst` (b7445ed) |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (33 min at 12 threads); sign-off's DRC, LVS and routing checks pass | `runs/lane_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS: 27 checks pass | `runs/lane_signoff.txt` (clean checkouts of 5ddd8b2 and a8972bb) |
-| top timing, routed and extracted | setup and hold met | +35.0 ps setup at SS, +2.1 ps hold at FF, no slew miss (final stage and clock trim of 4915d3a) | `runs/top_trim.rst` |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, `mutants` open | `runs/lane_signoff.txt` (clean clone of b7445ed) |
+| top timing, routed and extracted | setup and hold met | **missed**: -25.2 ps setup at SS and -1.3 ps hold at FF, one endpoint each, both on `rst_core_n`; 1,276 hold buffers | `runs/rebuild.rst` (b7445ed) |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (56 min at 10 threads) and after the ECO's reroute (55 min) | `runs/top_relane.rst` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 checks pass (DRC in 440 windows, LVS, routing, `rtl`, `clocks`, `slack` with +34.7 ps setup and +2.1 ps hold, `levels`); `mutants` open (24 of 30) | `runs/top_signoff.txt` (clean checkout of 4915d3a), `runs/top_trim.rst` |
+| top sign-off | SIGNOFF PASS | **not signed off**: the whole run on b7445ed is still going; equiv (9 registers on NoC data bits 17, 188, 251), gatesim of the final netlist, slack, electrical and rtl fail so far | `runs/rebuild.rst` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival +4.5 to +32.2 ps from the top's at FF, +21.3 to +38.6 ps at SS, in flat timing; every path across the lanes' edges meets setup and hold | `scripts/flat_timing.sh` on the top of 4915d3a, `runs/top_trim.rst` |
 | SLVT share of cells | at most 32% | lane 0.4%, top 1.1% (both rebuilt) | `scripts/check_targets.sh` |
 | channels between lanes | at most 10 um | 9.73 to 9.78 um | `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -119,6 +118,15 @@ order was fixed, the check gave those nets only the lane's half and read up to 3
 little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
+
+- **Top netlist fault (rebuild of b7445ed).** Sign-off's equivalence check finds 9
+  registers on NoC read data bits 17, 188 and 251 whose next state differs from the
+  synthesised netlist, and the gate-level simulation of the final netlist fails every run,
+  while the synthesised netlist passes. The cause is not found yet (`runs/rebuild.rst`).
+- **Top reset timing.** The routed top misses setup by 25.2 ps (to
+  `g_path[0].u_lane_port.busy`) and hold by 1.3 ps (to lane 0's `rst_core_n`), both from
+  the `rst_core_n` input. Flat timing, scan shift and the target check have not been run on
+  the rebuilt top.
 
 - **Both levels to be rebuilt and signed off.** No level has been built from the RTL with
   both page-time fixes. A lane with the issue rule alone (ab691fd) was built from an empty
@@ -217,7 +225,11 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Size.** The lane is about three times the specification's estimate of 26,000 cells, and
   the plan's size is corrected to 80,000 cells a lane. Neither level is padded or cut to an
   estimate.
-- Not started: the late change (ECO) revision, whose rules stand in `doc/plan.rst`.
+- **Late change (ECO).** Its function is built: the patch `eco/lane.patch` on a copy of the
+  RTL (`make eco-rtl`), the model's `revision="eco"`, the cases in `tests/cases_eco` and the
+  bench with `+revision=eco`, which passes 12 of 12 on the patched copy
+  (`runs/eco_function.rst`). The ECO layout, its `[files]` and `[frozen]` tables and the
+  checks of the variant past `design` and `bench` are not started.
 
 ## Running it
 
@@ -232,6 +244,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make handoff REVISION=base HANDOFF_DIR=folder` | the SoC hand-off of both levels from the revision's built and signed-off products (GDS, abstract, timing views at SS, TT and FF, netlists, SPEF, SDC of both modes, DEF, pin order) with a manifest of checksums and commit; it builds nothing and stops on a missing product, on a layout that sign-off did not read and on a dirty checkout |
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
+| `make eco-rtl`, `BENCH_REVISION=eco tests/run_bench.sh` | the ECO revision's RTL in `build/eco/rtl` (`rtl/` with `eco/lane.patch`), and the bench's twelve runs on it with `+revision=eco` |
+| `signoff run signoff/lzc_lane.toml -D variant=eco ...` | either level's sign-off of the ECO revision (design `designs/LEVEL_eco.json`); without `-D` the base |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
 | `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
 | `tests/expand_sweep.sh` | the 673 pages of every record form from `model/expand_sweep.py` through the bench, each held to its bound and to 580 cycles |
@@ -249,7 +263,8 @@ committed files. A stage reruns when the content of its inputs or settings chang
 | `doc/` | `plan.rst` (the specification as built: encoder rules, budgets, floorplan and clocking), `interface.rst` (ports, registers, formats, resets and ordering), `design_review.rst` (review findings and the runs that cover them), `integration.rst` (what the SoC team needs to place, clock, power and time the block) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `lane/` the partition, `top/` the top level, `models/` behavioural models of the two kit macros |
 | `model/` | the reference model (LZVN encoder and decoder, the top's rules) and the case generator |
-| `tb/`, `tests/` | the top-level bench and its known misses, the generated cases, the unit benches, the model's tests, the four-state check and the fault tests of the project's checks |
+| `tb/`, `tests/` | the top-level bench and its known misses, the generated cases (`tests/cases_eco` for the ECO revision), the unit benches, the model's tests, the four-state check and the fault tests of the project's checks |
+| `eco/` | the late change as a patch on `rtl/`, and the synthesis of the hash unit alone, base against ECO |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/` | the Tcl flow library, per-block settings, floorplan, power-grid and clock scripts, and the pin order |
 | `signoff/` | sign-off configurations and the specification's locked limits |
