@@ -1,5 +1,5 @@
 Rebuild of both levels on b7445ed (replaced machine)
-=================================
+====================================================
 
 .. note:: The runs below were made on a machine that was replaced before their commits
    reached main. Their files went in unchanged: the flow as b7445ed, the late change as
