@@ -218,19 +218,25 @@ proc chain_head {bit} {
   error "scan: no chain behind scan_in\[$bit\]"
 }
 
-# The pin that takes the chain's last flop towards scan_out[bit], before the port buffers
+# The pin that takes the chain's last flop towards scan_out[bit], before the port buffers.
+# The walk back stops at a net with any other load: a long-wire buffer of the placement
+# repair can carry the last flop to scan_out and to its functional loads at once, and
+# moving its input rewired NoC read data bits 17, 188 and 251 on the rebuilt top.
 proc chain_tail {bit} {
   set bterm [[ord::get_db_block] findBTerm "scan_out\[$bit\]"]
   set pin $bterm
   set net [$bterm getNet]
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver ""
+    set sinks [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || $sinks > 1 || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       return $pin
     }
     set pin [$driver findITerm A]
