@@ -1,69 +1,88 @@
-Rebuild of both levels on b7445ed (replaced machine)
-====================================================
+Rebuild of both levels from an empty build folder
+=================================================
 
-.. note:: The runs below were made on a machine that was replaced before their commits
-   reached main. Their files went in unchanged: the flow as b7445ed, the late change as
-   ab808a5 and the mutant tests as 571ed67, so this record names those commits.
-
-Both levels were built again in a clean clone of b7445ed (RTL of 81bda48, flow of
-b7445ed) with ``make lane`` and then ``make top`` at 10 threads. The lane's
-synthesis, floorplan, placement and tree came over from the build of 81bda48 by their
-content stamps (same inputs); every stage from global route on ran here.
+The machine that held the build of b7445ed was replaced, so both levels were built
+again from an empty build folder in a clean clone: ``make lane NUM_CORES=12`` on 571ed67
+(RTL of 81bda48, flow of b7445ed), then ``make top NUM_CORES=12`` with the scan restitch
+fix of a25db3b. The runs of b7445ed on the replaced machine are summed up at the end.
 
 Lane
 ----
 
-The lane of 81bda48 had kept -4.51 ps on 51 endpoints at global route, because the
-repair there worked on the worst 20% of the 1,089 endpoints that global-route parasitics
-read as failing (-43.1 ps). The global-route stage now repairs every failing endpoint and
-aims 5 ps above the stage margin (b7445ed). The ECO stage read 7.6 ps less setup than
-global route and closed it with three threshold-voltage swaps in place, so no second
-detailed route was needed.
+The lane took 1 h 53 min from synthesis to its timing views. Synthesis gave the same
+81,735 cells as before, and placement, tree and global route gave the same slack to the
+hundredth of a ps. Detailed routing took 44 min at 12 threads (28.3 GB peak) and ended
+with 0 violations and 0 antenna faults. Its result differs a little from the route at 10
+threads, so the ECO stage read -6.66 ps where it had read -6.12 ps, and two threshold
+voltage swaps in place closed it.
 
 =============================  ===========  ===========
 stage                          setup (SS)   hold (FF)
 =============================  ===========  ===========
 clock tree                     -2.01 ps     +10.01 ps
-global route (before)          -4.51 ps     +10.00 ps
-global route (b7445ed)         +2.70 ps     +10.00 ps
-ECO input (extracted)          -6.12 ps     +4.98 ps
-final (3 swaps)                +1.35 ps     +4.98 ps
+global route                   +2.70 ps     +10.00 ps
+ECO input (extracted)          -6.66 ps     +5.33 ps
+final (2 swaps)                +0.35 ps     +5.33 ps
 =============================  ===========  ===========
 
-Detailed routing took 39 minutes at 10 threads (27.5 GB peak) and ended with 0
-violations. The lane's target check passes 5 of 5 (54.4% of the core after routing,
-6.0% SLVT, clock latency 326.5 to 357.2 ps at SS) and the scan shift simulation passes 4
-of 4 chains on the final netlist. The whole sign-off run (``runs/lane_signoff.txt``)
-ended SIGNOFF OPEN with 27 checks passed and only ``mutants`` open (listed in
-``tb/pending``). That run used the bench of b7445ed, before the mutant tests and the
-late change's bench revision were merged.
+``signoff run signoff/lzc_lane.toml -j 4 --record`` on the same clone ended
+``SIGNOFF OPEN lzc_lane: 27 passed; open: mutants`` (``runs/lane_signoff.txt``). Slack,
+DRC, LVS, equiv, rtl, gatesim and the bench with the merged mutant tests all pass. The
+mutants check caught 25 of 30 with the merged bench, the same figure as the lane-test
+branch alone. Own checks on the final products: scan shift 4 of 4 chains (2,255 and 2,256
+flops a chain, 105 s) and the lane's target check 5 of 5 (54.4% of the core after
+routing, 6.0% SLVT).
 
-Top
----
+The setup margin of 0.35 ps is thin, and it moved by 1 ps between two routes of the same
+database at different thread counts.
 
-The top was built around the routed lane's views. The tree took 1,112 hold buffers,
-global route 128 and the ECO 36 (1,276 in all, 2,727 on the first pass's lanes and 13,309
-on the flow of 5ddd8b2). Global route ended at +5.62 ps setup and +4.70 ps hold with no
-overflow. Detailed routing took 38 minutes at 10 threads (0 violations). The ECO stage
-read -23.9 ps setup, -16.0 ps hold and 6 slew pins with extracted parasitics; the swaps
-did not move setup, so it added buffers and routed every signal net again (39 minutes,
-0 violations).
+Top netlist fault
+-----------------
 
-The final stage reads -25.2 ps setup at SS and -1.3 ps hold at FF, each on one endpoint,
-and both on the core reset input:
+On the replaced machine, sign-off's equivalence check of the routed top found 9 of 12,330
+registers whose next state differed from the synthesised netlist, all fed by NoC read
+data bits 17, 188 and 251, and the gate-level simulation of the final netlist failed every
+run. We ran the equivalence check alone on each saved database of the top's stages and on
+databases saved between the steps of the tree stage:
 
-* setup from ``rst_core_n`` to ``g_path[0].u_lane_port.busy``, 579 ps of buffers from the
-  pin across the die after its 200 ps input budget,
-* hold from ``rst_core_n`` to lane 0's ``rst_core_n`` pin, which the lane's view asks
-  148 ps of hold for.
+==============================================  ==========
+database                                        equiv
+==============================================  ==========
+``3_place.odb``                                 pass
+``4_0_tree.odb`` (tree built)                   pass
+after the branch balance                        pass
+after the scan restitch in tree order           9 registers differ
+``4_cts.odb`` (after setup and hold repair)     9 registers differ
+==============================================  ==========
 
-Not done on the top: flat timing, the scan shift simulation and the target check were not
-run on these products. The whole sign-off run of the top was started on the clean clone
-of b7445ed; its gate-level simulation of the final netlist fails 12 of 12 runs (expand
-pages return DECODE_ERROR and compress streams come out longer than the model's), while
-the synthesised netlist passes. Its equivalence check finds 9 of 12,330 registers
-whose next state differs from the synthesised netlist, all on NoC read data bits 17, 188
-and 251 (``in_write_data``, ``u_noc_read.entry_data`` and four more), with ``scan_en`` at 0.
-So a functional connection of those bits was changed after synthesis. The cause has not
-been found yet; the stages that rewire nets after synthesis (port buffers, scan
-stitching, the restitch in tree order after the tree, and the ECO) are where to look.
+A pin-by-pin comparison of the last good and the first bad database showed the cause. The
+placement repair had put long-wire buffers on nets that carry a chain's last flop both
+to ``scan_out`` and to functional loads (``u_noc_read.beat_data[17]`` drives
+``wire9502``, whose output feeds the scan-out path and a gate of the read data path). The
+restitch walked back from ``scan_out`` through every buffer and moved the input of
+``wire9502`` to the new last flop of the chain, so the functional load took scan data.
+The walk now stops at the first net with any other load (a25db3b). With that fix the
+tree stage's database passes the equivalence check, and its slack is unchanged (-19.12 ps
+setup, +4.73 ps hold after repair).
+
+Top reset path
+--------------
+
+The tree stage already leaves -19.1 ps on one endpoint, ``rst_core_n`` to
+``g_path[0].u_lane_port.busy``, and repair cannot move it. The path report shows why.
+Synthesis shares one AND2 for the term ``rst_core_n && core_reset_n`` among every flop
+that the raw reset must clear at its first edge, and that gate sits at (329, 402) um
+among its other loads in the north of the spine. The path runs from the pin at
+(0, 277) east and 125 um north to the gate, then 146 um south again to the lane port's
+flops at y = 256, so the reset crosses about 300 um more than the straight way. The
+resizer sizes and buffers the path but does not move or split the shared gate. This is
+not fixed yet.
+
+Runs of b7445ed on the replaced machine
+----------------------------------------
+
+The lane reached +1.35 ps setup and +4.98 ps hold (three swaps) and its sign-off run with
+the bench of that commit ended SIGNOFF OPEN on mutants only. The top took 1,276 hold
+buffers and ended at -25.2 ps setup on the reset path above and -1.3 ps hold on lane 0's
+``rst_core_n`` pin, after a full ECO reroute. Its sign-off run failed equiv and gatesim on
+the netlist fault above.
