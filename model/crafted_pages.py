@@ -14,6 +14,8 @@ FAR_TAIL = 5
 RUN_TO_END = 6
 LAST_WINDOW = 7
 RANDOM_BYTES = 8
+LAST_WORD = 9
+DENSE_TAIL = 10
 
 
 class Xorshift:
@@ -29,6 +31,30 @@ class Xorshift:
         x ^= (x << 5) & MASK32
         self.state = x
         return x
+
+
+def window_hash(b0, b1, b2, b3):
+    return ((b0 | b1 << 8 | b2 << 16 | b3 << 24) * 0x9E3779B1) & MASK32
+
+
+def dense_tail(random, page):
+    tail = 3700 + random() % 360
+    b = 0
+    while b < PAGE_SIZE:
+        literal = b < 64 or random() % 4 < (2 if b < tail else 1)
+        if literal:
+            count = 1 + random() % 5
+            for _ in range(count):
+                if b < PAGE_SIZE:
+                    page[b] = random() & 0xFF
+                    b += 1
+        else:
+            distance = 1 + random() % min(b, 3000)
+            count = 4 + random() % (20 if b >= tail else 36)
+            for _ in range(count):
+                if b < PAGE_SIZE:
+                    page[b] = page[b - distance]
+                    b += 1
 
 
 def make_page(kind, seed):
@@ -64,10 +90,19 @@ def make_page(kind, seed):
     elif kind == RANDOM_BYTES:
         for b in range(PAGE_SIZE):
             page[b] = random() & 0xFF
-    elif kind == LAST_WINDOW:
+    elif kind in (LAST_WINDOW, LAST_WORD):
         for b in range(PAGE_SIZE):
             page[b] = random() & 0xFF
+        if kind == LAST_WORD:
+            last = window_hash(page[4092], page[4093], page[4094], page[4095])
+            for value in range(65536):
+                h = window_hash(page[4094], page[4095], value & 0xFF, value >> 8)
+                if h >> 24 == last >> 24 and (h >> 22) & 3 != (last >> 22) & 3:
+                    page[4072], page[4073] = value & 0xFF, value >> 8
+                    break
         page[4040:4044] = bytes([page[4094], page[4095], page[4072], page[4073]])
+    elif kind == DENSE_TAIL:
+        dense_tail(random, page)
     elif kind == TWO_VALUE_PERIOD:
         period = 256 + random() % 768
         for b in range(PAGE_SIZE):
@@ -108,4 +143,8 @@ ITEMS = (
     (42, COMPRESS, RUN_TO_END, 101),
     (43, COMPRESS, RANDOM_BYTES, 105),
     (44, COMPRESS, LAST_WINDOW, 105),
+    (51, COMPRESS, RANDOM_BYTES, 108),
+    (52, COMPRESS, LAST_WORD, 108),
+    (53, COMPRESS, DENSE_TAIL, 109),
+    (54, COMPRESS, DENSE_TAIL, 109),
 )

@@ -1786,6 +1786,8 @@ module lzc_tb;
   localparam int TWIN_RUN_TO_END = 6;
   localparam int TWIN_LAST_WINDOW = 7;
   localparam int TWIN_RANDOM = 8;
+  localparam int TWIN_LAST_WORD = 9;
+  localparam int TWIN_DENSE_TAIL = 10;
 
   int twin_first [$];
 
@@ -1793,6 +1795,17 @@ module lzc_tb;
   // match is extended at the write front for most of the page. Kind 8 is random bytes, and kind 7 the same page
   // with the window at 4040 set to bytes 4094, 4095, 4072 and 4073. Position 4094 has no window, and a hash
   // stream that looked it up from the bytes left in its word queue would find position 4040 there.
+  // Kind 9 is kind 7 with bytes 4072 and 4073 chosen so that this window falls in the bank word of W(4092), in
+  // another entry. Pair 2047 then meets the table word that pair 2046 has just read, which holds position 4040,
+  // so a stale lookup of position 4094 finds it even without a read of its own.
+  // Kind 10 is random literal runs and copies of 4 to 39 bytes from up to 3000 bytes back, with shorter copies
+  // and fewer literals over the last 37 to 396 bytes, so the candidate queue is busy with second reads at the
+  // page end.
+  function automatic logic [31:0] window_hash(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2,
+                                              input logic [7:0] b3);
+    return {b3, b2, b1, b0} * 32'h9E37_79B1;
+  endfunction
+
   function automatic void make_lane_page(input int kind, input int seed);
     page_random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (page_random_state == 0) page_random_state = 1;
@@ -1802,8 +1815,48 @@ module lzc_tb;
       for (int b = 0; b < PAGE; b++) page_bytes[b] = b < cut ? 8'(page_random()) : page_bytes[b - 1];
     end else if (kind == TWIN_RANDOM) begin
       for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random());
+    end else if (kind == TWIN_DENSE_TAIL) begin
+      int tail;
+      int b;
+      tail = 3700 + int'(page_random() % 360);
+      b = 0;
+      while (b < PAGE) begin
+        bit literal;
+        literal = b < 64;
+        if (!literal) literal = int'(page_random() % 4) < (b < tail ? 2 : 1);
+        if (literal) begin
+          int count;
+          count = 1 + int'(page_random() % 5);
+          for (int i = 0; i < count && b < PAGE; i++) begin
+            page_bytes[b] = 8'(page_random());
+            b++;
+          end
+        end else begin
+          int distance;
+          int count;
+          distance = 1 + int'(page_random() % (b < 3000 ? b : 3000));
+          count = 4 + int'(page_random() % (b >= tail ? 20 : 36));
+          for (int i = 0; i < count && b < PAGE; i++) begin
+            page_bytes[b] = page_bytes[b - distance];
+            b++;
+          end
+        end
+      end
     end else begin
       for (int b = 0; b < PAGE; b++) page_bytes[b] = 8'(page_random());
+      if (kind == TWIN_LAST_WORD) begin
+        logic [31:0] last;
+        logic [31:0] h;
+        last = window_hash(page_bytes[4092], page_bytes[4093], page_bytes[4094], page_bytes[4095]);
+        for (int value = 0; value < 65536; value++) begin
+          h = window_hash(page_bytes[4094], page_bytes[4095], 8'(value), 8'(value >> 8));
+          if (h[31:24] == last[31:24] && h[23:22] != last[23:22]) begin
+            page_bytes[4072] = 8'(value);
+            page_bytes[4073] = 8'(value >> 8);
+            break;
+          end
+        end
+      end
       page_bytes[4040] = page_bytes[4094];
       page_bytes[4041] = page_bytes[4095];
       page_bytes[4042] = page_bytes[4072];
@@ -2044,6 +2097,10 @@ module lzc_tb;
 
     // Expand: copies at distance 1 right behind one literal, on every lane
     add_chained_pages();
+
+    // More twin pairs: a stale lookup of position 4094, and second reads in the candidate queue at the page end
+    add_twin_pages(TWIN_RANDOM, TWIN_LAST_WORD, 108);
+    add_twin_pages(TWIN_DENSE_TAIL, TWIN_DENSE_TAIL, 109);
 
     parse_case();
   endtask
