@@ -18,6 +18,12 @@ The RTL is that of 9fa4036 and has not changed since. Both sign-off runs below u
     signoff run signoff/lzc_lane.toml -j 2 --only design,bench,mutants --out build/NAME
 
 The lock check was left out because the shared lock folder does not sit beside this checkout.
+The two later runs, on 5eead16 (the bench as merged) and on 9c0dd6f (one more twin pair for
+the lane), had the lock beside them and ran it as well::
+
+    signoff run signoff/lzc_lane.toml -j 2 --only lock,design,bench,mutants --out build/mut-lane-N
+
+Lock, design and bench passed in both.
 
 Bench changes
 -------------
@@ -46,8 +52,20 @@ of random bytes and the same page with the window at 4040 set to bytes 4094, 409
 the same candidates with the same lengths before it uses them. The first pair only catches
 a fault in one lane, and sign-off's mutants are in all four (see below).
 
-All twelve runs pass with the new bench (sign-off's bench check in ``build/mut2``, and
-``tests/run_bench.sh`` below).
+Twin pages on the last word lookup (tags 51 and 52, seed 108). The second pair above only
+catches a lookup of position 4094 that reads the table. The third pair is again a page of
+random bytes and the same page with the window at 4040 planted, but bytes 4072 and 4073 are
+now chosen so that the planted window falls in the bank word of W(4092), in another entry.
+Pair 2046 reads that word for position 4092, and pair 2047 makes no read of its own, so the
+macro output that pair 2047 sees is that word with position 4040 in it. A stale lookup of
+position 4094 therefore finds a candidate at distance 54 with any entry stage that keeps
+looking up. The bench searches the two bytes itself, in order from 0, and the model's copy
+does the same. Both pages of the pair issue the same candidates, which the bench checks, and
+take 2082 cycles each on the unmutated RTL. Tags 53 and 54 are a twin pair for a fault of the
+top's lane 1 and are described in the top's record.
+
+All twelve runs pass with each new bench (sign-off's bench check in ``build/mut2`` and
+``build/mut-lane-1``, and ``tests/run_bench.sh`` below).
 
 Survivors
 ---------
@@ -65,8 +83,8 @@ mutant  place and change                                status
         ``read_limit[4]`` stuck at 0
 26      ``lzc_match_extender.sv:109``, entry 2 of the   stands, no page found that it changes
         fallback choice read as entry 0
-16      ``lzc_hash_unit.sv:337``, ``entry_look0``       stands, needs a wait that the top never makes
-        loaded while the stream waits
+16      ``lzc_hash_unit.sv:337``, ``entry_look0``       caught by the crafted run, ``twin pages tag 51 and
+        never loaded                                    52 took 2082 cycles on lane 0 and 2087 on lane 1``
 11      ``lzc_lane_ctrl.sv:201``, ``rsp_ready``         stands, no stimulus at the top's ports
         inverted in RESPOND
 ======  ==============================================  =====================================================
@@ -116,14 +134,18 @@ that are already written, and the result at worst lands on an entry that is alre
 We expect a delay at most. It changed no page time on 62 unit-bench pages (the adversarial
 set and the workload pages) nor on the crafted run.
 
-Mutant 16 changes the stream only when it waits with pair 2046 in the entry stage while
-position 4092 has an accepted candidate. At the top the stream waits only for the literal
-store at the end of a long match, because the output path never holds the lane. The match
-must then end before 4092, and its end is found while the stream is still about 8 bytes short
-of it.
-Over 216 unit-bench pages with matches ending at bytes 4090 to 4092, the last wait came
-with pair 2043 at the output, never 2044. A lane whose dst is held does show it, so it is not
-equal at the lane's or the compress engine's ports.
+Mutant 16 was read before as an entry stage that keeps loading ``entry_look0`` while the
+stream waits. In ``mutated.v`` the stuck term is the hold condition, so the flop is never
+loaded and keeps its power-up value. Sign-off's runs start from all ones
+(``+verilator+rand+reset+1`` in ``mutants/runs/16.log.cmd``), so ``look0`` reads 1 for every
+pair. Every position 2k up to 4092 has a window, so the only pair that changes is 2047, whose
+position 4094 is looked up from the bytes left in the word queue. Unlike mutant 30 it makes no
+table read, and it sees the macro output left by pair 2046. The pages of tags 43 and 44 did
+not put position 4040 in that word, and the pair of tags 51 and 52 does. On the compress unit
+bench with ``entry_look0`` tied to 1, 9 of the 12 pages of this kind with seeds 101 to 112
+took 2083 cycles against 2074 to 2080 unmutated, and the other three kept their time. Sign-off's run of the crafted run on this mutant gives::
+
+    BENCH FAIL crafted: twin pages tag 51 and 52 took 2082 cycles on lane 0 and 2087 on lane 1 (time 32326.412 ns, core cycle 35563)
 
 Mutant 11 keeps the lane one more cycle in RESPOND. The response slice of ``lzc_lane_port``
 is always ready when the lane raises its response, since the dispatcher takes each response
@@ -143,9 +165,11 @@ run                               all modules           control         mutants 
 ================================  ====================  ==============  =============
 ``build/mut0``, bench of b7445ed  23 of 30, 1 equal     18 of 20        698 s
 ``build/mut2``, lane-test bench (now in 571ed67)  25 of 30, 1 equal     18 of 20        663 s
+``build/mut-lane-0``, 5eead16     25 of 30, 1 equal     18 of 20        1,028 s
+``build/mut-lane-1``, 9c0dd6f     26 of 30, 1 equal     18 of 20        832 s
 ================================  ====================  ==============  =============
 
-Sign-off's own prover settled one mutant as equal in both runs, and mutant 24 is not among
+Sign-off's own prover settled one mutant as equal in every run, and mutant 24 is not among
 them. The new catches in ``build/mut2`` come from the crafted run::
 
     BENCH FAIL crafted: 8 memory words differ from the expected image (time 26016.134 ns, core cycle 28621)
@@ -155,10 +179,20 @@ them. The new catches in ``build/mut2`` come from the crafted run::
 twelve runs in 9.8 s together. The crafted run takes 1.9 s of them. The model's tests
 (``python3 -m unittest discover -s tests/model``) pass, 58 tests, on the model of the lane-test branch (now in 571ed67).
 
+``build/mut-lane-1`` is the first run at the bar. Its mutants check reports ``86.667 % (at
+least 85), 26 of 30 caught (1 others proved equivalent)`` and ``18 of 20 caught`` in control
+logic, and it failed only on the pending row, which asked to be removed. On 9c0dd6f the
+twelve runs of ``BENCH_BUILD=build/tb/bench_m BENCH_THREADS=2 tests/run_bench.sh`` pass in
+9.1 s together (crafted run 1.7 s), and ``BENCH_REVISION=eco tests/run_bench.sh`` after ``make
+eco-rtl`` passes all twelve in 10.5 s. The model's tests pass, 72 tests in 327 s. The cases
+regenerated by ``model/gen_cases.py`` and ``model/gen_cases.py --revision eco`` into a scratch
+folder are equal to ``tests/cases`` and ``tests/cases_eco``.
+
 Open
 ----
 
-The lane stays below 26 of 30 and keeps its row in ``tb/pending``. Mutants 7 and 26 change
-timing at most and 16 and 11 need stimulus that the top does not give, so none of them can be
-proved equal at a module's ports. Reaching the bar needs exact page times in the bench or
-sign-off mutants placed in one lane only.
+The lane meets the bar and its row in ``tb/pending`` is gone. Mutants 7, 11 and 26 still
+survive. Mutant 7 changes page times only, and 26 is expected to do no more. Either acts
+alike in all four lanes, so the twin pairs cannot show it. Mutant 11 needs a lane response that the top does not
+take at once. None of the three is equal at the ports of ``lzc_lane`` or of a smaller module,
+and no proof on the whole top was attempted.
