@@ -2100,7 +2100,7 @@ module lzc_tb;
 
     // More twin pairs: a stale lookup of position 4094, and second reads in the candidate queue at the page end
     add_twin_pages(TWIN_RANDOM, TWIN_LAST_WORD, 108);
-    add_twin_pages(TWIN_DENSE_TAIL, TWIN_DENSE_TAIL, 109);
+    add_twin_pages(TWIN_DENSE_TAIL, TWIN_DENSE_TAIL, 262);
 
     parse_case();
   endtask
