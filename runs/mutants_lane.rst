@@ -161,15 +161,15 @@ made by hand, driven by the compress and expand unit benches. They are not commi
 Results
 -------
 
-================================  ====================  ==============  =============
-run                               all modules           control         mutants step
-================================  ====================  ==============  =============
-``build/mut0``, bench of b7445ed  23 of 30, 1 equal     18 of 20        698 s
-``build/mut2``, lane-test bench (now in 571ed67)  25 of 30, 1 equal     18 of 20        663 s
-``build/mut-lane-0``, 5eead16     25 of 30, 1 equal     18 of 20        1,028 s
-``build/mut-lane-1``, 9c0dd6f     26 of 30, 1 equal     18 of 20        832 s
-``build/mut-lane-2``, 7e70942     26 of 30, 1 equal     18 of 20        840 s
-================================  ====================  ==============  =============
+================================================  =================  ========  ============
+run                                               all modules        control   mutants step
+================================================  =================  ========  ============
+``build/mut0``, bench of b7445ed                  23 of 30, 1 equal  18 of 20  698 s
+``build/mut2``, lane-test bench (now in 571ed67)  25 of 30, 1 equal  18 of 20  663 s
+``build/mut-lane-0``, 5eead16                     25 of 30, 1 equal  18 of 20  1,028 s
+``build/mut-lane-1``, 9c0dd6f                     26 of 30, 1 equal  18 of 20  832 s
+``build/mut-lane-2``, 7e70942                     26 of 30, 1 equal  18 of 20  840 s
+================================================  =================  ========  ============
 
 Sign-off's own prover settled one mutant as equal in every run, and mutant 24 is not among
 them. The new catches in ``build/mut2`` come from the crafted run::
