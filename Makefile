@@ -6,7 +6,7 @@ NUM_CORES ?= 8
 BLOCK_MAKE := $(MAKE) --no-print-directory -f flow/block.mk NUM_CORES=$(NUM_CORES)
 STAGES := synth floorplan place_gp place_repair place views_place cts grt route eco final gds views
 
-.PHONY: all lane top signoff eco-rtl handoff check-handoff-fault check-floorplan check-floorplan-fault ci
+.PHONY: all lane top signoff eco-rtl eco-lane-synth handoff check-handoff-fault check-floorplan check-floorplan-fault ci
 all: top
 
 # lane-STAGE and top-STAGE rebuild what is out of date; do-lane-STAGE and do-top-STAGE
@@ -47,6 +47,15 @@ $(ECO_RTL)/.patched: eco/lane.patch $(RTL_FILES)
 	patch -d $(ECO_RTL).new -p2 --fuzz=0 --forward --batch --no-backup-if-mismatch < eco/lane.patch
 	mv $(ECO_RTL).new $(ECO_RTL)
 	touch $@
+
+# The ECO lane's netlist: the whole lane synthesised from the ECO copy of the RTL with the
+# base flow's script and settings, into build/eco/flow/lzc_lane/1_synth.v
+ECO_BUILD_DIR := build/eco/flow
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_RTL)/common/*.sv)) $(sort $(wildcard $(ECO_RTL)/lane/*.sv))
+ECO_BLOCK_MAKE = $(BLOCK_MAKE) DESIGN=lzc_lane BUILD_DIR=$(ECO_BUILD_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+eco-lane-synth: eco-rtl
+	$(ECO_BLOCK_MAKE) synth
 
 # Hand-off of both levels of one revision into HANDOFF_DIR/REVISION, taken from the
 # revision's built and signed-off products. It builds nothing and fails on a missing product.
