@@ -1,2 +1,5 @@
 # Base revision of lzc_lane
 design = "designs/lzc_lane.json"
+
+[vars]
+products = "build/flow/lzc_lane"

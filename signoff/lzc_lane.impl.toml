@@ -1,9 +1,9 @@
 # Implementation keys of lzc_lane
 
 [files]
-synth = "build/flow/lzc_lane/1_synth.v"
-odb = "build/flow/lzc_lane/6_final.odb"
-gds = "build/flow/lzc_lane/6_final.gds"
+synth = "$products/1_synth.v"
+odb = "$products/6_final.odb"
+gds = "$products/6_final.gds"
 
 [[mode]]
 name = "func"
