@@ -539,6 +539,29 @@ def main():
         if "register" in entry:
             entry["pins"]["D"] = realise(entry.pop("d"))
 
+    # A base signal that the layout buffered has several equal nets. New loads are dealt out
+    # over them, so that no one copy takes a whole cone's fanout.
+    used = defaultdict(int)
+    group = {}
+    for value, candidates in by_value.items():
+        if len(candidates) > 1:
+            for candidate in candidates:
+                group[candidate] = candidates
+
+    def spread(reference):
+        if reference[0] != "base" or reference[1] not in group:
+            return reference
+        choice = min(group[reference[1]], key=lambda candidate: (len(base_sim.loads.get(candidate, [])) + used[candidate], candidate))
+        used[choice] += 1
+        return ("base", choice)
+    for entry in cells:
+        master = entry["master"]
+        for pin in list(entry["pins"]):
+            if pin in library[master]["inputs"]:
+                entry["pins"][pin] = spread(entry["pins"][pin])
+    for connection in connections:
+        connection["net"] = spread(connection["net"])
+
     # Check: the patched base against the ECO netlist on new random words
     net_name = lambda reference: reference[1]
     for entry in cells:

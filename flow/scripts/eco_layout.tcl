@@ -49,6 +49,7 @@ foreach net [$block getNets] {
   }
 }
 
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 global_route -start_incremental
 
 # new nets and cells
@@ -339,22 +340,6 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set outside 0
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  set inside 0
-  foreach strip $strips {
-    lassign $strip x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      set inside 1
-    }
-  }
-  if {!$inside} {
-    incr outside
-  }
-}
-puts "ECO: [expr {[llength $new_cells] - $outside}] new cells in the held strips, $outside outside"
-
 # clock leaf and scan chain
 # Each new register takes the clock leaf, scan enable and chain place of the nearest flop:
 # it comes in just ahead of that flop in its chain.
@@ -383,6 +368,58 @@ foreach inst $new_registers {
   puts "ECO: [$inst getName] joins [[[$nearest findITerm CLK] getNet] getName] and the chain ahead of [$nearest getName]"
 }
 
+# electrical and timing repair
+# The patch copies the ECO netlist's cones unbuffered, so a flag or enable that reaches
+# every bank_filled flop has one driver. The repair buffers such nets. Setup is repaired
+# 5 ps above the margin because the new nets have only placement parasitics here. A base
+# cell that the repair resizes may move while it is legalised, every other base cell stays.
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+repair_design -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 5}] -repair_tns 100 -skip_buffer_removal \
+  -max_utilization $::env(MAX_UTILIZATION)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION) \
+  -max_buffer_percent $::env(MAX_HOLD_BUFFER_PERCENT)
+set new_cells {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name]} {
+    lappend new_cells $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+puts "ECO: repair leaves [llength $new_cells] new cells and [llength $resized] base cells resized"
+foreach inst $locked {
+  if {$inst ni $resized} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set outside 0
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  set inside 0
+  foreach strip $strips {
+    lassign $strip x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    incr outside
+  }
+}
+puts "ECO: [expr {[llength $new_cells] - $outside}] new cells in the held strips, $outside outside"
+
 # changed nets
 set touched {}
 foreach net [$block getNets] {
@@ -406,6 +443,13 @@ puts "ECO: [dict size $touched] nets changed, $moved cells of the base moved"
 global_route -end_incremental -congestion_report_file $reports/eco_layout_congestion.rpt
 check_rows $reports/eco_layout_check_placement.json
 global_connect
+
+# a first look at timing, with global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -through [get_cells eco_cell_*] -fields {fanout cap slew} -digits 1 > $reports/eco_layout_setup.rpt
+report_checks -path_delay min -through [get_cells eco_cell_*] -fields {fanout cap slew} -digits 1 > $reports/eco_layout_hold.rpt
 
 # The changed nets are routed again in detail in a session of their own, so their old wires go.
 foreach net [dict values $touched] {

@@ -106,7 +106,8 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco_route_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# the changed nets' wires, as calls of eco_splice.tcl
+# The changed nets' wires, as calls of eco_splice.tcl. A branch becomes a path of its own
+# from its first point, as the DEF writes it.
 set out [open $::env(BLOCK_DIR)/eco_wires.tcl w]
 set routed 0
 foreach name [lsort [dict keys $changed]] {
@@ -125,30 +126,31 @@ foreach name [lsort [dict keys $changed]] {
       break
     }
     switch -- $opcode \
-      $odb::dbWireDecoder_PATH {
-        puts $out [list wire_path [[$decoder getLayer] getName] [$decoder getWireType]]
-      } \
-      $odb::dbWireDecoder_JUNCTION {
-        puts $out [list wire_junction [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
-      } \
+      $odb::dbWireDecoder_PATH - \
+      $odb::dbWireDecoder_JUNCTION - \
       $odb::dbWireDecoder_SHORT {
-        puts $out [list wire_short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]]
+        puts $out [list wire_path [[$decoder getLayer] getName] [$decoder getWireType]]
       } \
       $odb::dbWireDecoder_RULE {
         set layer_rule [$decoder getRule]
         puts $out [list wire_rule [[$layer_rule getNonDefaultRule] getName] [[$layer_rule getLayer] getName]]
       } \
       $odb::dbWireDecoder_POINT {
-        puts $out [list wire_point [$decoder getJunctionId] {*}[$decoder getPoint]]
+        puts $out [list wire_point {*}[$decoder getPoint]]
       } \
       $odb::dbWireDecoder_POINT_EXT {
-        puts $out [list wire_point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+        puts $out [list wire_point {*}[$decoder getPoint_ext]]
       } \
       $odb::dbWireDecoder_VIA {
-        puts $out [list wire_via [$decoder getJunctionId] [[$decoder getVia] getName]]
+        set via [$decoder getVia]
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        puts $out [list wire_via [$via getName] $boxes]
       } \
       $odb::dbWireDecoder_TECH_VIA {
-        puts $out [list wire_tech_via [$decoder getJunctionId] [[$decoder getTechVia] getName]]
+        puts $out [list wire_tech_via [[$decoder getTechVia] getName]]
       } \
       $odb::dbWireDecoder_RECT {
         puts $out [list wire_rect {*}[$decoder getRect]]

@@ -8,7 +8,7 @@ set reports $::env(BLOCK_DIR)/reports
 
 # Calls written by eco_route.tcl. A path starts at its first point, once its rule is known.
 proc wire_begin {name} {
-  global encoder junctions pending
+  global encoder pending
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
     error "ECO splice: no net $name"
@@ -18,17 +18,10 @@ proc wire_begin {name} {
   }
   set encoder [odb::dbWireEncoder]
   $encoder begin [odb::dbWire_create $net]
-  set junctions {}
   set pending ""
 }
 proc wire_path {layer type} {
-  set ::pending [list path [$::tech findLayer $layer] $type]
-}
-proc wire_junction {junction layer type} {
-  set ::pending [list junction [dict get $::junctions $junction] $type]
-}
-proc wire_short {junction layer type} {
-  set ::pending [list short [dict get $::junctions $junction] [$::tech findLayer $layer] $type]
+  set ::pending [list [$::tech findLayer $layer] $type]
 }
 proc wire_rule {rule layer} {
   set ndr [$::block findNonDefaultRule $rule]
@@ -38,38 +31,32 @@ proc wire_rule {rule layer} {
   lappend ::pending [$ndr getLayerRule [$::tech findLayer $layer]]
 }
 proc start_path {} {
-  global encoder pending
-  if {$pending eq ""} {
-    return
+  if {$::pending ne ""} {
+    $::encoder newPath {*}$::pending
+    set ::pending ""
   }
-  switch -- [lindex $pending 0] {
-    path {
-      $encoder newPath {*}[lrange $pending 1 end]
-    }
-    junction {
-      $encoder newPath {*}[lrange $pending 1 end]
-    }
-    short {
-      $encoder newPathShort {*}[lrange $pending 1 end]
-    }
-  }
-  set pending ""
 }
-proc wire_point {junction x y args} {
+proc wire_point {x y args} {
   start_path
-  dict set ::junctions $junction [$::encoder addPoint $x $y {*}$args]
+  $::encoder addPoint $x $y {*}$args
 }
-proc wire_via {junction name} {
+# A via that the scratch router made is made here too, from its boxes.
+proc wire_via {name boxes} {
   start_path
   set via [$::block findVia $name]
   if {$via eq "NULL"} {
-    error "ECO splice: no via $name in the patched database"
+    set via [odb::dbVia_create $::block $name]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      odb::dbBox_create $via [$::tech findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    incr ::vias_made
   }
-  dict set ::junctions $junction [$::encoder addVia $via]
+  $::encoder addVia $via
 }
-proc wire_tech_via {junction name} {
+proc wire_tech_via {name} {
   start_path
-  dict set ::junctions $junction [$::encoder addTechVia [$::tech findVia $name]]
+  $::encoder addTechVia [$::tech findVia $name]
 }
 proc wire_rect {x0 y0 x1 y1} {
   start_path
@@ -80,9 +67,10 @@ proc wire_end {} {
   incr ::spliced
 }
 
+set vias_made 0
 set spliced 0
 source $::env(BLOCK_DIR)/eco_wires.tcl
-puts "ECO splice: $spliced nets take their new wires"
+puts "ECO splice: $spliced nets take their new wires, $vias_made vias made"
 
 # every changed net must now have wires
 set file [open $::env(BLOCK_DIR)/eco_nets.txt]
