@@ -14,6 +14,11 @@ set tech [ord::get_db_tech]
 set reports $::env(BLOCK_DIR)/reports
 set_thread_count $::env(NUM_CORES)
 
+# The Tcl wire decoder cannot give a patch rectangle's offsets, so they come from the DEF.
+exec python3 eco/def_rects.py $::env(BLOCK_DIR)/5_3_eco_placed.def $::env(BLOCK_DIR)/eco_held_rects.tcl
+source $::env(BLOCK_DIR)/eco_held_rects.tcl
+set held_rects $def_rects
+
 set changed {}
 set file [open $::env(BLOCK_DIR)/eco_nets.txt]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -31,6 +36,8 @@ proc hold_wire {net} {
   set layer ""
   set width 0
   set last ""
+  set rects [expr {[dict exists $::held_rects [$net getName]] ? [dict get $::held_rects [$net getName]] : {}}]
+  set rect_index 0
   while {1} {
     set opcode [$decoder next]
     if {$opcode == $odb::dbWireDecoder_END_DECODE} {
@@ -79,9 +86,12 @@ proc hold_wire {net} {
         set last [list $x $y [expr {$width / 2}]]
       } \
       $odb::dbWireDecoder_RECT {
-        lassign [$decoder getRect] x0 y0 x1 y1
-        lassign $last x y
-        odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        lassign [lindex $rects $rect_index] rect_layer x y x0 y0 x1 y1
+        incr rect_index
+        if {$rect_layer eq ""} {
+          error "ECO route: [$net getName] has more patches than its DEF"
+        }
+        odb::dbSBox_create $swire [$::tech findLayer $rect_layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
       }
   }
   odb::dbWire_destroy $wire
@@ -106,6 +116,11 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_iterations 50 -congestion_report_file $reports/eco_route_congestion.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
+write_def $::env(BLOCK_DIR)/eco_route.def
+exec python3 eco/def_rects.py $::env(BLOCK_DIR)/eco_route.def $::env(BLOCK_DIR)/eco_route_rects.tcl \
+  --nets $::env(BLOCK_DIR)/eco_nets.txt
+source $::env(BLOCK_DIR)/eco_route_rects.tcl
+
 # The changed nets' wires, as calls of eco_splice.tcl. A branch becomes a path of its own
 # from its first point, as the DEF writes it.
 set out [open $::env(BLOCK_DIR)/eco_wires.tcl w]
@@ -119,7 +134,8 @@ foreach name [lsort [dict keys $changed]] {
   puts $out [list wire_begin $name]
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  set rule ""
+  set rects [expr {[dict exists $def_rects $name] ? [dict get $def_rects $name] : {}}]
+  set rect_index 0
   while {1} {
     set opcode [$decoder next]
     if {$opcode == $odb::dbWireDecoder_END_DECODE} {
@@ -153,7 +169,12 @@ foreach name [lsort [dict keys $changed]] {
         puts $out [list wire_tech_via [[$decoder getTechVia] getName]]
       } \
       $odb::dbWireDecoder_RECT {
-        puts $out [list wire_rect {*}[$decoder getRect]]
+        set rect [lindex $rects $rect_index]
+        incr rect_index
+        if {$rect eq ""} {
+          error "ECO route: $name has more patches than its DEF"
+        }
+        puts $out [list wire_rect {*}[lrange $rect 3 6]]
       }
   }
   puts $out wire_end
