@@ -107,16 +107,21 @@ equiv,frozen -j 2``, with the placed and unrouted ECO database standing in for
     PASS  equiv        6 of 6 items passed, 110 s
 
 The scratch route of the 1,252 changed nets, with 84,819 nets held as special wiring,
-went from 4,159 violations after the first pass to 17 after 16 passes, at 13.8 GB and two
-threads, and had not ended when this record was written.
+took 13 min for its first pass over the whole lane at two threads and 13.8 GB. Its
+violations went from 4,159 after that pass to 24 after the ninth, and then stayed between
+17 and 24 (M2 shorts for the most part) through the router's stubborn-tile passes, which
+took 15 min each. The run was stopped after 1 h 50 min, in its 21st pass, so no wires were
+written.
 
 Not run or not checked
 ----------------------
 
-The detailed route of the changed nets did not end in the time, so the splice, the final
-stage, the GDS, the views and the whole sign-off of the ECO variant were not run, and no
-extracted setup or hold of the ECO lane exists. The 17 violations that stayed may lie
-between new wires and held wires that the router cannot move.
+The detailed route of the changed nets did not end, so the splice, the final stage, the
+GDS, the views and the whole sign-off of the ECO variant were not run, and no extracted
+setup or hold of the ECO lane exists. ``eco_splice.tcl`` has not run on real wires. The
+violations that stayed may lie where new wires meet held wires, which the router cannot
+move. Fewer router passes (``-droute_end_iter``) with a look at what is left, or rerouting
+the held nets next to each violation as well, are the next things to try.
 
 The equivalence and frozen checks ran on the placed database, so they do not cover the
 routing. The random-word check of ``cone_patch.py`` is not a proof, and only signoff's
