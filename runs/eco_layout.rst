@@ -108,8 +108,8 @@ equiv,frozen -j 2``, with the placed and unrouted ECO database standing in for
 
 The scratch route of the 1,252 changed nets, with 84,819 nets held as special wiring,
 took 13 min for its first pass over the whole lane at two threads and 13.8 GB. Its
-violations went from 4,159 after that pass to 24 after the ninth, and then stayed between
-17 and 24 (M2 shorts for the most part) through the router's stubborn-tile passes, which
+violations went from 4,159 after that pass to 24 after the 13th, and then stayed between
+15 and 24 (M2 shorts for the most part) through the router's stubborn-tile passes, which
 took 15 min each. The run was stopped after 1 h 50 min, in its 21st pass, so no wires were
 written.
 
