@@ -78,6 +78,43 @@ flops at y = 256, so the reset crosses about 300 um more than the straight way. 
 resizer sizes and buffers the path but does not move or split the shared gate. This is
 not fixed yet.
 
+Top
+---
+
+``make top NUM_CORES=12`` built the top from an empty top folder around the rebuilt lane:
+synthesis to the tree stage on the flow of 571ed67, which showed the netlist fault below,
+and the tree stage again with the fix of a25db3b, then global route, detailed route, the
+ECO, the final stage, GDS and views. The fixed tree stage took the same figures as
+before the fix (-19.12 ps setup, +4.73 ps hold, 1,113 hold buffers), and global route
+ended at +5.62 ps setup and +4.23 ps hold with 133 more hold buffers. Detailed routing
+took 45 min at 12 threads (23.2 GB peak, 0 violations). The ECO stage read -24.1 ps
+setup, -3.7 ps hold and 6 slew pins with extracted parasitics, closed none of them in
+place, added 6 far-load buffers and 18 hold buffers, and routed every signal net again
+(44.5 min, 27.5 GB peak, 0 violations, 0 antenna faults).
+
+=====================================  ==================================================
+figure (final, extracted)              value
+=====================================  ==================================================
+setup at SS                            -26.2 ps (``rst_core_n`` to lane port 0's busy
+                                       flop), -3.2 ps (``access_write`` to a register
+                                       file clock gate), TNS -29.3 ps
+hold at FF                             -1.4 ps (one endpoint, from
+                                       ``u_noc_write.crossing_q[119]``)
+slew at SS                             46 pins over 320 ps, worst 714 ps at the inputs of
+                                       the ECO's far-load buffers
+sign-off ``equiv``, ``gatesim`` alone  pass (6 of 6, 24 of 24)
+scan shift simulation                  24 of 24 chains
+target check                           8 of 10: skew 98.4 ps (limit 60), 3,098 hold
+                                       buffers (limit 3,000) fail
+flat timing                            SS setup -38.9 ps on ``rst_core_n`` paths, FF hold
+                                       +1.0 ps, lanes within +11.9 to +26.7 ps of the
+                                       top's register mean
+=====================================  ==================================================
+
+The far-load buffers made slew worse. Each was placed at the centre of its net's far
+loads, so the long wire now sits ahead of the buffer and its input reads 470 to 714 ps.
+The whole sign-off run of the top was not made, since slack and electrical would fail.
+
 Runs of b7445ed on the replaced machine
 ----------------------------------------
 

@@ -87,4 +87,9 @@ lzc_lane    ab691fd       final        -1.42      not read    +4.55      n/a    
 lzc_lane    81bda48       detail place -14.35     not read    not read   n/a        see record   not read   lane_area.rst
 lzc_lane    81bda48       clock tree   -2.01      -0.015      +10.01     n/a        see record   not read   lane_area.rst
 lzc_lane    81bda48       global route -4.51      -0.111      +10.00     0          81 slew rep. not read   lane_area.rst
+lzc_lane    571ed67       global route +2.70      0           +10.00     0          see record   not read   rebuild.rst
+lzc_lane    571ed67       final        +0.35      0           +5.33      n/a        0 DRC, 0 ant not read   rebuild.rst
+lzc_top     a25db3b       clock tree   -19.12     -0.019      +4.73      n/a        see record   not read   rebuild.rst
+lzc_top     a25db3b       global route +5.62      0           +4.23      0          see record   not read   rebuild.rst
+lzc_top     a25db3b       final        -26.15     -0.029      -1.43      n/a        46 slew pins not read   rebuild.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -9,25 +9,30 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` of the rebuild on b7445ed (M1 to M7 from its GDS,
-with the M8 and M9 power straps left out, `runs/rebuild.rst`): the four lanes along the
-south edge, the four staging SRAMs and the top's logic north of them. The lane is pictured
-in `runs/lzc_lane_routed.png`.
+The picture shows the routed `lzc_top` of the rebuild from an empty build folder (M1 to
+M7 from its GDS, with the M8 and M9 power straps left out, `runs/rebuild.rst`): the four
+lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
+lane is pictured in `runs/lzc_lane_routed.png`.
 
-**Status: both levels are rebuilt from the RTL with both page-time fixes; the lane
-reaches SIGNOFF OPEN on mutants only, and the top's routed netlist has a functional
-fault.** The lane and then the top were built in a clean clone of b7445ed
-(`runs/rebuild.rst`). The lane met timing after routing (+1.35 ps setup at SS, +4.98 ps
-hold at FF) and its whole sign-off run passed 27 checks with only `mutants` open
-(`runs/lane_signoff.txt`). The top's tree now takes 1,276 hold buffers, but the routed top
-misses setup by 25.2 ps and hold by 1.3 ps on the core reset input, and sign-off's
-equivalence and gate-level simulation show that NoC read data bits 17, 188 and 251 are
-wired wrongly in its final netlist (cause not found). The bench judges every page and
-passes 12 of 12 in both revisions (every expand page within 544 cycles, every compress page
-within 2,099). The late change's function is in `eco/` with the model option and the
-bench's ECO revision (`runs/eco_function.rst`); its layout stage is not written.
-The pictures are of the rebuilt products. Each figure below names the commit or run
-that made it.
+**Status: both levels are rebuilt from an empty build folder with both page-time fixes.
+The lane meets every check but the mutants bar in its whole sign-off run, and its mutants
+now pass in their own run. The top's routed netlist is functionally right again, but the
+top misses timing and slew and is not signed off.** The lane was built by `make lane` on a
+clean clone of 571ed67 and met timing after routing (+0.35 ps setup at SS, +5.33 ps hold
+at FF). Its whole sign-off run passed 27 checks with only `mutants` open (25 of 30 with
+that bench), and the mutant tests merged since then catch 26 of 30
+(`runs/mutants_lane.rst`). A whole lane run with that bench was started for this
+commit's record (see Open items). The top's earlier netlist fault on NoC read data bits
+17, 188 and 251 came from the scan restitch after the tree, which moved a long-wire
+buffer shared by a chain's last flop and its functional loads. It is fixed (a25db3b), and
+sign-off's equivalence check passes on the fixed tree stage. The routed top misses setup
+by 26.2 ps on the core reset path, whose shared reset gate sits 125 um off the straight
+way, and its ECO's slew buffers left 46 pins over the slew limit (`runs/rebuild.rst`).
+The bench judges every page and passes 12 of 12 in both revisions (every expand page
+within 544 cycles, every compress page within 2,099). The late change's function is in
+`eco/`, and its layout stage on the routed lane is written up to placement, where
+sign-off's `equiv` and `frozen` pass; its incremental route did not converge
+(`runs/eco_layout.rst`). Each figure below names the commit or run that made it.
 
 ## RTL freeze
 
@@ -59,8 +64,8 @@ Changes after the freeze, each with the report that called for it:
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
 page-time fixes. Layout and sign-off rows of the lane and the top's timing and sign-off come from the rebuild
-on b7445ed (`runs/rebuild.rst`); the other layout rows and the own checks below are still
-those of the first full pass. Timing
+from an empty build folder (`runs/rebuild.rst`, lane on 571ed67, top on a25db3b); the
+other layout rows are still those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
@@ -74,19 +79,19 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | **missed**: lane 25 (mutant 24 proved equal by `tests/formal/equal.sh`, 1 more by sign-off), top 24 (mutant 0 proved equal by `tests/formal/prove.sh`, 7 more by sign-off) | `signoff run --only design,bench,mutants` with the lane-test and top-test benches (both now in 571ed67), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
-| mutants caught, control logic | 14 of 20 | top 16, lane 18 | `runs/mutants.rst` |
+| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0 and 4 proved equal by `tests/formal/prove.sh` and `tests/formal/equal.sh`, 7 more by sign-off; 15, 20 and 33 stand) | `signoff run --only lock,design,bench,mutants` on 7e70942, `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
+| mutants caught, control logic | 14 of 20 | top 15, lane 18 | the same runs |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
 | lane outline and utilisation | 1:2, at most 50%, die at most 25,400 um2 | fixed die 112.644 x 225.180 um (25,365 um2, 1:2), 49.9% of the core by the netlist of both fixes (53.0% routed in the first pass) | `scripts/outline.py --fixed`, `runs/lane_area.rst` |
 | top outline and utilisation | 1:1 to 1.2:1, at most 54%, die at most 223,500 um2 | fixed die 502.740 x 444.420 um (223,429 um2, 1.13:1), 52.9% with the first pass's lane and about 54.0% with the new lane outline (55.0% routed in the first pass) | `scripts/outline.py --fixed` |
-| lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS after 3 threshold-voltage swaps, +4.98 ps hold at FF | `runs/rebuild.rst` (b7445ed) |
-| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (33 min at 12 threads); sign-off's DRC, LVS and routing checks pass | `runs/lane_rebuild.rst`, `runs/lane_signoff.txt` |
+| lane timing, routed and extracted | setup and hold met | +0.35 ps setup at SS after 2 threshold-voltage swaps, +5.33 ps hold at FF; sign-off's slack check passes | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
+| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (44 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, `mutants` open | `runs/lane_signoff.txt` (clean clone of b7445ed) |
-| top timing, routed and extracted | setup and hold met | **missed**: -25.2 ps setup at SS and -1.3 ps hold at FF, one endpoint each, both on `rst_core_n`; 1,276 hold buffers | `runs/rebuild.rst` (b7445ed) |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (56 min at 10 threads) and after the ECO's reroute (55 min) | `runs/top_relane.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: the whole run on b7445ed is still going; equiv (9 registers on NoC data bits 17, 188, 251), gatesim of the final netlist, slack, electrical and rtl fail so far | `runs/rebuild.rst` |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, `mutants` open (25 of 30 with the bench of 571ed67; 26 of 30 in its own run with the bench of 7e70942) | `runs/lane_signoff.txt` (clone of 571ed67's build, sign-off at 5eead16) |
+| top timing, routed and extracted | setup and hold met | **missed**: -26.2 ps setup at SS (`rst_core_n` to `g_path[0].u_lane_port.busy`) and -3.2 ps (`access_write` to a register-file clock gate), -1.4 ps hold at FF (one endpoint), 46 pins over the 320 ps slew limit (worst 714 ps, at the inputs of the ECO's far-load buffers); 3,098 hold buffers by the target check (1,264 of them from hold repair) | flow reports of the top built on a25db3b, `runs/rebuild.rst` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (45 min at 12 threads) and after the ECO's reroute (45 min) | `runs/rebuild.rst` |
+| top sign-off | SIGNOFF PASS | **not signed off**: no whole run on this top, since slack and electrical would fail; `equiv` and `gatesim` run alone on its final netlist (Own checks) | `runs/rebuild.rst` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival +4.5 to +32.2 ps from the top's at FF, +21.3 to +38.6 ps at SS, in flat timing; every path across the lanes' edges meets setup and hold | `scripts/flat_timing.sh` on the top of 4915d3a, `runs/top_trim.rst` |
 | SLVT share of cells | at most 32% | lane 0.4%, top 1.1% (both rebuilt) | `scripts/check_targets.sh` |
 | channels between lanes | at most 10 um | 9.73 to 9.78 um | `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -94,22 +99,21 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
-`scripts/signoff_all.sh`, and again through `make signoff` on a clean checkout of 632f6b4
-with the same results (`runs/make_signoff.rst`). The lane's rows come from the rebuilt
-lane (final products of 5ddd8b2, `runs/lane_rebuild.rst`), the top's from the top rebuilt
-around it with the clock trim of 4915d3a (`runs/top_trim.rst`).
+`scripts/signoff_all.sh` on the products of the rebuild from an empty build folder (lane
+of 571ed67, top of a25db3b, `runs/rebuild.rst`).
 
 | check | result |
 |---|---|
-| scan shift simulation, lane | 4 of 4 chains pass (2,293 to 2,294 flops a chain) on the rebuilt lane's final netlist (77 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the final netlist of 4915d3a with its lanes (221 s) |
-| four-state reset check | pass (local CI run on a clean clone of 4915d3a, 12 of 12 steps) |
-| target checks, lane | 5 of 5 pass on the rebuilt lane: 53.0% utilisation, 0.500 aspect, 0.4% SLVT, pin sides and order; clock latency 321.8 to 347.3 ps at SS (25.5 ps skew) |
-| target checks, top | 6 of 6 pass: 55.0% utilisation, 1.135 aspect, channels 9.73 to 9.78 um, 1.1% SLVT, pin sides and order |
-| flat timing, SS func | setup +0.0 ps (the lane's own +0.026 ps), hold +19.5 ps; into and out of the lanes +148.9 and +159.6 ps setup, +39.2 and +70.5 ps hold |
-| flat timing, SS shift | setup met, hold +22.0 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func | setup +200.3 ps, hold +1.2 ps; into the lanes +6.4 ps hold (-4.8 ps before the command-branch trim), out of the lanes +34.6 ps |
-| flat timing, FF shift | setup met, hold +4.5 ps |
+| scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 105 s) |
+| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (261 s) |
+| four-state reset check | pass (local CI on a clean clone of e4f9be7, 14 of 14 steps) |
+| target checks, lane | 5 of 5 pass: 54.4% utilisation after routing, 0.498 aspect, 6.0% SLVT, pin sides and order |
+| target checks, top | **8 of 10**: utilisation 54.6%, aspect 1.132, channels 9.76 to 9.80 um, 0.9% SLVT, pin sides and order and lane balance (+11.9 to +17.6 ps at SS, +15.8 to +26.7 ps at FF) pass; clock skew 98.4 ps at SS (limit 60) and 3,098 hold buffers (limit 3,000) fail |
+| flat timing, SS func | **setup -38.9 ps** (TNS -75.3 ps, `rst_core_n` paths), hold +11.8 ps; into and out of the lanes +23.9 and +112.0 ps setup, +54.3 and +38.0 ps hold |
+| flat timing, SS shift | setup met, hold +26.8 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +137.9 ps, hold +1.0 ps; into the lanes +1.0 ps hold, out of the lanes +2.0 ps |
+| flat timing, FF shift | setup met, hold +2.0 ps |
+| sign-off `equiv` and `gatesim` alone on the top's final netlist | pass, 6 of 6 and 24 of 24 (`signoff run signoff/lzc_top.toml --only equiv,gatesim`, bench of 5eead16) |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -119,59 +123,57 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top netlist fault (rebuild of b7445ed).** Sign-off's equivalence check finds 9
-  registers on NoC read data bits 17, 188 and 251 whose next state differs from the
-  synthesised netlist, and the gate-level simulation of the final netlist fails every run,
-  while the synthesised netlist passes. The cause is not found yet (`runs/rebuild.rst`).
-- **Top reset timing.** The routed top misses setup by 25.2 ps (to
-  `g_path[0].u_lane_port.busy`) and hold by 1.3 ps (to lane 0's `rst_core_n`), both from
-  the `rst_core_n` input. Flat timing, scan shift and the target check have not been run on
-  the rebuilt top.
-
-- **Both levels to be rebuilt and signed off.** No level has been built from the RTL with
-  both page-time fixes. A lane with the issue rule alone (ab691fd) was built from an empty
-  build folder in the new outline (49.0% of the core) to routing: +0.16 ps setup placed,
-  -0.99 ps setup and +10.0 ps hold at global route, no overflow, and 0 violations after
-  detailed routing (`runs/runs.rst`). That lane is not the design, and the top has not been
-  rebuilt around any new lane. The lane of 81bda48, with both fixes, reached global route
-  in the fixed outline at -4.51 ps setup (TNS -0.111 ns), +10.0 ps hold and no overflow;
-  its placement's worst paths are in the decoder's table and group stages, the hash unit
-  and the extender-to-packer path, not in the opcode pointer loop (`runs/lane_area.rst`).
+- **Top reset path.** The routed top misses setup by 26.2 ps from `rst_core_n` to
+  `g_path[0].u_lane_port.busy`, and the tree stage already leaves 19.1 ps there that
+  repair cannot move. Synthesis shares one AND2 for `rst_core_n && core_reset_n` among
+  every flop that the raw reset must clear at its first edge, and that gate is placed
+  among its other loads 125 um north of the straight way from the west pin to the lane
+  ports, so the path runs about 300 um longer than it needs (`runs/rebuild.rst`). A fix
+  must place or split that gate near each group of its loads. Not fixed.
+- **Top slew and the ECO's far-load buffers.** The ECO stage put 6 buffers at the centre
+  of far loads on nets over the slew limit, and after its reroute their inputs read 470 to
+  714 ps of slew against 320 ps, with 40 more pins over the limit behind placement repair
+  buffers. The ECO also leaves -3.2 ps setup on a clk_cfg to clk_core path and -1.4 ps
+  hold. Not analysed further.
+- **Lane sign-off with the merged bench.** The whole lane run that gave SIGNOFF OPEN
+  used the bench of 571ed67. The mutant tests of 7e70942 catch 26 of 30 in their own
+  run, which passes the mutants check, and the `lzc_lane:mutants` row left `tb/pending`.
+  A whole lane run with that bench was started on the same products; its result is in
+  `runs/lane_signoff.txt` only if it ended before this commit.
+- **Top mutants.** 25 of 30. Mutants 0 and 4 are proved equal at their modules' ports by
+  our own formal runs, each with a control that the run rejects. Mutants 15, 20 and 33
+  stand: no input at the top's ports stalls an output gearbox, and the flag that mutant 33
+  leaves set after a one-cycle reset is cleared by the next expand start
+  (`runs/mutants_top.rst`).
+- **Late change layout.** `make eco-lane-layout` patches the routed base lane with the
+  changed cones (773 cells added, 487 removed, 25 of 300 moved), and sign-off's `equiv`
+  and `frozen` pass on the placed ECO database. The route of the 1,252 changed nets
+  against the held wiring stayed at 15 to 24 violations (mostly M2 shorts) and was
+  stopped after 21 passes, so there is no routed ECO lane, no ECO top and no ECO sign-off
+  (`runs/eco_layout.rst`).
 - **Lane size.** With both fixes the lane synthesises to 81,735 cells (9,490 um2),
   against the planned 80,000, and fills 49.9% of the fixed core by `scripts/outline.py
   --fixed`, within the 50% of the plan but with little room for the late change
   (`runs/lane_area.rst`). The expand change alone had taken it to 87,617 cells, and its
   first version filled 52.0% of the core. Timing of the cut logic has not been seen after
   placement.
-- **Mutants.** On the draw of the RTL with both fixes and the area cuts, sign-off's
-  mutants check catches 23 of 30 at the lane (one more proved equivalent) and 23 of 30 at
-  the top (seven more proved equivalent), against 26 needed; both rows stand in
-  `tb/pending` (local CI on 9fa4036). On 9501d0f, before the area cuts, the lane caught 24:
-  two survivors were in the new expand logic (`lzc_boundary_decoder.sv` line 724, whose value is
-  never read for that code, and `lzc_copy_executor.sv` line 803, which needs two partial
-  windows in one output word), six in code the change did not touch
-  (`runs/expand_rate.rst`). The survivors of the new draws have not been read yet. The
-  bench gained randomised handshakes on every NoC and AXI4-Lite channel, held write
-  responses, seeded reset points and pushes that meet a dispatch (`runs/bench_pages.rst`),
-  and the CI runs above used it. No survivor has a project proof of equality yet.
-- **Top tree depth and hold buffers.** The lanes stay on the tree and the tree builder
-  balances them, and scan chains are stitched again in the tree's order after it, so scan
-  links no longer need hold buffers. At global route on the lane views of the first pass,
-  the top holds 2,727 hold buffers with 5 ps of hold margin (3,588 with 10 ps, 13,309 on
-  the flow of 5ddd8b2; target 3,000). The lanes' pins sit about 400 ps into the tree at SS
-  and their own insertion adds 296 ps, so paths that part high in the tree pay about 55 ps
-  of derates at FF (`runs/top_tree.rst`). Skew (51.8 ps) and lane balance (-1.8 to +25.1 ps)
-  were judged on the global-route estimate only.
+- **Top tree targets.** The lanes stay on the tree and the tree builder balances them,
+  and scan chains are stitched again in the tree's order after it. On the rebuilt top the
+  lane balance passes, but `clk_core`'s registers spread over 98.4 ps at SS after
+  extraction (636.9 to 735.2 ps, limit 60 ps) and the target check counts 3,098 hold
+  buffers (limit 3,000). At global route on the lane views of the first pass the same
+  flow had read 51.8 ps and 2,727 (`runs/top_tree.rst`), so the spread appears only after
+  extraction. Not analysed yet.
 - **Cost of the issue rule.** The issue rule makes the output 11.2% larger on the workload
   mix (text pages 16.7%, pages of eight byte values 72.8%, zero and incompressible pages
   unchanged), by `model/issue_cost.py` (`runs/compress_issue.rst`).
 - **Output staging priority.** At each output staging macro the output gearboxes win over
   the write engine's burst reads. The bench shows an expanding lane keeping its pace beside
   a lane in the same macro whose output is written out (`runs/bench_pages.rst`).
-- **`make signoff` from an empty build folder.** It has not been run in one go (about five
-  and a half hours on this machine). The lane was built from nothing by `make lane`, and
-  `make signoff` on a clean checkout of 632f6b4 took every stage over by its content
-  stamps (`runs/make_signoff.rst`).
+- **`make signoff` from an empty build folder.** It has not been run in one go. Both
+  levels were built from an empty build folder by `make lane` and then `make top` (the
+  top's tree stage again after the restitch fix), and the sign-off runs and own checks
+  ran one by one (`runs/rebuild.rst`).
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -228,8 +230,7 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Late change (ECO).** Its function is built: the patch `eco/lane.patch` on a copy of the
   RTL (`make eco-rtl`), the model's `revision="eco"`, the cases in `tests/cases_eco` and the
   bench with `+revision=eco`, which passes 12 of 12 on the patched copy
-  (`runs/eco_function.rst`). The ECO layout, its `[files]` and `[frozen]` tables and the
-  checks of the variant past `design` and `bench` are not started.
+  (`runs/eco_function.rst`). Its layout is open (above).
 
 ## Running it
 
