@@ -92,9 +92,9 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | top timing, routed and extracted | setup and hold met | **missed**: -26.2 ps setup at SS (`rst_core_n` to `g_path[0].u_lane_port.busy`) and -3.2 ps (`access_write` to a register-file clock gate), -1.4 ps hold at FF (one endpoint), 46 pins over the 320 ps slew limit (worst 714 ps, at the inputs of the ECO's far-load buffers); 3,098 hold buffers by the target check (1,264 of them from hold repair) | flow reports of the top built on a25db3b, `runs/rebuild.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (45 min at 12 threads) and after the ECO's reroute (45 min) | `runs/rebuild.rst` |
 | top sign-off | SIGNOFF PASS | **not signed off**: no whole run on this top, since slack and electrical would fail; `equiv` and `gatesim` run alone on its final netlist (Own checks) | `runs/rebuild.rst` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' mean clock arrival +4.5 to +32.2 ps from the top's at FF, +21.3 to +38.6 ps at SS, in flat timing; every path across the lanes' edges meets setup and hold | `scripts/flat_timing.sh` on the top of 4915d3a, `runs/top_trim.rst` |
-| SLVT share of cells | at most 32% | lane 0.4%, top 1.1% (both rebuilt) | `scripts/check_targets.sh` |
-| channels between lanes | at most 10 um | 9.73 to 9.78 um | `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +11.9 to +17.6 ps from the top's at SS and +15.8 to +26.7 ps at FF in flat timing (limit 30 ps); paths into and out of the lanes meet setup and hold (+1.0 ps hold into the lanes at FF) | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the rebuilt top (a25db3b) |
+| SLVT share of cells | at most 32% | lane 6.0%, top 0.9% (rebuilt) | `scripts/check_targets.sh` |
+| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the rebuilt top |
 
 ## Own checks
 
