@@ -246,6 +246,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
 | `tests/run_bench.sh` | builds the top-level bench with Verilator and runs its twelve runs |
 | `make eco-rtl`, `BENCH_REVISION=eco tests/run_bench.sh` | the ECO revision's RTL in `build/eco/rtl` (`rtl/` with `eco/lane.patch`), and the bench's twelve runs on it with `+revision=eco` |
+| `make eco-lane-synth`, `make eco-lane-layout`, `make eco-lane-moved`, `make check-eco-moved-fault` | the ECO lane's synthesised netlist, the ECO layout stage on the routed base lane (patch, placement in the held strips, route of the changed nets; the route does not converge yet), the count of moved cells against the base placement, and that count's deliberate failure |
 | `signoff run signoff/lzc_lane.toml -D variant=eco ...` | either level's sign-off of the ECO revision (design `designs/LEVEL_eco.json`); without `-D` the base |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
 | `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
