@@ -28,8 +28,9 @@ final (2 swaps)                +0.35 ps     +5.33 ps
 ``signoff run signoff/lzc_lane.toml -j 4 --record`` on the same clone ended
 ``SIGNOFF OPEN lzc_lane: 27 passed; open: mutants`` (``runs/lane_signoff.txt``). Slack,
 DRC, LVS, equiv, rtl, gatesim and the bench with the merged mutant tests all pass. The
-mutants check caught 25 of 30 with the merged bench, the same figure as the lane-test
-branch alone. Own checks on the final products: scan shift 4 of 4 chains (2,255 and 2,256
+mutants check caught 25 of 30 with that bench. A second whole run on the same products at
+e4f9be7, with the twin-page tests of 7e70942, ended ``SIGNOFF PASS lzc_lane: 28 passed``
+(mutants 26 of 30). Own checks on the final products: scan shift 4 of 4 chains (2,255 and 2,256
 flops a chain, 105 s) and the lane's target check 5 of 5 (54.4% of the core after
 routing, 6.0% SLVT).
 

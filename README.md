@@ -15,14 +15,11 @@ lanes along the south edge, the four staging SRAMs and the top's logic north of 
 lane is pictured in `runs/lzc_lane_routed.png`.
 
 **Status: both levels are rebuilt from an empty build folder with both page-time fixes.
-The lane meets every check but the mutants bar in its whole sign-off run, and its mutants
-now pass in their own run. The top's routed netlist is functionally right again, but the
+The lane is signed off (SIGNOFF PASS). The top's routed netlist is functionally right again, but the
 top misses timing and slew and is not signed off.** The lane was built by `make lane` on a
 clean clone of 571ed67 and met timing after routing (+0.35 ps setup at SS, +5.33 ps hold
-at FF). Its whole sign-off run passed 27 checks with only `mutants` open (25 of 30 with
-that bench), and the mutant tests merged since then catch 26 of 30
-(`runs/mutants_lane.rst`). A whole lane run with that bench was started for this
-commit's record (see Open items). The top's earlier netlist fault on NoC read data bits
+at FF). Its whole sign-off run with the merged mutant tests ended `SIGNOFF PASS lzc_lane: 28
+passed` (mutants 26 of 30, `runs/lane_signoff.txt`). The top's earlier netlist fault on NoC read data bits
 17, 188 and 251 came from the scan restitch after the tree, which moved a long-wire
 buffer shared by a chain's last flop and its functional loads. It is fixed (a25db3b), and
 sign-off's equivalence check passes on the fixed tree stage. The routed top misses setup
@@ -88,7 +85,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | +0.35 ps setup at SS after 2 threshold-voltage swaps, +5.33 ps hold at FF; sign-off's slack check passes | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (44 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 27 checks pass, `mutants` open (25 of 30 with the bench of 571ed67; 26 of 30 in its own run with the bench of 7e70942) | `runs/lane_signoff.txt` (clone of 571ed67's build, sign-off at 5eead16) |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 4 --record` at e4f9be7 on the lane built from 571ed67, `runs/lane_signoff.txt` |
 | top timing, routed and extracted | setup and hold met | **missed**: -26.2 ps setup at SS (`rst_core_n` to `g_path[0].u_lane_port.busy`) and -3.2 ps (`access_write` to a register-file clock gate), -1.4 ps hold at FF (one endpoint), 46 pins over the 320 ps slew limit (worst 714 ps, at the inputs of the ECO's far-load buffers); 3,098 hold buffers by the target check (1,264 of them from hold repair) | flow reports of the top built on a25db3b, `runs/rebuild.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (45 min at 12 threads) and after the ECO's reroute (45 min) | `runs/rebuild.rst` |
 | top sign-off | SIGNOFF PASS | **not signed off**: no whole run on this top, since slack and electrical would fail; `equiv` and `gatesim` run alone on its final netlist (Own checks) | `runs/rebuild.rst` |
@@ -135,11 +132,6 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   714 ps of slew against 320 ps, with 40 more pins over the limit behind placement repair
   buffers. The ECO also leaves -3.2 ps setup on a clk_cfg to clk_core path and -1.4 ps
   hold. Not analysed further.
-- **Lane sign-off with the merged bench.** The whole lane run that gave SIGNOFF OPEN
-  used the bench of 571ed67. The mutant tests of 7e70942 catch 26 of 30 in their own
-  run, which passes the mutants check, and the `lzc_lane:mutants` row left `tb/pending`.
-  A whole lane run with that bench was started on the same products; its result is in
-  `runs/lane_signoff.txt` only if it ended before this commit.
 - **Top mutants.** 25 of 30. Mutants 0 and 4 are proved equal at their modules' ports by
   our own formal runs, each with a control that the run rejects. Mutants 15, 20 and 33
   stand: no input at the top's ports stalls an output gearbox, and the flag that mutant 33
