@@ -22,7 +22,8 @@ at FF). Its whole sign-off run with the merged mutant tests ended `SIGNOFF PASS 
 passed` (mutants 26 of 30, `runs/lane_signoff.txt`). The top's earlier netlist fault on NoC read data bits
 17, 188 and 251 came from the scan restitch after the tree, which moved a long-wire
 buffer shared by a chain's last flop and its functional loads. It is fixed (a25db3b), and
-sign-off's equivalence check passes on the fixed tree stage. The routed top misses setup
+sign-off's equivalence check and gate-level simulation pass on the rebuilt top's final
+netlist. The routed top misses setup
 by 26.2 ps on the core reset path, whose shared reset gate sits 125 um off the straight
 way, and its ECO's slew buffers left 46 pins over the slew limit (`runs/rebuild.rst`).
 The bench judges every page and passes 12 of 12 in both revisions (every expand page
