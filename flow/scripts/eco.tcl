@@ -296,7 +296,9 @@ repair_design
 
 # A long wire on the thin lower metals can slow a far load's edge well past its driver's,
 # which the resizer's estimate for the net doesn't show. The far loads of such a net get
-# a buffer of their own, placed at their centre.
+# a buffer of their own, placed half way from the driver to their centre, so that each
+# half of the wire is driven by its own cell. A buffer at the far loads' centre left the
+# whole wire ahead of it, and its input read up to 714 ps (runs/rebuild.rst).
 report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
 set far {}
 set far_nets {}
@@ -327,8 +329,22 @@ dict for {name pins} $far {
     }
   }
   set n [llength $loads]
+  set x [expr {$x / $n}]
+  set y [expr {$y / $n}]
+  set driver [sta::sta_to_db_net $net]
+  set driver_term [$driver getFirstOutput]
+  if {$driver_term ne "NULL"} {
+    lassign [$driver_term getAvgXY] found driver_x driver_y
+  } elseif {[llength [$driver getBTerms]] > 0} {
+    set bbox [[lindex [[lindex [$driver getBTerms] 0] getBPins] 0] getBBox]
+    set driver_x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
+    set driver_y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
+  } else {
+    set driver_x $x
+    set driver_y $y
+  }
   insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $loads \
-    -location [list [expr {$x / $n / $units}] [expr {$y / $n / $units}]] \
+    -location [list [expr {($x + $driver_x) / 2 / $units}] [expr {($y + $driver_y) / 2 / $units}]] \
     -buffer_name eco_slew_$count -net_name eco_slew_net_$count
   incr count
 }

@@ -15,6 +15,13 @@ foreach port {scan_en test_mode} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
+# A level's own step ahead of repair_design (the top splits gates whose loads spread
+# across the die).
+set hook $::env(FLOW_DIR)/$::env(DESIGN)/place_hook.tcl
+if {[file exists $hook]} {
+  source $hook
+}
+
 # slew, capacitance and fanout
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
