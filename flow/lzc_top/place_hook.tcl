@@ -7,9 +7,10 @@
 # of the gate for each region of its loads can, since each copy sits among its own loads.
 #
 # A gate is split when it is combinational with one output, and the loads that it reaches
-# through buffers number at least 16 and spread over more than 200 um. Its buffers go, its
-# loads are grouped by squares of 150 um, the group nearest the gate keeps it and every
-# other group gets a copy at its centre. repair_design then buffers each part again.
+# through buffers number at least 16 and spread over more than 150 um. Its buffers go, its
+# loads are grouped by squares of 100 um, the group nearest the gate moves to its own
+# centre and every other group gets a copy at its centre. repair_design then buffers each
+# part again. The reset AND2 reaches 52 loads over 191 um, and 14 gates of the top qualify.
 
 proc is_buffer_inst {inst} {
   set cell [get_lib_cells -quiet [[$inst getMaster] getName]]
@@ -89,8 +90,10 @@ proc split_spread_gates {min_fanout min_span tile} {
     set xs {}
     set ys {}
     foreach iterm $leaves {
-      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq "" || [get_property $pin is_clock]} {
+      set master [[$iterm getInst] getMaster]
+      set mterm [$iterm getMTerm]
+      if {([$master isSequential] || [$master isBlock]) &&
+          ([$mterm getSigType] eq "CLOCK" || [string match -nocase clk* [$mterm getName]])} {
         set on_clock 1
         break
       }
@@ -200,6 +203,6 @@ proc split_spread_gates {min_fanout min_span tile} {
   return [llength $candidates]
 }
 
-if {[split_spread_gates 16 200.0 150.0] > 0} {
+if {[split_spread_gates 16 150.0 100.0] > 0} {
   global_connect
 }
