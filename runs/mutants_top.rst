@@ -20,15 +20,30 @@ run                     all modules (bar 26)       control (bar 14)            t
 ``mut0``, old bench     23 of 30, 7 proved equal   15 of 20, passes            2,800 s
 ``mut1``, this bench    24 of 30, 7 proved equal   15 of 20, passes            2,685 s
 ``mut-top-2``, 7e70942  25 of 30, 7 proved equal   15 of 20, passes            2,730 s
+``mut-a``, 8003e19      25 of 30, 7 proved equal   15 of 20, passes            2,886 s
 ======================  =========================  ==========================  ========
 
 The last row is a later run in a checkout with the shared lock beside it, so lock ran too::
 
     signoff run signoff/lzc_top.toml -j 2 --only lock,design,bench,mutants --out build/mut-top-2
 
-Lock, design and bench passed. A run of 8be1ee0 (``build/mut-top-1``), whose dense-tail pair
-used seed 109, was stopped after 46 of its mutants, once it was clear that mutant 7 had
-survived it (see below).
+Lock, design and bench passed. The row of 8003e19 is the same command with ``--out
+build/mut-a``, made to read mutants 15, 20 and 33 as sign-off draws them. Its survivors are
+again 0, 4, 15, 20 and 33, and ``mutants.csv`` describes the last three as follows.
+
+====  =========================================================================================
+No.   sign-off's description
+====  =========================================================================================
+15    ``lzc_gearbox_out.sv:101``: bit 0 of a constant inverted in ``accepting <= 1'b0;``, in the
+      logic of ``g_path[3].u_gearbox_out.accepting``
+20    ``lzc_skid_buffer.sv:66``: ``g_path[2].u_lane_port.u_dst.out_ready`` stuck at 1 in
+      ``~main_valid | out_ready``, in the logic of ``g_path[2].u_lane_port.u_dst.g_double.main_free``
+33    ``lzc_copy_executor.sv:549``: ``rst_n`` of lane 2 stuck at 1 in ``!rst_n``, in the logic of
+      ``u_lane2.u_expand_engine.u_copy_executor.check_failed``
+====  =========================================================================================
+
+A run of 8be1ee0 (``build/mut-top-1``), whose dense-tail pair used seed 109, was stopped
+after 46 of its mutants, once it was clear that mutant 7 had survived it (see below).
 
 Bench change
 ------------
@@ -77,9 +92,9 @@ No.    mutant                                 status
 1      ``lzc_copy_executor.sv:475`` lane 3    caught by the crafted run (tag 44)
 4      ``lzc_boundary_decoder.sv:125``        proved equal (``equal.sh``, with control)
 7      ``lzc_match_extender.sv:358`` lane 1   caught by the crafted run (tags 53 and 54)
-15     ``lzc_gearbox_out.sv:101`` path 3      stands, no word follows a page's last
-20     ``lzc_skid_buffer.sv:66`` path 2       stands, the output gearbox is always ready
-33     ``lzc_copy_executor.sv:549`` lane 2    stands, hidden by the lane's mode multiplexer
+15     ``lzc_gearbox_out.sv:101`` path 3      proved equal (``slices.sh``, with controls)
+20     ``lzc_skid_buffer.sv:66`` path 2       proved equal (``slices.sh``, with controls)
+33     ``lzc_copy_executor.sv:549`` lane 2    stands, shows only in data that is not valid
 =====  =====================================  ==========================================
 
 Mutant 0 sets ``ack_error`` to 1 in every core cycle without an access. It is not the
@@ -130,43 +145,175 @@ lose against the other entries' reads every other cycle. Only the page time move
 cycle either way. A dense-tail pair with seed 109, found for the first reading, took 2082
 cycles on both lanes with the drawn mutant, and seed 262 was then found for the drawn one.
 
-Mutant 15 keeps path 3's output gearbox accepting after the page's last word. A lane sends
-exactly its page's words with the last one flagged, and the next word comes only after the
-gearbox is started again, so its raised ready is never used. Mutant 20 lets the lane 2
-port slice overwrite its main register while the spine slice is not ready. The output
-gearboxes win their macro in turns, a beat waits at most one cycle for its write, and four
-words take four cycles, so the spine slice is ready in every cycle after reset.
+Mutants 15 and 20
+-----------------
 
-Holding the NoC write channel back reaches neither of them. The write engine stores a
-lane's slot only once the lane has sent its last word and its response (the dispatcher
-moves the lane to its write state only then), and the lane takes its next page only after
-that page's completion. The gearbox never waits for the write engine, since its macro
-writes win over the engine's reads. A next page's first word right behind a page's last
-word does not occur either, because the lane's next command follows the completion and a
-whole page fetch.
+Mutant 15 keeps path 3's output gearbox accepting after a page's last word, so its
+``in_ready`` stays high until the next ``start``. Mutant 20 frees the main register of lane
+2's dst port slice in every cycle, so the slice would overwrite a word that the spine slice
+has not taken. Neither changes anything unless a word waits: at a gearbox that is not
+accepting or is full, or in the port slice while the spine slice is not ready. We proved
+that no word ever waits there on this RTL, and then that each mutated slice equals the
+original once that holds.
 
-Mutant 33 removes the ``!rst_n`` term from the reset of ``check_failed`` in lane 2's copy
-executor, and keeps its clear at ``start``. A core reset of one cycle right after a window
-that fails its range check leaves ``check_failed`` set for one cycle, and ``failed`` is set
-in the cycle after the reset. ``failed`` is cleared by the next ``start`` of the expand
-engine, and before that the lane is idle in compress mode, with ``running`` and the engine's
-``busy`` clear. The lane takes a command only two cycles after its reset at the earliest, and
-the top gives one only after the descriptor registers are written again, a push, a dispatch
-and a fetch. A clean page on lane 2 right after such a reset therefore starts with ``failed``
-clear, and we did not add that run to the bench. The copy executor's ``decode_error`` and
-``stop_decode`` outputs do show the flag while the lane is idle, and only the lane's command
-timing keeps it unseen, so a proof would have to cover at least the whole lane. We did not
-try it.
+The proofs are assume-guarantee steps on slices of the design, run by
+``tests/formal/slices.sh CASE`` from a start of zeros, as sign-off's own prover starts. The
+parts cut out of a slice become free inputs, so a slice can do everything that the design
+can, and the signals into those parts become outputs. Every clock gate is modelled as a
+load enable of the register block behind it, with ``scan_en`` low
+(``tests/formal/gate_enables.py`` on the copies under ``build/formal``), so ABC reads a
+single-clock model. Each step runs ``&scorr`` and then PDR.
+
+================  ==============================  =================================  ============================  ========================
+case              slice                           proves                             assumes                       control (exit 1)
+================  ==============================  =================================  ============================  ========================
+``lane_quiet``    ``lzc_lane`` without its two    no ``dst_valid`` from reset or     nothing                       ``dst_complete`` never
+                  engines and page buffer         from the last word's handshake                                   set, fails in frame 6
+                                                  to the next command's handshake
+``top_paths``     ``lzc_top`` without the lanes,  on every path, a word in the       ``lane_quiet`` at every       ``gout_start`` never
+                  NoC engines, cfg bridge,        spine's dst slice finds the        lane's ports                  raised, fails in frame 8
+                  register file, staging macros   gearbox ready, and a word in the
+                  and input gearboxes             port's dst slice finds the spine
+                                                  slice ready
+``gearbox_last``  ``lzc_gearbox_out`` against     outputs equal, and ``in_ready``    the original is ready for     every taken word ends
+                  mutant 15 (``.sed``)            equal whenever ``in_valid``        every word (``top_paths``)    the page, frame 2
+``skid_ready``    two copies of the 65-bit,       outputs equal, when ``out_ready``  nothing                       ``main_free`` is
+                  two-word ``lzc_skid_buffer``    differs only while ``out_valid``                                 ``out_ready``, frame 2
+                                                  is low
+``port_free``     ``lzc_skid_buffer`` against     outputs equal                      the original's ``out_ready``  ``main_free`` is
+                  mutant 20 (``.sed``)                                               is high while ``out_valid``   ``~main_valid``, frame 3
+                                                                                     (``top_paths``)
+================  ==============================  =================================  ============================  ========================
+
+Every step and its control ran on f5e2380, one after the other::
+
+    for step in lane_quiet top_paths gearbox_last skid_ready port_free; do
+      tests/formal/slices.sh $step; tests/formal/slices.sh ${step}_control
+    done
+
+The proofs exit 0 and the controls exit 1, each in under 7 s. Some of the lines::
+
+    Invariant F[8] : 22 clauses with 0 flops (out of 65) (cex = 0, ave = 9.00)
+    lane_quiet: proved
+    Invariant F[16] : 699 clauses with 0 flops (out of 215) (cex = 0, ave = 45.58)
+    Property proved.  Time =     4.86 sec
+    top_paths: proved
+    gearbox_last: proved
+    skid_ready: proved
+    port_free: proved
+    Output 0 of miter "build/formal/top_paths_control/model" was asserted in frame 8.  Time =     0.06 sec
+    top_paths_control: fails
+
+For mutant 15, ``top_paths`` gives the assumption of ``gearbox_last`` on path 3. The only
+output of the mutated gearbox that can differ is then ``in_ready`` while ``in_valid`` is low,
+and it goes only to the spine's dst slice (``dst_ready[3]``), which by ``skid_ready`` acts the
+same on either value while it holds no word. For mutant 20, ``top_paths`` gives the
+assumption of ``port_free`` on path 2, and the port slice's outputs are then equal in every
+cycle. So both mutants leave every signal of the top unchanged, cycle by cycle. We also
+took each assumption out once by hand: ``gearbox_last`` then fails in frame 2, ``port_free``
+in frame 3 and ``top_paths`` in frame 4, so every step needs its assumption. The controls'
+counterexamples meet the same assumptions, so no assumption rules out every trace.
+
+The first form of ``top_paths`` kept the lanes' control and output stage in the slice and
+modelled the clock gates with ``clk2fflogic`` (4,218 latches, 685 in the property's cone).
+PDR was still at frame 40 after 6 minutes and was stopped. With the gates as load enables
+the same slice had 344 registers in its cone and was still at frame 17 after 3 minutes.
+Splitting the lane's part off as ``lane_quiet`` and assuming it at the lanes' ports closed
+both steps in seconds.
+
+This also settles the stimulus ideas. Holding the NoC write channel back reaches neither
+mutant, because the write engine stores a lane's slot only once the lane has sent its last
+word and its response, and the gearbox never waits for the write engine, since its macro
+writes win over the engine's reads. Output pages of any length and pages back to back on
+one lane reach neither, because ``top_paths`` holds for every input at the top's ports.
+
+Mutant 33
+---------
+
+Sign-off changes the net ``rst_n`` of the ``!rst_n`` in ``if (!rst_n || start)`` at line 549,
+and Yosys keeps that condition as one net for the three registers of the block. So
+``source_valid``, ``check_valid`` and ``check_failed`` all lose their reset and keep their
+clear at ``start`` (``549s/if (!rst_n || start) begin/if (start) begin/`` makes the same
+change). After a core reset during an expand page on lane 2, the window that was in the
+layout stage goes on through the source, hold, delay, older and write stages. In the fifth
+cycle after the lane's internal reset, ``pb_write_enable`` is raised once, and the window may be
+pushed into entry 0 of the dst queue. If that window failed its range check,
+``check_failed`` and then ``failed`` are set too, and ``failed`` stays set until the next
+``start``.
+
+=====================  ==========================================================================
+signal                 where it goes while lane 2 is idle after the reset
+=====================  ==========================================================================
+``decode_error``,      the expand engine's completion, which acts only while ``busy``. ``busy`` is
+``output_done``        clear from the reset to the next ``start``, and ``start`` clears ``failed``.
+``stop_decode``        the boundary decoder, which is held stopped from the reset to ``start``
+``pb_write_enable``    the lane's page buffer multiplexer, which selects the compress engine from
+                       the reset until the lane takes a command. By the RTL, the top's
+                       dispatcher, spine slice and port slice bring a command to the lane only
+                       after the write has passed (not proved).
+``dst_data``           ``failed ? 0 : dst_queue[dst_read]`` in every cycle. The lane's mode
+                       multiplexer and output register pass it to the lane's ``dst_data`` with
+                       ``dst_valid`` low, from the next expand start on lane 2 until that page's
+                       first word is pushed.
+=====================  ==========================================================================
+
+So no status register, interrupt or completion record can show the flag. A run with a
+one-cycle core reset right after a window that fails its range check, followed by reads of
+the status registers and a clean page on lane 2, would pass on the mutant as on the design
+by this table, and we did not add it to the bench.
+
+We checked the lane's part with bounded runs on a miter of the lane, the original against
+the sed copy, built with ``miter -equiv`` from both copies with their compress engine and
+page buffer cut out and shared, and the clock gates as enables. Its outputs were split with
+ABC's ``cone`` into the lane's ``dst_data`` compared in every cycle, and the other lane ports
+together with ``dst_data`` compared while ``dst_valid`` is high. These are scratch runs under
+``build/m33`` and are not committed.
+
+=====================================  ============================  ====================================
+miter of the lane                      ``dst_data`` in every cycle   other ports, and ``dst_data`` while
+                                                                     ``dst_valid``
+=====================================  ============================  ====================================
+boundary decoder and queue kept        differs in frame 18 (55 s)    no difference in frames 0 to 13,
+(9,196 registers)                                                    frame 14 open after 1,400 s
+boundary decoder and queue cut         differs in frame 13 (2.5 s)   no difference in frames 0 to 13,
+as well (4,125 registers)                                            frame 14 open after 1,200 s
+=====================================  ============================  ====================================
+
+In the second miter the difference of frame 13 therefore comes with ``dst_valid`` low. A
+proof was not tried, because ``&scorr`` merged only 110 of the first miter's 9,196 registers
+(46 of the second's 4,125): the extra window makes most of the copy executor's registers
+differ for a few cycles, which no register-by-register induction can carry.
+
+The top takes the lane's ``dst_data`` only with ``dst_valid``, with one exception. Every data
+register on the way (the port slice, the spine slice, the gearbox's quarters and holding
+buffer) also loads during a core reset, since each clock gate's enable includes its reset.
+A core reset while the lane shows the differing word copies it into the port slice. Two
+further resets, with nothing sent between them, carry it through the spine slice into all
+four quarters of the gearbox, and a compressed page of 1 to 3 words on lane 2 then writes
+those quarters into its only beat. A scratch Verilator bench of the RTL's dst path (two
+copies of port slice, spine slice and gearbox, ``build/carry``) shows that part, with the two
+lane words different only during the first of three one-cycle resets and a one-word page
+after them::
+
+    beat A 111111111111111111111111111111111111111111111111000000000000aaaa
+    beat B 222222222222222222222222222222222222222222222222000000000000aaaa
+
+The write engine sends the whole beat, so the word would show on ``noc_wdata`` in bytes
+whose strobes are low. The interface gives no value for those bytes, so no test written
+from it can check them. The whole sequence at the top's ports was not run, and its other
+steps rest on reading the RTL. Mutant 33 is therefore not proved equal at the top's ports,
+and by this reading it is not equal there, but differs only in bytes that the interface
+leaves open.
 
 Open
 ----
 
-- The mutants check stays open at 25 of 30 (``build/mut-top-2`` on 7e70942), against the
-  bar of 26. Its control figure is 15 of 20, and the survivors are 0, 4, 15, 20 and 33.
-- Mutants 0 and 4 are proved equal by ``tests/formal/prove.sh ack_error`` and
-  ``tests/formal/equal.sh`` with the sed scripts above, each with a control that the same
-  run rejects. Sign-off does not count either proof.
-- Mutants 15, 20 and 33 change no behaviour that the top's ports can reach, by the
-  arguments above, but none of them is equal at a module small enough to prove, and no
-  proof on the whole top was attempted. The bar of 26 of 30 cannot be met by stimulus at
-  the top's ports on this RTL.
+- The mutants check stays open at 25 of 30 (``build/mut-a`` on 8003e19), against the bar of
+  26. Its control figure is 15 of 20, and the survivors are 0, 4, 15, 20 and 33.
+- Mutants 0, 4, 15 and 20 are proved equal by our own runs (``prove.sh ack_error``,
+  ``equal.sh``, ``slices.sh``), each with a control that the same run rejects. Sign-off
+  counts none of these proofs.
+- Mutant 33 stands. By the reading above it changes only the bytes of ``noc_wdata`` whose
+  strobes are low, after a run of core resets. The bounded checks cover the lane's ports
+  for 14 cycles from a start of zeros, and no proof covers them. The bar of 26 of 30 cannot
+  be met by a test written from the specification on this draw.

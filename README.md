@@ -77,7 +77,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0 and 4 proved equal by `tests/formal/prove.sh` and `tests/formal/equal.sh`, 7 more by sign-off; 15, 20 and 33 stand) | `signoff run --only lock,design,bench,mutants` on 7e70942, `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
+| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
 | mutants caught, control logic | 14 of 20 | top 15, lane 18 | the same runs |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -133,11 +133,13 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   714 ps of slew against 320 ps, with 40 more pins over the limit behind placement repair
   buffers. The ECO also leaves -3.2 ps setup on a clk_cfg to clk_core path and -1.4 ps
   hold. Not analysed further.
-- **Top mutants.** 25 of 30. Mutants 0 and 4 are proved equal at their modules' ports by
-  our own formal runs, each with a control that the run rejects. Mutants 15, 20 and 33
-  stand: no input at the top's ports stalls an output gearbox, and the flag that mutant 33
-  leaves set after a one-cycle reset is cleared by the next expand start
-  (`runs/mutants_top.rst`).
+- **Top mutants.** 25 of 30 (`build/mut-a` on 8003e19). Mutants 0 and 4 are proved equal at
+  their modules' ports by our own formal runs, and mutants 15 and 20 by assume-guarantee
+  proofs on slices of the top and the lane (`tests/formal/slices.sh`), each with a control
+  that the run rejects. Sign-off counts none of these proofs. Mutant 33 stands: bounded
+  checks see it change the lane's `dst_data` only while `dst_valid` is low, and by reading
+  the RTL it reaches the top's ports only in `noc_wdata` bytes whose strobes are low, after
+  a run of core resets, which the interface leaves open (`runs/mutants_top.rst`).
 - **Late change layout.** `make eco-lane-layout` patches the routed base lane with the
   changed cones (773 cells added, 487 removed, 25 of 300 moved), and sign-off's `equiv`
   and `frozen` pass on the placed ECO database. The route of the 1,252 changed nets
