@@ -248,9 +248,11 @@ signal                 where it goes while lane 2 is idle after the reset
 ``output_done``        clear from the reset to the next ``start``, and ``start`` clears ``failed``.
 ``stop_decode``        the boundary decoder, which is held stopped from the reset to ``start``
 ``pb_write_enable``    the lane's page buffer multiplexer, which selects the compress engine from
-                       the reset until the lane takes a command. By the RTL, the top's
-                       dispatcher, spine slice and port slice bring a command to the lane only
-                       after the write has passed (not proved).
+                       the reset until the lane takes a command. The lane raises ``cmd_ready``
+                       first in the second cycle after its internal reset and then every other
+                       cycle, so the expand engine gets the page buffer in the fourth cycle at
+                       the earliest, together with ``start``, which clears the write stage a
+                       cycle before the window would reach it (by the RTL, not proved).
 ``dst_data``           ``failed ? 0 : dst_queue[dst_read]`` in every cycle. The lane's mode
                        multiplexer and output register pass it to the lane's ``dst_data`` with
                        ``dst_valid`` low, from the next expand start on lane 2 until that page's
