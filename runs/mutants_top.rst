@@ -259,6 +259,14 @@ signal                 where it goes while lane 2 is idle after the reset
                        first word is pushed.
 =====================  ==========================================================================
 
+We tried to prove the page buffer row as a property of the mutated lane alone (a write of
+the expand engine in expand mode comes at least seven cycles after its start), in a slice
+with the compress engine, page buffer, boundary decoder and piece queue cut out. It failed
+in frame 12 on the original lane as well. With the queue's outputs free, an expand start in
+the lane's reset cycle leaves the copy executor running with pieces that the real queue,
+emptied by the same reset, would not hold. Keeping the decoder and queue would have brought
+their data paths into the proof, and we dropped the attempt.
+
 So no status register, interrupt or completion record can show the flag. A run with a
 one-cycle core reset right after a window that fails its range check, followed by reads of
 the status registers and a clean page on lane 2, would pass on the mutant as on the design
