@@ -259,6 +259,11 @@ signal                 where it goes while lane 2 is idle after the reset
                        first word is pushed.
 =====================  ==========================================================================
 
+So no status register, interrupt or completion record can show the flag. A run with a
+one-cycle core reset right after a window that fails its range check, followed by reads of
+the status registers and a clean page on lane 2, would pass on the mutant as on the design
+by this table, and we did not add it to the bench.
+
 We tried to prove the page buffer row as a property of the mutated lane alone (a write of
 the expand engine in expand mode comes at least seven cycles after its start), in a slice
 with the compress engine, page buffer, boundary decoder and piece queue cut out. It failed
@@ -266,11 +271,6 @@ in frame 12 on the original lane as well. With the queue's outputs free, an expa
 the lane's reset cycle leaves the copy executor running with pieces that the real queue,
 emptied by the same reset, would not hold. Keeping the decoder and queue would have brought
 their data paths into the proof, and we dropped the attempt.
-
-So no status register, interrupt or completion record can show the flag. A run with a
-one-cycle core reset right after a window that fails its range check, followed by reads of
-the status registers and a clean page on lane 2, would pass on the mutant as on the design
-by this table, and we did not add it to the bench.
 
 We checked the lane's part with bounded runs on a miter of the lane, the original against
 the sed copy, built with ``miter -equiv`` from both copies with their compress engine and
@@ -289,7 +289,9 @@ boundary decoder and queue cut         differs in frame 13 (2.5 s)   no differen
 as well (4,125 registers)                                            frame 14 open after 1,200 s
 =====================================  ============================  ====================================
 
-In the second miter the difference of frame 13 therefore comes with ``dst_valid`` low. A
+In the second miter the difference of frame 13 therefore comes with ``dst_valid`` low, but
+that miter's cut queue can deliver pieces that the real one would not hold (as in the
+attempt above), so its traces cover more than the design can do. A
 proof was not tried, because ``&scorr`` merged only 110 of the first miter's 9,196 registers
 (46 of the second's 4,125): the extra window makes most of the copy executor's registers
 differ for a few cycles, which no register-by-register induction can carry.
