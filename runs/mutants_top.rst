@@ -209,7 +209,8 @@ output of the mutated gearbox that can differ is then ``in_ready`` while ``in_va
 and it goes only to the spine's dst slice (``dst_ready[3]``), which by ``skid_ready`` acts the
 same on either value while it holds no word. For mutant 20, ``top_paths`` gives the
 assumption of ``port_free`` on path 2, and the port slice's outputs are then equal in every
-cycle. So both mutants leave every signal of the top unchanged, cycle by cycle. We also
+cycle. So both mutants leave every register outside the mutated slice, and every port of
+the top, unchanged in every cycle. We also
 took each assumption out once by hand: ``gearbox_last`` then fails in frame 2, ``port_free``
 in frame 3 and ``top_paths`` in frame 4, so every step needs its assumption. The controls'
 counterexamples meet the same assumptions, so no assumption rules out every trace.
