@@ -12,13 +12,13 @@ lzc_lane,core_area_um2,25001.5
 lzc_lane,die_area_um2,25365.2
 lzc_lane,excepted_endpoints,0
 lzc_lane,exceptions,4
-lzc_lane,hold_slack_ns,0.005333
+lzc_lane,hold_slack_ns,0.004984
 lzc_lane,period_ns,0.909
-lzc_lane,power_mw,68.7664
-lzc_lane,setup_slack_ns,0.000353
+lzc_lane,power_mw,68.7671
+lzc_lane,setup_slack_ns,0.001353
 lzc_lane,synth_cells,81725
 lzc_lane,timed_endpoints,37756
-lzc_lane,wire_length_um,548556
+lzc_lane,wire_length_um,548500
 lzc_top,bench_compress_page_cycles,2164
 lzc_top,bench_expand_3byte_cycles,701
 lzc_top,bench_expand_page_cycles,564
