@@ -1,4 +1,4 @@
-# clock balance on the final database
+# slew and clock balance on the final database
 # The tree stage balances clk_core on wire estimates, and the routed top of a25db3b read
 # its registers 636.9 to 735.2 ps at SS after extraction (skew 98.4 ps, target 60) where
 # global route read a spread of about 52 ps (runs/rebuild.rst). A tree buffer whose
@@ -103,6 +103,78 @@ proc report_balance {tag} {
   return [list $arrivals $low $high $setup $hold]
 }
 
+# slew
+# The ECO's reroute can leave a few pins just over the slew limit (10 pins, at most 2 ps
+# over, on the top of 84d0969). The driver of each such net goes one threshold voltage
+# faster, which keeps its layout, and the swaps stand only if setup and hold end no worse
+# than zero or their value before.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
+    error "final hook: slew violations, but none read from the report"
+  }
+  return $pins
+}
+
+proc faster_master {cell} {
+  set master [[$cell getMaster] getName]
+  if {![regexp {_ASAP7_75t_(R|L)$} $master -> vt]} {
+    return "NULL"
+  }
+  regsub {_ASAP7_75t_(R|L)$} $master "_ASAP7_75t_[expr {$vt eq "R" ? "L" : "SL"}]" target
+  return [$::db findMaster $target]
+}
+
+set slew_before [slew_violators]
+set setup_slew [worst_slack max slow]
+set hold_slew [worst_slack min fast]
+set slew_swaps {}
+foreach name $slew_before {
+  set sta_pin [sta::find_pin $name]
+  if {$sta_pin eq ""} {
+    error "final hook: no pin $name"
+  }
+  set pin [sta::sta_to_db_pin $sta_pin]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set cell [$driver getInst]
+  if {[lsearch -exact [lmap swap $slew_swaps {lindex $swap 0}] [$cell getName]] >= 0} {
+    continue
+  }
+  set target [faster_master $cell]
+  if {$target eq "NULL"} {
+    continue
+  }
+  lappend slew_swaps [list [$cell getName] [[$cell getMaster] getName] [$target getName]]
+  $cell swapMaster $target
+}
+set slew_after [slew_violators]
+set setup_now [worst_slack max slow]
+set hold_now [worst_slack min fast]
+puts "SLEW: [llength $slew_before] pins over the limit, [llength $slew_swaps] drivers faster,\
+  [llength $slew_after] pins left; setup [ps $setup_slew] -> [ps $setup_now] ps, hold [ps $hold_slew] -> [ps $hold_now] ps"
+foreach swap $slew_swaps {
+  puts "SLEW swap: $swap"
+}
+if {$setup_now < min($setup_slew, 0.0) || $hold_now < min($hold_slew, 0.0)} {
+  foreach swap [lreverse $slew_swaps] {
+    lassign $swap cell_name from to
+    [$block findInst $cell_name] swapMaster [$db findMaster $from]
+  }
+  puts "SLEW: swaps undone, setup or hold ends below zero and below its value before"
+  set slew_swaps {}
+}
+
 lassign [report_balance before] arrivals low high setup_before hold_before
 
 # each tree cell with the registers below it; cells above a lane or macro stay as they are
@@ -163,6 +235,9 @@ for {set round 1} {$round <= $balance_rounds && $high - $low > $skew_goal} {incr
 
 lassign [report_balance after] arrivals low high setup_after hold_after
 set file [open $reports/final_balance.rpt w]
+foreach swap $slew_swaps {
+  puts $file "slew swap $swap"
+}
 foreach swap $swaps {
   puts $file "swap $swap"
 }
