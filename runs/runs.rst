@@ -92,4 +92,11 @@ lzc_lane    571ed67       final        +0.35      0           +5.33      n/a    
 lzc_top     a25db3b       clock tree   -19.12     -0.019      +4.73      n/a        see record   not read   rebuild.rst
 lzc_top     a25db3b       global route +5.62      0           +4.23      0          see record   not read   rebuild.rst
 lzc_top     a25db3b       final        -26.15     -0.029      -1.43      n/a        46 slew pins not read   rebuild.rst
+lzc_lane    8003e19       clock tree   -2.01      -0.015      +10.01     n/a        see record   not read   top_split.rst
+lzc_lane    8003e19       global route +2.70      0           +10.00     0          see record   not read   top_split.rst
+lzc_lane    8003e19       final        +1.35      0           +4.98      n/a        0 DRC, 0 ant not read   top_split.rst
+lzc_top     84d0969       place repair +5.70      0           not read   n/a        see record   not read   top_split.rst
+lzc_top     84d0969       clock tree   -3.33      -0.003      +4.70      n/a        see record   not read   top_split.rst
+lzc_top     84d0969       global route +6.94      0           +5.00      0          see record   not read   top_split.rst
+lzc_top     00798ac       final        +2.97      0           +0.55      n/a        0 DRC, 0 ant not read   top_split.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

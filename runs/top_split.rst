@@ -75,3 +75,63 @@ from the early clock of the register at the mean arrival (the SDC's reference re
 and the capturing register's late clock is derated 5% over the part of the tree that the
 two do not share, which is most of its 640 ps. So the count follows the depth of the tree,
 as ``runs/top_tree.rst`` found, and no flow setting was changed for it in this run.
+
+Route, ECO and final stage
+--------------------------
+
+Detailed routing took 47 min at 11 threads (21.8 GB peak) and ended with 0 violations.
+The ECO stage read the routed top with extracted parasitics at -5.14 ps setup (TNS
+-60.6 ps), -16.47 ps hold and many pins over the slew limit, almost all of them drivers of
+long wires to the lanes' pins. In place it reached +9.8 ps setup and -10.6 ps hold with
+100 slew pins. Its repair then sized 16 cells, inserted 2 buffers for slew and 2 far-load
+buffers (now half way from the driver), repaired 83 hold endpoints and routed every signal
+net again (44 min, 25.8 GB peak, 0 violations, 0 antenna faults).
+
+The final stage read +2.97 ps setup at SS and +0.55 ps hold at FF, with 10 pins 0.1 to
+2.0 ps over the 320 ps slew limit. The final hook now takes the driver of each such net
+one threshold voltage faster (``flow/lzc_top/final_hook.tcl``), which cleared them with
+slack unchanged::
+
+   SLEW: 10 pins over the limit, 2 drivers faster, 0 pins left; setup 3.0 -> 3.0 ps, hold 0.6 -> 0.6 ps
+
+The hook's clock balance then tried to close the register spread, and undid itself::
+
+   BALANCE before: clk_core registers 634.7 to 734.0 ps at SS (skew 99.3 ps), worst setup 3.0 ps (slow), worst hold 0.6 ps (fast)
+   BALANCE round 2 (172 swaps): clk_core registers 650.9 to 733.7 ps at SS (skew 82.8 ps), worst setup 2.0 ps (slow), worst hold -8.3 ps (fast)
+   BALANCE undone: clk_core registers 634.7 to 734.0 ps at SS (skew 99.3 ps), worst setup 3.0 ps (slow), worst hold 0.6 ps (fast)
+
+A threshold-voltage step gives a tree buffer only a few ps, and delaying the early
+registers breaks hold on paths into them, so this step cannot reach 60 ps on this tree.
+
+=====================================  ==========================  ==========================
+figure (final, extracted)              a25db3b                     84d0969, final of 00798ac
+=====================================  ==========================  ==========================
+setup at SS                            -26.2 ps (reset path)       +2.97 ps
+hold at FF                             -1.4 ps                     +0.55 ps
+pins over the slew limit               46 (worst 714 ps)           0
+hold buffers (target 3,000)            3,098                       3,167
+clk_core register spread at SS         98.4 ps                     99.3 ps
+=====================================  ==========================  ==========================
+
+Own checks
+----------
+
+Scan shift simulation passed 24 of 24 chains on the top's final netlist with its lanes.
+The target check passed 8 of 10 (skew and hold buffers fail, as above). Flat timing of both
+levels read:
+
+======  =====  =============================  =============================
+corner  mode   setup                          hold
+======  =====  =============================  =============================
+SS      func   -9.2 ps (TNS -10.0 ps)         +11.6 ps
+SS      shift  met                            +23.5 ps
+FF      func   +171.8 ps                      -3.8 ps (one endpoint)
+FF      shift  met                            -3.8 ps (the same endpoint)
+======  =====  =============================  =============================
+
+The setup miss runs from ``rst_core_n`` to ``ack_error``. The input budget counts from the
+reference register at 690.1 ps, and ``ack_error`` is clocked at 578.7 ps. The hold miss runs
+from lane 3's ``cmd_ready``, clocked at 389.5 ps at FF, to ``g_path[3].u_lane_port.cmd_in_ready``,
+clocked at 471.9 ps. The top's own timing reads the lanes from their Liberty views and
+meets both. Both paths end on registers at the ends of the spread above, so they wait on
+the tree.

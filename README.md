@@ -9,28 +9,30 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` of the rebuild from an empty build folder (M1 to
-M7 from its GDS, with the M8 and M9 power straps left out, `runs/rebuild.rst`): the four
+The picture shows the routed `lzc_top` of the rebuild from an empty build folder on
+00798ac (M1 to M7 from its GDS, with the M8 and M9 power straps left out, `runs/top_split.rst`): the four
 lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
 lane is pictured in `runs/lzc_lane_routed.png`.
 
 **Status: both levels are rebuilt from an empty build folder with both page-time fixes.
-The lane is signed off (SIGNOFF PASS). The top's routed netlist is functionally right again, but the
-top misses timing and slew and is not signed off.** The lane was built by `make lane` on a
-clean clone of 571ed67 and met timing after routing (+0.35 ps setup at SS, +5.33 ps hold
-at FF). Its whole sign-off run with the merged mutant tests ended `SIGNOFF PASS lzc_lane: 28
-passed` (mutants 26 of 30, `runs/lane_signoff.txt`). The top's earlier netlist fault on NoC read data bits
-17, 188 and 251 came from the scan restitch after the tree, which moved a long-wire
-buffer shared by a chain's last flop and its functional loads. It is fixed (a25db3b), and
-sign-off's equivalence check and gate-level simulation pass on the rebuilt top's final
-netlist. The routed top misses setup
-by 26.2 ps on the core reset path, whose shared reset gate sits 125 um off the straight
-way, and its ECO's slew buffers left 46 pins over the slew limit (`runs/rebuild.rst`).
-The bench judges every page and passes 12 of 12 in both revisions (every expand page
-within 544 cycles, every compress page within 2,099). The late change's function is in
-`eco/`, and its layout stage on the routed lane is written up to placement, where
-sign-off's `equiv` and `frozen` pass; its incremental route did not converge
-(`runs/eco_layout.rst`). Each figure below names the commit or run that made it.
+The lane is signed off (SIGNOFF PASS). The top meets setup, hold and slew after routing,
+but misses its clock skew and hold-buffer targets and 26 of 30 mutants, so it is not
+signed off.** The lane was built by `make lane` on a clean clone of 8003e19 (its flow and
+RTL as in 571ed67) and met timing after routing (+1.35 ps setup at SS, +4.98 ps hold at
+FF). Its whole sign-off run ended `SIGNOFF PASS lzc_lane: 28 passed` (mutants 26 of 30,
+`runs/lane_signoff.txt`). The top was built around it by `make top` on 84d0969 and its
+final stage again on 00798ac. A placement hook now gives the shared reset gate and 13
+other gates whose loads spread over the die a copy for each region of their loads, which
+took the reset path from -26.2 ps to a met setup (`runs/top_split.rst`). The top's
+routed and extracted timing is +2.97 ps setup at SS and +0.55 ps hold at FF with no pin
+over the slew limit. Its `clk_core` registers still spread over 99.3 ps at SS (target 60)
+and it holds 3,167 hold buffers (target 3,000). A sign-off run of the top without DRC
+and mutants is recorded in `runs/top_split.rst`. The bench judges every page and passes
+12 of 12 in both revisions (every expand page within 544 cycles, every compress page
+within 2,099). The late change's function is in `eco/`, and its layout stage on the routed
+lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
+incremental route did not converge (`runs/eco_layout.rst`). Each figure below names the
+commit or run that made it.
 
 ## RTL freeze
 
@@ -61,9 +63,9 @@ Changes after the freeze, each with the report that called for it:
 ## Targets and results
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
-page-time fixes. Layout and sign-off rows of the lane and the top's timing and sign-off come from the rebuild
-from an empty build folder (`runs/rebuild.rst`, lane on 571ed67, top on a25db3b); the
-other layout rows are still those of the first full pass. Timing
+page-time fixes. Layout and sign-off rows of the lane and the top come from the rebuild
+from an empty build folder (`runs/top_split.rst`, lane on 8003e19, top on 84d0969 with the
+final stage of 00798ac); the other layout rows are still those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
@@ -83,35 +85,34 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
 | lane outline and utilisation | 1:2, at most 50%, die at most 25,400 um2 | fixed die 112.644 x 225.180 um (25,365 um2, 1:2), 49.9% of the core by the netlist of both fixes (53.0% routed in the first pass) | `scripts/outline.py --fixed`, `runs/lane_area.rst` |
 | top outline and utilisation | 1:1 to 1.2:1, at most 54%, die at most 223,500 um2 | fixed die 502.740 x 444.420 um (223,429 um2, 1.13:1), 52.9% with the first pass's lane and about 54.0% with the new lane outline (55.0% routed in the first pass) | `scripts/outline.py --fixed` |
-| lane timing, routed and extracted | setup and hold met | +0.35 ps setup at SS after 2 threshold-voltage swaps, +5.33 ps hold at FF; sign-off's slack check passes | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
-| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (44 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/rebuild.rst`, `runs/lane_signoff.txt` |
+| lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS, +4.98 ps hold at FF (the ECO closed in place); sign-off's slack check passes | `runs/top_split.rst`, `runs/lane_signoff.txt` |
+| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (35 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/top_split.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 4 --record` at e4f9be7 on the lane built from 571ed67, `runs/lane_signoff.txt` |
-| top timing, routed and extracted | setup and hold met | **missed**: -26.2 ps setup at SS (`rst_core_n` to `g_path[0].u_lane_port.busy`) and -3.2 ps (`access_write` to a register-file clock gate), -1.4 ps hold at FF (one endpoint), 46 pins over the 320 ps slew limit (worst 714 ps, at the inputs of the ECO's far-load buffers); 3,098 hold buffers by the target check (1,264 of them from hold repair) | flow reports of the top built on a25db3b, `runs/rebuild.rst` |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (45 min at 12 threads) and after the ECO's reroute (45 min) | `runs/rebuild.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: no whole run on this top, since slack and electrical would fail; `equiv` and `gatesim` run alone on its final netlist (Own checks) | `runs/rebuild.rst` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +11.9 to +17.6 ps from the top's at SS and +15.8 to +26.7 ps at FF in flat timing (limit 30 ps); paths into and out of the lanes meet setup and hold (+1.0 ps hold into the lanes at FF) | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the rebuilt top (a25db3b) |
-| SLVT share of cells | at most 32% | lane 6.0%, top 0.9% (rebuilt) | `scripts/check_targets.sh` |
-| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the rebuilt top |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
+| top timing, routed and extracted | setup and hold met | +2.97 ps setup at SS, +0.55 ps hold at FF, no pin over the slew limit (two drivers one Vt faster in the final stage); sign-off's slack and electrical checks pass; 3,167 hold buffers by the target check | flow reports of the top built on 84d0969 with the final stage of 00798ac, `runs/top_split.rst` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47 min at 11 threads, 21.8 GB) and after the ECO's reroute (44 min, 25.8 GB) | `runs/top_split.rst` |
+| top sign-off | SIGNOFF PASS | **not signed off**: mutants 25 of 30; a run of every other check but DRC is in `runs/top_split.rst` | `runs/top_split.rst` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +13.2 to +18.8 ps from the top's at SS and +16.6 to +26.4 ps at FF in flat timing (limit 30 ps); flat timing misses hold by 3.8 ps out of lane 3 at FF and setup by 9.2 ps at SS from `rst_core_n` | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 00798ac |
+| SLVT share of cells | at most 32% | lane 6.0%, top 1.1% | `scripts/check_targets.sh` on the rebuilt levels |
+| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 00798ac |
 
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
 `scripts/signoff_all.sh` on the products of the rebuild from an empty build folder (lane
-of 571ed67, top of a25db3b, `runs/rebuild.rst`).
+of 8003e19, top of 84d0969 with the final stage of 00798ac, `runs/top_split.rst`).
 
 | check | result |
 |---|---|
-| scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 105 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (261 s) |
-| four-state reset check | pass (local CI on a clean clone of e4f9be7, 14 of 14 steps) |
-| target checks, lane | 5 of 5 pass: 54.4% utilisation after routing, 0.498 aspect, 6.0% SLVT, pin sides and order |
-| target checks, top | **8 of 10**: utilisation 54.6%, aspect 1.132, channels 9.76 to 9.80 um, 0.9% SLVT, pin sides and order and lane balance (+11.9 to +17.6 ps at SS, +15.8 to +26.7 ps at FF) pass; clock skew 98.4 ps at SS (limit 60) and 3,098 hold buffers (limit 3,000) fail |
-| flat timing, SS func | **setup -38.9 ps** (TNS -75.3 ps, `rst_core_n` paths), hold +11.8 ps; into and out of the lanes +23.9 and +112.0 ps setup, +54.3 and +38.0 ps hold |
-| flat timing, SS shift | setup met, hold +26.8 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func | setup +137.9 ps, hold +1.0 ps; into the lanes +1.0 ps hold, out of the lanes +2.0 ps |
-| flat timing, FF shift | setup met, hold +2.0 ps |
-| sign-off `equiv` and `gatesim` alone on the top's final netlist | pass, 6 of 6 and 24 of 24 (`signoff run signoff/lzc_top.toml --only equiv,gatesim`, bench of 5eead16) |
+| scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 134 s) |
+| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (212 s) |
+| four-state reset check | pass (local CI on a clean clone of 324c4a8, 14 of 14 steps) |
+| target checks, lane | 5 of 5 pass |
+| target checks, top | **8 of 10**: utilisation 54.6%, aspect 1.132, channels 9.76 to 9.80 um, 1.1% SLVT, pin sides and order and lane balance (+13.2 to +18.8 ps at SS, +16.6 to +26.4 ps at FF) pass; clock skew 99.3 ps at SS (limit 60) and 3,167 hold buffers (limit 3,000) fail |
+| flat timing, SS func | **setup -9.2 ps** (TNS -10.0 ps, `rst_core_n` to `ack_error`), hold +11.6 ps; into and out of the lanes +35.1 and +102.6 ps setup, +61.6 and +40.9 ps hold |
+| flat timing, SS shift | setup met, hold +23.5 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +171.8 ps, **hold -3.8 ps** (lane 3's `cmd_ready` to `g_path[3].u_lane_port.cmd_in_ready`); into the lanes +6.8 ps hold |
+| flat timing, FF shift | setup met, hold -3.8 ps on the same path |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -121,18 +122,20 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top reset path.** The routed top misses setup by 26.2 ps from `rst_core_n` to
-  `g_path[0].u_lane_port.busy`, and the tree stage already leaves 19.1 ps there that
-  repair cannot move. Synthesis shares one AND2 for `rst_core_n && core_reset_n` among
-  every flop that the raw reset must clear at its first edge, and that gate is placed
-  among its other loads 125 um north of the straight way from the west pin to the lane
-  ports, so the path runs about 300 um longer than it needs (`runs/rebuild.rst`). A fix
-  must place or split that gate near each group of its loads. Not fixed.
-- **Top slew and the ECO's far-load buffers.** The ECO stage put 6 buffers at the centre
-  of far loads on nets over the slew limit, and after its reroute their inputs read 470 to
-  714 ps of slew against 320 ps, with 40 more pins over the limit behind placement repair
-  buffers. The ECO also leaves -3.2 ps setup on a clk_cfg to clk_core path and -1.4 ps
-  hold. Not analysed further.
+- **Top clock skew and hold buffers.** After extraction `clk_core`'s registers spread over
+  99.3 ps at SS (634.7 to 734.0 ps, target 60), and the top holds 3,167 hold buffers
+  (target 3,000). Most hold buffers follow the tree's depth: about three stand on each
+  `noc_rdata` bit (768 in all), since an input's budget counts from the early clock of the
+  SDC's reference register and the capturing register's late clock is derated over the
+  640 ps that the two do not share (`runs/top_split.rst`). The final stage's clock balance,
+  which takes tree buffers above early registers one Vt slower, brought the spread to
+  82.8 ps but took hold to -8.3 ps, so it undid every swap. A shallower tree, with the
+  lanes fed nearer the root, is the next step.
+- **Flat timing.** Flat timing of both levels misses setup by 9.2 ps at SS, from
+  `rst_core_n` to `ack_error`, whose clock comes 111 ps ahead of the budget's reference
+  register, and hold by 3.8 ps at FF from lane 3's `cmd_ready` to its port's
+  `cmd_in_ready`, captured 82 ps after launch. The top's own timing and sign-off, which read
+  the lanes from their views, meet both. Both come from the spread above.
 - **Top mutants.** 25 of 30 (`build/mut-a` on 8003e19). Mutants 0 and 4 are proved equal at
   their modules' ports by our own formal runs, and mutants 15 and 20 by assume-guarantee
   proofs on slices of the top and the lane (`tests/formal/slices.sh`), each with a control
@@ -152,13 +155,6 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   (`runs/lane_area.rst`). The expand change alone had taken it to 87,617 cells, and its
   first version filled 52.0% of the core. Timing of the cut logic has not been seen after
   placement.
-- **Top tree targets.** The lanes stay on the tree and the tree builder balances them,
-  and scan chains are stitched again in the tree's order after it. On the rebuilt top the
-  lane balance passes, but `clk_core`'s registers spread over 98.4 ps at SS after
-  extraction (636.9 to 735.2 ps, limit 60 ps) and the target check counts 3,098 hold
-  buffers (limit 3,000). At global route on the lane views of the first pass the same
-  flow had read 51.8 ps and 2,727 (`runs/top_tree.rst`), so the spread appears only after
-  extraction. Not analysed yet.
 - **Cost of the issue rule.** The issue rule makes the output 11.2% larger on the workload
   mix (text pages 16.7%, pages of eight byte values 72.8%, zero and incompressible pages
   unchanged), by `model/issue_cost.py` (`runs/compress_issue.rst`).
@@ -167,8 +163,8 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   a lane in the same macro whose output is written out (`runs/bench_pages.rst`).
 - **`make signoff` from an empty build folder.** It has not been run in one go. Both
   levels were built from an empty build folder by `make lane` and then `make top` (the
-  top's tree stage again after the restitch fix), and the sign-off runs and own checks
-  ran one by one (`runs/rebuild.rst`).
+  top's final stage again after the slew step was added), and the sign-off runs and own
+  checks ran one by one (`runs/top_split.rst`).
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
