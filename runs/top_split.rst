@@ -135,3 +135,17 @@ from lane 3's ``cmd_ready``, clocked at 389.5 ps at FF, to ``g_path[3].u_lane_po
 clocked at 471.9 ps. The top's own timing reads the lanes from their Liberty views and
 meets both. Both paths end on registers at the ends of the spread above, so they wait on
 the tree.
+
+Sign-off
+--------
+
+A sign-off run of every check but DRC and mutants on a clean clone at 00798ac
+(``runs/top_signoff.txt``) passed 24 checks, among them equiv, gatesim, LVS, routing,
+crossings, IR and levels. Slack and electrical failed only because their pending rows
+had nothing under them, and the rows were removed. Clocks failed on one port register::
+
+   fail port_skew/func/FF/clk_core: 0.046103 ns (at most 0.04545), g_path[1].u_lane_port.busy$_SDFFE_PP0P_/CLK at 0.4352, mean 0.3891; 1 of 710 port registers over
+
+That register sits at the late end of the spread above, and the miss stands in
+``tb/pending``. Mutants (25 of 30 on this RTL) were not run again, and DRC was started
+last (see the README for whether it ended).

@@ -27,7 +27,8 @@ took the reset path from -26.2 ps to a met setup (`runs/top_split.rst`). The top
 routed and extracted timing is +2.97 ps setup at SS and +0.55 ps hold at FF with no pin
 over the slew limit. Its `clk_core` registers still spread over 99.3 ps at SS (target 60)
 and it holds 3,167 hold buffers (target 3,000). A sign-off run of the top without DRC
-and mutants is recorded in `runs/top_split.rst`. The bench judges every page and passes
+and mutants passed 24 checks and failed only its port skew, by 0.7 ps on one register
+(`runs/top_signoff.txt`). The bench judges every page and passes
 12 of 12 in both revisions (every expand page within 544 cycles, every compress page
 within 2,099). The late change's function is in `eco/`, and its layout stage on the routed
 lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
@@ -91,7 +92,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
 | top timing, routed and extracted | setup and hold met | +2.97 ps setup at SS, +0.55 ps hold at FF, no pin over the slew limit (two drivers one Vt faster in the final stage); sign-off's slack and electrical checks pass; 3,167 hold buffers by the target check | flow reports of the top built on 84d0969 with the final stage of 00798ac, `runs/top_split.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47 min at 11 threads, 21.8 GB) and after the ECO's reroute (44 min, 25.8 GB) | `runs/top_split.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: mutants 25 of 30; a run of every other check but DRC is in `runs/top_split.rst` | `runs/top_split.rst` |
+| top sign-off | SIGNOFF PASS | **not signed off**: a run of every check but DRC and mutants passed 24 checks, slack and electrical among them (their stale pending rows then removed); `clocks` fails on port skew, 46.1 ps at FF on one of 710 port registers (limit 45.45 ps); mutants 25 of 30 | `signoff run signoff/lzc_top.toml -j 4 --only ...` at 00798ac, `runs/top_signoff.txt` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +13.2 to +18.8 ps from the top's at SS and +16.6 to +26.4 ps at FF in flat timing (limit 30 ps); flat timing misses hold by 3.8 ps out of lane 3 at FF and setup by 9.2 ps at SS from `rst_core_n` | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 00798ac |
 | SLVT share of cells | at most 32% | lane 6.0%, top 1.1% | `scripts/check_targets.sh` on the rebuilt levels |
 | channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 00798ac |
@@ -131,6 +132,9 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   which takes tree buffers above early registers one Vt slower, brought the spread to
   82.8 ps but took hold to -8.3 ps, so it undid every swap. A shallower tree, with the
   lanes fed nearer the root, is the next step.
+- **Top port skew.** Sign-off's `clocks` check reads 46.1 ps of port skew at FF on
+  `g_path[1].u_lane_port.busy` (limit 45.45 ps, 1 of 710 port registers), from the same
+  register spread (`runs/top_signoff.txt`).
 - **Flat timing.** Flat timing of both levels misses setup by 9.2 ps at SS, from
   `rst_core_n` to `ack_error`, whose clock comes 111 ps ahead of the budget's reference
   register, and hold by 3.8 ps at FF from lane 3's `cmd_ready` to its port's
