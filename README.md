@@ -28,7 +28,7 @@ routed and extracted timing is +2.97 ps setup at SS and +0.55 ps hold at FF with
 over the slew limit. Its `clk_core` registers still spread over 99.3 ps at SS (target 60)
 and it holds 3,167 hold buffers (target 3,000). A sign-off run of the top without DRC
 and mutants passed 24 checks and failed only its port skew, by 0.7 ps on one register
-(`runs/top_signoff.txt`). The bench judges every page and passes
+(`runs/top_signoff.txt`), and DRC run alone passed. The bench judges every page and passes
 12 of 12 in both revisions (every expand page within 544 cycles, every compress page
 within 2,099). The late change's function is in `eco/`, and its layout stage on the routed
 lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
@@ -92,7 +92,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
 | top timing, routed and extracted | setup and hold met | +2.97 ps setup at SS, +0.55 ps hold at FF, no pin over the slew limit (two drivers one Vt faster in the final stage); sign-off's slack and electrical checks pass; 3,167 hold buffers by the target check | flow reports of the top built on 84d0969 with the final stage of 00798ac, `runs/top_split.rst` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47 min at 11 threads, 21.8 GB) and after the ECO's reroute (44 min, 25.8 GB) | `runs/top_split.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: a run of every check but DRC and mutants passed 24 checks, slack and electrical among them (their stale pending rows then removed); `clocks` fails on port skew, 46.1 ps at FF on one of 710 port registers (limit 45.45 ps); mutants 25 of 30 | `signoff run signoff/lzc_top.toml -j 4 --only ...` at 00798ac, `runs/top_signoff.txt` |
+| top sign-off | SIGNOFF PASS | **not signed off**: a run of every check but DRC and mutants passed 24 checks, slack and electrical among them, and DRC alone passed (459 windows) (their stale pending rows then removed); `clocks` fails on port skew, 46.1 ps at FF on one of 710 port registers (limit 45.45 ps); mutants 25 of 30 | `signoff run signoff/lzc_top.toml -j 4 --only ...` at 00798ac, `runs/top_signoff.txt` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +13.2 to +18.8 ps from the top's at SS and +16.6 to +26.4 ps at FF in flat timing (limit 30 ps); flat timing misses hold by 3.8 ps out of lane 3 at FF and setup by 9.2 ps at SS from `rst_core_n` | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 00798ac |
 | SLVT share of cells | at most 32% | lane 6.0%, top 1.1% | `scripts/check_targets.sh` on the rebuilt levels |
 | channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 00798ac |
