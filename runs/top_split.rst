@@ -148,5 +148,5 @@ had nothing under them, and the rows were removed. Clocks failed on one port reg
 
 That register sits at the late end of the spread above, and the miss stands in
 ``tb/pending``. Mutants (25 of 30 on this RTL) were not run again. DRC ran alone afterwards
-(``signoff run signoff/lzc_top.toml -j 6 --only drc``, about 62 min) and passed on 459 of
+(``signoff run signoff/lzc_top.toml -j 6 --only drc``, 57 min) and passed on 459 of
 the die's 2,295 windows.
