@@ -430,7 +430,14 @@ proc balance_branches {clock} {
       set mean [expr {[mean_of $sinks] + $offset}]
       lappend spread $mean
       set deficit [expr {$target - $mean}]
-      set count [expr {int(round($deficit / $::balance_step))}]
+      # The first round takes the whole steps that fit, later rounds one more where the
+      # rest is over half a step: a buffer that drives a lane's clock pin adds more than
+      # balance_step, and rounding overshot a lane by 26 ps.
+      if {$round == 0} {
+        set count [expr {int($deficit / $::balance_step)}]
+      } else {
+        set count [expr {$deficit > $::balance_step / 2.0 ? 1 : 0}]
+      }
       if {$deficit < $::balance_tolerance || $count < 1} {
         continue
       }
@@ -449,6 +456,152 @@ proc balance_branches {clock} {
   detailed_placement
 }
 
+# leaf balance
+# The tree builder's H-tree gives each tap a fixed share of the register clusters, and the
+# top's registers crowd along the lanes' north edges and around the NoC engines, so some
+# clusters hang on taps over 100 um away. On the top of 84d0969 the registers spread over
+# 83 ps at SS after the tree (placement parasitics) and 99 ps after extraction, with the
+# same leaves early and late (runs/top_leaves.rst). So after the tree each leaf net (one
+# that drives register clock pins) whose registers' mean arrival is early against a
+# target gets buffers ahead of its driver, and the drivers of leaves later than the target
+# go one Vt faster. The target is the latest leaf mean but for the last leaf_outlier_share
+# of the registers, fixed once those drivers are faster. Arrivals are late ones at SS.
+# The staging SRAMs are left out: they need about 50 ps of hold on every input, and with
+# their clocks delayed like the registers' the tree stage added about 1,300 hold buffers
+# on their write data and address.
+set leaf_outlier_share 0.02
+set leaf_index 0
+# a BUFx2 ahead of a leaf driver adds about 20 ps at SS
+set leaf_step 20.0
+
+proc leaf_nets_below {net leaves_name} {
+  upvar $leaves_name leaves
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } elseif {[is_passing $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          leaf_nets_below [$output getNet] leaves
+        }
+      }
+    }
+  }
+  if {[llength $registers]} {
+    dict set leaves [$net getName] $registers
+  }
+}
+
+# {mean net registers} of each leaf net, latest first
+proc leaf_means {clock} {
+  set block [ord::get_db_block]
+  set leaves {}
+  leaf_nets_below [[$block findBTerm $clock] getNet] leaves
+  set rows {}
+  dict for {name registers} $leaves {
+    lappend rows [list [mean_of $registers] $name [llength $registers]]
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# the clock input of a leaf net's driver
+proc leaf_driver_input {net} {
+  set inst [[$net getFirstOutput] getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc faster_vt {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_75t_(L|R)$} $name {_75t_SL} faster] && $faster ne $name} {
+    set master [[ord::get_db] findMaster $faster]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      return 1
+    }
+  }
+  return 0
+}
+
+proc leaf_target {rows} {
+  set total 0
+  foreach row $rows {
+    incr total [lindex $row 2]
+  }
+  set skipped 0
+  foreach row $rows {
+    if {$skipped + [lindex $row 2] > $::leaf_outlier_share * $total} {
+      return [lindex $row 0]
+    }
+    incr skipped [lindex $row 2]
+  }
+  return [lindex $rows end 0]
+}
+
+# One round on the parasitics in place: the first takes the whole steps that fit below the
+# target, later ones one more buffer where the rest is over half a step.
+proc balance_leaves_round {clock target round} {
+  set block [ord::get_db_block]
+  set rows [leaf_means $clock]
+  set inserted 0
+  foreach row $rows {
+    lassign $row mean name
+    set deficit [expr {$target - $mean}]
+    if {$round == 0} {
+      set count [expr {int($deficit / $::leaf_step)}]
+    } else {
+      set count [expr {$deficit > $::leaf_step / 2.0 ? 1 : 0}]
+    }
+    if {$deficit < $::balance_tolerance || $count < 1} {
+      continue
+    }
+    set pin [leaf_driver_input [$block findNet $name]]
+    for {set i 0} {$i < $count} {incr i} {
+      buffer_ahead $pin clock_leaf_[incr ::leaf_index] $::balance_cell
+    }
+    incr inserted $count
+  }
+  puts [format "clock: round %d, %s leaves from %.1f to %.1f ps, target %.1f ps, %d buffers added" \
+    $round $clock [lindex $rows end 0] [lindex $rows 0 0] $target $inserted]
+  return $inserted
+}
+
+proc balance_leaves {clock} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set rows [leaf_means $clock]
+  set target [leaf_target $rows]
+  set faster 0
+  foreach row $rows {
+    lassign $row mean name
+    if {$mean > $target + $::balance_tolerance} {
+      incr faster [faster_vt [[[$block findNet $name] getFirstOutput] getInst]]
+    }
+  }
+  estimate_parasitics -placement
+  set rows [leaf_means $clock]
+  set target [leaf_target $rows]
+  puts [format "clock: %s has %d leaves from %.1f to %.1f ps, %d late leaf drivers one Vt faster, target %.1f ps" \
+    $clock [llength $rows] [lindex $rows end 0] [lindex $rows 0 0] $faster $target]
+  for {set round 0} {$round < 4} {incr round} {
+    if {![balance_leaves_round $clock $target $round]} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set rows [leaf_means $clock]
+  puts [format "clock: %s leaves now from %.1f to %.1f ps" $clock [lindex $rows end 0] [lindex $rows 0 0]]
+}
+
 proc before_clock_tree {} {
   # The clock gates are macro sinks to the tree builder, which by default clusters them
   # four at a time within 444 um. With the registers' clustering the registers outside
@@ -458,6 +611,7 @@ proc before_clock_tree {} {
 }
 
 proc after_clock_tree {} {
+  balance_leaves clk_core
   balance_branches clk_core
   order_scan_chains
 

@@ -149,6 +149,25 @@ proc after_global_route {} {
       break
     }
   }
+  # The stronger buffers take their branches earlier, so the leaves are balanced again on
+  # global-route parasitics, to the target that these give (leaf balance in clock.tcl).
+  set target [leaf_target [leaf_means clk_core]]
+  # new leaf buffers are numbered on from the tree stage's
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_leaf_([0-9]+)$} [$inst getName] -> number] && $number > $::leaf_index} {
+      set ::leaf_index $number
+    }
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    start_edits
+    set inserted [balance_leaves_round clk_core $target $round]
+    end_edits
+    if {!$inserted} {
+      break
+    }
+  }
+  set rows [leaf_means clk_core]
+  puts [format "clock: clk_core leaves now from %.1f to %.1f ps" [lindex $rows end 0] [lindex $rows 0 0]]
   balance_cfg
   puts [format "clock: after the hook clk_core mean %.1f ps, clk_cfg mean %.1f ps at SS" \
     [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_cfg slow]]
