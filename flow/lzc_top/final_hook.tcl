@@ -1,4 +1,4 @@
-# slew and clock balance on the final database
+# slew, setup and clock balance on the final database
 # The tree stage balances clk_core on wire estimates, and the routed top of a25db3b read
 # its registers 636.9 to 735.2 ps at SS after extraction (skew 98.4 ps, target 60) where
 # global route read a spread of about 52 ps (runs/rebuild.rst). A tree buffer whose
@@ -175,6 +175,67 @@ if {$setup_now < min($setup_slew, 0.0) || $hold_now < min($hold_slew, 0.0)} {
   set slew_swaps {}
 }
 
+# setup
+# The ECO's reroute can also leave a register path a few ps short of setup (-2.0 ps into
+# u_noc_write.crossing_q[42] on the top of 412751e, through cells of the regular and low
+# threshold voltages). The cells that drive each failing path's data pins go one
+# threshold voltage faster, round by round while paths still fail, and the swaps stand
+# only if setup and hold end no worse than zero or their value before.
+set setup_rounds 4
+proc failing_path_cells {} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0.0 \
+      -group_path_count 200 -endpoint_path_count 1] {
+    # data path only: the clock tree's cells drive clock nets
+    foreach pin [[$path_end path] pins] {
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL" || ![$db_pin isOutputSignal] || [$db_pin getNet] eq "NULL" ||
+          [[$db_pin getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set cell [$db_pin getInst]
+      if {![[$cell getMaster] isBlock]} {
+        dict set cells [$cell getName] $cell
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
+set setup_start [worst_slack max slow]
+set hold_start [worst_slack min fast]
+set setup_swaps {}
+for {set round 1} {$round <= $setup_rounds && [worst_slack max slow] < 0.0} {incr round} {
+  set steps 0
+  foreach cell [failing_path_cells] {
+    set target [faster_master $cell]
+    if {$target eq "NULL"} {
+      continue
+    }
+    lappend setup_swaps [list [$cell getName] [[$cell getMaster] getName] [$target getName]]
+    $cell swapMaster $target
+    incr steps
+  }
+  puts "SETUP round $round: $steps cells one Vt faster, setup [ps [worst_slack max slow]] ps"
+  if {$steps == 0} {
+    break
+  }
+}
+set setup_now [worst_slack max slow]
+set hold_now [worst_slack min fast]
+puts "SETUP: [llength $setup_swaps] cells faster; setup [ps $setup_start] -> [ps $setup_now] ps, hold [ps $hold_start] -> [ps $hold_now] ps"
+foreach swap $setup_swaps {
+  puts "SETUP swap: $swap"
+}
+if {$setup_now < min($setup_start, 0.0) || $hold_now < min($hold_start, 0.0)} {
+  foreach swap [lreverse $setup_swaps] {
+    lassign $swap cell_name from to
+    [$block findInst $cell_name] swapMaster [$db findMaster $from]
+  }
+  puts "SETUP: swaps undone, setup or hold ends below zero and below its value before"
+  set setup_swaps {}
+}
+
 lassign [report_balance before] arrivals low high setup_before hold_before
 
 # each tree cell with the registers below it; cells above a lane or macro stay as they are
@@ -237,6 +298,9 @@ lassign [report_balance after] arrivals low high setup_after hold_after
 set file [open $reports/final_balance.rpt w]
 foreach swap $slew_swaps {
   puts $file "slew swap $swap"
+}
+foreach swap $setup_swaps {
+  puts $file "setup swap $swap"
 }
 foreach swap $swaps {
   puts $file "swap $swap"
