@@ -99,4 +99,7 @@ lzc_top     84d0969       place repair +5.70      0           not read   n/a    
 lzc_top     84d0969       clock tree   -3.33      -0.003      +4.70      n/a        see record   not read   top_split.rst
 lzc_top     84d0969       global route +6.94      0           +5.00      0          see record   not read   top_split.rst
 lzc_top     00798ac       final        +2.97      0           +0.55      n/a        0 DRC, 0 ant not read   top_split.rst
+lzc_top     412751e       clock tree   -19.82     -0.029      +3.61      n/a        see record   not read   top_leaves.rst
+lzc_top     412751e       global route +9.78      0           +4.21      0          see record   not read   top_leaves.rst
+lzc_top     2ae93e0       final        +3.4       0           +3.8       n/a        0 DRC, 0 ant not read   top_leaves.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -102,8 +102,8 @@ Tree stage of the rebuild (``make top NUM_CORES=12``; same figures as the chosen
    clock: round 1, clk_core leaves from 664.3 to 720.3 ps, target 692.2 ps, 599 buffers added
    clock: clk_core leaves now from 682.2 to 717.1 ps
 
-Global-route stage of the rebuild. The hook made 14 tree buffers stronger (loads over
-65 ps of slew), which took their branches earlier, and then balanced the leaves again on
+Global-route stage of the rebuild. The hook made tree buffers stronger where their loads
+saw over 65 ps of slew (8 swaps, then 6), which took their branches earlier, and then balanced the leaves again on
 global-route parasitics::
 
    clock: round 0, clk_core leaves from 699.2 to 744.4 ps, target 733.0 ps, 202 buffers added
@@ -122,3 +122,60 @@ registers at SS, placement parasitics  not read                    684.5 to 723.
 The first start of this stage stopped in the hook: the new leaf buffers took the tree
 stage's names again (``clock_leaf_1`` on), and ``dbInst_create`` returned no instance. The
 hook now numbers on from the highest existing one.
+
+Route, ECO and final stage
+--------------------------
+
+``make top NUM_CORES=12`` on a clone of 412751e (final stage and GDS again on 2ae93e0)
+took 2 h 2 min from the tree stage to the GDS.
+
+* Detailed routing: 46.5 min at 12 threads, 22.7 GB peak, 0 violations.
+* ECO stage, with extracted parasitics: setup -48.7 ps, hold -4.4 ps and 111 pins over
+  the slew limit before it. The setup miss runs from ``rst_core_n`` into ``ack_error``:
+  global-route parasitics had read its data path at 461 ps and extraction reads 601 ps,
+  since the wire estimates fitted for the clock nets (``clock.tcl``) read the reset's long
+  wires about 30% short. The trial as built had the same wires but had upsized three of
+  their buffers at the tree stage. The ECO's in-place swaps could not close it; its
+  repair (5 far-load buffers, 19 buffers, 52 cells resized, 136 hold buffers) and reroute
+  of every signal net (41.7 min, 27.6 GB peak, 0 violations, 0 antenna faults) did.
+* Final stage: setup -1.98 ps (``u_noc_write.lane[0]`` to ``u_noc_write.crossing_q[42]``
+  through RVT and LVT cells), hold +3.82 ps, 22 pins over the slew limit.
+* Final hook: the slew step took 7 drivers one Vt faster and left 16 pins over (below);
+  a new setup step (``flow/lzc_top/final_hook.tcl``) took the 9 cells that drive the
+  failing path's data pins one Vt faster: setup -2.0 to +3.4 ps, hold +3.8 ps unchanged.
+  A first version also swapped the launch clock's tree cells on the path and ended at
+  -14.5 ps setup and -5.0 ps hold (and would have been undone), so the step now takes
+  only cells that drive signal nets.
+
+The 16 pins left over the slew limit are scan-enable pins of ``u_noc_read``'s
+``ar_left`` and ``r_left`` registers on one net of 73 loads, driven by a BUFx24 that the
+ECO's repair placed; after the reroute they read up to 342 ps at FF (limit 320). A
+threshold-voltage step cannot reach them, and a stronger drive needs a new route of that
+net, which the flow's ECO stage (every signal net again) would redo on the whole top.
+
+=====================================  ==========================  ==========================
+figure (final, extracted)              84d0969 / 00798ac           this rebuild (2ae93e0)
+=====================================  ==========================  ==========================
+setup at SS                            +2.97 ps                    +3.4 ps
+hold at FF                             +0.55 ps                    +3.8 ps
+clk_core registers at SS               634.7 to 734.0 ps (99.3)    670.9 to 717.8 ps (47.0)
+hold buffers (target 3,000)            3,167                       2,991
+pins over the slew limit (flow)        0                           16
+=====================================  ==========================  ==========================
+
+Own checks on the final products, run one by one with the commands of ``scripts/signoff_all.sh``:
+
+* Scan shift simulation: 24 of 24 chains pass on the final netlist with its lanes (189 s).
+* Target check (``scripts/check_targets.sh -f FLAT lzc_top``): 10 of 10 pass. Skew 47.0 ps
+  at SS (limit 60), 2,991 hold buffers (limit 3,000), lane register means against the
+  top's in flat timing +10.5, -4.0, -6.2, -8.6 ps at SS and +25.0, +9.0, +3.6, +5.6 ps at
+  FF (limit 30), utilisation 54.7%, SLVT 1.2%.
+* Flat timing of both levels (``scripts/flat_timing.sh``, 539 s): every corner and mode
+  met. SS func setup +1.4 ps, hold +13.1 ps; FF func setup +188.6 ps, hold +3.8 ps; SS
+  shift hold +23.8 ps; FF shift hold +5.7 ps. Into the lanes the worst hold is +6.4 ps at
+  FF, out of them +8.9 ps.
+
+A sign-off run of slack, clocks and electrical first (``--only
+lock,design,parasitics,electrical,slack,clocks,corners``) passed slack and the clocks'
+items, port skew among them, so the port-skew row left ``tb/pending``; electrical failed
+on the 16 pins (9 at TT), which are now listed there.
