@@ -9,31 +9,31 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` of the rebuild from an empty build folder on
-00798ac (M1 to M7 from its GDS, with the M8 and M9 power straps left out, `runs/top_split.rst`): the four
+The picture shows the routed `lzc_top` of the rebuild of its tree on 412751e, final stage
+on 2ae93e0 (M1 to M7 from its GDS, with the M8 and M9 power straps left out,
+`runs/top_leaves.rst`): the four
 lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
 lane is pictured in `runs/lzc_lane_routed.png`.
 
-**Status: both levels are rebuilt from an empty build folder with both page-time fixes.
-The lane is signed off (SIGNOFF PASS). The top meets setup, hold and slew after routing,
-but misses its clock skew and hold-buffer targets and 26 of 30 mutants, so it is not
-signed off.** The lane was built by `make lane` on a clean clone of 8003e19 (its flow and
-RTL as in 571ed67) and met timing after routing (+1.35 ps setup at SS, +4.98 ps hold at
-FF). Its whole sign-off run ended `SIGNOFF PASS lzc_lane: 28 passed` (mutants 26 of 30,
-`runs/lane_signoff.txt`). The top was built around it by `make top` on 84d0969 and its
-final stage again on 00798ac. A placement hook now gives the shared reset gate and 13
-other gates whose loads spread over the die a copy for each region of their loads, which
-took the reset path from -26.2 ps to a met setup (`runs/top_split.rst`). The top's
-routed and extracted timing is +2.97 ps setup at SS and +0.55 ps hold at FF with no pin
-over the slew limit. Its `clk_core` registers still spread over 99.3 ps at SS (target 60)
-and it holds 3,167 hold buffers (target 3,000). A sign-off run of the top without DRC
-and mutants passed 24 checks and failed only its port skew, by 0.7 ps on one register
-(`runs/top_signoff.txt`), and DRC run alone passed. The bench judges every page and passes
-12 of 12 in both revisions (every expand page within 544 cycles, every compress page
-within 2,099). The late change's function is in `eco/`, and its layout stage on the routed
-lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
-incremental route did not converge (`runs/eco_layout.rst`). Each figure below names the
-commit or run that made it.
+**Status: the lane is signed off (SIGNOFF PASS). The top meets the plan's clock-tree
+targets, timing after routing, flat timing and its own checks, but is not signed off: 16
+scan-enable pins are over the slew limit after the ECO stage's reroute, and sign-off counts
+25 of 30 top mutants against 26.** The lane was built from an empty build folder by
+`make lane` on a clean clone of 8003e19 (its flow and RTL as in 571ed67): +1.35 ps setup
+at SS, +4.98 ps hold at FF, and its whole sign-off run ended `SIGNOFF PASS lzc_lane: 28
+passed` (`runs/lane_signoff.txt`). The top's tree was rebuilt on 412751e (final stage on
+2ae93e0) around that lane: after the tree builder, every leaf net of `clk_core` early
+against a common target gets buffers ahead of its driver, again at global route, and the
+registers now spread over 47.0 ps at SS after extraction (99.3 ps before, target 60) with
+2,991 hold buffers (3,167 before, target 3,000) (`runs/top_leaves.rst`). Its routed and
+extracted timing is +3.4 ps setup at SS and +3.8 ps hold at FF; flat timing of both
+levels meets every corner and mode, and the lanes' register means lie within 25.0 ps of
+the top's. The whole sign-off run of the top (`runs/top_signoff.txt`) was still running when this was written (started at fcfc8d2): 24 checks had passed, among them slack, clocks (port skew now met), LVS, equiv, routing, gatesim and IR, electrical was open on the 16 pins listed in `tb/pending`, and DRC and mutants had not ended. The bench judges every page
+and passes 12 of 12 in both revisions (every expand page within 544 cycles, every compress
+page within 2,099). The late change's function is in `eco/`, and its layout stage on the
+routed lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
+route is open (`runs/eco_layout.rst`). Each figure below names the commit or run that made
+it.
 
 ## RTL freeze
 
@@ -65,8 +65,9 @@ Changes after the freeze, each with the report that called for it:
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
 page-time fixes. Layout and sign-off rows of the lane and the top come from the rebuild
-from an empty build folder (`runs/top_split.rst`, lane on 8003e19, top on 84d0969 with the
-final stage of 00798ac); the other layout rows are still those of the first full pass. Timing
+from an empty build folder (lane on 8003e19, `runs/top_split.rst`) and the top's rebuild
+from its tree on 412751e with the final stage of 2ae93e0 (`runs/top_leaves.rst`); the other
+layout rows are still those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
@@ -90,30 +91,31 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (35 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/top_split.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
-| top timing, routed and extracted | setup and hold met | +2.97 ps setup at SS, +0.55 ps hold at FF, no pin over the slew limit (two drivers one Vt faster in the final stage); sign-off's slack and electrical checks pass; 3,167 hold buffers by the target check | flow reports of the top built on 84d0969 with the final stage of 00798ac, `runs/top_split.rst` |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47 min at 11 threads, 21.8 GB) and after the ECO's reroute (44 min, 25.8 GB) | `runs/top_split.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: a run of every check but DRC and mutants passed 24 checks, slack and electrical among them, and DRC alone passed (459 windows) (their stale pending rows then removed); `clocks` fails on port skew, 46.1 ps at FF on one of 710 port registers (limit 45.45 ps); mutants 25 of 30 | `signoff run signoff/lzc_top.toml -j 4 --only ...` at 00798ac, `runs/top_signoff.txt` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion | lanes' register means +13.2 to +18.8 ps from the top's at SS and +16.6 to +26.4 ps at FF in flat timing (limit 30 ps); flat timing misses hold by 3.8 ps out of lane 3 at FF and setup by 9.2 ps at SS from `rst_core_n` | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 00798ac |
-| SLVT share of cells | at most 32% | lane 6.0%, top 1.1% | `scripts/check_targets.sh` on the rebuilt levels |
-| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 00798ac |
+| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT | flow reports of the top built on 412751e with the final stage of 2ae93e0, `runs/top_leaves.rst`, `runs/top_signoff.txt` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (46.5 min at 12 threads, 22.7 GB) and after the ECO's reroute (41.7 min, 27.6 GB) | `runs/top_leaves.rst` |
+| top sign-off | SIGNOFF PASS | **not signed off**: in the whole run at fcfc8d2, 24 checks had passed when this was written (slack, clocks with port skew, LVS, equiv, routing, gatesim and IR among them), electrical open on 16 slew pins (`tb/pending`), DRC and mutants not yet ended; mutants 25 of 30 on the last draw (8003e19) | `signoff run signoff/lzc_top.toml -j 4 --record` at fcfc8d2, `runs/top_signoff.txt` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 2ae93e0 |
+| SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on the lane of 8003e19 and the top of 2ae93e0 |
+| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 2ae93e0 |
 
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
-`scripts/signoff_all.sh` on the products of the rebuild from an empty build folder (lane
-of 8003e19, top of 84d0969 with the final stage of 00798ac, `runs/top_split.rst`).
+`scripts/signoff_all.sh`: on the lane rebuilt from an empty build folder on 8003e19
+(`runs/top_split.rst`), and on the top rebuilt from its tree on 412751e with the final
+stage of 2ae93e0 (`runs/top_leaves.rst`).
 
 | check | result |
 |---|---|
 | scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 134 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (212 s) |
+| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (189 s) |
 | four-state reset check | pass (local CI on a clean clone of 324c4a8, 14 of 14 steps) |
 | target checks, lane | 5 of 5 pass |
-| target checks, top | **8 of 10**: utilisation 54.6%, aspect 1.132, channels 9.76 to 9.80 um, 1.1% SLVT, pin sides and order and lane balance (+13.2 to +18.8 ps at SS, +16.6 to +26.4 ps at FF) pass; clock skew 99.3 ps at SS (limit 60) and 3,167 hold buffers (limit 3,000) fail |
-| flat timing, SS func | **setup -9.2 ps** (TNS -10.0 ps, `rst_core_n` to `ack_error`), hold +11.6 ps; into and out of the lanes +35.1 and +102.6 ps setup, +61.6 and +40.9 ps hold |
-| flat timing, SS shift | setup met, hold +23.5 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func | setup +171.8 ps, **hold -3.8 ps** (lane 3's `cmd_ready` to `g_path[3].u_lane_port.cmd_in_ready`); into the lanes +6.8 ps hold |
-| flat timing, FF shift | setup met, hold -3.8 ps on the same path |
+| target checks, top | 10 of 10 pass: clock skew 47.0 ps at SS (limit 60), 2,991 hold buffers (limit 3,000), lane balance (-8.6 to +10.5 ps at SS, +3.6 to +25.0 ps at FF), utilisation 54.7%, aspect 1.132, channels 9.76 to 9.80 um, 1.2% SLVT, pin sides and order |
+| flat timing, SS func | setup +1.4 ps, hold +13.1 ps; into and out of the lanes +64.0 and +48.5 ps setup, +74.7 and +30.0 ps hold |
+| flat timing, SS shift | setup met, hold +23.8 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +188.6 ps, hold +3.8 ps; into and out of the lanes +6.4 and +8.9 ps hold |
+| flat timing, FF shift | setup met, hold +5.7 ps |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -123,23 +125,18 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top clock skew and hold buffers.** After extraction `clk_core`'s registers spread over
-  99.3 ps at SS (634.7 to 734.0 ps, target 60), and the top holds 3,167 hold buffers
-  (target 3,000). Most hold buffers follow the tree's depth: about three stand on each
-  `noc_rdata` bit (768 in all), since an input's budget counts from the early clock of the
-  SDC's reference register and the capturing register's late clock is derated over the
-  640 ps that the two do not share (`runs/top_split.rst`). The final stage's clock balance,
-  which takes tree buffers above early registers one Vt slower, brought the spread to
-  82.8 ps but took hold to -8.3 ps, so it undid every swap. A shallower tree, with the
-  lanes fed nearer the root, is the next step.
-- **Top port skew.** Sign-off's `clocks` check reads 46.1 ps of port skew at FF on
-  `g_path[1].u_lane_port.busy` (limit 45.45 ps, 1 of 710 port registers), from the same
-  register spread (`runs/top_signoff.txt`).
-- **Flat timing.** Flat timing of both levels misses setup by 9.2 ps at SS, from
-  `rst_core_n` to `ack_error`, whose clock comes 111 ps ahead of the budget's reference
-  register, and hold by 3.8 ps at FF from lane 3's `cmd_ready` to its port's
-  `cmd_in_ready`, captured 82 ps after launch. The top's own timing and sign-off, which read
-  the lanes from their views, meet both. Both come from the spread above.
+- **Top slew on one scan-enable net.** After the ECO stage's reroute, 16 scan-enable pins
+  of `u_noc_read`'s `ar_left` and `r_left` registers read up to 342 ps at FF (limit
+  320 ps, 9 of them over at TT), all on one net of 73 loads behind a BUFx24. The final
+  stage's threshold-voltage step cannot reach them, and a stronger drive needs that net
+  routed again; the flow's ECO stage routes every signal net again, so it would redo the
+  whole top (about 45 minutes). Sign-off's `electrical` fails on them and the row stands in
+  `tb/pending` (`runs/top_leaves.rst`).
+- **Reset input after extraction.** Global-route parasitics read the data path from
+  `rst_core_n` to `ack_error` at 461 ps and extraction at 601 ps (the wire estimates fitted
+  for the clock nets read its long wires short), so the stages before the ECO saw it met
+  and the ECO stage read -48.7 ps. The ECO's repair and reroute closed it; the final
+  stage reads +3.4 ps on the top's worst path (`runs/top_leaves.rst`).
 - **Top mutants.** 25 of 30 (`build/mut-a` on 8003e19). Mutants 0 and 4 are proved equal at
   their modules' ports by our own formal runs, and mutants 15 and 20 by assume-guarantee
   proofs on slices of the top and the lane (`tests/formal/slices.sh`), each with a control
@@ -199,8 +196,9 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 - **Target check.** It judges the top's hold buffers on any stage's database (at most
   3,000), the skew of `clk_core`'s registers at SS with extracted parasitics (at most
   60 ps) and the lanes' register means against the top's in flat timing at SS and FF
-  (within 30 ps, from the reports of `scripts/flat_timing.sh`). Each judgement fails on the
-  routed top of main (13,743 hold buffers, 91.1 ps, lanes up to +38.6 ps). Its lane clock
+  (within 30 ps, from the reports of `scripts/flat_timing.sh`). Each judgement failed on an
+  earlier routed top (13,743 hold buffers, 91.1 ps, lanes up to +38.6 ps), and all pass on
+  the top of 2ae93e0. Its lane clock
   figure adds the lane's insertion from the lane's own session, which puts the lanes
   about 30 ps later than flat timing does (`runs/make_signoff.rst`).
 - **Hand-off.** `make handoff` on the base products (lane of 5ddd8b2, top of 4915d3a) wrote
