@@ -109,7 +109,7 @@ stage of 2ae93e0 (`runs/top_leaves.rst`).
 |---|---|
 | scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 134 s) |
 | scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (189 s) |
-| four-state reset check | pass (local CI on a clean clone of 324c4a8, 14 of 14 steps) |
+| four-state reset check | pass (local CI on a clean clone of c490cf9, 14 of 14 steps) |
 | target checks, lane | 5 of 5 pass |
 | target checks, top | 10 of 10 pass: clock skew 47.0 ps at SS (limit 60), 2,991 hold buffers (limit 3,000), lane balance (-8.6 to +10.5 ps at SS, +3.6 to +25.0 ps at FF), utilisation 54.7%, aspect 1.132, channels 9.76 to 9.80 um, 1.2% SLVT, pin sides and order |
 | flat timing, SS func | setup +1.4 ps, hold +13.1 ps; into and out of the lanes +64.0 and +48.5 ps setup, +74.7 and +30.0 ps hold |
