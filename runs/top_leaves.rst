@@ -179,3 +179,13 @@ A sign-off run of slack, clocks and electrical first (``--only
 lock,design,parasitics,electrical,slack,clocks,corners``) passed slack and the clocks'
 items, port skew among them, so the port-skew row left ``tb/pending``; electrical failed
 on the 16 pins (9 at TT), which are now listed there.
+
+The whole run, ``signoff run signoff/lzc_top.toml -j 4 --record`` on a clean clone at
+fcfc8d2 (2 h 6 min), ended::
+
+   SIGNOFF OPEN lzc_top (not signed off): 27 passed; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, clocks, DRC (459 windows, 7,529 s into the run), LVS, equiv, routing, gatesim and
+IR pass. Electrical is open on the 16 slew pins above and mutants on 25 of 30, with the
+survivors of the earlier draw (0, 4, 15, 20, 33); both stand in ``tb/pending``
+(``runs/top_signoff.txt``).

@@ -28,7 +28,7 @@ registers now spread over 47.0 ps at SS after extraction (99.3 ps before, target
 2,991 hold buffers (3,167 before, target 3,000) (`runs/top_leaves.rst`). Its routed and
 extracted timing is +3.4 ps setup at SS and +3.8 ps hold at FF; flat timing of both
 levels meets every corner and mode, and the lanes' register means lie within 25.0 ps of
-the top's. The whole sign-off run of the top (`runs/top_signoff.txt`) was still running when this was written (started at fcfc8d2): 24 checks had passed, among them slack, clocks (port skew now met), LVS, equiv, routing, gatesim and IR, electrical was open on the 16 pins listed in `tb/pending`, and DRC and mutants had not ended. The bench judges every page
+the top's. The whole sign-off run of the top (`runs/top_signoff.txt`) at fcfc8d2 ended `SIGNOFF OPEN lzc_top: 27 passed; open: mutants, electrical`: slack, clocks (port skew now met), DRC (459 windows), LVS, equiv, routing, gatesim and IR pass, electrical is open on the 16 pins listed in `tb/pending`, and mutants on 25 of 30 (the same survivors 0, 4, 15, 20 and 33). The bench judges every page
 and passes 12 of 12 in both revisions (every expand page within 544 cycles, every compress
 page within 2,099). The late change's function is in `eco/`, and its layout stage on the
 routed lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
@@ -81,7 +81,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
+| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`) and the whole top run at fcfc8d2 (the same 25), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
 | mutants caught, control logic | 14 of 20 | top 15, lane 18 | the same runs |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -93,7 +93,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
 | top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT | flow reports of the top built on 412751e with the final stage of 2ae93e0, `runs/top_leaves.rst`, `runs/top_signoff.txt` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (46.5 min at 12 threads, 22.7 GB) and after the ECO's reroute (41.7 min, 27.6 GB) | `runs/top_leaves.rst` |
-| top sign-off | SIGNOFF PASS | **not signed off**: in the whole run at fcfc8d2, 24 checks had passed when this was written (slack, clocks with port skew, LVS, equiv, routing, gatesim and IR among them), electrical open on 16 slew pins (`tb/pending`), DRC and mutants not yet ended; mutants 25 of 30 on the last draw (8003e19) | `signoff run signoff/lzc_top.toml -j 4 --record` at fcfc8d2, `runs/top_signoff.txt` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 checks pass (slack, clocks with port skew, DRC on 459 windows, LVS, equiv, routing, gatesim, IR among them); open: electrical (16 slew pins, `tb/pending`) and mutants (25 of 30) | `signoff run signoff/lzc_top.toml -j 4 --record` at fcfc8d2 (2 h 6 min), `runs/top_signoff.txt`, `runs/signoff.csv` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 2ae93e0 |
 | SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on the lane of 8003e19 and the top of 2ae93e0 |
 | channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 2ae93e0 |
