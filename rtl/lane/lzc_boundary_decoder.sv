@@ -439,10 +439,15 @@ module lzc_boundary_decoder #(
       end
       run_end = (6'(p + 16) <= view_present) ? 6'(p + 16) : view_present;
 
-      // A group writes a piece more than its opcodes when its last opcode
-      // brings more than 8 literals, or its run more than 8 bytes of the window.
-      // With two opcodes the run opcode is 2 bytes, so the run test needs no
-      // offset adder, and both outcomes are formed ahead of the count.
+      // A group writes a piece more than its opcodes when one of its literal
+      // opcodes brings more than 8 literals, or its run more than 8 bytes of the
+      // window. Such a literal opcode takes 10 bytes or more, so one fits in a
+      // window, and never beside a run of more than 8 bytes. With more than two
+      // opcodes any of them may be that literal opcode: a group that spans 10
+      // bytes ahead of its run opcode (2 bytes), or 10 bytes in all, reserves
+      // the piece. With two opcodes only the second can be, and the run opcode
+      // is 2 bytes, so the run test needs no offset adder, and both outcomes are
+      // formed ahead of the count.
       if (K == 2) begin
         if (term[1] == TERM_RUN) begin
           extra_first = view_present > 6'(p + 10);
@@ -458,7 +463,7 @@ module lzc_boundary_decoder #(
       end else if (count == 3'd0) begin
         extra = 1'b0;
       end else if (term[count] == TERM_RUN) begin
-        extra = run_end - 6'(p) - offset[count] > 6'd8;
+        extra = (run_end - 6'(p) - offset[count] > 6'd8) || (offset[count] >= 6'd12);
       end else begin
         extra = offset[count] >= 6'd10;
       end
