@@ -108,17 +108,21 @@ proc report_balance {tag} {
 # over, on the top of 84d0969). The driver of each such net goes one threshold voltage
 # faster, which keeps its layout, and the swaps stand only if setup and hold end no worse
 # than zero or their value before.
+# The scan-enable and test-mode trees count, with their case analysis lifted.
 proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  scan_case_free {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set count [sta::max_slew_violation_count]
+  }
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       lappend pins $name
     }
   }
-  if {[sta::max_slew_violation_count] > 0 && [llength $pins] == 0} {
+  if {$count > 0 && [llength $pins] == 0} {
     error "final hook: slew violations, but none read from the report"
   }
   return $pins
@@ -329,5 +333,7 @@ report_worst_slack -max > $reports/final_summary.rpt
 report_tns >> $reports/final_summary.rpt
 report_worst_slack -min >> $reports/final_summary.rpt
 report_tns -min >> $reports/final_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.rpt
+scan_case_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.rpt
+}
 report_design_area >> $reports/final_summary.rpt

@@ -41,7 +41,9 @@ puts "before the ECO"
 report_worst_slack -max
 report_tns
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
+scan_case_free {
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # In-place phase
 # Cells of the three threshold voltages share their layout but for the implant, so a swap
@@ -88,16 +90,18 @@ proc worst_pin_slack {cell kind} {
 }
 # pins over the slew limit, from the checks report; a report that can't be read stops the stage
 proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
+  scan_case_free {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set count [sta::max_slew_violation_count]
+  }
   set pins {}
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
       lappend pins $name
     }
   }
-  set count [sta::max_slew_violation_count]
   if {$count > 0 && [llength $pins] == 0} {
     error "ECO: $count slew violations, but none read from the report"
   }
@@ -114,7 +118,7 @@ proc worst_path_slack {kind} {
   return $worst
 }
 proc remaining {} {
-  return [list [worst_path_slack max] [worst_path_slack min] [sta::max_slew_violation_count]]
+  return [list [worst_path_slack max] [worst_path_slack min] [llength [slew_violators]]]
 }
 
 # The SDC's port budgets count from reference registers that it picked when it was read
@@ -258,7 +262,9 @@ puts [format "ECO in place leaves setup %.1f ps, hold %.1f ps, %d pins over the 
 report_checks -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -fields {fanout cap slew} -digits 1
 if {$setup_left >= 0 && $hold_left >= 0 && $slew_left == 0} {
-  report_check_types -max_slew -max_capacitance -violators
+  scan_case_free {
+    report_check_types -max_slew -max_capacitance -violators
+  }
   write_swaps
   exit
 }
@@ -292,63 +298,66 @@ global_route -start_incremental
 
 # edits
 # Pin swaps and clones move loads between nets of unchanged cells, so they are left out.
-repair_design
+# The scan-enable and test-mode trees are repaired too, with their case analysis lifted.
+scan_case_free {
+  repair_design
 
-# A long wire on the thin lower metals can slow a far load's edge well past its driver's,
-# which the resizer's estimate for the net doesn't show. The far loads of such a net get
-# a buffer of their own, placed half way from the driver to their centre, so that each
-# half of the wire is driven by its own cell. A buffer at the far loads' centre left the
-# whole wire ahead of it, and its input read up to 714 ps (runs/rebuild.rst).
-report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
-set far {}
-set far_nets {}
-set slew_file [open $reports/eco_slew_before.rpt]
-foreach line [split [read $slew_file] "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    set pin [sta::find_pin $name]
-    set net [get_nets -of_objects $pin]
-    dict lappend far [get_full_name $net] $pin
-    dict set far_nets [get_full_name $net] $net
-  }
-}
-close $slew_file
-set units [[ord::get_db_tech] getDbUnitsPerMicron]
-set count 0
-dict for {name pins} $far {
-  set net [dict get $far_nets $name]
-  set limit [expr {0.8 * [lindex [lsort -real [lmap pin $pins {get_property $pin slew_max_rise}]] 0]}]
-  set loads {}
-  set x 0.0
-  set y 0.0
-  foreach load [get_pins -of_objects $net -filter "direction == input"] {
-    if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= $limit} {
-      lappend loads $load
-      lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
-      set x [expr {$x + $load_x}]
-      set y [expr {$y + $load_y}]
+  # A long wire on the thin lower metals can slow a far load's edge well past its driver's,
+  # which the resizer's estimate for the net doesn't show. The far loads of such a net get
+  # a buffer of their own, placed half way from the driver to their centre, so that each
+  # half of the wire is driven by its own cell. A buffer at the far loads' centre left the
+  # whole wire ahead of it, and its input read up to 714 ps (runs/rebuild.rst).
+  report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+  set far {}
+  set far_nets {}
+  set slew_file [open $reports/eco_slew_before.rpt]
+  foreach line [split [read $slew_file] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [sta::find_pin $name]
+      set net [get_nets -of_objects $pin]
+      dict lappend far [get_full_name $net] $pin
+      dict set far_nets [get_full_name $net] $net
     }
   }
-  set n [llength $loads]
-  set x [expr {$x / $n}]
-  set y [expr {$y / $n}]
-  set driver [sta::sta_to_db_net $net]
-  set driver_term [$driver getFirstOutput]
-  if {$driver_term ne "NULL"} {
-    lassign [$driver_term getAvgXY] found driver_x driver_y
-  } elseif {[llength [$driver getBTerms]] > 0} {
-    set bbox [[lindex [[lindex [$driver getBTerms] 0] getBPins] 0] getBBox]
-    set driver_x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
-    set driver_y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
-  } else {
-    set driver_x $x
-    set driver_y $y
+  close $slew_file
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  dict for {name pins} $far {
+    set net [dict get $far_nets $name]
+    set limit [expr {0.8 * [lindex [lsort -real [lmap pin $pins {get_property $pin slew_max_rise}]] 0]}]
+    set loads {}
+    set x 0.0
+    set y 0.0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {max([get_property $load slew_max_rise], [get_property $load slew_max_fall]) >= $limit} {
+        lappend loads $load
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+    }
+    set n [llength $loads]
+    set x [expr {$x / $n}]
+    set y [expr {$y / $n}]
+    set driver [sta::sta_to_db_net $net]
+    set driver_term [$driver getFirstOutput]
+    if {$driver_term ne "NULL"} {
+      lassign [$driver_term getAvgXY] found driver_x driver_y
+    } elseif {[llength [$driver getBTerms]] > 0} {
+      set bbox [[lindex [[lindex [$driver getBTerms] 0] getBPins] 0] getBBox]
+      set driver_x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
+      set driver_y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
+    } else {
+      set driver_x $x
+      set driver_y $y
+    }
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $loads \
+      -location [list [expr {($x + $driver_x) / 2 / $units}] [expr {($y + $driver_y) / 2 / $units}]] \
+      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+    incr count
   }
-  insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net $net -load_pins $loads \
-    -location [list [expr {($x + $driver_x) / 2 / $units}] [expr {($y + $driver_y) / 2 / $units}]] \
-    -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-  incr count
+  puts "ECO: $count buffers for far loads"
 }
-puts "ECO: $count buffers for far loads"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning \

@@ -378,7 +378,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 estimate_parasitics -placement
-repair_design -max_utilization $::env(MAX_UTILIZATION)
+# The scan-enable and test-mode trees are repaired too, with their case analysis lifted.
+scan_case_free {
+  repair_design -max_utilization $::env(MAX_UTILIZATION)
+}
 repair_timing -setup -setup_margin [expr {$::env(ECO_SETUP_MARGIN) + 5}] -repair_tns 100 -skip_buffer_removal \
   -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION) \

@@ -43,7 +43,9 @@ report_tns >> $reports/final_summary.rpt
 report_worst_slack -min >> $reports/final_summary.rpt
 report_tns -min >> $reports/final_summary.rpt
 report_clock_skew >> $reports/final_summary.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.rpt
+scan_case_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/final_summary.rpt
+}
 report_design_area >> $reports/final_summary.rpt
 report_cell_usage -verbose -file $reports/final_cells.rpt
 puts [exec cat $reports/final_summary.rpt]

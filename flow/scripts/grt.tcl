@@ -61,5 +61,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+scan_case_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_drv.rpt
+}
 write_db $::env(BLOCK_DIR)/5_1_grt.odb

@@ -162,3 +162,14 @@ proc check_rows {report} {
   }
   puts "check_placement: $end_caps end caps at cut rows are not in the placer's rows"
 }
+
+# Sign-off's electrical check counts the scan-enable and test-mode trees, while
+# repair_design and the slew checks skip the nets that case analysis holds constant. A
+# repair step runs its script with the case analysis on scan_en and test_mode lifted, and
+# the flow mode's case analysis is set again after it, as the SDC sets it.
+proc scan_case_free {script} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set code [catch {uplevel 1 $script} result options]
+  set_case_analysis [expr {$::env(FLOW_MODE) eq "shift" ? 1 : 0}] [get_ports {scan_en test_mode}]
+  return -options $options $result
+}
