@@ -36,6 +36,7 @@ step lane_floorplan make --no-print-directory check-floorplan
 step lane_floorplan_fault make --no-print-directory check-floorplan-fault
 step handoff_fault make --no-print-directory check-handoff-fault
 step xcheck tests/xcheck.sh
+step expand_unit bash -c 'tests/unit/expand/run.sh 3 && tests/unit/expand/run.sh 6'
 step xcheck_fault tests/xcheck/fault.sh
 
 # scan shift through the chains of the placed lane
@@ -50,4 +51,4 @@ wait $model_tests
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 14 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]

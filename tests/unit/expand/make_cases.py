@@ -49,6 +49,56 @@ def error_streams():
     return cases
 
 
+def reservation_streams():
+    """Groups with a literal opcode of 9 to 12 literals ahead of an lrg_l.
+
+    Such a literal opcode decodes into two pieces wherever it stands in its group, so the
+    group must reserve a queue slot for each. Each page starts with one literal and a
+    10-byte copy at distance 1, then sml_m opcodes that set the group's place, then the
+    literal opcode, an lrg_l and a copy, and ends with copies to 4,096 bytes.
+    """
+    def fill(stream, produced):
+        left = PAGE_SIZE - produced
+        while left > 0:
+            if left >= 16 + 255:
+                stream += bytes([0xF0, 0xFF])
+                left -= 16 + 255
+            elif left >= 16:
+                stream += bytes([0xF0, left - 16])
+                left = 0
+            else:
+                stream += bytes([0xF0 | left])
+                left = 0
+        return stream + bytes([0x06]) + bytes(7)
+
+    def shape(ahead, count, run):
+        literals = bytes(0x30 + i for i in range(count))
+        tail = bytes(0x80 + (i % 0x60) for i in range(run))
+        body = bytes([0xF1]) * ahead + bytes([0xE0 | count]) + literals
+        body += bytes([0xE0, run - 16]) + tail + bytes([0x00, 0x01])
+        return body, ahead + count + run + 3
+
+    cases = {}
+    # The failing page of the fault report, then every count of sml_m ahead
+    stream = bytes([0xE1, 0x41, 0x38, 0x01]) + bytes([0xF0, 0xFF]) * 11 + bytes([0xF8])
+    body, produced = shape(13, 9, 100)
+    cases["reserve_report"] = fill(stream + body, 11 + 11 * 271 + 8 + produced)
+    for count in (9, 10, 11, 12):
+        for ahead in range(0, 17):
+            body, produced = shape(ahead, count, 16 + 7 * (ahead % 3))
+            stream = bytes([0xE1, 0x41, 0x38, 0x01]) + body
+            cases[f"reserve_l{count}_m{ahead}"] = fill(stream, 11 + produced)
+        # every place in one page, one shape after the other
+        stream = bytes([0xE1, 0x41, 0x38, 0x01])
+        produced = 11
+        for ahead in range(0, 17):
+            body, size = shape(ahead, count, 16 + (ahead % 5))
+            stream += body
+            produced += size
+        cases[f"reserve_l{count}_all"] = fill(stream, produced)
+    return cases
+
+
 def main():
     out_dir = sys.argv[1]
     os.makedirs(out_dir, exist_ok=True)
@@ -71,6 +121,8 @@ def main():
     zero = lzvn.encode(pages.zero_page())
     streams.append(("junk_after_eos", zero + bytes([0xD0, 0x70, 0x00, 0xFF, 0x12]), "other"))
     streams.append(("eos_last_byte", zero[:-7], "other"))
+    for name, stream in reservation_streams().items():
+        streams.append((name, stream, "reserve"))
     for name, stream in error_streams().items():
         streams.append((name, stream, "error"))
 
