@@ -38,6 +38,7 @@ step handoff_fault make --no-print-directory check-handoff-fault
 step xcheck tests/xcheck.sh
 step expand_unit bash -c 'tests/unit/expand/run.sh 3 && tests/unit/expand/run.sh 6'
 step xcheck_fault tests/xcheck/fault.sh
+step flat_timing_fault tests/flat/fault.sh
 
 # scan shift through the chains of the placed lane
 printf 'read_db build/flow/lzc_lane/3_1_place_gp.odb\nwrite_verilog %s/lzc_lane_gp.v\n' $logs > $logs/write_lane.tcl
@@ -51,4 +52,4 @@ wait $model_tests
 passed=$(grep -c '^PASS' $logs/results)
 failed=$(grep -c '^FAIL' $logs/results)
 echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 15 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 16 ]
