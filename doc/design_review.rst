@@ -14,8 +14,7 @@ Bench runs are the ``+test=`` runs of the top-level testbench, and figures are
 the ``FIGURE`` lines it prints. Flow runs are recorded in ``runs/``. A row is
 marked covered only when its run exists and passes. The bench rows were run
 with ``tests/run_bench.sh`` on commit 1e78402 with the expand engine of commit
-851f47e, where all eleven runs pass. No flow run has reached placement with
-timing yet, so those rows are still planned.
+851f47e, where all eleven runs pass.
 
 Rows R13 to R15 name the bench of commit 7161d4b and later, in which every page
 of this encoder is held to its own bound (sum over its records of the larger of
@@ -112,7 +111,8 @@ and issue-rule changes and ``EXPAND_LATENCY`` 32.
      - serious
      - A run flag lets the first window of a run in. The entry's mask bits are
        gated, the valid flag follows the gated enable, the flag follows only
-       writes that landed, and the base design uses the window register for
+       written inserts (one that the other port's insert to the same entry
+       replaces counts as written), and the base design uses the window register for
        the check bits.
      - ECO bench case on zero and mixed pages against the model's ECO rule
        (``+revision=eco``, run record Function of the late change), ECO

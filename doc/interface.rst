@@ -79,7 +79,9 @@ is in the slot. What follows depends on the case:
      - DECODE_ERROR
      - 0
    * - Expand, length 4096
-     - the input, 4096 bytes, copied without a lane
+     - the input, 4096 bytes, copied without a lane. The first write starts
+       only after the last read beat of the page has arrived, so a copy over
+       an overlapping range gives the old source, as a page with a lane does.
      - OK
      - 4096
    * - Error response on any R beat of the page
@@ -383,7 +385,9 @@ Lane ports
 
 The lane has only ``clk_core``. Every input goes straight into a flop and every
 output leaves a flop, including the ready outputs. A transfer takes place in a
-cycle where valid and ready are both high. All ports are on the north edge in
+cycle where valid and ready are both high. Once valid is high it stays high,
+with its payload steady, until the transfer; this holds on every lane port in
+both directions. All ports are on the north edge in
 the order of the table.
 
 .. list-table::
@@ -401,7 +405,10 @@ the order of the table.
    * - ``rst_core_n``
      - in
      - 1
-     - active-low synchronous reset
+     - active-low synchronous reset, registered like every other input. The
+       ready outputs fall at the first edge that samples it low, and the valid
+       outputs one cycle later; the partner takes no output transfer in that
+       cycle.
    * - ``test_mode``
      - in
      - 1
@@ -472,8 +479,8 @@ input words. Bytes of the last word beyond the length are don't-care. The lane
 sends its output words, the last with ``dst_last``, and then one response after
 the last output word has been taken. It accepts the next command only after its
 response has been taken. It takes every input word of the command in every case,
-so the top stays in step. When ``dst_ready`` is low the lane stalls and loses
-nothing.
+before it raises the response, so the top stays in step. When ``dst_ready`` is
+low the lane stalls and loses nothing.
 
 ==============================  ==============  ====================  ==============
 Page                            Output words    ``rsp_status``        ``rsp_length``
@@ -610,6 +617,12 @@ Each clock domain can be reset on its own, in the middle of traffic.
        taken at that first edge) is answered SLVERR, read data 0, once the
        core reset ends. While ``rst_core_n`` is low and for one cycle after, the
        bridge copies the core's acknowledge toggle instead of comparing with it.
+       An access whose response rises at the first ``clk_cfg`` edge that sees
+       ``rst_core_n`` low was performed before the reset and keeps its
+       response. After a core reset that no ``clk_cfg`` edge sees (one
+       ``clk_core`` cycle between two ``clk_cfg`` edges), an access accepted at
+       the next ``clk_cfg`` edge is answered like a caught one, SLVERR with read
+       data 0. A caught access has no effect after the reset.
 
 No other port accepts a transfer while the logic behind it is in reset, and no
 valid output is high. An access presented in the first cycle after either reset ends

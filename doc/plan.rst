@@ -603,8 +603,7 @@ response (engine done, lane response flop)         3       529
 The first window is laid out 7 cycles after the first input word, and the
 response comes 11 cycles after the last window, so a page whose output sets its
 pace takes 17 cycles more than its windows. The zero page lays out its 512
-windows in 512 cycles and takes 529 against a pace of 513, since its last
-record counts one cycle for the bytes of end of stream. The rest
+windows in 512 cycles and takes 529 against a pace of 512. The rest
 of the budget covers the cycles that a page loses against its pace. On the
 pages of 9-literal records with 4-byte matches the executor sometimes finds
 only two pieces in the queue, because each group reserves three of its 8
@@ -1107,7 +1106,8 @@ This rule changes the inserts of `Pairs and table`_ and nothing else.
 * An insert is suppressed when its position is a run and its port's run flag is
   set.
 * When a port's insert is written, the port's flag takes the run value of that
-  position. A suppressed insert, a skipped position and a position without a
+  position. An insert counts as written even when the other port's insert to
+  the same entry replaces it in that write. A suppressed insert, a skipped position and a position without a
   window leave the flag as it is.
 * Each port's write-mask bits are gated before the two ports' masks are merged.
   An unsuppressed insert therefore still writes even when the other port's
@@ -1140,5 +1140,3 @@ database, and its RTL and test changes are a patch in ``eco/`` that make applies
 to a copy. The ECO revision has its own sign-off configuration, the variant
 ``eco`` of each level's configuration, with the same limits, a ``[frozen]``
 table and its own targets.
-
-The ECO revision is not built yet.
