@@ -9,13 +9,13 @@ SoC team what it needs to place the block, clock it, power it, reach its scan ch
 time it. Function, ports and registers are specified in *Burzil-LZC interface*, and the
 design in *Burzil-LZC plan*.
 
-The figures below come from the base revision as delivered, which is the lane of the
-final stage of 5ddd8b2 and the top of the final stage and clock branch trim of 4915d3a.
-``make signoff`` on a clean checkout of 632f6b4 judged exactly these layouts. The lane ends
-SIGNOFF PASS and the top SIGNOFF OPEN, with only its mutant count open (run record *make
-signoff from a clean checkout*). Both levels will be built again with a new fixed outline,
-so each layout figure here names its run, and the hand-off is written again from the new
-products.
+The figures below come from the products of one build of both levels from an empty build
+folder, with the flow and RTL of 8a16380: ``make lane NUM_CORES=10`` and then ``make top
+NUM_CORES=11`` on a clean clone. The lane's sign-off run on them ends SIGNOFF PASS, and the
+top's SIGNOFF OPEN, open on its mutant count and on 16 scan-enable pins over the slew
+limit (Open items). Each figure names the run that made it, and the run record *Rebuild
+with the expand queue reservation and the scan-enable repair* holds them all. ``make
+handoff`` has not been run on these products.
 
 
 Hand-off
@@ -27,7 +27,8 @@ the products from the revision's build folder and stops when any of them is miss
 a database, layout or lane view is not the one that the level's sign-off run read, or when
 the checkout has uncommitted changes. ``MANIFEST`` names the commit and the sign-off
 verdicts and gives the SHA-256 checksum and size of every file. The folder is checked
-against it before it is put in place.
+against it before it is put in place. It last ran on an earlier layout (run record *Hand-off
+of the base revision*).
 
 =================================  ==========================================================
 File                               Content
@@ -49,9 +50,9 @@ Each timing view is written by ``write_timing_model`` in a session with its corn
 because with several corners loaded every view gets the slow clock-to-output. The lane's
 views and abstract are the ones that the top was built and signed off with. The top's are
 written from its final database and SPEF with those lane views loaded. The SDC files are
-the committed constraints as OpenSTA holds them after extraction, in ps and fF. Read back
-on the top's database, the ``func`` file gives the top's sign-off slack (run record
-*Hand-off of the base revision*).
+the committed constraints as OpenSTA holds them after extraction, in ps and fF. On the
+earlier layout, the ``func`` file read back on the top's database gave the top's sign-off
+slack (run record *Hand-off of the base revision*).
 
 The top's GDS already holds the lanes' layout. The lane's folder serves flat timing of
 both levels, for which both netlists are read and the top linked, then the top's SPEF is
@@ -65,13 +66,12 @@ Outline and pins
 =============  ======================  ===========  ========================================
 Level          Die (um)                Core inset   Pins
 =============  ======================  ===========  ========================================
-``lzc_top``    498.420 x 439.560       1.08 um      845 signal pins, ``VDD`` and ``VSS`` on M9
-``lzc_lane``   111.564 x 222.210       0.54 um      195 signal pins, ``VDD`` and ``VSS`` on M6
+``lzc_top``    502.740 x 444.420       1.08 um      845 signal pins, ``VDD`` and ``VSS`` on M9
+``lzc_lane``   112.644 x 225.180       0.54 um      195 signal pins, ``VDD`` and ``VSS`` on M6
 =============  ======================  ===========  ========================================
 
-The sizes are those of the delivered abstracts. The outlines fixed for the coming rebuild
-(commit 01a0ed0) are 502.740 x 444.420 um for the top and 112.644 x 225.180 um for the
-lane. Pin ranges are given as fractions of the edge, so the pin order stays as it is.
+The outlines are fixed in the flow (``flow/LEVEL/outline.tcl``). Pin ranges are given as
+fractions of the edge.
 
 The top's pins keep the mesh stop's bit order, byte lanes ascending west to east on the
 north edge, and alternate between the two layers of their group (*Burzil-LZC plan*,
@@ -86,7 +86,7 @@ AXI4-Lite, irq, sts         119     0.904 to 0.994 north    M5, M7
 Clocks, resets, test        54      0.610 to 0.915 west     M4, M6
 ==========================  ======  ======================  ======
 
-The target check in ``make signoff`` on 632f6b4 found all 845 pins of the delivered top on
+The target checks of the rebuild found all 845 pins of the top and all 195 of the lane on
 their listed edge and stretch and in the listed order.
 
 
@@ -109,9 +109,9 @@ meets the top's M6 stripes and each lane's M6 supply pins at a cut pitch of 0.07
 staging SRAMs connect from their M4 bars to the M5 stripes above them.
 
 The 3% static IR drop a rail is shared, 2.4% from the bumps to the lanes' supply pins and
-0.6% inside a lane. The top's sign-off run of 4915d3a passes ``ir`` with ideal supplies at
-its M9 pins, and puts the top at 334.1 mW in the bench's workload, with each lane counted at
-the 69.6 mW of its own run. The staging SRAMs' share of power and drop is an estimate,
+0.6% inside a lane. Both sign-off runs of the rebuild pass ``ir`` with ideal supplies at
+the level's supply pins. The lane's run puts a lane at 68.8 mW in the bench's workload, and
+the top's @@TOPPOWER@@. The staging SRAMs' share of power and drop is an estimate,
 because their views carry only the kit's figures.
 
 
@@ -133,40 +133,40 @@ own pins, and the SoC must bring them to the block edge-aligned. There is no oth
 clock. Timing uses 5% derates on cells and nets, early and late, and 10% on the staging
 SRAMs, whose views are typical only.
 
-Inside the block the clock arrives late, as below (late arrivals at SS from the target
-checks in ``make signoff`` on 632f6b4):
+Inside the block the clock arrives late, as below (late arrivals at SS with extracted
+parasitics, from the target checks of the rebuild):
 
 ===================================  ==========================  =========
 Sinks                                Latency from the pin        Mean
 ===================================  ==========================  =========
-``clk_core``, 12,218 top registers   459.7 to 550.8 ps           508.4 ps
-``clk_cfg``, 108 registers           466.6 to 482.2 ps           473.8 ps
-``clk_core``, the four lane pins     231.1 to 248.3 ps
-inside a lane, 9,175 registers       321.8 to 347.3 ps           333.3 ps
+``clk_core``, 12,218 top registers   670.9 to 717.8 ps           699.9 ps
+``clk_cfg``, 108 registers           702.7 to 718.2 ps           710.1 ps
+``clk_core``, the four lane pins     382.9 to 402.2 ps
+inside a lane, 9,022 registers       326.5 to 357.2 ps           339.1 ps
 ===================================  ==========================  =========
 
 Every port budget counts from the mean clock arrival at the registers of its clock (the
 SDC names the register nearest that mean as its reference pin). The budgets hold only if
 the SoC's registers on the other side of a port see their clock at that same time, so the
-SoC's tree should reach ``clk_core`` about 508 ps and ``clk_cfg`` about 474 ps (at SS)
+SoC's tree should reach ``clk_core`` about 700 ps and ``clk_cfg`` about 710 ps (at SS)
 ahead of those registers. The arcs of the top's timing views include the insertion.
 
 Lane balance
 ------------
 
-The tree builder sees neither lane. Each lane's clock pin gets a feed buffer of its own
-from the ``clk_core`` pin, delay buffers bring the four lane pins to the latest one's
-arrival, and the top's register trees are delayed until their mean equals the lane pins'
-arrival plus the lane's insertion. That insertion is the middle of the clock tree paths
-of the lane's slow view, 260.9 and 295.5 ps in the delivered lane. ``clk_cfg``'s mean is
-brought to ``clk_core``'s. The final stage then steps three gated branches and the 44
-command registers of lane ports 2 and 3 one threshold voltage slower (run record *Clock
-branch trim on the routed top*).
+The tree builder takes each lane's clock pin as a sink with the insertion of the lane's
+slow view. After it, the top's flow adds delay only: each leaf net of ``clk_core`` that is
+early against a common target (the latest leaf but for the last 2% of the registers) gets
+buffers ahead of its driver, again at global route; branches below clock gates and the
+lane pins get buffers up to the registers' mean; ``clk_cfg``'s tree gets a delay chain up
+to ``clk_core``'s mean. The staging SRAMs are left out of the leaf balance (``flow/lzc_top/clock.tcl``).
 
-Flat timing of both levels on the delivered netlists and SPEF (``make signoff`` on
-632f6b4) puts the lanes' registers 4.5 ps (lanes 0 and 1) to 32.2 ps (lane 3) after the
-top's mean at FF, and up to 38.6 ps after it at SS. Every path across a lane's edge meets
-setup and hold.
+Flat timing of both levels on the final netlists and SPEF of the rebuild puts the lanes'
+register means at most 10.5 ps after the top's at SS and 25.0 ps at FF, and every path
+across a lane's edge meets setup and hold (into the lanes +6.4 ps of hold at FF, out of
+them +8.9 ps). The target check's own lane figure adds the lane's insertion from the lane's
+own session to the pin's arrival, which puts the lanes 22.0 to 41.4 ps after the top's
+mean; flat timing is the one that times them together.
 
 
 Resets
@@ -189,7 +189,7 @@ the first cycle after either reset ends is performed and answered normally.
 
 The four-state reset check holds both resets low for 12 ``clk_core`` cycles from power-up
 with both clocks running, releases them together, and finds the control outputs and the
-lanes' handshakes known from the third edge on (CI on a clean clone of 4915d3a). The
+lanes' handshakes known from the third edge on (CI, step ``xcheck``). The
 200 ps of ``rst_core_n`` assume the chip's reset synchroniser beside the west edge,
 because the pin itself reaches flops up to 650 um away at the first edge that samples it
 low (run record *Top placement after the reset and scan budget changes*).
@@ -232,15 +232,14 @@ Every flop is a scan flop, and every clock gate takes ``scan_en`` as its test en
 ======================  ==================  ============  ================  ================
 Chains                  Ports               Clock         Flops a chain     Inverting
 ======================  ==================  ============  ================  ================
-lane i (four each)      ``[4i+3:4i]``       ``clk_core``  2,293 to 2,294    ``[4i]``
+lane i (four each)      ``[4i+3:4i]``       ``clk_core``  2,255 to 2,256    ``[4i]``, ``[4i+2]``
 top core logic          ``[22:16]``         ``clk_core``  1,745 to 1,746    16, 17, 19, 21
 cfg bridge              ``[23]``            ``clk_cfg``   108               none
 ======================  ==================  ============  ================  ================
 
-The figures come from the scan shift simulation of ``make signoff`` on 632f6b4, which
-passed all 24 chains of the delivered netlists. A load of the longest chain takes
-2,294 cycles, 22.94 us at 10 ns. Only the shift is a timed mode. No mode times capture
-with ``test_mode`` high.
+The figures come from the scan shift simulation of the rebuild, which passed all 24 chains
+of the final netlists. A load of the longest chain takes 2,256 cycles, 22.56 us at 10 ns.
+Only the shift is a timed mode. No mode times capture with ``test_mode`` high.
 
 
 Limits of the views
@@ -251,15 +250,14 @@ Limits of the views
   timing did (run record *Top global routing and its failing paths*). Into the lanes it was
   optimistic too: before the command-branch trim the top met hold on paths into lanes 2
   and 3 where flat timing read -4.8 ps. Flat timing of both levels' netlists and SPEF
-  covers these paths. On the delivered products it reads +1.2 ps of hold at FF in
-  ``func``, +6.4 ps into the lanes and +34.6 ps out of them, and setup met at SS, the
-  lane's own +0.026 ps being the worst (``make signoff`` on 632f6b4).
+  covers these paths. On the products of the rebuild it reads +3.8 ps of hold at FF in
+  ``func``, +6.4 ps into the lanes and +8.9 ps out of them, and +1.4 ps of setup at SS.
 - **The top's timing view.** Its ports meet the top's own registers, except
   ``scan_in[15:0]`` and ``scan_out[15:0]``, which reach the lanes' chains directly, so the
   lane view's limit touches only those. Its clock tree paths do not describe the
-  registers' spread. At SS the view of the base hand-off gives ``clk_core`` 405.2 ps as
-  the minimum and 225.7 ps as the maximum, against the register latencies above (run
-  record *Hand-off of the base revision*). A tool
+  registers' spread: at SS the view of the hand-off of an earlier layout gave ``clk_core``
+  405.2 ps as the minimum and 225.7 ps as the maximum, against register latencies of 459.7
+  to 550.8 ps (run record *Hand-off of the base revision*). A tool
   that balances the block by these attributes must be given the latencies of the clock
   table instead.
 - **Staging SRAMs and register files.** The kit's macros have typical views only, so
@@ -278,16 +276,14 @@ Limits of the views
 Open items
 ==========
 
-- **Rebuild.** Both levels will be built again in the outlines of 01a0ed0, which were
-  sized for the netlist with the fixes of both page-time misses below. Every layout
-  figure above, the clock latencies, chain lengths and power will change with it.
-- **Mutants.** The top's bench catches 24 of 30 mutants against 26 needed, the only
-  check that keeps the top from SIGNOFF PASS. No run has shown any of the six survivors
-  (run record *Mutants of the top-level bench*).
-- **Page times.** Pages that the encoder writes as runs of short records take up to
-  1,010 cycles to expand (580 allowed), and one crafted compress page takes 2,215 cycles
-  (2,200 allowed). Neither occurs in the workload, and both need RTL changes.
-- **Thin margins.** The lane meets setup by +0.026 ps at SS and the top hold by +2.1 ps
-  at FF (sign-off runs of a8972bb and 4915d3a), and flat timing meets hold by +1.2 ps.
-- **ECO revision.** The late change of *Burzil-LZC plan* is not built yet. It is
-  delivered as revision ``eco`` with its own products and sign-off.
+- **Slew on one scan-enable net.** 16 scan-enable pins of ``u_noc_read``'s ``ar_left`` and
+  ``r_left`` registers read up to 342 ps at FF (limit 320 ps) and 9 of them 323 ps at TT,
+  on one net of 72 loads behind a BUFx24. Sign-off's ``electrical`` fails on them. The
+  net reads 310 ps after the first route, so the ECO stage's repair leaves it, and its
+  reroute of every net makes it longer.
+- **Mutants.** The top's bench catches 25 of 30 mutants against 26 needed (run record
+  *Mutants of the top-level bench*).
+- **Thin margins.** The lane meets setup by +1.35 ps at SS, the top by +3.4 ps, and flat
+  timing meets setup by +1.4 ps and hold by +3.8 ps.
+- **ECO revision.** The late change of *Burzil-LZC plan* has its function built and its
+  layout open. It is delivered as revision ``eco`` with its own products and sign-off.

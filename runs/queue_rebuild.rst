@@ -1,0 +1,158 @@
+Rebuild with the expand queue reservation and the scan-enable repair
+=====================================================================
+
+Three changes went in together, and the build machine was new, so both levels were built
+from an empty build folder in a clean clone of 8a16380 and signed off again:
+
+* RTL (4a70618, after the freeze): the boundary decoder's group of more than two opcodes
+  reserves a queue slot for the second piece of a literal opcode of more than 8 literals
+  that stands ahead of the group's run. ``DECODE_OPS`` = 2, the built value, keeps its own
+  branch, which the change does not touch.
+* Flow (8a16380): every repair and slew count runs with the case analysis on ``scan_en``
+  and ``test_mode`` lifted (``scan_case_free`` in ``flow/scripts/open.tcl``): the ECO
+  stage's in-place slew count, its repair and far-load buffers, the late change's layout
+  repair and the top's final slew step, and the slew reports of the global-route, ECO and
+  final stages.
+* Check (5db812c): ``scripts/flat_timing.sh`` fails on a setup or hold miss in any corner
+  and mode.
+
+Expand unit bench
+-----------------
+
+``tests/unit/expand/run.sh OPS`` with the 73 new pages (a literal opcode of 9 to 12
+literals ahead of an ``lrg_l``, after 0 to 16 ``sml_m``, one page a shape and one page with
+every shape, and the page of the fault report):
+
+================================  ==============  ==============
+decoder                           DECODE_OPS 3    DECODE_OPS 6
+================================  ==============  ==============
+before 4a70618 (5ce3afc)          15 failing      4 failing
+4a70618                           0 failing       0 failing
+4a70618, 30% stalls               0 failing       0 failing
+================================  ==============  ==============
+
+The failing pages end OK with a wrong byte or DECODE_ERROR, as the report gave. On
+4a70618 the bench also passes at ``DECODE_OPS`` 2, 4 and 5. CI runs it at 3 and 6.
+
+Lane
+----
+
+``make lane NUM_CORES=10``, 1 h 31 min from synthesis to the views. Synthesis gave 81,735
+cells, as before. Every stage figure equals that of the lane of 8003e19
+(``top_split.rst``):
+
+=============================  ==============================================
+stage                          figure
+=============================  ==============================================
+global route                   +2.70 ps setup, +10.00 ps hold, 0 overflow
+detailed route                 0 violations, 42.5 min, 27.7 GB peak
+ECO stage                      before it -6.12 ps setup; closed in place:
+                               setup +1.4 ps, hold +5.0 ps, 0 pins over the
+                               slew limit with the scan-enable trees counted
+final (extracted)              +1.35 ps setup at SS, +4.98 ps hold at FF
+=============================  ==============================================
+
+Own checks: scan shift simulation 4 of 4 chains (2,255 and 2,256 flops a chain, 93 s),
+target check 5 of 5 (``clk_core`` registers 326.5 to 357.2 ps at SS, mean 339.1 ps, skew
+30.7 ps; utilisation 54.4%; SLVT 6.0%; 195 pins on their sides and in order).
+
+``signoff run signoff/lzc_lane.toml -j 3 --record`` on the clone at 63fd475 (no flow,
+RTL or constraint change after 8a16380), 58 min::
+
+   SIGNOFF PASS lzc_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 20 recorded figures equal those of the earlier lane (``lane_signoff.txt``).
+
+The ECO stage's reroute branch on the lane
+------------------------------------------
+
+The lane closes in place, so the branch that repairs, buffers and routes again never runs
+on it. To see the new scan-enable repair run, a scratch copy of ``eco.tcl`` with the
+in-place exit taken out and a stop after the edits ran on the lane's routed database. It
+stopped in ``repair_design`` with RSZ-0074 (``net18836``, a BUFx3 from the placement
+repair with 11 loads: its global route reaches 10 of the 11 pins). The ECO script of
+5ce3afc, before the change, stopped at the same net in the same way, so the fault is in
+the routed lane's global routes and not in the change. The lane never takes that branch,
+and the top's ECO stage took it on its own routed database (below).
+
+Top
+---
+
+``make top NUM_CORES=11`` around that lane, 2 h 27 min from the floorplan to the GDS (its
+synthesis ran beside the lane's). Every stage figure up to the final stage equals that of
+the top of 412751e and 2ae93e0 (``top_leaves.rst``), so the ECO stage's new counting and
+repair of the scan-enable trees changed nothing on this layout:
+
+=============================  ==============================================
+stage                          figure
+=============================  ==============================================
+tree                           -19.82 ps setup, +3.61 ps hold, 2,380 hold
+                               buffers; leaves 682.2 to 717.1 ps
+global route                   +9.78 ps setup, +4.21 ps hold, 475 more hold
+                               buffers, 0 overflow
+detailed route                 0 violations, 0 antenna faults, 47.6 min,
+                               22.5 GB peak
+ECO stage, before it           -48.35 ps setup, -4.41 ps hold (extracted)
+ECO stage, in place            43 drivers faster for slew, 28 cells slower for
+                               hold; leaves -48.7 ps, -4.4 ps and 111 pins
+                               over the slew limit (scan-enable trees counted)
+ECO stage, repair and reroute  repair_design 9 slew violations (4 buffers in
+                               9 nets), 5 far-load buffers, 19 buffers and 52
+                               cells resized for setup, 136 hold buffers, 356
+                               nets changed; every signal net routed again:
+                               0 violations, 0 antenna faults, 47.8 min,
+                               27.6 GB peak
+final (extracted)              slew step: 22 pins over, 7 drivers faster, 16
+                               left; setup step: 9 cells faster, -2.0 to
+                               +3.4 ps; hold +3.8 ps at FF
+=============================  ==============================================
+
+The 16 scan-enable pins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+They are the same pins as before, with the same figures: the ``SE`` pins of
+``u_noc_read``'s ``ar_left`` and ``r_left`` registers on ``net9627`` (72 loads), driven by
+``load_slew9659``, a BUFx24 of the global-route stage's repair. A session on each
+database with the case analysis lifted (``scan_en`` and ``test_mode`` free) read at FF:
+
+=======================================  ==============================
+database and parasitics                  ``ar_left[31]/SE``
+=======================================  ==============================
+routed (5_2_route), first extraction     310.1 ps rise, 309.9 ps fall
+final (6_final), final extraction        341.7 ps rise, 342.1 ps fall
+=======================================  ==============================
+
+So the net is under the limit of 320 ps, at 97% of it, when the ECO stage's repair sees
+it with the case analysis lifted, and the reroute of every signal net makes it longer.
+Lifting the case analysis was needed for the repair to see the scan-enable trees at all,
+and is not enough for this net.
+
+A trial in a copy (``repair_design -slew_margin 10`` in the ECO stage's repair, on the same
+routed database, 4 threads) found 47 nets to repair where the flow finds 9 and buffered 41
+of them. Its reroute was stopped after 3 minutes, when memory beside the top's sign-off
+run fell to 6 GB, so its effect on the 16 pins is not known.
+
+Own checks on the final products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the commands of ``scripts/signoff_all.sh``, one by one:
+
+* Scan shift simulation: 24 of 24 chains (2,255 to 2,256 flops in the lanes' chains,
+  1,745 to 1,746 in the top's, 108 in the cfg chain; 245 s).
+* Flat timing (``scripts/flat_timing.sh``, 642 s), ``FLAT TIMING MET at SS and FF in func
+  and shift``, exit 0::
+
+     corner mode   spef  clocks     | setup wns  setup tns setup  | hold wns  hold tns hold   |  setup in setup out   hold in  hold out | lane skew       no clock
+     slow  func   spef  propagated |       1.4        0.0 met    |     13.1       0.0 met    |      64.0      48.5      74.7      30.0 | 10.5/197.2      0
+     slow  shift  spef  propagated |    4291.9        0.0 met    |     23.8       0.0 met    |    4304.1    4341.8      77.1      57.3 | 19.8/138.4      10527
+     fast  func   spef  propagated |     188.6        0.0 met    |      3.8       0.0 met    |     288.7     395.8       6.4       8.9 | 25.0/146.2      0
+     fast  shift  spef  propagated |    4497.6        0.0 met    |      5.7       0.0 met    |    4526.2    4589.5       8.7       9.9 | 20.8/98.1       10527
+
+* Target check (``scripts/check_targets.sh -f FLAT lzc_top``): 10 of 10. ``clk_core``
+  registers 670.9 to 717.8 ps at SS (mean 699.9 ps, skew 47.0 ps), ``clk_cfg`` 702.7 to
+  718.2 ps (mean 710.1 ps), lane pins 382.9 to 402.2 ps, utilisation 54.7%, channels 9.76
+  to 9.80 um, 2,991 hold buffers (limit 3,000), lanes -8.6 to +10.5 ps from the top's mean
+  at SS and +3.6 to +25.0 ps at FF in flat timing, SLVT 1.2%, 845 pins on their sides and
+  in order.
+
+@@TOPSIGNOFF@@
