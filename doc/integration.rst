@@ -111,8 +111,9 @@ staging SRAMs connect from their M4 bars to the M5 stripes above them.
 The 3% static IR drop a rail is shared, 2.4% from the bumps to the lanes' supply pins and
 0.6% inside a lane. Both sign-off runs of the rebuild pass ``ir`` with ideal supplies at
 the level's supply pins. The lane's run puts a lane at 68.8 mW in the bench's workload, and
-the top's @@TOPPOWER@@. The staging SRAMs' share of power and drop is an estimate,
-because their views carry only the kit's figures.
+the top's run puts the top at 337.5 mW, with each lane counted at those 68.8 mW. The
+staging SRAMs' share of power and drop is an estimate, because their views carry only the
+kit's figures.
 
 
 Clocks

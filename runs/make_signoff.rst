@@ -58,6 +58,10 @@ out of the lanes meet both, and in func mode each lane's mean clock arrival lies
 -2.6 to +9.0 ps of the top's at SS and -7.4 to +10.0 ps at FF. In shift mode 10,527 register clock pins behind clock gates get no arrival in
 OpenSTA and are left untimed there.
 
+The ``PASS flat_timing`` above stands over those misses: the script of that run set its
+exit code only for a session that printed no summary. From 5db812c it fails on any setup
+or hold miss (``queue_rebuild.rst``).
+
 The target checks passed (lane 5 of 5, top 6 of 6). Their clock figures on the routed
 databases::
 

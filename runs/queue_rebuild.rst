@@ -14,14 +14,19 @@ from an empty build folder in a clean clone of 8a16380 and signed off again:
   repair and the top's final slew step, and the slew reports of the global-route, ECO and
   final stages.
 * Check (5db812c): ``scripts/flat_timing.sh`` fails on a setup or hold miss in any corner
-  and mode.
+  and mode. Before it, the script set its exit code only for a session that printed no
+  summary, so ``make signoff`` passed it over -18.6 ps of setup and -8.0 ps of hold
+  (``make_signoff.rst``). ``tests/flat/fault.sh`` feeds it session logs with a setup miss,
+  a hold miss, a negative slack under ``met``, a missing log, a missing summary, a summary
+  that does not parse, a short one and a doubled one: each fails, and the met logs pass
+  (9 of 9 as expected).
 
 Expand unit bench
 -----------------
 
 ``tests/unit/expand/run.sh OPS`` with the 73 new pages (a literal opcode of 9 to 12
 literals ahead of an ``lrg_l``, after 0 to 16 ``sml_m``, one page a shape and one page with
-every shape, and the page of the fault report):
+every shape, and the 170-byte page that expanded with a wrong byte at ``DECODE_OPS`` 6):
 
 ================================  ==============  ==============
 decoder                           DECODE_OPS 3    DECODE_OPS 6
@@ -31,7 +36,9 @@ before 4a70618 (5ce3afc)          15 failing      4 failing
 4a70618, 30% stalls               0 failing       0 failing
 ================================  ==============  ==============
 
-The failing pages end OK with a wrong byte or DECODE_ERROR, as the report gave. On
+The failing pages end OK with a wrong byte or end DECODE_ERROR. On the 170-byte page the
+bench before 4a70618 reads output word 377 as ``8138383736353433`` against
+``8180383736353433`` (byte 3,022 reads 38 for 80). On
 4a70618 the bench also passes at ``DECODE_OPS`` 2, 4 and 5. CI runs it at 3 and 6.
 
 Lane
@@ -155,4 +162,15 @@ With the commands of ``scripts/signoff_all.sh``, one by one:
   at SS and +3.6 to +25.0 ps at FF in flat timing, SLVT 1.2%, 845 pins on their sides and
   in order.
 
-@@TOPSIGNOFF@@
+Top sign-off
+~~~~~~~~~~~~
+
+``signoff run signoff/lzc_top.toml -j 8 --record`` on the clone at 81b79b6, 1 h 23 min
+(``top_signoff.txt``)::
+
+   SIGNOFF OPEN lzc_top (not signed off): 27 passed; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Slack, clocks, corners, DRC (459 windows), LVS, equiv, routing, gatesim, IR and power pass.
+Electrical is open on the 16 pins above (9 at TT), mutants on 25 of 30 with the survivors
+0, 4, 15, 20 and 33; both rows stand in ``tb/pending``. The 20 recorded figures equal
+those already in ``signoff.csv`` (power 337.5 mW, setup +3.4 ps, hold +3.8 ps).

@@ -102,4 +102,9 @@ lzc_top     00798ac       final        +2.97      0           +0.55      n/a    
 lzc_top     412751e       clock tree   -19.82     -0.029      +3.61      n/a        see record   not read   top_leaves.rst
 lzc_top     412751e       global route +9.78      0           +4.21      0          see record   not read   top_leaves.rst
 lzc_top     2ae93e0       final        +3.4       0           +3.8       n/a        0 DRC, 0 ant not read   top_leaves.rst
+lzc_lane    8a16380       global route +2.70      0           +10.00     0          see record   not read   queue_rebuild.rst
+lzc_lane    8a16380       final        +1.35      0           +4.98      n/a        0 DRC, 0 ant not read   queue_rebuild.rst
+lzc_top     8a16380       clock tree   -19.82     -0.029      +3.61      n/a        see record   not read   queue_rebuild.rst
+lzc_top     8a16380       global route +9.78      0           +4.21      0          see record   not read   queue_rebuild.rst
+lzc_top     8a16380       final        +3.4       0           +3.8       n/a        0 DRC, 0 ant not read   queue_rebuild.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -79,7 +79,8 @@ def reservation_streams():
         return body, ahead + count + run + 3
 
     cases = {}
-    # The failing page of the fault report, then every count of sml_m ahead
+    # A valid 170-byte page that expanded with a wrong byte at DECODE_OPS 6, then every
+    # count of sml_m ahead
     stream = bytes([0xE1, 0x41, 0x38, 0x01]) + bytes([0xF0, 0xFF]) * 11 + bytes([0xF8])
     body, produced = shape(13, 9, 100)
     cases["reserve_report"] = fill(stream + body, 11 + 11 * 271 + 8 + produced)

@@ -9,31 +9,30 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` of the rebuild of its tree on 412751e, final stage
-on 2ae93e0 (M1 to M7 from its GDS, with the M8 and M9 power straps left out,
-`runs/top_leaves.rst`): the four
+The picture shows the routed `lzc_top` built from an empty build folder on 8a16380 (M1 to
+M7 from its GDS, with the M8 and M9 power straps left out, `runs/queue_rebuild.rst`): the four
 lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
 lane is pictured in `runs/lzc_lane_routed.png`.
 
 **Status: the lane is signed off (SIGNOFF PASS). The top meets the plan's clock-tree
 targets, timing after routing, flat timing and its own checks, but is not signed off: 16
 scan-enable pins are over the slew limit after the ECO stage's reroute, and sign-off counts
-25 of 30 top mutants against 26.** The lane was built from an empty build folder by
-`make lane` on a clean clone of 8003e19 (its flow and RTL as in 571ed67): +1.35 ps setup
-at SS, +4.98 ps hold at FF, and its whole sign-off run ended `SIGNOFF PASS lzc_lane: 28
-passed` (`runs/lane_signoff.txt`). The top's tree was rebuilt on 412751e (final stage on
-2ae93e0) around that lane: after the tree builder, every leaf net of `clk_core` early
-against a common target gets buffers ahead of its driver, again at global route, and the
-registers now spread over 47.0 ps at SS after extraction (99.3 ps before, target 60) with
-2,991 hold buffers (3,167 before, target 3,000) (`runs/top_leaves.rst`). Its routed and
-extracted timing is +3.4 ps setup at SS and +3.8 ps hold at FF; flat timing of both
-levels meets every corner and mode, and the lanes' register means lie within 25.0 ps of
-the top's. The whole sign-off run of the top (`runs/top_signoff.txt`) at fcfc8d2 ended `SIGNOFF OPEN lzc_top: 27 passed; open: mutants, electrical`: slack, clocks (port skew now met), DRC (459 windows), LVS, equiv, routing, gatesim and IR pass, electrical is open on the 16 pins listed in `tb/pending`, and mutants on 25 of 30 (the same survivors 0, 4, 15, 20 and 33). The bench judges every page
-and passes 12 of 12 in both revisions (every expand page within 544 cycles, every compress
-page within 2,099). The late change's function is in `eco/`, and its layout stage on the
-routed lane is written up to placement, where sign-off's `equiv` and `frozen` pass; its
-route is open (`runs/eco_layout.rst`). Each figure below names the commit or run that made
-it.
+25 of 30 top mutants against 26.** Both levels were built from an empty build folder in a
+clean clone of 8a16380, which holds the boundary decoder's queue reservation fix for
+`DECODE_OPS` 3 to 6 (4a70618) and the flow's repair and slew counts with the scan-enable
+trees included (`runs/queue_rebuild.rst`): `make lane NUM_CORES=10` (1 h 31 min) and `make
+top NUM_CORES=11` (2 h 27 min). Every stage figure of both levels equals that of the
+builds before, since the built `DECODE_OPS` is 2 and the ECO stage's repair reads the
+scan-enable net of the 16 pins at 310 ps (limit 320) before its reroute and 342 ps after
+it. The lane ends +1.35 ps setup at SS and +4.98 ps hold at FF, and its whole sign-off
+run `SIGNOFF PASS lzc_lane: 28 passed` (`runs/lane_signoff.txt`). The top ends +3.4 ps
+setup at SS and +3.8 ps hold at FF, its registers spread over 47.0 ps at SS with 2,991
+hold buffers, flat timing of both levels meets every corner and mode, and its target check
+passes 10 of 10. The whole sign-off run of the top (`runs/top_signoff.txt`, 1 h 23 min) ended `SIGNOFF OPEN lzc_top: 27 passed; open: mutants, electrical`: slack, clocks, DRC (459 windows), LVS, equiv, routing, gatesim and IR pass, electrical is open on the 16 pins listed in `tb/pending`, and mutants on 25 of 30 (the same survivors 0, 4, 15, 20 and 33). The bench judges every page and passes 12 of 12 in both
+revisions (every expand page within 544 cycles, every compress page within 2,099). The late
+change's function is in `eco/`, and its layout stage on the routed lane is written up to
+placement, where sign-off's `equiv` and `frozen` pass; its route is open
+(`runs/eco_layout.rst`). Each figure below names the commit or run that made it.
 
 ## RTL freeze
 
@@ -56,6 +55,7 @@ Changes after the freeze, each with the report that called for it:
 
 | commit | change | reason |
 |---|---|---|
+| 4a70618 | a group of more than two opcodes that ends in a run reserves the second piece of a literal opcode of more than 8 literals ahead of it (the built `DECODE_OPS` of 2 keeps its own branch) | at `DECODE_OPS` 6 a valid 170-byte stream expanded with a wrong byte at 3,022, and similar pages ended DECODE_ERROR: a group such as [`sml_m`][`sml_l` of 9][`lrg_l`] wrote one piece more than it reserved; the expand unit bench's new pages fail 15 (at 3) and 4 (at 6) before it and none after (`runs/queue_rebuild.rst`) |
 | 88320fa | the boundary decoder holds its two copies of the pointer's word bits in codes of their own (inverted, one-hot) | the routed lane's setup report: all 7 failing endpoints start at `pointer[3]`, because synthesis had merged both copies into it (`runs/lane_rebuild.rst`) |
 | 38303da | the hash stream never waits for the match extender: a candidate is issued only when none was issued in the two pairs before, in the model and the RTL, and the extender gives a new candidate's first read priority | the crafted compress page of 2,215 cycles (bench `+test=crafted`), since a stream that waits on a full candidate queue has no bound (`runs/compress_issue.rst`) |
 | 927e22f, 3cf2395, 9501d0f | the boundary decoder keeps a literal opcode of up to 15 literals in its group, streams long runs, holds seven input words and writes up to three pieces a group; the copy executor starts each read at its piece's first match byte and fills writes across groups | the bench's record and sweep pages, up to 1,028 cycles against 580 (review findings R13 and R14, `runs/expand_rate.rst`); 9501d0f fixes a false decode error that the expand unit bench showed |
@@ -64,9 +64,8 @@ Changes after the freeze, each with the report that called for it:
 ## Targets and results
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
-page-time fixes. Layout and sign-off rows of the lane and the top come from the rebuild
-from an empty build folder (lane on 8003e19, `runs/top_split.rst`) and the top's rebuild
-from its tree on 412751e with the final stage of 2ae93e0 (`runs/top_leaves.rst`); the other
+page-time fixes. Layout and sign-off rows of the lane and the top come from the build of
+both levels from an empty build folder on 8a16380 (`runs/queue_rebuild.rst`); the other
 layout rows are still those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
@@ -87,35 +86,36 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
 | lane outline and utilisation | 1:2, at most 50%, die at most 25,400 um2 | fixed die 112.644 x 225.180 um (25,365 um2, 1:2), 49.9% of the core by the netlist of both fixes (53.0% routed in the first pass) | `scripts/outline.py --fixed`, `runs/lane_area.rst` |
 | top outline and utilisation | 1:1 to 1.2:1, at most 54%, die at most 223,500 um2 | fixed die 502.740 x 444.420 um (223,429 um2, 1.13:1), 52.9% with the first pass's lane and about 54.0% with the new lane outline (55.0% routed in the first pass) | `scripts/outline.py --fixed` |
-| lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS, +4.98 ps hold at FF (the ECO closed in place); sign-off's slack check passes | `runs/top_split.rst`, `runs/lane_signoff.txt` |
-| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (35 min at 12 threads, 28.3 GB); sign-off's DRC, LVS and routing checks pass | `runs/top_split.rst`, `runs/lane_signoff.txt` |
+| lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS, +4.98 ps hold at FF (the ECO closed in place, scan-enable trees counted); sign-off's slack check passes | `make lane` on 8a16380, `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
+| lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (42.5 min at 10 threads, 27.7 GB); sign-off's DRC, LVS and routing checks pass | `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6d01d6b on the lane built from 8003e19, `runs/lane_signoff.txt` |
-| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT | flow reports of the top built on 412751e with the final stage of 2ae93e0, `runs/top_leaves.rst`, `runs/top_signoff.txt` |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (46.5 min at 12 threads, 22.7 GB) and after the ECO's reroute (41.7 min, 27.6 GB) | `runs/top_leaves.rst` |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 63fd475 on the lane built on 8a16380, `runs/lane_signoff.txt` |
+| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT | `make top` on 8a16380, `runs/queue_rebuild.rst`, `runs/top_signoff.txt` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47.6 min at 11 threads, 22.5 GB) and after the ECO's reroute (47.8 min, 27.6 GB) | `runs/queue_rebuild.rst` |
 | top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 checks pass (slack, clocks with port skew, DRC on 459 windows, LVS, equiv, routing, gatesim, IR among them); open: electrical (16 slew pins, `tb/pending`) and mutants (25 of 30) | `signoff run signoff/lzc_top.toml -j 4 --record` at fcfc8d2 (2 h 6 min), `runs/top_signoff.txt`, `runs/signoff.csv` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 2ae93e0 |
-| SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on the lane of 8003e19 and the top of 2ae93e0 |
-| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 2ae93e0 |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top built on 8a16380 |
+| SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on both levels built on 8a16380 |
+| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top built on 8a16380 |
 
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
-`scripts/signoff_all.sh`: on the lane rebuilt from an empty build folder on 8003e19
-(`runs/top_split.rst`), and on the top rebuilt from its tree on 412751e with the final
-stage of 2ae93e0 (`runs/top_leaves.rst`).
+`scripts/signoff_all.sh` on both levels built from an empty build folder on 8a16380
+(`runs/queue_rebuild.rst`).
 
 | check | result |
 |---|---|
-| scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 134 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (189 s) |
-| four-state reset check | pass (local CI on a clean clone of c490cf9, 14 of 14 steps) |
+| scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 93 s) |
+| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (245 s) |
+| four-state reset check | pass (local CI on a clean clone of 4cebebd, 16 of 16 steps) |
 | target checks, lane | 5 of 5 pass |
 | target checks, top | 10 of 10 pass: clock skew 47.0 ps at SS (limit 60), 2,991 hold buffers (limit 3,000), lane balance (-8.6 to +10.5 ps at SS, +3.6 to +25.0 ps at FF), utilisation 54.7%, aspect 1.132, channels 9.76 to 9.80 um, 1.2% SLVT, pin sides and order |
+| flat timing | `FLAT TIMING MET at SS and FF in func and shift`, exit 0 (642 s); the check fails on any setup or hold miss and on a summary that is missing or does not parse, and `tests/flat/fault.sh` (CI) shows it failing on 8 bad inputs |
 | flat timing, SS func | setup +1.4 ps, hold +13.1 ps; into and out of the lanes +64.0 and +48.5 ps setup, +74.7 and +30.0 ps hold |
 | flat timing, SS shift | setup met, hold +23.8 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
 | flat timing, FF func | setup +188.6 ps, hold +3.8 ps; into and out of the lanes +6.4 and +8.9 ps hold |
 | flat timing, FF shift | setup met, hold +5.7 ps |
+| expand unit bench, `DECODE_OPS` 3 and 6 (CI) | 0 failing of the bench's pages; the 73 pages of a literal opcode of 9 to 12 literals ahead of an `lrg_l` fail 15 and 4 on the decoder before 4a70618 |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -125,18 +125,21 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top slew on one scan-enable net.** After the ECO stage's reroute, 16 scan-enable pins
-  of `u_noc_read`'s `ar_left` and `r_left` registers read up to 342 ps at FF (limit
-  320 ps, 9 of them over at TT), all on one net of 73 loads behind a BUFx24. The final
-  stage's threshold-voltage step cannot reach them, and a stronger drive needs that net
-  routed again; the flow's ECO stage routes every signal net again, so it would redo the
-  whole top (about 45 minutes). Sign-off's `electrical` fails on them and the row stands in
-  `tb/pending` (`runs/top_leaves.rst`).
-- **Reset input after extraction.** Global-route parasitics read the data path from
-  `rst_core_n` to `ack_error` at 461 ps and extraction at 601 ps (the wire estimates fitted
-  for the clock nets read its long wires short), so the stages before the ECO saw it met
-  and the ECO stage read -48.7 ps. The ECO's repair and reroute closed it; the final
-  stage reads +3.4 ps on the top's worst path (`runs/top_leaves.rst`).
+- **Top slew on one scan-enable net.** 16 scan-enable pins of `u_noc_read`'s `ar_left` and
+  `r_left` registers read up to 342 ps at FF (limit 320 ps, 9 of them over at TT), all on
+  `net9627` (72 loads behind a BUFx24). The ECO stage's repair now runs with the case
+  analysis on `scan_en` and `test_mode` lifted, so it sees the scan-enable trees, but it
+  reads this net at 310 ps after the first route and leaves it; its reroute of every signal
+  net then takes it to 342 ps, and the final stage's threshold-voltage step cannot reach a
+  BUFx24. A repair margin before the reroute, or a repair after it, is what it needs. A
+  trial with `repair_design -slew_margin 10` in a copy found 47 nets where the flow finds 9;
+  its reroute was stopped for memory beside the sign-off run, so its effect is not known.
+  Sign-off's `electrical` fails on the 16 pins and the row stands in `tb/pending`
+  (`runs/queue_rebuild.rst`).
+- **ECO stage's reroute branch on the lane.** The lane closes in place, so its ECO never
+  takes that branch. Forced in a copy, it stops in `repair_design` with RSZ-0074 on a net
+  whose global route reaches 10 of its 11 pins, with the ECO script before the scan-enable
+  change as well (`runs/queue_rebuild.rst`).
 - **Top mutants.** 25 of 30 (`build/mut-a` on 8003e19). Mutants 0 and 4 are proved equal at
   their modules' ports by our own formal runs, and mutants 15 and 20 by assume-guarantee
   proofs on slices of the top and the lane (`tests/formal/slices.sh`), each with a control
@@ -163,9 +166,8 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   the write engine's burst reads. The bench shows an expanding lane keeping its pace beside
   a lane in the same macro whose output is written out (`runs/bench_pages.rst`).
 - **`make signoff` from an empty build folder.** It has not been run in one go. Both
-  levels were built from an empty build folder by `make lane` and then `make top` (the
-  top's final stage again after the slew step was added), and the sign-off runs and own
-  checks ran one by one (`runs/top_split.rst`).
+  levels were built from an empty build folder by `make lane` and then `make top` on
+  8a16380, and the sign-off runs and own checks ran one by one (`runs/queue_rebuild.rst`).
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -198,7 +200,7 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   60 ps) and the lanes' register means against the top's in flat timing at SS and FF
   (within 30 ps, from the reports of `scripts/flat_timing.sh`). Each judgement failed on an
   earlier routed top (13,743 hold buffers, 91.1 ps, lanes up to +38.6 ps), and all pass on
-  the top of 2ae93e0. Its lane clock
+  the top built on 8a16380. Its lane clock
   figure adds the lane's insertion from the lane's own session, which puts the lanes
   about 30 ps later than flat timing does (`runs/make_signoff.rst`).
 - **Hand-off.** `make handoff` on the base products (lane of 5ddd8b2, top of 4915d3a) wrote
@@ -233,7 +235,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the model's tests, the lane through global placement, `signoff run --early` on both levels, the floorplan check, the hand-off check and the four-state reset check, each with its deliberate failure |
+| `bash .ci/run` | the test command, run by CI: both levels' bench and mutants through `signoff`, the model's tests, the lane through global placement, `signoff run --early` on both levels, the floorplan check, the hand-off check, the four-state reset check and the flat timing verdict, each with its deliberate failure, and the expand unit bench at `DECODE_OPS` 3 and 6 |
 | `make signoff` | both levels to GDS, `signoff run` on `lzc_lane` then `lzc_top` (one after the other, about 10 and 15 GB), the scan shift simulation, the four-state check, flat timing and the target checks (`scripts/signoff_all.sh`) |
 | `make handoff REVISION=base HANDOFF_DIR=folder` | the SoC hand-off of both levels from the revision's built and signed-off products (GDS, abstract, timing views at SS, TT and FF, netlists, SPEF, SDC of both modes, DEF, pin order) with a manifest of checksums and commit; it builds nothing and stops on a missing product, on a layout that sign-off did not read and on a dirty checkout |
 | `make lane-STAGE`, `make top-STAGE` | one level up to a stage (synth, floorplan, place_gp, place_repair, place, cts, grt, route, eco, final, gds, views), one database a stage under `build/flow/` |
@@ -242,6 +244,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco-lane-synth`, `make eco-lane-layout`, `make eco-lane-moved`, `make check-eco-moved-fault` | the ECO lane's synthesised netlist, the ECO layout stage on the routed base lane (patch, placement in the held strips, route of the changed nets; the route does not converge yet), the count of moved cells against the base placement, and that count's deliberate failure |
 | `signoff run signoff/lzc_lane.toml -D variant=eco ...` | either level's sign-off of the ECO revision (design `designs/LEVEL_eco.json`); without `-D` the base |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
+| `tests/unit/expand/run.sh [DECODE_OPS] [stall percent]` | the expand engine's unit bench: every workload, error and reservation page at one `DECODE_OPS` (CI runs 3 and 6) |
+| `scripts/flat_timing.sh`, `tests/flat/fault.sh` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes (exit 1 on any miss; `-r` judges the logs of an earlier run again), and its deliberate failures on bad logs (CI) |
 | `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
 | `tests/expand_sweep.sh` | the 673 pages of every record form from `model/expand_sweep.py` through the bench, each held to its bound and to 580 cycles |
 | `tests/expand_latency.sh` | one lane expanding five pages at a word a cycle, with the cycle at which each stage acts |
