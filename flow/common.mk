@@ -80,6 +80,9 @@ ECO_REROUTE := 1
 ECO_SETUP_MARGIN := 0
 ECO_HOLD_MARGIN := 0
 ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
+# slew (ps) that the buffering repair before the new detailed route works to, 10% under
+# the kit's 320 ps limit
+ECO_SLEW_TARGET := 288
 
 # fill and layout
 FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

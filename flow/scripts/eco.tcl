@@ -299,7 +299,12 @@ global_route -start_incremental
 # edits
 # Pin swaps and clones move loads between nets of unchanged cells, so they are left out.
 # The scan-enable and test-mode trees are repaired too, with their case analysis lifted.
+# Both repairs work to ECO_SLEW_TARGET, below the kit's slew limit: the detailed route of
+# every net that follows moves each net's slew, and on the top it took a 72-load
+# scan-enable net from 310 ps, under the 320 ps limit here, to 342 ps (runs/queue_rebuild.rst).
+# The design-wide limit is then lifted again, so that the library's limits hold.
 scan_case_free {
+  set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
   repair_design
 
   # A long wire on the thin lower metals can slow a far load's edge well past its driver's,
@@ -357,6 +362,7 @@ scan_case_free {
     incr count
   }
   puts "ECO: $count buffers for far loads"
+  set_max_transition 1e9 [current_design]
 }
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffer_removal -max_utilization $::env(MAX_UTILIZATION)
