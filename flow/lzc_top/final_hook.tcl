@@ -137,6 +137,161 @@ proc faster_master {cell} {
   return [$::db findMaster $target]
 }
 
+# slew by buffering, on the routed database
+# A Vt step cannot help a net whose slew comes from its wire. On the top of 6574add the
+# ECO's reroute left 29 scan-enable pins of the output gearboxes of paths 1 and 3 at up to
+# 347 ps on one net (net9708: 91 loads within about 10 x 8 um behind a BUFx24, whose route
+# chains them through 5.9 kohm of lower metal), where the first route had read 245 ps
+# (runs/queue_rebuild.rst). Each net with a pin over the limit is split: its loads are
+# halved along the longer side of their box until each part holds at most
+# slew_group_loads, and each part gets a buffer at its centre, fed by the net. Only the new
+# buffers are placed, only the split nets and the new ones lose their wires, and the
+# detailed route lays those again against every other net's wiring. The fill is taken out
+# for the placement and put back, and the parasitics are extracted again.
+set slew_group_loads 16
+set slew_group_buffer BUFx6f_ASAP7_75t_L
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set xs {}
+  set ys {}
+  set points {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $load $x $y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [load_groups [lrange $sorted $half end] $limit]]
+}
+set split_nets {}
+foreach name [slew_violators] {
+  set net [get_nets -of_objects [sta::find_pin $name]]
+  dict set split_nets [get_full_name $net] $net
+}
+if {[dict size $split_nets] > 0} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] 1
+  }
+  remove_fillers
+  global_route -start_incremental
+  set touched {}
+  set count 0
+  dict for {name net} $split_nets {
+    dict set touched $name 1
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set groups [load_groups $loads $slew_group_loads]
+    puts "SLEW ROUTE: $name, [llength $loads] loads in [llength $groups] parts"
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell $slew_group_buffer -net $net -load_pins $group \
+        -location [list [expr {$x / $n / $units}] [expr {$y / $n / $units}]] \
+        -buffer_name slew_split_$count -net_name slew_split_net_$count
+      incr count
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  # insert_buffer may add a number to the names it is given, so the new nets are found
+  # from the new cells
+  set touched_nets [lmap name [dict keys $touched] {$block findNet $name}]
+  foreach inst [$block getInsts] {
+    if {![dict exists $placed [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+          lappend touched_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [lsort -unique $touched_nets] {
+    if {$net eq "NULL"} {
+      error "SLEW ROUTE: a split net is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "SLEW ROUTE: wires of [llength [lsort -unique $touched_nets]] nets taken out"
+  global_route -end_incremental
+  # The detailed router can stop with DRT-1231 on a pin of a net that was not touched,
+  # whose wires then block the pin's access; that net loses its wires too and the route
+  # runs again, ten times at most.
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/final_slew_route_drc.rpt \
+                         -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt >= 10 || ![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $route_log -> inst_name term_name]} {
+      error "SLEW ROUTE: detailed route failed: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "SLEW ROUTE: no cell $inst_name for DRT-1231"
+    }
+    set net [[$inst findITerm $term_name] getNet]
+    puts "SLEW ROUTE: attempt $attempt stopped at $inst_name/$term_name, whose net [$net getName] loses its wires"
+    if {[$net getWire] eq "NULL"} {
+      error "SLEW ROUTE: DRT-1231 on [$net getName], which has no wires"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  for {set round 0} {$round < 3 && [check_antennas -report_file $reports/final_slew_antennas.rpt]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $reports/final_slew_route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+  }
+  if {[check_antennas -report_file $reports/final_slew_antennas.rpt]} {
+    error "SLEW ROUTE: antenna violations left after three rounds"
+  }
+  set drc_file [open $reports/final_slew_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  if {$violations > 0} {
+    error "SLEW ROUTE: $violations routing violations left"
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_rows $reports/final_check_placement.json
+  global_connect
+  check_supplies
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $out_dir/6_final.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $out_dir/6_final.spef
+  }
+  puts "SLEW ROUTE: [dict size $split_nets] nets split by $count buffers,\
+    [llength [slew_violators]] pins over the limit after the route"
+}
+
 set slew_before [slew_violators]
 set setup_slew [worst_slack max slow]
 set hold_slew [worst_slack min fast]
