@@ -83,6 +83,11 @@ ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # slew (ps) that the buffering repair before the new detailed route works to, 10% under
 # the kit's 320 ps limit
 ECO_SLEW_TARGET := 288
+# scan-enable and test-mode nets of more than ECO_SPLIT_LOADS loads are split by the same
+# repair into parts of at most ECO_SPLIT_PART, each behind an ECO_SPLIT_BUFFER
+ECO_SPLIT_LOADS := 24
+ECO_SPLIT_PART := 16
+ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 
 # fill and layout
 FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

@@ -294,6 +294,97 @@ foreach net [$block getNets] {
   dict set wired [$net getName] [net_pins $net]
 }
 
+# The scan-enable and test-mode trees: the nets of the ports and of every buffer or
+# inverter that they drive, down to the registers.
+proc tree_nets {ports} {
+  set block [ord::get_db_block]
+  set found {}
+  set queue {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+# A net's load pins, halved along the longer side of their box until each part holds at
+# most limit pins
+proc load_groups {loads limit} {
+  if {[llength $loads] <= $limit} {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    lappend points [list $load $x $y]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+            [load_groups [lrange $sorted $half end] $limit]]
+}
+# Each tree net with more than max_loads loads is split into parts of at most part_loads,
+# each driven by a buffer at its centre that the net feeds. A reroute of every net moves
+# the slew of such a net by more than any margin: on the top of 6574add one of 91 loads
+# within about 10 x 8 um went from 245 ps after the first route to 347 ps after the ECO's,
+# chained through 5.9 kohm of lower metal, and one of 72 loads from 310 to 342 ps in the run
+# before (runs/queue_rebuild.rst).
+proc split_tree_nets {ports max_loads part_loads} {
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set nets 0
+  set count 0
+  foreach db_net [tree_nets $ports] {
+    set net [sta::find_net [$db_net getName]]
+    if {$net eq ""} {
+      error "ECO: no timing net for [$db_net getName]"
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $max_loads} {
+      continue
+    }
+    incr nets
+    foreach group [load_groups $loads $part_loads] {
+      set x 0.0
+      set y 0.0
+      foreach load $group {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set n [llength $group]
+      insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -net $net -load_pins $group \
+        -location [list [expr {$x / $n / $units}] [expr {$y / $n / $units}]] \
+        -buffer_name eco_split_$count -net_name eco_split_net_$count
+      incr count
+    }
+  }
+  puts "ECO: $nets scan-enable and test-mode nets of more than $max_loads loads split by $count buffers"
+}
+
 global_route -start_incremental
 
 # edits
@@ -304,6 +395,7 @@ global_route -start_incremental
 # scan-enable net from 310 ps, under the 320 ps limit here, to 342 ps (runs/queue_rebuild.rst).
 # The design-wide limit is then lifted again, so that the library's limits hold.
 scan_case_free {
+  split_tree_nets {scan_en test_mode} $::env(ECO_SPLIT_LOADS) $::env(ECO_SPLIT_PART)
   set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
   repair_design
 
