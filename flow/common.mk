@@ -83,9 +83,12 @@ ECO_SLEW_BUFFER := BUFx4_ASAP7_75t_L
 # slew (ps) that the buffering repair before the new detailed route works to, 10% under
 # the kit's 320 ps limit
 ECO_SLEW_TARGET := 288
-# scan-enable and test-mode nets of more than ECO_SPLIT_LOADS loads are split by the same
-# repair into parts of at most ECO_SPLIT_PART, each behind an ECO_SPLIT_BUFFER
+# scan-enable and test-mode nets of more than ECO_SPLIT_LOADS loads, and other signal
+# nets of as many whose slowest load reads over ECO_SPLIT_SLEW (ps, half the limit) after
+# the first route, are split by the same repair into parts of at most ECO_SPLIT_PART, each
+# behind an ECO_SPLIT_BUFFER
 ECO_SPLIT_LOADS := 24
+ECO_SPLIT_SLEW := 160
 ECO_SPLIT_PART := 16
 ECO_SPLIT_BUFFER := BUFx6f_ASAP7_75t_L
 

@@ -347,17 +347,37 @@ proc load_groups {loads limit} {
   return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
             [load_groups [lrange $sorted $half end] $limit]]
 }
-# Each tree net with more than max_loads loads is split into parts of at most part_loads,
-# each driven by a buffer at its centre that the net feeds. A reroute of every net moves
-# the slew of such a net by more than any margin: on the top of 6574add one of 91 loads
-# within about 10 x 8 um went from 245 ps after the first route to 347 ps after the ECO's,
-# chained through 5.9 kohm of lower metal, and one of 72 loads from 310 to 342 ps in the run
-# before (runs/queue_rebuild.rst).
-proc split_tree_nets {ports max_loads part_loads} {
+# A net of more than max_loads loads is split into parts of at most part_loads, each
+# driven by a buffer at its centre that the net feeds: every net of the scan-enable and
+# test-mode trees, and every other signal net whose slowest load reads over slew_floor
+# (ps) with the first route's parasitics. Clock nets and nets of a port are left alone.
+# A reroute of every net moves the slew of such a net by more than any margin: on the
+# top, one tree net of 72 loads went from 310 ps after the first route to 342 ps after
+# the ECO's (8a16380), one of 91 loads within about 10 x 8 um from 245 to 347 ps, chained
+# through 5.9 kohm of lower metal (6574add), and with the trees split, a select line of
+# 119 loads from 284 to 375 ps (a7500a8) (runs/queue_rebuild.rst).
+proc split_nets {ports max_loads part_loads slew_floor} {
   set units [[ord::get_db_tech] getDbUnitsPerMicron]
-  set nets 0
-  set count 0
+  set tree {}
   foreach db_net [tree_nets $ports] {
+    dict set tree [$db_net getName] 1
+  }
+  set chosen {}
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK} ||
+        [llength [$db_net getBTerms]] > 0 || [llength [$db_net getITerms]] <= $max_loads} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$db_net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clocked 1
+        break
+      }
+    }
+    if {$clocked} {
+      continue
+    }
     set net [sta::find_net [$db_net getName]]
     if {$net eq ""} {
       error "ECO: no timing net for [$db_net getName]"
@@ -366,7 +386,22 @@ proc split_tree_nets {ports max_loads part_loads} {
     if {[llength $loads] <= $max_loads} {
       continue
     }
-    incr nets
+    if {![dict exists $tree [$db_net getName]]} {
+      set worst 0.0
+      foreach load $loads {
+        set worst [expr {max($worst, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+      }
+      if {$worst <= $slew_floor} {
+        continue
+      }
+    }
+    lappend chosen [list $net $loads [dict exists $tree [$db_net getName]]]
+  }
+  set nets {0 0}
+  set count 0
+  foreach item $chosen {
+    lassign $item net loads in_tree
+    lset nets $in_tree [expr {[lindex $nets $in_tree] + 1}]
     foreach group [load_groups $loads $part_loads] {
       set x 0.0
       set y 0.0
@@ -382,10 +417,9 @@ proc split_tree_nets {ports max_loads part_loads} {
       incr count
     }
   }
-  puts "ECO: $nets scan-enable and test-mode nets of more than $max_loads loads split by $count buffers"
+  puts "ECO: [lindex $nets 1] scan-enable and test-mode nets and [lindex $nets 0] others of more than\
+    $max_loads loads split by $count buffers"
 }
-
-global_route -start_incremental
 
 # edits
 # Pin swaps and clones move loads between nets of unchanged cells, so they are left out.
@@ -395,7 +429,7 @@ global_route -start_incremental
 # scan-enable net from 310 ps, under the 320 ps limit here, to 342 ps (runs/queue_rebuild.rst).
 # The design-wide limit is then lifted again, so that the library's limits hold.
 scan_case_free {
-  split_tree_nets {scan_en test_mode} $::env(ECO_SPLIT_LOADS) $::env(ECO_SPLIT_PART)
+  split_nets {scan_en test_mode} $::env(ECO_SPLIT_LOADS) $::env(ECO_SPLIT_PART) $::env(ECO_SPLIT_SLEW)
   set_max_transition $::env(ECO_SLEW_TARGET) [current_design]
   repair_design
 
