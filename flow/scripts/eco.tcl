@@ -421,6 +421,8 @@ proc split_nets {ports max_loads part_loads slew_floor} {
     $max_loads loads split by $count buffers"
 }
 
+global_route -start_incremental
+
 # edits
 # Pin swaps and clones move loads between nets of unchanged cells, so they are left out.
 # The scan-enable and test-mode trees are repaired too, with their case analysis lifted.
