@@ -277,11 +277,15 @@ Limits of the views
 Open items
 ==========
 
-- **Slew on one scan-enable net.** 16 scan-enable pins of ``u_noc_read``'s ``ar_left`` and
-  ``r_left`` registers read up to 342 ps at FF (limit 320 ps) and 9 of them 323 ps at TT,
-  on one net of 72 loads behind a BUFx24. Sign-off's ``electrical`` fails on them. The
-  net reads 310 ps after the first route, so the ECO stage's repair leaves it, and its
-  reroute of every net makes it longer.
+- **Slew after the ECO's reroute.** On the products above, 16 scan-enable pins of
+  ``u_noc_read``'s ``ar_left`` and ``r_left`` registers read up to 342 ps at FF (limit 320
+  ps) and 9 of them 323 ps at TT, on one net of 72 loads behind a BUFx24, and sign-off's
+  ``electrical`` fails on them. The ECO stage's reroute of every net moves the slew of a
+  net of many loads by up to 41%, so later builds with other ECO repairs moved the miss
+  to other nets. The flow now splits every such net before the reroute; a top built with
+  it has not been through sign-off yet (run record *Rebuild with the expand queue
+  reservation and the scan-enable repair*, section *Slew of the high-fanout nets after the
+  ECO's reroute*).
 - **Mutants.** The top's bench catches 25 of 30 mutants against 26 needed (run record
   *Mutants of the top-level bench*).
 - **Thin margins.** The lane meets setup by +1.35 ps at SS, the top by +3.4 ps, and flat

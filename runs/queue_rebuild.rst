@@ -174,3 +174,78 @@ Slack, clocks, corners, DRC (459 windows), LVS, equiv, routing, gatesim, IR and 
 Electrical is open on the 16 pins above (9 at TT), mutants on 25 of 30 with the survivors
 0, 4, 15, 20 and 33; both rows stand in ``tb/pending``. The 20 recorded figures equal
 those already in ``signoff.csv`` (power 337.5 mW, setup +3.4 ps, hold +3.8 ps).
+
+Slew of the high-fanout nets after the ECO's reroute
+----------------------------------------------------
+
+The 16 pins above came from the ECO's reroute of every signal net, which moves the slew of
+a net of many loads by tens of ps. Three changes to the ECO stage's repair, each run from
+the top's routed database of 8a16380 (``5_2_route.odb``, unchanged) with ``make lane
+NUM_CORES=10`` and then ``make top NUM_CORES=11`` on the clone; each changes
+``flow/scripts/eco.tcl``, so the lane's ECO stage ran again each time, closed in place as
+before, and gave the same ECO, final and view databases, netlists, DEF and views (equal
+checksums; the SPEF and GDS differ only in their dates).
+
+=========  ===================================================  ============================
+commit     ECO repair before the reroute                        final stage, with its hook
+=========  ===================================================  ============================
+8a16380    ``repair_design`` at the library limit: 9 nets       16 pins over 320 ps, all on
+           (4 buffers), 5 far-load buffers                      ``net9627`` (72 loads), up
+                                                                to 342 ps
+6574add    ``repair_design`` and the far-load choice under a    ``net9627`` split to 13
+           design-wide limit of 288 ps: 99 nets (163            loads (32 ps); 29 pins on
+           buffers), 3 far-load buffers                         ``net9708`` (91 loads), up
+                                                                to 347 ps; setup +3.6 ps,
+                                                                hold +3.7 ps
+a7500a8    as 6574add, after splitting each scan-enable and     tree nets clean; 60 pins,
+           test-mode net of more than 24 loads into parts of    51 after the hook's Vt step,
+           at most 16: 175 nets, 1,202 buffers                  on ``net8558`` (119 loads),
+                                                                up to 375 ps; setup +2.2 ps,
+                                                                hold +3.5 ps
+a1c3317    as a7500a8, and also every other signal net of more  stopped in the ECO: signal 11
+           than 24 loads whose slowest load reads over 160 ps   in ``global_route
+           after the first route: 189 more nets, 2,104 buffers  -end_incremental`` (3,045
+           in all                                               nets changed)
+2bf919e    as a1c3317, with the incremental global route        see below
+           started before the edits again
+=========  ===================================================  ============================
+
+Each reroute of every net routed clean (0 violations, 0 antenna faults, 46 min, 27.5 GB
+peak at 11 threads), set 136 hold buffers and kept the ``clk_core`` registers within
+671 to 719 ps at SS. Sessions on the databases, with the case analysis on ``scan_en`` and
+``test_mode`` lifted, read at FF (worst load of the net):
+
+===========  =========  =============================  ===========  ===========  ===========
+net          loads      driver                         first route  ECO 6574add  ECO a7500a8
+===========  =========  =============================  ===========  ===========  ===========
+``net9627``  72         BUFx24 (scan-enable tree)      310.4 ps     32.1 ps (1)  split
+``net9708``  91         BUFx24 (scan-enable tree)      245.4 ps     347.0 ps     split
+``net8558``  119        BUFx10 from ``spare_valid``    283.9 ps     266.0 ps     374.6 ps
+                        of path 0's spine dst slice
+===========  =========  =============================  ===========  ===========  ===========
+
+(1) ``repair_design`` at 288 ps had rebuffered it to 13 loads.
+
+``net9708``'s 91 loads lie within about 10 x 8 um, and its extracted route chains them
+through 5.9 kohm of lower metal (5.4 kohm after the first route), so its slew is the wire's
+and a faster threshold voltage of the BUFx24 left all 29 pins. With the first route's
+parasitics, 96 of the 185 scan-enable and test-mode tree nets and 337 of the 487 signal
+nets of more than 24 loads read over 200 ps and 160 ps, up to 350 ps, while the resizer's
+own estimate inside the ECO saw 9 nets over the limit. So a margin on the repair's target
+catches only the nets that its estimate already sees, and which net the reroute takes over
+the limit changes from run to run; the split takes every such net out of reach of the
+reroute.
+
+A routed split in the top's final hook instead (22b7b14): the hook split ``net9708`` by 8
+buffers, took out the wires of the 9 nets, and ran the detailed router against every
+other net's wiring. The router stopped twice with DRT-1231 on pins of untouched nets far
+from the edit (``u_noc_read.beat_data[55]/SE``, and a D pin in path 3's spine stage),
+went through the whole die in each pass, and left 1,008 and then 905 violations after its
+first two passes. It was stopped as not converging, and the hook is as at 6574add again.
+
+The stop of a1c3317 was the project's own fault: the edit that put in the wider split took
+out the line that starts the incremental global route before the edits, so the ECO ran
+them outside it, and the global router crashed when told to end it. 2bf919e puts the line
+back; its ECO repeats the split of a1c3317 (175 tree nets and 189 others, 2,104
+buffers by the probe on the routed database).
+

@@ -15,24 +15,36 @@ lanes along the south edge, the four staging SRAMs and the top's logic north of 
 lane is pictured in `runs/lzc_lane_routed.png`.
 
 **Status: the lane is signed off (SIGNOFF PASS). The top meets the plan's clock-tree
-targets, timing after routing, flat timing and its own checks, but is not signed off: 16
-scan-enable pins are over the slew limit after the ECO stage's reroute, and sign-off counts
-25 of 30 top mutants against 26.** Both levels were built from an empty build folder in a
-clean clone of 8a16380, which holds the boundary decoder's queue reservation fix for
-`DECODE_OPS` 3 to 6 (4a70618) and the flow's repair and slew counts with the scan-enable
-trees included (`runs/queue_rebuild.rst`): `make lane NUM_CORES=10` (1 h 31 min) and `make
-top NUM_CORES=11` (2 h 27 min). Every stage figure of both levels equals that of the
-builds before, since the built `DECODE_OPS` is 2 and the ECO stage's repair reads the
-scan-enable net of the 16 pins at 310 ps (limit 320) before its reroute and 342 ps after
-it. The lane ends +1.35 ps setup at SS and +4.98 ps hold at FF, and its whole sign-off
-run `SIGNOFF PASS lzc_lane: 28 passed` (`runs/lane_signoff.txt`). The top ends +3.4 ps
-setup at SS and +3.8 ps hold at FF, its registers spread over 47.0 ps at SS with 2,991
-hold buffers, flat timing of both levels meets every corner and mode, and its target check
-passes 10 of 10. The whole sign-off run of the top (`runs/top_signoff.txt`, 1 h 23 min) ended `SIGNOFF OPEN lzc_top: 27 passed; open: mutants, electrical`: slack, clocks, DRC (459 windows), LVS, equiv, routing, gatesim and IR pass, electrical is open on the 16 pins listed in `tb/pending`, and mutants on 25 of 30 (the same survivors 0, 4, 15, 20 and 33). The bench judges every page and passes 12 of 12 in both
-revisions (every expand page within 544 cycles, every compress page within 2,099). The late
-change's function is in `eco/`, and its layout stage on the routed lane is written up to
-placement, where sign-off's `equiv` and `frozen` pass; its route is open
-(`runs/eco_layout.rst`). Each figure below names the commit or run that made it.
+targets, timing after routing, flat timing and its own checks, but is not signed off:
+pins of high-fanout nets are over the slew limit after the ECO stage's reroute, and
+sign-off counts 25 of 30 top mutants against 26.** Both levels were built from an empty
+build folder in a clean clone of 8a16380 (`runs/queue_rebuild.rst`): `make lane
+NUM_CORES=10` (1 h 31 min) and `make top NUM_CORES=11` (2 h 27 min). The lane ends +1.35
+ps setup at SS and +4.98 ps hold at FF. The top of 8a16380 ends +3.4 ps setup at SS and
++3.8 ps hold at FF, its registers spread over 47.0 ps at SS with 2,991 hold buffers, flat
+timing of both levels meets every corner and mode, and its target check passes 10 of 10.
+Its whole sign-off run (`runs/top_signoff.txt`, 1 h 23 min) ended `SIGNOFF OPEN lzc_top:
+27 passed; open: mutants, electrical`: slack, clocks, DRC (459 windows), LVS, equiv,
+routing, gatesim and IR pass, electrical is open on 16 scan-enable pins of one net (342
+ps at FF, limit 320), and mutants on 25 of 30.
+
+The ECO stage has changed three times since, each run from the top's routed database of
+8a16380 (`runs/queue_rebuild.rst`, *Slew of the high-fanout nets after the ECO's
+reroute*): its repair works to 288 ps (6574add), then splits every scan-enable and
+test-mode net of more than 24 loads (a7500a8), then also every other signal net of more
+than 24 loads that reads over 160 ps after the first route (a1c3317, with the start of the
+incremental global route restored in 2bf919e). The reroute of every net moved the miss
+from net to net: 29 pins on another scan-enable net (347 ps) at 6574add and 51 on a select
+line of 119 loads (375 ps) at a7500a8. The top of 2bf919e was in its ECO stage when this
+was written, and no top after 8a16380 has been through sign-off. The lane's ECO stage ran
+again with each change, closed in place and gave the same products; its whole sign-off
+run at 6574add ended `SIGNOFF PASS lzc_lane: 28 passed` (`runs/lane_signoff.txt`).
+
+The bench judges every page and passes 12 of 12 in both revisions (every expand page
+within 544 cycles, every compress page within 2,099). The late change's function is in
+`eco/`, and its layout stage on the routed lane is written up to placement, where
+sign-off's `equiv` and `frozen` pass; its route is open (`runs/eco_layout.rst`). Each
+figure below names the commit or run that made it.
 
 ## RTL freeze
 
@@ -89,10 +101,10 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS, +4.98 ps hold at FF (the ECO closed in place, scan-enable trees counted); sign-off's slack check passes | `make lane` on 8a16380, `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (42.5 min at 10 threads, 27.7 GB); sign-off's DRC, LVS and routing checks pass | `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 63fd475 on the lane built on 8a16380, `runs/lane_signoff.txt` |
-| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT | `make top` on 8a16380, `runs/queue_rebuild.rst`, `runs/top_signoff.txt` |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6574add (54 min) on the lane built there, whose products equal those of 8a16380; `runs/lane_signoff.txt` |
+| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT. With the later ECO stages: +3.6 and +3.7 ps with 29 pins over (6574add), +2.2 and +3.5 ps with 51 over (a7500a8), by the final stage's report | `make top` on 8a16380, 6574add and a7500a8, `runs/queue_rebuild.rst`, `runs/top_signoff.txt` |
 | top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47.6 min at 11 threads, 22.5 GB) and after the ECO's reroute (47.8 min, 27.6 GB) | `runs/queue_rebuild.rst` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 checks pass (slack, clocks with port skew, DRC on 459 windows, LVS, equiv, routing, gatesim, IR among them); open: electrical (16 slew pins, `tb/pending`) and mutants (25 of 30) | `signoff run signoff/lzc_top.toml -j 4 --record` at fcfc8d2 (2 h 6 min), `runs/top_signoff.txt`, `runs/signoff.csv` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 checks pass (slack, clocks with port skew, DRC on 459 windows, LVS, equiv, routing, gatesim, IR among them); open: electrical (16 slew pins, `tb/pending`) and mutants (25 of 30); no top built after 8a16380 has been through sign-off | `signoff run signoff/lzc_top.toml -j 8 --record` at 81b79b6 (1 h 23 min) on the top built on 8a16380, `runs/top_signoff.txt`, `runs/signoff.csv` |
 | clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top built on 8a16380 |
 | SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on both levels built on 8a16380 |
 | channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top built on 8a16380 |
@@ -125,17 +137,18 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top slew on one scan-enable net.** 16 scan-enable pins of `u_noc_read`'s `ar_left` and
-  `r_left` registers read up to 342 ps at FF (limit 320 ps, 9 of them over at TT), all on
-  `net9627` (72 loads behind a BUFx24). The ECO stage's repair now runs with the case
-  analysis on `scan_en` and `test_mode` lifted, so it sees the scan-enable trees, but it
-  reads this net at 310 ps after the first route and leaves it; its reroute of every signal
-  net then takes it to 342 ps, and the final stage's threshold-voltage step cannot reach a
-  BUFx24. A repair margin before the reroute, or a repair after it, is what it needs. A
-  trial with `repair_design -slew_margin 10` in a copy found 47 nets where the flow finds 9;
-  its reroute was stopped for memory beside the sign-off run, so its effect is not known.
-  Sign-off's `electrical` fails on the 16 pins and the row stands in `tb/pending`
-  (`runs/queue_rebuild.rst`).
+- **Top slew after the ECO's reroute.** The top's ECO stage needs buffers, so it routes
+  every signal net again, and that moves the slew of a net of many loads by up to 41%.
+  After the first route, 96 of the 185 scan-enable and test-mode nets read over 200 ps and
+  337 of the 487 signal nets of more than 24 loads over 160 ps, up to 350 ps, while the
+  resizer's estimate in the ECO saw 9 nets over the limit, so a margin on the repair's
+  target did not help. At 8a16380 the reroute left 16 pins of one scan-enable net over
+  the limit (342 ps), at 6574add 29 pins of another (347 ps) and at a7500a8 51 loads of a
+  select line of 119 loads (375 ps); sign-off judged only the first. The ECO of 2bf919e
+  splits every such net into parts of at most 16 loads before the reroute, and its top is
+  not judged yet. A split and a detailed route of the changed nets alone in the final hook
+  did not converge (1,008 and 905 violations, two DRT-1231 stops on untouched nets) and
+  was taken out (`runs/queue_rebuild.rst`). The row stands in `tb/pending`.
 - **ECO stage's reroute branch on the lane.** The lane closes in place, so its ECO never
   takes that branch. Forced in a copy, it stops in `repair_design` with RSZ-0074 on a net
   whose global route reaches 10 of its 11 pins, with the ECO script before the scan-enable
@@ -175,7 +188,7 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   round and applied to the routed database in a session of their own
   (`flow/scripts/eco_swaps.tcl`), which closed the lane. Only if misses remain does it add
   buffers, destroy every signal wire and route again in detail inside the new guides, at
-  about the cost of the first detailed route (`runs/lane_rebuild.rst`). On the routed top of 014a41a (a trial in a copy, not the
+  about the cost of the first detailed route (`runs/lane_rebuild.rst`). Ahead of that reroute it splits every scan-enable and test-mode net of more than 24 loads, and every other signal net of as many that reads over 160 ps, into parts of at most 16 loads, and its repair works to 288 ps (2bf919e, see above). On the routed top of 014a41a (a trial in a copy, not the
   flow's product), the in-place phase took hold from -19.2 ps to -3.7 ps (310 cells
   slower; the rest are direct scan links whose launching flop is already the slowest)
   and left 6 scan-enable pins 0.1 to 1.7 ps over the slew limit, so the top needs the
