@@ -282,8 +282,8 @@ Open items
   ps) and 9 of them 323 ps at TT, on one net of 72 loads behind a BUFx24, and sign-off's
   ``electrical`` fails on them. The ECO stage's reroute of every net moves the slew of a
   net of many loads by up to 41%, so later builds with other ECO repairs moved the miss
-  to other nets. The flow now splits every such net before the reroute; a top built with
-  it has not been through sign-off yet (run record *Rebuild with the expand queue
+  to other nets. The flow now splits every such net before the reroute; no top has been built
+  to the end with it yet (run record *Rebuild with the expand queue
   reservation and the scan-enable repair*, section *Slew of the high-fanout nets after the
   ECO's reroute*).
 - **Mutants.** The top's bench catches 25 of 30 mutants against 26 needed (run record

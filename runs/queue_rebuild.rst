@@ -246,6 +246,11 @@ first two passes. It was stopped as not converging, and the hook is as at 6574ad
 The stop of a1c3317 was the project's own fault: the edit that put in the wider split took
 out the line that starts the incremental global route before the edits, so the ECO ran
 them outside it, and the global router crashed when told to end it. 2bf919e puts the line
-back; its ECO repeats the split of a1c3317 (175 tree nets and 189 others, 2,104
-buffers by the probe on the routed database).
+back. Its run (``make lane NUM_CORES=10``, then ``make top NUM_CORES=11``) went through
+the lane as before and through the top's ECO edits: in place as before (-48.7 ps setup,
+-4.4 ps hold, 111 pins over the slew limit), then 175 tree nets and 189 others split by
+2,104 buffers, ``repair_design`` under 288 ps on 91 nets (155 buffers), 4 far-load
+buffers, 9 buffers for setup, 136 hold buffers, 3,045 nets changed, and the wires of
+48,914 nets taken out. It was stopped in the first pass of the detailed route, so there is
+no routed top of 2bf919e, and no figure of its slew.
 

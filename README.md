@@ -35,8 +35,9 @@ test-mode net of more than 24 loads (a7500a8), then also every other signal net 
 than 24 loads that reads over 160 ps after the first route (a1c3317, with the start of the
 incremental global route restored in 2bf919e). The reroute of every net moved the miss
 from net to net: 29 pins on another scan-enable net (347 ps) at 6574add and 51 on a select
-line of 119 loads (375 ps) at a7500a8. The top of 2bf919e was in its ECO stage when this
-was written, and no top after 8a16380 has been through sign-off. The lane's ECO stage ran
+line of 119 loads (375 ps) at a7500a8. The run of 2bf919e went through the top's ECO edits
+(2,104 split buffers, 3,045 nets changed) and was stopped in the detailed route, so it
+has no result, and no top after 8a16380 has been through sign-off. The lane's ECO stage ran
 again with each change, closed in place and gave the same products; its whole sign-off
 run at 6574add ended `SIGNOFF PASS lzc_lane: 28 passed` (`runs/lane_signoff.txt`).
 
@@ -145,8 +146,8 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   target did not help. At 8a16380 the reroute left 16 pins of one scan-enable net over
   the limit (342 ps), at 6574add 29 pins of another (347 ps) and at a7500a8 51 loads of a
   select line of 119 loads (375 ps); sign-off judged only the first. The ECO of 2bf919e
-  splits every such net into parts of at most 16 loads before the reroute, and its top is
-  not judged yet. A split and a detailed route of the changed nets alone in the final hook
+  splits every such net into parts of at most 16 loads before the reroute; its first run
+  was stopped in the detailed route, so its effect is not known. A split and a detailed route of the changed nets alone in the final hook
   did not converge (1,008 and 905 violations, two DRT-1231 stops on untouched nets) and
   was taken out (`runs/queue_rebuild.rst`). The row stands in `tb/pending`.
 - **ECO stage's reroute branch on the lane.** The lane closes in place, so its ECO never
