@@ -9,13 +9,18 @@ SoC team what it needs to place the block, clock it, power it, reach its scan ch
 time it. Function, ports and registers are specified in *Burzil-LZC interface*, and the
 design in *Burzil-LZC plan*.
 
-The figures below come from the products of one build of both levels from an empty build
-folder, with the flow and RTL of 8a16380: ``make lane NUM_CORES=10`` and then ``make top
-NUM_CORES=11`` on a clean clone. The lane's sign-off run on them ends SIGNOFF PASS, and the
-top's SIGNOFF OPEN, open on its mutant count and on 16 scan-enable pins over the slew
-limit (Open items). Each figure names the run that made it, and the run record *Rebuild
-with the expand queue reservation and the scan-enable repair* holds them all. ``make
-handoff`` has not been run on these products.
+The figures below come from the products of one build of both levels on a clean clone:
+the lane and the top up to its detailed route were built from an empty build folder with
+the flow and RTL of 8a16380 (``make lane NUM_CORES=10``, ``make top NUM_CORES=11``), and
+the top's ECO stage and everything after it ran again with the flow of 2bf919e, which
+splits the nets of many loads before the ECO's reroute. The lane's products are the same
+with either flow. The lane's sign-off run on them ends SIGNOFF PASS, and the top's
+SIGNOFF OPEN, open only on its mutant count (Open items). Each figure names the run that
+made it, and the run record *Rebuild with the expand queue reservation and the
+scan-enable repair* (its section *Top of 2bf919e* for the top) holds them all.
+``make handoff REVISION=base NUM_CORES=8`` wrote the hand-off of these products at
+c01d077 (run record *Hand-off of the base revision*, section *Hand-off of the products of
+2bf919e*).
 
 
 Hand-off
@@ -27,8 +32,7 @@ the products from the revision's build folder and stops when any of them is miss
 a database, layout or lane view is not the one that the level's sign-off run read, or when
 the checkout has uncommitted changes. ``MANIFEST`` names the commit and the sign-off
 verdicts and gives the SHA-256 checksum and size of every file. The folder is checked
-against it before it is put in place. It last ran on an earlier layout (run record *Hand-off
-of the base revision*).
+against it before it is put in place.
 
 =================================  ==========================================================
 File                               Content
@@ -109,9 +113,9 @@ meets the top's M6 stripes and each lane's M6 supply pins at a cut pitch of 0.07
 staging SRAMs connect from their M4 bars to the M5 stripes above them.
 
 The 3% static IR drop a rail is shared, 2.4% from the bumps to the lanes' supply pins and
-0.6% inside a lane. Both sign-off runs of the rebuild pass ``ir`` with ideal supplies at
+0.6% inside a lane. Both sign-off runs on these products pass ``ir`` with ideal supplies at
 the level's supply pins. The lane's run puts a lane at 68.8 mW in the bench's workload, and
-the top's run puts the top at 337.5 mW, with each lane counted at those 68.8 mW. The
+the top's run puts the top at 337.7 mW, with each lane counted at those 68.8 mW. The
 staging SRAMs' share of power and drop is an estimate, because their views carry only the
 kit's figures.
 
@@ -135,14 +139,14 @@ clock. Timing uses 5% derates on cells and nets, early and late, and 10% on the 
 SRAMs, whose views are typical only.
 
 Inside the block the clock arrives late, as below (late arrivals at SS with extracted
-parasitics, from the target checks of the rebuild):
+parasitics, from the target checks on the products of 2bf919e):
 
 ===================================  ==========================  =========
 Sinks                                Latency from the pin        Mean
 ===================================  ==========================  =========
-``clk_core``, 12,218 top registers   670.9 to 717.8 ps           699.9 ps
-``clk_cfg``, 108 registers           702.7 to 718.2 ps           710.1 ps
-``clk_core``, the four lane pins     382.9 to 402.2 ps
+``clk_core``, 12,218 top registers   672.1 to 720.4 ps           700.9 ps
+``clk_cfg``, 108 registers           702.5 to 717.6 ps           709.7 ps
+``clk_core``, the four lane pins     382.9 to 406.3 ps
 inside a lane, 9,022 registers       326.5 to 357.2 ps           339.1 ps
 ===================================  ==========================  =========
 
@@ -162,11 +166,11 @@ buffers ahead of its driver, again at global route; branches below clock gates a
 lane pins get buffers up to the registers' mean; ``clk_cfg``'s tree gets a delay chain up
 to ``clk_core``'s mean. The staging SRAMs are left out of the leaf balance (``flow/lzc_top/clock.tcl``).
 
-Flat timing of both levels on the final netlists and SPEF of the rebuild puts the lanes'
-register means at most 10.5 ps after the top's at SS and 25.0 ps at FF, and every path
-across a lane's edge meets setup and hold (into the lanes +6.4 ps of hold at FF, out of
-them +8.9 ps). The target check's own lane figure adds the lane's insertion from the lane's
-own session to the pin's arrival, which puts the lanes 22.0 to 41.4 ps after the top's
+Flat timing of both levels on the final netlists and SPEF of 2bf919e puts the lanes'
+register means at most 13.7 ps after the top's at SS and 27.7 ps at FF, and every path
+across a lane's edge meets setup and hold (into the lanes +3.6 ps of hold at FF, out of
+them +9.3 ps). The target check's own lane figure adds the lane's insertion from the lane's
+own session to the pin's arrival, which puts the lanes 21.2 to 44.5 ps after the top's
 mean; flat timing is the one that times them together.
 
 
@@ -251,8 +255,8 @@ Limits of the views
   timing did (run record *Top global routing and its failing paths*). Into the lanes it was
   optimistic too: before the command-branch trim the top met hold on paths into lanes 2
   and 3 where flat timing read -4.8 ps. Flat timing of both levels' netlists and SPEF
-  covers these paths. On the products of the rebuild it reads +3.8 ps of hold at FF in
-  ``func``, +6.4 ps into the lanes and +8.9 ps out of them, and +1.4 ps of setup at SS.
+  covers these paths. On the products of 2bf919e it reads +2.0 ps of hold at FF in
+  ``func``, +3.6 ps into the lanes and +9.3 ps out of them, and +1.4 ps of setup at SS.
 - **The top's timing view.** Its ports meet the top's own registers, except
   ``scan_in[15:0]`` and ``scan_out[15:0]``, which reach the lanes' chains directly, so the
   lane view's limit touches only those. Its clock tree paths do not describe the
@@ -277,18 +281,10 @@ Limits of the views
 Open items
 ==========
 
-- **Slew after the ECO's reroute.** On the products above, 16 scan-enable pins of
-  ``u_noc_read``'s ``ar_left`` and ``r_left`` registers read up to 342 ps at FF (limit 320
-  ps) and 9 of them 323 ps at TT, on one net of 72 loads behind a BUFx24, and sign-off's
-  ``electrical`` fails on them. The ECO stage's reroute of every net moves the slew of a
-  net of many loads by up to 41%, so later builds with other ECO repairs moved the miss
-  to other nets. The flow now splits every such net before the reroute; no top has been built
-  to the end with it yet (run record *Rebuild with the expand queue
-  reservation and the scan-enable repair*, section *Slew of the high-fanout nets after the
-  ECO's reroute*).
 - **Mutants.** The top's bench catches 25 of 30 mutants against 26 needed (run record
   *Mutants of the top-level bench*).
-- **Thin margins.** The lane meets setup by +1.35 ps at SS, the top by +3.4 ps, and flat
-  timing meets setup by +1.4 ps and hold by +3.8 ps.
+- **Thin margins.** The lane meets setup by +1.35 ps at SS, the top by +5.5 ps and hold
+  at FF by +2.0 ps, and flat timing meets setup by +1.4 ps and hold by +2.0 ps. The
+  slowest load of the top reads 289.5 ps at SS against the slew limit of 320 ps.
 - **ECO revision.** The late change of *Burzil-LZC plan* has its function built and its
   layout open. It is delivered as revision ``eco`` with its own products and sign-off.

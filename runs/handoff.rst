@@ -66,3 +66,20 @@ The GDS, DEF and netlists are copies of the products, checked only by checksum. 
 abstracts were not read into a placer, and the views into no tool but OpenSTA
 (``read_liberty`` of all six). ``make handoff`` has not run with the default
 ``NUM_CORES``.
+
+Hand-off of the products of 2bf919e
+-----------------------------------
+
+``make handoff REVISION=base HANDOFF_DIR=build/handoff NUM_CORES=8`` ran in the clean clone
+at c01d077, with ``build/`` linked to the build folder of the lane built on 8a16380 (its
+later stages again at 2bf919e) and the top of 2bf919e (run record *Rebuild with the expand
+queue reservation and the scan-enable repair*), right after the sign-off runs of
+``lane_signoff.txt`` and ``top_signoff.txt``. It took 5 min 25 s::
+
+    lzc_lane    SIGNOFF PASS; 38 of 38 files that it read are unchanged (build/signoff/lzc_lane/report.json)
+    lzc_top     SIGNOFF OPEN, open: mutants; 43 of 43 files that it read are unchanged (build/signoff/lzc_top/report.json)
+    hand-off check of build/handoff/work-base/base: 24 files listed, present and matching
+    handoff: base written to build/handoff/base in 326 s
+
+The revision is 909 MB (423 MB for the lane, 486 MB for the top). On these products the
+SDC read-back and the clock tree paths of the top's views above were not run again.

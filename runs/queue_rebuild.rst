@@ -206,8 +206,10 @@ a1c3317    as a7500a8, and also every other signal net of more  stopped in the E
            than 24 loads whose slowest load reads over 160 ps   in ``global_route
            after the first route: 189 more nets, 2,104 buffers  -end_incremental`` (3,045
            in all                                               nets changed)
-2bf919e    as a1c3317, with the incremental global route        see below
-           started before the edits again
+2bf919e    as a1c3317, with the incremental global route        0 pins over the limit, the
+           started before the edits again                       hook changed nothing; setup
+                                                                +5.5 ps, hold +2.0 ps (see
+                                                                below)
 =========  ===================================================  ============================
 
 Each reroute of every net routed clean (0 violations, 0 antenna faults, 46 min, 27.5 GB
@@ -251,6 +253,83 @@ the lane as before and through the top's ECO edits: in place as before (-48.7 ps
 -4.4 ps hold, 111 pins over the slew limit), then 175 tree nets and 189 others split by
 2,104 buffers, ``repair_design`` under 288 ps on 91 nets (155 buffers), 4 far-load
 buffers, 9 buffers for setup, 136 hold buffers, 3,045 nets changed, and the wires of
-48,914 nets taken out. It was stopped in the first pass of the detailed route, so there is
-no routed top of 2bf919e, and no figure of its slew.
+48,914 nets taken out. That run was stopped in the first pass of the detailed route for a
+hand-in.
+
+Top of 2bf919e
+--------------
+
+The same commands ran again in the clone at 59398da (flow as 2bf919e; the later commits
+change documents only). The lane's stages were all up to date. The top's ECO stage
+started from the same routed database and made the same edits as the stopped run, to the
+figure (2,104 split buffers, 155 repair buffers in 91 nets, 4 far-load buffers, 9 for
+setup, 136 hold buffers, 3,045 nets changed, 48,914 nets' wires taken out):
+
+=============================  ==============================================
+stage                          figure
+=============================  ==============================================
+ECO stage, reroute             0 violations, 0 antenna faults, 40.6 min,
+                               28.0 GB peak at 11 threads; the stage 54 min
+final (extracted)              slew step: 0 pins over the limit; setup step:
+                               no cell changed; +5.5 ps setup at SS, +2.0 ps
+                               hold at FF; ``clk_core`` registers 672.1 to
+                               720.4 ps at SS (skew 48.3 ps)
+GDS                            done 63 min after the start of the ECO stage
+=============================  ==============================================
+
+Sign-off's own timing sessions on these products read the slowest load at 289.5 ps at SS
+(``place6320/A``), 271.8 ps at TT and 268.1 ps at FF (``_61137_/A2``), against the limit of
+320 ps, in both modes (``timing/MODE/CORNER/max_slew.rpt`` of the run below).
+
+Own checks on the final products of 2bf919e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the commands of ``scripts/signoff_all.sh``, one by one, beside the sign-off run
+(flat timing with ``-j 1``):
+
+* Scan shift simulation: 24 of 24 chains (2,255 to 2,256 flops in the lanes' chains,
+  1,745 to 1,746 in the top's, 108 in the cfg chain; 240 s).
+* Flat timing (``scripts/flat_timing.sh -j 1``, 1,252 s), ``FLAT TIMING MET at SS and FF
+  in func and shift``, exit 0::
+
+     corner mode   spef  clocks     | setup wns  setup tns setup  | hold wns  hold tns hold   |  setup in setup out   hold in  hold out | lane skew       no clock
+     slow  func   spef  propagated |       1.4        0.0 met    |     10.9       0.0 met    |      54.7      59.1      74.6      30.7 | 13.7/200.3      0
+     slow  shift  spef  propagated |    4290.4        0.0 met    |     23.6       0.0 met    |    4308.7    4343.9      73.5      61.0 | 23.3/141.4      10527
+     fast  func   spef  propagated |     192.3        0.0 met    |      2.0       0.0 met    |     280.7     397.0       3.6       9.3 | 27.7/148.7      0
+     fast  shift  spef  propagated |    4481.2        0.0 met    |      5.5       0.0 met    |    4523.8    4590.1       6.7      12.4 | 23.8/100.7      10527
+
+* Target check (``scripts/check_targets.sh -f FLAT lzc_top``): 10 of 10. ``clk_core``
+  registers 672.1 to 720.4 ps at SS (mean 700.9 ps, skew 48.3 ps), ``clk_cfg`` 702.5 to
+  717.6 ps (mean 709.7 ps), lane pins 382.9 to 406.3 ps, utilisation 54.9%, channels 9.76
+  to 9.80 um, 2,991 hold buffers (limit 3,000), lanes -9.5 to +13.7 ps from the top's mean
+  at SS and +3.7 to +27.7 ps at FF in flat timing (limit 30), SLVT 1.1%, 845 pins on their
+  sides and in order.
+
+Top sign-off of 2bf919e
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three whole runs of ``signoff run signoff/lzc_top.toml -j 8 --record`` on these products,
+in the clone, with the lane's own run between the second and the third:
+
+* At 59398da, with the ``electrical`` row still in ``tb/pending``: electrical failed only
+  because nothing failed under that row (``nothing fails under the pending row
+  lzc_top:electrical: remove the row``), 13 of 14 items passed. The run was stopped there,
+  and c01d077 takes the row out.
+* At c01d077 (72 min): ``SIGNOFF FAIL lzc_top: 27 passed; failed: levels; open:
+  mutants``. Electrical passed 13 of 13. ``levels`` failed because no run of the lane had
+  judged its GDS: each rerun of the lane's GDS stage writes the same layout with a new
+  date, and the lane's last own run (at 6574add) had judged an earlier write. Without that
+  run, power counted the top alone (62.7 mW).
+* The lane's whole run at c01d077 on its current GDS (``-j 6``, 37 min): ``SIGNOFF PASS
+  lzc_lane: 28 passed``, its 20 recorded figures unchanged (``lane_signoff.txt``).
+* At c01d077 again, after the lane's run (68 min, ``top_signoff.txt``)::
+
+     SIGNOFF OPEN lzc_top (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but mutants passes: electrical (13 of 13), slack, clocks, corners, DRC (3 of
+3), LVS, equiv, rtl, routing, gatesim, IR, power and levels among them. Mutants stay at 25
+of 30 with the survivors 0, 4, 15, 20 and 33, the row that stands in ``tb/pending``. Of
+the 20 recorded figures (``signoff.csv``) five moved against the top of 8a16380: setup
+slack +3.4 to +5.5 ps, hold slack +3.8 to +2.0 ps, cell area 7,953.8 to 8,269.4 um2 (the
+split buffers), wire length 586,204 to 596,494 um, and power 337.5 to 337.7 mW.
 

@@ -109,4 +109,5 @@ lzc_top     8a16380       global route +9.78      0           +4.21      0      
 lzc_top     8a16380       final        +3.4       0           +3.8       n/a        0 DRC, 0 ant not read   queue_rebuild.rst
 lzc_top     6574add       final        +3.6       0           +3.7       n/a        0 DRC, 0 ant not read   queue_rebuild.rst
 lzc_top     a7500a8       final        +2.2       0           +3.5       n/a        0 DRC, 0 ant not read   queue_rebuild.rst
+lzc_top     2bf919e       final        +5.5       0           +2.0       n/a        0 DRC, 0 ant not read   queue_rebuild.rst
 =========== ============= ============ ========== =========== ========== ========== ============ ========== ===========================

@@ -27,15 +27,15 @@ lzc_top,bench_crafted_expand_page_cycles,531
 lzc_top,bench_expand_3byte_cycles,700
 lzc_top,bench_expand_page_cycles,543
 lzc_top,bench_shared_macro_expand_cycles,543
-lzc_top,cell_area_um2,7953.77
+lzc_top,cell_area_um2,8269.35
 lzc_top,core_area_um2,221387
 lzc_top,die_area_um2,223428
 lzc_top,excepted_endpoints,0
 lzc_top,exceptions,4
-lzc_top,hold_slack_ns,0.003825
+lzc_top,hold_slack_ns,0.002008
 lzc_top,period_ns,0.909
-lzc_top,power_mw,337.536
-lzc_top,setup_slack_ns,0.003439
+lzc_top,power_mw,337.743
+lzc_top,setup_slack_ns,0.005511
 lzc_top,synth_cells,39415
 lzc_top,timed_endpoints,53294
-lzc_top,wire_length_um,586204
+lzc_top,wire_length_um,596494

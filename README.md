@@ -9,37 +9,31 @@ macros. Software queues descriptors and collects completions over a 32-bit AXI4-
 
 ![lzc_top after routing](runs/lzc_top_routed.png)
 
-The picture shows the routed `lzc_top` built from an empty build folder on 8a16380 (M1 to
-M7 from its GDS, with the M8 and M9 power straps left out, `runs/queue_rebuild.rst`): the four
-lanes along the south edge, the four staging SRAMs and the top's logic north of them. The
-lane is pictured in `runs/lzc_lane_routed.png`.
+The picture shows the routed `lzc_top` whose ECO stage and later stages ran with the flow
+of 2bf919e (M1 to M7 from its GDS by `scripts/gds_picture.py`, with the M8 and M9 power
+straps left out, `runs/queue_rebuild.rst`): the four lanes along the south edge, the four
+staging SRAMs and the top's logic north of them. The lane is pictured in
+`runs/lzc_lane_routed.png`.
 
-**Status: the lane is signed off (SIGNOFF PASS). The top meets the plan's clock-tree
-targets, timing after routing, flat timing and its own checks, but is not signed off:
-pins of high-fanout nets are over the slew limit after the ECO stage's reroute, and
-sign-off counts 25 of 30 top mutants against 26.** Both levels were built from an empty
-build folder in a clean clone of 8a16380 (`runs/queue_rebuild.rst`): `make lane
-NUM_CORES=10` (1 h 31 min) and `make top NUM_CORES=11` (2 h 27 min). The lane ends +1.35
-ps setup at SS and +4.98 ps hold at FF. The top of 8a16380 ends +3.4 ps setup at SS and
-+3.8 ps hold at FF, its registers spread over 47.0 ps at SS with 2,991 hold buffers, flat
-timing of both levels meets every corner and mode, and its target check passes 10 of 10.
-Its whole sign-off run (`runs/top_signoff.txt`, 1 h 23 min) ended `SIGNOFF OPEN lzc_top:
-27 passed; open: mutants, electrical`: slack, clocks, DRC (459 windows), LVS, equiv,
-routing, gatesim and IR pass, electrical is open on 16 scan-enable pins of one net (342
-ps at FF, limit 320), and mutants on 25 of 30.
-
-The ECO stage has changed three times since, each run from the top's routed database of
-8a16380 (`runs/queue_rebuild.rst`, *Slew of the high-fanout nets after the ECO's
-reroute*): its repair works to 288 ps (6574add), then splits every scan-enable and
-test-mode net of more than 24 loads (a7500a8), then also every other signal net of more
-than 24 loads that reads over 160 ps after the first route (a1c3317, with the start of the
-incremental global route restored in 2bf919e). The reroute of every net moved the miss
-from net to net: 29 pins on another scan-enable net (347 ps) at 6574add and 51 on a select
-line of 119 loads (375 ps) at a7500a8. The run of 2bf919e went through the top's ECO edits
-(2,104 split buffers, 3,045 nets changed) and was stopped in the detailed route, so it
-has no result, and no top after 8a16380 has been through sign-off. The lane's ECO stage ran
-again with each change, closed in place and gave the same products; its whole sign-off
-run at 6574add ended `SIGNOFF PASS lzc_lane: 28 passed` (`runs/lane_signoff.txt`).
+**Status: the lane is signed off (SIGNOFF PASS). The top is not signed off: sign-off
+passes every check of the top but one, and counts 25 of 30 top mutants against 26
+(SIGNOFF OPEN).** The top meets timing after routing, the slew limit, the plan's
+clock-tree targets, flat timing and its own checks. Both levels were built in a clean
+clone: the lane, and the top up to its detailed route, from an empty build folder on
+8a16380 (`make lane NUM_CORES=10`, 1 h 31 min; `make top NUM_CORES=11`, 2 h 27 min), then
+the top's ECO stage and later stages again with the flow of 2bf919e (`make top
+NUM_CORES=11` at 59398da, 63 min). That ECO stage splits every scan-enable and test-mode
+net of more than 24 loads, and every other signal net of as many whose slowest load reads
+over 160 ps after the first route, into parts of at most 16 loads before it routes every
+signal net again (`runs/queue_rebuild.rst`, *Top of 2bf919e*). The lane ends +1.35 ps
+setup at SS and +4.98 ps hold at FF, with the same products from either flow. The top
+ends +5.5 ps setup at SS and +2.0 ps hold at FF with no pin over the slew limit (slowest
+load 289.5 ps at SS, limit 320). Its registers spread over 48.3 ps at SS with 2,991 hold
+buffers, flat timing of both levels meets every corner and mode, and its target check
+passes 10 of 10. The lane's whole sign-off run ended `SIGNOFF PASS lzc_lane: 28 passed`
+(`runs/lane_signoff.txt`, 37 min), and the top's, after it on the same lane GDS, ended `SIGNOFF OPEN lzc_top: 28 passed; open:
+mutants` (`runs/top_signoff.txt`, 68 min): electrical, slack, clocks, DRC, LVS, equiv,
+routing, gatesim, IR, power and levels pass.
 
 The bench judges every page and passes 12 of 12 in both revisions (every expand page
 within 544 cycles, every compress page within 2,099). The late change's function is in
@@ -77,9 +71,10 @@ Changes after the freeze, each with the report that called for it:
 ## Targets and results
 
 Bench figures come from the twelve runs of the top-level bench on the RTL with both
-page-time fixes. Layout and sign-off rows of the lane and the top come from the build of
-both levels from an empty build folder on 8a16380 (`runs/queue_rebuild.rst`); the other
-layout rows are still those of the first full pass. Timing
+page-time fixes. Layout and sign-off rows of the lane come from the build of both levels
+from an empty build folder on 8a16380, and those of the top from the same build with its
+ECO stage and later stages run again with the flow of 2bf919e (`runs/queue_rebuild.rst`);
+the other layout rows are still those of the first full pass. Timing
 figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
 uncertainty, hold at the fast corner (FF), each from the run named in the last column.
 `runs/runs.rst` lists every run with its commit.
@@ -93,7 +88,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
 | bench runs | all pass | 12 of 12 | bench on 81bda48 |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
-| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`) and the whole top run at fcfc8d2 (the same 25), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
+| mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`) and the whole top run at c01d077 (the same 25 and survivors), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
 | mutants caught, control logic | 14 of 20 | top 15, lane 18 | the same runs |
 | cells a lane | about 26,000 (estimate), 80,000 planned | 81,735 after synthesis with both fixes (77,625 and 76,614 routed in the first pass) | `runs/lane_area.rst`, `runs/lane_signoff.txt` |
 | top's own cells | about 16,000 (estimate) | 39,039 after synthesis, 57,024 standard cells routed | `runs/top_route.rst`, `scripts/check_targets.sh` on the top of `runs/top_relane.rst` |
@@ -102,32 +97,32 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | lane timing, routed and extracted | setup and hold met | +1.35 ps setup at SS, +4.98 ps hold at FF (the ECO closed in place, scan-enable trees counted); sign-off's slack check passes | `make lane` on 8a16380, `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane routing | no DRC or antenna violation | 0 router and 0 antenna violations (42.5 min at 10 threads, 27.7 GB); sign-off's DRC, LVS and routing checks pass | `runs/queue_rebuild.rst`, `runs/lane_signoff.txt` |
 | lane IR drop | at most 0.6% a rail inside the lane | passes (static, supplies at the lane's M6 pins) | `runs/lane_route.rst` |
-| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 3 --record` at 6574add (54 min) on the lane built there, whose products equal those of 8a16380; `runs/lane_signoff.txt` |
-| top timing, routed and extracted | setup and hold met | +3.4 ps setup at SS, +3.8 ps hold at FF (9 cells one Vt faster in the final stage's setup step); sign-off's slack check passes; 16 scan-enable pins over the 320 ps slew limit at FF (worst 342 ps), 9 at TT. With the later ECO stages: +3.6 and +3.7 ps with 29 pins over (6574add), +2.2 and +3.5 ps with 51 over (a7500a8), by the final stage's report | `make top` on 8a16380, 6574add and a7500a8, `runs/queue_rebuild.rst`, `runs/top_signoff.txt` |
-| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47.6 min at 11 threads, 22.5 GB) and after the ECO's reroute (47.8 min, 27.6 GB) | `runs/queue_rebuild.rst` |
-| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 27 checks pass (slack, clocks with port skew, DRC on 459 windows, LVS, equiv, routing, gatesim, IR among them); open: electrical (16 slew pins, `tb/pending`) and mutants (25 of 30); no top built after 8a16380 has been through sign-off | `signoff run signoff/lzc_top.toml -j 8 --record` at 81b79b6 (1 h 23 min) on the top built on 8a16380, `runs/top_signoff.txt`, `runs/signoff.csv` |
-| clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 670.9 to 717.8 ps at SS (47.0 ps); lanes' register means -8.6 to +10.5 ps from the top's at SS and +3.6 to +25.0 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top built on 8a16380 |
-| SLVT share of cells | at most 32% | lane 6.0%, top 1.2% | `scripts/check_targets.sh` on both levels built on 8a16380 |
-| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top built on 8a16380 |
+| lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks pass (mutants 26 of 30, slack, DRC, LVS, equiv, rtl, gatesim among them) | `signoff run signoff/lzc_lane.toml -j 6 --record` at c01d077 (37 min) on the lane built at 2bf919e, whose products equal those of 8a16380 but for the GDS's date; `runs/lane_signoff.txt` |
+| top timing, routed and extracted | setup and hold met | +5.5 ps setup at SS, +2.0 ps hold at FF; no pin over the 320 ps slew limit (slowest load 289.5 ps at SS, 268.1 ps at FF by sign-off's sessions); sign-off's slack and electrical checks pass | `make top` at 59398da (flow of 2bf919e from the ECO stage on), `runs/queue_rebuild.rst`, `runs/top_signoff.txt` |
+| top routing | no DRC or antenna violation | 0 router and 0 antenna violations after the route (47.6 min at 11 threads, 22.5 GB, 8a16380) and after the ECO's reroute (40.6 min, 28.0 GB, 2bf919e) | `runs/queue_rebuild.rst` |
+| top sign-off | SIGNOFF PASS | **SIGNOFF OPEN**, not signed off: 28 checks pass (electrical, slack, clocks with port skew, DRC, LVS, equiv, routing, gatesim, IR, power, levels among them); open: mutants (25 of 30, `tb/pending`) | `signoff run signoff/lzc_top.toml -j 8 --record` at c01d077 (68 min) on the top of 2bf919e, after the lane's run on the same lane GDS; `runs/top_signoff.txt`, `runs/signoff.csv` |
+| clock balance of lanes and top | the top's tree allows for the lanes' insertion; registers within 60 ps at SS, lanes within 30 ps, at most 3,000 hold buffers | registers 672.1 to 720.4 ps at SS (48.3 ps); lanes' register means -9.5 to +13.7 ps from the top's at SS and +3.7 to +27.7 ps at FF in flat timing; 2,991 hold buffers; flat timing met at SS and FF in both modes | `scripts/flat_timing.sh` and `scripts/check_targets.sh` on the top of 2bf919e |
+| SLVT share of cells | at most 32% | lane 6.0%, top 1.1% | `scripts/check_targets.sh` on the lane built on 8a16380 and the top of 2bf919e |
+| channels between lanes | at most 10 um | 9.76 to 9.80 um | `scripts/check_targets.sh` on the top of 2bf919e |
 
 ## Own checks
 
 The checks that `signoff` does not make ran one by one with the commands of
-`scripts/signoff_all.sh` on both levels built from an empty build folder on 8a16380
-(`runs/queue_rebuild.rst`).
+`scripts/signoff_all.sh`: the lane's on the lane built from an empty build folder on
+8a16380, the top's on the top of 2bf919e (`runs/queue_rebuild.rst`).
 
 | check | result |
 |---|---|
 | scan shift simulation, lane | 4 of 4 chains pass (2,255 and 2,256 flops a chain, 93 s) |
-| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (245 s) |
+| scan shift simulation, top | 24 of 24 chains pass on the top's final netlist with its lanes (240 s) |
 | four-state reset check | pass (local CI on a clean clone of 4cebebd, 16 of 16 steps) |
 | target checks, lane | 5 of 5 pass |
-| target checks, top | 10 of 10 pass: clock skew 47.0 ps at SS (limit 60), 2,991 hold buffers (limit 3,000), lane balance (-8.6 to +10.5 ps at SS, +3.6 to +25.0 ps at FF), utilisation 54.7%, aspect 1.132, channels 9.76 to 9.80 um, 1.2% SLVT, pin sides and order |
-| flat timing | `FLAT TIMING MET at SS and FF in func and shift`, exit 0 (642 s); the check fails on any setup or hold miss and on a summary that is missing or does not parse, and `tests/flat/fault.sh` (CI) shows it failing on 8 bad inputs |
-| flat timing, SS func | setup +1.4 ps, hold +13.1 ps; into and out of the lanes +64.0 and +48.5 ps setup, +74.7 and +30.0 ps hold |
-| flat timing, SS shift | setup met, hold +23.8 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
-| flat timing, FF func | setup +188.6 ps, hold +3.8 ps; into and out of the lanes +6.4 and +8.9 ps hold |
-| flat timing, FF shift | setup met, hold +5.7 ps |
+| target checks, top | 10 of 10 pass: clock skew 48.3 ps at SS (limit 60), 2,991 hold buffers (limit 3,000), lane balance (-9.5 to +13.7 ps at SS, +3.7 to +27.7 ps at FF), utilisation 54.9%, aspect 1.132, channels 9.76 to 9.80 um, 1.1% SLVT, pin sides and order |
+| flat timing | `FLAT TIMING MET at SS and FF in func and shift`, exit 0 (1,252 s at `-j 1`); the check fails on any setup or hold miss and on a summary that is missing or does not parse, and `tests/flat/fault.sh` (CI) shows it failing on 8 bad inputs |
+| flat timing, SS func | setup +1.4 ps, hold +10.9 ps; into and out of the lanes +54.7 and +59.1 ps setup, +74.6 and +30.7 ps hold |
+| flat timing, SS shift | setup met, hold +23.6 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
+| flat timing, FF func | setup +192.3 ps, hold +2.0 ps; into and out of the lanes +3.6 and +9.3 ps hold |
+| flat timing, FF shift | setup met, hold +5.5 ps |
 | expand unit bench, `DECODE_OPS` 3 and 6 (CI) | 0 failing of the bench's pages; the 73 pages of a literal opcode of 9 to 12 literals ahead of an `lrg_l` fail 15 and 4 on the decoder before 4a70618 |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
@@ -138,18 +133,6 @@ little hold slack out of the lanes (`runs/top_route.rst`).
 
 ## Open items
 
-- **Top slew after the ECO's reroute.** The top's ECO stage needs buffers, so it routes
-  every signal net again, and that moves the slew of a net of many loads by up to 41%.
-  After the first route, 96 of the 185 scan-enable and test-mode nets read over 200 ps and
-  337 of the 487 signal nets of more than 24 loads over 160 ps, up to 350 ps, while the
-  resizer's estimate in the ECO saw 9 nets over the limit, so a margin on the repair's
-  target did not help. At 8a16380 the reroute left 16 pins of one scan-enable net over
-  the limit (342 ps), at 6574add 29 pins of another (347 ps) and at a7500a8 51 loads of a
-  select line of 119 loads (375 ps); sign-off judged only the first. The ECO of 2bf919e
-  splits every such net into parts of at most 16 loads before the reroute; its first run
-  was stopped in the detailed route, so its effect is not known. A split and a detailed route of the changed nets alone in the final hook
-  did not converge (1,008 and 905 violations, two DRT-1231 stops on untouched nets) and
-  was taken out (`runs/queue_rebuild.rst`). The row stands in `tb/pending`.
 - **ECO stage's reroute branch on the lane.** The lane closes in place, so its ECO never
   takes that branch. Forced in a copy, it stops in `repair_design` with RSZ-0074 on a net
   whose global route reaches 10 of its 11 pins, with the ECO script before the scan-enable
@@ -181,7 +164,8 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   a lane in the same macro whose output is written out (`runs/bench_pages.rst`).
 - **`make signoff` from an empty build folder.** It has not been run in one go. Both
   levels were built from an empty build folder by `make lane` and then `make top` on
-  8a16380, and the sign-off runs and own checks ran one by one (`runs/queue_rebuild.rst`).
+  8a16380, the top's ECO stage and later stages again on 2bf919e, and the sign-off runs
+  and own checks ran one by one (`runs/queue_rebuild.rst`).
 - **ECO.** The ECO stage (`flow/scripts/eco.tcl`) repairs in place first, by
   threshold-voltage swaps that keep every cell's footprint and pins: faster cells for
   setup and slew, slower cells (never registers) on failing hold paths where their setup
@@ -189,7 +173,7 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   round and applied to the routed database in a session of their own
   (`flow/scripts/eco_swaps.tcl`), which closed the lane. Only if misses remain does it add
   buffers, destroy every signal wire and route again in detail inside the new guides, at
-  about the cost of the first detailed route (`runs/lane_rebuild.rst`). Ahead of that reroute it splits every scan-enable and test-mode net of more than 24 loads, and every other signal net of as many that reads over 160 ps, into parts of at most 16 loads, and its repair works to 288 ps (2bf919e, see above). On the routed top of 014a41a (a trial in a copy, not the
+  about the cost of the first detailed route (`runs/lane_rebuild.rst`). Ahead of that reroute it splits every scan-enable and test-mode net of more than 24 loads, and every other signal net of as many that reads over 160 ps after the first route, into parts of at most 16 loads (2,104 buffers on the top), and its repair works to 288 ps (2bf919e). Without the split, the reroute of every net took a different net of many loads over the slew limit in each run, by up to 41% over its first-route slew (`runs/queue_rebuild.rst`). On the routed top of 014a41a (a trial in a copy, not the
   flow's product), the in-place phase took hold from -19.2 ps to -3.7 ps (310 cells
   slower; the rest are direct scan links whose launching flop is already the slowest)
   and left 6 scan-enable pins 0.1 to 1.7 ps over the slew limit, so the top needs the
@@ -214,12 +198,14 @@ little hold slack out of the lanes (`runs/top_route.rst`).
   60 ps) and the lanes' register means against the top's in flat timing at SS and FF
   (within 30 ps, from the reports of `scripts/flat_timing.sh`). Each judgement failed on an
   earlier routed top (13,743 hold buffers, 91.1 ps, lanes up to +38.6 ps), and all pass on
-  the top built on 8a16380. Its lane clock
+  the tops of 8a16380 and 2bf919e. Its lane clock
   figure adds the lane's insertion from the lane's own session, which puts the lanes
   about 30 ps later than flat timing does (`runs/make_signoff.rst`).
-- **Hand-off.** `make handoff` on the base products (lane of 5ddd8b2, top of 4915d3a) wrote
-  both levels in 7 minutes at 2 threads, and the top's constraints as written read +34.7 ps
-  of setup and +2.1 ps of hold on its database, as its sign-off did. The top's timing view
+- **Hand-off.** `make handoff REVISION=base NUM_CORES=8` at c01d077 wrote both levels of
+  the current products in 5 min 25 s, with both sign-off reports matching every file they
+  read (`runs/handoff.rst`). On the earlier base products (lane of 5ddd8b2, top of
+  4915d3a) the top's constraints as written read +34.7 ps of setup and +2.1 ps of hold on
+  its database, as its sign-off did; that read-back was not run on the current products. The top's timing view
   gives `clk_core` clock tree paths of 405.2 ps (min) and 225.7 ps (max) at SS, which do not
   describe its registers (459.7 to 550.8 ps), so the SoC notes give the latencies instead
   (run record *Hand-off of the base revision*). `make top-views` would load the placed
