@@ -233,7 +233,22 @@ def lengths(directory):
     case.add(0, PAGE_SIZE, expanded, recompressed, FLAG_WAIT, note="chain compress of the expanded page")
     case.add(1, len(packed), recompressed, case.destination(), FLAG_WAIT, note="chain expand of the recompressed page")
     case.add(1, PAGE_SIZE, expanded, case.destination(), FLAG_WAIT, note="chain raw copy of the expanded page")
+
+    # valid streams of 63, 64 and 128 bytes: the boundary decoder holds the input end of its
+    # opcode checks to 127 bytes, and these lengths sit at the bit boundaries of that count
+    for target in (63, 64, 128):
+        case.expand(stream_of_length(target), note=f"expand stream of {target} bytes")
     case.write(directory)
+
+
+def stream_of_length(target):
+    """The stream of a page of random bytes and then zeros whose stream is exactly target bytes."""
+    for seed in range(16):
+        for count in range(1, target):
+            stream = encode(random.Random(seed).randbytes(count) + bytes(PAGE_SIZE - count))
+            if len(stream) == target:
+                return stream
+    raise ValueError(f"no page of random bytes and zeros gives a stream of {target} bytes")
 
 
 def short_matches(directory):

@@ -100,6 +100,16 @@ def reservation_streams():
     return cases
 
 
+def stream_of_length(target):
+    """The stream of a page of random bytes and then zeros whose stream is exactly target bytes."""
+    for seed in range(16):
+        for count in range(1, target):
+            stream = lzvn.encode(random.Random(seed).randbytes(count) + bytes(PAGE_SIZE - count))
+            if len(stream) == target:
+                return stream
+    raise SystemExit(f"no page of random bytes and zeros gives a stream of {target} bytes")
+
+
 def main():
     out_dir = sys.argv[1]
     os.makedirs(out_dir, exist_ok=True)
@@ -122,6 +132,10 @@ def main():
     zero = lzvn.encode(pages.zero_page())
     streams.append(("junk_after_eos", zero + bytes([0xD0, 0x70, 0x00, 0xFF, 0x12]), "other"))
     streams.append(("eos_last_byte", zero[:-7], "other"))
+    # Valid streams of 63, 64 and 128 bytes: the decoder holds the input end of its opcode
+    # checks to 127 bytes, and these lengths sit at the bit boundaries of that count
+    for target in (63, 64, 128):
+        streams.append((f"length_{target}", stream_of_length(target), "other"))
     for name, stream in reservation_streams().items():
         streams.append((name, stream, "reserve"))
     for name, stream in error_streams().items():
