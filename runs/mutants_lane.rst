@@ -202,3 +202,54 @@ survive. Mutant 7 changes page times only, and 26 is expected to do no more. Eit
 alike in all four lanes, so the twin pairs cannot show it. Mutant 11 needs a lane response that the top does not
 take at once. None of the three is equal at the ports of ``lzc_lane`` or of a smaller module,
 and no proof on the whole top was attempted.
+
+Input-end count of the boundary decoder
+---------------------------------------
+
+A one-line fault in ``rtl/lane/lzc_boundary_decoder.sv`` passed every CI test at 44c24aa:
+at start, the decoder's input-end count ``buffer_end`` takes ``length[5:0]`` in place of
+``length[6:0]`` (the count is held to 127 bytes). It is not among sign-off's drawn
+mutants. Read from the RTL, it shows only for a stream of exactly 64 bytes:
+
+- ``buffer_end`` is loaded from the descriptor length only in the start cycle. Every later
+  cycle loads it again from the bytes left, so the fault lives for one cycle, in which the
+  buffer holds no word of the new page.
+- In that cycle every byte at or past ``buffer_end`` reads as an opcode past the input end
+  (a decode error), and the bytes before it wait for input. The pointer is at byte 0 until
+  a group issues, so only an error at byte 0 reaches the pointer loop, two cycles later.
+- The faulty count is 0 for a length of 64 and 1 to 63 for lengths of 65 to 127, and
+  lengths under 64 or over 127 load the same count as before.
+
+So a valid stream of 64 bytes ends ``DECODE_ERROR`` with nothing written. No page of the
+bench or of the expand unit bench had a stream of that length.
+
+Tests added in 36b1979: the bench's lengths run (``+test=lengths``) expands valid streams of
+63, 64 and 128 bytes (tags 21 to 23, pages of random bytes and then zeros found by
+``stream_of_length`` in ``model/gen_cases.py``), in both revisions, and the expand unit
+bench has the same three streams (``length_63``, ``length_64``, ``length_128``). The
+results, all on this machine at 36b1979:
+
+==========================================================  ==========================================
+run                                                         result
+==========================================================  ==========================================
+``tests/run_bench.sh`` on the RTL                           12 of 12 pass
+``tests/run_bench.sh lengths`` with the fault in a copy     fails: ``completion of tag 22: status 2
+of the RTL (``BENCH_DESIGN``)                               length 0, expected status 0 length 4096``
+``BENCH_REVISION=eco tests/run_bench.sh lengths``           passes
+``tests/unit/expand/run.sh`` 2, 3 and 6 on the RTL          0 failing
+the same with the fault, in a copy of the repository       ``length_64`` fails at 2, 3 and 6, no
+                                                            other page fails
+the same with the fault at ``DECODE_OPS`` 2, streams of     only ``length_64`` fails
+63, 64, 66, 68, 72, 80, 96, 100, 111, 124, 126 and 128
+bytes (a scratch copy of the unit bench's case list)
+``signoff run signoff/lzc_lane.toml --only                  lock, design, bench pass; mutants 26 of 30
+lock,design,bench,mutants -j 6``                            (pass), survivors 7, 11, 24, 26 as before
+``signoff run signoff/lzc_top.toml --only                   lock, design, bench pass; mutants 25 of 30
+lock,design,bench,mutants -j 6``                            (open, listed), survivors 0, 4, 15, 20, 33
+                                                            as before
+==========================================================  ==========================================
+
+The new expands catch no drawn mutant that the bench missed before, so both counts are
+unchanged. The whole sign-off runs of both levels were made at c01d077, with the bench
+before these expands, and were not made again: the build folder of c01d077 is not on the
+machine of these runs.

@@ -33,7 +33,11 @@ buffers, flat timing of both levels meets every corner and mode, and its target 
 passes 10 of 10. The lane's whole sign-off run ended `SIGNOFF PASS lzc_lane: 28 passed`
 (`runs/lane_signoff.txt`, 37 min), and the top's, after it on the same lane GDS, ended `SIGNOFF OPEN lzc_top: 28 passed; open:
 mutants` (`runs/top_signoff.txt`, 68 min): electrical, slack, clocks, DRC, LVS, equiv,
-routing, gatesim, IR, power and levels pass.
+routing, gatesim, IR, power and levels pass. Both whole runs were made at c01d077. The
+three expands that 36b1979 added to the bench (valid streams of 63, 64 and 128 bytes)
+have been through sign-off's lock, design, bench and mutants checks of both levels, with
+the same verdicts and mutant counts, and not through its other checks
+(`runs/mutants_lane.rst`, *Input-end count of the boundary decoder*).
 
 The bench judges every page and passes 12 of 12 in both revisions (every expand page
 within 544 cycles, every compress page within 2,099). The late change's function is in
@@ -86,7 +90,7 @@ uncertainty, hold at the fast corner (FF), each from the run named in the last c
 | expand time of short-record pages and the record sweep (673 pages) | under 580 cycles and each page's bound | 530 on each record page (1,010 before), at most 544 on the sweep (1,028 before) | `tests/expand_sweep.sh` and bench `+test=workload` on 81bda48 |
 | compress time, crafted pages of two byte values | under 2,200 cycles and 2,152 (bound) | 2,099 (2,215 before) | bench `+test=crafted` on 81bda48 |
 | 3-byte-match stream (another encoder's, listed) | no target | 700 cycles | bench `+test=short_matches` on 81bda48 |
-| bench runs | all pass | 12 of 12 | bench on 81bda48 |
+| bench runs | all pass | 12 of 12 | bench on 81bda48, and at 36b1979 with the lengths run's expands of 63-, 64- and 128-byte streams |
 | line and branch coverage | 90% each | top 99.60% and 98.56%, lane 99.41% and 97.88% | `runs/coverage.rst` |
 | mutants caught, all modules | 26 of 30 | lane 26 (passes); top **25** (mutants 0, 4, 15 and 20 proved equal by `tests/formal/prove.sh`, `equal.sh` and `slices.sh`, which sign-off does not count, 7 more by sign-off; 33 stands) | `signoff run --only lock,design,bench,mutants` on 8003e19 (`build/mut-a`) and the whole top run at c01d077 (the same 25 and survivors), `runs/mutants_lane.rst`, `runs/mutants_top.rst` |
 | mutants caught, control logic | 14 of 20 | top 15, lane 18 | the same runs |
@@ -123,7 +127,7 @@ The checks that `signoff` does not make ran one by one with the commands of
 | flat timing, SS shift | setup met, hold +23.6 ps; 10,527 register clock pins behind clock gates untimed (see Open items) |
 | flat timing, FF func | setup +192.3 ps, hold +2.0 ps; into and out of the lanes +3.6 and +9.3 ps hold |
 | flat timing, FF shift | setup met, hold +5.5 ps |
-| expand unit bench, `DECODE_OPS` 3 and 6 (CI) | 0 failing of the bench's pages; the 73 pages of a literal opcode of 9 to 12 literals ahead of an `lrg_l` fail 15 and 4 on the decoder before 4a70618 |
+| expand unit bench, `DECODE_OPS` 3 and 6 (CI) | 0 failing of the bench's pages; the 73 pages of a literal opcode of 9 to 12 literals ahead of an `lrg_l` fail 15 and 4 on the decoder before 4a70618; the streams of 63, 64 and 128 bytes (36b1979) pass, and the 64-byte one fails at 2, 3 and 6 on a copy whose decoder loads its input-end count from `length[5:0]` (`runs/mutants_lane.rst`) |
 
 Flat timing reads both levels' final netlists and extracted SPEF. Each net across a lane's
 edge gets both halves of its parasitics, the top's read first, and the run fails if a
@@ -244,7 +248,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make eco-lane-synth`, `make eco-lane-layout`, `make eco-lane-moved`, `make check-eco-moved-fault` | the ECO lane's synthesised netlist, the ECO layout stage on the routed base lane (patch, placement in the held strips, route of the changed nets; the route does not converge yet), the count of moved cells against the base placement, and that count's deliberate failure |
 | `signoff run signoff/lzc_lane.toml -D variant=eco ...` | either level's sign-off of the ECO revision (design `designs/LEVEL_eco.json`); without `-D` the base |
 | `tests/xcheck.sh` | the four-state reset check in Icarus Verilog |
-| `tests/unit/expand/run.sh [DECODE_OPS] [stall percent]` | the expand engine's unit bench: every workload, error and reservation page at one `DECODE_OPS` (CI runs 3 and 6) |
+| `tests/unit/expand/run.sh [DECODE_OPS] [stall percent]` | the expand engine's unit bench: every workload, error, reservation and stream-length page at one `DECODE_OPS` (CI runs 3 and 6) |
 | `scripts/flat_timing.sh`, `tests/flat/fault.sh` | flat timing of both levels' final netlists and SPEF at SS and FF in both modes (exit 1 on any miss; `-r` judges the logs of an earlier run again), and its deliberate failures on bad logs (CI) |
 | `tests/expand_rate.sh` | the workload run on the four pages of short records from `model/record_pages.py` alone; the workload case holds them too |
 | `tests/expand_sweep.sh` | the 673 pages of every record form from `model/expand_sweep.py` through the bench, each held to its bound and to 580 cycles |
